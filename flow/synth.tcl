@@ -35,6 +35,11 @@ delete t:\$print
 opt_clean -purge
 
 # MAPPING
+# Flops are named after their output wires before mapping, because a flop that resets to 1 is
+# mapped with inverters around it and would otherwise keep no name (crossing entries need one).
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*}
+
 set dont_use_args {}
 foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell

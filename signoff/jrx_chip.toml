@@ -103,8 +103,8 @@ reason = "ADC serial data have no clock of their own and are sampled mid-bit aft
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["_178387_", "u_core.host_select_core_reg", "u_core.host_toggle_reg", "u_core.req_toggle_reg", "u_core.resp_toggle_reg", "u_core.u_ofifo.g_read_sync[*].u_sync.d_reg", "u_core.u_ofifo.g_write_sync[*].u_sync.d_reg"]
-reason = "toggles of the SPI and BIST handshakes, the host-clock watchdog toggle, the port B mux select and the FIFO's Gray pointer bits, each into a 2-flop synchronizer"
+from = ["u_core.u_ofifo.stopped_reg", "u_core.host_select_core_reg", "u_core.host_toggle_reg", "u_core.req_toggle_reg", "u_core.resp_toggle_reg", "u_core.u_ofifo.g_read_sync[*].u_sync.d_reg", "u_core.u_ofifo.g_write_sync[*].u_sync.d_reg"]
+reason = "toggles of the SPI and BIST handshakes, the host-clock watchdog toggle, the read side's stop acknowledge, the port B mux select and the FIFO's Gray pointer bits, each into a 2-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
@@ -154,14 +154,14 @@ reason = "the core reset clears the SPI held word and toggles; spi_sclk runs onl
 [[crossing]]
 scheme = "other"
 from = ["u_core.stop_req_reg", "u_core.fifo_level[*]_reg", "u_core.mbist_busy_reg"]
-to = ["_178428_"]
+to = ["u_core.u_clkrst.u_host_request_sync.stage1_reg"]
 reason = "the host read side's clock request is an OR of core registers into a 2-flop synchronizer; a glitch of the OR only opens the read side's clock gate for one cycle, which changes no state (listed as a weakness: a register ahead of the synchronizer would remove it)"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.stop_req_reg"]
-to = ["_178442_"]
-reason = "the BIST stop request into its own 2-flop synchronizer on host_clk, whose first stage has no name in the netlist"
+to = ["u_core.u_ofifo.u_stop_sync.stage1_reg"]
+reason = "the BIST stop request into its own 2-flop synchronizer on host_clk"
 
 # PADS
 [[timing.macro_pin]]
