@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/shift_hold.tcl
 
 # SETTINGS
 set top           $::env(TOP)
@@ -9,11 +10,13 @@ set max_fanout    8               ;# Liberty default, which binds the tree too
 set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sink_cluster  8               ;# sinks under one leaf buffer, the fanout limit
 set sink_diameter 60              ;# um across one leaf cluster
-set buffer_pitch  [expr {[info exists ::env(BUFFER_PITCH)] ? $::env(BUFFER_PITCH) : 400}]  ;# um between buffers on long tree wires
+set buffer_pitch  [expr {[info exists ::env(BUFFER_PITCH)] ? $::env(BUFFER_PITCH) : 150}]  ;# um between buffers on long tree wires
+set clock_wire_max 500            ;# um of clock wire behind one driver after the tree
 set balance_levels [expr {[info exists ::env(BALANCE_LEVELS)] ? $::env(BALANCE_LEVELS) : 1}]
 set tree_only     [expr {[info exists ::env(TREE_ONLY)] ? $::env(TREE_ONLY) : 0}]
 set setup_margin  0.2             ;# ns, for the longer wires that global routing finds
 set hold_margin   0.05            ;# ns, at both corners
+set hold_setup_margin 0.6         ;# ns of setup that hold cells leave free, the step to global-route parasitics
 set hold_buffer_percent 15        ;# of the instances, before repair gives up
 
 read_db $::env(INPUT_DB)
@@ -28,11 +31,25 @@ set_max_fanout $max_fanout [current_design]
 # leaf tree below that, since the builder starts a tree at each gate output.
 set tree_args [list -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size $sink_cluster -sink_clustering_max_diameter $sink_diameter \
-  -distance_between_buffers $buffer_pitch -repair_clock_nets]
+  -distance_between_buffers $buffer_pitch -obstruction_aware -repair_clock_nets]
 if {$balance_levels} {
   lappend tree_args -balance_levels
 }
 clock_tree_synthesis {*}$tree_args
+
+# ROOT GATE DRIVERS
+# A root gate (sg13g2_slgcp_1) in the cluster drives the gated wire down to its unit's tree, several
+# hundred um away, which gave 1.3 ns of slew at the gate. Each gets a strong buffer beside it, and
+# the long clock wires are then split.
+foreach gate [get_cells u_core.u_clkrst.g_unit_gate*.u_gate.u_cell] {
+  set gate_name [get_full_name $gate]
+  set gclk_net [get_nets -of_objects [get_pins $gate_name/GCLK]]
+  lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+  regsub -all {[^A-Za-z0-9]+} [string map {u_core.u_clkrst. {}} $gate_name] _ tag
+  insert_buffer -buffer_cell sg13g2_buf_16 -net $gclk_net -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clkroot_$tag -net_name clkroot_net_$tag
+}
+repair_clock_nets -max_wire_length $clock_wire_max
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
@@ -191,6 +208,40 @@ foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_
   puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $flop reset $before [expr {$register_mean - $reset_lead}] \
     [expr {$register_mean - $reset_lead - $shortfall}]]
 }
+
+# SHIFT BALANCE
+# In shift every register takes scan_clk through its own domain's test clock mux. The SPI and host
+# trees are much shorter than the core tree behind the root gates, so chain links and crossings
+# from them into the core missed hold by up to 2.8 ns (route_03). Delay cells behind the SPI and
+# host muxes bring those registers to the core registers' mean arrival on scan_clk. Func mode only
+# sees the later SPI and host clocks at their ports, which have tens of ns to spare.
+set domain_pins [dict create]
+dict for {clock pins} [::clock_arrival::latencies] {
+  dict set domain_pins $clock [dict keys $pins]
+}
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+set_propagated_clock [get_clocks scan_clk]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set core_scan_mean [mean_pin_arrival [dict get $domain_pins clk]]
+foreach {clock mux} {spi_sclk u_spi_mux host_clk u_host_mux} {
+  set mux_net [get_nets -of_objects [get_pins u_core.u_clkrst.$mux.u_cell/X]]
+  set tree_pins [get_pins -of_objects $mux_net -filter "direction == input"]
+  set pins [dict get $domain_pins $clock]
+  set before [mean_pin_arrival $pins]
+  set shortfall [delay_branch $tree_pins [list mean_pin_arrival $pins] $core_scan_mean shift_$clock]
+  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $clock shift $before $core_scan_mean [expr {$core_scan_mean - $shortfall}]]
+}
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+delete_clock [get_clocks scan_clk]
 puts $branch_report "delay cells inserted: $delay_count"
 close $branch_report
 set_placement_padding -global -left $cell_padding -right $cell_padding
@@ -218,10 +269,11 @@ proc hold_cell_count {} {
 }
 set buffers_before [hold_cell_count]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
-set hold_cells [expr {[hold_cell_count] - $buffers_before}]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+repair_shift_hold $hold_margin
+set hold_cells [expr {[hold_cell_count] - $buffers_before}]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/shift_hold.tcl
 
 # SETTINGS
 set top            $::env(TOP)
@@ -40,11 +41,12 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_shift_hold $hold_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -global_routing
 
 # ANTENNAS

@@ -18,9 +18,30 @@ read_guides $::env(GUIDE_FILE)
 detailed_route -droute_end_iter $end_iter -output_drc $out/drc.rpt -verbose 1
 
 # ANTENNAS
-utl::teeStringBegin
-check_antennas -report_file $out/antenna.rpt
-set antenna_log [utl::teeStringEnd]
+# Nets that the router detoured can break the ratio again after the repair at global route. The
+# fill cells give way while diodes go in beside the failing gates, and the router then finishes
+# the changed nets.
+set antenna_rounds 2
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+proc antenna_count {report} {
+  utl::teeStringBegin
+  check_antennas -report_file $report
+  set log [utl::teeStringEnd]
+  if {![regexp -line {Found (\d+) net violations} $log -> count]} {
+    error "check_antennas printed no violation count"
+  }
+  return $count
+}
+set antenna_nets [antenna_count $out/antenna.rpt]
+for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
+  detailed_placement
+  filler_placement $fillers
+  global_connect
+  detailed_route -droute_end_iter $end_iter -output_drc $out/drc.rpt -verbose 1
+  set antenna_nets [antenna_count $out/antenna.rpt]
+}
 
 # REPORTS
 set drc_count 0
@@ -31,8 +52,7 @@ if {[file exists $out/drc.rpt]} {
 }
 set summary [open $out/summary.txt w]
 puts $summary "route drc          $drc_count"
-regexp -line {Found (\d+) net violations} $antenna_log -> antenna_nets
-puts $summary "antenna nets       [expr {[info exists antenna_nets] ? $antenna_nets : {unknown}}]"
+puts $summary "antenna nets       $antenna_nets"
 close $summary
 
 # Cells added by repair, the tree and fill take their supply pins here.

@@ -272,7 +272,14 @@ placement stage in the rows just below that pad, so that with every unit
 gated off only this short trunk and the memory wrappers' branches toggle.
 From each root gate the gated clock runs to its unit, and the tree builder
 starts a new tree at every gate output (leaf clusters of at most eight
-sinks, the Liberty fanout limit).
+sinks, the Liberty fanout limit, and a buffer at least every 150 um, with
+the macros as obstructions).
+
+A root gate (`sg13g2_slgcp_1`) is a weak driver for the several hundred um
+of wire down to its unit. In route_03 the gate outputs had 1.1 to 1.5 ns of
+slew and the register file and correlator trees came out 2 ns late, which
+made most of the hold misses. Each root gate now gets a `sg13g2_buf_16`
+beside it, and clock wires longer than 500 um are split again after that.
 
 The trees are not balanced against each other by the tool. The memory
 wrappers hang on the core clock ahead of the root gates, so their macros and
@@ -287,11 +294,24 @@ delay cells in front of its gates:
   arrival of its address registers, which covers most of the macros' input
   hold (1.06 ns at the slow corner) and gives the read path the same lead.
 
+In shift every register takes `scan_clk` through the test clock mux of its
+own domain. The SPI and host trees are short, and the core tree behind the
+root gates is long, so chain links and crossings from SPI and host registers
+into the core missed hold by up to 2.8 ns in route_03. The stage therefore
+holds `test_mode` and `scan_en` at 1 for a moment and puts delay cells behind
+the SPI and host muxes until the mean `scan_clk` arrival of those registers
+is within 0.12 ns of the core registers' mean. In the functional mode this
+only makes the SPI and host clocks later at their ports, where tens of ns
+are spare, and their inputs take hold cells for it.
+
 `sram_branches.rpt` beside the clock-tree database gives each branch before
 and after, and `unit_latency_*.rpt` the registers' arrival by unit. The
 SDC is read again once the tree exists, so the port budgets count from the
 registers' mean arrival, and setup (0.2 ns margin) and hold (0.05 ns, at the
-slow and the fast corner) are repaired.
+slow and the fast corner) are repaired. The functional SDC has no `scan_clk`,
+so a second hold pass follows with `scan_clk` created, `test_mode` and
+`scan_en` at 1 and every other setting as before (`flow/shift_hold.tcl`).
+Global routing repeats both hold passes on its own parasitics.
 
 Checks
 ------
