@@ -4,7 +4,7 @@ CONFIG := signoff/jrx_chip.toml
 OUT := build
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help cases bench function mutants early check-floorplan check-floorplan-final ci signoff model-test bench-local
+.PHONY: help cases bench function mutants early check-floorplan check-floorplan-final ci signoff model-test bench-local bench-reset-probe
 
 help:
 	@echo "targets: cases bench function synth floorplan place early check-floorplan ci signoff"
@@ -113,14 +113,24 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 BENCH_RUNS ?= spi resets bist bist_nohost disable detect full_load bist_stop
 BENCH_SOURCES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["files"]))')
 
+BENCH_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+VERILATOR_BENCH = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+
 $(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
-	  --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(BENCH_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v > $(OUT)/bench.build.log
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(BENCH_SOURCES) $(BENCH_MODELS) > $(OUT)/bench.build.log
+
+# The bench must ignore outputs before the first reset and still catch a strobe held over its release.
+bench-reset-probe: $(BENCH_SOURCES) tb/jrx_reset_probe.sv
+	$(VERILATOR_BENCH) --top-module jrx_reset_probe -Mdir $(OUT)/reset_probe -o probe $(BENCH_SOURCES) tb/jrx_reset_probe.sv \
+	  $(BENCH_MODELS) > $(OUT)/reset_probe.build.log
+	$(OUT)/reset_probe/probe +test=bist_nohost +period_ns=8.477 > $(OUT)/reset_probe/run.log 2>&1 || true
+	grep -q "^PROBE 0 host words taken, 0 ADC errors, 1 strobe errors$$" $(OUT)/reset_probe/run.log
+	@echo "reset probe: the bench ignored the outputs before reset and caught the strobe at the release"
 
 bench-local: $(OUT)/bench/jrx_tb
 	@for run in $(BENCH_RUNS); do \

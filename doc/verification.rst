@@ -28,7 +28,7 @@ Bench components
      - top, clocks, runs
      - core clock from `+period_ns` (8.477 ns by default), `host_clk` 40 ns
        and stoppable, `scan_clk` idle, register and memory helpers, record
-       checks, one process per run
+       checks, `det_strobe` monitor, one process per run
    * - `tb/jrx_adc_model.sv`
      - ADC of one hydrophone
      - sample MSB first in slots 1 to 16, driven 25 ns after the rising edge
@@ -45,6 +45,10 @@ Bench components
        checks that a byte holds until it moves and that `host_valid` is low
        in reset
 
+The `det_strobe` monitor checks that every pulse is 16 core cycles long and
+that the strobe is low when `rst_n` is released. It also records the rising
+edges that the runs count.
+
 The SPI master runs every frame in one process and its callers only post a
 request. Verilator inlines tasks into their callers, and inlining a whole
 frame into several hundred calls made a single C++ function that took
@@ -54,6 +58,43 @@ Both resets are held high for 120 ns before the first reset pulse. Verilator
 starts every flop at zero, so without that edge the synchronized resets
 inside the chip never fall and registers with a nonzero reset value keep
 zero.
+
+Gate simulation starts every flop and memory at random or at all ones, so
+the outputs toggle freely until the first reset. The bench therefore judges
+an output only after `rst_n` has been held low for its minimum of 100 ns and
+released (flag `reset_done`). Before that the strobe monitor counts no pulse,
+the ADC models check neither the frame sync nor the bit clock, and the host
+reader takes no byte and makes no hold check. The only exception is the
+check that `host_valid` is low in reset, which holds from the first
+assertion, because the reset asserts asynchronously. After the first reset
+every check is the same as before. A strobe pulse cut short by a later reset
+is not judged, as before.
+
+Without this, sign-off run `full` failed every run on the synthesized netlist
+from at least two of the random starts with `det_strobe high for 0 cycles`,
+and on both netlists the host reader took a byte pair shown before the reset
+(`d2d2` from a random start, `ffff` from all ones) as the first word of the
+`full_load` and `detect` streams. With it (run `verif3_2`), all eight runs
+pass on the synthesized netlist from the three random starts and from all
+ones. The final netlist there still fails `full_load`, `detect`, `resets` and `bist_stop` from every
+start, all on records of contexts whose frames are not held (metrics such as
+`9F9F` and `FFFF` where 0 is expected). That netlist was written before the
+RTL fix of those reads (commit fbe653d), and the RTL passes the same checks.
+
+The final netlist of route_03 (build `iter3`, run `verif3_4`) passes all
+eight runs from the four starts, as does its synthesized netlist, so the
+gate simulation check has nothing left under its pending row.
+
+`tb/jrx_reset_probe.sv` shows the gating at work. It wraps the bench and
+forces its output nets: before the first reset a strobe of three cycles,
+frame sync in the wrong slot, a bit clock of 20 ns and a changing byte
+offered on the host port, and then `det_strobe` high over the release of
+`rst_n` at 420 ns. Built like the bench with `--top-module jrx_reset_probe`
+and the probe file added, `+test=bist_nohost` must end with `BENCH FAIL` and
+exactly one error, `det_strobe high at the release of rst_n`, and the line
+`PROBE 0 host words taken, 0 ADC errors, 1 strobe errors`. The bench before
+the gating fails the same probe with 42 errors (frame sync, bit clock,
+strobe width) and takes one host word before the reset.
 
 Stimulus and expected words
 ---------------------------
@@ -239,9 +280,10 @@ RTL both pass.
 
 The guard session comes second for a reason. The contexts of `detect` are
 seeded 40 frames behind, in frames that are not written in their session,
-and the RTL reads what an earlier session left there (open finding below).
-With the guard session first, contexts 0 to 3 of `detect` emitted metrics
-such as 104 and 113 in their first chips, where the model has 0.
+and the RTL before commit fbe653d read what an earlier session left there
+(findings below). With the guard session first, contexts 0 to 3 of `detect`
+emitted metrics such as 104 and 113 in their first chips, where the model
+has 0.
 
 BIST with the host clock stopped
 --------------------------------
@@ -267,19 +309,16 @@ clock after a fetch.
 The same run checks what the specification makes visible: BIST passes, the
 FIFO is flushed, no byte is shown once the clock runs again, and the next
 traffic starts with a whole record. These checks failed on both RTL
-versions for the first finding below, which is now fixed. The run still
-fails on the second finding, so `bist_stop` is not among the sign-off runs:
-there it would fail the bench check and leave the mutation check without a
-passing reference. It stays in the bench as a listed miss
-(`signoff/pending`, row `bench_bist_stop`).
+versions for the first finding below. Both findings are now fixed in the
+RTL, and `bist_stop` passes all 32 checks and is a sign-off run.
 
-Open findings
--------------
+Findings
+--------
 
 Both findings came from `bist_stop`, which failed 12 of its 32 checks on
-the RTL of commit befd0fd. The first is fixed in the RTL; `bist_stop` still
-fails 4 checks, all on the second (local build of the working tree before
-the commit that fixed the first, `make bench-local`).
+the RTL of commit befd0fd. After the fix of the first, it still failed 4
+checks, all on the second (local build of the working tree before the
+commit that fixed the first, `make bench-local`).
 
 - Fixed: after BIST with `host_clk` stopped and a read pointer that is not
   zero, which is the case after any traffic, `FIFO_LEVEL` read 512, and once
@@ -291,12 +330,12 @@ the commit that fixed the first, `make bench-local`).
   acknowledged it and cleared its pointer, and the core counts the level
   from a read pointer of zero until then. The FIFO-level and stream checks
   of `bist_stop` pass.
-- Open: a seeded context reads frames that are not held. After BIST, B0 and B1
-  hold the last march pattern, and the first record of context 0, seeded
-  40 frames behind, has metrics `9F9F` where the specification reads such
-  frames as 0. The same holds after `rst_n` and after an earlier receive
-  session. A granted context reads only frames of its own session, so
-  received packets are not affected.
+- Fixed at commit fbe653d: a seeded context read frames that are not held.
+  After BIST, B0 and B1 hold the last march pattern, and the first record
+  of context 0, seeded 40 frames behind, had metrics `9F9F` where the
+  specification reads such frames as 0. The same held after `rst_n` and
+  after an earlier receive session. A granted context reads only frames of
+  its own session, so received packets were not affected.
 
 Test plan
 ---------
@@ -379,15 +418,14 @@ Test plan
        with the host running again; each finishes and passes; `rst_n`
        clears `BIST_DONE`
      - review: BIST hung without host clock
-   * - `bist_stop`, not a sign-off run
+   * - `bist_stop`
      - BIST after reset, then traffic whose first record must have metrics
        0 although B0 and B1 hold the march pattern; `host_clk` stopped in the host cycle after a
        fetch, then BIST; after `rst_n`, traffic emptied by the host and its
        clock stopped, then BIST; after each BIST `FIFO_LEVEL` 0, no byte
        once the clock runs again, and traffic that starts with chip 0 of
        context 0 in whole records
-     - FIFO flushed after BIST; frames not held read as 0; fails on the
-       current RTL (open findings)
+     - FIFO flushed after BIST; frames not held read as 0 (findings)
    * - `disable`
      - receive disabled while hop 0 is processed, then at once a C write and
        BIST start: both refused with `ACCESS_ERROR` until idle; the hop
@@ -419,10 +457,9 @@ folder). Cell models of the pads and of the clock mux cell must be in
      $SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
      $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
      $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-   for run in spi resets bist bist_nohost disable detect full_load; do
+   for run in spi resets bist bist_nohost disable detect full_load bist_stop; do
      build/bench/jrx_tb +test=$run +period_ns=8.477
    done
-   build/bench/jrx_tb +test=bist_stop +period_ns=8.477
 
 Here `SRAM` is `$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`. To
 see the guard session fail, build the same bench in a scratch folder with
@@ -460,43 +497,59 @@ to `full_load`, and the 1,024 prototype taps take 0.8 ms of SPI in both.
 
    * - run
      - simulated
-     - wall time, sign-off build
+     - wall time, `make bench-local`, two passes
    * - `full_load`
      - 7.6 ms
-     - 5.1 s
+     - 5.1 s, 8.1 s
    * - `detect`
      - 39.9 ms
-     - 25.9 s
+     - 25.8 s, 26.2 s
    * - `spi`
      - 1.4 ms
-     - 1.0 s
+     - 1.0 s, 1.3 s
    * - `resets`
      - 6.8 ms
-     - 4.7 s
+     - 6.6 s, 6.7 s
    * - `bist`
      - 1.8 ms
-     - 1.3 s
+     - 2.1 s, 1.7 s
    * - `bist_nohost`
      - 0.4 ms
-     - 0.5 s
+     - 0.5 s, 0.4 s
    * - `disable`
      - 1.0 ms
-     - 0.6 s
+     - 1.0 s, 0.9 s
+   * - `bist_stop`
+     - 3.2 ms
+     - 3.7 s, 3.6 s
+   * - all eight
+     - 62.2 ms
+     - 45.8 s, 48.8 s
 
-The wall times are those of the bench check in sign-off run `verif2_1`,
-which puts the seven runs, 59.0 ms simulated, at 38.2 s together. Run
-`verif2_2` measured 47.8 s for the same runs with other jobs on the
-machine, so the bench keeps within 40 s only on a quiet machine. Before the
-guard session the same runs took 32.3 s (run `verif_2`). `bist` is 0.3 ms
-shorter than in `verif_2`, because it now waits for the three words that
-the FIFO can show after a hop of two contexts, where it waited in vain for
-four. `bist_stop`, not a sign-off run, simulates 2.2 ms.
+The two passes ran one after the other with other jobs on the machine (load
+average 3 to 5), and the same run varies by up to 60% between them. The
+eight runs are over the budget of 40 s on this machine. Other passes of
+the same bench gave 43.0 s, 46.7 s and 42.5 s, and the bench before the reset
+gating gave 40.8 s in one pass, with the same simulated times. The bench
+check of sign-off runs `verif3_1` (bench before the reset gating) and
+`verif3_3` both report 52 s for the eight runs. In `verif2_1` the seven
+runs without `bist_stop` took 38.2 s.
+
+A stopped `host_clk` no longer wakes every 20 ns to find itself still
+stopped. It sleeps until it is switched on and then rejoins its grid of
+edges, so every run shows the same edges and checks at the same times as
+before. Run side by side with the bench before this change, `detect` took
+22.9 s and 21.3 s against 28.6 s and 23.8 s, and `spi` 0.60 s against
+0.64 s at best of five.
 
 Mutation results
 ----------------
 
-Sign-off run `verif2_1` with the default draw, the same figures and
-survivors as run `verif_2`:
+Sign-off run `verif3_3` with the default draw and the bench of this
+revision gives the same figures and survivors as run `verif3_1` (bench
+before the reset gating) and run `verif2_1`. Every mutant is caught by the
+same run in both, except one that `full_load` now catches before `detect`
+does.
 
 .. list-table::
    :header-rows: 1
@@ -511,35 +564,66 @@ survivors as run `verif_2`:
      - 16 of 20
      - 14
 
-Against run `verif_1` the bench now catches the host-clock watchdog
-toggle stuck at 0 (`bist`: BIST must wait for a running host that holds a
-byte) and the resume count of the FIFO read side stuck at its end value
-(`bist`). Six mutants over all modules survive. Five of them change no
-output under any input, so no test can catch them:
+Six mutants over all modules survive. We looked for a test from the
+specification for each, and found none that a run at the pins can hold:
 
-- `jrx_dmd.sv:362`, bit 2 of `tau_up` stuck at 1 in the compare with 32,767.
-  A value of at most 32,767 with bit 2 set is still at most 32,767, and a
-  negative one stays negative, so the compare never changes.
-- `jrx_dmd.sv:271`, `acc_live` without reset. Every other accumulator flop
-  is reset, so a held `acc_live` after reset adds a product of zero to an
-  energy of zero.
-- `jrx_ofifo.sv:191`, `qb_req` without reset. A held request reads port B
-  of Q during the host reset and before the BIST enable, and the read
-  register is loaded again by the next real fetch before any byte is shown.
-  `bist` drives exactly this case (`host_rst_n` in the fetch cycle, then
-  BIST) and nothing changes at the pins.
-- `jrx_sram_512x32.sv:38`, read enable of F0 held high during writes. The
-  macro then writes through to its output, but the read register beside it
-  loads only in the cycle after a read.
-- `jrx_clkgate.sv:9`, test enable of B0's clock gate stuck at 0. It shows
-  only with `scan_en` high, and a B0 clock edge without `A_MEN` changes
-  nothing.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
 
-The sixth, `jrx_corr_lane.sv:212`, a capture bit of lane 1 stuck at 1,
-changes lane 1's score only in half-chips 42 and above of a 32-chip
-preamble (see the threshold plan). A detection with that preamble needs 64
-valid frames, 72 hops or 45 ms of simulation at the smallest divider. With
-it the bench would reach 25 of 30, still one short of 26.
+   * - mutant
+     - why no test at the pins catches it
+   * - `jrx_dmd.sv:369`, bit 2 of `tau_up` stuck at 1 in the compare with
+       32,767
+     - A value of at most 32,767 with bit 2 set is still at most 32,767, and
+       a negative one stays negative, so the compare never changes.
+   * - `jrx_dmd.sv:278`, `acc_live` without reset
+     - Every other flop of the accumulator is reset, so a stale `acc_live`
+       after reset adds a product of zero to an energy of zero.
+   * - `jrx_ofifo.sv:194`, `qb_req` without reset
+     - A request held into the host reset reads port B of Q, and the read
+       register is loaded again by the next real fetch before a byte is
+       shown. `host_data` loads only when a byte is shown.
+   * - `jrx_sram_512x32.sv:38`, read enable of F0 high in write cycles
+     - The macro then writes through to its output, but the read register
+       beside it loads only in the cycle after a read.
+   * - `jrx_clkgate.sv:9`, test enable of B0's macro clock gate stuck at 0
+     - It shows only with `scan_en` high, and a clock edge with `A_MEN` low
+       changes nothing in the macro. The RTL has no scan chains
+       (`scan_out` is tied to 0), so shift mode shows nothing at the pins.
+   * - `jrx_corr_lane.sv:212`, capture bit 5 of byte 3 of lane 1 stuck at 1
+     - Byte 3 has the frame weight of the newer frame, which is 0 for lane
+       1 below half-chip 42 (threshold plan), so only a 32-chip preamble
+       reaches it. Its detection needs 64 valid frames, 72 hops or 45 ms at
+       the smallest divider, about 30 s on top of a bench that is already
+       at its budget.
+
+The first five change no output at all. To show this for the stimulus that
+we have, each survivor of run `verif3_1` was simulated beside an unmutated
+copy of the chip on the same pins, in a harness built outside the
+repository from the check's own mutated netlist. Through all eight runs,
+and through 40 us of shift mode (`test_mode` and `scan_en` high, `scan_clk`
+at 25 MHz, random `scan_in`) added to `spi`, no output pin of any of the
+six differed for more than 0.2 ns after the power-on reset. Mutant 0 of the
+same draw, which `spi` catches, differed on `spi_miso` in both.
+
+The ideas we checked and left out:
+
+- A port B read of Q in the host reset is a memory enabled without an
+  access, which the specification forbids, but only the wrapper's own
+  assertion can see it, and the check reads the RTL without assertions.
+- The specification gives no rule for the read enable in a write cycle.
+  A rule would again be seen only by an assertion in the wrapper.
+- A short run in shift mode toggles `scan_clk`, but the gated clocks and
+  the macros are not visible at the pins.
+- `host_data` changes only when a byte is shown, but the interface
+  document does not say that it holds while `host_valid` is low, and none
+  of the six reaches `host_data`.
+
+The check leaves four of the survivors in classes that it can set aside by
+rule (reads that no output uses, a clock gate's test pin) or prove
+equivalent, but its analysis does not finish on this design. In run
+`verif3_3` it set aside only control mutant 104.
 
 In control logic four mutants survive, above the bar: `done` of the BIST
 controller and `read_pending` of F1 without reset, the load condition of

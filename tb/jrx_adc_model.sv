@@ -5,6 +5,7 @@ module jrx_adc_model #(
   parameter int HYDROPHONE = 0,
   parameter int DEPTH = 32768
 ) (
+  input  logic reset_done,         // chip reset applied and released
   input  logic adc_bclk,
   input  logic adc_fsync,
   output logic adc_sdata
@@ -28,6 +29,7 @@ module jrx_adc_model #(
   realtime clock_period = 8.477ns;
   int edges = 0;
   bit stopping = 1'b0;             // receive disable under way
+  bit checking;
   int errors = 0;
   int frames_sent = 0;
 
@@ -68,16 +70,18 @@ module jrx_adc_model #(
     return noise_state[29];
   endfunction
 
+  assign checking = reset_done && !stopping;
+
   // SLOT TRACKING
   always @(negedge adc_bclk) begin
-    if (adc_fsync != (slot == 0) && !stopping) begin
+    if (adc_fsync != (slot == 0) && checking) begin
       $display("BENCH FAIL: adc%0d frame sync %0d in slot %0d", HYDROPHONE, adc_fsync, slot);
       errors++;
     end
     if (adc_fsync)
       slot = 0;
     bclk_high = $realtime - last_rise;
-    if (expected_div > 0 && edges >= 1 && !stopping && !near(bclk_high, (expected_div / 2) * clock_period)) begin
+    if (expected_div > 0 && edges >= 1 && checking && !near(bclk_high, (expected_div / 2) * clock_period)) begin
       $display("BENCH FAIL: adc%0d bclk high for %0.3f ns at divider %0d", HYDROPHONE, bclk_high / 1.0ns, expected_div);
       errors++;
     end
@@ -87,7 +91,7 @@ module jrx_adc_model #(
   always @(posedge adc_bclk) begin
     bit value;
     bclk_period = $realtime - last_rise;
-    if (expected_div > 0 && edges >= 1 && !stopping && !near(bclk_period, expected_div * clock_period)) begin
+    if (expected_div > 0 && edges >= 1 && checking && !near(bclk_period, expected_div * clock_period)) begin
       $display("BENCH FAIL: adc%0d bclk period %0.3f ns at divider %0d", HYDROPHONE, bclk_period / 1.0ns, expected_div);
       errors++;
     end

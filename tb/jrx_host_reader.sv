@@ -2,6 +2,7 @@
 
 // Host side of the record port, with programmable back-pressure.
 module jrx_host_reader (
+  input  logic       reset_done,     // chip reset applied and released
   input  logic       host_clk,
   input  logic [7:0] host_data,
   input  logic       host_valid,
@@ -48,13 +49,15 @@ module jrx_host_reader (
     endcase
   endfunction
 
+  // The reset asserts at once, so host_valid is judged from the first reset on,
+  // and everything else only once that reset is released.
   always @(posedge host_clk) begin
     if (in_reset) begin
       if (host_valid) begin
         $display("BENCH FAIL: host_valid high with the read side in reset");
         errors++;
       end
-    end else begin
+    end else if (reset_done) begin
       if (waiting) begin
         if (!host_valid) begin
           $display("BENCH FAIL: host_valid fell before its byte moved");

@@ -64,6 +64,20 @@ module jrx_tb;
   wire        host_valid;
   wire        host_ready;
 
+  // RESET TRACKING
+  // Outputs are judged only once rst_n has been held low for its minimum and
+  // released. Gate simulation starts every flop at random, so before that the
+  // outputs toggle freely.
+  bit      reset_done = 1'b0;
+  realtime reset_fall = 0.0;
+
+  always @(negedge rst_n)
+    reset_fall = $realtime;
+
+  always @(posedge rst_n)
+    if ($realtime - reset_fall >= 100.0ns)
+      reset_done = 1'b1;
+
   // DESIGN AND MODELS
   jrx_chip dut (
     .clk        (clk),
@@ -88,14 +102,19 @@ module jrx_tb;
     .scan_out   (scan_out)
   );
 
-  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[0]));
-  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[1]));
-  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[2]));
-  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[3]));
+  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                          .adc_sdata(adc_sdata[0]));
+  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                          .adc_sdata(adc_sdata[1]));
+  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                          .adc_sdata(adc_sdata[2]));
+  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                          .adc_sdata(adc_sdata[3]));
 
   jrx_spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
-  jrx_host_reader host (.host_clk(host_clk), .host_data(host_data), .host_valid(host_valid), .host_ready(host_ready));
+  jrx_host_reader host (.reset_done(reset_done), .host_clk(host_clk), .host_data(host_data), .host_valid(host_valid),
+                        .host_ready(host_ready));
 
   // CLOCKS
   realtime period = 8.477ns;
@@ -117,12 +136,26 @@ module jrx_tb;
   end
 
   // host_clk stops low when switched off
+  // A stopped clock sleeps until it is switched on and then rejoins its grid
+  // of edges at 3.1 ns + k * 20 ns, so that the long runs with the host away
+  // do not wake the simulator every 20 ns for nothing.
   initial begin
+    longint half_ps;
+    longint phase_ps;
+    half_ps = longint'(host_period / 2 / 1ps);
     #3.1ns;
     forever begin
       #(host_period / 2);
-      if (host_clock_on || host_clk)
+      if (host_clock_on || host_clk) begin
         host_clk = ~host_clk;
+      end else begin
+        wait (host_clock_on);
+        phase_ps = longint'(($realtime - 3.1ns) / 1ps) % half_ps;
+        if (phase_ps != 0)
+          #((half_ps - phase_ps) * 1ps);
+        if (host_clock_on)
+          host_clk = 1'b1;
+      end
     end
   end
 
@@ -178,23 +211,36 @@ module jrx_tb;
   endtask
 
   // DETECTION STROBE
+  // A pulse counts only if it rose after the reset has acted, and one that a
+  // later reset cuts short is not judged.
   realtime strobe_rise [$];
   int strobe_errors = 0;
   realtime strobe_last_rise = 0.0;
+  bit strobe_judged = 1'b0;
 
   always @(posedge det_strobe) begin
-    strobe_last_rise = $realtime;
-    strobe_rise.push_back($realtime);
+    strobe_judged = reset_done && rst_n;
+    if (strobe_judged) begin
+      strobe_last_rise = $realtime;
+      strobe_rise.push_back($realtime);
+    end
   end
 
   always @(negedge det_strobe) begin
     int width;
     width = int'(($realtime - strobe_last_rise) / period);
-    if (rst_n && width != 16) begin
+    if (strobe_judged && rst_n && width != 16) begin
       $display("BENCH FAIL: det_strobe high for %0d cycles", width);
       strobe_errors++;
     end
+    strobe_judged = 1'b0;
   end
+
+  always @(posedge rst_n)
+    if ($realtime - reset_fall >= 100.0ns && det_strobe) begin
+      $display("BENCH FAIL: det_strobe high at the release of rst_n (at %0.1f us)", $realtime / 1.0us);
+      strobe_errors++;
+    end
 
   // BASIC SEQUENCES
   task automatic wait_cycles(input int count);
