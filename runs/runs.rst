@@ -159,6 +159,26 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 19 antenna nets, kit DRC pass
      - not read
      - not read
+   * - tree_04
+     - 6f3bf19 RTL names, tree of cf61246 without the shift hold pass
+     - global route and repair
+     - -1.930 global route
+     - -34.6 global route
+     - -0.309 slow, -0.196 fast
+     - 0
+     - not routed
+     - not read
+     - not read
+   * - tree_05
+     - cf61246
+     - global route and repair, antenna rounds tried on the route_03 database
+     - -1.773 global route
+     - -45.4 global route
+     - -0.888 slow, -0.964 fast
+     - 0
+     - antenna nets 19, then 1, then 0 after two rounds (route_03 database)
+     - not read
+     - not read
 
 Records of the runs that decided something are in this folder, one file
 each.
