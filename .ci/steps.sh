@@ -21,6 +21,7 @@ step() {
 
 step model make model-test
 step function make mutants
+step reset-probe make bench-reset-probe
 step place make place
 step scan make scan
 step early make early

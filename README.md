@@ -98,7 +98,8 @@ under `$FLOW_HOME` (its bond-pad view and pad Liberty).
     bash .ci/run
 
 It runs, and counts in its last line: the model tests, `signoff run
-signoff/jrx_chip.toml --only lock,design,bench,mutants`, the flow through
+signoff/jrx_chip.toml --only lock,design,bench,mutants`, the bench's reset
+probe, the flow through
 placement and scan stitching, `signoff run --early` on the scan database,
 the floorplan check and the chain check, each also on a deliberately broken
 copy.
@@ -109,6 +110,7 @@ copy.
 |---|---|
 | `make model-test` | reference model tests |
 | `make bench-local` | builds the bench with faster C++ optimization and runs every run |
+| `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
 | `make eco` | hold and antenna ECO on the routed database (fails on this database, see runs/eco_01.rst) |
