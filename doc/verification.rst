@@ -623,7 +623,13 @@ The ideas we checked and left out:
 The check leaves four of the survivors in classes that it can set aside by
 rule (reads that no output uses, a clock gate's test pin) or prove
 equivalent, but its analysis does not finish on this design. In run
-`verif3_3` it set aside only control mutant 104.
+`verif3_3` it set aside only control mutant 104. Run `verif3_5` repeated
+the check from a copy of the configuration with `patience = 16` instead of
+4, which multiplies every time-out of the sign-off command. It took 45
+minutes against 15 and gave the same verdicts, so no survivor was proved or
+set aside with four times the time either. The mutation bar therefore
+stays open as an item of the command (`signoff/pending`), with the sixth
+survivor as a test that does not fit the time budget.
 
 In control logic four mutants survive, above the bar: `done` of the BIST
 controller and `read_pending` of F1 without reset, the load condition of
