@@ -120,14 +120,12 @@ if {$functional} {
   set_false_path -hold -to [get_ports {scan_out[*]}]
 
   # Functional ports are idle during shift but still reach flops on scan_clk, so they are bounded
-  # to half the scan period. The functional inputs carry the delay cells of their own hold at the
-  # host and SPI clock latency, which fill most of the 8 ns that the scan ports get.
-  set idle_bound 20.0
+  # like the scan ports.
   set functional_inputs [get_ports {host_ready spi_mosi spi_cs_n}]
   set functional_outputs [get_ports {host_data[*] host_valid spi_miso det_strobe adc_bclk adc_fsync}]
-  set_max_delay $idle_bound -ignore_clock_latency -from $functional_inputs
+  set_max_delay $max_delay -ignore_clock_latency -from $functional_inputs
   set_false_path -hold -from $functional_inputs
-  set_max_delay $idle_bound -ignore_clock_latency -to $functional_outputs
+  set_max_delay $max_delay -ignore_clock_latency -to $functional_outputs
   set_false_path -hold -to $functional_outputs
 }
 
