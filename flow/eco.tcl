@@ -1,32 +1,45 @@
 source $::env(FLOW_DIR)/platform.tcl
+source $::env(FLOW_DIR)/shift_hold.tcl
 
 # SETTINGS
 set top            $::env(TOP)
 set out            $::env(STAGE_DIR)
+set step           $::env(ECO_STEP)
 set rcx_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set hold_margin    0.03
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 30
-set antenna_rounds 3
+set antenna_rounds 3               ;# repair iterations on the global route
 set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set cell_padding   1
+# The platform's extraction rules are nominal. The slow and fast corners scale the capacitance by
+# 1.12 and 0.88, as the hand-off views and sign-off do.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 read_db $::env(INPUT_DB)
+
+# EXTRACTION
+# Extraction runs in a session of its own: after extract_parasitics in the same session, the
+# detailed router reads the jogs at the macro pins as diagonal wires and stops (DRT-1010, eco_01).
+if {$step eq "extract"} {
+  if {[llength $corners] != 1} {
+    error "extraction loads one corner, not $corners"
+  }
+  set corner [lindex $corners 0]
+  define_process_corner -ext_model_index 0 rcx
+  extract_parasitics -ext_model_file $rcx_rules
+  adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
+  write_spef $out/before.$corner.spef
+  exit
+}
+
 set_wire_model
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use
 set block [ord::get_db_block]
-
-# Extracted parasitics of the routed nets, read into both corners.
-proc extract {spef} {
-  global rcx_rules corners
-  define_process_corner -ext_model_index 0 rcx
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+foreach corner $corners {
+  read_spef -corner $corner $out/before.$corner.spef
 }
 
 proc slack_line {label} {
@@ -50,7 +63,6 @@ proc antenna_count {} {
   return $count
 }
 
-extract $out/before.spef
 set summary_lines [list [slack_line "extracted, before the ECO:"]]
 report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_before.rpt
@@ -69,12 +81,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-# Setup repair on the extracted design stops this build of the resizer with a segmentation fault
-# (after RSZ-0075, also with buffering and cloning skipped), so the ECO repairs hold alone and
-# setup is left to the stages before routing.
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+repair_shift_hold $hold_margin
 foreach inst [$block getInsts] {
   if {[dict exists $state_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -114,18 +124,30 @@ global_route -end_incremental
 lappend summary_lines "timing eco: $changed_cells cells added, moved or resized, [dict size $touched_nets] nets routed again"
 
 # ANTENNAS
-# Diodes go beside the gates of each net over the ratio, and the changed nets are routed again.
-set antenna_before [antenna_count]
-detailed_route -output_drc $out/drc_eco.rpt -verbose 0
-for {set round 0} {$round < $antenna_rounds} {incr round} {
-  if {[antenna_count] == 0} {
-    break
-  }
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
-  detailed_route -output_drc $out/drc_eco.rpt -verbose 0
+# Diodes go in on the global route, before the one detailed route of the ECO: a second detailed
+# route on this database stopped on broken connections at the macro pins (DRT-0206, eco_02). The
+# nets that take a diode lose their wires as well.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
 }
+repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+detailed_placement
+
+# ROUTE
+detailed_route -output_drc $out/drc_eco.rpt -verbose 0
 set antenna_after [antenna_count]
-lappend summary_lines "antenna nets: $antenna_before before the ECO, $antenna_after after $round rounds"
+lappend summary_lines "antenna nets after the ECO route: $antenna_after"
 
 # FILL
 filler_placement $fillers
@@ -133,8 +155,12 @@ check_placement
 
 # Cells added by repair, diodes and fill take their supply pins here.
 global_connect
+write_db $out/$top.odb
+write_def $out/$top.def
 
 # REPORTS
+# The ECO database is written first, since extraction in this session leaves wires that the
+# router cannot read again.
 set drc_count 0
 if {[file exists $out/drc_eco.rpt]} {
   set report [open $out/drc_eco.rpt]
@@ -142,8 +168,15 @@ if {[file exists $out/drc_eco.rpt]} {
   close $report
 }
 lappend summary_lines "route drc: $drc_count"
-extract $out/$top.spef
-lappend summary_lines [slack_line "extracted, after the ECO:"]
+# Both corners read the nominal extraction here, so these figures are estimates; sign-off
+# extracts each corner on its own.
+define_process_corner -ext_model_index 0 rcx
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/after.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/after.spef
+}
+lappend summary_lines [slack_line "nominal extraction, after the ECO:"]
 report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
@@ -151,6 +184,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/elec
 set summary [open $out/summary.txt w]
 puts $summary [join $summary_lines \n]
 close $summary
-
-write_db $out/$top.odb
-write_def $out/$top.def

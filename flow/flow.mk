@@ -117,10 +117,15 @@ $(ROUTE_DB): $(BUILD)/route/inputs.md5
 
 # ECO ON THE ROUTED DATABASE: TIMING ON EXTRACTED PARASITICS, ANTENNAS, FILL
 $(BUILD)/eco/inputs.md5: $(ROUTE_DB) FORCE
-	@$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl)
+	@$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
+# Each corner is extracted in a session of its own before the repair session reads them.
 $(ECO_DB): $(BUILD)/eco/inputs.md5
-	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) \
+	for corner in $(LATE_CORNERS); do \
+	  $(FLOW_ENV) CORNERS=$$corner STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) ECO_STEP=extract \
+	    $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
+	done
+	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) ECO_STEP=repair \
 	  $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 
 # CHECKS
