@@ -179,6 +179,16 @@ Metal5. Area is standard-cell area without the macros.
      - antenna nets 19, then 1, then 0 after two rounds (route_03 database)
      - not read
      - not read
+   * - route_04
+     - cf61246, clean checkout, make signoff
+     - GDS and full sign-off in every mode
+     - -1.670 sign-off
+     - -43.45 sign-off
+     - -0.168 slow, -0.234 fast, -0.695 shift, -0.956 bist (sign-off)
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass
+     - 1,014,852
+     - 64,377
 
 Records of the runs that decided something are in this folder, one file
 each.
