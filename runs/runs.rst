@@ -226,3 +226,19 @@ Function runs:
      - fbe653d
      - lock, design, bench
      - eight runs pass (bist_stop added), under 40 s
+   * - verif3_3
+     - 47e5166 bench
+     - lock, design, bench, mutants
+     - 24 of 30 caught over all modules, control 16 of 20; the six survivors change no output pin beside an unmutated chip
+   * - verif3_4
+     - 47e5166 bench, route_03 netlists
+     - lock, design, bench, gatesim
+     - 64 of 64 gate runs pass
+   * - verif3_5
+     - 47e5166 bench, copy of the configuration with patience 16
+     - lock, design, bench, mutants
+     - same verdicts as verif3_3; bench 48 s with the machine loaded
+   * - gates_04
+     - a1ac1fa bench, route_04 netlists
+     - lock, design, bench, gatesim
+     - 16 of 16 items pass (every run from three random starts and all ones, both netlists)

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_02](runs/route_02.png)
+![routed chip with pad ring, run route_04](runs/route_04.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,46 +19,53 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Two full passes reached a routed, filled GDS
-with a seal ring and a full sign-off verdict in every mode (`func`, `shift`,
-`bist`): route_02 (RTL 497bfa0) and route_03 (RTL fbe653d, the frozen RTL).
-route_03's verdict is SIGNOFF FAIL, and its one failed check is a pending
-row for the sdc check that nothing failed under any more (removed since).
-LVS, DRC (the kit deck with density), the power grid, static IR,
-equivalence, coverage, the constraints and the bench pass there; timing,
-part of gate simulation, antennas, clock slew, electrical limits, crossings
-at three unnamed synchronizer stages and the mutation bar are open, and so
-are the power ratios of the project's own script. Every miss stands in
-`signoff/pending` with its figure. RTL is frozen
-at commit fbe653d: later RTL changes carry their reason from a report, a
-review or a failing test in the commit message. Figures name the run that
-gave them; `runs/runs.rst` lists every run, and `runs/route_03.rst` compares
-the two passes.
+The design is not signed off. Run route_04 is one `make signoff` from a
+clean checkout of commit cf61246: it reached a routed, filled GDS with a
+seal ring, the hand-off views, a full sign-off verdict in every mode
+(`func`, `shift`, `bist`) and the project's own checks, with no step by
+hand. Its verdict is SIGNOFF FAIL with 19 checks passed. LVS, DRC (the kit
+deck with density), the power grid, static IR, equivalence, coverage, the
+constraints and the bench pass; antennas and crossings are clean and failed
+only on their pending rows, which are removed since; the sdc check failed on
+a shift bound of 20 ns against the limit of 8 ns, set back since. Open:
+timing (setup -1.670 ns, hold -0.234 ns in func, -0.695 ns in shift, -0.956
+ns in bist), clock slew, electrical limits, the mutation bar, and the
+project's own utilization and power checks. Gate simulation in route_04 ran
+with the bench before its reset gating; with the bench of 47e5166 the
+synthesized and final netlists of route_04 pass every run from every start
+(run gates_04, 16 of 16 items), memory BIST on the final netlist included.
+The routing check names the
+chip's own pins on TopMetal2, which stays a tool item. RTL is frozen at
+commit fbe653d: later RTL changes carry their reason from a report, a review
+or a failing test in the commit message (none since). Every miss stands in
+`signoff/pending` with its figure; figures name the run that gave them, and
+`runs/runs.rst` lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_03 |
-| bench runs pass on RTL | all, under 40 s | 8 of 8, under 40 s | func_2 |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open | route_03 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | verif2_1 |
-| coverage, lines and branches | 90% | 99.8% and 98.9% | verif2_2 |
-| gate simulation, synthesized and final netlists | every run passes | 5 of 16 items, open | route_03 |
-| setup, slow corner, extracted | 0 ns or better | -2.628 ns, 133 endpoints, open | route_03 |
-| hold, func, slow and fast | 0 ns or better | -2.525 and -1.685 ns, open (-0.629 and -0.426 in route_02) | route_03 |
-| hold, shift | 0 ns or better | -2.825 ns at slow, open | route_03 |
-| recovery and removal | 0 ns or better | -0.466 ns on 2 endpoints, removal -0.845 ns at fast, open | route_03 |
-| detailed-route violations | 0 | 0 | route_03 |
-| DRC (kit deck with density), LVS | clean | pass, pass | route_03 |
-| antenna | no net over the ratio | 19 nets, open | route_03 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass; own maps 0.442% VDD, 0.385% VSS | route_03 |
-| standard-cell power, receive disabled | 15% of full load | 43.0%, open | route_03 |
-| standard-cell power, one hydrophone live | 50% of full load | 96.5%, open | route_03 |
-| flops behind clock gates | at least 90% | 99.14%, root gate ahead of every unit | route_03 |
-| always-clocked flops | at most 64 | 49 | route_03 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 (1,417, 1,416, 1,416, 1,416 flops) | route_03 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_03 |
-| core utilization | 53% | 59.2% routed; a die of 2,810 um gives 53% (route_02 area) | route_03 |
-| placed cells | about 32,000 | 64,592 routed (route_02), open | route_02 |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_04 |
+| bench runs pass on RTL | all, under 40 s | 8 of 8; 48 s with the machine loaded (40 s budget missed), under 40 s in func_2 | verif3_5 |
+| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin | verif3_3, verif3_5 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_04 |
+| coverage, lines and branches | 90% | 99.95% and 99.06% | route_04 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items (route_04 netlists, bench of 47e5166) | gates_04 |
+| setup, slow corner, extracted | 0 ns or better | -1.670 ns, 97 endpoints, open (-2.628 in route_03) | route_04 |
+| hold, func, slow and fast | 0 ns or better | -0.168 and -0.234 ns, open (-2.525 and -1.685 in route_03) | route_04 |
+| hold, shift and bist | 0 ns or better | -0.695 ns shift, -0.956 ns bist, open (-2.825 shift in route_03) | route_04 |
+| recovery and removal | 0 ns or better | recovery -0.167 ns on 18 endpoints, open; removal pass | route_04 |
+| detailed-route violations | 0 | 0 | route_04 |
+| DRC (kit deck with density), LVS | clean | pass, pass (26 of 26) | route_04 |
+| antenna | no net over the ratio | 0 nets | route_04 |
+| clock-domain crossings | every crossing listed | pass | route_04 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.746%; own maps 0.487% VDD, 0.413% VSS | route_04 |
+| standard-cell power, receive disabled | 15% of full load | 44.0%, open | route_04 |
+| standard-cell power, one hydrophone live | 50% of full load | 97.2%, open | route_04 |
+| flops behind clock gates | at least 90% | 99.14%, root gate ahead of every unit | route_04 |
+| always-clocked flops | at most 64 | 49 | route_04 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 (1,417, 1,416, 1,416, 1,416 flops) | route_04 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_04 |
+| core utilization | 53% | 58.9% routed, open; a die of 2,810 um gives 53% (route_02 area) | route_04 |
+| placed cells | about 32,000 | 64,377 routed, open | route_04 |
 
 Known weaknesses, also listed in `signoff/pending`:
 
@@ -67,22 +74,21 @@ Known weaknesses, also listed in `signoff/pending`:
   registers), and the memory wrappers' clock branches with their delay
   cells toggle with the trunk. The datapath runs about 20,000 of 368,640
   cycles a hop, so these dominate every workload.
-- Timing after routing: the coefficient and F1 read registers reach the
-  polyphase lanes and the FFT multiplier over long wires, the memories'
-  input hold needs a lead per data source, and the flow never repairs hold
-  with the shift constraints. Setup repair on the extracted design crashes
-  the resizer, and the detailed router cannot read back its own jogs to the
-  macro pins, so the ECO stage does not run (runs/eco_01.rst).
-- One clock net of the route_03 tree drives the leaf buffers of the
-  register file and of correlator lane 0 at once (gates with equal enables
-  merged by flat synthesis), so those registers see a 1.4 ns clock slew and
-  a late clock; this accounts for most of the hold misses there.
+- Timing after routing: the read-data mux of the register file (debug
+  reads of every memory into `resp_rdata`, and the memory write data
+  `b0_cfg_wdata`) crosses the core, the FFT split operands come from the
+  power unit, and the unit trees are up to 1.7 ns apart at the fast corner,
+  which leaves hold misses on scan links between units. The ECO stage
+  repairs hold on the routed database but its router stops in the antenna
+  round, so it is not in the chain (runs/eco_02.rst).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
   at -0.5% the last data chip is decided wrong (expected failures in
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
+- The eight bench runs take 42 to 49 s together on this machine when it is
+  loaded, over the budget of 40 s.
 
 ## Tools
 
@@ -113,7 +119,7 @@ copy.
 | `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
-| `make eco` | hold and antenna ECO on the routed database (fails on this database, see runs/eco_01.rst) |
+| `make eco` | hold and antenna ECO on the routed database, outside the chain (its router stops, see runs/eco_02.rst) |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
 | `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
