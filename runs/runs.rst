@@ -179,6 +179,16 @@ Metal5. Area is standard-cell area without the macros.
      - antenna nets 19, then 1, then 0 after two rounds (route_03 database)
      - not read
      - not read
+   * - tree_06
+     - cf61246 with unit trees balanced (not committed)
+     - global route repair, stopped in the incremental route after 100 minutes
+     - -0.694 global route, before repair
+     - not read
+     - -1.113 before repair, -1.466 shift after repair
+     - not read
+     - not routed
+     - not read
+     - not read
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode
