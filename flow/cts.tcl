@@ -98,17 +98,36 @@ report_unit_latency $out/unit_latency_tree.rpt
 # SRAM CLOCK BRANCHES
 # The memory wrappers hang on the core clock ahead of the root gates, so their branches come out
 # about 2 ns earlier than the unit trees that drive and read the macros. Delay cells in front of each
-# wrapper's gates move the read registers to a little before the mean arrival of the registers they
-# feed, since those paths are short, and the macro clock to its address registers' mean arrival less
-# the lead that covers the macro's input hold.
+# wrapper's gates move the read registers to a little before the latest of the registers they feed,
+# and the macro clock to its address registers' mean arrival less the lead that covers the macro's
+# input hold. The read registers feed both the datapath behind leaf gates and the register file
+# near the root, up to 2 ns apart; timed to their mean, the datapath side took hold cells that the
+# register file's read path then had to cross (route_04).
 set sram_lead   0.8               ;# ns, macro clock ahead of its address registers
-set read_lead   0.3               ;# ns, read registers ahead of the registers they feed
+set read_lead   0.3               ;# ns, read registers ahead of the latest register they feed
 set skew_window 0.12              ;# ns, stop when this close to the target
 set delay_steps {{0.65 sg13g2_dlygate4sd3_1} {0.3 sg13g2_dlygate4sd1_1} {0.12 sg13g2_buf_2}}
 set delay_count 0
 
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
+}
+
+proc latest_clock_arrival {cells} {
+  set latest {}
+  foreach cell $cells {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      set arrival [pin_arrival $clock_pin]
+      if {$latest eq {} || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+  }
+  if {$latest eq {}} {
+    error "no register clock pins among [llength $cells] cells"
+  }
+  return $latest
 }
 
 proc mean_clock_arrival {cells} {
@@ -166,7 +185,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
   puts "branch $tag: [clock format [clock seconds] -format %T]"
   set read_registers [get_fanout -from [get_pins $macro_name/A_DOUT*] -endpoints_only -only_cells]
   set consumers [get_fanout -from [get_pins -of_objects $read_registers -filter "direction == output"] -endpoints_only -only_cells]
-  set read_target [expr {[mean_clock_arrival $consumers] - $read_lead}]
+  set read_target [expr {[latest_clock_arrival $consumers] - $read_lead}]
   set read_before [mean_clock_arrival $read_registers]
   set shortfall [delay_branch $read_gate_pin [list mean_clock_arrival $read_registers] $read_target ${tag}_read]
   puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper read $read_before $read_target [expr {$read_target - $shortfall}]]

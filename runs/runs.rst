@@ -189,6 +189,16 @@ Metal5. Area is standard-cell area without the macros.
      - not routed
      - not read
      - not read
+   * - tree_07
+     - 173fce1 scan database of route_04, read registers to the latest consumer
+     - clock tree and branch delays, before repair
+     - -0.823 placement parasitics, before repair (same as route_04's tree)
+     - -5.69
+     - -3.899 before repair (898 endpoints under the margin, against 1,249)
+     - not run
+     - not routed
+     - not read
+     - not read
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode
