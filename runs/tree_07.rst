@@ -90,7 +90,7 @@ What is left and what was not run
 
 - The worst D endpoints are the host and SPI input ports. Their minimum
   input delay is 0 ns at the pin, and the shift-balance delay cells behind
-  the host and SPI test clock muxes (1.2 ns at the fast corner) also delay
+  the host and SPI test clock muxes (0.93 ns on the host tree at the fast corner) also delay
   those trees in func, so `host_ready` into `read_state[3]` misses hold by
   3.8 ns at the slow corner before repair. A delay that only shift sees
   (after the mux on the scan side alone) would avoid that.
