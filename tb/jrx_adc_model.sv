@@ -32,6 +32,7 @@ module jrx_adc_model #(
   bit checking;
   int errors = 0;
   int frames_sent = 0;
+  event sample_sent;               // after frames_sent moves on
 
   initial adc_sdata = 1'b0;
 
@@ -88,6 +89,8 @@ module jrx_adc_model #(
   end
 
   // BIT LAUNCH
+  // The process itself waits out the round trip. An intra-assignment delay
+  // would fork a new process for every bit of every hydrophone.
   always @(posedge adc_bclk) begin
     bit value;
     bclk_period = $realtime - last_rise;
@@ -110,11 +113,13 @@ module jrx_adc_model #(
         frames_sent = frame_index + 1;
         if (frame_index % 256 == 255 && frame_index / 256 < MAX_HOPS)
           hop_last_bit[frame_index / 256] = $realtime;
+        -> sample_sent;
       end
     end else begin
       value = junk();
     end
-    adc_sdata <= #(ROUND_TRIP) value;
+    #(ROUND_TRIP);
+    adc_sdata = value;
   end
 
 endmodule

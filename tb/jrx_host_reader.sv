@@ -27,6 +27,7 @@ module jrx_host_reader (
   logic [7:0] offered;
   bit in_reset = 1'b0;
   realtime last_move = 0.0;
+  event byte_moved;
 
   initial host_ready = 1'b0;
 
@@ -51,7 +52,10 @@ module jrx_host_reader (
 
   // The reset asserts at once, so host_valid is judged from the first reset on,
   // and everything else only once that reset is released.
+  // The process waits out the ready delay itself rather than forking a
+  // delayed assignment in every host cycle.
   always @(posedge host_clk) begin
+    bit ready;
     if (in_reset) begin
       if (host_valid) begin
         $display("BENCH FAIL: host_valid high with the read side in reset");
@@ -70,6 +74,7 @@ module jrx_host_reader (
       if (host_valid && host_ready) begin
         bytes++;
         last_move = $realtime;
+        -> byte_moved;
         waiting = 1'b0;
         if (have_high) begin
           words.push_back({high_byte, host_data});
@@ -85,7 +90,9 @@ module jrx_host_reader (
         waiting = 1'b0;
       end
     end
-    host_ready <= #(READY_DELAY) next_ready();
+    ready = next_ready();
+    #(READY_DELAY);
+    host_ready = ready;
   end
 
 endmodule

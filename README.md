@@ -41,6 +41,14 @@ or a failing test in the commit message (none since). Every miss stands in
 `signoff/pending` with its figure; figures name the run that gave them, and
 `runs/runs.rst` lists every run.
 
+Most of route_04's setup miss is hold cells, not logic: the worst path
+carries about 6 ns of them, put in at the clock tree for memory read
+registers that were clocked 2 ns ahead of the datapath they feed (run
+tree_07). The tree script now times those registers to their latest
+consumer, which removed 390 of 572 D-pin hold misses before repair in
+tree_07. That script has only been run to the tree; no routed run or
+sign-off has used it yet, so the figures below are still route_04's.
+
 | target | limit | measured | run |
 |---|---|---|---|
 | hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_04 |
