@@ -190,12 +190,12 @@ Metal5. Area is standard-cell area without the macros.
      - not read
      - not read
    * - tree_07
-     - 173fce1 scan database of route_04, read registers to the latest consumer
-     - clock tree and branch delays, before repair
-     - -0.823 placement parasitics, before repair (same as route_04's tree)
-     - -5.69
-     - -3.899 before repair (898 endpoints under the margin, against 1,249)
-     - not run
+     - f7e7e35 flow on route_04's scan database, read registers to the latest consumer
+     - clock tree and global-route repair
+     - -1.686 global route (route_04 -1.773); tree +0.114
+     - -33.97 global route (route_04 -45.42)
+     - tree +0.040 slow with 1,113 hold cells (route_04 -0.009 with 1,833); global route -1.438 slow, -1.819 fast in the stage summary
+     - not read
      - not routed
      - not read
      - not read

@@ -97,6 +97,49 @@ What is left and what was not run
 - Scan links (SCD) between units whose trees differ by up to 2 ns still
   need hold cells. They sit on the link alone when the chain flop's output
   has no other load needing them.
-- The changed script has been run to the tree and read before repair
-  only. Its repair, global route and routing have not been run, so the
-  effect on route_04's setup figure is not measured.
+- Detailed routing, extraction and sign-off have not been run with the
+  changed script, so its effect on route_04's extracted setup figure is not
+  measured.
+
+Through repair and global route
+-------------------------------
+
+The same scan database then went through the committed tree and
+global-route scripts (eight threads, outside make). From the stage
+summaries, against route_04's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route_04
+     - tree_07
+   * - hold cells at the tree
+     - 1,833
+     - 1,113
+   * - branch delay cells
+     - 126
+     - 161
+   * - tree, setup / hold slow after repair (ns)
+     - +0.114 / -0.009
+     - +0.114 / +0.040
+   * - global route, setup slow before repair (ns)
+     - -0.770
+     - -0.623
+   * - global route, setup slow after repair (ns)
+     - -1.773, total -45.42
+     - -1.686, total -33.97
+   * - global route, hold slow / fast in the stage summary (ns)
+     - -0.888 / -0.964
+     - -1.438 / -1.819
+   * - hold cells added at global route (func, shift)
+     - 116
+     - 127
+
+Setup improves by less than the hold cells suggest, and the hold figure
+of the stage summary is worse, while the stage's own hold report at the
+fast corner ends at -0.027 ns (core reset into correlator lane 1). We have
+not traced that difference in this run, nor the setup paths left at
+global route. The change stays in the flow, since it removes 720 hold
+cells at the tree without a loss of setup, but the next routed run must
+show whether it pays off at sign-off.

@@ -73,6 +73,24 @@ module jrx_adc_model #(
 
   assign checking = reset_done && !stopping;
 
+  // A bit changes at the last falling edge of the core clock within the round
+  // trip when no rising edge lies between them (21.2 ns at 8.477 ns), and at
+  // 25 ns otherwise. The chip samples on rising edges only, so it sees the
+  // same bits as with 25 ns, and the bits add no time steps of their own.
+  function automatic realtime launch_delay();
+    longint period_ps;
+    longint now_ps;
+    longint latest_ps;
+    longint fall_ps;
+    period_ps = longint'(clock_period / 1ps);
+    now_ps = longint'($realtime / 1ps);
+    latest_ps = now_ps + longint'(ROUND_TRIP / 1ps);
+    fall_ps = latest_ps / period_ps * period_ps;
+    if (fall_ps > now_ps && fall_ps + period_ps / 2 > latest_ps)
+      return (fall_ps - now_ps) * 1ps;
+    return ROUND_TRIP;
+  endfunction
+
   // SLOT TRACKING
   always @(negedge adc_bclk) begin
     if (adc_fsync != (slot == 0) && checking) begin
@@ -118,7 +136,7 @@ module jrx_adc_model #(
     end else begin
       value = junk();
     end
-    #(ROUND_TRIP);
+    #(launch_delay());
     adc_sdata = value;
   end
 
