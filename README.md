@@ -45,9 +45,10 @@ Most of route_04's setup miss is hold cells, not logic: the worst path
 carries about 6 ns of them, put in at the clock tree for memory read
 registers that were clocked 2 ns ahead of the datapath they feed (run
 tree_07). The tree script now times those registers to their latest
-consumer, which removed 390 of 572 D-pin hold misses before repair in
-tree_07. That script has only been run to the tree; no routed run or
-sign-off has used it yet, so the figures below are still route_04's.
+consumer, which removed 390 of 572 D-pin hold misses before repair and
+720 of 1,833 hold cells at the tree in tree_07; at global route setup was
+-1.686 ns against route_04's -1.773 ns. No routed run or sign-off has used
+the change yet, so the figures below are still route_04's.
 
 | target | limit | measured | run |
 |---|---|---|---|
