@@ -127,7 +127,6 @@ module jrx_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       period = period_ns * 1.0ns;
     period_ps = longint'(period / 1ps);
-    host.clock_period = period;
     forever begin
       #((period_ps / 2) * 1ps);
       clk = 1'b1;
@@ -215,7 +214,6 @@ module jrx_tb;
   // A pulse counts only if it rose after the reset has acted, and one that a
   // later reset cuts short is not judged.
   realtime strobe_rise [$];
-  event strobe_seen;               // after a rise is recorded
   int strobe_errors = 0;
   realtime strobe_last_rise = 0.0;
   bit strobe_judged = 1'b0;
@@ -225,7 +223,6 @@ module jrx_tb;
     if (strobe_judged) begin
       strobe_last_rise = $realtime;
       strobe_rise.push_back($realtime);
-      -> strobe_seen;
     end
   end
 
@@ -246,12 +243,8 @@ module jrx_tb;
     end
 
   // BASIC SEQUENCES
-  // Waits go by delay or by the few named events of the models. Verilator
-  // checks every distinct wait expression at every clock edge of the run,
-  // and tasks are inlined, so each call of a task with its own wait would
-  // add another one.
   task automatic wait_cycles(input int count);
-    #(count * period);
+    repeat (count) @(posedge clk);
   endtask
 
   task automatic set_host_reset(input bit asserted);
@@ -377,8 +370,7 @@ module jrx_tb;
   endtask
 
   task automatic wait_samples(input int count);
-    while (adc0.frames_sent < count)
-      @(adc0.sample_sent);
+    wait (adc0.frames_sent >= count);
   endtask
 
   // Write CTRL with receive enabled, and start a new sample stream with it.
@@ -1232,7 +1224,7 @@ module jrx_tb;
     // demodulation
     host.mode = host.ALWAYS;
     reg_write(CTRL, 16'h0015);
-    @(strobe_seen);
+    @(posedge det_strobe);
     moved = host.bytes;
     wait_bytes(4, 20.0us, reached);
     check(reached, "records again after host_rst_n held over a hop");
@@ -1369,8 +1361,7 @@ module jrx_tb;
     wait (host_valid);
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    while (host.bytes < moved + 2)
-      @(host.byte_moved);
+    wait (host.bytes == moved + 2);
     @(posedge host_clk);
     #(5.0ns);
     set_host_reset(1'b1);
@@ -1477,8 +1468,7 @@ module jrx_tb;
     wait (host_valid);
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    while (host.bytes < moved + 4)
-      @(host.byte_moved);
+    wait (host.bytes == moved + 4);
     @(posedge host_clk);
     host_clock_on = 1'b0;
     check_first_record(0, "after BIST with host_clk running");
@@ -1571,8 +1561,7 @@ module jrx_tb;
         realtime last_bit;
         int count;
         last_bit = adc0.hop_last_bit[hop];
-        while (strobe_rise.size() == 0 || strobe_rise[strobe_rise.size() - 1] <= last_bit)
-          @(strobe_seen);
+        wait (strobe_rise.size() > 0 && strobe_rise[strobe_rise.size() - 1] > last_bit);
         count = int'((strobe_rise[strobe_rise.size() - 1] - last_bit) / period);
         port_cycles.push_back(count);
         #(300.0ns);
@@ -1618,7 +1607,7 @@ module jrx_tb;
     fork
       run_case_hops(1'b0, read_cycles);
       begin
-        wait_samples(host_from * 256);
+        wait (adc0.frames_sent >= host_from * 256);
         #(250.0us);
         host_clock_on = 1'b1;
         host.mode = host.RANDOM;
