@@ -53,7 +53,7 @@ the change yet, so the figures below are still route_04's.
 | target | limit | measured | run |
 |---|---|---|---|
 | hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_04 |
-| bench runs pass on RTL | all, under 40 s | 8 of 8; 48 s with the machine loaded (40 s budget missed), under 40 s in func_2 | verif3_5 |
+| bench runs pass on RTL | all, under 40 s | 8 of 8; 40.9 s on a quiet machine at 173fce1 and 48 s loaded (40 s budget missed); `detect` alone 24.7 s | verif3_5, sign-off bench check of 173fce1 |
 | mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin | verif3_3, verif3_5 |
 | mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_04 |
 | coverage, lines and branches | 90% | 99.95% and 99.06% | route_04 |
@@ -96,8 +96,10 @@ Known weaknesses, also listed in `signoff/pending`:
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
-- The eight bench runs take 42 to 49 s together on this machine when it is
-  loaded, over the budget of 40 s.
+- The eight bench runs take 40.9 s together on a quiet machine (sign-off
+  bench check at 173fce1) and 42 to 49 s when it is loaded, over the budget
+  of 40 s. `detect` takes 24.7 s of that, most of it in Verilator's
+  scheduler.
 
 ## Tools
 
