@@ -137,3 +137,28 @@ bench-local: $(OUT)/bench/jrx_tb
 	  $(OUT)/bench/jrx_tb +test=$$run +period_ns=8.477 > $(OUT)/bench/$$run.log 2>&1; \
 	  grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1 | sed "s/^/$$run: /"; \
 	done
+
+# LONG RUN OUTSIDE CI
+# A 32-chip preamble and a 144-chip packet at ADC_DIV 60, 364 hops and about
+# ten minutes. LONG_SOURCES can name a scratch copy of the RTL.
+LONG_DIR ?= $(OUT)/bench_long
+LONG_SOURCES ?= $(BENCH_SOURCES)
+LONG_BAD_WORD ?= 100
+
+.PHONY: bench-long bench-long-bad
+
+$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+	mkdir -p $(LONG_DIR)
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(LONG_SOURCES) $(BENCH_MODELS) > $(LONG_DIR)/build.log
+
+bench-long: $(LONG_DIR)/jrx_tb
+	/usr/bin/time -f "%e s wall" $(LONG_DIR)/jrx_tb +test=long_packet +period_ns=8.477 > $(LONG_DIR)/long_packet.log 2>&1 || true
+	@grep -E "^(note  long_packet:|BENCH FAIL:|[0-9]+ checks,)|s wall$$" $(LONG_DIR)/long_packet.log
+	@grep -E "^BENCH (PASS|FAIL)$$" $(LONG_DIR)/long_packet.log | tail -1 | grep -q "^BENCH PASS$$"
+
+# The same run with one expected word wrong must end with BENCH FAIL at that word.
+bench-long-bad: $(LONG_DIR)/jrx_tb
+	$(LONG_DIR)/jrx_tb +test=long_packet +period_ns=8.477 +corrupt_word=$(LONG_BAD_WORD) > $(LONG_DIR)/long_packet_bad.log 2>&1 || true
+	@grep -E "^BENCH (PASS|FAIL)$$" $(LONG_DIR)/long_packet_bad.log | tail -1 | grep -q "^BENCH FAIL$$"
+	@grep -q "first difference at word $(LONG_BAD_WORD):" $(LONG_DIR)/long_packet_bad.log
+	@echo "the long run refused the corrupted word $(LONG_BAD_WORD), as it must"

@@ -31,19 +31,20 @@ Bench components
        checks, `det_strobe` monitor, one process per run
    * - `tb/jrx_adc_model.sv`
      - ADC of one hydrophone
-     - sample MSB first in slots 1 to 16, driven 25 ns after the rising edge
-       of `adc_bclk`; noise in the ignored slots; samples from a case file,
-       then pseudo-random; checks the frame sync position, the bit-clock
-       period and its high time against `ADC_DIV`
+     - sample MSB first in slots 1 to 16, driven at most 25 ns after the
+       rising edge of `adc_bclk` (see Time budget); noise in the ignored
+       slots; samples from a case file, then pseudo-random; checks the frame
+       sync position, the bit-clock period and its high time against
+       `ADC_DIV`
    * - `tb/jrx_spi_master.sv`
      - SPI master
      - mode 0 at 20 MHz, write bursts, reads with eight turnaround bits,
        frames cut after any bit, CS hold 25 ns and gap 100 ns by default
    * - `tb/jrx_host_reader.sv`
      - host port
-     - ready always, never or at random, driven 6 ns after the rising edge;
-       checks that a byte holds until it moves and that `host_valid` is low
-       in reset
+     - ready always, never or at random, driven 2 to 6.3 ns after the
+       rising edge (see Time budget); checks that a byte holds until it
+       moves and that `host_valid` is low in reset
 
 The `det_strobe` monitor checks that every pulse is 16 core cycles long and
 that the strobe is low when `rst_n` is released. It also records the rising
@@ -166,7 +167,8 @@ and 2 then give the older frame of each pair a weight of 0, and lanes 3
 and 4 give the newer one a weight of 1, so an error in those products
 reaches a score weakly or not at all. Lane 1 reaches `phi` 1 only in
 half-chips 42 and above of a 32-chip preamble, and detection with such a
-preamble needs 64 valid frames, more than a run can afford.
+preamble needs 64 valid frames, more than a sign-off run can afford. The
+long run outside CI has one.
 
 Memory read-back
 ----------------
@@ -435,6 +437,13 @@ Test plan
        clock and frame sync low while disabled
      - review: SPI access or BIST during the last hop; busy contexts
        surviving disable; stale frames
+   * - `long_packet` (outside CI)
+     - `ADC_DIV` 60, four live hydrophones, a 32-chip preamble detected in
+       hop 72 and a packet of 144 chips to its end, 364 hops; stream,
+       strobe, counters and memories against the model (Long run outside
+       CI)
+     - 32-chip preamble and a whole packet at the real rate; lane 1's
+       newer-frame weight
 
 How to run
 ----------
@@ -461,6 +470,10 @@ folder). Cell models of the pads and of the clock mux cell must be in
      build/bench/jrx_tb +test=$run +period_ns=8.477
    done
 
+The long run is built by `make bench-long`, in `build/bench_long` unless
+`LONG_DIR` says otherwise, and `make bench-long-bad` shows it failing on a
+wrong expected word. Each takes eight to nine minutes on one core.
+
 Here `SRAM` is `$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`. To
 see the guard session fail, build the same bench in a scratch folder with
 `rtl/jrx_core.sv` and `rtl/jrx_sram_2p_512x16.sv` taken from commit b15d5fc
@@ -471,76 +484,238 @@ simulation about 2.4 times slower.
 Time budget
 -----------
 
-The simulation costs 0.65 to 0.9 s of wall time for each millisecond
+The simulation costs 0.5 to 0.9 s of wall time for each millisecond
 simulated in the sign-off tool's own build, depending on the load of the
-machine, nearly independent of the
-processing load, because most of the time goes to evaluating the design's
-clock-gate and memory triggers at every clock edge. A hop at divider 12 is
-0.625 ms, so the runs are sized by their hop counts: the first detection
-can come at hop 25 (eight hops to fill a history, then 18 valid frames for
-an 8-chip preamble), and the FIFO of 512 words fills in 32 hops at 16
-words a hop. Both happen in `detect`, which therefore holds the full FIFO,
-the live-mask change and every busy context at an arrival as well. Its
-guard session needs another 26 hops (16.6 ms), because detection starts
-25 hops after an enable. Run side by side on the same machine, `detect`
-took 14.5 s without the guard session (the build of run `verif_2`) and
-27.3 s with it (the build of run `verif2_1`). Each `host_rst_n` step of
+machine, nearly independent of the processing load, because most of the
+time goes to evaluating the design's clock-gate and memory triggers at every
+clock edge. A hop at divider 12 is 0.625 ms, so the runs are sized by their
+hop counts: the first detection can come at hop 25 (eight hops to fill a
+history, then 18 valid frames for an 8-chip preamble), and the FIFO of 512
+words fills in 32 hops at 16 words a hop. Both happen in `detect`, which
+therefore holds the full FIFO, the live-mask change and every busy context
+at an arrival as well. Its guard session needs another 26 hops (16.6 ms),
+because detection starts 25 hops after an enable. Each `host_rst_n` step of
 `resets` flushes the FIFO and needs the records of a hop of its own.
 
 The host clock is stopped where the host has nothing to read (`spi`,
-`disable`, and `detect` until hop 33 and in the guard session). The
+`disable`, `full_load` until the last sample of hop 0, and `detect` until
+hop 33 and in the guard session). A stopped `host_clk` sleeps until it is
+switched on and then rejoins its grid of edges at 3.1 ns + k * 20 ns. The
 read-back after the last hop of `detect` adds about 0.9 ms to it and 0.2 ms
 to `full_load`, and the 1,024 prototype taps take 0.8 ms of SPI in both.
+
+Bench overhead
+~~~~~~~~~~~~~~
+
+With the eight runs at 40.9 s on a quiet machine, the budget of 40 s was
+missed. A profile of `detect` (perf, our own build with the sign-off flags)
+put Verilator's scheduler on top: the act-region trigger evaluation (20%),
+the act functions of the design (20%), and coroutine resume and queue
+handling (about 10%). The act functions that looked like bench code
+(`act_sequent__TOP__jrx_tb__70` and `71`) are the clock-gate latch models of
+the design, inlined into the bench's scope. The bench added three costs of
+its own to every time step or every bit:
+
+- Every distinct wait expression (`wait (adc0.frames_sent >= count)` and
+  the like) became an act trigger, evaluated in every act iteration, and a
+  trigger scheduler, called twice in every time step. Verilator inlines
+  tasks, so every call of `wait_samples` and every run's copy of
+  `run_case_hops` had its own, 20 schedulers and 14 expressions in all.
+- The intra-assignment delays of the ADC models (`adc_sdata <= #25ns`) and
+  of the host reader (`host_ready <= #6ns`) forked a new process for every
+  bit of every hydrophone and for every host cycle.
+- Both delays ended off the core clock grid, so every ADC bit and every
+  host cycle added a time step in which every trigger was evaluated again
+  (4% of the steps of `detect`, 8 to 10% of those of `full_load`,
+  `resets` and `bist`).
+
+The bench now waits on a few named events that the models raise
+(`sample_sent`, `strobe_seen`, `byte_moved`) or on plain delays, and both
+sides of the SPI handshake wait on the same expression, which leaves eight
+schedulers. The ADC and host processes wait out their delays themselves.
+An ADC bit changes at the last falling edge of the core clock within the
+25 ns round trip when no rising edge lies between them (21.2 ns at 8.477
+ns) and at 25 ns otherwise. The chip samples `adc_sdata` on rising edges
+only, so it takes the same bits in the same cycles as before. `host_ready`
+changes on the first core clock edge at least 2 ns after the rising edge of
+`host_clk`, 2 to 6.3 ns, which lies inside the 16 ns input delay that the
+constraints give the host, and the chip takes it only at the next rising
+edge. Two waits were also shortened: `full_load` stops the host clock until
+the last sample of hop 0, since nothing is written to the FIFO before, and
+the guard session of `detect` starts its host with the last hop rather than
+250 us after it, since its FIFO never fills.
+
+No check, run or case was dropped or changed, and apart from the two
+shortened waits the chip takes the same inputs in the same cycles. The
+eight logs of the new bench equal those of the old one line by line
+(checks, simulated times, the sign-off probe's counts of clock edges),
+except for the end of `detect` (39.74 ms simulated against 39.92 ms, fewer
+polling reads) and the host clock edges of `full_load`. The coverage check
+before and after gives the same figures and the same uncovered points.
+
+The time steps of each run were counted with a probe on the scheduler's
+`eval`, which is called once a step. A core clock edge is one step, so
+`detect` cannot go below its 9.4 million edges.
 
 .. list-table::
    :header-rows: 1
 
    * - run
-     - simulated
-     - wall time, `make bench-local`, two passes
-   * - `full_load`
-     - 7.6 ms
-     - 5.1 s, 8.1 s
+     - time steps before
+     - after
    * - `detect`
-     - 39.9 ms
-     - 25.8 s, 26.2 s
-   * - `spi`
-     - 1.4 ms
-     - 1.0 s, 1.3 s
+     - 10,067,516
+     - 9,588,297
+   * - `full_load`
+     - 2,417,672
+     - 2,059,349
    * - `resets`
-     - 6.8 ms
-     - 6.6 s, 6.7 s
-   * - `bist`
-     - 1.8 ms
-     - 2.1 s, 1.7 s
-   * - `bist_nohost`
-     - 0.4 ms
-     - 0.5 s, 0.4 s
-   * - `disable`
-     - 1.0 ms
-     - 1.0 s, 0.9 s
+     - 2,257,149
+     - 2,030,619
    * - `bist_stop`
-     - 3.2 ms
-     - 3.7 s, 3.6 s
-   * - all eight
-     - 62.2 ms
-     - 45.8 s, 48.8 s
+     - 1,024,057
+     - 922,541
+   * - `bist`
+     - 607,750
+     - 548,457
+   * - `spi`
+     - 395,659
+     - 395,170
+   * - `disable`
+     - 249,782
+     - 243,602
+   * - `bist_nohost`
+     - 129,516
+     - 124,055
 
-The two passes ran one after the other with other jobs on the machine (load
-average 3 to 5), and the same run varies by up to 60% between them. The
-eight runs are over the budget of 40 s on this machine. Other passes of
-the same bench gave 43.0 s, 46.7 s and 42.5 s, and the bench before the reset
-gating gave 40.8 s in one pass, with the same simulated times. The bench
-check of sign-off runs `verif3_1` (bench before the reset gating) and
-`verif3_3` both report 52 s for the eight runs. In `verif2_1` the seven
-runs without `bist_stop` took 38.2 s.
+The wall times are noisy on this machine, which runs place-and-route jobs
+on its other cores, so the old bench (a copy of the repository with the
+bench files of the previous revision) and the new one were timed with the
+sign-off command's bench check at the same time, each with `-j 2` on its
+own two cores, in two passes with the cores swapped:
 
-A stopped `host_clk` no longer wakes every 20 ns to find itself still
-stopped. It sleeps until it is switched on and then rejoins its grid of
-edges, so every run shows the same edges and checks at the same times as
-before. Run side by side with the bench before this change, `detect` took
-22.9 s and 21.3 s against 28.6 s and 23.8 s, and `spi` 0.60 s against
-0.64 s at best of five.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before, two passes
+     - after, two passes
+   * - `detect`
+     - 27.3, 32.7 s
+     - 22.5, 24.3 s
+   * - `full_load`
+     - 7.8, 7.8 s
+     - 6.4, 5.6 s
+   * - `resets`
+     - 5.9, 6.4 s
+     - 4.6, 5.8 s
+   * - `bist_stop`
+     - 2.3, 4.0 s
+     - 2.5, 2.5 s
+   * - `bist`
+     - 1.6, 1.5 s
+     - 1.1, 1.3 s
+   * - `spi`
+     - 1.5, 1.2 s
+     - 0.7, 1.3 s
+   * - `disable`
+     - 0.6, 1.1 s
+     - 0.7, 0.7 s
+   * - `bist_nohost`
+     - 0.3, 0.5 s
+     - 0.2, 0.4 s
+   * - all eight (`rtl_simulation_s`)
+     - 47.3, 55.1 s
+     - 38.7, 41.9 s
+
+Two earlier passes of the same kind, with the bench before the change to
+`full_load`, gave 45.4 s against 36.3 s and 66.8 s against 50.1 s. Run
+alone on four cores with `-j 4`, as the budget is measured, in four pairs
+of passes taking turns, the old bench took 49.9, 41.3, 48.1 and 43.7 s and
+the new one 40.8, 40.5, 36.8 and 43.2 s, with a load average of 0 to 2
+from other jobs. `detect` alone varied between 21.0 and 27.8 s over those
+passes of the new bench. Run alone on one core, taking turns, `detect`
+took 25.5, 30.6 and 26.7 s before and 21.9, 23.2 and 22.4 s after.
+
+Side by side the eight runs gain 18 to 25%, which would take the 40.9 s of
+a quiet machine to 31 to 34 s, and `detect` alone gains about 16%. Alone on
+four cores the mean of the four passes fell by 12%, from 45.8 s to 40.3 s,
+so on this machine the new bench is still not clearly under 40 s in that
+form. `detect` is now bound by the design's own evaluation at its 9.4
+million clock edges, and its 60 hops are set by the cases it has to hold.
+
+Long run outside CI
+-------------------
+
+A whole packet at the real rate does not fit the budget, so run
+`long_packet` is left out of the sign-off runs in `design.json` and is
+started by hand with `make bench-long`. Its case comes from
+`tests/gen_cases.py` like the others:
+
+- `ADC_DIV` 60, all four hydrophones live from the enable, `PREAMBLE_LEN`
+  2 (32 chips), `PACKET_LEN` 144, `DET_GUARD` 8;
+- preamble tones `(16 + 37 c) mod 128`, which take every value modulo 8
+  in every run of eight chips and lie in both halves of the band;
+- one packet at -0.3% (the compression of lane 1) with its preamble placed
+  to end in frame 72, just after detection comes on in hop 71 (eight hops
+  of history, then 64 valid frames in two hops), and 144 random data bits;
+- the threshold plan of `detect`, with noise taken from every hop outside
+  hops 68 to 75, which gives `DET_THRESHOLD` 29,218 for finding the
+  arrival and then a threshold for each of the 293 hops with detection;
+- 364 hops, so that the context is freed after its last chip, and the
+  host away until the last hop, since the FIFO holds all 290 words.
+
+The lane scores peak in hop 71, and the model grants the packet in hop 72
+to context 0 with lane 2 and first frame 72 (lane 2, the inner neighbour of
+the packet's lane, scores higher in the model), and its 144 chip metrics
+give back the bits sent. The run checks at the pins: the host stream of 290
+words (start record and 144 chip records) against the model's, one
+`det_strobe` pulse, `HOP_COUNT`, `MISSED_COUNT` and `DROP_COUNT` equal to
+the model's, no `OVERRUN`, `CTX_BUSY` clear, `HOP_CYCLES_MAX` within the
+window for four FFT passes, and the F, B, H and X words of the last hop
+read back once idle. `make bench-long-bad` runs the same with
+`+corrupt_word=100`, which flips one bit of expected word 100, and passes
+only if the run ends with `BENCH FAIL` at that word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+     - simulated
+     - wall time
+   * - `make bench-long`
+     - `BENCH PASS`, 26 checks, 290 words equal
+     - 1,139.2 ms
+     - 542 s
+   * - `make bench-long-bad`
+     - `BENCH FAIL`, first difference at word 100 (got 8031, expected
+       8030), the only error
+     - 1,139.2 ms
+     - 463 s
+   * - mutant of `jrx_corr_lane.sv:212`
+     - `BENCH FAIL`, 3 errors (below)
+     - 1,139.2 ms
+     - 481 s
+
+Each run had one core, beside the mutation check or another long run and
+place-and-route jobs on the other cores. The run reads `HOP_CYCLES_MAX`
+19,631. By the model its frame-valid count reaches 64 in hop 70 and is held
+there, the branch of `jrx_seq.sv` 283 that no sign-off run reaches
+(Coverage). The long run is not part of the coverage measure.
+
+The surviving mutant of the mutation check that needs a 32-chip preamble,
+capture bit 5 of byte 3 of lane 1 stuck at 1, was applied by hand to a
+copy of `rtl/jrx_corr_lane.sv` outside the repository (`capture[3]` of the
+instance with `LANE` 1 ORed with `8'h20`). The long bench was built from
+that copy by the rule of `make bench-long`, with `LONG_DIR` in a scratch
+folder and `LONG_SOURCES` naming the bench files and the copied RTL, and
+run as that target runs it. The run fails. The stuck bit can only raise
+lane 1's scores, and a false arrival on lane 1 is granted in hop 101
+(start record of context 1, hypothesis 1, first frame 101, where the model
+has chip 13 of context 0). The host stream grows to 518 words, 373 records
+are dropped, and `det_strobe` pulses 8 times for 1 grant. So the long run
+catches it, outside the sign-off check.
 
 Mutation results
 ----------------
@@ -549,7 +724,9 @@ Sign-off run `verif3_3` with the default draw and the bench of this
 revision gives the same figures and survivors as run `verif3_1` (bench
 before the reset gating) and run `verif2_1`. Every mutant is caught by the
 same run in both, except one that `full_load` now catches before `detect`
-does.
+does. The check on the bench with the shorter waits of Time budget gives
+the same verdict and the same catching run for every one of the 53
+mutants of the draw. It took 17 minutes on three cores.
 
 .. list-table::
    :header-rows: 1
@@ -596,7 +773,8 @@ specification for each, and found none that a run at the pins can hold:
        1 below half-chip 42 (threshold plan), so only a 32-chip preamble
        reaches it. Its detection needs 64 valid frames, 72 hops or 45 ms at
        the smallest divider, about 30 s on top of a bench that is already
-       at its budget.
+       at its budget. The long run outside CI catches it (Long run outside
+       CI).
 
 The first five change no output at all. To show this for the stimulus that
 we have, each survivor of run `verif3_1` was simulated beside an unmutated
@@ -628,8 +806,9 @@ the check from a copy of the configuration with `patience = 16` instead of
 4, which multiplies every time-out of the sign-off command. It took 45
 minutes against 15 and gave the same verdicts, so no survivor was proved or
 set aside with four times the time either. The mutation bar therefore
-stays open as an item of the command (`signoff/pending`), with the sixth
-survivor as a test that does not fit the time budget.
+stays open as an item of the command (`signoff/pending`). The sixth
+survivor is caught by the long run, which the check does not run because
+it does not fit the time budget.
 
 In control logic four mutants survive, above the bar: `done` of the BIST
 controller and `read_pending` of F1 without reset, the load condition of
@@ -681,3 +860,7 @@ still left out are reachable but not reached by the runs:
      - read answered with zeros when the core has not answered in time
      - at the specified clocks the core answers within about 60 ns, well
        inside the eight turnaround periods
+
+The coverage check gives 99.95% of lines and 99.06% of branches, with the
+same uncovered points, for the bench before and after the shorter waits of
+Time budget.

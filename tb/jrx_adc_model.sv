@@ -3,7 +3,7 @@
 // Serial ADC of one hydrophone, answering the chip's bit clock and frame sync.
 module jrx_adc_model #(
   parameter int HYDROPHONE = 0,
-  parameter int DEPTH = 32768
+  parameter int DEPTH = 131072
 ) (
   input  logic reset_done,         // chip reset applied and released
   input  logic adc_bclk,
@@ -32,6 +32,7 @@ module jrx_adc_model #(
   bit checking;
   int errors = 0;
   int frames_sent = 0;
+  event sample_sent;               // after frames_sent moves on
 
   initial adc_sdata = 1'b0;
 
@@ -72,6 +73,24 @@ module jrx_adc_model #(
 
   assign checking = reset_done && !stopping;
 
+  // A bit changes at the last falling edge of the core clock within the round
+  // trip when no rising edge lies between them (21.2 ns at 8.477 ns), and at
+  // 25 ns otherwise. The chip samples on rising edges only, so it sees the
+  // same bits as with 25 ns, and the bits add no time steps of their own.
+  function automatic realtime launch_delay();
+    longint period_ps;
+    longint now_ps;
+    longint latest_ps;
+    longint fall_ps;
+    period_ps = longint'(clock_period / 1ps);
+    now_ps = longint'($realtime / 1ps);
+    latest_ps = now_ps + longint'(ROUND_TRIP / 1ps);
+    fall_ps = latest_ps / period_ps * period_ps;
+    if (fall_ps > now_ps && fall_ps + period_ps / 2 > latest_ps)
+      return (fall_ps - now_ps) * 1ps;
+    return ROUND_TRIP;
+  endfunction
+
   // SLOT TRACKING
   always @(negedge adc_bclk) begin
     if (adc_fsync != (slot == 0) && checking) begin
@@ -88,6 +107,8 @@ module jrx_adc_model #(
   end
 
   // BIT LAUNCH
+  // The process itself waits out the round trip. An intra-assignment delay
+  // would fork a new process for every bit of every hydrophone.
   always @(posedge adc_bclk) begin
     bit value;
     bclk_period = $realtime - last_rise;
@@ -110,11 +131,13 @@ module jrx_adc_model #(
         frames_sent = frame_index + 1;
         if (frame_index % 256 == 255 && frame_index / 256 < MAX_HOPS)
           hop_last_bit[frame_index / 256] = $realtime;
+        -> sample_sent;
       end
     end else begin
       value = junk();
     end
-    adc_sdata <= #(ROUND_TRIP) value;
+    #(launch_delay());
+    adc_sdata = value;
   end
 
 endmodule

@@ -9,7 +9,7 @@ module jrx_host_reader (
   output logic       host_ready
 );
 
-  localparam realtime READY_DELAY = 6.0ns;
+  localparam realtime READY_DELAY = 2.0ns;
 
   typedef enum int {ALWAYS, NEVER, RANDOM} mode_t;
 
@@ -27,6 +27,8 @@ module jrx_host_reader (
   logic [7:0] offered;
   bit in_reset = 1'b0;
   realtime last_move = 0.0;
+  realtime clock_period = 8.477ns;   // core clock
+  event byte_moved;
 
   initial host_ready = 1'b0;
 
@@ -38,6 +40,28 @@ module jrx_host_reader (
     if (!asserted)
       epoch_start.push_back(words.size());
   endtask
+
+  // host_ready changes on the first edge of the core clock at least
+  // READY_DELAY after the rising edge of host_clk (2 to 6.3 ns at 8.477 ns),
+  // so that it adds no time step of its own.
+  function automatic realtime ready_delay();
+    longint period_ps;
+    longint now_ps;
+    longint earliest_ps;
+    longint base_ps;
+    longint edge_ps;
+    period_ps = longint'(clock_period / 1ps);
+    now_ps = longint'($realtime / 1ps);
+    earliest_ps = now_ps + longint'(READY_DELAY / 1ps);
+    base_ps = earliest_ps / period_ps * period_ps;
+    if (earliest_ps == base_ps)
+      edge_ps = base_ps;
+    else if (earliest_ps <= base_ps + period_ps / 2)
+      edge_ps = base_ps + period_ps / 2;
+    else
+      edge_ps = base_ps + period_ps;
+    return (edge_ps - now_ps) * 1ps;
+  endfunction
 
   function automatic bit next_ready();
     random_state = random_state * 32'd1103515245 + 32'd12345;
@@ -51,7 +75,10 @@ module jrx_host_reader (
 
   // The reset asserts at once, so host_valid is judged from the first reset on,
   // and everything else only once that reset is released.
+  // The process waits out the ready delay itself rather than forking a
+  // delayed assignment in every host cycle.
   always @(posedge host_clk) begin
+    bit ready;
     if (in_reset) begin
       if (host_valid) begin
         $display("BENCH FAIL: host_valid high with the read side in reset");
@@ -70,6 +97,7 @@ module jrx_host_reader (
       if (host_valid && host_ready) begin
         bytes++;
         last_move = $realtime;
+        -> byte_moved;
         waiting = 1'b0;
         if (have_high) begin
           words.push_back({high_byte, host_data});
@@ -85,7 +113,9 @@ module jrx_host_reader (
         waiting = 1'b0;
       end
     end
-    host_ready <= #(READY_DELAY) next_ready();
+    ready = next_ready();
+    #(ready_delay());
+    host_ready = ready;
   end
 
 endmodule

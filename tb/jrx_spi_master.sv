@@ -17,7 +17,8 @@ module jrx_spi_master (
   int frames = 0;
 
   // One process runs every frame, so that callers only post a request.
-  // This keeps the callers small after Verilator inlines them.
+  // This keeps the callers small after Verilator inlines them. Both sides
+  // wait on the same expression, which Verilator then checks only once.
   bit pending = 1'b0;
   logic [7:0] command;
   logic [15:0] address;
@@ -37,7 +38,8 @@ module jrx_spi_master (
     bit rx[$];
     int length;
     forever begin
-      wait (pending);
+      while (!pending)
+        @(pending);
       tx = {};
       for (int i = 7; i >= 0; i--)
         tx.push_back(command[i]);
@@ -90,14 +92,16 @@ module jrx_spi_master (
   // COMMANDS
   task automatic raw(input logic [7:0] command_byte, input logic [15:0] frame_address,
                      input logic [15:0] data[$], input int cut_bits = -1);
-    wait (!pending);
+    while (pending)
+      @(pending);
     command = command_byte;
     address = frame_address;
     words = data;
     cut = cut_bits;
     reading = 1'b0;
     pending = 1'b1;
-    wait (!pending);
+    while (pending)
+      @(pending);
   endtask
 
   task automatic write(input logic [15:0] frame_address, input logic [15:0] data[$], input int cut_bits = -1);
@@ -105,13 +109,15 @@ module jrx_spi_master (
   endtask
 
   task automatic read(input logic [15:0] frame_address, output logic [15:0] data);
-    wait (!pending);
+    while (pending)
+      @(pending);
     command = 8'h03;
     address = frame_address;
     cut = -1;
     reading = 1'b1;
     pending = 1'b1;
-    wait (!pending);
+    while (pending)
+      @(pending);
     data = result;
   endtask
 

@@ -127,6 +127,7 @@ module jrx_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       period = period_ns * 1.0ns;
     period_ps = longint'(period / 1ps);
+    host.clock_period = period;
     forever begin
       #((period_ps / 2) * 1ps);
       clk = 1'b1;
@@ -214,6 +215,7 @@ module jrx_tb;
   // A pulse counts only if it rose after the reset has acted, and one that a
   // later reset cuts short is not judged.
   realtime strobe_rise [$];
+  event strobe_seen;               // after a rise is recorded
   int strobe_errors = 0;
   realtime strobe_last_rise = 0.0;
   bit strobe_judged = 1'b0;
@@ -223,6 +225,7 @@ module jrx_tb;
     if (strobe_judged) begin
       strobe_last_rise = $realtime;
       strobe_rise.push_back($realtime);
+      -> strobe_seen;
     end
   end
 
@@ -243,8 +246,11 @@ module jrx_tb;
     end
 
   // BASIC SEQUENCES
+  // Waits use delays or the models' named events. Verilator checks every
+  // distinct wait expression in every time step, and as tasks are inlined,
+  // a wait on an expression of task variables costs that in every call.
   task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
+    #(count * period);
   endtask
 
   task automatic set_host_reset(input bit asserted);
@@ -370,7 +376,8 @@ module jrx_tb;
   endtask
 
   task automatic wait_samples(input int count);
-    wait (adc0.frames_sent >= count);
+    while (adc0.frames_sent < count)
+      @(adc0.sample_sent);
   endtask
 
   // Write CTRL with receive enabled, and start a new sample stream with it.
@@ -436,6 +443,7 @@ module jrx_tb;
 
   task automatic load_case(input string name, output bit ok);
     string directory;
+    int corrupt;
     directory = {case_dir, "/", name};
     for (int i = 0; i < MAX_WORDS; i++) begin
       setup_words[i] = 32'hFFFF_FFFF;
@@ -465,6 +473,11 @@ module jrx_tb;
     expected = {};
     for (int i = 0; i < expect_count; i++)
       expected.push_back(expect_words[HEADER + i]);
+    // a wrong expected word, to see the stream check fail
+    if ($value$plusargs("corrupt_word=%d", corrupt) && corrupt >= 0 && corrupt < expect_count) begin
+      expected[corrupt] ^= 16'h0001;
+      note($sformatf("expected word %0d corrupted to %04h", corrupt, expected[corrupt]));
+    end
     adc0.load({directory, "/adc0.hex"}, case_hops * 256 + 256);
     adc1.load({directory, "/adc1.hex"}, case_hops * 256 + 256);
     adc2.load({directory, "/adc2.hex"}, case_hops * 256 + 256);
@@ -1224,7 +1237,7 @@ module jrx_tb;
     // demodulation
     host.mode = host.ALWAYS;
     reg_write(CTRL, 16'h0015);
-    @(posedge det_strobe);
+    @(strobe_seen);
     moved = host.bytes;
     wait_bytes(4, 20.0us, reached);
     check(reached, "records again after host_rst_n held over a hop");
@@ -1361,7 +1374,8 @@ module jrx_tb;
     wait (host_valid);
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    wait (host.bytes == moved + 2);
+    while (host.bytes < moved + 2)
+      @(host.byte_moved);
     @(posedge host_clk);
     #(5.0ns);
     set_host_reset(1'b1);
@@ -1468,7 +1482,8 @@ module jrx_tb;
     wait (host_valid);
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    wait (host.bytes == moved + 4);
+    while (host.bytes < moved + 4)
+      @(host.byte_moved);
     @(posedge host_clk);
     host_clock_on = 1'b0;
     check_first_record(0, "after BIST with host_clk running");
@@ -1561,7 +1576,8 @@ module jrx_tb;
         realtime last_bit;
         int count;
         last_bit = adc0.hop_last_bit[hop];
-        wait (strobe_rise.size() > 0 && strobe_rise[strobe_rise.size() - 1] > last_bit);
+        while (strobe_rise.size() == 0 || strobe_rise[strobe_rise.size() - 1] <= last_bit)
+          @(strobe_seen);
         count = int'((strobe_rise[strobe_rise.size() - 1] - last_bit) / period);
         port_cycles.push_back(count);
         #(300.0ns);
@@ -1598,7 +1614,9 @@ module jrx_tb;
 
   // Hops of a loaded case with the host clock stopped until the records of
   // hop host_from - 1 are written; the model's host takes nothing before
-  // then and empties the FIFO before the next demodulation.
+  // then and empties the FIFO before the next demodulation. With host_from
+  // equal to the hops the FIFO never fills, and the host starts with the
+  // last hop.
   task automatic run_case_hops_host_away(input bit read_cycles);
     int host_from;
     host_from = int'(expect_words[11]);
@@ -1607,8 +1625,9 @@ module jrx_tb;
     fork
       run_case_hops(1'b0, read_cycles);
       begin
-        wait (adc0.frames_sent >= host_from * 256);
-        #(250.0us);
+        wait_samples(host_from * 256);
+        if (host_from < case_hops)
+          #(250.0us);
         host_clock_on = 1'b1;
         host.mode = host.RANDOM;
         host.ready_percent = 60;
@@ -1712,7 +1731,17 @@ module jrx_tb;
       check(case_div == 60, "full_load runs at ADC_DIV 60");
       check(case_control == 16'h00F5, $sformatf("four live hydrophones with the hop strobe (CTRL %04h)", case_control));
       check(expect_words[9] == 16'h00FF, "all eight contexts seeded busy");
-      run_case_hops(1'b1);
+
+      // The host clock stops until the last sample of hop 0, because nothing
+      // is written to the FIFO before, and then runs through the power window.
+      host_clock_on = 1'b0;
+      fork
+        run_case_hops(1'b1);
+        begin
+          wait_samples(256);
+          host_clock_on = 1'b1;
+        end
+      join
       check_exact("full_load");
       check_memories("full_load");
       check_hop_latency();
@@ -1740,6 +1769,39 @@ module jrx_tb;
     finish_run();
   endtask
 
+  // RUN LONG_PACKET
+  // A 32-chip preamble and a packet of 144 chips at ADC_DIV 60 with every
+  // hydrophone live, 364 hops. The run is too long for the time budget
+  // and is started by hand (make bench-long). The host is away until the
+  // last hop, since the FIFO holds the whole packet.
+  task automatic run_long_packet();
+    bit ok;
+    logic [15:0] data;
+    int passes;
+    watchdog(1.3s);
+    prepare_case("long_packet", ok);
+    if (ok) begin
+      check(case_div == 60, "long_packet runs at ADC_DIV 60");
+      expect_reg(PREAMBLE_LEN, 16'd2, "PREAMBLE_LEN 2, a preamble of 32 chips");
+      expect_reg(PACKET_LEN, 16'd144, "PACKET_LEN 144");
+      run_case_hops_host_away(1'b0);
+      check_exact("long_packet");
+      check_memories("long_packet");
+      check_whole_records(0, host.words.size(), "long_packet records");
+      check(strobe_rise.size() == case_grants && case_grants == 1,
+            $sformatf("long_packet: %0d det_strobe pulses for %0d grant", strobe_rise.size(), case_grants));
+      expect_reg(MISSED_COUNT, 16'(case_missed), "long_packet: MISSED_COUNT equals the model's");
+      expect_reg(DROP_COUNT, expect_words[10], "long_packet: DROP_COUNT equals the model's");
+      expect_reg(CTX_BUSY, 16'h0, "long_packet: context freed after PACKET_LEN chips");
+      passes = $countones(case_control[7:4]);
+      reg_read(HOP_CYCLES_MAX, data);
+      check(int'(data) >= 2048 + passes * 4200 && int'(data) <= 2048 + passes * 4200 + 2100,
+            $sformatf("long_packet: HOP_CYCLES_MAX %0d for %0d live hydrophones", data, passes));
+      note($sformatf("long_packet: %0d hops, %0d host words", case_hops, host.words.size()));
+    end
+    finish_run();
+  endtask
+
   // DISPATCH
   // Each run has its own process, so that Verilator compiles them apart.
   function automatic string run_name();
@@ -1749,7 +1811,7 @@ module jrx_tb;
     return name;
   endfunction
 
-  localparam string RUNS = "spi resets bist bist_nohost bist_stop disable detect full_load";
+  localparam string RUNS = "spi resets bist bist_nohost bist_stop disable detect full_load long_packet";
 
   initial begin
     bit known;
@@ -1765,6 +1827,7 @@ module jrx_tb;
     known |= test_name == "disable";
     known |= test_name == "detect";
     known |= test_name == "full_load";
+    known |= test_name == "long_packet";
     if (!known) begin
       check(1'b0, $sformatf("unknown run '%s', runs are: %s", test_name, RUNS));
       finish_run();
@@ -1779,5 +1842,6 @@ module jrx_tb;
   initial if (run_name() == "disable") run_disable();
   initial if (run_name() == "detect") run_detect();
   initial if (run_name() == "full_load") run_full_load();
+  initial if (run_name() == "long_packet") run_long_packet();
 
 endmodule

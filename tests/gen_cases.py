@@ -480,12 +480,20 @@ def packets_detect():
     return packets
 
 
-def threshold_plan(name, plan, streams, hops, coefficient_list, count, live):
-    """Fixed threshold halfway between noise and packets, then one per hop at the deciding score."""
+def threshold_plan(name, plan, streams, hops, coefficient_list, count, live, packet_hops=None):
+    """Fixed threshold halfway between noise and packets, then one per hop at the deciding score.
+
+    Noise is the highest score of the first 20 hops, or of every hop outside
+    packet_hops when given.
+    """
     scores, enabled = score_trace(plan, streams, hops, coefficient_list, count, live)
     if not plan["det_threshold"] or plan["det_threshold"] == 0xFFFF:
         trace = [max(s) >> 4 for s in scores]
-        plan["det_threshold"] = (max(trace[:20]) + max(trace)) // 2
+        if packet_hops is None:
+            noise = max(trace[:20])
+        else:
+            noise = max(value for hop, value in enumerate(trace) if hop not in packet_hops)
+        plan["det_threshold"] = (noise + max(trace)) // 2
     *_, arrivals = run_model(dict(plan, thresholds={}), streams, hops, coefficient_list, count, live)
     plan["thresholds"], covered = plan_thresholds(scores, enabled, arrivals, plan["det_guard"], plan["det_threshold"],
                                                   plan["guards"])
@@ -518,6 +526,47 @@ def guard_session(count, coefficient_list, guard_left, last_grant):
         reads += [(memory_address(REGION_X, context, chunk), (value >> (16 * chunk)) & 0xFFFF) for chunk in range(3)]
     write_case("guard", plan, streams, words, hops, 0x0011, status, coefficient_list, reads, hops, taps=False)
     print(f"  guard: detect granted last in hop {last_grant} and leaves {guard_left} hops of guard")
+
+
+# Long run outside CI: a 32-chip preamble placed to end in this frame, just
+# after detection comes on in hop 71 (8 hops of history, then 64 valid
+# frames in two hops), and a packet of 144 chips at ADC_DIV 60.
+LONG_END_FRAME = 72
+LONG_CHIPS = 144
+LONG_COMPRESSION = -0.003          # lane 1 of six
+
+
+def long_packet(count, coefficient_list):
+    """Whole packet at the real rate with every hydrophone live, host away until the last hop.
+
+    The FIFO holds the 145 records, so the host reads them only once the
+    chip is idle, as the model's host does with host_from equal to the hops.
+    """
+    plan = base_plan()
+    plan["adc_div"] = 60
+    plan["adc_sample_at"] = 32
+    plan["preamble_len"] = 2
+    plan["preamble_chips"] = 32
+    plan["packet_len"] = LONG_CHIPS
+    plan["det_guard"] = 8
+    # every value modulo 8 within each run of eight chips, in both halves of the band
+    plan["preamble_tones"] = [(16 + 37 * c) % 128 for c in range(32)]
+    hops = LONG_END_FRAME + 2 * LONG_CHIPS + 4
+    packets = [Packet(preamble_end_start(LONG_END_FRAME, LONG_COMPRESSION, 32), LONG_COMPRESSION,
+                      random_bits(LONG_CHIPS, 71), 5000.0, 81)]
+    streams = make_samples((hops + 1) * HOP, packets, plan, GAINS, NOISE, 9)
+    arrivals = threshold_plan("long_packet", plan, streams, hops, coefficient_list, count, 0xF,
+                              range(LONG_END_FRAME - 4, LONG_END_FRAME + 4))
+    words, per_hop, status, chip, planned = run_model(plan, streams, hops, coefficient_list, count, 0xF, hops)
+    describe("long_packet", per_hop)
+    grants = grants_of(words)
+    if planned != arrivals or len(grants) != 1:
+        raise SystemExit(f"long_packet: one grant expected ({arrivals}, {planned})")
+    if status["drop_count"] or chip.demodulator.busy_mask():
+        raise SystemExit(f"long_packet: the packet must end inside the run without drops ({status})")
+    check_decoded(words, packets, LONG_CHIPS)
+    reads = memory_reads(chip, plan, coefficient_list, hops, words, 0xF, frames=1)
+    write_case("long_packet", plan, streams, words, hops, 0x00F1, status, coefficient_list, reads, hops)
 
 
 def main():
@@ -584,6 +633,8 @@ def main():
     # and the frames are zeros
     reads = memory_reads(chip, plan, coefficient_list, hops, words, 0x0, frames=1)
     write_case("full_load", plan, streams, words, hops, 0x00F5, status, coefficient_list, reads)
+
+    long_packet(count, coefficient_list)
 
 
 if __name__ == "__main__":
