@@ -231,9 +231,10 @@ foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_
 # SHIFT BALANCE
 # In shift every register takes scan_clk through its own domain's test clock mux. The SPI and host
 # trees are much shorter than the core tree behind the root gates, so chain links and crossings
-# from them into the core missed hold by up to 2.8 ns (route_03). Delay cells behind the SPI and
-# host muxes bring those registers to the core registers' mean arrival on scan_clk. Func mode only
-# sees the later SPI and host clocks at their ports, which have tens of ns to spare.
+# from them into the core missed hold by up to 2.8 ns (route_03). Delay cells on the scan_clk input
+# of the SPI and host muxes bring those registers to the core registers' mean arrival on scan_clk.
+# Behind the mux output they delayed the functional trees too, which cost up to 3.8 ns of hold on
+# the host and SPI input ports before repair (tree_07).
 set domain_pins [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict set domain_pins $clock [dict keys $pins]
@@ -251,11 +252,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set core_scan_mean [mean_pin_arrival [dict get $domain_pins clk]]
 foreach {clock mux} {spi_sclk u_spi_mux host_clk u_host_mux} {
-  set mux_net [get_nets -of_objects [get_pins u_core.u_clkrst.$mux.u_cell/X]]
-  set tree_pins [get_pins -of_objects $mux_net -filter "direction == input"]
+  set scan_pin [get_pins u_core.u_clkrst.$mux.u_cell/A1]
   set pins [dict get $domain_pins $clock]
   set before [mean_pin_arrival $pins]
-  set shortfall [delay_branch $tree_pins [list mean_pin_arrival $pins] $core_scan_mean shift_$clock]
+  set shortfall [delay_branch $scan_pin [list mean_pin_arrival $pins] $core_scan_mean shift_$clock]
   puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $clock shift $before $core_scan_mean [expr {$core_scan_mean - $shortfall}]]
 }
 set_case_analysis 0 [get_ports test_mode]
@@ -292,6 +292,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_shift_hold $hold_margin
+repair_bist_hold $hold_margin
 set hold_cells [expr {[hold_cell_count] - $buffers_before}]
 detailed_placement
 optimize_mirroring

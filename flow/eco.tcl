@@ -85,6 +85,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_shift_hold $hold_margin
+repair_bist_hold $hold_margin
 foreach inst [$block getInsts] {
   if {[dict exists $state_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED

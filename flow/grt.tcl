@@ -44,6 +44,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_shift_hold $hold_margin
+repair_bist_hold $hold_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt

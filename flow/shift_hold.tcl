@@ -15,3 +15,18 @@ proc repair_shift_hold {hold_margin} {
   set_case_analysis 0 [get_ports scan_en]
   delete_clock [get_clocks scan_clk]
 }
+
+# BIST HOLD
+# In bist the glitch-free mux puts port B of the FIFO memory on clk, so its BIST pins are
+# timed from the BIST registers on the same clock only in that mode (0.96 ns short at the slow
+# corner in route_04). The mux enables and the BIST enable are set as the bist SDC sets them,
+# and then put back to func.
+proc repair_bist_hold {hold_margin} {
+  set_case_analysis 0 [get_pins *u_host_mux_gf.host_enable_reg/Q]
+  set_case_analysis 1 [get_pins *host_core_selected_reg/Q]
+  set_case_analysis 1 [get_pins *u_core.bist_en_reg/Q]
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 1 [get_pins *u_host_mux_gf.host_enable_reg/Q]
+  set_case_analysis 0 [get_pins *host_core_selected_reg/Q]
+  unset_case_analysis [get_pins *u_core.bist_en_reg/Q]
+}
