@@ -11,7 +11,9 @@ set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sink_cluster  8               ;# sinks under one leaf buffer, the fanout limit
 set sink_diameter 60              ;# um across one leaf cluster
 set buffer_pitch  [expr {[info exists ::env(BUFFER_PITCH)] ? $::env(BUFFER_PITCH) : 150}]  ;# um between buffers on long tree wires
-set clock_wire_max 500            ;# um of clock wire behind one driver after the tree
+# Leaf buffers of the small gated trees drive sinks up to 530 um away, which gave up to 640 ps of
+# clock-pin slew at the typical corner after routing (route_04), so long clock wires get a repeater.
+set clock_wire_max 200            ;# um of clock wire behind one driver after the tree
 set balance_levels [expr {[info exists ::env(BALANCE_LEVELS)] ? $::env(BALANCE_LEVELS) : 1}]
 set tree_only     [expr {[info exists ::env(TREE_ONLY)] ? $::env(TREE_ONLY) : 0}]
 set setup_margin  0.2             ;# ns, for the longer wires that global routing finds
