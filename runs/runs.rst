@@ -199,6 +199,16 @@ Metal5. Area is standard-cell area without the macros.
      - not routed
      - not read
      - not read
+   * - tree_08
+     - 97236dc flow on route_04's scan database, shift balance on the scan side, bist hold pass, clock repeaters
+     - clock tree before repair
+     - -0.823 before repair (tree_07 -0.823)
+     - -5.69 before repair
+     - -1.799 slow before repair at the host input port (tree_07 -3.899); bist port B -0.576, then +0.759 after the bist pass
+     - not read
+     - not routed
+     - not read
+     - not read
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode

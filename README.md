@@ -53,7 +53,7 @@ the change yet, so the figures below are still route_04's.
 | target | limit | measured | run |
 |---|---|---|---|
 | hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_04 |
-| bench runs pass on RTL | all, under 40 s | 8 of 8; 40.9 s on a quiet machine at 173fce1 and 48 s loaded (40 s budget missed); `detect` alone 24.7 s | verif3_5, sign-off bench check of 173fce1 |
+| bench runs pass on RTL | all, under 40 s | 8 of 8; 40.06 s on a quiet machine (40 s budget missed by 0.06 s); `detect` alone 22.1 s | sign-off bench check of e554dee |
 | mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin | verif3_3, verif3_5 |
 | mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_04 |
 | coverage, lines and branches | 90% | 99.95% and 99.06% | route_04 |
@@ -96,10 +96,15 @@ Known weaknesses, also listed in `signoff/pending`:
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
-- The eight bench runs take 40.9 s together on a quiet machine (sign-off
-  bench check at 173fce1) and 42 to 49 s when it is loaded, over the budget
-  of 40 s. `detect` takes 24.7 s of that, most of it in Verilator's
-  scheduler.
+- The eight bench runs take 40.06 s together on a quiet machine (sign-off
+  bench check of e554dee), just over the budget of 40 s, and more when the
+  machine is loaded. `detect` takes 22.1 s of that, most of it in
+  Verilator's scheduler.
+- A full 32-chip preamble and a 144-chip packet at the real rate do not fit
+  the bench budget. They run outside CI with `make bench-long` (about
+  9 minutes), which passed at e554dee, refuses a corrupted expected word
+  (`make bench-long-bad`), and catches the one surviving mutant that needs
+  such a preamble.
 
 ## Tools
 
@@ -127,6 +132,7 @@ copy.
 |---|---|
 | `make model-test` | reference model tests |
 | `make bench-local` | builds the bench with faster C++ optimization and runs every run |
+| `make bench-long`, `make bench-long-bad` | the long run outside CI (32-chip preamble, 144-chip packet at `ADC_DIV` 60), and the same run with one expected word corrupted, which must fail |
 | `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
