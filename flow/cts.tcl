@@ -52,6 +52,49 @@ foreach gate [get_cells u_core.u_clkrst.g_unit_gate*.u_gate.u_cell] {
     -buffer_name clkroot_$tag -net_name clkroot_net_$tag
 }
 repair_clock_nets -max_wire_length $clock_wire_max
+
+# CLOCK FANOUT
+# The builder left two tree nets with 16 loads (the SPI and power-unit roots in route_04) against
+# the fanout limit of 8. Their loads are split by position under buffers of their own.
+proc split_clock_fanout {max_fanout buffer} {
+  set split 0
+  foreach db_net [[ord::get_db_block] getNets] {
+    if {[$db_net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set net [get_nets [$db_net getName]]
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      lappend loads [list $x $y $pin]
+    }
+    if {[llength $loads] <= $max_fanout} {
+      continue
+    }
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $group {
+        lassign $load x y pin
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]] \
+        [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
+        -buffer_name clksplit_${split}_$first -net_name clksplit_net_${split}_$first
+    }
+    incr split
+  }
+  return $split
+}
+puts "clock nets split for fanout: [split_clock_fanout $max_fanout sg13g2_buf_16]"
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
