@@ -11,9 +11,7 @@ set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set sink_cluster  8               ;# sinks under one leaf buffer, the fanout limit
 set sink_diameter 60              ;# um across one leaf cluster
 set buffer_pitch  [expr {[info exists ::env(BUFFER_PITCH)] ? $::env(BUFFER_PITCH) : 150}]  ;# um between buffers on long tree wires
-# Leaf buffers of the small gated trees drive sinks up to 530 um away, which gave up to 640 ps of
-# clock-pin slew at the typical corner after routing (route_04), so long clock wires get a repeater.
-set clock_wire_max 200            ;# um of clock wire behind one driver after the tree
+set clock_wire_max 500            ;# um of clock wire behind one driver after the tree
 set balance_levels [expr {[info exists ::env(BALANCE_LEVELS)] ? $::env(BALANCE_LEVELS) : 1}]
 set tree_only     [expr {[info exists ::env(TREE_ONLY)] ? $::env(TREE_ONLY) : 0}]
 set setup_margin  0.2             ;# ns, for the longer wires that global routing finds
@@ -95,6 +93,78 @@ proc split_clock_fanout {max_fanout buffer} {
   return $split
 }
 puts "clock nets split for fanout: [split_clock_fanout $max_fanout sg13g2_buf_16]"
+
+# FAR LEAVES
+# The builder can leave a leaf buffer of a small gated tree several hundred um from its sinks, and
+# the routed wire then gave up to 640 ps of clock-pin slew at the typical corner (route_04). Every
+# leaf net with a sink farther than the limit gets a buffer beside each group of its sinks. Repeaters
+# on every clock wire over 200 um did the same for 2 ns more latency (route_05 tree).
+proc pin_location {pin} {
+  return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
+}
+
+proc buffer_far_leaves {max_distance group_size buffer} {
+  set leaf_nets [dict create]
+  foreach clock_pin [concat [get_pins -hierarchical */CLK] [get_pins -quiet -hierarchical */GATE_N]] {
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {[llength $net]} {
+      dict set leaf_nets [get_full_name $net] $net
+    }
+  }
+  set limit [ord::microns_to_dbu $max_distance]
+  set step [ord::microns_to_dbu $group_size]
+  set buffered 0
+  dict for {name net} $leaf_nets {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set leaf 1
+    foreach pin $loads {
+      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isSequential]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    lassign [pin_location $driver] driver_x driver_y
+    set far 0
+    set groups [dict create]
+    foreach pin $loads {
+      lassign [pin_location $pin] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
+        set far 1
+      }
+      dict lappend groups [list [expr {$x / $step}] [expr {$y / $step}]] [list $x $y $pin]
+    }
+    if {!$far} {
+      continue
+    }
+    set index 0
+    dict for {key members} $groups {
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach member $members {
+        lassign $member x y pin
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]] \
+        [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]]
+      insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
+        -buffer_name clkleaf_${buffered}_$index -net_name clkleaf_net_${buffered}_$index
+      incr index
+    }
+    incr buffered
+  }
+  return $buffered
+}
+puts "leaf nets buffered for distance: [buffer_far_leaves 150 100 sg13g2_buf_8]"
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
