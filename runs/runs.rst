@@ -209,6 +209,16 @@ Metal5. Area is standard-cell area without the macros.
      - not routed
      - not read
      - not read
+   * - route_05a
+     - 802c789, clean checkout, make signoff, repeaters on clock wires over 200 um
+     - global route and repair; stopped in detailed routing
+     - -2.163 global route; tree +0.166
+     - -25.23 global route
+     - -0.400 slow, -0.389 fast (global route); 1,707 hold cells at the tree
+     - not read
+     - not routed
+     - not read
+     - 64,956 after global route
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode

@@ -85,10 +85,10 @@ slew comes from the routed wire. Of the 5,765 clock pins (registers,
 clock gates and lockup latches) of tree_07's global-route database, 630
 are more than 150 um from their driver, measured between cell origins.
 
-The tree script now puts a repeater on every clock wire over 200 um
-(it was 500 um). On route_04's tree this added 564 buffers on 373 nets and
-moved the worst estimated clock-pin slew at the typical corner from 153 to
-107 ps.
+A repeater on every clock wire over 200 um (it was 500 um) added 564
+buffers on 373 nets of route_04's tree and moved the worst estimated
+clock-pin slew at the typical corner from 153 to 107 ps, but it also added
+latency everywhere (next section).
 
 The same leaf problem explains the worst hold figure in tree_07's
 global-route summary (-1.819 ns at the fast corner): the SCD pin of
@@ -96,10 +96,48 @@ global-route summary (-1.819 ns at the fast corner): the SCD pin of
 of its leaf net, the net's global route comes to 0.77 pF, and the clock
 reaches that flop 2.1 ns after its leaf buffer.
 
+Repeaters on every clock wire: run route_05a
+--------------------------------------------
+
+The first clean run with these fixes (route_05a, commit 802c789) put a
+repeater on every clock wire over 200 um. The tree step added 619 buffers
+on 299 nets, and every unit's mean register clock arrival at the slow
+corner rose by 1.2 to 2.9 ns against tree_07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - tree_07 (ns)
+     - route_05a (ns)
+   * - history memories' registers
+     - 5.00
+     - 7.88
+   * - polyphase
+     - 5.03
+     - 7.56
+   * - correlator
+     - 4.20
+     - 5.83
+   * - clock cluster
+     - 3.12
+     - 4.34
+
+Global route then read -2.163 ns of setup (TNS -25.2 ns) and -0.40 ns of
+hold at the slow corner. The worst path runs from the ADC divider
+(clocked at 7.71 ns) to the `adc_fsync` port register (6.98 ns) through
+two hold cells and a `nand2b_1` that drives 0.34 pF with 3.2 ns of slew.
+The run was stopped in detailed routing. Latency of that size costs clock
+power in every workload and 5% derate on every path, so the repeaters were
+taken out again and only leaf nets with far sinks get a buffer beside each
+group of sinks (commit b6484f2). On route_04's tree that buffered 127 leaf
+nets, brought the clock pins over 150 um from their driver from 630 to
+187, and raised the mean clock arrival by 77 ps.
+
 Not run
 -------
 
-- None of the three fixes has been through detailed routing or sign-off.
-  Run route_05 (a clean `make signoff`) is the first.
+- None of the fixes has been through detailed routing or sign-off. Run
+  route_05 (a clean `make signoff` of commit b6484f2) is the first.
 - The repeaters add latency to the far sinks of a leaf, which hold repair
   then sees. Their count in the clock group's power is not measured.
