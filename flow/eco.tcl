@@ -38,8 +38,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use
 set block [ord::get_db_block]
-foreach corner $corners {
-  read_spef -corner $corner $out/before.$corner.spef
+if {$step eq "repair"} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/before.$corner.spef
+  }
 }
 
 proc slack_line {label} {
@@ -63,92 +65,134 @@ proc antenna_count {} {
   return $count
 }
 
-set summary_lines [list [slack_line "extracted, before the ECO:"]]
-report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
-report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_before.rpt
+set summary_lines [list]
+if {$step eq "repair"} {
+  lappend summary_lines [slack_line "extracted, before the ECO:"]
+  report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_before.rpt
+}
 
 # TIMING ECO
 # Cells move or are added only where repair needs them: every other cell is locked in place, and
 # the nets of the cells that changed lose their wires and are routed again.
-set state_before [dict create]
-foreach inst [$block getInsts] {
-  dict set state_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-remove_fillers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_shift_hold $hold_margin
-repair_bist_hold $hold_margin
-foreach inst [$block getInsts] {
-  if {[dict exists $state_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+if {$step eq "repair"} {
+  set state_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set state_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-}
-set_placement_padding -global -left $cell_padding -right $cell_padding
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+  remove_fillers
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -start_incremental
 
-set touched_nets [dict create]
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $state_before $name] && [dict get $state_before $name] eq $now} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched_nets [$net getName] $net
+  # Slew and capacitance first: the hold cells of the earlier stages drive some long wires.
+  repair_design
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  repair_shift_hold $hold_margin
+  repair_bist_hold $hold_margin
+  lappend summary_lines [slack_line "after repair, changed nets estimated:"]
+
+  foreach inst [$block getInsts] {
+    if {[dict exists $state_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $touched_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  set_placement_padding -global -left $cell_padding -right $cell_padding
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-global_route -end_incremental
-lappend summary_lines "timing eco: $changed_cells cells added, moved or resized, [dict size $touched_nets] nets routed again"
 
-# ANTENNAS
-# Diodes go in on the global route, before the one detailed route of the ECO: a second detailed
-# route on this database stopped on broken connections at the macro pins (DRT-0206, eco_02). The
-# nets that take a diode lose their wires as well.
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] 1
-}
-repair_antennas $antenna_cell -iterations $antenna_rounds -ratio_margin $antenna_margin
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
+  set touched_nets [dict create]
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $state_before $name] && [dict get $state_before $name] eq $now} {
+      continue
+    }
+    incr changed_cells
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched_nets [$net getName] $net
       }
     }
   }
+  dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  lappend summary_lines "timing eco: $changed_cells cells added, moved or resized, [dict size $touched_nets] nets to route again"
 }
-detailed_placement
 
 # ROUTE
-detailed_route -output_drc $out/drc_eco.rpt -verbose 0
-set antenna_after [antenna_count]
-lappend summary_lines "antenna nets after the ECO route: $antenna_after"
+# The router can stop on a pin without an access point (DRT-1231) on a net that the ECO did not
+# touch. That net loses its wires as well and the route is run again.
+set route_attempts 6
+proc route_changed_nets {report} {
+  global route_attempts block
+  for {set attempt 1} {$attempt <= $route_attempts} {incr attempt} {
+    if {![catch {detailed_route -output_drc $report -verbose 1} message]} {
+      return $attempt
+    }
+    if {![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "detailed route stopped: $message"
+    }
+    set pin_name [string map {\\ {}} $pin_name]
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      error "detailed route stopped at pin $pin_name, which is not found"
+    }
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    puts "route attempt $attempt stopped at $pin_name: the wires of [$net getName] are removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "detailed route stopped $route_attempts times"
+}
+set attempts [route_changed_nets $out/drc_eco.rpt]
+lappend summary_lines "detailed route of the ECO: $attempts attempts"
+
+# ANTENNAS
+# A diode goes in only when the ECO route breaks a ratio. Its net loses its wires and is routed
+# again.
+set antenna_nets [antenna_count]
+if {$antenna_nets > 0} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {![dict exists $cells_before [$inst getName]]} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_connect
+  set attempts [route_changed_nets $out/drc_eco.rpt]
+  set antenna_nets [antenna_count]
+}
+lappend summary_lines "antenna nets after the ECO route: $antenna_nets"
 
 # FILL
 filler_placement $fillers

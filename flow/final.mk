@@ -23,11 +23,12 @@ final: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
-$(BUILD)/final/inputs.md5: $(ROUTE_DB) FORCE
-	@$(call stamp,$(ROUTE_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
+# The final database is the ECO's: timing repaired on extracted parasitics, changed nets routed.
+$(BUILD)/final/inputs.md5: $(ECO_DB) FORCE
+	@$(call stamp,$(ECO_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
 
 $(FINAL_DB): $(BUILD)/final/inputs.md5
-	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(ROUTE_DB) \
+	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(ECO_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 
 # The kit's seal-ring script takes the die's y extent as width and its x extent as height.
