@@ -281,14 +281,29 @@ slew and the register file and correlator trees came out 2 ns late, which
 made most of the hold misses. Each root gate now gets a `sg13g2_buf_16`
 beside it, and clock wires longer than 500 um are split again after that.
 
+Two faults of the builder's leaves are mended next:
+
+- A leaf net with more than eight loads (the SPI and power-unit roots had
+  16 in route_04) has its loads split by position under buffers of their
+  own.
+- A leaf buffer of a small gated tree can sit several hundred um from its
+  few sinks, which gave up to 640 ps of clock-pin slew at the typical
+  corner after routing in route_04 against a limit of 150 ps. Every leaf
+  net with a sink over 150 um from its driver gets a `sg13g2_buf_8` beside
+  each 100 um group of its sinks. Repeaters on every clock wire over 200 um
+  did the same job but added 1.2 to 2.9 ns of latency to every unit (run
+  route_05a).
+
 The trees are not balanced against each other by the tool. The memory
 wrappers hang on the core clock ahead of the root gates, so their macros and
 read registers come out about 2 ns earlier than the unit registers around
 them (run cts_01). After the tree, the stage measures each wrapper and puts
 delay cells in front of its gates:
 
-- the read gate, until the read registers sit 0.3 ns ahead of the mean
-  arrival of the registers they feed, since those paths are short;
+- the read gate, until the read registers sit 0.3 ns ahead of the latest
+  register they feed, since the paths into the datapath behind the leaf
+  gates are short (timing them to the mean of their consumers left about
+  6 ns of hold cells on register-file paths, run tree_07);
 - the read enable register, level with its read gate;
 - the macro clock gate, until the macro clock is 0.8 ns ahead of the mean
   arrival of its address registers, which covers most of the macros' input
@@ -298,11 +313,12 @@ In shift every register takes `scan_clk` through the test clock mux of its
 own domain. The SPI and host trees are short, and the core tree behind the
 root gates is long, so chain links and crossings from SPI and host registers
 into the core missed hold by up to 2.8 ns in route_03. The stage therefore
-holds `test_mode` and `scan_en` at 1 for a moment and puts delay cells behind
-the SPI and host muxes until the mean `scan_clk` arrival of those registers
-is within 0.12 ns of the core registers' mean. In the functional mode this
-only makes the SPI and host clocks later at their ports, where tens of ns
-are spare, and their inputs take hold cells for it.
+holds `test_mode` and `scan_en` at 1 for a moment and puts delay cells on
+the `scan_clk` input of the SPI and host muxes until the mean `scan_clk`
+arrival of those registers is within 0.12 ns of the core registers' mean.
+Behind the mux outputs, as first built, the same cells also delayed the
+functional SPI and host trees and cost up to 3.9 ns of hold on their input
+ports before repair (run tree_08).
 
 `sram_branches.rpt` beside the clock-tree database gives each branch before
 and after, and `unit_latency_*.rpt` the registers' arrival by unit. The
@@ -311,7 +327,18 @@ registers' mean arrival, and setup (0.2 ns margin) and hold (0.05 ns, at the
 slow and the fast corner) are repaired. The functional SDC has no `scan_clk`,
 so a second hold pass follows with `scan_clk` created, `test_mode` and
 `scan_en` at 1 and every other setting as before (`flow/shift_hold.tcl`).
-Global routing repeats both hold passes on its own parasitics.
+A third pass takes the bist settings, in which the glitch-free mux puts
+port B of the FIFO memory on `clk`, so that its BIST pins are timed from
+the BIST registers (0.96 ns short in route_04). Global routing repeats the
+three hold passes on its own parasitics.
+
+After detailed routing the ECO stage extracts each corner in a session of
+its own, repairs slew, setup and the three hold passes on those
+parasitics with every unchanged cell locked, and routes the changed nets
+again. When the router stops on a pin without an access point (DRT-1231)
+on a net that the ECO did not touch, that net loses its wires too and the
+route is run again. The final database and the hand-off views come from
+the ECO's database.
 
 Checks
 ------
