@@ -29,7 +29,7 @@ Ports
      - in
      - north
      -
-     - SPI clock, mode 0, at most 20 MHz
+     - SPI clock, mode 0, at most 20 MHz, high for 45 to 55% of the period
    * - `spi_cs_n`
      - in
      - north
@@ -69,7 +69,7 @@ Ports
      - in
      - east
      -
-     - host port clock, 25 MHz
+     - host port clock, 25 MHz, high for 45 to 55% of the period
    * - `host_rst_n`
      - in
      - east

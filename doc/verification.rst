@@ -529,13 +529,13 @@ its own to every time step or every bit:
   (4% of the steps of `detect`, 8 to 10% of those of `full_load`,
   `resets` and `bist`).
 
-The bench now waits on a few named events that the models raise
-(`sample_sent`, `strobe_seen`, `byte_moved`) or on plain delays, and both
-sides of the SPI handshake wait on the same expression, which leaves eight
-schedulers. The ADC and host processes wait out their delays themselves.
-An ADC bit changes at the last falling edge of the core clock within the
-25 ns round trip when no rising edge lies between them (21.2 ns at 8.477
-ns) and at 25 ns otherwise. The chip samples `adc_sdata` on rising edges
+A first pass made the bench wait on a few named events that the models
+raise (`sample_sent`, `strobe_seen`, `byte_moved`) or on plain delays, with
+both sides of the SPI handshake on the same expression, which left eight
+schedulers, and let the ADC and host processes wait out their delays
+themselves. An ADC bit changes at the last falling edge of the core clock
+within the 25 ns round trip (21.2 ns at 8.477 ns, with no rising edge
+between it and 25 ns). The chip samples `adc_sdata` on rising edges
 only, so it takes the same bits in the same cycles as before. `host_ready`
 changes on the first core clock edge at least 2 ns after the rising edge of
 `host_clk`, 2 to 6.3 ns, which lies inside the 16 ns input delay that the
@@ -643,6 +643,185 @@ four cores the mean of the four passes fell by 12%, from 45.8 s to 40.3 s,
 so on this machine the new bench is still not clearly under 40 s in that
 form. `detect` is now bound by the design's own evaluation at its 9.4
 million clock edges, and its 60 hops are set by the cases it has to hold.
+
+Trigger schedulers and clock edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A profile of `detect` after the first pass still had the act-region trigger
+evaluation (19%), the act functions (24%) and the NBA functions (8%) on
+top, with the trigger schedulers (3.7%) and the coroutine machinery (a few
+percent) after them. We counted the iterations with a probe in the
+generated scheduler: every time step has two act iterations that run
+something, two that find nothing, and one NBA iteration, which is the least
+a clock driven by a delay allows, and each act iteration evaluates all of
+the 145 or so triggers. The bench can therefore only take away time steps of its own and
+the work it adds to every iteration:
+
+- Every trigger scheduler is called twice in each act iteration that runs
+  something, whether a process waits on it or not. Every wait of the bench now goes through one
+  event control (`wait_change`, on the models' events, `strobe_seen`,
+  `host_valid`, `host_clock_on` and the rising edge of `host_clk`), and
+  each caller tests its own condition after a wake-up. With the SPI
+  handshake, two schedulers are left of eight.
+- The ADC models and the host reader held a delay, so each was a coroutine
+  behind a scheduler, resumed twice for every bit or host cycle. They are
+  static processes now. The rising edge of `adc_bclk` sets the number of
+  falling core clock edges until the bit changes (three, the same 21.2 ns
+  as before), and the rising edge of `host_clk` sets the core clock edge at
+  which `host_ready` changes (the same 2 to 6.3 ns as before). A process on
+  both edges of `clk` in each model applies them.
+- The processes on the two edges of `adc_bclk`, of `det_strobe` and of
+  `rst_n` became one process for each signal, which saves a trigger each.
+- The falling edges of `host_clk`, and of `spi_sclk` inside a frame, took a
+  time step each. They now fall at the core clock edge nearest to the
+  middle of the period, 17.9 to 22.1 ns after the rise for `host_clk` and
+  22.9 to 27.1 ns for `spi_sclk`, a duty cycle of about 45 to 55%, which
+  the interface document allows. The rising edges keep the periods of 40 ns
+  and 50 ns that the specification gives and the sign-off probe measures.
+  The only register on a falling edge of either clock is the host-side
+  stage of the port B clock mux, a path of a few gates. Timing is signed
+  off at 50% duty, so the 45% half period of that path is not timed. MOSI still
+  changes with SCLK falling, and the last falling edge of a frame stays 25
+  ns after its rise, where `spi_cs_n` rises at the minimum hold.
+- `wait_bytes` polls every 20 ns, and the runs depend on the poll at which
+  it returns. While `host_clk` runs it now sleeps until a byte moves and
+  then resumes at the first poll after it. Its polls had shared their time
+  steps with the old falling edges of `host_clk`, and without this they
+  would have added 52,000 steps to `bist_stop`.
+
+The eight logs are the same as those of the first pass line by line,
+including the simulated times and the sign-off probe's counts of clock
+edges and reset time, so the chip takes the same inputs in the same cycles.
+The coverage check gives the same figures (99.95% of lines, 99.06% of
+branches) and the same uncovered points before and after. The checks that
+were touched still fail on bad input: a wrong divider, a 25-slot frame and
+a strobe width of 15 in the ADC and strobe monitors, a corrupted byte in the
+host reader's hold check, a host that takes nothing in `wait_bytes`, and a
+corrupted expected word with `+corrupt_word`. The reset probe
+(`make bench-reset-probe`) still reports one strobe error and nothing else.
+
+The time steps of each run, counted as before with a probe on the
+scheduler's `eval`, and the instructions of each run under callgrind, which
+do not depend on the load of the machine (both with the sign-off command's
+Verilator and C++ flags):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - time steps, first pass
+     - now
+     - instructions, first pass
+     - now
+   * - `detect`
+     - 9,588,297
+     - 9,482,680
+     - 141.5 G
+     - 131.9 G (-6.8%)
+   * - `full_load`
+     - 2,059,349
+     - 1,924,670
+     - 28.36 G
+     - 25.57 G (-9.8%)
+   * - `resets`
+     - 2,030,619
+     - 1,819,485
+     - 28.23 G
+     - 24.77 G (-12.2%)
+   * - `bist_stop`
+     - 922,541
+     - 838,083
+     - 13.06 G
+     - 11.53 G (-11.7%)
+   * - `bist`
+     - 548,457
+     - 489,880
+     - 7.64 G
+     - 6.70 G (-12.3%)
+   * - `spi`
+     - 395,170
+     - 368,063
+     - 5.17 G
+     - 4.64 G (-10.2%)
+   * - `disable`
+     - 243,602
+     - 238,093
+     - 3.60 G
+     - 3.34 G (-7.1%)
+   * - `bist_nohost`
+     - 124,055
+     - 112,517
+     - 1.73 G
+     - 1.53 G (-11.0%)
+   * - all eight
+     - 15,912,090
+     - 15,273,471
+     - 229.2 G
+     - 210.0 G (-8.4%)
+
+`detect` still has 9.38 million core clock edges of its 9.48 million
+steps, so it gains least. Its trigger evaluation and act functions are
+unchanged, and what the bench removed there is the scheduler calls, the
+coroutine resumes and the memory allocation of the delays.
+
+The wall times were taken with the sign-off command's bench check,
+`taskset -c 8-11 signoff run signoff/jrx_chip.toml --only bench --out
+build/signoff/<name>`, in five passes taking turns with the first-pass
+bench (a copy of the repository with the previous bench files). The
+machine had a load average of 10 to 14 from other jobs throughout, and the
+same bench varied by up to 30% between passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - first pass, mean of five
+     - now, mean of five
+   * - `detect`
+     - 26.5 s
+     - 25.3 s
+   * - `full_load`
+     - 6.1 s
+     - 5.1 s
+   * - `resets`
+     - 6.2 s
+     - 6.6 s
+   * - `bist_stop`
+     - 2.9 s
+     - 2.6 s
+   * - `bist`
+     - 2.1 s
+     - 1.5 s
+   * - `spi`
+     - 1.2 s
+     - 1.0 s
+   * - `disable`
+     - 0.8 s
+     - 0.7 s
+   * - `bist_nohost`
+     - 0.4 s
+     - 0.4 s
+   * - all eight (`rtl_simulation_s`)
+     - 48.6, 43.2, 49.5, 47.8, 40.8 s
+     - 44.3, 48.3, 43.3, 41.7, 37.1 s
+
+The means fell by 6.5%, from 46.0 s to 43.0 s, and `resets` came out
+slower on the mean against its 12% fewer instructions, so these figures
+show the noise more than the bench. Two later pairs, with the load average
+down to 7 to 10, gave 35.5 and 32.6 s for the first-pass bench and 29.0 and
+31.1 s for the new one (`detect` 21.1 and 19.8 s against 17.8 and 18.5 s),
+with the eight logs of each pair equal. Scaled by the instruction counts of
+each run, the 40.06 s of a quiet machine would become about 36.6 s.
+
+Three further steps were left out. Sampling `adc_bclk` at core clock edges
+would save the act iteration that each bit clock edge adds, but the bit
+clock checks would then no longer see the pin itself. The specification
+allows a stopped host clock, and `full_load` has 3 ms with an empty FIFO
+between its two hops, but stopping the clock there would change the
+stimulus of the run that gives the power window, for about 0.5% of the
+total. Rising edges of `host_clk` and `spi_sclk` on the core clock grid
+would need periods other than the 40 ns and 50 ns that the sign-off probe
+checks.
 
 Long run outside CI
 -------------------

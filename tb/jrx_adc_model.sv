@@ -6,6 +6,7 @@ module jrx_adc_model #(
   parameter int DEPTH = 131072
 ) (
   input  logic reset_done,         // chip reset applied and released
+  input  logic clk,                // core clock, for the launch instants
   input  logic adc_bclk,
   input  logic adc_fsync,
   output logic adc_sdata
@@ -33,6 +34,8 @@ module jrx_adc_model #(
   int errors = 0;
   int frames_sent = 0;
   event sample_sent;               // after frames_sent moves on
+  int launch_falls = 0;            // falling core clock edges until the next bit
+  bit launch_value;
 
   initial adc_sdata = 1'b0;
 
@@ -73,71 +76,77 @@ module jrx_adc_model #(
 
   assign checking = reset_done && !stopping;
 
-  // A bit changes at the last falling edge of the core clock within the round
-  // trip when no rising edge lies between them (21.2 ns at 8.477 ns), and at
-  // 25 ns otherwise. The chip samples on rising edges only, so it sees the
-  // same bits as with 25 ns, and the bits add no time steps of their own.
-  function automatic realtime launch_delay();
+  // A bit changes at the last falling edge of the core clock within the
+  // round trip (21.2 ns after the rise at 8.477 ns), so that the bits add no
+  // time steps of their own. The chip samples on rising edges only, and at
+  // 8.477 ns no rising edge lies between that edge and 25 ns, so it sees the
+  // same bits as with 25 ns. Falling edges lie at whole periods, and without
+  // one in the round trip the next one is taken.
+  function automatic int falls_to_launch();
     longint period_ps;
     longint now_ps;
-    longint latest_ps;
     longint fall_ps;
     period_ps = longint'(clock_period / 1ps);
     now_ps = longint'($realtime / 1ps);
-    latest_ps = now_ps + longint'(ROUND_TRIP / 1ps);
-    fall_ps = latest_ps / period_ps * period_ps;
-    if (fall_ps > now_ps && fall_ps + period_ps / 2 > latest_ps)
-      return (fall_ps - now_ps) * 1ps;
-    return ROUND_TRIP;
+    fall_ps = (now_ps + longint'(ROUND_TRIP / 1ps)) / period_ps * period_ps;
+    if (fall_ps <= now_ps)
+      return 1;
+    return int'(fall_ps / period_ps - now_ps / period_ps);
   endfunction
 
-  // SLOT TRACKING
-  always @(negedge adc_bclk) begin
-    if (adc_fsync != (slot == 0) && checking) begin
-      $display("BENCH FAIL: adc%0d frame sync %0d in slot %0d", HYDROPHONE, adc_fsync, slot);
-      errors++;
-    end
-    if (adc_fsync)
-      slot = 0;
-    bclk_high = $realtime - last_rise;
-    if (expected_div > 0 && edges >= 1 && checking && !near(bclk_high, (expected_div / 2) * clock_period)) begin
-      $display("BENCH FAIL: adc%0d bclk high for %0.3f ns at divider %0d", HYDROPHONE, bclk_high / 1.0ns, expected_div);
-      errors++;
-    end
-  end
-
-  // BIT LAUNCH
-  // The process itself waits out the round trip. An intra-assignment delay
-  // would fork a new process for every bit of every hydrophone.
-  always @(posedge adc_bclk) begin
-    bit value;
-    bclk_period = $realtime - last_rise;
-    if (expected_div > 0 && edges >= 1 && checking && !near(bclk_period, expected_div * clock_period)) begin
-      $display("BENCH FAIL: adc%0d bclk period %0.3f ns at divider %0d", HYDROPHONE, bclk_period / 1.0ns, expected_div);
-      errors++;
-    end
-    last_rise = $realtime;
-    edges++;
-
-    slot = restarted ? 0 : (slot + 1) % 24;
-    restarted = 1'b0;
-    if (slot == 1) begin
-      frame_index++;
-      current = sample_at(frame_index);
-    end
-    if (slot >= 1 && slot <= 16) begin
-      value = current[16 - slot];
-      if (slot == 16) begin
-        frames_sent = frame_index + 1;
-        if (frame_index % 256 == 255 && frame_index / 256 < MAX_HOPS)
-          hop_last_bit[frame_index / 256] = $realtime;
-        -> sample_sent;
+  // SLOT TRACKING AND BIT LAUNCH
+  // Neither process contains a delay, so that both run without a coroutine
+  // or a trigger scheduler, and each takes both edges of its clock with a
+  // single trigger. The second one counts falling edges of the core clock
+  // down to the launch.
+  always @(adc_bclk) begin
+    if (adc_bclk) begin
+      bclk_period = $realtime - last_rise;
+      if (expected_div > 0 && edges >= 1 && checking && !near(bclk_period, expected_div * clock_period)) begin
+        $display("BENCH FAIL: adc%0d bclk period %0.3f ns at divider %0d", HYDROPHONE, bclk_period / 1.0ns, expected_div);
+        errors++;
       end
+      last_rise = $realtime;
+      edges++;
+
+      slot = restarted ? 0 : (slot + 1) % 24;
+      restarted = 1'b0;
+      if (slot == 1) begin
+        frame_index++;
+        current = sample_at(frame_index);
+      end
+      if (slot >= 1 && slot <= 16) begin
+        launch_value = current[16 - slot];
+        if (slot == 16) begin
+          frames_sent = frame_index + 1;
+          if (frame_index % 256 == 255 && frame_index / 256 < MAX_HOPS)
+            hop_last_bit[frame_index / 256] = $realtime;
+          -> sample_sent;
+        end
+      end else begin
+        launch_value = junk();
+      end
+      launch_falls = falls_to_launch();
     end else begin
-      value = junk();
+      if (adc_fsync != (slot == 0) && checking) begin
+        $display("BENCH FAIL: adc%0d frame sync %0d in slot %0d", HYDROPHONE, adc_fsync, slot);
+        errors++;
+      end
+      if (adc_fsync)
+        slot = 0;
+      bclk_high = $realtime - last_rise;
+      if (expected_div > 0 && edges >= 1 && checking && !near(bclk_high, (expected_div / 2) * clock_period)) begin
+        $display("BENCH FAIL: adc%0d bclk high for %0.3f ns at divider %0d", HYDROPHONE, bclk_high / 1.0ns, expected_div);
+        errors++;
+      end
     end
-    #(launch_delay());
-    adc_sdata = value;
   end
+
+  always @(clk)
+    if (!clk && launch_falls > 0) begin
+      launch_falls--;
+      if (launch_falls == 0)
+        adc_sdata = launch_value;
+    end
 
 endmodule

@@ -3,6 +3,7 @@
 // Host side of the record port, with programmable back-pressure.
 module jrx_host_reader (
   input  logic       reset_done,     // chip reset applied and released
+  input  logic       clk,            // core clock, for the instants of host_ready
   input  logic       host_clk,
   input  logic [7:0] host_data,
   input  logic       host_valid,
@@ -29,6 +30,9 @@ module jrx_host_reader (
   realtime last_move = 0.0;
   realtime clock_period = 8.477ns;   // core clock
   event byte_moved;
+  bit ready_pending = 1'b0;         // host_ready waits for its core clock edge
+  bit ready_value;
+  realtime ready_time;
 
   initial host_ready = 1'b0;
 
@@ -44,7 +48,7 @@ module jrx_host_reader (
   // host_ready changes on the first edge of the core clock at least
   // READY_DELAY after the rising edge of host_clk (2 to 6.3 ns at 8.477 ns),
   // so that it adds no time step of its own.
-  function automatic realtime ready_delay();
+  function automatic realtime ready_at();
     longint period_ps;
     longint now_ps;
     longint earliest_ps;
@@ -60,7 +64,7 @@ module jrx_host_reader (
       edge_ps = base_ps + period_ps / 2;
     else
       edge_ps = base_ps + period_ps;
-    return (edge_ps - now_ps) * 1ps;
+    return edge_ps * 1ps;
   endfunction
 
   function automatic bit next_ready();
@@ -75,10 +79,10 @@ module jrx_host_reader (
 
   // The reset asserts at once, so host_valid is judged from the first reset on,
   // and everything else only once that reset is released.
-  // The process waits out the ready delay itself rather than forking a
-  // delayed assignment in every host cycle.
+  // Neither process contains a delay, so that both run without a coroutine
+  // or a trigger scheduler. The second one changes host_ready at its core
+  // clock edge.
   always @(posedge host_clk) begin
-    bit ready;
     if (in_reset) begin
       if (host_valid) begin
         $display("BENCH FAIL: host_valid high with the read side in reset");
@@ -113,9 +117,17 @@ module jrx_host_reader (
         waiting = 1'b0;
       end
     end
-    ready = next_ready();
-    #(ready_delay());
-    host_ready = ready;
+    ready_value = next_ready();
+    ready_time = ready_at();
+    ready_pending = 1'b1;
   end
+
+  always @(clk)
+    if (ready_pending) begin
+      if ($realtime > ready_time - 0.5ps) begin
+        host_ready = ready_value;
+        ready_pending = 1'b0;
+      end
+    end
 
 endmodule

@@ -14,6 +14,7 @@ module jrx_spi_master (
   realtime gap_time  = 100.0ns;    // CS high between frames
   realtime setup_time = 25.0ns;    // CS fall to first rising edge
   realtime cs_rise_time = -1.0us;
+  realtime clock_period = 8.477ns;   // core clock
   int frames = 0;
 
   // One process runs every frame, so that callers only post a request.
@@ -33,10 +34,29 @@ module jrx_spi_master (
     mosi = 1'b0;
   end
 
+  // Core clock edge nearest to a time. Falling edges lie at whole periods,
+  // rising edges half a period (rounded down to 1 ps) after them.
+  function automatic realtime core_edge_near(input realtime at);
+    longint period_ps;
+    longint half_ps;
+    longint at_ps;
+    longint base_ps;
+    period_ps = longint'(clock_period / 1ps);
+    half_ps = period_ps / 2;
+    at_ps = longint'(at / 1ps);
+    base_ps = at_ps / period_ps * period_ps;
+    if (at_ps - base_ps <= half_ps / 2)
+      return base_ps * 1ps;
+    if (at_ps - base_ps <= half_ps + (period_ps - half_ps) / 2)
+      return (base_ps + half_ps) * 1ps;
+    return (base_ps + period_ps) * 1ps;
+  endfunction
+
   initial begin
     bit tx[$];
     bit rx[$];
     int length;
+    realtime rise;
     forever begin
       while (!pending)
         @(pending);
@@ -62,18 +82,25 @@ module jrx_spi_master (
       cs_n = 1'b0;
       mosi = (length > 0) ? tx[0] : 1'b0;
       #(setup_time);
+      // Inside the frame SCLK falls, and MOSI changes, at the core clock edge
+      // nearest to the middle of the bit (22.9 to 27.1 ns after the rise at
+      // 8.477 ns), so that the falling edges add no time steps of their own.
+      // The chip uses the rising edges only.
       for (int i = 0; i < length; i++) begin
         // the slave launched this bit on the previous rising edge
         rx.push_back(miso);
         sclk = 1'b1;
-        #(HALF);
-        sclk = 1'b0;
+        rise = $realtime;
         if (i == length - 1) begin
+          #(HALF);
+          sclk = 1'b0;
           if (hold_time > HALF)
             #(hold_time - HALF);
         end else begin
+          #(core_edge_near(rise + HALF) - rise);
+          sclk = 1'b0;
           mosi = tx[i + 1];
-          #(HALF);
+          #(rise + 2 * HALF - $realtime);
         end
       end
       cs_n = 1'b1;

@@ -71,13 +71,6 @@ module jrx_tb;
   bit      reset_done = 1'b0;
   realtime reset_fall = 0.0;
 
-  always @(negedge rst_n)
-    reset_fall = $realtime;
-
-  always @(posedge rst_n)
-    if ($realtime - reset_fall >= 100.0ns)
-      reset_done = 1'b1;
-
   // DESIGN AND MODELS
   jrx_chip dut (
     .clk        (clk),
@@ -102,24 +95,25 @@ module jrx_tb;
     .scan_out   (scan_out)
   );
 
-  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
                                           .adc_sdata(adc_sdata[0]));
-  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
                                           .adc_sdata(adc_sdata[1]));
-  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
                                           .adc_sdata(adc_sdata[2]));
-  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.reset_done(reset_done), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
                                           .adc_sdata(adc_sdata[3]));
 
   jrx_spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
-  jrx_host_reader host (.reset_done(reset_done), .host_clk(host_clk), .host_data(host_data), .host_valid(host_valid),
-                        .host_ready(host_ready));
+  jrx_host_reader host (.reset_done(reset_done), .clk(clk), .host_clk(host_clk), .host_data(host_data),
+                        .host_valid(host_valid), .host_ready(host_ready));
 
   // CLOCKS
   realtime period = 8.477ns;
   realtime host_period = 40.0ns;
   bit host_clock_on = 1'b1;
+  realtime host_rise = -1.0;
 
   initial begin
     real period_ns;
@@ -128,6 +122,7 @@ module jrx_tb;
       period = period_ns * 1.0ns;
     period_ps = longint'(period / 1ps);
     host.clock_period = period;
+    spi.clock_period = period;
     forever begin
       #((period_ps / 2) * 1ps);
       clk = 1'b1;
@@ -136,26 +131,51 @@ module jrx_tb;
     end
   end
 
-  // host_clk stops low when switched off
-  // A stopped clock sleeps until it is switched on and then rejoins its grid
-  // of edges at 3.1 ns + k * 20 ns, so that the long runs with the host away
-  // do not wake the simulator every 20 ns for nothing.
-  initial begin
+  // Core clock edge nearest to a time. Falling edges lie at whole periods,
+  // rising edges half a period (rounded down to 1 ps) after them.
+  function automatic realtime core_edge_near(input realtime at);
+    longint period_ps;
     longint half_ps;
+    longint at_ps;
+    longint base_ps;
+    period_ps = longint'(period / 1ps);
+    half_ps = period_ps / 2;
+    at_ps = longint'(at / 1ps);
+    base_ps = at_ps / period_ps * period_ps;
+    if (at_ps - base_ps <= half_ps / 2)
+      return base_ps * 1ps;
+    if (at_ps - base_ps <= half_ps + (period_ps - half_ps) / 2)
+      return (base_ps + half_ps) * 1ps;
+    return (base_ps + period_ps) * 1ps;
+  endfunction
+
+  // host_clk stops low when switched off
+  // Rising edges lie on a grid of 3.1 ns + k * 20 ns, 40 ns apart while the
+  // clock runs. A stopped clock sleeps until it is switched on and then
+  // rejoins that grid, so that the long runs with the host away do not wake
+  // the simulator every 20 ns for nothing. Each falling edge is moved to the
+  // core clock edge nearest to 20 ns after its rise (17.9 to 22.1 ns at 8.477
+  // ns), so that it adds no time step of its own. The chip uses the rising
+  // edge only.
+  initial begin
+    longint grid_ps;
     longint phase_ps;
-    half_ps = longint'(host_period / 2 / 1ps);
-    #3.1ns;
+    grid_ps = longint'(host_period / 2 / 1ps);
+    #(3.1ns + host_period / 2);
     forever begin
-      #(host_period / 2);
-      if (host_clock_on || host_clk) begin
-        host_clk = ~host_clk;
-      end else begin
-        wait (host_clock_on);
-        phase_ps = longint'(($realtime - 3.1ns) / 1ps) % half_ps;
+      if (!host_clock_on) begin
+        while (!host_clock_on)
+          wait_change();
+        phase_ps = longint'(($realtime - 3.1ns) / 1ps) % grid_ps;
         if (phase_ps != 0)
-          #((half_ps - phase_ps) * 1ps);
-        if (host_clock_on)
-          host_clk = 1'b1;
+          #((grid_ps - phase_ps) * 1ps);
+      end
+      if (host_clock_on) begin
+        host_clk = 1'b1;
+        host_rise = $realtime;
+        #(core_edge_near(host_rise + host_period / 2) - $realtime);
+        host_clk = 1'b0;
+        #(host_rise + host_period - $realtime);
       end
     end
   end
@@ -220,35 +240,75 @@ module jrx_tb;
   realtime strobe_last_rise = 0.0;
   bit strobe_judged = 1'b0;
 
-  always @(posedge det_strobe) begin
-    strobe_judged = reset_done && rst_n;
-    if (strobe_judged) begin
-      strobe_last_rise = $realtime;
-      strobe_rise.push_back($realtime);
-      -> strobe_seen;
-    end
-  end
-
-  always @(negedge det_strobe) begin
+  always @(det_strobe) begin
     int width;
-    width = int'(($realtime - strobe_last_rise) / period);
-    if (strobe_judged && rst_n && width != 16) begin
-      $display("BENCH FAIL: det_strobe high for %0d cycles", width);
-      strobe_errors++;
+    if (det_strobe) begin
+      strobe_judged = reset_done && rst_n;
+      if (strobe_judged) begin
+        strobe_last_rise = $realtime;
+        strobe_rise.push_back($realtime);
+        -> strobe_seen;
+      end
+    end else begin
+      width = int'(($realtime - strobe_last_rise) / period);
+      if (strobe_judged && rst_n && width != 16) begin
+        $display("BENCH FAIL: det_strobe high for %0d cycles", width);
+        strobe_errors++;
+      end
+      strobe_judged = 1'b0;
     end
-    strobe_judged = 1'b0;
   end
 
-  always @(posedge rst_n)
-    if ($realtime - reset_fall >= 100.0ns && det_strobe) begin
-      $display("BENCH FAIL: det_strobe high at the release of rst_n (at %0.1f us)", $realtime / 1.0us);
-      strobe_errors++;
+  // reset tracking and the strobe at the release
+  always @(posedge rst_n or negedge rst_n)
+    if (!rst_n) begin
+      reset_fall = $realtime;
+    end else begin
+      if ($realtime - reset_fall >= 100.0ns && det_strobe) begin
+        $display("BENCH FAIL: det_strobe high at the release of rst_n (at %0.1f us)", $realtime / 1.0us);
+        strobe_errors++;
+      end
+      if ($realtime - reset_fall >= 100.0ns)
+        reset_done = 1'b1;
     end
+
+  // WAITS
+  // Every wait on a bench event or pin goes through this one event control.
+  // Each distinct event control gets a trigger scheduler of its own, and
+  // every scheduler is called in every iteration of every time step, so the
+  // bench has this one and the SPI handshake the other. Callers test their
+  // own condition again after each wake-up.
+  task automatic wait_change();
+    @(adc0.sample_sent or strobe_seen or host.byte_moved or host_valid or host_clock_on or posedge host_clk);
+  endtask
+
+  task automatic wait_host_valid();
+    while (!host_valid)
+      wait_change();
+  endtask
+
+  // the next rising edge of host_clk
+  task automatic wait_host_rise();
+    realtime start;
+    start = $realtime;
+    do
+      wait_change();
+    while (!(host_clk && host_rise == $realtime && $realtime > start));
+  endtask
+
+  task automatic wait_host_bytes(input int count);
+    while (host.bytes < count)
+      wait_change();
+  endtask
+
+  task automatic wait_next_strobe();
+    int seen;
+    seen = strobe_rise.size();
+    while (strobe_rise.size() == seen)
+      wait_change();
+  endtask
 
   // BASIC SEQUENCES
-  // Waits use delays or the models' named events. Verilator checks every
-  // distinct wait expression in every time step, and as tasks are inlined,
-  // a wait on an expression of task variables costs that in every call.
   task automatic wait_cycles(input int count);
     #(count * period);
   endtask
@@ -377,7 +437,7 @@ module jrx_tb;
 
   task automatic wait_samples(input int count);
     while (adc0.frames_sent < count)
-      @(adc0.sample_sent);
+      wait_change();
   endtask
 
   // Write CTRL with receive enabled, and start a new sample stream with it.
@@ -1196,7 +1256,7 @@ module jrx_tb;
       if (step < 2) begin
         #(1.0ns + step * 20.0ns);
       end else begin
-        repeat (step - 1) @(posedge host_clk);
+        repeat (step - 1) wait_host_rise();
         host_clock_on = 1'b0;
         #(30.0ns);
       end
@@ -1237,7 +1297,7 @@ module jrx_tb;
     // demodulation
     host.mode = host.ALWAYS;
     reg_write(CTRL, 16'h0015);
-    @(strobe_seen);
+    wait_next_strobe();
     moved = host.bytes;
     wait_bytes(4, 20.0us, reached);
     check(reached, "records again after host_rst_n held over a hop");
@@ -1306,14 +1366,39 @@ module jrx_tb;
     check((data & BIST_START) == 0, {what, ": BIST_START reads 0"});
   endtask
 
+  // Polls every 20 ns from the start, and the runs depend on the poll at
+  // which the task returns. Bytes move only at rising edges of host_clk, so
+  // while the clock runs the task sleeps until a byte moves and resumes at
+  // the first poll after it, the poll that would have seen it first. The
+  // polls between would each have taken a time step of their own.
   task automatic wait_bytes(input int count, input realtime limit, output bit reached);
-    int start_bytes;
-    realtime start;
-    start_bytes = host.bytes;
-    start = $realtime;
-    while (host.bytes < start_bytes + count && $realtime - start < limit)
-      #(20.0ns);
-    reached = host.bytes >= start_bytes + count;
+    int target;
+    int seen;
+    longint start_ps;
+    longint end_ps;
+    longint poll_ps;
+    longint now_ps;
+    target = host.bytes + count;
+    start_ps = longint'($realtime / 1ps);
+    end_ps = start_ps + longint'(limit / 1ps);
+    poll_ps = start_ps;
+    forever begin
+      now_ps = longint'($realtime / 1ps);
+      if (poll_ps > now_ps)
+        #((poll_ps - now_ps) * 1ps);
+      if (host.bytes >= target || poll_ps >= end_ps)
+        break;
+      poll_ps += 20000;
+      seen = host.bytes;
+      while (host_clock_on && host.bytes == seen && longint'($realtime / 1ps) + 40000 < end_ps)
+        wait_change();
+      now_ps = longint'($realtime / 1ps);
+      if (host.bytes != seen)
+        now_ps++;
+      if (now_ps > poll_ps)
+        poll_ps = start_ps + (now_ps - start_ps + 19999) / 20000 * 20000;
+    end
+    reached = host.bytes >= target;
     if (!reached)
       check(1'b0, $sformatf("%0d host bytes within %0.1f us", count, limit / 1.0us));
   endtask
@@ -1340,7 +1425,7 @@ module jrx_tb;
     // BIST started while the host holds off a byte with its clock running:
     // the read side stops only after that byte, so BIST must wait for it,
     // here longer than the 10,240 cycles of a whole march
-    wait (host_valid);
+    wait_host_valid();
     moved = host.bytes;
     reg_read(CTRL, data);
     reg_write(CTRL, data | BIST_START);
@@ -1371,12 +1456,11 @@ module jrx_tb;
     check(reached, "records waiting in the FIFO after the first BIST");
     receive_off(16'h0010);
     wait_idle();
-    wait (host_valid);
+    wait_host_valid();
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    while (host.bytes < moved + 2)
-      @(host.byte_moved);
-    @(posedge host_clk);
+    wait_host_bytes(moved + 2);
+    wait_host_rise();
     #(5.0ns);
     set_host_reset(1'b1);
     check(host.words.size() == boundary + 1 && host.words[boundary] == 16'h8000,
@@ -1479,12 +1563,11 @@ module jrx_tb;
     check(reached, "records waiting in the FIFO");
     receive_off(16'h0010);
     wait_idle();
-    wait (host_valid);
+    wait_host_valid();
     moved = host.bytes;
     host.mode = host.ALWAYS;
-    while (host.bytes < moved + 4)
-      @(host.byte_moved);
-    @(posedge host_clk);
+    wait_host_bytes(moved + 4);
+    wait_host_rise();
     host_clock_on = 1'b0;
     check_first_record(0, "after BIST with host_clk running");
     stopped_bist("after a fetch");
@@ -1577,7 +1660,7 @@ module jrx_tb;
         int count;
         last_bit = adc0.hop_last_bit[hop];
         while (strobe_rise.size() == 0 || strobe_rise[strobe_rise.size() - 1] <= last_bit)
-          @(strobe_seen);
+          wait_change();
         count = int'((strobe_rise[strobe_rise.size() - 1] - last_bit) / period);
         port_cycles.push_back(count);
         #(300.0ns);
