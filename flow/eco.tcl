@@ -169,7 +169,8 @@ lappend summary_lines "detailed route of the ECO: $attempts attempts"
 
 # ANTENNAS
 # A diode goes in only when the ECO route breaks a ratio. Its net loses its wires and is routed
-# again.
+# again. Every other cell is locked first: an unlocked legalization moved cells by up to 65 um
+# under their wires, and the second route stopped on broken connections (DRT-0206).
 set antenna_nets [antenna_count]
 if {$antenna_nets > 0} {
   set cells_before [dict create]
@@ -177,7 +178,17 @@ if {$antenna_nets > 0} {
     dict set cells_before [$inst getName] 1
   }
   repair_antennas $antenna_cell -iterations 1 -ratio_margin $antenna_margin
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $cells_before [$inst getName]]} {
       foreach iterm [$inst getITerms] {
