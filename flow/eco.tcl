@@ -11,7 +11,6 @@ set antenna_cell   sg13g2_antennanp
 set antenna_margin 30
 set antenna_rounds 3               ;# repair iterations on the global route
 set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set cell_padding   1
 # The platform's extraction rules are nominal. The slow and fast corners scale the capacitance by
 # 1.12 and 0.88, as the hand-off views and sign-off do.
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
@@ -98,12 +97,17 @@ if {$step eq "repair"} {
   repair_bist_hold $hold_margin
   lappend summary_lines [slack_line "after repair, changed nets estimated:"]
 
+  # Resized cells stay free, since a larger cell locked in place overlapped its neighbours (17
+  # overlaps in the route_05 ECO). New cells take no padding: with it they went up to 227 um from
+  # where repair put them, between locked neighbours.
   foreach inst [$block getInsts] {
-    if {[dict exists $state_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $state_before $name] && [dict get $state_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  set_placement_padding -global -left $cell_padding -right $cell_padding
+  set_placement_padding -global -left 0 -right 0
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -207,7 +211,7 @@ lappend summary_lines "antenna nets after the ECO route: $antenna_nets"
 
 # FILL
 filler_placement $fillers
-check_placement
+check_placement -verbose
 
 # Cells added by repair, diodes and fill take their supply pins here.
 global_connect
