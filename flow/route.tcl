@@ -20,7 +20,8 @@ detailed_route -droute_end_iter $end_iter -output_drc $out/drc.rpt -verbose 1
 # ANTENNAS
 # Nets that the router detoured can break the ratio again after the repair at global route. The
 # fill cells give way while diodes go in beside the failing gates, and the router then finishes
-# the changed nets.
+# the changed nets. Routed cells are locked meanwhile: an unlocked legalization moved them under
+# their wires in the ECO stage (DRT-0206).
 set antenna_rounds 2
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 proc antenna_count {report} {
@@ -35,8 +36,19 @@ proc antenna_count {report} {
 set antenna_nets [antenna_count $out/antenna.rpt]
 for {set round 0} {$round < $antenna_rounds && $antenna_nets > 0} {incr round} {
   remove_fillers
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 10
   detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
   filler_placement $fillers
   global_connect
   detailed_route -droute_end_iter $end_iter -output_drc $out/drc.rpt -verbose 1
