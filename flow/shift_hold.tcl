@@ -10,7 +10,14 @@ proc repair_shift_hold {hold_margin} {
   set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 1 [get_ports scan_en]
+
+  # The functional ports keep their func input delays on host_clk and spi_sclk, which against
+  # scan_clk read as hold misses of up to 3.9 ns. The shift SDC has no hold check on them, and
+  # the cells that repair put there broke its 8 ns bound from host_ready (route_05e, 13 cells).
+  set functional_inputs [get_ports {host_ready spi_mosi spi_cs_n}]
+  set_false_path -hold -from $functional_inputs
   repair_timing -hold -hold_margin $hold_margin
+  unset_path_exceptions -hold -from $functional_inputs
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
   delete_clock [get_clocks scan_clk]
