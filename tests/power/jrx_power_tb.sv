@@ -51,6 +51,8 @@ module jrx_power_tb;
   wire        host_ready;
 
   // DESIGN AND MODELS
+  bit reset_done = 1'b0;   // chip reset applied and released, for the models
+
   jrx_chip dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -76,14 +78,19 @@ module jrx_power_tb;
 
   // Activity is dumped for the chip alone.
   /*verilator tracing_off*/
-  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[0]));
-  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[1]));
-  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[2]));
-  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.adc_bclk(adc_bclk), .adc_fsync(adc_fsync), .adc_sdata(adc_sdata[3]));
+  jrx_adc_model #(.HYDROPHONE(0)) adc0 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                      .adc_sdata(adc_sdata[0]));
+  jrx_adc_model #(.HYDROPHONE(1)) adc1 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                      .adc_sdata(adc_sdata[1]));
+  jrx_adc_model #(.HYDROPHONE(2)) adc2 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                      .adc_sdata(adc_sdata[2]));
+  jrx_adc_model #(.HYDROPHONE(3)) adc3 (.reset_done(reset_done), .clk(clk), .adc_bclk(adc_bclk), .adc_fsync(adc_fsync),
+                                      .adc_sdata(adc_sdata[3]));
 
   jrx_spi_master spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
-  jrx_host_reader host (.host_clk(host_clk), .host_data(host_data), .host_valid(host_valid), .host_ready(host_ready));
+  jrx_host_reader host (.reset_done(reset_done), .clk(clk), .host_clk(host_clk), .host_data(host_data),
+                        .host_valid(host_valid), .host_ready(host_ready));
 
   // CLOCKS
   realtime period = 8.477ns;
@@ -95,6 +102,12 @@ module jrx_power_tb;
     if ($value$plusargs("period_ns=%f", period_ns))
       period = period_ns * 1.0ns;
     period_ps = longint'(period / 1ps);
+    host.clock_period = period;
+    spi.clock_period = period;
+    adc0.clock_period = period;
+    adc1.clock_period = period;
+    adc2.clock_period = period;
+    adc3.clock_period = period;
     forever begin
       #((period_ps / 2) * 1ps);
       clk = 1'b1;
@@ -220,6 +233,7 @@ module jrx_power_tb;
     rst_n = 1'b1;
     host_rst_n = 1'b1;
     host.reset_stream(1'b0);
+    reset_done = 1'b1;
     #200.0ns;
   endtask
 
