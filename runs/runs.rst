@@ -219,6 +219,26 @@ Metal5. Area is standard-cell area without the macros.
      - not routed
      - not read
      - 64,956 after global route
+   * - route_05
+     - b6484f2, clean checkout, make signoff
+     - GDS and full sign-off in every mode, final database from detailed routing
+     - -1.370 sign-off (global route -1.192)
+     - -41.32 sign-off (global route -10.88)
+     - -0.546 slow, -0.513 fast, -0.546 shift (sign-off); 1,209 hold cells at the tree
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass
+     - 1,005,533
+     - 63,660
+   * - route_05e
+     - 9275438, route_05's stages to detailed routing, then the ECO stage, final, views and sign-off
+     - GDS and full sign-off in every mode, final database from the ECO
+     - +0.008 func; shift -2.387 on the host_ready bound
+     - func 0; shift -18.46
+     - +0.123 slow, +0.046 fast func; -0.535 shift (2 endpoints); recovery -0.023 (6 endpoints)
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass
+     - 1,009,229
+     - 63,893
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode
