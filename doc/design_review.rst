@@ -52,9 +52,10 @@ First review
        pointers reset after BIST.
      - bench run `bist` (BIST while the host reads, then traffic); `bist`
        mode timing of port B.
-     - bench covered (bench_01); `bist` mode timed in sign-off: in route_04
-       the worst `bist` hold miss is the port B BIST read enable of Q
-       (-0.956 ns at the slow corner), open
+     - bench covered (bench_01); `bist` mode timed in sign-off: route_04
+       missed hold by 0.956 ns at the port B BIST read enable of Q; with a
+       hold pass in bist settings and the ECO, `bist` setup and hold are met
+       at every corner (route_05e), covered
    * - Stale SRAM contents after reset, enable or BIST drove detections.
      - serious
      - History-valid and frame-valid counts hold detection off; busy flags
@@ -65,8 +66,9 @@ First review
        failed every run in route_02, since the demodulator read frames not
        written since the clear (also seen by `bist_stop`); fixed in the RTL
        at fbe653d; with the bench judging outputs only after the first
-       reset, the synthesized and final netlists of route_04 pass every run
-       from three random starts and all ones (gates_04), covered
+       reset, the synthesized and final netlists pass every run from three
+       random starts and all ones (gates_04 on route_04, and the sign-off of
+       route_05e), covered
    * - The one-hydrophone workload ran at full-load power.
      - serious
      - A hydrophone that is not live is skipped with its gates off.
@@ -74,15 +76,15 @@ First review
        takes one FFT pass.
      - one FFT pass a live hydrophone checked in `detect` (7,253 cycles
        with one against 19,637 with four, verif2_1); power script on the
-       routed netlist: 97.2% of full load against 50% (route_04), open,
+       routed netlist: 97.4% of full load against 50% (route_05e), open,
        because 211 flops and the memory branches are clocked every cycle
    * - The idle target failed under the 90% gating rule alone.
      - serious
      - Few always-clocked flops, ADC gated with receive enable, per-phase
        energy estimate.
      - clock-gating script; power script on the receive-disabled workload.
-     - gating script: 99.14% behind gates, 49 always-clocked (route_04);
-       receive disabled at 44.0% of full load against 15% (route_04), open
+     - gating script: 99.14% behind gates, 49 always-clocked (route_05e);
+       receive disabled at 45.3% of full load against 15% (route_05e), open
    * - Channel 2 was overfilled between macros that block Metal1 to Metal4.
      - serious
      - Channel 2 about 500 um, sized for 12 lanes.
@@ -96,9 +98,11 @@ First review
      - hold at slow and fast after the clock tree, with the hold-cell count.
      - macro clocks 0.8 ns ahead of their address registers (runs cts_01,
        route_02); 1,833 hold cells after the tree, 125 of them for shift
-       (tree_05); at sign-off of route_04 hold misses by 0.168 ns (slow) and
-       0.234 ns (fast) in func, on scan links between unit trees rather
-       than at memory pins, open
+       (tree_05), 1,209 with the read registers timed to their latest
+       consumer (route_05); after the ECO on the routed database, func hold
+       is met at slow, typical and fast (+0.123, +0.110, +0.046 ns,
+       route_05e); shift hold still misses by 0.535 ns on two endpoints away
+       from the memories, open
    * - Four 8-bit logs summed to 10 bits.
      - minor
      - The frame holds the mean of the contributing hydrophones.

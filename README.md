@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_04](runs/route_04.png)
+![routed chip with pad ring, run route_05e](runs/route_05.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,62 +19,57 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Run route_04 is one `make signoff` from a
-clean checkout of commit cf61246: it reached a routed, filled GDS with a
-seal ring, the hand-off views, a full sign-off verdict in every mode
-(`func`, `shift`, `bist`) and the project's own checks, with no step by
-hand. Its verdict is SIGNOFF FAIL with 19 checks passed. LVS, DRC (the kit
-deck with density), the power grid, static IR, equivalence, coverage, the
-constraints and the bench pass; antennas and crossings are clean and failed
-only on their pending rows, which are removed since; the sdc check failed on
-a shift bound of 20 ns against the limit of 8 ns, set back since. Open:
-timing (setup -1.670 ns, hold -0.234 ns in func, -0.695 ns in shift, -0.956
-ns in bist), clock slew, electrical limits, the mutation bar, and the
-project's own utilization and power checks. Gate simulation in route_04 ran
-with the bench before its reset gating; with the bench of 47e5166 the
-synthesized and final netlists of route_04 pass every run from every start
-(run gates_04, 16 of 16 items), memory BIST on the final netlist included.
-The routing check names the
-chip's own pins on TopMetal2, which stays a tool item. RTL is frozen at
-commit fbe653d: later RTL changes carry their reason from a report, a review
-or a failing test in the commit message (none since). Every miss stands in
-`signoff/pending` with its figure; figures name the run that gave them, and
-`runs/runs.rst` lists every run.
-
-Most of route_04's setup miss is hold cells, not logic: the worst path
-carries about 6 ns of them, put in at the clock tree for memory read
-registers that were clocked 2 ns ahead of the datapath they feed (run
-tree_07). The tree script now times those registers to their latest
-consumer, which removed 390 of 572 D-pin hold misses before repair and
-720 of 1,833 hold cells at the tree in tree_07; at global route setup was
--1.686 ns against route_04's -1.773 ns. No routed run or sign-off has used
-the change yet, so the figures below are still route_04's.
+The design is not signed off. Run route_05e is the routed chip of commit
+9275438: the stages up to detailed routing of run route_05 (a `make
+signoff` from a clean checkout of commit b6484f2), then the ECO stage on
+the routed database, the final database, a filled GDS with a seal ring,
+the hand-off views and a full sign-off in every mode (`func`, `shift`,
+`bist`). Its verdict is SIGNOFF OPEN with 23 checks passed (route_04: 19).
+LVS, DRC (the kit deck with density), antennas, crossings, the power grid,
+static IR, equivalence, coverage, gate simulation, the constraints and the
+bench pass. Functional setup is met at every corner (+0.008 ns at slow)
+and hold is met in `func` and `bist` at every corner. Open: shift timing
+(the 8 ns bound from `host_ready`, missed by 2.39 ns through hold cells
+that the flow's shift hold pass put there, fixed in the flow since
+but not yet rebuilt, and two shift hold misses), recovery by 0.023 ns on
+six registers, clock-pin slew on 41 pins, slew and capacitance at some
+SRAM pins, the mutation bar, and the project's utilization and power
+targets. The routing check names the chip's own pins on TopMetal2, which
+stays a tool item. RTL is frozen at commit fbe653d: later RTL changes carry
+their reason from a report, a review or a failing test in the commit
+message (none since). Every miss stands in `signoff/pending` with its
+figure; figures name the run that gave them, and `runs/runs.rst` lists
+every run. route_05e's power and IR checks ran apart from its `make
+signoff`, with the power bench of commit a1b50c0, because the one of
+9275438 did not drive the faster bench models' new ports (runs/route_05.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_04 |
-| bench runs pass on RTL | all, under 40 s | 8 of 8; 40.06 s on a quiet machine (40 s budget missed by 0.06 s); `detect` alone 22.1 s | sign-off bench check of e554dee |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin | verif3_3, verif3_5 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_04 |
-| coverage, lines and branches | 90% | 99.95% and 99.06% | route_04 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items (route_04 netlists, bench of 47e5166) | gates_04 |
-| setup, slow corner, extracted | 0 ns or better | -1.670 ns, 97 endpoints, open (-2.628 in route_03) | route_04 |
-| hold, func, slow and fast | 0 ns or better | -0.168 and -0.234 ns, open (-2.525 and -1.685 in route_03) | route_04 |
-| hold, shift and bist | 0 ns or better | -0.695 ns shift, -0.956 ns bist, open (-2.825 shift in route_03) | route_04 |
-| recovery and removal | 0 ns or better | recovery -0.167 ns on 18 endpoints, open; removal pass | route_04 |
-| detailed-route violations | 0 | 0 | route_04 |
-| DRC (kit deck with density), LVS | clean | pass, pass (26 of 26) | route_04 |
-| antenna | no net over the ratio | 0 nets | route_04 |
-| clock-domain crossings | every crossing listed | pass | route_04 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.746%; own maps 0.487% VDD, 0.413% VSS | route_04 |
-| standard-cell power, receive disabled | 15% of full load | 44.0%, open | route_04 |
-| standard-cell power, one hydrophone live | 50% of full load | 97.2%, open | route_04 |
-| flops behind clock gates | at least 90% | 99.14%, root gate ahead of every unit | route_04 |
-| always-clocked flops | at most 64 | 49 | route_04 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 (1,417, 1,416, 1,416, 1,416 flops) | route_04 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_04 |
-| core utilization | 53% | 58.9% routed, open; a die of 2,810 um gives 53% (route_02 area) | route_04 |
-| placed cells | about 32,000 | 64,377 routed, open | route_04 |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_05e |
+| bench runs pass on RTL | all, under 40 s | 8 of 8; 36.5 s in route_05e's sign-off on a loaded machine; 40.06 s on a quiet machine with the bench before a2d3d62 | route_05e; sign-off bench check of e554dee |
+| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin, the sixth fails the long run | route_05e |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_05e |
+| coverage, lines and branches | 90% | 99.95% and 99.06% | route_05e |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_05e |
+| setup, func, slow corner, extracted | 0 ns or better | +0.008 ns (route_04 -1.670) | route_05e |
+| hold, func, slow, typical and fast | 0 ns or better | +0.123, +0.110 and +0.046 ns (route_04 -0.168, -0.210, -0.234) | route_05e |
+| setup and hold, bist | 0 ns or better | met (route_04 hold -0.956) | route_05e |
+| setup and hold, shift | 0 ns or better | setup -2.387 ns on 9 endpoints (host_ready bound), hold -0.535 ns on 2, open | route_05e |
+| recovery and removal | 0 ns or better | recovery -0.023 ns on 6 endpoints, open; removal pass | route_05e |
+| clock-pin slew, typical | 150 ps | 388 ps, 41 of 5,668 pins over, open (route_04: 178) | route_05e |
+| detailed-route violations | 0 | 0 | route_05e |
+| DRC (kit deck with density), LVS | clean | pass, pass (26 of 26) | route_05e |
+| antenna | no net over the ratio | 0 nets | route_05e |
+| clock-domain crossings | every crossing listed | pass | route_05e |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.747%; own maps 0.495% VDD, 0.396% VSS | route_05e |
+| standard-cell power, receive disabled | 15% of full load | 45.3%, open | route_05e |
+| standard-cell power, one hydrophone live | 50% of full load | 97.4%, open | route_05e |
+| flops behind clock gates | at least 90% | 99.14% (5,616 of 5,665), root gate ahead of every unit | route_05e |
+| always-clocked flops | at most 64 | 49 | route_05e |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 (1,417, 1,416, 1,416, 1,416 flops) | route_05e |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_05e |
+| core utilization | 53% | 57.8% by sign-off, 58.8% by the project's floorplan check (which fails over 58%), open; a die of 2,810 um gives 53% (route_02 area) | route_05e |
+| placed cells | about 32,000 | 63,893 routed, open | route_05e |
 
 Known weaknesses, also listed in `signoff/pending`:
 
@@ -83,23 +78,26 @@ Known weaknesses, also listed in `signoff/pending`:
   registers), and the memory wrappers' clock branches with their delay
   cells toggle with the trunk. The datapath runs about 20,000 of 368,640
   cycles a hop, so these dominate every workload.
-- Timing after routing: the read-data mux of the register file (debug
-  reads of every memory into `resp_rdata`, and the memory write data
-  `b0_cfg_wdata`) crosses the core, the FFT split operands come from the
-  power unit, and the unit trees are up to 1.7 ns apart at the fast corner,
-  which leaves hold misses on scan links between units. The ECO stage
-  repairs hold on the routed database but its router stops in the antenna
-  round, so it is not in the chain (runs/eco_02.rst).
+- Functional timing closes only through the ECO on the routed database:
+  before it, route_05 read -1.370 ns of setup (F1 read register into the
+  FFT's complex multiply) and -0.546 ns of hold on scan links at sign-off.
+  The ECO legalizes its new cells between locked neighbours, and some moved
+  up to 212 um from where repair put them.
+- The flow's shift hold pass added 13 hold cells on `host_ready` for a hold
+  check that shift mode does not have, which breaks the shift bound of 8 ns.
+  The pass no longer checks the functional inputs (commit 25847fa), but no
+  run has been rebuilt with it.
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
   at -0.5% the last data chip is decided wrong (expected failures in
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
-- The eight bench runs take 40.06 s together on a quiet machine (sign-off
-  bench check of e554dee), just over the budget of 40 s, and more when the
-  machine is loaded. `detect` takes 22.1 s of that, most of it in
-  Verilator's scheduler.
+- The eight bench runs took 40.06 s together on a quiet machine with the
+  bench of e554dee, just over the budget of 40 s. The bench of a2d3d62 runs
+  8.4% fewer instructions (callgrind) and took 36.5 s in route_05e's
+  sign-off on a loaded machine; it has not been timed on a quiet machine.
+  `detect` is most of it, in Verilator's scheduler.
 - A full 32-chip preamble and a 144-chip packet at the real rate do not fit
   the bench budget. They run outside CI with `make bench-long` (about
   9 minutes), which passed at e554dee, refuses a corrupted expected word
