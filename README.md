@@ -46,7 +46,7 @@ signoff`, with the power bench of commit a1b50c0, because the one of
 | target | limit | measured | run |
 |---|---|---|---|
 | hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_05e |
-| bench runs pass on RTL | all, under 40 s | 8 of 8; 36.5 s in route_05e's sign-off on a loaded machine; 40.06 s on a quiet machine with the bench before a2d3d62 | route_05e; sign-off bench check of e554dee |
+| bench runs pass on RTL | all, under 40 s | 8 of 8; 37.3 to 42.9 s in three bench checks of 7f5633e on a quiet machine, 42.4 s for the bench of e554dee between them; not reliably under 40 s, open | route_05e; sign-off bench checks of 7f5633e and e554dee |
 | mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin, the sixth fails the long run | route_05e |
 | mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_05e |
 | coverage, lines and branches | 90% | 99.95% and 99.06% | route_05e |
@@ -93,11 +93,13 @@ Known weaknesses, also listed in `signoff/pending`:
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
-- The eight bench runs took 40.06 s together on a quiet machine with the
-  bench of e554dee, just over the budget of 40 s. The bench of a2d3d62 runs
-  8.4% fewer instructions (callgrind) and took 36.5 s in route_05e's
-  sign-off on a loaded machine; it has not been timed on a quiet machine.
-  `detect` is most of it, in Verilator's scheduler.
+- The eight bench runs are at the budget of 40 s, not under it. The bench
+  of a2d3d62 runs 8.4% fewer instructions than that of e554dee
+  (callgrind), but wall time on this machine varies by about 7% from one
+  check to the next even when it is quiet: three sign-off bench checks of
+  7f5633e took 41.3, 42.9 and 37.3 s, and one of e554dee between them
+  42.4 s (40.06 s earlier in the day). `detect` is 20 to 26 s of it, in
+  Verilator's scheduler.
 - A full 32-chip preamble and a 144-chip packet at the real rate do not fit
   the bench budget. They run outside CI with `make bench-long` (about
   9 minutes), which passed at e554dee, refuses a corrupted expected word
