@@ -129,7 +129,11 @@ input, 8.4 ns of them::
 They came from the flow's shift hold pass, which kept the func input delay
 of `host_ready` on `host_clk` and read it against `scan_clk` as a hold miss
 of up to 3.9 ns. The shift SDC has no hold check on the functional inputs,
-and neither has the pass since commit 25847fa. The two shift hold misses
+and neither has the pass since commit 25847fa. Re-running the tree stage of
+that commit on route_05's scan database (three threads, outside make), the
+shift pass found 103 endpoints and ended at +0.050 ns with 116 cells,
+where route_05's found 138 and stopped at -3.525 ns on `req_addr[0]` with
+120. Global route, the ECO and sign-off have not been run with it. The two shift hold misses
 left are the host-side stage of the port B clock mux and one SPI shift
 register bit fed from `resp_rdata[0]`.
 
