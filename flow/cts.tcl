@@ -54,6 +54,22 @@ repair_clock_nets -max_wire_length $clock_wire_max
 # CLOCK FANOUT
 # The builder left two tree nets with 16 loads (the SPI and power-unit roots in route_04) against
 # the fanout limit of 8. Their loads are split by position under buffers of their own.
+# One buffer at the centre of a group of loads, each load given as {x y pin}.
+proc buffer_load_group {loads buffer name} {
+  set pins {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load x y pin
+    lappend pins $pin
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $loads])}]] \
+    [ord::dbu_to_microns [expr {round($sum_y / [llength $loads])}]]]
+  insert_buffer -buffer_cell $buffer -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net
+}
+
 proc split_clock_fanout {max_fanout buffer} {
   set split 0
   foreach db_net [[ord::get_db_block] getNets] {
@@ -73,20 +89,7 @@ proc split_clock_fanout {max_fanout buffer} {
     set groups [expr {([llength $loads] + $max_fanout - 1) / $max_fanout}]
     set size [expr {([llength $loads] + $groups - 1) / $groups}]
     for {set first 0} {$first < [llength $loads]} {incr first $size} {
-      set group [lrange $loads $first [expr {$first + $size - 1}]]
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load $group {
-        lassign $load x y pin
-        lappend pins $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $group])}]] \
-        [ord::dbu_to_microns [expr {round($sum_y / [llength $group])}]]]
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
-        -buffer_name clksplit_${split}_$first -net_name clksplit_net_${split}_$first
+      buffer_load_group [lrange $loads $first [expr {$first + $size - 1}]] $buffer clksplit_${split}_$first
     }
     incr split
   }
@@ -145,19 +148,7 @@ proc buffer_far_leaves {max_distance group_size buffer} {
     }
     set index 0
     dict for {key members} $groups {
-      set pins {}
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach member $members {
-        lassign $member x y pin
-        lappend pins $pin
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set location [list [ord::dbu_to_microns [expr {round($sum_x / [llength $members])}]] \
-        [ord::dbu_to_microns [expr {round($sum_y / [llength $members])}]]]
-      insert_buffer -buffer_cell $buffer -load_pins $pins -location $location \
-        -buffer_name clkleaf_${buffered}_$index -net_name clkleaf_net_${buffered}_$index
+      buffer_load_group $members $buffer clkleaf_${buffered}_$index
       incr index
     }
     incr buffered

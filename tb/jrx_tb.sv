@@ -131,24 +131,6 @@ module jrx_tb;
     end
   end
 
-  // Core clock edge nearest to a time. Falling edges lie at whole periods,
-  // rising edges half a period (rounded down to 1 ps) after them.
-  function automatic realtime core_edge_near(input realtime at);
-    longint period_ps;
-    longint half_ps;
-    longint at_ps;
-    longint base_ps;
-    period_ps = longint'(period / 1ps);
-    half_ps = period_ps / 2;
-    at_ps = longint'(at / 1ps);
-    base_ps = at_ps / period_ps * period_ps;
-    if (at_ps - base_ps <= half_ps / 2)
-      return base_ps * 1ps;
-    if (at_ps - base_ps <= half_ps + (period_ps - half_ps) / 2)
-      return (base_ps + half_ps) * 1ps;
-    return (base_ps + period_ps) * 1ps;
-  endfunction
-
   // host_clk stops low when switched off
   // Rising edges lie on a grid of 3.1 ns + k * 20 ns, 40 ns apart while the
   // clock runs. A stopped clock sleeps until it is switched on and then
@@ -173,7 +155,7 @@ module jrx_tb;
       if (host_clock_on) begin
         host_clk = 1'b1;
         host_rise = $realtime;
-        #(core_edge_near(host_rise + host_period / 2) - $realtime);
+        #(spi.core_edge_near(host_rise + host_period / 2) - $realtime);
         host_clk = 1'b0;
         #(host_rise + host_period - $realtime);
       end
