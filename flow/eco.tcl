@@ -2,15 +2,17 @@ source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/shift_hold.tcl
 
 # SETTINGS
-set top            $::env(TOP)
-set out            $::env(STAGE_DIR)
-set step           $::env(ECO_STEP)
-set rcx_rules      $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-set hold_margin    0.03
-set antenna_cell   sg13g2_antennanp
-set antenna_margin 30
-set antenna_rounds 3               ;# repair iterations on the global route
-set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set top             $::env(TOP)
+set out             $::env(STAGE_DIR)
+set step            $::env(ECO_STEP)
+set rcx_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+set hold_margin     0.03
+set setup_margin    0.05           ;# ns for the rerouted nets, which repair only estimates (recovery -0.023 ns in route_05e)
+set repair_wire_max 400            ;# um
+set antenna_cell    sg13g2_antennanp
+set antenna_margin  30
+set antenna_rounds  3              ;# repair iterations on the global route
+set fillers         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The platform's extraction rules are nominal. The slow and fast corners scale the capacitance by
 # 1.12 and 0.88, as the hand-off views and sign-off do.
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
@@ -85,11 +87,14 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -start_incremental
 
-  # Slew and capacitance first: the hold cells of the earlier stages drive some long wires.
-  repair_design
+  # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Repair
+  # estimates wires from their Steiner trees, which read the routed BIST enable of H1 and H3 at a
+  # third of its extracted 417 fF (1.45 ns slew against 1 ns in route_05e), so long nets get
+  # repeaters whatever the estimate says.
+  repair_design -max_wire_length $repair_wire_max
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]

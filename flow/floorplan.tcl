@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/platform.tcl
 # SETTINGS
 set top          $::env(TOP)
 set out          $::env(STAGE_DIR)
-set core_width   2003.52            ;# 4,174 sites of 0.48 um
-set core_height  2003.40            ;# 530 rows of 3.78 um
+set core_width   2109.12            ;# 4,394 sites of 0.48 um
+set core_height  2109.24            ;# 558 rows of 3.78 um
 set ring_margin  30.0               ;# core ring between pads and core
 set seal_offset  70.0
 set bondpad_size 70.0
@@ -13,9 +13,9 @@ set macro_gap    40.0               ;# between macros in a row
 set west_column  80.0               ;# wiring column between the core edge and the macro rows
 set center_gap   120.0              ;# wiring column after the first macro of each row
 set halo         25.0               ;# routing room along the pin edges
-set channel_1    160.0
+set channel_1    170.0
 set backs_gap    20.0               ;# between the back edges of rows 3 and 4
-set channel_2    500.0
+set channel_2    560.0
 set keepout_size 250.0
 set pad_fillers  {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000
                   sg13g2_Filler400 sg13g2_Filler200}

@@ -8,6 +8,7 @@ set cell_padding   1
 set max_slew       0.75
 set max_fanout     8
 set hold_margin    0.05
+set max_wire       400            ;# um between repeaters, as in the ECO
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 30             ;# percent below the ratio limits
 set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -38,7 +39,7 @@ set before_repair [utl::teeStringEnd]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $max_wire
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -99,6 +99,47 @@ if {$timing_driven} {
 }
 global_placement {*}$placement_args
 
+# MEMORY READ REGISTERS
+# Each memory output goes straight into a register, and the placer pulls that register towards its
+# own loads (114 of 545 more than 100 um from their pins in run route_05), so the output net broke
+# the macro's 64 fF limit. The registers are set in front of their pins, past the halo, and the
+# legalizer below finds them rows there.
+set read_offset [ord::microns_to_dbu 30.0]
+set read_registers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} {
+      error "read registers: no pin shape for [$macro getName]/[[$iterm getMTerm] getName]"
+    }
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+      set target_y [expr {[$macro_box yMin] - $read_offset}]
+    } else {
+      set target_y [expr {[$macro_box yMax] + $read_offset}]
+    }
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {$inst eq $macro || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $target_y
+      incr read_registers
+    }
+  }
+}
+if {$read_registers < 500} {
+  error "read registers: $read_registers found, expected the read registers of the eleven memories"
+}
+puts "read registers: $read_registers set in front of their memory pins"
+
 # REPAIR
 # test_mode is static and held by case analysis, which keeps repair off its net, so it is freed
 # for the repair and held again for the reports.
