@@ -138,9 +138,11 @@ bench-local: $(OUT)/bench/jrx_tb
 	  grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1 | sed "s/^/$$run: /"; \
 	done
 
-# LONG RUN OUTSIDE CI
-# A 32-chip preamble and a 144-chip packet at ADC_DIV 60, 364 hops and about
-# ten minutes. LONG_SOURCES can name a scratch copy of the RTL.
+# LONG RUNS OUTSIDE CI
+# Run detect with its second receive session (the guard case, 26 more hops at
+# ADC_DIV 12, about 25 s in all), and a 32-chip preamble and a 144-chip packet
+# at ADC_DIV 60, 364 hops and about ten minutes. LONG_SOURCES can name a
+# scratch copy of the RTL.
 LONG_DIR ?= $(OUT)/bench_long
 LONG_SOURCES ?= $(BENCH_SOURCES)
 LONG_BAD_WORD ?= 100
@@ -152,8 +154,11 @@ $(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2
 	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(LONG_SOURCES) $(BENCH_MODELS) > $(LONG_DIR)/build.log
 
 bench-long: $(LONG_DIR)/jrx_tb
+	/usr/bin/time -f "%e s wall" $(LONG_DIR)/jrx_tb +test=detect_guard +period_ns=8.477 > $(LONG_DIR)/detect_guard.log 2>&1 || true
+	@grep -E "^(BENCH FAIL:|[0-9]+ checks,)|s wall$$" $(LONG_DIR)/detect_guard.log
 	/usr/bin/time -f "%e s wall" $(LONG_DIR)/jrx_tb +test=long_packet +period_ns=8.477 > $(LONG_DIR)/long_packet.log 2>&1 || true
 	@grep -E "^(note  long_packet:|BENCH FAIL:|[0-9]+ checks,)|s wall$$" $(LONG_DIR)/long_packet.log
+	@grep -E "^BENCH (PASS|FAIL)$$" $(LONG_DIR)/detect_guard.log | tail -1 | grep -q "^BENCH PASS$$"
 	@grep -E "^BENCH (PASS|FAIL)$$" $(LONG_DIR)/long_packet.log | tail -1 | grep -q "^BENCH PASS$$"
 
 # The same run with one expected word wrong must end with BENCH FAIL at that word.

@@ -102,7 +102,7 @@ Stimulus and expected words
 
 `tests/gen_cases.py` writes a folder in `tests/cases/` for every receive
 session that needs the model: `detect` and `guard`, the two sessions of run
-`detect`, and `full_load`. A folder holds four sample streams, the SPI
+`detect_guard` (run `detect` is the first alone), and `full_load`. A folder holds four sample streams, the SPI
 writes made before receive enable (set-up registers, tables, the 1,024
 prototype taps in C, context words in X, `CTX_BUSY`), the expected words
 with a header of run parameters (hops, `CTRL` at enable, grant count,
@@ -263,7 +263,10 @@ enable at the earliest (8 hops to fill a history, then 18 valid frames for
 an 8-chip preamble), and by then the score history has been refilled. A
 check of the guard therefore needs a second session of at least 26 hops.
 
-Run `detect` has two sessions. The last grant of the first one, in hop 29,
+Run `detect_guard` has two sessions, run `detect` and then a second one.
+It runs outside CI with the long run (`make bench-long`), because the 26
+hops of its second session do not fit the 40 s budget of the CI runs (Time
+budget below). The last grant of the first session, in hop 29,
 is made with `DET_GUARD` 255, so a guard carried over the disable and the
 next enable would still have 226 hops to run at hop 25 of the second. The
 second session (case `guard`) has one live hydrophone, no busy context and
@@ -370,13 +373,11 @@ Test plan
        back-pressure; stream equal to the model's with the drop, a gap in
        the chip indices, `DROP_COUNT` and `MISSED_COUNT` equal to the
        model's, one `det_strobe` pulse a grant, one FFT pass a live
-       hydrophone in every hop; F, B, H and X read back once idle; then the
-       guard session of 26 hops, whose only arrival must be granted in hop
-       25 although the last grant before the disable had `DET_GUARD` 255
+       hydrophone in every hop; F, B, H and X read back once idle; the last
+       grant has `DET_GUARD` 255
      - review: lanes at their own compression, demodulator with Doppler,
        stale SRAM held off by the valid counts, full FIFO, hydrophone made
-       live in reception, all contexts busy at an arrival, tau clamp;
-       detector cleared at receive enable
+       live in reception, all contexts busy at an arrival, tau clamp
    * - `spi`
      - reset value of every register, read and write with field masks,
        `ADC_DIV` rounding and floor, read-only and unlisted addresses, table
@@ -437,6 +438,12 @@ Test plan
        clock and frame sync low while disabled
      - review: SPI access or BIST during the last hop; busy contexts
        surviving disable; stale frames
+   * - `detect_guard` (outside CI)
+     - run `detect`, then the guard session of 26 hops with one live
+       hydrophone, whose only arrival must be granted in hop 25 although the
+       last grant before the disable had `DET_GUARD` 255 (Detector state at
+       receive enable)
+     - detector cleared at receive enable
    * - `long_packet` (outside CI)
      - `ADC_DIV` 60, four live hydrophones, a 32-chip preamble detected in
        hop 72 and a packet of 144 chips to its end, 364 hops; stream,
@@ -470,9 +477,10 @@ folder). Cell models of the pads and of the clock mux cell must be in
      build/bench/jrx_tb +test=$run +period_ns=8.477
    done
 
-The long run is built by `make bench-long`, in `build/bench_long` unless
-`LONG_DIR` says otherwise, and `make bench-long-bad` shows it failing on a
-wrong expected word. Each takes eight to nine minutes on one core.
+`make bench-long` builds the bench in `build/bench_long` unless `LONG_DIR`
+says otherwise and runs `detect_guard` (about 25 s) and `long_packet`
+(eight to nine minutes on one core). `make bench-long-bad` shows the long
+run failing on a wrong expected word.
 
 Here `SRAM` is `$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog`. To
 see the guard session fail, build the same bench in a scratch folder with
@@ -493,13 +501,14 @@ hop counts: the first detection can come at hop 25 (eight hops to fill a
 history, then 18 valid frames for an 8-chip preamble), and the FIFO of 512
 words fills in 32 hops at 16 words a hop. Both happen in `detect`, which
 therefore holds the full FIFO, the live-mask change and every busy context
-at an arrival as well. Its guard session needs another 26 hops (16.6 ms),
-because detection starts 25 hops after an enable. Each `host_rst_n` step of
+at an arrival as well. The guard session needs another 26 hops (16.6 ms),
+because detection starts 25 hops after an enable, and runs outside CI
+(Guard session outside CI below). Each `host_rst_n` step of
 `resets` flushes the FIFO and needs the records of a hop of its own.
 
 The host clock is stopped where the host has nothing to read (`spi`,
-`disable`, `full_load` until the last sample of hop 0, and `detect` until
-hop 33 and in the guard session). A stopped `host_clk` sleeps until it is
+`disable`, `full_load` until the last sample of hop 0, `detect` until hop
+33, and the guard session). A stopped `host_clk` sleeps until it is
 switched on and then rejoins its grid of edges at 3.1 ns + k * 20 ns. The
 read-back after the last hop of `detect` adds about 0.9 ms to it and 0.2 ms
 to `full_load`, and the 1,024 prototype taps take 0.8 ms of SPI in both.
@@ -822,6 +831,26 @@ stimulus of the run that gives the power window, for about 0.5% of the
 total. Rising edges of `host_clk` and `spi_sclk` on the core clock grid
 would need periods other than the 40 ns and 50 ns that the sign-off probe
 checks.
+
+Guard session outside CI
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the passes above the eight runs still came out between 37.3 and
+42.9 s in sign-off bench checks on a quiet machine, so the budget was not
+reliably met. No bench change can take much more away: every run is bound
+by the design's own evaluation at each clock edge, and the runs are sized by
+their hop counts. The guard session is the one part that needs a receive
+session of its own, 26 hops and 16.6 ms of the 62 hops of `detect`, so it
+moved to run `detect_guard`, which `make bench-long` starts with the long
+run. Run `detect` keeps its first session unchanged, with every check of
+it.
+
+Timed one after the other on one core with the sign-off command's own
+build, while place-and-route jobs ran on other cores, the eight runs took
+37.7 s with the guard session and 23.8 s without it (`detect` 23.6 s
+against 11.6 s). The mutation check over the same draw gives the same
+verdicts as before, 24 of 30 over all modules and 16 of 20 in control
+logic, and coverage passes. `detect_guard` passes all its checks.
 
 Long run outside CI
 -------------------

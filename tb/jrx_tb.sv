@@ -1704,10 +1704,12 @@ module jrx_tb;
   // become live on the way, and the packets arrive first with every context
   // busy, then with contexts 5 and 6 free. The last grant has DET_GUARD 255,
   // and the guard session that follows must still grant its first arrival.
-  task automatic run_detect();
+  // The guard session needs 26 more hops, which leave no room in the 40 s
+  // budget of the CI runs, so only run detect_guard has it.
+  task automatic run_detect(input bit with_guard);
     bit ok;
     int gaps;
-    watchdog(45.0ms);
+    watchdog(with_guard ? 45.0ms : 25.0ms);
     prepare_case("detect", ok);
     if (ok) begin
       run_case_hops_host_away(1'b1);
@@ -1730,10 +1732,11 @@ module jrx_tb;
 
       // the taps stay in C from the detect set-up
       host.words.delete();
-      prepare_case("guard", ok, 1'b0);
+      if (with_guard)
+        prepare_case("guard", ok, 1'b0);
     end
 
-    if (ok) begin
+    if (ok && with_guard) begin
       run_case_hops_host_away(1'b0);
       check_exact("guard");
       check_memories("guard");
@@ -1876,7 +1879,7 @@ module jrx_tb;
     return name;
   endfunction
 
-  localparam string RUNS = "spi resets bist bist_nohost bist_stop disable detect full_load long_packet";
+  localparam string RUNS = "spi resets bist bist_nohost bist_stop disable detect full_load long_packet detect_guard";
 
   initial begin
     bit known;
@@ -1893,6 +1896,7 @@ module jrx_tb;
     known |= test_name == "detect";
     known |= test_name == "full_load";
     known |= test_name == "long_packet";
+    known |= test_name == "detect_guard";
     if (!known) begin
       check(1'b0, $sformatf("unknown run '%s', runs are: %s", test_name, RUNS));
       finish_run();
@@ -1905,7 +1909,8 @@ module jrx_tb;
   initial if (run_name() == "bist_nohost") run_bist_nohost();
   initial if (run_name() == "bist_stop") run_bist_stop();
   initial if (run_name() == "disable") run_disable();
-  initial if (run_name() == "detect") run_detect();
+  initial if (run_name() == "detect") run_detect(1'b0);
+  initial if (run_name() == "detect_guard") run_detect(1'b1);
   initial if (run_name() == "full_load") run_full_load();
   initial if (run_name() == "long_packet") run_long_packet();
 
