@@ -298,6 +298,10 @@ Function runs:
      - 47e5166 bench, copy of the configuration with patience 16
      - lock, design, bench, mutants
      - same verdicts as verif3_3; bench 48 s with the machine loaded
+   * - verif4_1
+     - 06c3021 bench (guard session outside CI)
+     - lock, design, bench, coverage, mutants
+     - eight runs pass in 26.4 s (rtl_simulation_s, place-and-route on other cores); 99.95% of lines, 99.06% of branches; 24 of 30 caught over all modules, control 16 of 20, the same verdicts as verif3_3
    * - gates_04
      - a1ac1fa bench, route_04 netlists
      - lock, design, bench, gatesim
