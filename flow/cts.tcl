@@ -101,7 +101,9 @@ puts "clock nets split for fanout: [split_clock_fanout $max_fanout sg13g2_buf_16
 # The builder can leave a leaf buffer of a small gated tree several hundred um from its sinks, and
 # the routed wire then gave up to 640 ps of clock-pin slew at the typical corner (route_04). Every
 # leaf net with a sink farther than the limit gets a buffer beside each group of its sinks. Repeaters
-# on every clock wire over 200 um did the same for 2 ns more latency (route_05 tree).
+# on every clock wire over 200 um did the same for 2 ns more latency (route_05 tree). Leaf nets with
+# a dummy load of the builder were skipped until route_05e, where one of them (a register-file
+# control clock, 260 um from its buffer) gave the worst clock-pin slew, 388 ps.
 proc pin_location {pin} {
   return [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
 }
@@ -122,15 +124,19 @@ proc buffer_far_leaves {max_distance group_size buffer} {
     if {[llength $driver] != 1} {
       continue
     }
-    set loads [get_pins -of_objects $net -filter "direction == input"]
+    # The builder's dummy loads (an inverter whose output drives nothing) stay on the leaf net.
+    set loads {}
     set leaf 1
-    foreach pin $loads {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isSequential]} {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
+        lappend loads $pin
+      } elseif {[llength [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]} {
         set leaf 0
         break
       }
     }
-    if {!$leaf} {
+    if {!$leaf || ![llength $loads]} {
       continue
     }
     lassign [pin_location $driver] driver_x driver_y
