@@ -47,7 +47,7 @@ Main figures
      - 60,000 cycles a hop
      - about 21,000 planned with four live hydrophones
    * - die for 53% utilization
-     - 2,810 um square (the first routed pass has 2,706 um, 58.7%)
+     - 2,812 um square, core 2,109 um (the routed passes up to route_05e had 2,706 um, 57.8 to 58.7%)
      - see Die size below
 
 Die size
@@ -61,8 +61,11 @@ route_02) holds 1,006,087 um2 of standard cells without the filler cells
 4,437,300 um2, which is 2,106.5 um square. The pad ring, bond pads and seal
 ring take 351 um on each side (die 2,706 um for a core of 2,003.5 um), so
 the die for 53% is 2,106.5 + 702.5 = 2,809 um, about 2,810 um square. The
-first routed pass kept the 2,706 um die of the placement runs and comes out
-at 58.7%.
+routed passes up to run route_05e kept the 2,706 um die of the placement
+runs and came out at 57.8 to 58.7%. From run route_07 the core is 4,394
+sites (2,109.12 um) wide and 558 rows (2,109.24 um) high, and the die is
+2,812 um square. The extra height goes to the two channels (channel 1 from
+160 to 170 um, channel 2 from 500 to 560 um) and to the north band.
 
 Units
 -----

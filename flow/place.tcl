@@ -152,7 +152,12 @@ if {$repair} {
   foreach net $clock_nets {
     $net setDoNotTouch 1
   }
+  # Fanout repair took sg13g2_buf_1 and chained it, two deep on the FFT write data, where each
+  # stage of eight loads cost 0.35 to 0.41 ns (placement of commit 387212d), so the smallest
+  # buffer is left out of this pass.
+  set_dont_use sg13g2_buf_1
   repair_design -max_wire_length $max_wire -slew_margin $slew_margin
+  unset_dont_use sg13g2_buf_1
   foreach net $clock_nets {
     $net setDoNotTouch 0
   }

@@ -287,21 +287,38 @@ module jrx_pwr (
 
   // LOG
   // The power of a 17-bit magnitude pair stays below 2^30, so 8e + f tops
-  // out at 239 and the clip at 255 is never reached.
+  // out at 239 and the clip at 255 is never reached. The leading one is
+  // found by a normalizing shift in five steps: written as a priority chain
+  // over the 29 bits it was the longest path of the placed chip.
   function automatic logic [7:0] log2_53(input logic [29:0] value);
-    logic [32:0] padded;
-    logic [7:0]  result;
-    logic        above;
-    padded = {value, 3'b000};
-    result = '0;
-    above = 1'b0;
-    for (int i = 29; i >= 1; i--) begin
-      if (value[i] && !above) begin
-        result = {5'(i), padded[i+2 -: 3]};
-      end
-      above = above | value[i];
+    logic [31:0] shifted;
+    logic [4:0]  exponent;
+    shifted = {value, 2'b00};
+    exponent = 5'd29;
+    if (shifted[31:16] == 16'd0) begin
+      shifted = shifted << 16;
+      exponent = exponent - 5'd16;
     end
-    return result;
+    if (shifted[31:24] == 8'd0) begin
+      shifted = shifted << 8;
+      exponent = exponent - 5'd8;
+    end
+    if (shifted[31:28] == 4'd0) begin
+      shifted = shifted << 4;
+      exponent = exponent - 5'd4;
+    end
+    if (shifted[31:30] == 2'd0) begin
+      shifted = shifted << 2;
+      exponent = exponent - 5'd2;
+    end
+    if (!shifted[31]) begin
+      shifted = shifted << 1;
+      exponent = exponent - 5'd1;
+    end
+    if (value[29:1] == 29'd0) begin
+      return 8'd0;
+    end
+    return {exponent, shifted[30:28]};
   endfunction
 
   logic [7:0] level;
