@@ -101,7 +101,7 @@ global_placement {*}$placement_args
 
 # MEMORY READ REGISTERS
 # Each memory output goes straight into a register, and the placer pulls that register towards its
-# own loads (114 of 545 more than 100 um from their pins in run route_05), so the output net broke
+# own loads (114 of 545 more than 100 um from their pins in run route_06), so the output net broke
 # the macro's 64 fF limit. The registers are set in front of their pins, past the halo, and the
 # legalizer below finds them rows there.
 set read_offset [ord::microns_to_dbu 30.0]

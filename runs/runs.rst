@@ -239,6 +239,36 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass
      - 1,009,229
      - 63,893
+   * - place_06
+     - 967ed13, clean checkout (placement of route_06), core 2,003.5 um
+     - detailed placement
+     - -0.345 (-1.024 global route)
+     - -0.42
+     - -0.545
+     - 0
+     - not routed
+     - 851,353
+     - 56,877
+   * - place_07a
+     - e65943f, clean checkout, 7 threads: core 2,109 um, read registers at their pins
+     - clock tree (+0.054 after repair), stopped for the far-leaf fix
+     - -0.736 (-1.413 global route), power log and FFT write data
+     - -6.56
+     - -0.543
+     - 0
+     - not routed
+     - 854,129
+     - 56,993
+   * - place_07b
+     - 13f929b, scratch checkout, 7 threads: log by normalizing shift, no buf_1 in placement repair
+     - detailed placement
+     - +0.788 (+0.020 global route)
+     - 0
+     - -0.536
+     - 0
+     - not routed
+     - 865,518
+     - 56,059
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode

@@ -169,6 +169,13 @@ copy is inverted so that synthesis does not merge it with the counter.
      - mean after the last hydrophone of a bin, shifted into the B0 or B1
        word register
 
+The log finds the leading one of `Q` by shifting it left by 16, 8, 4, 2 and
+1 bits wherever the top of the word is zero, and takes `e` from the shifts
+and `f` from the three bits below the leading one. The first RTL searched a
+chain over the 29 bits, which was the longest path of the placed chip on the
+2,109 um core (8.47 ns at the slow corner). The two forms give the same log
+for every 30-bit `Q` (a Yosys SAT proof on a miter of both functions).
+
 The mean takes `S`, `S >> 1`, `(S x 1366) >> 12` or `S >> 2` for one to four
 contributors. `b0_wdata` and `b1_wdata` are shift registers behind their own
 leaf gates, and `b_req` rises with the pair's last byte, at word `8 slot + w`.

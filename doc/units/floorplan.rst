@@ -65,6 +65,13 @@ So the core starts 350 um in, rounded up to the site grid in x (350.40 um)
 and to the row height of 3.78 um in y (351.54 um), and the die is 2,706 um
 square (7.32 mm2).
 
+The routed chips on that core came out at 57.8 to 58.7%, because the tree,
+hold and repair cells add about a fifth to the placed cell area. Sized
+from the routed area of run route_02 instead (specification, Die size), the
+core is 4,394 sites (2,109.12 um) wide and 558 rows (2,109.24 um) high from
+run route_07 on, and the die is 2,812 um square (7.91 mm2). It places at
+49.7%.
+
 Pad ring
 --------
 
@@ -121,7 +128,7 @@ rows 3 to 6 and 40 um apart otherwise. Each row is listed from south to north.
    * - 2
      - channel 1: sample writer, polyphase lanes
      -
-     - 160
+     - 170
    * - 3
      - H2, H3
      - south (R0)
@@ -137,7 +144,7 @@ rows 3 to 6 and 40 um apart otherwise. Each row is listed from south to north.
    * - 5
      - channel 2: FFT, power, correlator lanes (room for 12 lanes)
      -
-     - 500
+     - 560
    * - 6
      - B0, B1
      - south (R0)
@@ -147,10 +154,10 @@ rows 3 to 6 and 40 um apart otherwise. Each row is listed from south to north.
        north edge; detector, demodulator, FIFO logic, SPI, registers, BIST and
        the clock root near the `clk` pad
      - X, Q south (R0)
-     - 558.0
+     - 593.9
 
-Rows 1 to 6 take 1,445.4 um, and the north band has the rest of the
-2,003.4 um. Cell rows are cut 25 um around every macro and blockage, which
+Rows 1 to 6 take 1,515.4 um, and the north band has the rest of the
+2,109.2 um. Cell rows are cut 25 um around every macro and blockage, which
 leaves the routing along the pin edges some room. The macro pins do not fall
 on the routing tracks at any offset, so the macros are placed exactly, with x
 on the 0.48 um site grid.
@@ -198,6 +205,19 @@ shifted east H1 would reach into the keep-out.
 C is 72.6 um lower than F0 and F1, and the rows under it could reach the
 channels only through the center column, so they are blocked like the gap
 behind rows 3 and 4. The first placement had 285 cells there.
+
+Memory read registers
+---------------------
+
+Every memory output goes straight into a register, but the placer pulls
+that register towards its own loads. In the placement of run route_06, 114
+of 545 such registers ended more than 100 um from their pins, and in
+route_05e their wires broke the 64 fF output limit of the macros by up to
+30 fF. After global placement the
+flow therefore sets every register on a memory output net 30 um in front of
+its pin, past the 25 um halo, and the legalizer finds rows for them there
+(592 registers on the placement of route_07, before repair buffers some of
+the nets).
 
 Keep-out
 --------
@@ -292,7 +312,11 @@ Two faults of the builder's leaves are mended next:
   net with a sink over 150 um from its driver gets a `sg13g2_buf_8` beside
   each 100 um group of its sinks. Repeaters on every clock wire over 200 um
   did the same job but added 1.2 to 2.9 ns of latency to every unit (run
-  route_05a).
+  route_05a). Nets that also carry a dummy load of the builder (an
+  inverter with nothing on its output) were skipped until route_05e, and
+  all 41 clock pins over the limit there sat 300 to 490 um from the leaf
+  buffer of such a net. The dummy loads now stay on the leaf net and the
+  registers get the buffer.
 
 The trees are not balanced against each other by the tool. The memory
 wrappers hang on the core clock ahead of the root gates, so their macros and
