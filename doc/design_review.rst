@@ -87,10 +87,12 @@ First review
        receive disabled at 45.3% of full load against 15% (route_05e), open
    * - Channel 2 was overfilled between macros that block Metal1 to Metal4.
      - serious
-     - Channel 2 about 500 um, sized for 12 lanes.
+     - Channel 2 about 500 um, sized for 12 lanes; 560 um on the 2,109 um
+       core from route_07 on.
      - placement density and congestion maps at the first placement.
      - covered: overflow 0 from floor_04 on, and the chip routed with 0
-       violations (route_02)
+       violations (route_02); overflow 0 at the placement of route_07
+       (place_07)
    * - SRAM input hold of about 1 ns at the slow corner on about 2,600 pins.
      - serious
      - SRAM clock pins about 0.8 ns early; masks tied high where whole

@@ -332,6 +332,10 @@ Function runs:
      - 06c3021 bench (guard session outside CI)
      - lock, design, bench, coverage, mutants
      - eight runs pass in 26.4 s (rtl_simulation_s, place-and-route on other cores); 99.95% of lines, 99.06% of branches; 24 of 30 caught over all modules, control 16 of 20, the same verdicts as verif3_3
+   * - verif4_2
+     - 13f929b (log by normalizing shift)
+     - lock, design, bench, coverage, mutants, one core
+     - eight runs pass in 25.8 s; 99.95% of lines, 99.07% of branches; the same draw and verdicts as verif4_1 (24 of 30, control 16 of 20)
    * - gates_04
      - a1ac1fa bench, route_04 netlists
      - lock, design, bench, gatesim
