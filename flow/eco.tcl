@@ -142,7 +142,17 @@ if {$step eq "repair"} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental
+  # The incremental maze router of this OpenROAD build can stop with a heap underflow (GRT-0183,
+  # route_06, on a correlator net). The whole design is then routed globally
+  # afresh, and the detailed router keeps the wires that are still there.
+  if {[catch {global_route -end_incremental} message]} {
+    if {![string match {*GRT-0183*} $message] && ![string match {*heap underflow*} $message]} {
+      error $message
+    }
+    puts "incremental global route stopped: $message"
+    global_route -congestion_iterations 30 -allow_congestion
+    lappend summary_lines "incremental global route stopped on a heap underflow, full global route instead"
+  }
   global_connect
   lappend summary_lines "timing eco: $changed_cells cells added, moved or resized, [dict size $touched_nets] nets to route again"
 }
