@@ -336,6 +336,10 @@ Function runs:
      - 13f929b (log by normalizing shift)
      - lock, design, bench, coverage, mutants, one core
      - eight runs pass in 25.8 s; 99.95% of lines, 99.07% of branches; the same draw and verdicts as verif4_1 (24 of 30, control 16 of 20)
+   * - long_02
+     - 13f929b, make bench-long on one core
+     - runs outside CI
+     - detect_guard passes its 39 checks (17.8 s); long_packet passes its 26 checks (364 hops, 487 s)
    * - gates_04
      - a1ac1fa bench, route_04 netlists
      - lock, design, bench, gatesim
