@@ -8,7 +8,6 @@ set step            $::env(ECO_STEP)
 set rcx_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set hold_margin     0.03
 set setup_margin    0.05           ;# ns for the rerouted nets, which repair only estimates (recovery -0.023 ns in route_05e)
-set repair_wire_max 400            ;# um
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  30
 set antenna_rounds  3              ;# repair iterations on the global route
@@ -87,11 +86,11 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -start_incremental
 
-  # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Repair
-  # estimates wires from their Steiner trees, which read the routed BIST enable of H1 and H3 at a
-  # third of its extracted 417 fF (1.45 ns slew against 1 ns in route_05e), so long nets get
-  # repeaters whatever the estimate says.
-  repair_design -max_wire_length $repair_wire_max
+  # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Long
+  # nets get their repeaters at global route: here a wire limit of 400 um added 1,010 to 2,087
+  # buffers (route_06, route_07), and the incremental global route of their nets had not ended
+  # after 35 and 60 minutes.
+  repair_design
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

@@ -8,7 +8,10 @@ set cell_padding   1
 set max_slew       0.75
 set max_fanout     8
 set hold_margin    0.05
-set max_wire       400            ;# um between repeaters, as in the ECO
+# Repair estimates wires from their Steiner trees, which read the routed BIST enable of H1 and H3
+# at a third of its extracted 417 fF (1.45 ns slew against 1 ns in route_05e), so long nets get
+# repeaters whatever the estimate says.
+set max_wire       400            ;# um between repeaters
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 30             ;# percent below the ratio limits
 set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
