@@ -76,7 +76,8 @@ First review
        takes one FFT pass.
      - one FFT pass a live hydrophone checked in `detect` (7,253 cycles
        with one against 19,637 with four, verif2_1); power script on the
-       routed netlist: 97.4% of full load against 50% (route_05e), open,
+       routed netlist: 97.4% of full load against 50% (route_05e; 97.6% in
+       route_07), open,
        because 211 flops and the memory branches are clocked every cycle
    * - The idle target failed under the 90% gating rule alone.
      - serious
@@ -84,7 +85,8 @@ First review
        energy estimate.
      - clock-gating script; power script on the receive-disabled workload.
      - gating script: 99.14% behind gates, 49 always-clocked (route_05e);
-       receive disabled at 45.3% of full load against 15% (route_05e), open
+       receive disabled at 45.3% of full load against 15% (route_05e; 45.2%
+       in route_07), open
    * - Channel 2 was overfilled between macros that block Metal1 to Metal4.
      - serious
      - Channel 2 about 500 um, sized for 12 lanes; 560 um on the 2,109 um
@@ -104,7 +106,9 @@ First review
        consumer (route_05); after the ECO on the routed database, func hold
        is met at slow, typical and fast (+0.123, +0.110, +0.046 ns,
        route_05e); shift hold still misses by 0.535 ns on two endpoints away
-       from the memories, open
+       from the memories; on the 2,109 um core (route_07) func hold misses
+       again, by 0.444 ns at the slow corner, worst at the data pins of H3,
+       1,484 hold cells after the tree, open
    * - Four 8-bit logs summed to 10 bits.
      - minor
      - The frame holds the mean of the contributing hydrophones.

@@ -269,6 +269,26 @@ Metal5. Area is standard-cell area without the macros.
      - not routed
      - 865,518
      - 56,059
+   * - route_06
+     - 967ed13, clean checkout, make signoff; ECO script of 71b2f44 (third attempt)
+     - GDS and sign-off timing checks (DRC and LVS not finished when recorded)
+     - -1.642 sign-off func (ECO: -2.877 before, -1.477 after its route)
+     - -14.45 sign-off func
+     - -0.055 fast func (2 endpoints); shift -0.459 (1 endpoint); shift setup and recovery met
+     - 0
+     - 0 routing, 1 antenna net after the ECO route
+     - not read
+     - not read
+   * - route_07
+     - 13f929b, clean checkout, make signoff (6 threads to routing); ECO script of 71b2f44 (second attempt, 7 threads)
+     - GDS and full sign-off in every mode, final database from the ECO
+     - -1.726 sign-off func (ECO: -2.266 before, -1.417 after its route)
+     - -10.41 sign-off func
+     - -0.444 slow, -0.300 fast func (73 and 261 endpoints); shift -0.825 (74); shift setup and recovery met
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,093,528
+     - 67,613
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_05e](runs/route_05.png)
+![routed chip with pad ring, run route_07](runs/route_07.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,57 +19,60 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Run route_05e is the routed chip of commit
-9275438: the stages up to detailed routing of run route_05 (a `make
-signoff` from a clean checkout of commit b6484f2), then the ECO stage on
-the routed database, the final database, a filled GDS with a seal ring,
-the hand-off views and a full sign-off in every mode (`func`, `shift`,
-`bist`). Its verdict is SIGNOFF OPEN with 23 checks passed (route_04: 19).
-LVS, DRC (the kit deck with density), antennas, crossings, the power grid,
-static IR, equivalence, coverage, gate simulation, the constraints and the
-bench pass. Functional setup is met at every corner (+0.008 ns at slow)
-and hold is met in `func` and `bist` at every corner. Open: shift timing
-(the 8 ns bound from `host_ready`, missed by 2.39 ns through hold cells
-that the flow's shift hold pass put there, fixed in the flow since
-but not yet rebuilt, and two shift hold misses), recovery by 0.023 ns on
-six registers, clock-pin slew on 41 pins, slew and capacitance at some
-SRAM pins, the mutation bar, and the project's utilization and power
-targets. The routing check names the chip's own pins on TopMetal2, which
-stays a tool item. RTL is frozen at commit fbe653d: later RTL changes carry
+The design is not signed off. Run route_07 is the routed chip of commit
+13f929b on the 2,109 um core sized for 53% utilization: a `make signoff`
+from a clean checkout, with the ECO script of commit 71b2f44, to the final
+database, a filled GDS with a seal ring, the hand-off views and a full
+sign-off in every mode (`func`, `shift`, `bist`). Its verdict is SIGNOFF
+OPEN with 23 checks passed. LVS, DRC (the kit deck with density), antennas,
+crossings, the power grid, static IR, equivalence, coverage, gate
+simulation, the constraints and the bench pass. Against route_05e (commit
+9275438, the 2,003.5 um core) it closes the SRAM output capacitance, the
+BIST enable slew, shift setup and recovery, and comes nearer the
+utilization target, but functional setup and hold and shift hold are open
+again: the memory read registers now stand at their pins, and the BIST
+compare path behind the read register of H1 crosses the chip with the
+register's late clock (runs/route_07.rst). The best routed timing is still
+route_05e (functional setup +0.008 ns, functional and bist hold met).
+
+The routing check names the chip's own pins on TopMetal2, which stays a
+tool item, and the mutation bar is a tool item too (both tried again with
+signoff 1.6d). RTL is frozen at commit fbe653d: later RTL changes carry
 their reason from a report, a review or a failing test in the commit
-message (none since). Every miss stands in `signoff/pending` with its
+message (one since: the power unit's log at 13f929b, from the placement
+report of place_07a). Every miss stands in `signoff/pending` with its
 figure; figures name the run that gave them, and `runs/runs.rst` lists
-every run. route_05e's power and IR checks ran apart from its `make
-signoff`, with the power bench of commit a1b50c0, because the one of
-9275438 did not drive the faster bench models' new ports (runs/route_05.rst).
+every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_05e |
-| bench runs pass on RTL | all, under 40 s | 8 of 8 in 26.4 s, with place-and-route on other cores; the guard session of `detect` runs outside CI as `detect_guard` | verif4_1 |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin, the sixth fails the long run | route_05e |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_05e |
-| coverage, lines and branches | 90% | 99.95% and 99.06% | route_05e, verif4_1 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_05e |
-| setup, func, slow corner, extracted | 0 ns or better | +0.008 ns (route_04 -1.670) | route_05e |
-| hold, func, slow, typical and fast | 0 ns or better | +0.123, +0.110 and +0.046 ns (route_04 -0.168, -0.210, -0.234) | route_05e |
-| setup and hold, bist | 0 ns or better | met (route_04 hold -0.956) | route_05e |
-| setup and hold, shift | 0 ns or better | setup -2.387 ns on 9 endpoints (host_ready bound), hold -0.535 ns on 2, open | route_05e |
-| recovery and removal | 0 ns or better | recovery -0.023 ns on 6 endpoints, open; removal pass | route_05e |
-| clock-pin slew, typical | 150 ps | 388 ps, 41 of 5,668 pins over, open (route_04: 178) | route_05e |
-| detailed-route violations | 0 | 0 | route_05e |
-| DRC (kit deck with density), LVS | clean | pass, pass (26 of 26) | route_05e |
-| antenna | no net over the ratio | 0 nets | route_05e |
-| clock-domain crossings | every crossing listed | pass | route_05e |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.747%; own maps 0.495% VDD, 0.396% VSS | route_05e |
-| standard-cell power, receive disabled | 15% of full load | 45.3%, open | route_05e |
-| standard-cell power, one hydrophone live | 50% of full load | 97.4%, open | route_05e |
-| flops behind clock gates | at least 90% | 99.14% (5,616 of 5,665), root gate ahead of every unit | route_05e |
-| always-clocked flops | at most 64 | 49 | route_05e |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 (1,417, 1,416, 1,416, 1,416 flops) | route_05e |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_05e |
-| core utilization | 53% | 57.8% by sign-off, 58.8% by the project's floorplan check (which fails over 58%), open; a die of 2,810 um gives 53% (route_02 area) | route_05e |
-| placed cells | about 32,000 | 63,893 routed, open | route_05e |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_07 |
+| bench runs pass on RTL | all, under 40 s | 8 of 8 in 25.8 s on one core; the guard session of `detect` runs outside CI as `detect_guard` | verif4_2 |
+| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin, the sixth fails the long run | route_07, verif4_2 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_07 |
+| coverage, lines and branches | 90% | 99.95% and 99.07% | verif4_2 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_07 |
+| placed timing, slow corner | -0.42 ns or better | +0.788 ns (+0.020 ns global-route estimate) | place_07b |
+| setup, func, slow corner, extracted | 0 ns or better | -1.726 ns on 19 endpoints, open (route_05e +0.008) | route_07 |
+| hold, func, slow, typical and fast | 0 ns or better | -0.444, -0.364, -0.300 ns, open (route_05e met) | route_07 |
+| setup and hold, bist | 0 ns or better | as func, open (route_05e met) | route_07 |
+| setup and hold, shift | 0 ns or better | setup met (route_05e -2.387); hold -0.825 ns on 74 endpoints, open | route_07 |
+| recovery and removal | 0 ns or better | met (route_05e recovery -0.023) | route_07 |
+| clock-pin slew, typical | 150 ps | 418 ps, 35 of 5,668 pins over, open (route_05e: 41) | route_07 |
+| slew and capacitance | Liberty limits | 12 slew misses on F0 data pins, up to 1.114 ns against 0.595 ns, open; no capacitance miss | route_07 |
+| detailed-route violations | 0 | 0 | route_07 |
+| DRC (kit deck with density), LVS | clean | pass, pass | route_07 |
+| antenna | no net over the ratio | 0 nets | route_07 |
+| clock-domain crossings | every crossing listed | pass | route_07 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.728%; own maps 0.486% VDD, 0.379% VSS | route_07 |
+| standard-cell power, receive disabled | 15% of full load | 45.2%, open | route_07 |
+| standard-cell power, one hydrophone live | 50% of full load | 97.6%, open | route_07 |
+| flops behind clock gates | at least 90% | 99.14% (5,616 of 5,665), root gate ahead of every unit | route_07 |
+| always-clocked flops | at most 64 | 49 | route_07 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_07 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_07 |
+| core utilization | 53% | 54.1% by sign-off, 54.9% by the project's floorplan check, open (route_05e: 57.8%) | route_07 |
+| placed cells | about 32,000 | 67,613 routed (45,676 without buffers and ties), open | route_07 |
 
 Known weaknesses, also listed in `signoff/pending`:
 
@@ -78,15 +81,18 @@ Known weaknesses, also listed in `signoff/pending`:
   registers), and the memory wrappers' clock branches with their delay
   cells toggle with the trunk. The datapath runs about 20,000 of 368,640
   cycles a hop, so these dominate every workload.
-- Functional timing closes only through the ECO on the routed database:
-  before it, route_05 read -1.370 ns of setup (F1 read register into the
-  FFT's complex multiply) and -0.546 ns of hold on scan links at sign-off.
-  The ECO legalizes its new cells between locked neighbours, and some moved
-  up to 212 um from where repair put them.
-- The flow's shift hold pass added 13 hold cells on `host_ready` for a hold
-  check that shift mode does not have, which breaks the shift bound of 8 ns.
-  The pass no longer checks the functional inputs (commit 25847fa), but no
-  run has been rebuilt with it.
+- Timing closes only through the ECO on the routed database, and only when
+  the ECO is small: in route_05e 268 changed cells routed within 0.1 ns of
+  the repair estimate, while in route_06 and route_07 about 1,000 to 1,500
+  changed cells lost 1.2 to 1.4 ns of it again after legalization and
+  routing.
+- The read registers of the memories now stand at their pins, but the
+  tree still delays their clocks for the read path into them (6.08 ns at
+  the BIST read register of H1), so the paths behind them lost that time.
+- The global-route stage's own final report read a removal miss of
+  -4.555 ns on correlator lane 0 in route_06, where a fresh session from
+  the saved database and routes gives +1.965 ns; its repairs ran on sane
+  figures, but its summary cannot be trusted for that path.
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
   at -0.5% the last data chip is decided wrong (expected failures in
@@ -95,13 +101,13 @@ Known weaknesses, also listed in `signoff/pending`:
   synchronizer (listed crossing, scheme other).
 - Two checks do not fit the bench budget of 40 s and run outside CI with
   `make bench-long`: the second receive session of `detect`, which checks
-  that receive enable clears the detector's guard (run `detect_guard`,
-  about 25 s), and a full 32-chip preamble with a 144-chip packet at the
-  real rate (`long_packet`, about 9 minutes). With the guard session in
-  CI the eight runs took 37.3 to 42.9 s. Without it the mutation verdicts
-  and coverage are unchanged (verif4_1). The long run passed at e554dee,
-  refuses a corrupted expected word (`make bench-long-bad`), and catches
-  the one surviving mutant that needs such a preamble.
+  that receive enable clears the detector's guard (run `detect_guard`),
+  and a full 32-chip preamble with a 144-chip packet at the real rate
+  (`long_packet`). Both passed at 13f929b (long_02). With the guard session
+  in CI the eight runs took 37.3 to 42.9 s; without it the mutation
+  verdicts and coverage are unchanged (verif4_1). The long run refuses a
+  corrupted expected word (`make bench-long-bad`) and catches the one
+  surviving mutant that needs such a preamble.
 
 ## Tools
 
