@@ -11,8 +11,8 @@ checks the shift hold fix of commit 25847fa, with the same ECO script. The
 ECO of route_06 ran three times and that of route_07 twice, for the
 reasons below.
 
-ECO: two faults of our own script
----------------------------------
+ECO attempts
+------------
 
 The first ECO of route_06 stopped in the incremental global route::
 
@@ -21,14 +21,15 @@ The first ECO of route_06 stopped in the incremental global route::
 This is a known fault of the global router's maze search. The ECO now
 catches it and routes the design globally afresh, and the detailed router
 keeps the wires that are still there (commit 93a06b8). No later attempt
-needed it.
+needed it, so that path of the script has not run yet.
 
 The next attempts had a wire limit of 400 um in the ECO's design repair,
 meant for the BIST enable of H1 and H3 (1.45 ns of slew in route_05e). It
 added 2,087 buffers in route_06 and 1,010 in route_07, and the incremental
 global route of their nets had not ended after 60 and 35 minutes. Both were
 stopped, the limit was taken out of the ECO (it stays at global route, where
-route_07 had it from the start), and the ECO ran a third time.
+route_07 had it from the start), and the ECO ran again (the third attempt
+of route_06, the second of route_07).
 
 .. list-table::
    :header-rows: 1
