@@ -90,3 +90,7 @@ density = true                    # filled chip
 [[goal]]
 figure = "bench_hop_cycles"       # FIGURE hop_cycles: worst hop, all four hydrophones channelized and correlated
 max = 60000
+
+[[goal]]
+figure = "die_area_um2"           # square die for 53% utilization of the frozen RTL's cells and macros (2,848 um side)
+max = 8112000
