@@ -19,7 +19,9 @@ module jrx_adc (
   output logic        hop_event,
   output logic [10:0] sample_index,
   output logic [3:0]  live,
-  output logic [3:0]  hist_valid
+  output logic [3:0]  hist_valid,
+  output logic        write_next,        // history write in the next cycle
+  output logic        hop_next           // hop_event in the next cycle
 );
 
   localparam int SlotCount = 24;
@@ -33,9 +35,26 @@ module jrx_adc (
   logic [3:0]  hop_total [4];            // hops written since live, saturating at 8
 
   // SYNCHRONIZERS
+  // Clocked only on the two edges before the sample point, which carry the
+  // line through both stages exactly as a free-running synchronizer would. For
+  // a sample point of 0 or 1 these edges fall at the end of the previous slot.
+  logic [7:0] sync_first;
+  logic [7:0] sync_second;
+  logic       sync_clk;
+
+  assign sync_first = (adc_sample_at >= 8'd2) ? adc_sample_at - 8'd2 : adc_sample_at + adc_div - 8'd2;
+  assign sync_second = (adc_sample_at >= 8'd1) ? adc_sample_at - 8'd1 : adc_div - 8'd1;
+
+  jrx_clkgate u_sync_gate (
+    .clk     (clk),
+    .en      (running & ((count == sync_first) | (count == sync_second))),
+    .test_en (scan_en),
+    .gclk    (sync_clk)
+  );
+
   for (genvar h = 0; h < 4; h++) begin : g_sync
     jrx_sync2 #(.RESET_VALUE(1'b0)) u_sync (
-      .clk   (clk),
+      .clk   (sync_clk),
       .rst_n (rst_n),
       .d     (adc_sdata[h]),
       .q     (serial_bit[h])
@@ -59,33 +78,52 @@ module jrx_adc (
   assign hop_end = writing & (sample_index[7:0] == 8'hFF);
   assign start = rx_enable & ~running;
 
+  // The divider is the only part of the unit clocked in every cycle of a
+  // session. Slot, bit clock and frame sync change only at slot and half-slot
+  // ends.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       count <= 8'd0;
+    end else if (!rx_enable) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+      count <= 8'd0;
+    end else if (slot_end) begin
+      count <= 8'd0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+  logic slot_clk;
+
+  jrx_clkgate u_slot_gate (
+    .clk     (clk),
+    .en      (!rx_enable || start || slot_end || half_end),
+    .test_en (scan_en),
+    .gclk    (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       slot <= 5'd0;
       adc_bclk <= 1'b0;
       adc_fsync <= 1'b0;
     end else if (!rx_enable) begin
-      running <= 1'b0;
       adc_bclk <= 1'b0;
       adc_fsync <= 1'b0;
     end else if (start) begin
-      running <= 1'b1;
-      count <= 8'd0;
       slot <= 5'd0;
       adc_bclk <= 1'b1;
       adc_fsync <= 1'b1;
     end else if (slot_end) begin
-      count <= 8'd0;
       slot <= frame_end ? 5'd0 : slot + 5'd1;
       adc_bclk <= 1'b1;
       adc_fsync <= frame_end;
-    end else begin
-      count <= count_next;
-      if (half_end) begin
-        adc_bclk <= 1'b0;
-      end
+    end else if (half_end) begin
+      adc_bclk <= 1'b0;
     end
   end
 
@@ -119,7 +157,19 @@ module jrx_adc (
   end
 
   // SAMPLE WRITER
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clocked from the cycle of the write decision until hop_event has fallen.
+  // The write flags and hop_event are zero outside that window, so the clear
+  // on receive disable needs no edge of its own.
+  logic writer_clk;
+
+  jrx_clkgate u_writer_gate (
+    .clk     (clk),
+    .en      (start || write_now || writing || hop_event),
+    .test_en (scan_en),
+    .gclk    (writer_clk)
+  );
+
+  always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       h_req <= 4'd0;
       ppf_stall <= 1'b0;
@@ -151,10 +201,22 @@ module jrx_adc (
     assign h_wmask[16*lane +: 16] = {16{sample_index[1:0] == 2'(lane)}};
   end
 
+  assign write_next = rx_enable & write_now & (live != 4'd0);
+  assign hop_next = rx_enable & hop_end;
+
   // LIVE MASK AND HISTORY VALID
   // History is counted in whole hops, because a hydrophone becomes live only
   // at a hop boundary. Eight hops are exactly 2,048 samples.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic live_clk;
+
+  jrx_clkgate u_live_gate (
+    .clk     (clk),
+    .en      (start || hop_end),
+    .test_en (scan_en),
+    .gclk    (live_clk)
+  );
+
+  always_ff @(posedge live_clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= 4'd0;
       for (int h = 0; h < 4; h++) begin

@@ -1,8 +1,11 @@
 // Register file, tables and idle-time SRAM access behind the SPI port.
 module jrx_cfg (
   input  logic            clk,
+  input  logic            clk_sync,       // ungated core clock, for the request synchronizer only
   input  logic            rst_n,
   input  logic            scan_en,
+  output logic            active,         // a request is arriving or in its steps
+  output logic            memory_step,    // a memory request follows or is driven
 
   input  logic            req_toggle,
   input  logic [15:0]     req_addr,
@@ -127,14 +130,15 @@ module jrx_cfg (
   localparam int MEMORY_COUNT = 11;
 
   // REQUEST CROSSING
-  // The synchronizer and toggle_seen are the only three flops of the unit on
-  // the ungated clock. Every other group has a leaf gate.
+  // The synchronizer runs on the ungated clock, so that a new toggle is seen
+  // with the unit's clock stopped. arrive then holds until the unit's clock
+  // opens and toggle_seen follows, so the unit sees it for one edge.
   logic toggle_sync;
   logic toggle_seen;
   logic arrive;
 
   jrx_sync2 #(.RESET_VALUE(1'b0)) u_toggle_sync (
-    .clk   (clk),
+    .clk   (clk_sync),
     .rst_n (rst_n),
     .d     (req_toggle),
     .q     (toggle_sync)
@@ -304,6 +308,10 @@ module jrx_cfg (
   end
 
   assign busy_set = held_wdata[7:0];
+
+  // ROOT GATE REQUESTS
+  assign active      = arrive || step1 || step2 || step3 || step4;
+  assign memory_step = step1 || step2;
 
   // MEMORY PORTS
   logic [47:0] staging;

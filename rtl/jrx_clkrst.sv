@@ -1,4 +1,4 @@
-// Clock cluster of the chip: test clock muxes, root gates with their controller, reset synchronizers.
+// Clock cluster of the chip: test clock muxes, master gate, root gates with their controller, reset synchronizers.
 module jrx_clkrst (
   input  logic clk,
   input  logic spi_sclk,
@@ -20,6 +20,7 @@ module jrx_clkrst (
   input  logic cfg_enable,
   input  logic mbist_enable,
   input  logic seq_enable,
+  input  logic [4:0] memory_enable,
   input  logic host_enable,
   input  logic host_request,
   input  logic host_select_core,
@@ -38,6 +39,7 @@ module jrx_clkrst (
   output logic clk_cfg,
   output logic clk_mbist,
   output logic clk_seq,
+  output logic [4:0] clk_memory,
   output logic clk_spi,
   output logic clk_host,
   output logic clk_host_mux,
@@ -47,6 +49,7 @@ module jrx_clkrst (
 );
 
   localparam int UNIT_COUNT = 11;
+  localparam int GATE_COUNT = UNIT_COUNT + 5;
 
   logic                  clk_test;
   logic                  host_clk_test;
@@ -56,9 +59,12 @@ module jrx_clkrst (
   logic                  core_sync_n;
   logic                  host_sync_n;
   logic                  host_core_sync_n;
-  logic [UNIT_COUNT-1:0] unit_request;
-  logic [UNIT_COUNT-1:0] unit_gate_enable;
-  logic [UNIT_COUNT-1:0] unit_clk;
+  logic [GATE_COUNT-1:0] unit_request;
+  logic [GATE_COUNT-1:0] unit_gate_enable;
+  logic [GATE_COUNT-1:0] unit_clk;
+  logic                  master_enable;
+  logic                  clk_cluster;
+  logic                  controller_clk;
   logic                  host_gate_enable;
   logic                  host_request_sync;
 
@@ -117,11 +123,39 @@ module jrx_clkrst (
   assign rst_host_n      = host_sync_n | test_mode;
   assign rst_host_core_n = host_core_sync_n | test_mode;
 
-  // CLOCK CONTROLLER
-  assign unit_request = {seq_enable, mbist_enable, cfg_enable, ofifo_enable, dmd_enable, det_enable,
-                         corr_enable, pwr_enable, fft_enable, ppf_enable, adc_enable};
+  // MASTER GATE
+  // The cluster runs while any gate is requested or still open. A unit that asks for its clock while
+  // the cluster is stopped therefore gets its first edge one cycle later than usual. Every request
+  // that can rise then (the SPI word arrival and the host reset edge) holds until it is served.
+  assign unit_request = {memory_enable, seq_enable, mbist_enable, cfg_enable, ofifo_enable, dmd_enable,
+                         det_enable, corr_enable, pwr_enable, fft_enable, ppf_enable, adc_enable};
 
   always_ff @(posedge clk_test or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      master_enable <= 1'b0;
+    end else begin
+      master_enable <= (|unit_request) | (|unit_gate_enable);
+    end
+  end
+
+  jrx_clkgate u_master_gate (
+    .clk     (clk_test),
+    .en      (master_enable),
+    .test_en (scan_en),
+    .gclk    (clk_cluster)
+  );
+
+  // CLOCK CONTROLLER
+  // The enable registers load only when a request changes, which is the same as loading on every
+  // edge of the cluster.
+  jrx_clkgate u_controller_gate (
+    .clk     (clk_cluster),
+    .en      (|(unit_request ^ unit_gate_enable)),
+    .test_en (scan_en),
+    .gclk    (controller_clk)
+  );
+
+  always_ff @(posedge controller_clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       unit_gate_enable <= '0;
     end else begin
@@ -146,9 +180,10 @@ module jrx_clkrst (
   end
 
   // ROOT GATES
-  for (genvar unit = 0; unit < UNIT_COUNT; unit++) begin : g_unit_gate
+  // Gates 11 to 15 feed the memory wrappers: H0-H3, C, F0 and F1, B0 and B1, X and port A of Q.
+  for (genvar unit = 0; unit < GATE_COUNT; unit++) begin : g_unit_gate
     jrx_clkgate u_gate (
-      .clk     (clk_test),
+      .clk     (clk_cluster),
       .en      (unit_gate_enable[unit]),
       .test_en (scan_en),
       .gclk    (unit_clk[unit])
@@ -166,6 +201,7 @@ module jrx_clkrst (
   assign clk_cfg   = unit_clk[8];
   assign clk_mbist = unit_clk[9];
   assign clk_seq   = unit_clk[10];
+  assign clk_memory = unit_clk[15:11];
 
   // SCLK idles low between frames, so the select can open the gate directly.
   jrx_clkgate u_spi_gate (

@@ -39,6 +39,7 @@ module jrx_core #(
   logic clk_cfg;
   logic clk_mbist;
   logic clk_seq;
+  logic [4:0] clk_memory;                // H, C, F, B, X and Q port A
   logic clk_spi;
   logic clk_host;
   logic clk_host_mux;
@@ -54,8 +55,10 @@ module jrx_core #(
   logic det_enable;
   logic dmd_enable;
   logic ofifo_enable;
+  logic cfg_enable;
   logic mbist_enable;
   logic seq_enable;
+  logic [4:0] memory_enable;
   logic host_select_core;
   logic host_force_core;
   logic host_core_selected;
@@ -81,9 +84,10 @@ module jrx_core #(
     .det_enable         (det_enable),
     .dmd_enable         (dmd_enable),
     .ofifo_enable       (ofifo_enable),
-    .cfg_enable         (1'b1),
+    .cfg_enable         (cfg_enable),
     .mbist_enable       (mbist_enable),
     .seq_enable         (seq_enable),
+    .memory_enable      (memory_enable),
     .host_enable        (host_busy),
     .host_request       (host_request),
     .host_select_core   (host_select_core),
@@ -102,6 +106,7 @@ module jrx_core #(
     .clk_cfg            (clk_cfg),
     .clk_mbist          (clk_mbist),
     .clk_seq            (clk_seq),
+    .clk_memory         (clk_memory),
     .clk_spi            (clk_spi),
     .clk_host           (clk_host),
     .clk_host_mux       (clk_host_mux),
@@ -202,10 +207,16 @@ module jrx_core #(
   logic [15:0] qa_rdata;
   logic [15:0] qb_rdata;
 
+  logic cfg_active;
+  logic cfg_memory_step;
+
   jrx_cfg u_cfg (
     .clk             (clk_cfg),
+    .clk_sync        (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
+    .active          (cfg_active),
+    .memory_step     (cfg_memory_step),
     .req_toggle      (req_toggle),
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
@@ -266,6 +277,7 @@ module jrx_core #(
   logic busy_clear;
   logic hop_done;
   logic [6:0] frame_valid_count;
+  logic seq_active;
 
   jrx_seq u_seq (
     .clk               (clk_seq),
@@ -304,24 +316,27 @@ module jrx_core #(
     .overrun           (overrun),
     .busy_clear        (busy_clear),
     .hop_done          (hop_done),
-    .rx_enable_rise    (rx_enable_rise)
+    .rx_enable_rise    (rx_enable_rise),
+    .active            (seq_active)
   );
 
   // ROOT GATE REQUESTS
-  // A pulse from the register file is stretched, so the gated unit still sees it when its clock opens.
-  // The CTX_BUSY value stays in the held SPI word far longer than the stretch.
+  // A pulse from the register file or the sequencer is stretched on the clock
+  // of its source, so the gated unit still sees it when its clock opens. The
+  // CTX_BUSY value stays in the held SPI word far longer than the stretch.
   logic [2:0] busy_set_stretch;
+  logic [2:0] bist_clear_stretch;
   logic [2:0] busy_clear_stretch;
   logic       bist_start_delayed;
 
   always_ff @(posedge clk_cfg or negedge rst_core_n) begin
     if (!rst_core_n) begin
       busy_set_stretch <= 3'b000;
-      busy_clear_stretch <= 3'b000;
+      bist_clear_stretch <= 3'b000;
       bist_start_delayed <= 1'b0;
     end else begin
       busy_set_stretch <= {busy_set_stretch[1:0], busy_set_valid};
-      busy_clear_stretch <= {busy_clear_stretch[1:0], busy_clear | bist_start_delayed};
+      bist_clear_stretch <= {bist_clear_stretch[1:0], bist_start_delayed};
       bist_start_delayed <= bist_start;
     end
   end
@@ -334,25 +349,51 @@ module jrx_core #(
   always_ff @(posedge clk_seq or negedge rst_core_n) begin
     if (!rst_core_n) begin
       det_clear_stretch <= 2'b00;
+      busy_clear_stretch <= 3'b000;
     end else begin
       det_clear_stretch <= {det_clear_stretch[0], rx_enable_rise};
+      busy_clear_stretch <= {busy_clear_stretch[1:0], busy_clear};
     end
   end
 
   assign det_clear = rx_enable_rise | (|det_clear_stretch);
 
-  assign seq_enable   = rx_enable | seq_busy | ~seq_idle;
+  // The sequencer runs through a hop and its tails, and for one edge at each
+  // hop event. The ADC unit runs for the whole session, where only its divider
+  // sees every edge. The FIFO write side runs while the demodulator or the self
+  // test can touch it, while it holds words, and at a host reset edge.
+  logic adc_write_next;
+  logic adc_hop_next;
+  logic ofifo_reset_edge;
+  logic context_clear;
+
+  assign context_clear = (|busy_clear_stretch) | (|bist_clear_stretch);
+
+  assign seq_enable   = seq_active | adc_hop_next | (|det_clear_stretch) | (|busy_clear_stretch);
   assign adc_enable   = rx_enable | seq_busy;
   assign ppf_enable   = ppf_request;
   assign fft_enable   = fft_request;
   assign pwr_enable   = pwr_request;
   assign corr_enable  = corr_request;
   assign det_enable   = det_request | det_clear;
-  assign dmd_enable   = dmd_request | det_request | busy_set_valid | (|busy_set_stretch) | busy_clear | (|busy_clear_stretch)
+  assign dmd_enable   = dmd_request | det_request | busy_set_valid | (|busy_set_stretch) | busy_clear | context_clear
                       | bist_start | bist_start_delayed;
-  assign ofifo_enable = dmd_enable | rx_enable | mbist_busy | bist_start | bist_start_delayed | (|fifo_level);
   assign mbist_enable = bist_start | bist_start_delayed | mbist_busy | stop_req;
+  assign ofifo_enable = dmd_enable | mbist_enable | (|fifo_level) | ofifo_reset_edge;
   assign host_request = (|fifo_level) | mbist_busy | stop_req;
+
+  // The register file runs for an SPI word and its stretched pulses, and while
+  // a unit can raise one of its status events (the overrun one cycle ahead).
+  assign cfg_enable   = cfg_active | (|busy_set_stretch) | bist_start_delayed | (|bist_clear_stretch)
+                      | (hop_event & seq_busy) | det_enable | dmd_enable | mbist_enable;
+
+  // Each memory group runs while one of its accessors runs, for SPI access in
+  // the two steps around its request, and for a sample write.
+  assign memory_enable[0] = adc_write_next | ppf_enable | cfg_memory_step | mbist_enable;
+  assign memory_enable[1] = ppf_enable | cfg_memory_step | mbist_enable;
+  assign memory_enable[2] = ppf_enable | fft_enable | pwr_enable | cfg_memory_step | mbist_enable;
+  assign memory_enable[3] = pwr_enable | corr_enable | dmd_enable | cfg_memory_step | mbist_enable;
+  assign memory_enable[4] = dmd_enable | cfg_memory_step | mbist_enable;
 
   // ADC
   logic [3:0]  adc_h_req;
@@ -385,7 +426,9 @@ module jrx_core #(
     .hop_event     (hop_event),
     .sample_index  (sample_index),
     .live          (live),
-    .hist_valid    (hist_valid)
+    .hist_valid    (hist_valid),
+    .write_next    (adc_write_next),
+    .hop_next      (adc_hop_next)
   );
 
   // POLYPHASE
@@ -577,7 +620,7 @@ module jrx_core #(
     .grant_hyp      (grant_hyp),
     .grant_frame    (grant_frame),
     .ctx_busy       (ctx_busy),
-    .busy_clear     (|busy_clear_stretch),
+    .busy_clear     (context_clear),
     .busy_set_valid (|busy_set_stretch),
     .busy_set       (busy_set),
     .frame_number   (frame_number),
@@ -637,7 +680,8 @@ module jrx_core #(
     .read_reset_pending (read_reset_pending),
     .stop_req        (stop_req),
     .stop_ack        (stop_ack),
-    .host_rst_core_n (rst_host_core_n)
+    .host_rst_core_n (rst_host_core_n),
+    .reset_edge      (ofifo_reset_edge)
   );
 
   // MEMORY SELF TEST
@@ -730,7 +774,7 @@ module jrx_core #(
     assign h_wmask[h] = adc_h_req[h] ? adc_h_wmask : {64{1'b1}};
 
     jrx_sram_512x64 u_sram_h (
-      .clk        (clk_core),
+      .clk        (clk_memory[0]),
       .rst_n      (rst_core_n),
       .scan_en    (scan_en),
       .idle       (memory_idle & ~h_cfg_req[h]),
@@ -768,7 +812,7 @@ module jrx_core #(
   assign c_addr = ppf_c_req ? ppf_c_addr : c_cfg_addr;
 
   jrx_sram_256x64 u_sram_c (
-    .clk        (clk_core),
+    .clk        (clk_memory[1]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~c_cfg_req),
@@ -806,7 +850,7 @@ module jrx_core #(
                   | ({32{f1_cfg_req}} & f1_cfg_wdata);
 
   jrx_sram_512x32 u_sram_f0 (
-    .clk        (clk_core),
+    .clk        (clk_memory[2]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~f0_cfg_req),
@@ -824,7 +868,7 @@ module jrx_core #(
   );
 
   jrx_sram_512x32 u_sram_f1 (
-    .clk        (clk_core),
+    .clk        (clk_memory[2]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~f1_cfg_req),
@@ -864,7 +908,7 @@ module jrx_core #(
   assign b1_wdata = pwr_b_req ? pwr_b1_wdata : b1_cfg_wdata;
 
   jrx_sram_512x64 u_sram_b0 (
-    .clk        (clk_core),
+    .clk        (clk_memory[3]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~b0_cfg_req),
@@ -883,7 +927,7 @@ module jrx_core #(
   );
 
   jrx_sram_512x64 u_sram_b1 (
-    .clk        (clk_core),
+    .clk        (clk_memory[3]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~b1_cfg_req),
@@ -913,7 +957,7 @@ module jrx_core #(
   assign x_wdata = dmd_x_req ? dmd_x_wdata : x_cfg_wdata;
 
   jrx_sram_256x48 u_sram_x (
-    .clk        (clk_core),
+    .clk        (clk_memory[4]),
     .rst_n      (rst_core_n),
     .scan_en    (scan_en),
     .idle       (memory_idle & ~x_cfg_req),
@@ -942,7 +986,7 @@ module jrx_core #(
   assign qa_wdata = qa_fifo_req ? qa_fifo_wdata : q_cfg_wdata;
 
   jrx_sram_2p_512x16 u_sram_q (
-    .clk          (clk_core),
+    .clk          (clk_memory[4]),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
     .idle         (memory_idle & ~q_cfg_req),

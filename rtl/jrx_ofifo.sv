@@ -24,7 +24,8 @@ module jrx_ofifo (
   input  logic        read_reset_pending,
   input  logic        stop_req,
   output logic        stop_ack,
-  input  logic        host_rst_core_n
+  input  logic        host_rst_core_n,
+  output logic        reset_edge         // the host reset changed and the write side has not seen it
 );
 
   localparam logic [9:0] DEPTH = 10'd512;
@@ -112,6 +113,9 @@ module jrx_ofifo (
   end
 
   assign fifo_free = host_running ? DEPTH - fifo_level : 10'd0;
+
+  // The host reset can change with the unit clock stopped, so its edge asks for the clock.
+  assign reset_edge = host_running != host_rst_core_n;
 
   // stop acknowledge into the core
   logic stopped;                         // host side

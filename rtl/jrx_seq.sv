@@ -36,7 +36,8 @@ module jrx_seq (
   output logic        overrun,
   output logic        busy_clear,
   output logic        hop_done,
-  output logic        rx_enable_rise
+  output logic        rx_enable_rise,
+  output logic        active
 );
 
   typedef enum logic [2:0] {
@@ -301,5 +302,16 @@ module jrx_seq (
       detect_enable <= (valid_next >= threshold) & enough_last;
     end
   end
+
+  // ROOT GATE REQUEST
+  // With this low and no hop event, no register changes on the next edge, so
+  // the unit clock can stop between hops. A hop event must therefore be
+  // announced one cycle ahead, which the ADC unit does.
+  assign active = (phase != PhaseIdle) | launch | busy | rx_enable_rise | overrun | hop_done | busy_clear
+                | ppf_start | fft_start | pwr_start | corr_start | det_start | dmd_start
+                | ppf_tail | fft_tail | pwr_tail | corr_tail | dmd_tail | (det_hold != 5'd0)
+                | ppf_enable | fft_enable | pwr_enable | corr_enable | det_enable | dmd_enable
+                | ppf_done | fft_done | pwr_done | corr_done | det_done | dmd_done
+                | (idle != idle_next) | (rx_enable != rx_enable_last);
 
 endmodule

@@ -13,6 +13,8 @@ module tb_clkrst;
   logic host_rst_n = 1'b0;
   logic spi_cs_n = 1'b1;
   logic adc_enable = 1'b0;
+  logic cfg_enable = 1'b0;
+  logic [4:0] memory_enable = 5'b00000;
   logic host_enable = 1'b1;
   int   errors = 0;
 
@@ -25,6 +27,7 @@ module tb_clkrst;
   always #20ns scan_clk = ~scan_clk;
 
   logic clk_core, clk_adc, clk_ppf, clk_spi, clk_host;
+  logic [4:0] clk_memory;
   logic rst_core_n, rst_host_n, rst_host_core_n;
 
   jrx_clkrst u_dut (
@@ -45,8 +48,10 @@ module tb_clkrst;
     .det_enable         (1'b0),
     .dmd_enable         (1'b0),
     .ofifo_enable       (1'b0),
-    .cfg_enable         (1'b0),
+    .cfg_enable         (cfg_enable),
     .mbist_enable       (1'b0),
+    .seq_enable         (1'b0),
+    .memory_enable      (memory_enable),
     .host_enable        (host_enable),
     .host_select_core   (1'b0),
     .host_force_core    (1'b0),
@@ -63,6 +68,8 @@ module tb_clkrst;
     .clk_ofifo          (),
     .clk_cfg            (),
     .clk_mbist          (),
+    .clk_seq            (),
+    .clk_memory         (clk_memory),
     .clk_spi            (clk_spi),
     .clk_host           (clk_host),
     .clk_host_mux       (),
@@ -92,10 +99,14 @@ module tb_clkrst;
   int ppf_edges = 0;
   int spi_edges = 0;
   int host_edges = 0;
+  int cluster_edges = 0;
+  int memory_edges = 0;
   always @(posedge clk_adc) adc_edges++;
   always @(posedge clk_ppf) ppf_edges++;
   always @(posedge clk_spi) spi_edges++;
   always @(posedge clk_host) host_edges++;
+  always @(posedge u_dut.clk_cluster) cluster_edges++;
+  always @(posedge clk_memory[2]) memory_edges++;
 
   int count;
   int first_edge;
@@ -159,18 +170,22 @@ module tb_clkrst;
     #200ns;
     expect_level("all released", rst_core_n & rst_host_n & rst_host_core_n, 1'b1);
 
-    // root gate: request in cycle t gives the first edge at the end of cycle t + 1
+    // root gate from a stopped cluster: the master gate opens first, so a
+    // request in cycle t gives the first edge at the end of cycle t + 2
+    expect_level("cluster stopped with nothing requested", cluster_edges == 0, 1'b1);
     @(posedge clk);
     #1ns;
     adc_enable = 1'b1;
-    first_edge = cycle_number;
     count = adc_edges;
     @(posedge clk);
     #0.1ns;
     expect_level("no gated edge one edge after the request", adc_edges == count, 1'b1);
     @(posedge clk);
     #0.1ns;
-    expect_level("gated edge two edges after the request", adc_edges == count + 1, 1'b1);
+    expect_level("no gated edge while the master gate opens", adc_edges == count, 1'b1);
+    @(posedge clk);
+    #0.1ns;
+    expect_level("gated edge three edges after the request", adc_edges == count + 1, 1'b1);
     repeat (5) @(posedge clk);
     #1ns;
     adc_enable = 1'b0;
@@ -178,10 +193,46 @@ module tb_clkrst;
     @(posedge clk);
     #0.1ns;
     expect_level("last gated edge after the request falls", adc_edges == count + 1, 1'b1);
+    repeat (2) @(posedge clk);
+    #0.1ns;
+    last_edge = cluster_edges;
     repeat (4) @(posedge clk);
     #0.1ns;
     expect_level("gate closed", adc_edges == count + 1, 1'b1);
+    expect_level("cluster stopped two edges after the last request", cluster_edges == last_edge, 1'b1);
+
+    // root gate with the cluster running: a request in cycle t gives the first
+    // edge at the end of cycle t + 1
+    cfg_enable = 1'b1;
+    repeat (3) @(posedge clk);
+    #1ns;
+    adc_enable = 1'b1;
+    memory_enable[2] = 1'b1;
+    count = adc_edges;
+    first_edge = memory_edges;
+    @(posedge clk);
+    #0.1ns;
+    expect_level("no gated edge one edge after the request", adc_edges == count, 1'b1);
+    expect_level("no memory edge one edge after the request", memory_edges == first_edge, 1'b1);
+    @(posedge clk);
+    #0.1ns;
+    expect_level("gated edge two edges after the request", adc_edges == count + 1, 1'b1);
+    expect_level("memory edge two edges after the request", memory_edges == first_edge + 1, 1'b1);
+    repeat (5) @(posedge clk);
+    #1ns;
+    adc_enable = 1'b0;
+    memory_enable[2] = 1'b0;
+    count = adc_edges;
+    first_edge = memory_edges;
+    @(posedge clk);
+    #0.1ns;
+    expect_level("last gated edge after the request falls", adc_edges == count + 1, 1'b1);
+    repeat (4) @(posedge clk);
+    #0.1ns;
+    expect_level("gate closed", adc_edges == count + 1, 1'b1);
+    expect_level("memory gate closed", memory_edges == first_edge + 1, 1'b1);
     expect_level("unrequested unit never clocked", ppf_edges == 0, 1'b1);
+    cfg_enable = 1'b0;
 
     // SPI gate follows the select
     count = spi_edges;

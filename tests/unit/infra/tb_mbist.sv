@@ -30,7 +30,10 @@ module tb_mbist;
   logic host_select_core, host_force_core, host_core_selected, host_toggle;
   logic busy, done;
   logic [10:0] fail;
+  logic stop_req;
 
+  // The register file that gives the start runs while it does so, which keeps the cluster open; its
+  // request stands in for that here.
   jrx_clkrst u_clkrst (
     .clk                (clk),
     .spi_sclk           (1'b0),
@@ -49,8 +52,10 @@ module tb_mbist;
     .det_enable         (1'b0),
     .dmd_enable         (1'b0),
     .ofifo_enable       (1'b0),
-    .cfg_enable         (1'b0),
-    .mbist_enable       (start_ahead | busy),
+    .cfg_enable         (1'b1),
+    .mbist_enable       (start_ahead | busy | stop_req),
+    .seq_enable         (1'b0),
+    .memory_enable      (5'b00000),
     .host_enable        (1'b1),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),
@@ -67,6 +72,8 @@ module tb_mbist;
     .clk_ofifo          (),
     .clk_cfg            (),
     .clk_mbist          (clk_mbist),
+    .clk_seq            (),
+    .clk_memory         (),
     .clk_spi            (),
     .clk_host           (clk_host),
     .clk_host_mux       (clk_host_mux),
@@ -76,7 +83,7 @@ module tb_mbist;
   );
 
   // SELF TEST
-  logic        bist_en, bist_b_req, bist_we, bist_data, stop_req, stop_ack, flush;
+  logic        bist_en, bist_b_req, bist_we, bist_data, stop_ack, flush;
   logic [10:0] bist_req;
   logic [8:0]  bist_addr;
   logic [63:0] h_rdata [4];

@@ -92,7 +92,25 @@ module tb_spi_cfg;
     .resp_rdata  (resp_rdata)
   );
 
-  jrx_cfg u_cfg (.*);
+  // CLOCK GATE OF THE REGISTER FILE
+  // As in the clock cluster, the unit clock opens one cycle after its request. Status events
+  // come with a request one cycle ahead of them, as the units that raise them give it.
+  logic clk_sync;
+  logic clk_cfg;
+  logic active;
+  logic memory_step;
+  logic event_ahead = 1'b0;
+  logic gate_enable = 1'b0;
+  int   cfg_edges = 0;
+
+  assign clk_sync = clk;
+
+  always @(posedge clk) gate_enable <= active | event_ahead;
+  always @(posedge clk_cfg) cfg_edges++;
+
+  jrx_clkgate u_cfg_gate (.clk(clk), .en(gate_enable), .test_en(1'b0), .gclk(clk_cfg));
+
+  jrx_cfg u_cfg (.*, .clk(clk_cfg));
 
   // MEMORY MODELS
   tb_sram_model #(.WIDTH(64), .ADDR_WIDTH(9), .MEMORY_ID(1))  u_h0 (.clk, .req(h0_req), .we(h0_we), .addr(h0_addr), .wdata(h0_wdata), .rdata(h0_rdata));
@@ -256,9 +274,12 @@ module tb_spi_cfg;
 
   task automatic pulse(ref logic signal_pulse, input int cycles);
     @(negedge clk);
+    event_ahead = 1'b1;
+    @(negedge clk);
     signal_pulse = 1'b1;
     repeat (cycles) @(negedge clk);
     signal_pulse = 1'b0;
+    event_ahead = 1'b0;
   endtask
 
   int memory_region_width [12] = '{0, 64, 64, 64, 64, 64, 32, 32, 64, 64, 48, 16};
@@ -293,6 +314,7 @@ module tb_spi_cfg;
   int          writes_before;
   int          accesses_before;
   int          protocol_errors;
+  int          idle_edges;
 
   task automatic test_reset_values();
     $display("-- reset values");
@@ -629,11 +651,14 @@ module tb_spi_cfg;
     end
     pulse(dmd_missed, 1);
     @(negedge clk);
+    event_ahead = 1'b1;
+    @(negedge clk);
     det_missed = 1'b1;
     dmd_missed = 1'b1;
     @(negedge clk);
     det_missed = 1'b0;
     dmd_missed = 1'b0;
+    event_ahead = 1'b0;
     expect_register(16'h00F, 16'd5, "DROP_COUNT");
     expect_register(16'h010, 16'd6, "MISSED_COUNT");
     spi_write_word(16'h00F, 16'h1234);
@@ -690,6 +715,10 @@ module tb_spi_cfg;
                     + u_c.protocol_errors + u_f0.protocol_errors + u_f1.protocol_errors + u_b0.protocol_errors
                     + u_b1.protocol_errors + u_x.protocol_errors + u_q.protocol_errors;
     check_equal(64'(protocol_errors), 64'd0, "memory port protocol errors");
+
+    idle_edges = cfg_edges;
+    repeat (200) @(posedge clk);
+    check_equal(64'(cfg_edges - idle_edges), 64'd0, "register file clock stopped between requests");
     if (errors != 0) begin
       $fatal(1, "FAILED: %0d of %0d checks", errors, checks);
     end
