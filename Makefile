@@ -66,16 +66,21 @@ xcheck-bad: $(CHECK_NETLIST)
 check-gating: $(CHECK_NETLIST)
 	python3 tests/gating/check_gating.py $(CHECK_NETLIST)
 
-# The check must refuse a bypassed root gate and a leaf gate moved off its root.
+# The check must refuse a bypassed root gate, a leaf gate moved off its root, a bypassed master gate
+# and a memory wrapper moved off its root gate.
 check-gating-bad: $(CHECK_NETLIST)
 	@mkdir -p $(OUT)/gating
 	python3 tests/gating/check_gating.py $(CHECK_NETLIST) --bypass "u_core.u_clkrst.g_unit_gate[2].u_gate.u_cell" --out $(OUT)/gating/bypass.v
 	python3 tests/gating/check_gating.py $(CHECK_NETLIST) --detach "u_core.u_fft.u_data_gate.u_cell" --out $(OUT)/gating/detach.v
-	@for bad in bypass detach; do \
-	  if python3 tests/gating/check_gating.py $(OUT)/gating/$$bad.v > $(OUT)/gating/$$bad.log; then \
-	    echo "check_gating passed the $$bad netlist"; exit 1; fi; \
-	  grep -q "^  FAIL  u_core.u_fft: " $(OUT)/gating/$$bad.log || { tail -5 $(OUT)/gating/$$bad.log; exit 1; }; \
-	  echo "check_gating refused the $$bad netlist, as it must"; \
+	python3 tests/gating/check_gating.py $(CHECK_NETLIST) --bypass "u_core.u_clkrst.u_master_gate.u_cell" --out $(OUT)/gating/master.v
+	python3 tests/gating/check_gating.py $(CHECK_NETLIST) --detach "u_core.u_sram_x.u_macro_gate.u_cell" --out $(OUT)/gating/wrapper.v
+	@for bad in bypass:"u_core.u_fft: " detach:"u_core.u_fft: " master:"root gates of the cluster behind the master" \
+	            wrapper:"root gates outside the clock cluster"; do \
+	  name=$${bad%%:*}; rule=$${bad#*:}; \
+	  if python3 tests/gating/check_gating.py $(OUT)/gating/$$name.v > $(OUT)/gating/$$name.log; then \
+	    echo "check_gating passed the $$name netlist"; exit 1; fi; \
+	  grep -q "^  FAIL  $$rule" $(OUT)/gating/$$name.log || { tail -5 $(OUT)/gating/$$name.log; exit 1; }; \
+	  echo "check_gating refused the $$name netlist, as it must"; \
 	done
 
 # EARLY CHECKS ON THE PLACED DATABASE

@@ -1,13 +1,12 @@
 // Register file, tables and idle-time SRAM access behind the SPI port.
 module jrx_cfg (
   input  logic            clk,
-  input  logic            clk_sync,       // ungated core clock, for the request synchronizer only
   input  logic            rst_n,
   input  logic            scan_en,
   output logic            active,         // a request is arriving or in its steps
   output logic            memory_step,    // a memory request follows or is driven
 
-  input  logic            req_toggle,
+  input  logic            req_toggle_sync,  // through the synchronizer in the clock cluster
   input  logic [15:0]     req_addr,
   input  logic [15:0]     req_wdata,
   input  logic            req_we,
@@ -130,29 +129,22 @@ module jrx_cfg (
   localparam int MEMORY_COUNT = 11;
 
   // REQUEST CROSSING
-  // The synchronizer runs on the ungated clock, so that a new toggle is seen
-  // with the unit's clock stopped. arrive then holds until the unit's clock
-  // opens and toggle_seen follows, so the unit sees it for one edge.
-  logic toggle_sync;
+  // The toggle is synchronized in the clock cluster on the ungated clock, so
+  // that a new one is seen with this unit's clock stopped. arrive then holds
+  // until the unit's clock opens and toggle_seen follows, so the unit sees it
+  // for one edge.
   logic toggle_seen;
   logic arrive;
-
-  jrx_sync2 #(.RESET_VALUE(1'b0)) u_toggle_sync (
-    .clk   (clk_sync),
-    .rst_n (rst_n),
-    .d     (req_toggle),
-    .q     (toggle_sync)
-  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen <= 1'b0;
     end else begin
-      toggle_seen <= toggle_sync;
+      toggle_seen <= req_toggle_sync;
     end
   end
 
-  assign arrive = toggle_sync != toggle_seen;
+  assign arrive = req_toggle_sync != toggle_seen;
 
   // HELD WORD
   // The SPI side keeps req_addr, req_wdata and req_we stable from its toggle

@@ -25,6 +25,8 @@ module jrx_clkrst (
   input  logic host_request,
   input  logic host_select_core,
   input  logic host_force_core,
+  input  logic spi_toggle,
+  output logic spi_toggle_sync,
   output logic host_core_selected,
   output logic host_toggle,
   output logic clk_core,
@@ -163,6 +165,16 @@ module jrx_clkrst (
     end
   end
 
+  // SPI WORD CROSSING
+  // The only synchronizer of core data on the ungated clock: a completed SPI word must wake the
+  // register file with every unit clock stopped.
+  jrx_sync2 #(.RESET_VALUE(1'b0)) u_spi_toggle_sync (
+    .clk   (clk_test),
+    .rst_n (rst_core_n),
+    .d     (spi_toggle),
+    .q     (spi_toggle_sync)
+  );
+
   // The read side runs while it is busy or while the core has words or a stop for it.
   jrx_sync2 #(.RESET_VALUE(1'b1)) u_host_request_sync (
     .clk   (host_clk_test),
@@ -245,9 +257,12 @@ module jrx_clkrst (
     end
   end
 
+  // Both inputs are gated clocks, so port B of Q hangs behind the host gate or behind the root gate of
+  // X and Q. Each gate is open while its side of the mux switches: the host side through the host
+  // request during the self test, the core side through the self-test request.
   jrx_clkmux_gf u_host_mux_gf (
-    .clk_host      (host_clk_test),
-    .clk_core      (clk_test),
+    .clk_host      (clk_host),
+    .clk_core      (unit_clk[15]),
     .rst_n         (mux_reset_n | test_mode),
     .test_mode     (test_mode),
     .select_core   (host_select_core),

@@ -27,7 +27,6 @@ module jrx_core #(
   localparam int ScoreWidth = HYPOTHESIS_COUNT * 20;
 
   // CLOCKS AND RESETS
-  logic clk_core;
   logic clk_adc;
   logic clk_ppf;
   logic clk_fft;
@@ -65,6 +64,8 @@ module jrx_core #(
   logic host_toggle;
   logic host_busy;
   logic host_request;
+  logic req_toggle;
+  logic req_toggle_sync;
 
   jrx_clkrst u_clkrst (
     .clk                (clk),
@@ -92,9 +93,11 @@ module jrx_core #(
     .host_request       (host_request),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),
+    .spi_toggle         (req_toggle),
+    .spi_toggle_sync    (req_toggle_sync),
     .host_core_selected (host_core_selected),
     .host_toggle        (host_toggle),
-    .clk_core           (clk_core),
+    .clk_core           (),
     .clk_adc            (clk_adc),
     .clk_ppf            (clk_ppf),
     .clk_fft            (clk_fft),
@@ -119,7 +122,6 @@ module jrx_core #(
   assign scan_out = 4'b0000;
 
   // SPI AND REGISTERS
-  logic        req_toggle;
   logic [15:0] req_addr;
   logic [15:0] req_wdata;
   logic        req_we;
@@ -212,12 +214,11 @@ module jrx_core #(
 
   jrx_cfg u_cfg (
     .clk             (clk_cfg),
-    .clk_sync        (clk_core),
     .rst_n           (rst_core_n),
     .scan_en         (scan_en),
     .active          (cfg_active),
     .memory_step     (cfg_memory_step),
-    .req_toggle      (req_toggle),
+    .req_toggle_sync (req_toggle_sync),
     .req_addr        (req_addr),
     .req_wdata       (req_wdata),
     .req_we          (req_we),
@@ -358,9 +359,10 @@ module jrx_core #(
 
   assign det_clear = rx_enable_rise | (|det_clear_stretch);
 
-  // The sequencer runs through a hop and its tails, and for one edge at each
-  // hop event. The ADC unit runs for the whole session, where only its divider
-  // sees every edge. The FIFO write side runs while the demodulator or the self
+  // The sequencer runs through a hop and its tails. A hop event is announced
+  // a cycle ahead, and asks for the edge after it too, where the sequencer
+  // leaves its rest state. The ADC unit runs for the whole session, where only
+  // its divider sees every edge. The FIFO write side runs while the demodulator or the self
   // test can touch it, while it holds words, and at a host reset edge.
   logic adc_write_next;
   logic adc_hop_next;
@@ -369,7 +371,7 @@ module jrx_core #(
 
   assign context_clear = (|busy_clear_stretch) | (|bist_clear_stretch);
 
-  assign seq_enable   = seq_active | adc_hop_next | (|det_clear_stretch) | (|busy_clear_stretch);
+  assign seq_enable   = seq_active | adc_hop_next | hop_event | (|det_clear_stretch) | (|busy_clear_stretch);
   assign adc_enable   = rx_enable | seq_busy;
   assign ppf_enable   = ppf_request;
   assign fft_enable   = fft_request;

@@ -27,6 +27,8 @@ FUNCTIONAL_CLOCKS = ["clk", "host_clk", "spi_sclk"]
 FUNCTIONAL = {"test_mode": "0", "scan_en": "0"}
 
 # UNITS AND THEIR ROOT GATES
+# The master gate stands ahead of every root gate of the cluster, so the gates behind it count as root gates.
+MASTER = "u_core.u_clkrst.u_master_gate.u_cell"
 ROOT = "u_core.u_clkrst.g_unit_gate[{}].u_gate.u_cell"
 UNITS = {
     "u_core.u_adc": [ROOT.format(0)],
@@ -46,6 +48,10 @@ ROOT_UNIT = {gate: unit for unit, gates in UNITS.items() for gate in gates}
 CLUSTER = "u_core.u_clkrst"
 WRAPPER = re.compile(r"^u_core\.(u_sram_\w+|g_history\[\d+\]\.u_sram_h)$")
 UNIT_NAME = re.compile(r"^(u_core\.(?:g_history\[\d+\]\.u_sram_h|u_[A-Za-z0-9_]+))\.")
+
+
+def below_master(gates):
+    return tuple(gate for gate in gates if gate != MASTER)
 
 
 def unit_of(name):
@@ -225,7 +231,7 @@ def break_netlist(source, target, bypass=None, detach=None):
         print(f"bypassed {name}: {len(loads)} loads moved from {output} to {clock}")
     else:
         paths = trace.paths(design.pin_net(gate, "CLK"))
-        roots = {gates[-1] for gates, _, _ in paths if gates}
+        roots = {below_master(gates)[-1] for gates, _, _ in paths if below_master(gates)}
         if len(roots) != 1:
             sys.exit(f"{name} is not behind exactly one root gate")
         clock = design.pin_net(cells[roots.pop()], "CLK")
@@ -270,8 +276,9 @@ def main():
 
     # GATES
     gate_paths = {cell.name: trace.paths(design.pin_net(cell, "CLK")) for cell in gates}
-    root_gates = sorted(name for name, paths in gate_paths.items() if all(not gates for gates, _, _ in paths))
-    leaf_gates = sorted(set(gate_paths) - set(root_gates))
+    root_gates = sorted(name for name, paths in gate_paths.items()
+                        if name != MASTER and all(not below_master(gates) for gates, _, _ in paths))
+    leaf_gates = sorted(set(gate_paths) - set(root_gates) - {MASTER})
 
     # FLOPS
     records = []
@@ -280,7 +287,7 @@ def main():
         common = set.intersection(*(set(gates) for gates, _, _ in paths))
         gated = all(any(gate in effective for gate in gates) for gates, _, _ in paths)
         nearest = next((gate for gate in paths[0][0] if gate in common), None)
-        roots = {gates[-1] for gates, _, _ in paths if gates}
+        roots = {below_master(gates)[-1] for gates, _, _ in paths if below_master(gates)}
         sources = sorted({source for _, source, _ in paths})
         named = unit_of(cell.name)
         if nearest is None:
@@ -345,7 +352,7 @@ def main():
     print()
 
     # ROOT GATES
-    print("root gates (no gate ahead of them)")
+    print("root gates (no gate ahead of them but the master gate)")
     for name in root_gates:
         sources = sorted({source for _, source, _ in gate_paths[name]})
         loads = sum(1 for record in flop_records if name in record["roots"])
@@ -375,24 +382,38 @@ def main():
               f"{unit}: root gate {', '.join(short(name) for name in expected)} present at the root")
         unit_leaves = [name for name in unit_gates.get(unit, [])]
         stray = [name for name in unit_leaves
-                 if not all(gates and gates[-1] in expected for gates, _, _ in gate_paths[name])]
+                 if not all(below_master(gates) and below_master(gates)[-1] in expected
+                            for gates, _, _ in gate_paths[name])]
         named = [record for record in flop_records
                  if record["named"] == unit and not WRAPPER.match(unit_of((record["nearest"] or "") + ".") or "")]
         loose = [record for record in named
-                 if not all(gates and gates[-1] in expected for gates, _, _ in record["paths"])]
+                 if not all(below_master(gates) and below_master(gates)[-1] in expected
+                            for gates, _, _ in record["paths"])]
         check(not stray and not loose,
               f"{unit}: {len(unit_leaves) - len(stray)} of {len(unit_leaves)} leaf gates and "
               f"{len(named) - len(loose)} of {len(named)} flops behind its root")
         for name in stray[:10]:
-            ahead = sorted({gates[-1] if gates else source for gates, source, _ in gate_paths[name]})
+            ahead = sorted({below_master(gates)[-1] if below_master(gates) else source
+                            for gates, source, _ in gate_paths[name]})
             print(f"        gate {name} behind {', '.join(ahead)}")
         for record in loose[:10]:
-            ahead = sorted({gates[-1] if gates else source for gates, source, _ in record["paths"]})
+            ahead = sorted({below_master(gates)[-1] if below_master(gates) else source
+                            for gates, source, _ in record["paths"]})
             print(f"        flop {record['cell'].name} behind {', '.join(ahead)}")
 
-    trunk = [name for name in root_gates
-             if not name.startswith(CLUSTER + ".") and not WRAPPER.match(unit_of(name) or "")]
-    check(not trunk, f"root gates outside the clock cluster and the memory wrappers: {len(trunk)}")
+    master_paths = gate_paths.get(MASTER, [])
+    check(bool(master_paths) and all(not gates for gates, _, _ in master_paths) and enable.get(MASTER) == "live",
+          f"master gate {short(MASTER)} present, with no gate ahead and a live enable")
+    cluster_roots = [name for name in root_gates if name.startswith(CLUSTER + ".g_unit_gate")]
+    unmastered = [name for name in cluster_roots
+                  if not all(gates and gates[-1] == MASTER for gates, _, _ in gate_paths[name])]
+    check(not unmastered, f"root gates of the cluster behind the master gate: "
+                          f"{len(cluster_roots) - len(unmastered)} of {len(cluster_roots)}")
+    for name in unmastered:
+        print(f"        {name}")
+
+    trunk = [name for name in root_gates if not name.startswith(CLUSTER + ".")]
+    check(not trunk, f"root gates outside the clock cluster: {len(trunk)}")
     for name in trunk:
         print(f"        {name}")
     print()

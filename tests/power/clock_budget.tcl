@@ -53,8 +53,9 @@ proc wrapper_of {name} {
 
 # CLOCK NETWORK WALK
 # Every cell on a clock path gets the group of the gate nearest above it: the trunk until the first
-# gate, then the subtree of that root gate. A gate inside a memory wrapper starts the branch of that
-# wrapper wherever it hangs. Leaf gates stay in their root gate's subtree.
+# gate, the master gate's cluster with the enable registers of the root gates, then the subtree of
+# each root gate. A gate or flop inside a memory wrapper belongs to the branch of that wrapper
+# wherever it hangs. Leaf gates stay in their root gate's subtree.
 set group_of [dict create]
 set class_of [dict create]
 set sink_flops [dict create]
@@ -70,7 +71,8 @@ proc walk {net group} {
       continue
     }
     if {$class in {flop latch}} {
-      dict set group_of $name $group
+      set wrapper [wrapper_of $name]
+      dict set group_of $name [expr {$wrapper eq "" ? $group : "wrapper $wrapper"}]
       dict set class_of $name $class
       dict set sink_flops $name $pin
       continue
@@ -85,6 +87,8 @@ proc walk {net group} {
         set below "wrapper $wrapper"
       } elseif {[string match *u_master_gate* $name]} {
         set below master
+      } elseif {[string match *u_controller_gate* $name]} {
+        set below $group
       } elseif {$group in {trunk master}} {
         regsub {\.u_cell$} $name {} gate_name
         set below "root $gate_name"

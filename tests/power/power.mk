@@ -18,7 +18,7 @@ POWER_WORKLOADS := full_load one_live disabled
 POWER_ENV = CORNERS=typ FLOW_DIR=$(FLOW_DIR) TOP=$(TOP) THREADS=$(THREADS) SDC=$(SDC) \
             SAIF_SCOPE=jrx_power_tb/dut POWER_DB=$(POWER_DB) SPEF=$(POWER_SPEF)
 
-.PHONY: power-sim power ir power-check-bad ir-check-bad
+.PHONY: power-sim power power-budget power-budget-bad ir power-check-bad ir-check-bad
 
 power-sim: $(foreach workload,$(POWER_WORKLOADS) polyphase,$(POWER_OUT)/activity/$(workload).saif)
 
@@ -59,6 +59,31 @@ $(POWER_OUT)/reports/%.power.json: $(POWER_OUT)/activity/%.saif $(FLOW_DIR)/powe
 
 power: $(foreach workload,$(POWER_WORKLOADS),$(POWER_OUT)/reports/$(workload).power.json) tests/power/power_table.py
 	python3 tests/power/power_table.py $(POWER_OUT)/reports --markdown $(POWER_OUT)/power_table.md
+
+# POWER BY CLOCK GROUP
+# BUDGET_ACTIVITY can name the activity of an earlier run, to measure its database again.
+BUDGET_OUT      ?= $(POWER_OUT)/budget
+BUDGET_ACTIVITY ?= $(POWER_OUT)/activity
+
+$(BUDGET_OUT)/%.budget.tsv: $(BUDGET_ACTIVITY)/%.saif tests/power/clock_budget.tcl
+	mkdir -p $(@D)
+	$(POWER_ENV) WORKLOAD=$* STAGE_DIR=$(@D) SAIF=$< $(OPENROAD) tests/power/clock_budget.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -20 $(@D)/$*.log; exit 1; }
+
+power-budget: $(foreach workload,$(POWER_WORKLOADS),$(BUDGET_OUT)/$(workload).budget.tsv) tests/power/clock_budget.py
+	python3 tests/power/clock_budget.py $(BUDGET_OUT) --markdown $(BUDGET_OUT)/budget.md
+
+# The budget must refuse an activity file whose scope names no chip.
+power-budget-bad: $(BUDGET_OUT)/full_load.budget.tsv $(BUDGET_OUT)/one_live.budget.tsv
+	rm -rf $(BUDGET_OUT)/fault && mkdir -p $(BUDGET_OUT)/fault
+	sed 's/^ (INSTANCE jrx_power_tb$$/ (INSTANCE jrx_power_bench/' $(BUDGET_ACTIVITY)/disabled.saif \
+	  > $(BUDGET_OUT)/fault/disabled.saif
+	cp $(BUDGET_OUT)/full_load.* $(BUDGET_OUT)/one_live.* $(BUDGET_OUT)/fault/
+	$(POWER_ENV) WORKLOAD=disabled STAGE_DIR=$(BUDGET_OUT)/fault SAIF=$(BUDGET_OUT)/fault/disabled.saif \
+	  $(OPENROAD) tests/power/clock_budget.tcl > $(BUDGET_OUT)/fault/disabled.log 2>&1 || true
+	@if python3 tests/power/clock_budget.py $(BUDGET_OUT)/fault; then \
+	  echo "clock_budget passed an activity file that annotates nothing"; exit 1; \
+	else echo "clock_budget refused the activity file that annotates nothing, as it must"; fi
 
 # STATIC IR AT THE POLYPHASE WINDOW
 $(POWER_OUT)/ir/VDD.ir.rpt: $(POWER_OUT)/activity/polyphase.saif $(FLOW_DIR)/ir.tcl $(POWER_OUT)/db.md5

@@ -55,6 +55,8 @@ module tb_clkrst;
     .host_enable        (host_enable),
     .host_select_core   (1'b0),
     .host_force_core    (1'b0),
+    .spi_toggle         (1'b0),
+    .spi_toggle_sync    (),
     .host_core_selected (),
     .host_toggle        (),
     .clk_core           (clk_core),

@@ -33,7 +33,7 @@ module tb_mbist;
   logic stop_req;
 
   // The register file that gives the start runs while it does so, which keeps the cluster open; its
-  // request stands in for that here.
+  // request stands in for that here. The memory root gates follow the self test as in the core.
   jrx_clkrst u_clkrst (
     .clk                (clk),
     .spi_sclk           (1'b0),
@@ -55,10 +55,12 @@ module tb_mbist;
     .cfg_enable         (1'b1),
     .mbist_enable       (start_ahead | busy | stop_req),
     .seq_enable         (1'b0),
-    .memory_enable      (5'b00000),
+    .memory_enable      ({5{start_ahead | busy | stop_req}}),
     .host_enable        (1'b1),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),
+    .spi_toggle         (1'b0),
+    .spi_toggle_sync    (),
     .host_core_selected (host_core_selected),
     .host_toggle        (host_toggle),
     .clk_core           (clk_core),

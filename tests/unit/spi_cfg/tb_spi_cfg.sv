@@ -95,7 +95,7 @@ module tb_spi_cfg;
   // CLOCK GATE OF THE REGISTER FILE
   // As in the clock cluster, the unit clock opens one cycle after its request. Status events
   // come with a request one cycle ahead of them, as the units that raise them give it.
-  logic clk_sync;
+  logic req_toggle_sync;
   logic clk_cfg;
   logic active;
   logic memory_step;
@@ -103,7 +103,7 @@ module tb_spi_cfg;
   logic gate_enable = 1'b0;
   int   cfg_edges = 0;
 
-  assign clk_sync = clk;
+  jrx_sync2 #(.RESET_VALUE(1'b0)) u_toggle_sync (.clk(clk), .rst_n(rst_n), .d(req_toggle), .q(req_toggle_sync));
 
   always @(posedge clk) gate_enable <= active | event_ahead;
   always @(posedge clk_cfg) cfg_edges++;
