@@ -126,18 +126,220 @@ What follows from it:
 These are estimates before layout. The measured figures come from the power
 script on the final netlist with each workload's activity.
 
-Free-running flops
-------------------
+Clock structure
+---------------
 
-A trace of every flop's clock pin back through buffers, inverters and muxes
-in the synthesized netlist of commit d42d0ee finds 5,340 flops, of which 36
-sit on the raw `clk` and `host_clk` (reset synchronizers, the root-gate
-controller, the memory wrappers' read flags and the glitch-free mux) and 10
-behind the register file's root gate, whose enable is tied high so that the
-register file sees every pulse. That is 46 free-running flops against the
-limit of 64, and well above our aim of 16 flop loads. The largest part left
-is the twelve read flags of the memory wrappers, which could move behind a
-memory root gate.
+The core clock passes its test mux and reaches a master gate in the clock
+cluster, close to the `clk` pad. Everything else on the core clock hangs
+behind that gate: the sixteen root gates, their enable registers and every
+unit. With receive disabled and no SPI word in flight, the master gate is
+closed and only the short trunk from the pad, the master gate and the flops
+listed below see the clock.
+
+- The master gate opens while any root gate is requested or still open. Its
+  enable is a register on the ungated clock, so the enable pin is driven from
+  a flop beside it.
+- The root-gate enable registers sit behind the master gate and load only
+  when a request changes. A request that rises while the cluster runs opens
+  its gate one cycle later, as before. With the cluster stopped it takes one
+  more cycle, and only two requests can rise then: a completed SPI word and
+  an edge of the host reset. Both hold until their unit has seen them.
+- Root gates 0 to 10 serve the units. Root gates 11 to 15 serve the memory
+  wrappers (H0-H3, C, F0 and F1, B0 and B1, X with port A of Q). Each opens
+  while one of the memory's accessors runs, for an SPI access (the two steps
+  around its request) and during BIST. The H gate also opens for the cycle of
+  each sample write. Port B of Q takes the glitch-free mux of the host gate's
+  clock and the clock of the X and Q gate.
+- The ADC unit is requested for the whole receive session, but only its
+  divider (the cycle count and the running flag, 9 flops) is on the unit
+  clock. Slot, bit clock and frame sync load at slot and half-slot ends, the
+  data synchronizers on the two edges before the sample point, the shift
+  registers at the sample point, and the sample writer from its write
+  decision until the hop event has fallen. Each group has its own leaf gate.
+- The sequencer is requested while it is away from its rest state, when
+  `rx_enable` differs from its copy, and for the hop event, which the ADC
+  unit announces one cycle ahead. Between hops it is stopped.
+- The FIFO write side is requested while the demodulator or the self test
+  runs, while the FIFO holds words, and on an edge of the host reset. The
+  register file is requested for an SPI word and its stretched pulses, and
+  while a unit that can raise one of its status events runs.
+
+The flops that see every edge of a functional clock in the synthesized
+netlist are these 15, all named by the clock-gating check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - clock
+   * - core reset synchronizer
+     - 2
+     - `clk`
+   * - host reset synchronizer into the core
+     - 2
+     - `clk`
+   * - reset synchronizer of the port B mux
+     - 2
+     - `clk`, falling edge
+   * - SPI word toggle synchronizer
+     - 2
+     - `clk`
+   * - master gate enable
+     - 1
+     - `clk`
+   * - host reset synchronizer, host request synchronizer
+     - 4
+     - `host_clk`
+   * - host gate enable
+     - 1
+     - `host_clk`
+   * - host clock toggle for the BIST watchdog
+     - 1
+     - `host_clk`
+
+While receiving, the master gate stays open, so the root gates' clock pins
+and the ADC divider are the only loads clocked on every edge.
+
+Clock budget
+------------
+
+`tests/power/clock_budget.tcl` walks the clock network of a database from the
+`clk`, `host_clk` and `spi_sclk` ports and reports the power of each group at
+the typical corner: the trunk up to the first gate, the master gate's cluster,
+each root gate's subtree, each memory wrapper's branch (with the delay cells
+whose loads all lie in it), and the flops clocked on at least 90% of the core
+edges. `tests/power/clock_budget.py` adds the three workloads into one table
+and fails when an activity file annotates less than 95% of the pins or no
+clock cell draws power.
+
+On route_07's final database, with its extracted parasitics and activity, the
+groups add up as follows (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full load
+     - one live
+     - disabled
+   * - core trunk, 80 buffers, 11 delay cells, 19 flops
+     - 2.436
+     - 2.436
+     - 2.436
+   * - memory wrapper branches, 94 delay cells, 11 read flags
+     - 1.301
+     - 1.271
+     - 1.250
+   * - ADC unit, 62 flops on every edge
+     - 2.751
+     - 2.744
+     - 0.002
+   * - sequencer, 66 flops on every edge
+     - 1.667
+     - 1.668
+     - 0.002
+   * - FIFO write side, 43 flops on every edge
+     - 0.657
+     - 0.656
+     - 0.002
+   * - register file, root gate always open
+     - 0.750
+     - 0.750
+     - 0.748
+   * - ppf, fft, pwr, corr, det, dmd, mbist subtrees
+     - 0.236
+     - 0.125
+     - 0.018
+   * - host and SPI clocks
+     - 0.063
+     - 0.062
+     - 0.062
+   * - logic and leakage outside the clock network
+     - 0.181
+     - 0.087
+     - 0.013
+   * - standard cells
+     - 10.040
+     - 9.800 (97.6%)
+     - 4.533 (45.2%)
+
+Almost all of it is clock power of groups that run whatever the workload. The
+work itself, the datapath subtrees and the logic, is 0.417 mW at full load.
+A flop on every edge costs 5.2 uW and a clock buffer toggling with its wire
+about 28 uW, so the trunk's 80 buffers, spread over the core to reach the
+wrappers, cost as much as the whole datapath six times over.
+
+The new structure has to bring each group to the figure below. The datapath
+and logic rows are route_07's, since this change leaves them alone. The
+trunk target assumes the master gate, the flops of the table above and the
+pad in one corner of the north band (three or four buffers), and the host
+clock target the same for the host gate beside the `host_clk` pad. The ADC
+target allows a few buffers for the run from the cluster to the divider.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - full load
+     - one live
+     - disabled
+   * - trunk to the master gate, with 10 flops
+     - 0.065
+     - 0.065
+     - 0.065
+   * - cluster behind the master gate (16 root gates, controller)
+     - 0.100
+     - 0.100
+     - 0
+   * - ADC unit, divider on every edge
+     - 0.250
+     - 0.250
+     - 0
+   * - sequencer, 20,000 of 368,640 cycles
+     - 0.090
+     - 0.090
+     - 0
+   * - FIFO write side and register file
+     - 0.015
+     - 0.005
+     - 0
+   * - memory wrapper branches
+     - 0.030
+     - 0.020
+     - 0
+   * - datapath subtrees (route_07)
+     - 0.236
+     - 0.125
+     - 0.018
+   * - host clock ahead of its gate
+     - 0.015
+     - 0.015
+     - 0.015
+   * - logic and leakage (route_07)
+     - 0.181
+     - 0.087
+     - 0.013
+   * - standard cells
+     - 0.982
+     - 0.757 (77%)
+     - 0.111 (11.3%)
+
+What follows from it:
+
+- Receive disabled can meet 12% of full load, but only with the trunk and the
+  host clock as short as assumed. Each flop on the ungated clock is 0.5% of
+  full load, and 0.05 mW more on the trunk moves the ratio by 5 points.
+- One live hydrophone cannot meet 40%, nor the limit of 50%. Its datapath
+  and logic alone are 0.212 mW against 0.417 mW at full load, which is 50.8%
+  before any clock is counted. The polyphase subtree runs all four lanes
+  whatever the live mask (0.052 against 0.073 mW) and the correlator does
+  the same work in both (0.026 mW). With the receive costs of the table
+  (cluster, divider and sequencer, 0.44 mW) the ratio comes to 77%.
+- Reaching 40% needs the datapath to scale with the live hydrophones (a leaf
+  gate per polyphase lane) and the receive costs to fall below about
+  0.1 mW, which a divider running on every edge for a whole session does
+  not allow. That is outside this change.
 
 Measured power
 --------------
@@ -302,10 +504,9 @@ enabled. The receive-disabled figure is held up by the 40 flops that stay
 clocked (on `clk_core` the eleven memory read flags, the eleven root-gate
 enable flops and four reset synchronizer stages, on `clk_cfg` the SPI toggle
 synchronizer and the busy stretchers), and by the core clock mux and the
-root gates, which see every edge (0.14 mW together). Gating the first three
-units by their phase and moving the read flags behind a memory root gate are
-the obvious steps. The clock tree adds to every workload, and most in relative
-terms to receive disabled, as the second table shows.
+root gates, which see every edge (0.14 mW together). The clock structure
+above removes all of these from the every-edge list except the reset and SPI
+synchronizers.
 
 Static IR drop
 --------------
@@ -354,7 +555,11 @@ databases limit what this shows:
 Running the scripts
 -------------------
 
-The make rules are in `tests/power/power.mk`. `make power` builds the
+The make rules are in `tests/power/power.mk`. `make power-budget` runs the
+clock budget on the newest database with the activity of `make power-sim`
+(`BUDGET_ACTIVITY` can name the activity of an earlier run), and
+`make power-budget-bad` shows that it refuses an activity file whose scope
+names no chip. `make power` builds the
 simulation, runs the three workloads and prints the table, failing when a
 ratio is over its limit or a workload's activity leaves more than 5% of the
 pins unannotated. `make ir` runs the polyphase window and the IR analysis and

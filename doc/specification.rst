@@ -72,7 +72,9 @@ Units
 
 A hop sequencer (`jrx_seq`) starts each phase in turn. Every unit is its own
 module with a root clock gate in the clock cluster (`jrx_clkrst`) and leaf
-gates inside it.
+gates inside it. The root gates hang behind one master gate, and the memory
+wrappers behind five root gates of their own, so that with receive disabled
+only the trunk to the master gate and a few synchronizers see the clock.
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +130,8 @@ gates inside it.
      - all
    * - clkrst
      - `jrx_clkrst`
-     - test clock muxes, root gates and their controller, reset
-       synchronizers
+     - test clock muxes, master gate, root gates and their controller,
+       reset and SPI word synchronizers
      - none
 
 Hop schedule

@@ -81,6 +81,38 @@ The receiver needs its clock in the first cycle with `rx_enable` low, in
 which it clears `adc_bclk`, `adc_fsync`, `h_req` and `hop_event`. A write
 requested for that cycle still takes place, but no hop event follows it.
 
+Only the divider (the count and the running flag) is on the unit clock, which
+runs for the whole session. The other registers load through leaf gates that
+open only when they can change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open in the cycles of
+   * - `u_slot_gate`
+     - slot, `adc_bclk`, `adc_fsync`
+     - receive disabled, the start, slot end and half-slot end
+   * - `u_sync_gate`
+     - the four synchronizers
+     - counts s - 2 and s - 1 (mod `ADC_DIV`), s = `ADC_SAMPLE_AT`
+   * - `g_receiver[h].u_gate`
+     - shift register h
+     - the sample point of a data slot, hydrophone h live
+   * - `u_writer_gate`
+     - `h_req`, `ppf_stall`, `hop_event`, sample index
+     - the start, the write decision and the two cycles after it
+   * - `u_live_gate`
+     - `live`, history counts
+     - the start and the cycle before `hop_event`
+
+The synchronizers see the same two edges as a free-running pair before each
+sample point, so they deliver the same bit. For `ADC_SAMPLE_AT` below 2 those
+edges lie at the end of the previous slot. Two outputs announce events a
+cycle ahead for the root gates: `write_next` (a history write follows) for
+the H memories, and `hop_next` (`hop_event` follows) for the sequencer.
+
 Polyphase filter
 ----------------
 
@@ -247,6 +279,14 @@ Counters
 Receive enable (`rx_enable_rise`) clears the hop numbers, `hop_count`,
 `hop_cycles_max`, the frame-valid count and `detect_enable`.
 
+The sequencer is stopped between hops. Its output `active` is high while any
+register is away from its rest state (phase idle, every pulse, tail, enable
+and hold count at 0, `idle` and the copy of `rx_enable` up to date), and with
+it low no register changes on the next edge unless a hop event comes. The
+core asks for the sequencer's clock with `active`, with `hop_next` from the
+ADC unit and with `hop_event` itself, so the unit sees the event and leaves
+its rest state on the next edge.
+
 Ports
 ~~~~~
 
@@ -298,6 +338,9 @@ Ports
    * - `busy_clear`, `hop_done`, `rx_enable_rise`
      - out
      - pulses to dmd, det and det
+   * - `active`
+     - out
+     - request of its own root gate
 
 Results
 -------

@@ -190,6 +190,12 @@ and the read side stays stopped, so `qb_req` stays low while BIST reads port
 B. The flush clears the write pointer, and the read side resumes with an
 empty FIFO after `stop_req` falls.
 
+The write side's root gate is requested while the demodulator or the self
+test runs, while the FIFO holds words, and while `reset_edge` is high. That
+output compares the host reset seen in the core with the copy the write side
+took at its last edge, so an edge of the host reset asks for the clock with
+every unit stopped and holds until the write side has seen it.
+
 Leaf gates
 ----------
 

@@ -58,7 +58,8 @@ size and have no `wmask`.
    * - `clk`, `rst_n`, `scan_en`
      - in
      - 1
-     - ungated core clock, core reset, test enable of the two leaf gates
+     - clock of the memory's root gate, core reset, test enable of the two
+       leaf gates
    * - `idle`
      - in
      - 1
@@ -96,7 +97,7 @@ The FIFO wrapper has port A on `clk` with `a_req`, `a_we`, `a_addr`,
 `a_wdata` and `a_rdata`, and port B on `clk_b` with `b_req`, `b_addr` and
 `b_rdata`. Port B only reads, so its write enable is tied low. Port B has its
 own gate and read register on `clk_b`, which is the output of the glitch-free
-mux. Its BIST read request is `bist_b_req` and its data comes back on
+mux of the host gate's clock and the clock of the X and Q root gate. Its BIST read request is `bist_b_req` and its data comes back on
 `bist_b_rdata`. The port B read flag has no reset, because a host reset must
 never hold it while BIST reads port B on the core clock.
 
@@ -109,10 +110,10 @@ Clock cluster
 -------------
 
 `jrx_clkrst` holds the three test muxes (`clk`, `spi_sclk` and `host_clk` go
-to `scan_clk` when `test_mode` is 1), the root gates, their controller, the
-reset synchronizers and the glitch-free mux of FIFO port B. The test muxes are
-`sg13g2_mux2_2` instances, so that synthesis keeps one known cell on each
-clock path.
+to `scan_clk` when `test_mode` is 1), the master gate, the root gates and
+their controller, the reset synchronizers, the SPI word synchronizer and the
+glitch-free mux of FIFO port B. The test muxes are `sg13g2_mux2_2`
+instances, so that synthesis keeps one known cell on each clock path.
 
 .. list-table::
    :header-rows: 1
@@ -122,10 +123,16 @@ clock path.
      - gate enable
    * - `clk_core`
      - `clk` after its test mux
-     - none (sequencer, wrappers)
-   * - `clk_adc` ... `clk_mbist`
-     - `clk_core`
+     - none (master gate, reset and SPI synchronizers)
+   * - cluster clock (internal)
+     - `clk_core` through `u_master_gate`
+     - registered OR of every request and every open root gate
+   * - `clk_adc` ... `clk_seq`
+     - cluster clock through `g_unit_gate[0]` to `[10]`
      - registered request of the unit
+   * - `clk_memory[4:0]`
+     - cluster clock through `g_unit_gate[11]` to `[15]`
+     - registered request of H0-H3, C, F0 and F1, B0 and B1, X and Q
    * - `clk_spi`
      - `spi_sclk` after its test mux
      - `~spi_cs_n`
@@ -133,23 +140,38 @@ clock path.
      - `host_clk` after its test mux
      - `host_enable`, registered on the host clock
    * - `clk_host_mux`
-     - glitch-free mux of the host clock and `clk_core`
+     - glitch-free mux of `clk_host` and `clk_memory[4]`
      - none (FIFO port B)
 
-The ten core requests are `adc_enable`, `ppf_enable`, `fft_enable`,
+The eleven unit requests are `adc_enable`, `ppf_enable`, `fft_enable`,
 `pwr_enable`, `corr_enable`, `det_enable`, `dmd_enable`, `ofifo_enable`,
-`cfg_enable` and `mbist_enable`. The controller registers them, so each gate
-latch sees a flop output. A request that is high in cycle t gives the first
+`cfg_enable`, `mbist_enable` and `seq_enable`, and the five memory requests
+are `memory_enable[4:0]`. The controller registers them behind the master
+gate, so each gate latch sees a flop output. The registers load through a
+leaf gate that opens only when a request differs from its register, which
+gives the same values as loading on every edge.
+
+While the cluster runs, a request that is high in cycle t gives the first
 gated rising edge at the end of cycle t + 1, which is why a request must rise
 one cycle ahead of the start pulse. A request that is low in cycle t lets the
 edge at the end of cycle t through and stops the clock after it. A unit that
 raises `done` in cycle u therefore still gets the edges at the ends of cycles
 u and u + 1 when its owner drops the request on seeing `done`, and `done`
-falls back to 0. The gates are opened by `scan_en` in shift.
+falls back to 0. The master gate passes one more edge after the last request
+falls, so that every enable register is 0 when it stops. A request that rises
+with the cluster stopped gets its first edge one cycle later, at the end of
+cycle t + 2. Only the register file (a new SPI word) and the FIFO write side
+(an edge of the host reset) can be woken that way, and both requests hold
+until served. An SPI request is therefore answered two core cycles later
+than with a free-running register file, well inside the turnaround. All gates
+are opened by `scan_en` in shift.
 
 SCLK idles low between frames, so `~spi_cs_n` goes to the SPI gate without a
 register. The host-side gate sits on the raw host clock, not on the mux
-output, so the host read side never sees the core clock during BIST.
+output, so the host read side never sees the core clock during BIST. Each
+input of the port B mux is open while its side switches: the host gate
+through `host_request` (BIST busy or stop requested), the X and Q root gate
+through the self-test request.
 
 Flops that see every edge of a functional clock:
 
@@ -162,33 +184,30 @@ Flops that see every edge of a functional clock:
    * - core reset synchronizer
      - 2
      - `clk`
-   * - host reset synchronizer
-     - 2
-     - `host_clk`
    * - host reset into the core
      - 2
      - `clk`
-   * - core request registers
-     - 10
+   * - port B mux reset synchronizer
+     - 2
+     - `clk`, falling edge
+   * - SPI word toggle synchronizer
+     - 2
      - `clk`
-   * - host request register
+   * - master gate enable
      - 1
+     - `clk`
+   * - host reset synchronizer
+     - 2
+     - `host_clk`
+   * - host request synchronizer and register
+     - 3
      - `host_clk`
    * - host clock toggle for the watchdog
      - 1
      - `host_clk`
-   * - glitch-free mux enables
-     - 4
-     - falling edges of `clk` and `host_clk`
-   * - total in `jrx_clkrst`
-     - 22
+   * - total
+     - 15
      -
-   * - read flags of the wrappers, one per port
-     - 12
-     - `clk` (11), `clk_host_mux` (1)
-
-Synthesis of `jrx_clkrst` alone gives 61 cells (22 flops, 12 clock gates, 4
-muxes), against the planned 400.
 
 Glitch-free mux
 ---------------
@@ -201,8 +220,8 @@ with `host_clk` stopped in either level. If the host clock is stopped high,
 the force ends a long high pulse, which is no runt. The force must be used
 only with port B disabled, and dropped one cycle before `select_core` falls,
 so that the clear is released with a zero on the host branch input. No flop
-of the mux sees `host_rst_n`. In test mode the output is `clk_core`, which is
-then `scan_clk`.
+of the mux sees `host_rst_n`. In test mode the output is the core input,
+which is then `scan_clk`.
 
 Reset synchronizers
 -------------------

@@ -6,8 +6,9 @@ and turns frames into requests, one 16-bit word at a time. `jrx_cfg` runs on
 the core clock of the cfg unit, takes each request across, holds every
 register and table of the interface document (Klausen-JRX interface,
 Registers) and reaches all eleven memories while the chip is idle. The cfg
-root gate must stay open, because the event counters and status flags take
-pulses from other units in any cycle.
+root gate opens for each SPI word, and while a unit that can raise a status
+event runs (det, dmd, mbist, and the sequencer one cycle ahead of an
+overrun), so that the counters and flags see every pulse.
 
 Frames
 ------
@@ -52,9 +53,11 @@ response synchronizer are reset by the core reset only. That reset is
 released on `clk`, which is safe here because SCLK is gated off while
 `spi_cs_n` is high, and the select is high during reset and 100 ns after it.
 
-In the core, `jrx_sync2` takes the toggle and one edge flop compares it with
-the previous value. The mismatch loads the held word through a leaf gate and
-starts a fixed sequence of four cycles:
+The clock cluster takes the toggle through `jrx_sync2` on the ungated core
+clock, so a word is seen with the register file stopped. In the register file
+one flop compares it with the previous value. The mismatch asks for the
+unit's clock and holds until the first edge, which loads the held word through
+a leaf gate and starts a fixed sequence of four cycles:
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +128,8 @@ flop, but the simulation of the chip evaluates far fewer gated clocks than with
 one gate per register and table row. The load enables and the read selects
 come from a one-hot row select and group flags that are decoded from
 `req_addr` when the held word is loaded, so that no address net fans out to
-the whole read multiplexer. Only the two synchronizer flops and the edge flop
-run on the ungated clock.
+the whole read multiplexer. Only the edge flop runs on the unit clock itself,
+and the two synchronizer flops sit in the clock cluster.
 
 Field bits above a register's width are ignored on writes and read as 0.
 `ADC_DIV` uses bits 7-0 of the written word. The following rules are ours
