@@ -8,18 +8,15 @@ from pathlib import Path
 WORKLOADS = ["full_load", "one_live", "disabled"]
 CELL_GROUPS = ["Sequential", "Combinational", "Clock"]
 MIN_ANNOTATED = 0.95
-UNIT_NAMES = ["adc", "ppf", "fft", "pwr", "corr", "det", "dmd", "ofifo", "cfg", "mbist", "seq"]
-MEMORY_NAMES = ["H", "C", "F", "B", "XQ"]
+GATE_NAMES = ["adc", "ppf", "fft", "pwr", "corr", "det", "dmd", "ofifo", "cfg", "mbist", "seq",
+              "memory H", "memory C", "memory F", "memory B", "memory X and Q"]
 
 
 def group_label(group):
     """Short name of a clock group of tests/power/clock_budget.tcl."""
     match = re.match(r"root u_core\.u_clkrst\.g_unit_gate\[(\d+)\]\.u_gate$", group)
-    if match:
-        return f"root {UNIT_NAMES[int(match[1])]}"
-    match = re.match(r"root u_core\.u_clkrst\.g_memory_gate\[(\d+)\]\.u_gate$", group)
-    if match:
-        return f"root memory {MEMORY_NAMES[int(match[1])]}"
+    if match and int(match[1]) < len(GATE_NAMES):
+        return f"root {GATE_NAMES[int(match[1])]}"
     match = re.match(r"root u_core\.u_clkrst\.(\w+)$", group)
     if match:
         return f"root {match[1]}"
