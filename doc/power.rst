@@ -151,8 +151,8 @@ listed below see the clock.
   each sample write. Port B of Q takes the glitch-free mux of the host gate's
   clock and the clock of the X and Q gate.
 - The ADC unit is requested for the whole receive session, but only its
-  divider (the cycle count and the running flag, 9 flops) is on the unit
-  clock. Slot, bit clock and frame sync load at slot and half-slot ends, the
+  divider count (8 flops) is on the unit clock. The running flag, slot, bit
+  clock and frame sync load at the start and at slot and half-slot ends, the
   data synchronizers on the two edges before the sample point, the shift
   registers at the sample point, and the sample writer from its write
   decision until the hop event has fallen. Each group has its own leaf gate.
@@ -198,8 +198,8 @@ netlist are these 15, all named by the clock-gating check:
      - 1
      - `host_clk`
 
-While receiving, the master gate stays open, so the root gates' clock pins
-and the ADC divider are the only loads clocked on every edge.
+While receiving, the master gate stays open, and only the root gates' clock
+pins and the eight flops of the ADC divider count join this list.
 
 Clock budget
 ------------

@@ -78,22 +78,18 @@ module jrx_adc (
   assign hop_end = writing & (sample_index[7:0] == 8'hFF);
   assign start = rx_enable & ~running;
 
-  // The divider is the only part of the unit clocked in every cycle of a
-  // session. Slot, bit clock and frame sync change only at slot and half-slot
-  // ends.
+  // The divider count is the only register of the unit clocked in every cycle
+  // of a session. The running flag, slot, bit clock and frame sync change only
+  // at the start, at slot and half-slot ends and on receive disable.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      running <= 1'b0;
       count <= 8'd0;
-    end else if (!rx_enable) begin
-      running <= 1'b0;
-    end else if (start) begin
-      running <= 1'b1;
-      count <= 8'd0;
-    end else if (slot_end) begin
-      count <= 8'd0;
-    end else begin
-      count <= count_next;
+    end else if (rx_enable) begin
+      if (start || slot_end) begin
+        count <= 8'd0;
+      end else begin
+        count <= count_next;
+      end
     end
   end
 
@@ -108,13 +104,16 @@ module jrx_adc (
 
   always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
+      running <= 1'b0;
       slot <= 5'd0;
       adc_bclk <= 1'b0;
       adc_fsync <= 1'b0;
     end else if (!rx_enable) begin
+      running <= 1'b0;
       adc_bclk <= 1'b0;
       adc_fsync <= 1'b0;
     end else if (start) begin
+      running <= 1'b1;
       slot <= 5'd0;
       adc_bclk <= 1'b1;
       adc_fsync <= 1'b1;

@@ -81,8 +81,8 @@ The receiver needs its clock in the first cycle with `rx_enable` low, in
 which it clears `adc_bclk`, `adc_fsync`, `h_req` and `hop_event`. A write
 requested for that cycle still takes place, but no hop event follows it.
 
-Only the divider (the count and the running flag) is on the unit clock, which
-runs for the whole session. The other registers load through leaf gates that
+Only the divider count is on the unit clock, which runs for the whole
+session. The other registers load through leaf gates that
 open only when they can change:
 
 .. list-table::
@@ -92,7 +92,7 @@ open only when they can change:
      - registers
      - open in the cycles of
    * - `u_slot_gate`
-     - slot, `adc_bclk`, `adc_fsync`
+     - running flag, slot, `adc_bclk`, `adc_fsync`
      - receive disabled, the start, slot end and half-slot end
    * - `u_sync_gate`
      - the four synchronizers
