@@ -117,9 +117,9 @@ What follows from it:
   root-gate cluster, so that in idle only the master gate and the short trunk
   from the `clk` pad toggle. Even then the estimate is 16%, so the idle target
   has no margin and must be measured on the final netlist.
-- The ADC divider and bit-clock flops see every cycle while receiving. The
-  receivers' shift registers and synchronizers are clocked only around the
-  sample point of each bit, through a leaf gate.
+- Only the ADC divider sees every cycle while receiving. The receivers'
+  shift registers and synchronizers are clocked only around the sample point
+  of each bit, through a leaf gate.
 - One live hydrophone with no packet comes out at 46%, inside 50% mainly
   because three of the four FFT passes are skipped.
 
