@@ -329,7 +329,10 @@ What follows from it:
 
 - Receive disabled can meet 12% of full load, but only with the trunk and the
   host clock as short as assumed. Each flop on the ungated clock is 0.5% of
-  full load, and 0.05 mW more on the trunk moves the ratio by 5 points.
+  full load, and 0.05 mW more on the trunk moves the ratio by 5 points. The
+  delay cells that the tree script sets ahead of the reset synchronizers sit
+  on the trunk (11 cells and 0.066 mW in route_07), so they alone would use
+  the margin.
 - One live hydrophone cannot meet 40%, nor the limit of 50%. Its datapath
   and logic alone are 0.212 mW against 0.417 mW at full load, which is 50.8%
   before any clock is counted. The polyphase subtree runs all four lanes
