@@ -2,6 +2,7 @@
   "top": "jrx_chip",
   "files": [
     "rtl/jrx_adc.sv",
+    "rtl/jrx_bist_check.sv",
     "rtl/jrx_cfg.sv",
     "rtl/jrx_chip.sv",
     "rtl/jrx_clkgate.sv",

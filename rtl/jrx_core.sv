@@ -647,40 +647,33 @@ module jrx_core #(
   logic        bist_we;
   logic [8:0]  bist_addr;
   logic        bist_data;
-  logic [63:0] h0_bist_rdata, h1_bist_rdata, h2_bist_rdata, h3_bist_rdata;
-  logic [63:0] c_bist_rdata;
-  logic [31:0] f0_bist_rdata, f1_bist_rdata;
-  logic [63:0] b0_bist_rdata, b1_bist_rdata;
-  logic [47:0] x_bist_rdata;
-  logic [15:0] q_bist_rdata;
-  logic [15:0] q_bist_b_rdata;
+  logic [10:0] bist_compare;
+  logic        bist_b_compare;
+  logic        bist_expect;
+  logic        bist_clear;
+  logic [3:0]  h_bist_fail;
+  logic        c_bist_fail;
+  logic        f0_bist_fail, f1_bist_fail;
+  logic        b0_bist_fail, b1_bist_fail;
+  logic        x_bist_fail;
+  logic        qa_bist_fail, qb_bist_fail;
 
   jrx_mbist u_mbist (
     .clk                (clk_mbist),
     .rst_n              (rst_core_n),
-    .scan_en            (scan_en),
     .start              (bist_start_delayed),
     .busy               (mbist_busy),
     .done               (mbist_done),
-    .fail               (mbist_fail),
     .bist_en            (bist_en),
     .bist_req           (bist_req),
     .bist_b_req         (bist_b_req),
     .bist_we            (bist_we),
     .bist_addr          (bist_addr),
     .bist_data          (bist_data),
-    .h0_bist_rdata      (h0_bist_rdata),
-    .h1_bist_rdata      (h1_bist_rdata),
-    .h2_bist_rdata      (h2_bist_rdata),
-    .h3_bist_rdata      (h3_bist_rdata),
-    .c_bist_rdata       (c_bist_rdata),
-    .f0_bist_rdata      (f0_bist_rdata),
-    .f1_bist_rdata      (f1_bist_rdata),
-    .b0_bist_rdata      (b0_bist_rdata),
-    .b1_bist_rdata      (b1_bist_rdata),
-    .x_bist_rdata       (x_bist_rdata),
-    .q_bist_rdata       (q_bist_rdata),
-    .q_bist_b_rdata     (q_bist_b_rdata),
+    .bist_compare       (bist_compare),
+    .bist_b_compare     (bist_b_compare),
+    .bist_expect        (bist_expect),
+    .bist_clear         (bist_clear),
     .stop_req           (stop_req),
     .stop_ack           (stop_ack),
     .host_rst_core_n    (rst_host_core_n),
@@ -691,6 +684,10 @@ module jrx_core #(
     .flush              (fifo_flush),
     .stop_hold          (read_reset_pending)
   );
+
+  // Every wrapper compares its own read register and holds its fail flag.
+  assign mbist_fail = {qa_bist_fail | qb_bist_fail, x_bist_fail, b1_bist_fail, b0_bist_fail, f1_bist_fail,
+                       f0_bist_fail, c_bist_fail, h_bist_fail};
 
   // MEMORY PORT MULTIPLEXERS
   // Phases never overlap, so each memory sees at most one requester in a cycle and an AND-OR select serves.
@@ -708,7 +705,6 @@ module jrx_core #(
   logic [8:0]  h_cfg_addr [4];
   logic [63:0] h_cfg_wdata [4];
   logic [63:0] h_rdata_all [4];
-  logic [63:0] h_bist_rdata_all [4];
 
   assign h_cfg_req = {h3_cfg_req, h2_cfg_req, h1_cfg_req, h0_cfg_req};
   assign h_cfg_we = {h3_cfg_we, h2_cfg_we, h1_cfg_we, h0_cfg_we};
@@ -745,7 +741,10 @@ module jrx_core #(
       .bist_we    (bist_we),
       .bist_addr  (bist_addr),
       .bist_data  (bist_data),
-      .bist_rdata (h_bist_rdata_all[h])
+      .bist_compare (bist_compare[h]),
+      .bist_expect  (bist_expect),
+      .bist_clear   (bist_clear),
+      .bist_fail    (h_bist_fail[h])
     );
   end
 
@@ -753,10 +752,6 @@ module jrx_core #(
   assign h1_rdata = h_rdata_all[1];
   assign h2_rdata = h_rdata_all[2];
   assign h3_rdata = h_rdata_all[3];
-  assign h0_bist_rdata = h_bist_rdata_all[0];
-  assign h1_bist_rdata = h_bist_rdata_all[1];
-  assign h2_bist_rdata = h_bist_rdata_all[2];
-  assign h3_bist_rdata = h_bist_rdata_all[3];
 
   // coefficients
   logic       c_req;
@@ -782,7 +777,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr[7:0]),
     .bist_data  (bist_data),
-    .bist_rdata (c_bist_rdata)
+    .bist_compare (bist_compare[4]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (c_bist_fail)
   );
 
   // FFT working data
@@ -820,7 +818,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
-    .bist_rdata (f0_bist_rdata)
+    .bist_compare (bist_compare[5]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (f0_bist_fail)
   );
 
   jrx_sram_512x32 u_sram_f1 (
@@ -838,7 +839,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
-    .bist_rdata (f1_bist_rdata)
+    .bist_compare (bist_compare[6]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (f1_bist_fail)
   );
 
   // bin power frames
@@ -879,7 +883,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
-    .bist_rdata (b0_bist_rdata)
+    .bist_compare (bist_compare[7]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (b0_bist_fail)
   );
 
   jrx_sram_512x64 u_sram_b1 (
@@ -898,7 +905,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
     .bist_data  (bist_data),
-    .bist_rdata (b1_bist_rdata)
+    .bist_compare (bist_compare[8]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (b1_bist_fail)
   );
 
   // context state
@@ -927,7 +937,10 @@ module jrx_core #(
     .bist_we    (bist_we),
     .bist_addr  (bist_addr[7:0]),
     .bist_data  (bist_data),
-    .bist_rdata (x_bist_rdata)
+    .bist_compare (bist_compare[9]),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (x_bist_fail)
   );
 
   // output FIFO
@@ -961,8 +974,12 @@ module jrx_core #(
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
     .bist_b_req   (bist_b_req),
-    .bist_rdata   (q_bist_rdata),
-    .bist_b_rdata (q_bist_b_rdata)
+    .bist_compare   (bist_compare[10]),
+    .bist_b_compare (bist_b_compare),
+    .bist_expect    (bist_expect),
+    .bist_clear     (bist_clear),
+    .bist_fail      (qa_bist_fail),
+    .bist_b_fail    (qb_bist_fail)
   );
 
 endmodule

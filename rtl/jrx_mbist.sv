@@ -2,29 +2,19 @@
 module jrx_mbist (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        start,
   output logic        busy,
   output logic        done,
-  output logic [10:0] fail,
   output logic        bist_en,
   output logic [10:0] bist_req,
   output logic        bist_b_req,
   output logic        bist_we,
   output logic [8:0]  bist_addr,
   output logic        bist_data,
-  input  logic [63:0] h0_bist_rdata,
-  input  logic [63:0] h1_bist_rdata,
-  input  logic [63:0] h2_bist_rdata,
-  input  logic [63:0] h3_bist_rdata,
-  input  logic [63:0] c_bist_rdata,
-  input  logic [31:0] f0_bist_rdata,
-  input  logic [31:0] f1_bist_rdata,
-  input  logic [63:0] b0_bist_rdata,
-  input  logic [63:0] b1_bist_rdata,
-  input  logic [47:0] x_bist_rdata,
-  input  logic [15:0] q_bist_rdata,
-  input  logic [15:0] q_bist_b_rdata,
+  output logic [10:0] bist_compare,           // per memory, Q port A in bit 10
+  output logic        bist_b_compare,
+  output logic        bist_expect,
+  output logic        bist_clear,
   output logic        stop_req,
   input  logic        stop_ack,
   input  logic        host_rst_core_n,
@@ -80,16 +70,6 @@ module jrx_mbist (
   logic        expect_stage1;
   logic        upper_stage1;
   logic        port_b_stage1;
-  logic        read_stage2;
-  logic        expect_stage2;
-  logic        upper_stage2;
-  logic        port_b_stage2;
-  logic [15:0] q_check_rdata;
-  logic [MEMORY_COUNT-1:0] all_ones;
-  logic [MEMORY_COUNT-1:0] any_one;
-  logic [MEMORY_COUNT-1:0] mismatch;
-  logic        fail_clear;
-  logic        fail_clk;
 
   // MARCH OPERATION
   // Elements: 0 up w(d), 1 up r(d) w(~d), 2 up r(~d) w(d), 3 down r(d) w(~d), 4 down r(~d) w(d), 5 up r(d).
@@ -274,60 +254,30 @@ module jrx_mbist (
     end
   end
 
-  // COMPARE PIPELINE
+  // COMPARE STROBES
+  // Read data reach the read registers two cycles after the request, and each wrapper compares its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage1   <= 1'b0;
-      expect_stage1 <= 1'b0;
-      upper_stage1  <= 1'b0;
-      port_b_stage1 <= 1'b0;
-      read_stage2   <= 1'b0;
-      expect_stage2 <= 1'b0;
-      upper_stage2  <= 1'b0;
-      port_b_stage2 <= 1'b0;
+      read_stage1    <= 1'b0;
+      expect_stage1  <= 1'b0;
+      upper_stage1   <= 1'b0;
+      port_b_stage1  <= 1'b0;
+      bist_compare   <= '0;
+      bist_b_compare <= 1'b0;
+      bist_expect    <= 1'b0;
+      bist_clear     <= 1'b0;
     end else begin
       read_stage1   <= bist_req[0] && !bist_we;
       expect_stage1 <= bist_data;
       upper_stage1  <= bist_addr[8];
       port_b_stage1 <= bist_b_req;
-      read_stage2   <= read_stage1;
-      expect_stage2 <= expect_stage1;
-      upper_stage2  <= upper_stage1;
-      port_b_stage2 <= port_b_stage1;
-    end
-  end
-
-  assign q_check_rdata = port_b_stage2 ? q_bist_b_rdata : q_bist_rdata;
-
-  assign all_ones = {&q_check_rdata, &x_bist_rdata, &b1_bist_rdata, &b0_bist_rdata, &f1_bist_rdata,
-                     &f0_bist_rdata, &c_bist_rdata, &h3_bist_rdata, &h2_bist_rdata, &h1_bist_rdata,
-                     &h0_bist_rdata};
-  assign any_one  = {|q_check_rdata, |x_bist_rdata, |b1_bist_rdata, |b0_bist_rdata, |f1_bist_rdata,
-                     |f0_bist_rdata, |c_bist_rdata, |h3_bist_rdata, |h2_bist_rdata, |h1_bist_rdata,
-                     |h0_bist_rdata};
-
-  for (genvar memory = 0; memory < MEMORY_COUNT; memory++) begin : g_compare
-    assign mismatch[memory] = read_stage2 && (!SHALLOW[memory] || !upper_stage2) &&
-                              (expect_stage2 ? !all_ones[memory] : any_one[memory]);
-  end
-
-  // FAIL FLAGS
-  assign fail_clear = (state == IDLE) && start;
-
-  jrx_clkgate u_fail_gate (
-    .clk     (clk),
-    .en      (fail_clear | read_stage2),
-    .test_en (scan_en),
-    .gclk    (fail_clk)
-  );
-
-  always_ff @(posedge fail_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else if (fail_clear) begin
-      fail <= '0;
-    end else begin
-      fail <= fail | mismatch;
+      for (int memory = 0; memory < MEMORY_COUNT; memory++) begin
+        bist_compare[memory] <= read_stage1 && (!SHALLOW[memory] || !upper_stage1);
+      end
+      bist_compare[Q_INDEX] <= read_stage1 && !port_b_stage1;
+      bist_b_compare        <= read_stage1 && port_b_stage1;
+      bist_expect           <= expect_stage1;
+      bist_clear            <= (state == IDLE) && start;
     end
   end
 

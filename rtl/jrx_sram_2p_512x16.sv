@@ -1,4 +1,4 @@
-// Wrapper of the 512x16 two-port FIFO SRAM, port A on the core clock and port B on the muxed host clock.
+// Wrapper of the 512x16 two-port FIFO SRAM, port A on the core clock and port B on the muxed host clock, with a BIST compare per port.
 module jrx_sram_2p_512x16 (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,8 +19,12 @@ module jrx_sram_2p_512x16 (
   input  logic [8:0]  bist_addr,
   input  logic        bist_data,
   input  logic        bist_b_req,
-  output logic [15:0] bist_rdata,
-  output logic [15:0] bist_b_rdata
+  input  logic        bist_compare,
+  input  logic        bist_b_compare,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail,
+  output logic        bist_b_fail
 );
 
   logic        a_clk;
@@ -106,7 +110,16 @@ module jrx_sram_2p_512x16 (
     a_rdata <= a_dout;
   end
 
-  assign bist_rdata = a_rdata;
+  jrx_bist_check #(.WIDTH(16)) u_a_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .compare     (bist_compare),
+    .expect_ones (bist_expect),
+    .clear       (bist_clear),
+    .rdata       (a_rdata),
+    .fail        (bist_fail)
+  );
 
   // PORT B READ REGISTER
   // No reset here: the host reset must not hold this flop while BIST reads port B on the core clock.
@@ -125,7 +138,17 @@ module jrx_sram_2p_512x16 (
     b_rdata <= b_dout;
   end
 
-  assign bist_b_rdata = b_rdata;
+  // The port B flag runs on clk, because BIST reads port B only while the mux gives it clk.
+  jrx_bist_check #(.WIDTH(16)) u_b_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .compare     (bist_b_compare),
+    .expect_ones (bist_expect),
+    .clear       (bist_clear),
+    .rdata       (b_rdata),
+    .fail        (bist_b_fail)
+  );
 
   // CHECKS
   assert property (@(posedge clk) !((a_req | bist_req) && !(bist_en ? bist_req : a_req)))

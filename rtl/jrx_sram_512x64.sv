@@ -1,4 +1,4 @@
-// Wrapper of one 512x64 single-port SRAM with its clock gate and read register.
+// Wrapper of one 512x64 single-port SRAM with its clock gate, read register and BIST compare.
 module jrx_sram_512x64 (
   input  logic        clk,
   input  logic        rst_n,
@@ -15,7 +15,10 @@ module jrx_sram_512x64 (
   input  logic        bist_we,
   input  logic [8:0]  bist_addr,
   input  logic        bist_data,
-  output logic [63:0] bist_rdata
+  input  logic        bist_compare,
+  input  logic        bist_expect,
+  input  logic        bist_clear,
+  output logic        bist_fail
 );
 
   logic        macro_clk;
@@ -72,7 +75,17 @@ module jrx_sram_512x64 (
     rdata <= macro_dout;
   end
 
-  assign bist_rdata = rdata;
+  // BIST COMPARE
+  jrx_bist_check #(.WIDTH(64)) u_check (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .compare     (bist_compare),
+    .expect_ones (bist_expect),
+    .clear       (bist_clear),
+    .rdata       (rdata),
+    .fail        (bist_fail)
+  );
 
   // CHECKS
   assert property (@(posedge clk) !((req | bist_req) && !(bist_en ? bist_req : req)))

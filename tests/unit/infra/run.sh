@@ -12,7 +12,7 @@ build() {
   name=$1
   top=$2
   shift 2
-  verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+  verilator --binary --timing --assert -j ${JOBS:-4} -Wno-fatal -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
     --timescale 1ns/1ps +define+FUNCTIONAL -Mdir "$out/$name" --top-module "$top" \
     "$here/lint.vlt" "$@" -o "$top" > "$out/$name.build.log" 2>&1
 }
@@ -34,7 +34,7 @@ run() {
 
 common="$root/rtl/jrx_clkgate.sv $root/rtl/jrx_sync2.sv $root/tb/models/sg13g2_slgcp_1.sv"
 kitcore="$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-wrappers="$root/rtl/jrx_sram_512x64.sv $root/rtl/jrx_sram_256x64.sv $root/rtl/jrx_sram_512x32.sv \
+wrappers="$root/rtl/jrx_bist_check.sv $root/rtl/jrx_sram_512x64.sv $root/rtl/jrx_sram_256x64.sv $root/rtl/jrx_sram_512x32.sv \
   $root/rtl/jrx_sram_256x48.sv $root/rtl/jrx_sram_2p_512x16.sv"
 muxes="$root/rtl/jrx_clkmux.sv $root/rtl/jrx_clkmux_gf.sv $here/sg13g2_mux2_2.sv"
 target=${1:-all}
@@ -68,8 +68,9 @@ if [ "$target" = mbist ] || [ "$target" = all ]; then
   run pass tb_mbist tb_mbist +host_stop
   run pass tb_mbist tb_mbist +host_reset
   run pass tb_mbist tb_mbist +host_stop +host_reset
-  run pass tb_mbist tb_mbist +fault_qb
-  run pass tb_mbist tb_mbist +fault_h2
+  for fault in h0 h1 h2 h3 c f0 f1 b0 b1 x qa qb; do
+    run pass tb_mbist tb_mbist +fault=$fault
+  done
   run pass tb_mbist_fault tb_mbist +fault_x
   run expect_fail tb_mbist_fault tb_mbist
 fi

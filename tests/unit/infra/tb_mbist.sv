@@ -28,7 +28,7 @@ module tb_mbist;
   logic clk_core, clk_mbist, clk_host, clk_host_mux;
   logic rst_core_n, rst_host_n, rst_host_core_n;
   logic host_select_core, host_force_core, host_core_selected, host_toggle;
-  logic busy, done;
+  logic busy, done, stop_req;
   logic [10:0] fail;
 
   jrx_clkrst u_clkrst (
@@ -50,7 +50,7 @@ module tb_mbist;
     .dmd_enable         (1'b0),
     .ofifo_enable       (1'b0),
     .cfg_enable         (1'b0),
-    .mbist_enable       (start_ahead | busy),
+    .mbist_enable       (start_ahead | busy | stop_req),
     .host_enable        (1'b1),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),
@@ -76,41 +76,30 @@ module tb_mbist;
   );
 
   // SELF TEST
-  logic        bist_en, bist_b_req, bist_we, bist_data, stop_req, stop_ack, flush;
+  logic        bist_en, bist_b_req, bist_we, bist_data, stop_ack, flush;
   logic [10:0] bist_req;
   logic [8:0]  bist_addr;
-  logic [63:0] h_rdata [4];
-  logic [63:0] c_rdata, b0_rdata, b1_rdata;
-  logic [31:0] f0_rdata, f1_rdata;
-  logic [47:0] x_rdata;
-  logic [15:0] qa_rdata, qb_rdata;
+  logic [10:0] bist_compare;
+  logic        bist_b_compare, bist_expect, bist_clear;
+  logic [10:0] memory_fail;
+  logic        qb_fail;
 
   jrx_mbist u_mbist (
     .clk                (clk_mbist),
     .rst_n              (rst_core_n),
-    .scan_en            (1'b0),
     .start              (start),
     .busy               (busy),
     .done               (done),
-    .fail               (fail),
     .bist_en            (bist_en),
     .bist_req           (bist_req),
     .bist_b_req         (bist_b_req),
     .bist_we            (bist_we),
     .bist_addr          (bist_addr),
     .bist_data          (bist_data),
-    .h0_bist_rdata      (h_rdata[0]),
-    .h1_bist_rdata      (h_rdata[1]),
-    .h2_bist_rdata      (h_rdata[2]),
-    .h3_bist_rdata      (h_rdata[3]),
-    .c_bist_rdata       (c_rdata),
-    .f0_bist_rdata      (f0_rdata),
-    .f1_bist_rdata      (f1_rdata),
-    .b0_bist_rdata      (b0_rdata),
-    .b1_bist_rdata      (b1_rdata),
-    .x_bist_rdata       (x_rdata),
-    .q_bist_rdata       (qa_rdata),
-    .q_bist_b_rdata     (qb_rdata),
+    .bist_compare       (bist_compare),
+    .bist_b_compare     (bist_b_compare),
+    .bist_expect        (bist_expect),
+    .bist_clear         (bist_clear),
     .stop_req           (stop_req),
     .stop_ack           (stop_ack),
     .host_rst_core_n    (rst_host_core_n),
@@ -130,7 +119,8 @@ module tb_mbist;
       .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
       .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .wmask ('0), .rdata (),
       .bist_en (bist_en), .bist_req (bist_req[index]), .bist_we (bist_we), .bist_addr (bist_addr),
-      .bist_data (bist_data), .bist_rdata (h_rdata[index])
+      .bist_data (bist_data), .bist_compare (bist_compare[index]), .bist_expect (bist_expect),
+      .bist_clear (bist_clear), .bist_fail (memory_fail[index])
     );
   end
 
@@ -138,42 +128,48 @@ module tb_mbist;
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[4]), .bist_we (bist_we), .bist_addr (bist_addr[7:0]),
-    .bist_data (bist_data), .bist_rdata (c_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[4]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[4])
   );
 
   jrx_sram_512x32 u_f0 (
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[5]), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_rdata (f0_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[5]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[5])
   );
 
   jrx_sram_512x32 u_f1 (
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[6]), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_rdata (f1_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[6]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[6])
   );
 
   jrx_sram_512x64 u_b0 (
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .wmask ('1), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[7]), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_rdata (b0_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[7]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[7])
   );
 
   jrx_sram_512x64 u_b1 (
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .wmask ('1), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[8]), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_rdata (b1_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[8]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[8])
   );
 
   jrx_sram_256x48 u_x (
     .clk (clk_core), .rst_n (rst_core_n), .scan_en (1'b0), .idle (idle),
     .req (1'b0), .we (1'b0), .addr ('0), .wdata ('0), .rdata (),
     .bist_en (bist_en), .bist_req (bist_req[9]), .bist_we (bist_we), .bist_addr (bist_addr[7:0]),
-    .bist_data (bist_data), .bist_rdata (x_rdata)
+    .bist_data (bist_data), .bist_compare (bist_compare[9]), .bist_expect (bist_expect),
+    .bist_clear (bist_clear), .bist_fail (memory_fail[9])
   );
 
   logic       qb_req;
@@ -184,8 +180,12 @@ module tb_mbist;
     .a_req (1'b0), .a_we (1'b0), .a_addr ('0), .a_wdata ('0), .a_rdata (),
     .clk_b (clk_host_mux), .b_req (qb_req), .b_addr (qb_addr), .b_rdata (),
     .bist_en (bist_en), .bist_req (bist_req[10]), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_b_req (bist_b_req), .bist_rdata (qa_rdata), .bist_b_rdata (qb_rdata)
+    .bist_data (bist_data), .bist_b_req (bist_b_req), .bist_compare (bist_compare[10]),
+    .bist_b_compare (bist_b_compare), .bist_expect (bist_expect), .bist_clear (bist_clear),
+    .bist_fail (memory_fail[10]), .bist_b_fail (qb_fail)
   );
+
+  assign fail = {memory_fail[10] | qb_fail, memory_fail[9:0]};
 
   // HOST READ SIDE STAND-IN
   // Reads port B in bursts of four words and stops between bursts when asked.
@@ -231,17 +231,34 @@ module tb_mbist;
   always @(posedge clk_core) if (flush) flushes++;
   always @(posedge host_force_core) forced++;
 
+  // STUCK BITS
+  // +fault=NAME holds one output bit of that macro port for the whole run, and +fault_x expects the
+  // stuck cell of the faulty X model.
+  string fault = "";
+
   initial begin
     expected_fail = '0;
     if ($test$plusargs("fault_x")) expected_fail = 11'b010_0000_0000;
-    if ($test$plusargs("fault_qb")) begin
-      expected_fail = 11'b100_0000_0000;
-      force qb_rdata[5] = 1'b1;
-    end
-    if ($test$plusargs("fault_h2")) begin
-      expected_fail = 11'b000_0000_0100;
-      force h_rdata[2][60] = 1'b0;
-    end
+    void'($value$plusargs("fault=%s", fault));
+    case (fault)
+      "":   ;
+      "h0": begin expected_fail = 11'b000_0000_0001; force g_h[0].u_h.macro_dout[0] = 1'b1; end
+      "h1": begin expected_fail = 11'b000_0000_0010; force g_h[1].u_h.macro_dout[63] = 1'b0; end
+      "h2": begin expected_fail = 11'b000_0000_0100; force g_h[2].u_h.macro_dout[60] = 1'b0; end
+      "h3": begin expected_fail = 11'b000_0000_1000; force g_h[3].u_h.macro_dout[17] = 1'b1; end
+      "c":  begin expected_fail = 11'b000_0001_0000; force u_c.macro_dout[40] = 1'b0; end
+      "f0": begin expected_fail = 11'b000_0010_0000; force u_f0.macro_dout[31] = 1'b1; end
+      "f1": begin expected_fail = 11'b000_0100_0000; force u_f1.macro_dout[8] = 1'b0; end
+      "b0": begin expected_fail = 11'b000_1000_0000; force u_b0.macro_dout[33] = 1'b1; end
+      "b1": begin expected_fail = 11'b001_0000_0000; force u_b1.macro_dout[2] = 1'b0; end
+      "x":  begin expected_fail = 11'b010_0000_0000; force u_x.macro_dout[47] = 1'b1; end
+      "qa": begin expected_fail = 11'b100_0000_0000; force u_q.a_dout[9] = 1'b0; end
+      "qb": begin expected_fail = 11'b100_0000_0000; force u_q.b_dout[5] = 1'b1; end
+      default: begin
+        errors++;
+        $display("FAIL unknown fault %s", fault);
+      end
+    endcase
     #100ns;
     rst_n = 1'b1;
     host_rst_n = 1'b1;
@@ -279,6 +296,10 @@ module tb_mbist;
     if (fail !== expected_fail) begin
       errors++;
       $display("FAIL fail flags %b, expected %b", fail, expected_fail);
+    end
+    if ({memory_fail[10], qb_fail} !== {fault == "qa", fault == "qb"}) begin
+      errors++;
+      $display("FAIL FIFO port flags A %b B %b", memory_fail[10], qb_fail);
     end
     if (flushes != 1) begin
       errors++;

@@ -23,7 +23,10 @@ module tb_sram;
   logic        bist_we = 1'b0;
   logic [8:0]  bist_addr = '0;
   logic        bist_data = 1'b0;
-  logic [63:0] h_bist_rdata;
+  logic        h_bist_compare = 1'b0;
+  logic        bist_expect = 1'b0;
+  logic        bist_clear = 1'b0;
+  logic        h_bist_fail;
 
   jrx_sram_512x64 u_h (
     .clk        (clk),
@@ -40,8 +43,11 @@ module tb_sram;
     .bist_req   (h_bist_req),
     .bist_we    (bist_we),
     .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
-    .bist_rdata (h_bist_rdata)
+    .bist_data    (bist_data),
+    .bist_compare (h_bist_compare),
+    .bist_expect  (bist_expect),
+    .bist_clear   (bist_clear),
+    .bist_fail    (h_bist_fail)
   );
 
   // WHOLE-WORD MEMORIES
@@ -49,29 +55,29 @@ module tb_sram;
   logic        word_we = 1'b0;
   logic [8:0]  word_addr = '0;
   logic [63:0] word_wdata = '0;
-  logic [63:0] c_rdata, c_bist_rdata;
-  logic [31:0] f_rdata, f_bist_rdata;
-  logic [47:0] x_rdata, x_bist_rdata;
+  logic [63:0] c_rdata;
+  logic [31:0] f_rdata;
+  logic [47:0] x_rdata;
 
   jrx_sram_256x64 u_c (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .idle (idle),
     .req (c_req), .we (word_we), .addr (word_addr[7:0]), .wdata (word_wdata), .rdata (c_rdata),
     .bist_en (bist_en), .bist_req (1'b0), .bist_we (bist_we), .bist_addr (bist_addr[7:0]),
-    .bist_data (bist_data), .bist_rdata (c_bist_rdata)
+    .bist_data (bist_data), .bist_compare (1'b0), .bist_expect (1'b0), .bist_clear (1'b0), .bist_fail ()
   );
 
   jrx_sram_512x32 u_f (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .idle (idle),
     .req (f_req), .we (word_we), .addr (word_addr), .wdata (word_wdata[31:0]), .rdata (f_rdata),
     .bist_en (bist_en), .bist_req (1'b0), .bist_we (bist_we), .bist_addr (bist_addr),
-    .bist_data (bist_data), .bist_rdata (f_bist_rdata)
+    .bist_data (bist_data), .bist_compare (1'b0), .bist_expect (1'b0), .bist_clear (1'b0), .bist_fail ()
   );
 
   jrx_sram_256x48 u_x (
     .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .idle (idle),
     .req (x_req), .we (word_we), .addr (word_addr[7:0]), .wdata (word_wdata[47:0]), .rdata (x_rdata),
     .bist_en (bist_en), .bist_req (1'b0), .bist_we (bist_we), .bist_addr (bist_addr[7:0]),
-    .bist_data (bist_data), .bist_rdata (x_bist_rdata)
+    .bist_data (bist_data), .bist_compare (1'b0), .bist_expect (1'b0), .bist_clear (1'b0), .bist_fail ()
   );
 
   // FIFO MEMORY
@@ -85,8 +91,6 @@ module tb_sram;
   logic [15:0] qb_rdata;
   logic        q_bist_req = 1'b0;
   logic        q_bist_b_req = 1'b0;
-  logic [15:0] q_bist_rdata;
-  logic [15:0] q_bist_b_rdata;
 
   jrx_sram_2p_512x16 u_q (
     .clk          (clk),
@@ -107,9 +111,13 @@ module tb_sram;
     .bist_we      (bist_we),
     .bist_addr    (bist_addr),
     .bist_data    (bist_data),
-    .bist_b_req   (q_bist_b_req),
-    .bist_rdata   (q_bist_rdata),
-    .bist_b_rdata (q_bist_b_rdata)
+    .bist_b_req     (q_bist_b_req),
+    .bist_compare   (1'b0),
+    .bist_b_compare (1'b0),
+    .bist_expect    (1'b0),
+    .bist_clear     (1'b0),
+    .bist_fail      (),
+    .bist_b_fail    ()
   );
 
   // MACRO CLOCK PULSES AND ACCESSES
@@ -138,6 +146,7 @@ module tb_sram;
     repeat (3) cycle();
     rst_n = 1'b1;
     cycle();
+    check("h fail after reset", 64'(h_bist_fail), 64'd0);
 
     // masked writes of the wide memory
     for (int a = 0; a < 512; a++) begin
@@ -189,9 +198,28 @@ module tb_sram;
     h_bist_req = 1'b1; bist_we = 1'b0; bist_addr = 9'd34;
     cycle();
     h_bist_req = 1'b0;
-    check("h bist read 33", h_bist_rdata, '1);
+    check("h bist read 33", h_rdata, '1);
+
+    // BIST compare and sticky fail flag on the read register
+    h_bist_compare = 1'b1; bist_expect = 1'b1;
     cycle();
-    check("h bist read 34", h_bist_rdata, '0);
+    check("h bist read 34", h_rdata, '0);
+    check("h fail after a matching compare", 64'(h_bist_fail), 64'd0);
+    h_bist_compare = 1'b0;
+    cycle();
+    check("h fail on a mismatch without compare", 64'(h_bist_fail), 64'd0);
+    h_bist_compare = 1'b1;
+    cycle();
+    check("h fail on a mismatch", 64'(h_bist_fail), 64'd1);
+    bist_expect = 1'b0;
+    cycle();
+    h_bist_compare = 1'b0;
+    check("h fail held over a matching compare", 64'(h_bist_fail), 64'd1);
+    cycle();
+    bist_clear = 1'b1;
+    cycle();
+    bist_clear = 1'b0;
+    check("h fail cleared", 64'(h_bist_fail), 64'd0);
     bist_en = 1'b0;
     repeat (2) cycle();
     h_req = 1'b1; h_addr = 9'd35;
