@@ -12,9 +12,20 @@ Every macro sits in a wrapper together with its clock gate and the register
 that takes its output. The gate is enabled by `req | bist_req`, so the macro
 clock pulses only in cycles that access it. The register loads through its own
 leaf gate in the cycle after a read, so read data is valid two cycles after
-the request and holds until the next read. The same register drives `rdata`
-and `bist_rdata`. `A_DLY` and `B_DLY` are tied to 1, the BIST mask pins are
-tied high, and the one `bist_data` bit is fanned out to every BIST data input.
+the request and holds until the next read. `A_DLY` and `B_DLY` are tied to 1,
+the BIST mask pins are tied high, and the one `bist_data` bit is fanned out to
+every BIST data input.
+
+Beside each read register sits its BIST compare (`jrx_bist_check`). In a
+cycle with `bist_compare` high it compares the read register with all ones if
+`bist_expect` is 1 and with all zeros otherwise, and a mismatch sets
+`bist_fail`. The flag holds until `bist_clear`. The flag flop has its own leaf
+gate on `clk`, enabled by `bist_compare | bist_clear`, so it is clocked only
+during BIST and the gate is its only load enable. The compare is kept at the
+read register because the macros sit up to 2 mm from the controller and their
+read registers get a late clock, so a compare across the chip does not fit in
+one cycle. The controller sends registered strobes out, and the flags come
+back to the register file as flop outputs.
 
 .. list-table::
    :header-rows: 1
@@ -87,18 +98,25 @@ size and have no `wmask`.
      - in
      - 9
      - BIST address
-   * - `bist_rdata`
+   * - `bist_compare`, `bist_expect`, `bist_clear`
+     - in
+     - 1
+     - compare strobe, expected bit and flag clear, registered in the controller
+   * - `bist_fail`
      - out
-     - 64
-     - the read register again
+     - 1
+     - sticky fail flag
 
 The FIFO wrapper has port A on `clk` with `a_req`, `a_we`, `a_addr`,
 `a_wdata` and `a_rdata`, and port B on `clk_b` with `b_req`, `b_addr` and
 `b_rdata`. Port B only reads, so its write enable is tied low. Port B has its
 own gate and read register on `clk_b`, which is the output of the glitch-free
-mux. Its BIST read request is `bist_b_req` and its data comes back on
-`bist_b_rdata`. The port B read flag has no reset, because a host reset must
-never hold it while BIST reads port B on the core clock.
+mux. Its BIST read request is `bist_b_req`. Each port has its own compare and
+flag, port A on `bist_compare` and `bist_fail`, port B on `bist_b_compare` and
+`bist_b_fail`. Both flags are on `clk`. Port B is read by BIST only while the
+mux gives it `clk`, so its read register does not change while the flag can
+load. The port B read flag has no reset, because a host reset must never hold
+it while BIST reads port B on the core clock.
 
 Each wrapper asserts that the macro clock never pulses without a request on
 the port selected by `bist_en`, and that the memory is never enabled while
@@ -187,6 +205,9 @@ Flops that see every edge of a functional clock:
      - 12
      - `clk` (11), `clk_host_mux` (1)
 
+The twelve BIST fail flags of the wrappers are behind their own gates and are
+not counted here.
+
 Synthesis of `jrx_clkrst` alone gives 61 cells (22 flops, 12 clock gates, 4
 muxes), against the planned 400.
 
@@ -254,9 +275,12 @@ gated clock, once with background 0 and once with background 1 on the shared
 request while the address is in the upper half, so a memory is never visited
 twice in an element. Q is written on port A and read on port A with
 background 0 and on port B with background 1, so both read paths are tested.
-Read data comes back two cycles after the request and is compared with all
-zeros or all ones. A mismatch sets the fail flag of that memory until the
-next start.
+Read data reaches the read registers two cycles after the request. Two
+cycles after each read the controller raises `bist_compare` of every memory
+that was read, or `bist_b_compare` for port B of Q, together with the
+expected bit on `bist_expect`. The compare and the fail flag are in the
+wrappers (Memory wrappers). `bist_clear` is a one-cycle pulse in the cycle
+after `start` that clears every flag.
 
 Before the BIST enable changes, the host read side is stopped:
 
@@ -289,10 +313,14 @@ Before the BIST enable changes, the host read side is stopped:
      - 10,385
 
 At 117.96 MHz this is about 88 us. The root gate request of the unit must be
-`start_request | busy`, raised one cycle ahead of `start`.
+`start_request | busy | stop_req`, raised one cycle ahead of `start`.
+`stop_req` keeps the clock after a forced switch, until the read side
+acknowledges the stop and the controller drops it.
 
-The fail vector and `BIST_RESULT` use bit 0 for H0 up to bit 10 for Q, in the
-order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q. The ports are:
+`jrx_core` joins the fail flags of the wrappers into `BIST_RESULT`, bit 0 for
+H0 up to bit 10 for Q, in the order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q.
+Bit 10 is set if either port of Q failed. The compare strobes use the same
+order. The ports are:
 
 .. list-table::
    :header-rows: 1
@@ -301,10 +329,10 @@ order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q. The ports are:
      - dir
      - width
      - function
-   * - `clk`, `rst_n`, `scan_en`
+   * - `clk`, `rst_n`
      - in
      - 1
-     - gated unit clock, core reset, test enable of the fail flag gate
+     - gated unit clock, core reset
    * - `start`
      - in
      - 1
@@ -313,10 +341,6 @@ order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q. The ports are:
      - out
      - 1
      - level, one-cycle pulse
-   * - `fail`
-     - out
-     - 11
-     - fail flags
    * - `bist_en`, `bist_we`, `bist_data`
      - out
      - 1
@@ -333,10 +357,18 @@ order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q. The ports are:
      - out
      - 9
      - shared address (bits 7-0 for C and X)
-   * - `h0_bist_rdata` ... `q_bist_b_rdata`
-     - in
-     - 64, 32, 48, 16
-     - read registers of the wrappers
+   * - `bist_compare`
+     - out
+     - 11
+     - compare strobe of each memory (Q port A in bit 10)
+   * - `bist_b_compare`
+     - out
+     - 1
+     - compare strobe of Q port B
+   * - `bist_expect`, `bist_clear`
+     - out
+     - 1
+     - expected bit, clear pulse of every fail flag
    * - `stop_req`, `stop_ack`
      - out, in
      - 1
@@ -522,7 +554,9 @@ kit cell library would bring a second clock gate model.
      - result
    * - wrappers
      - masked and whole-word writes, back-to-back reads at two cycles, hold,
-       BIST port, both FIFO ports, macro clock pulses equal to accesses
+       BIST port, BIST compare and fail flag (clear, set, held, no load
+       without a strobe), both FIFO ports, macro clock pulses equal to
+       accesses
      - pass, 1,105 pulses for 1,105 accesses
    * - glitch-free mux
      - 40 switches at random phases with both clocks running, forced
@@ -533,9 +567,10 @@ kit cell library would bring a second clock gate model.
        gates, test mode
      - pass
    * - self test
-     - acknowledge, host reset, stopped host clock, both, and stuck bits in
-       H2, X (faulty model) and Q port B
-     - pass, each fault flags only its memory
+     - acknowledge, host reset, stopped host clock, both, a stuck bit at the
+       macro output of each of the twelve read ports, and a stuck cell in X
+       (faulty model)
+     - pass, each fault flags only its memory, and for Q only its port
    * - chip
      - every pad connection through a looping core
      - pass
@@ -544,4 +579,17 @@ Each check was seen to fail on a bad input: a memory access with `idle` high
 stops on the wrapper assertion, a force with the host clock running leaves a
 1 ns runt, a one-flop synchronizer fails the release counts, moving the BIST
 enable next to a request stops on the self-test assertion, the faulty X model
-without its expectation fails, and a swapped pad fails the chip bench.
+without its expectation fails, and a swapped pad fails the chip bench. With
+the compare strobe of C and X no longer held off in the upper half, the self
+test flags C and X in every run, and with the strobes one cycle early it
+flags all eleven.
+
+`make bench-bist-fault` runs the chip bench's `bist_nohost` with one bit held
+at a macro output, once for each of the twelve read ports. Every one of the
+four BIST runs must read that memory's bit alone in `BIST_RESULT`, with
+`STATUS.BIST_FAIL` set, so it also checks the order of the flags in
+`jrx_core` and the register file. All twelve pass, and with the flags of H0
+and H1 swapped in a copy of `jrx_core` the H1 fault reads 0001 and the check
+fails. Each fault is built on its own, because the bench stalls under
+Verilator 5.046 when several of the forces are compiled together, and the
+twelve take about ten minutes on two cores.
