@@ -20,7 +20,7 @@ model-test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(OUT)/signoff/function -j $(SIGNOFF_JOBS)
 
-bench: function
+bench: function bench-local
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/mutants -j $(SIGNOFF_JOBS)
@@ -118,13 +118,22 @@ BENCH_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-VERILATOR_BENCH = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+BENCH_JOBS ?= 4
+VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 -j $(BENCH_JOBS)"
 
-$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
-	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(BENCH_SOURCES) $(BENCH_MODELS) > $(OUT)/bench.build.log
+# The sign-off bench may not reach inside the design, so the SRAM enable
+# monitor, which is bound to the macro models, goes only into these builds.
+SRAM_MONITOR = +define+SRAM_MONITOR tb/jrx_sram_monitor.sv
+
+$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+	mkdir -p $(OUT)/bench
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(SRAM_MONITOR) $(BENCH_SOURCES) $(BENCH_MODELS) \
+	  > $(OUT)/bench.build.log
 
 # The bench must ignore outputs before the first reset and still catch a strobe held over its release.
+# The probe is built without the SRAM monitor: with the monitor's SPI decoder beside the probe's
+# forces, Verilator 5.046 never wakes the SPI master for its first frame.
 bench-reset-probe: $(BENCH_SOURCES) tb/jrx_reset_probe.sv
 	$(VERILATOR_BENCH) --top-module jrx_reset_probe -Mdir $(OUT)/reset_probe -o probe $(BENCH_SOURCES) tb/jrx_reset_probe.sv \
 	  $(BENCH_MODELS) > $(OUT)/reset_probe.build.log
@@ -132,11 +141,16 @@ bench-reset-probe: $(BENCH_SOURCES) tb/jrx_reset_probe.sv
 	grep -q "^PROBE 0 host words taken, 0 ADC errors, 1 strobe errors$$" $(OUT)/reset_probe/run.log
 	@echo "reset probe: the bench ignored the outputs before reset and caught the strobe at the release"
 
+# Every run with the SRAM monitor, which prints a line for each macro port.
 bench-local: $(OUT)/bench/jrx_tb
-	@for run in $(BENCH_RUNS); do \
+	@failed=""; for run in $(BENCH_RUNS); do \
 	  $(OUT)/bench/jrx_tb +test=$$run +period_ns=8.477 > $(OUT)/bench/$$run.log 2>&1; \
-	  grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1 | sed "s/^/$$run: /"; \
-	done
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  grep -E "^sram " $(OUT)/bench/$$run.log | sed "s/^/  /"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	echo "failed runs:$${failed:- none}"; [ -z "$$failed" ]
 
 # LONG RUNS OUTSIDE CI
 # Run detect with its second receive session (the guard case, 26 more hops at
@@ -149,9 +163,10 @@ LONG_BAD_WORD ?= 100
 
 .PHONY: bench-long bench-long-bad
 
-$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(LONG_DIR)
-	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(LONG_SOURCES) $(BENCH_MODELS) > $(LONG_DIR)/build.log
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(SRAM_MONITOR) $(LONG_SOURCES) $(BENCH_MODELS) \
+	  > $(LONG_DIR)/build.log
 
 bench-long: $(LONG_DIR)/jrx_tb
 	/usr/bin/time -f "%e s wall" $(LONG_DIR)/jrx_tb +test=detect_guard +period_ns=8.477 > $(LONG_DIR)/detect_guard.log 2>&1 || true

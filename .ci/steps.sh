@@ -22,6 +22,7 @@ step() {
 step model make model-test
 step function make mutants
 step reset-probe make bench-reset-probe
+step sram-monitor make bench-local
 step place make place
 step scan make scan
 step early make early

@@ -109,6 +109,12 @@ module jrx_tb;
   jrx_host_reader host (.reset_done(reset_done), .clk(clk), .host_clk(host_clk), .host_data(host_data),
                         .host_valid(host_valid), .host_ready(host_ready));
 
+`ifdef SRAM_MONITOR
+  jrx_chip_state chip_state (.reset_done(reset_done), .rst_n(rst_n), .host_rst_n(host_rst_n), .test_mode(test_mode),
+                             .scan_en(scan_en), .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
+                             .spi_miso(spi_miso));
+`endif
+
   // CLOCKS
   realtime period = 8.477ns;
   realtime host_period = 40.0ns;
@@ -184,7 +190,12 @@ module jrx_tb;
   endfunction
 
   function automatic int model_errors();
-    return adc0.errors + adc1.errors + adc2.errors + adc3.errors + host.errors + strobe_errors;
+    int total;
+    total = adc0.errors + adc1.errors + adc2.errors + adc3.errors + host.errors + strobe_errors;
+`ifdef SRAM_MONITOR
+    total += jrx_sram_check::violations() + jrx_sram_check::port_count_errors();
+`endif
+    return total;
   endfunction
 
   task automatic finish_run();
@@ -195,6 +206,10 @@ module jrx_tb;
   endtask
 
   final begin
+`ifdef SRAM_MONITOR
+    chip_state.update();
+    jrx_sram_check::report();
+`endif
     if (finished && errors + model_errors() == 0 && checks > 0)
       $display("BENCH PASS");
     else
