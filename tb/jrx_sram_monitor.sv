@@ -8,7 +8,7 @@ package jrx_sram_check;
   bit      chip_idle = 1'b0;
   bit      read_side_reset = 1'b1;     // rst_n or host_rst_n low
   realtime read_side_reset_fall = 0.0;
-  bit      shift_window = 1'b0;        // shift mode, edges counted but not judged
+  bit      shift_window = 1'b0;        // test_mode and scan_en high, edges counted but not judged
 
   realtime idle_time = 0.0;
   realtime judged_time = 0.0;
@@ -67,6 +67,18 @@ package jrx_sram_check;
     record.name = {record.name, port_b ? " port B" : " port A"};
     ports.push_back(record);
     return record;
+  endfunction
+
+  // Shift opens every clock gate by its test enable, so each macro clock
+  // must give exactly the scan_clk edges of the window.
+  function automatic void check_shift(input int scan_edges);
+    foreach (ports[i]) begin
+      if (ports[i].shift_edges != scan_edges)
+        ports[i].violation($sformatf("%0d clock edges in shift for %0d scan_clk edges", ports[i].shift_edges, scan_edges));
+      else
+        $display("ok    sram %s: %0d clock edges in shift", ports[i].name, ports[i].shift_edges);
+      ports[i].shift_edges = 0;
+    end
   endfunction
 
   function automatic int violations();
@@ -222,6 +234,7 @@ module jrx_chip_state (
   always @(rst_n, reset_done, test_mode, scan_en) begin
     if (test_mode || scan_en)
       test_seen = 1'b1;
+    shift_window = test_mode && scan_en;
     if (!rst_n) begin
       rx_enabled = 1'b0;
       idle_read = 1'b1;

@@ -689,8 +689,30 @@ module jrx_tb;
   endtask
 
   // RUN REGISTERS
+`ifdef SRAM_MONITOR
+  // Sixteen scan_clk periods of shift before the first reset, to see every
+  // macro clock follow scan_clk.
+  task automatic shift_macro_clocks();
+    localparam int SCAN_EDGES = 16;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #20.0ns;
+    repeat (SCAN_EDGES) begin
+      #20.0ns scan_clk = 1'b1;
+      #20.0ns scan_clk = 1'b0;
+    end
+    #20.0ns;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    jrx_sram_check::check_shift(SCAN_EDGES);
+  endtask
+`endif
+
   task automatic run_registers();
     watchdog(4.0ms);
+`ifdef SRAM_MONITOR
+    shift_macro_clocks();
+`endif
     power_on();
     host_clock_on = 1'b0;
 
