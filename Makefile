@@ -23,7 +23,7 @@ function:
 bench: function bench-local
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/mutants -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/mutants -j $(SIGNOFF_JOBS)
 
 include flow/flow.mk
 include flow/final.mk
@@ -151,6 +151,14 @@ bench-local: $(OUT)/bench/jrx_tb
 	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
 	done; \
 	echo "failed runs:$${failed:- none}"; [ -z "$$failed" ]
+
+# Scratch copies of the RTL with one fault each, built like the bench: F0's read enable in
+# write cycles, H1's write enable left high while idle, qb_req without reset, B0's gate test
+# enable tied low and Q's port B gate open for either port's request (the RTL before befd0fd).
+# Each run must end with BENCH FAIL on the monitor's line for its fault.
+.PHONY: bench-sram-bad
+bench-sram-bad:
+	python3 tb/sram_bad.py --out $(OUT)/sram_bad --jobs $(BENCH_JOBS)
 
 # LONG RUNS OUTSIDE CI
 # Run detect with its second receive session (the guard case, 26 more hops at
