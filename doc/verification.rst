@@ -45,6 +45,11 @@ Bench components
      - ready always, never or at random, driven 2 to 6.3 ns after the
        rising edge (see Time budget); checks that a byte holds until it
        moves and that `host_valid` is low in reset
+   * - `tb/jrx_sram_monitor.sv`
+     - SRAM enable monitor, project builds only
+     - one monitor bound to each port of every macro, and the chip state
+       (reset, test mode, receive, BIST, memory frames) decoded from the
+       pins (SRAM enable monitor)
 
 The `det_strobe` monitor checks that every pulse is 16 core cycles long and
 that the strobe is low when `rst_n` is released. It also records the rising
@@ -317,6 +322,354 @@ traffic starts with a whole record. These checks failed on both RTL
 versions for the first finding below. Both findings are now fixed in the
 RTL, and `bist_stop` passes all 32 checks and is a sign-off run.
 
+The SRAM monitor now sees the fault at the macro pins: on the RTL before
+the fix, `bist_stop` fails with 7,685 edges of port B with `B_BIST_MEN`
+low (SRAM enable monitor).
+
+SRAM enable monitor
+-------------------
+
+The specification asks that no memory be enabled in a cycle that does not
+access it, and none while the chip is idle (specification, Memories). The
+wrappers assert this on their own requests, but the sign-off reads the RTL
+without assertions, and until now no bench check looked at the macro pins.
+`tb/jrx_sram_monitor.sv` does. It is bound to the five macro types, so
+every instance gets one monitor per port, twelve in all (Q has ports A and
+B), without naming any path inside the design. Like the model, a monitor
+takes `A_BIST_CLK` and the BIST enables when `A_BIST_EN` is high, and
+`A_CLK` and the functional enables otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - when
+     - rule
+     - message after `BENCH FAIL: sram <memory> port <A|B>:`
+   * - every rising clock edge
+     - `MEN` high
+     - `clock edge with MEN 0`
+   * - every rising clock edge
+     - exactly one of `WEN` and `REN` high
+     - `read and write enable together`, `MEN without read or write`
+   * - every rising edge of Q port B
+     - `WEN` low
+     - `write enable on the read port`
+   * - every rising edge of a port A
+     - the chip is not idle
+     - `clock edge while the chip is idle`
+   * - any change while the chip is idle, port A
+     - `MEN`, `WEN`, `REN` and their BIST pins all low
+     - `enables ... while the chip is idle`
+   * - every rising edge of Q port B with `B_BIST_EN` low
+     - `host_rst_n` high, since a read side in reset takes no word
+     - `read while the host read side is in reset`
+   * - shift before the first reset of `spi`
+     - exactly one clock edge for each `scan_clk` edge
+     - `N clock edges in shift for 16 scan_clk edges`
+
+Idle is taken from the pins. `jrx_chip_state` decodes every SPI frame and
+follows the chip from its side:
+
+- The chip is idle after the release of `rst_n`, and again from the end of
+  a `STATUS` read that returns `IDLE` set and `BIST_BUSY` clear when the
+  last `CTRL` write had `RX_ENABLE` clear.
+- A write frame to `CTRL` suspends idle from its address bits to its end.
+  A `CTRL` word with `RX_ENABLE` or `BIST_START` set ends idle at its last
+  bit, about four core cycles before the core loads it.
+- A frame to a memory region (1 to 11) suspends idle from its address bits
+  until 1 us after `spi_cs_n` rises, which covers the write about four
+  cycles after the last SCLK edge.
+- Port B of Q is not held to idle, because the host drains the FIFO while
+  the chip is idle.
+
+Judging starts with the bench's `reset_done`, pauses while `rst_n` is low,
+and stops from `test_mode` or `scan_en` high until the next reset. Before
+its first reset, run `spi` holds `test_mode` and `scan_en` high for 16
+periods of `scan_clk` at 25 MHz. Shift opens every clock gate by its test
+enable (specification, Modes), so each of the twelve clocks must give 16
+edges. Nothing else in the chip is judged there, because `reset_done` is
+still low.
+
+Every run prints one line per port and the idle time before its verdict,
+for example
+
+.. code-block:: text
+
+   sram F0 port A: 18944 edges, 18944 accesses (9216 reads, 9728 writes), 0 violations
+   sram checks: chip idle for 49.6 us of 983.9 us judged
+
+The first four violations of a port are printed, and every violation counts
+among the run's model and protocol errors, so the run ends with `BENCH
+FAIL`. A port whose other pair of enables is high at an edge, which the
+macro ignores, is counted on the same line (`with the unselected enables
+high`) and does not fail the run.
+
+Where the monitor runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's design check refuses a bench that reaches inside the design
+and counts a `bind` as such: with the monitor in the bench files of
+`design.json`, it failed `bench/inside` on the six bind statements. The
+monitor is therefore compiled only into the project's own bench builds, with
+`+define+SRAM_MONITOR` and the monitor file ahead of the bench files: `make
+bench-local` (CI step `sram-monitor`, also part of `make bench`), `make
+bench-long` and `make bench-sram-bad`. Without the define `tb/jrx_tb.sv`
+is the sign-off bench as before, so the sign-off's bench, gate simulation,
+coverage and mutation checks run without the monitor and are unchanged by
+it. The shift window of `spi` is compiled out there too, because the
+sign-off bench toggles no `scan_clk`.
+
+On netlists the macros keep their module names, so the binds would find
+them, but we have not built the monitor against a netlist. Gate simulation
+was not run for this change, since the sign-off bench it runs is unchanged.
+
+The reset probe (`make bench-reset-probe`) is built without the monitor.
+With the monitor's SPI decoder beside the probe's forces, the probe's SPI
+master never started its first frame under Verilator 5.046 and every run
+ended on its watchdog. The same build without the probe's top runs all
+eight runs normally, and we have not found the cause.
+
+Monitor results
+~~~~~~~~~~~~~~~
+
+All eight CI runs pass with the monitor. The edges of each port in each run
+(local build of this revision, `make bench-local`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - `spi`
+     - `resets`
+     - `bist`
+     - `bist_nohost`
+     - `bist_stop`
+     - `disable`
+     - `detect`
+     - `full_load`
+   * - H0 A
+     - 44
+     - 20,811
+     - 25,147
+     - 40,960
+     - 40,042
+     - 12,545
+     - 78,456
+     - 4,622
+   * - H1 A
+     - 24
+     - 20
+     - 20,480
+     - 40,960
+     - 30,720
+     - 12,545
+     - 43,640
+     - 4,622
+   * - H2 A
+     - 24
+     - 20
+     - 20,480
+     - 40,960
+     - 30,720
+     - 12,545
+     - 41,336
+     - 4,622
+   * - H3 A
+     - 24
+     - 20
+     - 20,480
+     - 40,960
+     - 30,720
+     - 12,545
+     - 39,032
+     - 4,622
+   * - C A
+     - 29
+     - 18,495
+     - 14,350
+     - 20,480
+     - 23,580
+     - 7,179
+     - 70,126
+     - 4,354
+   * - F0 A
+     - 14
+     - 39,424
+     - 29,184
+     - 40,960
+     - 48,128
+     - 18,944
+     - 240,448
+     - 17,408
+   * - F1 A
+     - 14
+     - 0
+     - 20,480
+     - 40,960
+     - 30,720
+     - 18,944
+     - 157,248
+     - 17,408
+   * - B0 A
+     - 24
+     - 4,680
+     - 21,520
+     - 40,960
+     - 32,800
+     - 10,760
+     - 18,715
+     - 1,072
+   * - B1 A
+     - 24
+     - 4,680
+     - 21,520
+     - 40,960
+     - 32,800
+     - 10,760
+     - 18,715
+     - 1,072
+   * - X A
+     - 23
+     - 147
+     - 10,269
+     - 20,480
+     - 15,384
+     - 5,136
+     - 566
+     - 64
+   * - Q A
+     - 4
+     - 116
+     - 15,378
+     - 30,720
+     - 23,056
+     - 7,688
+     - 526
+     - 32
+   * - Q B
+     - 0
+     - 27
+     - 5,122
+     - 10,240
+     - 7,701
+     - 2,560
+     - 527
+     - 32
+   * - idle (us)
+     - 791.8
+     - 814.0
+     - 84.3
+     - 58.9
+     - 110.2
+     - 49.6
+     - 205.3
+     - 120.7
+   * - judged (us)
+     - 1,437.9
+     - 6,759.0
+     - 1,824.0
+     - 425.8
+     - 3,187.7
+     - 983.9
+     - 23,325.0
+     - 7,585.0
+
+With no violation in any run, every edge of every port is an access, so
+the edges equal the accesses. Over the eight runs together they split into
+reads and writes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - reads
+     - writes
+   * - H0 A
+     - 157,732
+     - 64,895
+   * - H1 A
+     - 96,292
+     - 56,719
+   * - H2 A
+     - 94,244
+     - 56,463
+   * - H3 A
+     - 92,196
+     - 56,207
+   * - C A
+     - 132,474
+     - 26,119
+   * - F0 A
+     - 212,810
+     - 221,700
+   * - F1 A
+     - 140,106
+     - 145,668
+   * - B0 A
+     - 78,911
+     - 51,620
+   * - B1 A
+     - 78,911
+     - 51,620
+   * - X A
+     - 26,042
+     - 26,027
+   * - Q A
+     - 25,602
+     - 51,918
+   * - Q B
+     - 26,209
+     - 0
+
+In `bist_stop` port B of Q has 2,560 edges with its functional `B_MEN` and
+`B_REN` high under `B_BIST_EN`: the read request that the host side left
+high when `host_clk` stopped after a fetch stays high through the BIST that
+follows. The macro takes only its BIST pins then. The specification asks for
+`B_MEN` low before the switch only where the read side acknowledges the
+stop, and says that a forced switch happens with port B disabled, so we
+count these edges and pass them. The designers should say which is meant.
+
+The monitor was seen to fail on five scratch copies of the RTL, each with
+one fault, built like the bench by `make bench-sram-bad`
+(`tb/sram_bad.py`). The target passes only if each run ends with `BENCH
+FAIL` on the monitor's line for its fault, and it fails on a copy without
+a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - fault in the copy
+     - run
+     - first line of the monitor
+   * - F0's `A_REN` of `req` alone, read enable high in write cycles
+       (mutant 21 of the draw)
+     - `spi`
+     - `F0 port A: read and write enable together` at 875.3 us, 4 of 14
+       edges
+   * - H1's `A_WEN` of `we` alone (mutant 104, which the check sets aside)
+     - `spi`
+     - `H1 port A: enables 010, BIST enables 000 while the chip is idle` at
+       78.2 us
+   * - `qb_req` without reset, loaded as the mutated netlist loads it
+       (mutant 4)
+     - `bist`
+     - `Q port B: read while the host read side is in reset` at 1,709.1
+       us, where `host_rst_n` falls in a fetch
+   * - test enable of B0's macro clock gate tied low (mutant 26)
+     - `spi`
+     - `B0 port A: 0 clock edges in shift for 16 scan_clk edges`
+   * - Q's port B gate enabled by either port's request, the RTL before
+       commit befd0fd (BIST with the host clock stopped)
+     - `bist_stop`
+     - `Q port B: clock edge with MEN 0` at 823.2 us, 7,685 such edges
+
+The last is the fault that no check at the pins could see before (BIST
+with the host clock stopped), and the monitor counts the same 7,685 edges
+as the counter added to a copy of the wrapper did then. Every other check
+of those runs passes on these copies.
+
 Findings
 --------
 
@@ -466,6 +819,7 @@ folder). Cell models of the pads and of the clock mux cell must be in
      -Wno-fatal -Wno-lint -Wno-style --x-assign fast --x-initial fast \
      -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
      --top-module jrx_tb -Mdir build/bench -o jrx_tb \
+     +define+SRAM_MONITOR tb/jrx_sram_monitor.sv \
      tb/jrx_tb.sv tb/jrx_adc_model.sv tb/jrx_spi_master.sv tb/jrx_host_reader.sv \
      tb/models/*.sv rtl/*.sv \
      $SRAM/RM_IHPSG13_1P_256x48_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -476,6 +830,11 @@ folder). Cell models of the pads and of the clock mux cell must be in
    for run in spi resets bist bist_nohost disable detect full_load bist_stop; do
      build/bench/jrx_tb +test=$run +period_ns=8.477
    done
+
+This is the build of `make bench-local`, which runs the eight CI runs and
+fails if any of them fails. Without the define and the monitor file it is
+the bench that the sign-off builds. `make bench-sram-bad` shows the monitor
+failing on its five bad inputs (about 4.5 minutes on two cores).
 
 `make bench-long` builds the bench in `build/bench_long` unless `LONG_DIR`
 says otherwise and runs `detect_guard` (about 25 s) and `long_packet`
@@ -852,6 +1211,18 @@ against 11.6 s). The mutation check over the same draw gives the same
 verdicts as before, 24 of 30 over all modules and 16 of 20 in control
 logic, and coverage passes. `detect_guard` passes all its checks.
 
+SRAM monitor
+~~~~~~~~~~~~
+
+The monitor adds a build and a pass of the eight runs to CI, because the
+sign-off bench cannot hold it (SRAM enable monitor). Timed one after the
+other on one core, in two passes with the same local build flags, the
+eight runs took 24.7 and 24.6 s with the monitor and 20.0 and 19.5 s
+without it. `detect` gains most, 12.3 and 12.6 s against 9.4 and 9.7 s,
+since its memories toggle in most cycles. The sign-off's bench check, which
+has no monitor, gave 23.6 s for the eight runs in its own build
+(`rtl_simulation_s`). The shift window adds 0.7 us to `spi`.
+
 Long run outside CI
 -------------------
 
@@ -934,7 +1305,9 @@ before the reset gating) and run `verif2_1`. Every mutant is caught by the
 same run in both, except one that `full_load` now catches before `detect`
 does. The check on the bench with the shorter waits of Time budget gives
 the same verdict and the same catching run for every one of the 53
-mutants of the draw. It took 17 minutes on three cores.
+mutants of the draw. It took 17 minutes on three cores. `make mutants` on
+the revision with the SRAM monitor, whose sign-off bench is unchanged,
+gives the same verdicts and survivors.
 
 .. list-table::
    :header-rows: 1
@@ -949,34 +1322,51 @@ mutants of the draw. It took 17 minutes on three cores.
      - 16 of 20
      - 14
 
-Six mutants over all modules survive. We looked for a test from the
-specification for each, and found none that a run at the pins can hold:
+Six mutants over all modules survive. The sign-off's check runs the
+sign-off bench, which holds no SRAM monitor, so they survive there still.
+The chip's output pins are the same as with the unmutated RTL for the first
+five: each survivor of run `verif3_1` was simulated beside an unmutated
+copy of the chip on the same pins, in a harness built outside the
+repository from the check's own mutated netlist. Through all eight runs,
+and through 40 us of shift mode (`test_mode` and `scan_en` high, `scan_clk`
+at 25 MHz, random `scan_in`) added to `spi`, no output pin of any of the
+six differed for more than 0.2 ns after the power-on reset. Mutant 0 of the
+same draw, which `spi` catches, differed on `spi_miso` in both. Three of
+them change the macro pins, and the SRAM monitor catches those (SRAM enable
+monitor, where each is applied to a scratch copy of the RTL):
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - mutant
-     - why no test at the pins catches it
-   * - `jrx_dmd.sv:369`, bit 2 of `tau_up` stuck at 1 in the compare with
-       32,767
-     - A value of at most 32,767 with bit 2 set is still at most 32,767, and
-       a negative one stays negative, so the compare never changes.
-   * - `jrx_dmd.sv:278`, `acc_live` without reset
-     - Every other flop of the accumulator is reset, so a stale `acc_live`
-       after reset adds a product of zero to an energy of zero.
-   * - `jrx_ofifo.sv:194`, `qb_req` without reset
-     - A request held into the host reset reads port B of Q, and the read
-       register is loaded again by the next real fetch before a byte is
-       shown. `host_data` loads only when a byte is shown.
-   * - `jrx_sram_512x32.sv:38`, read enable of F0 high in write cycles
-     - The macro then writes through to its output, but the read register
-       beside it loads only in the cycle after a read.
-   * - `jrx_clkgate.sv:9`, test enable of B0's macro clock gate stuck at 0
-     - It shows only with `scan_en` high, and a clock edge with `A_MEN` low
-       changes nothing in the macro. The RTL has no scan chains
-       (`scan_out` is tied to 0), so shift mode shows nothing at the pins.
-   * - `jrx_corr_lane.sv:212`, capture bit 5 of byte 3 of lane 1 stuck at 1
+     - test, or why no test at the pins catches it
+   * - 21, `jrx_sram_512x32.sv:38`, read enable of F0 high in write cycles
+     - Caught by the monitor in `spi`, `disable`, `detect` and
+       `full_load`, all with read and write enable together. The chip's
+       pins cannot show it, because the read register beside the macro
+       loads only in the cycle after a read.
+   * - 4, `jrx_ofifo.sv:194`, `qb_req` without reset
+     - Caught by the monitor in `bist`, where `host_rst_n` falls in the host
+       cycle of a fetch and port B then reads once more in the reset. At the
+       chip's pins the read register is loaded again by the next real fetch
+       before a byte is shown.
+   * - 26, `jrx_clkgate.sv:9`, test enable of B0's macro clock gate stuck
+       at 0
+     - Caught by the monitor in the shift window of `spi`, where B0's clock
+       gives no edge. The RTL has no scan chains (`scan_out` is tied to 0),
+       so shift mode shows nothing at the chip's pins.
+   * - 2, `jrx_dmd.sv:369`, bit 2 of `tau_up` stuck at 1 in the compare
+       with 32,767
+     - None. A value of at most 32,767 with bit 2 set is still at most
+       32,767, and a negative one stays negative, so the compare never
+       changes.
+   * - 28, `jrx_dmd.sv:278`, `acc_live` without reset
+     - None. Every other flop of the accumulator is reset, so a stale
+       `acc_live` after reset adds a product of zero to an energy of zero,
+       and its first clock loads it again.
+   * - 6, `jrx_corr_lane.sv:212`, capture bit 5 of byte 3 of lane 1 stuck
+       at 1
      - Byte 3 has the frame weight of the newer frame, which is 0 for lane
        1 below half-chip 42 (threshold plan), so only a 32-chip preamble
        reaches it. Its detection needs 64 valid frames, 72 hops or 45 ms at
@@ -984,24 +1374,46 @@ specification for each, and found none that a run at the pins can hold:
        at its budget. The long run outside CI catches it (Long run outside
        CI).
 
-The first five change no output at all. To show this for the stimulus that
-we have, each survivor of run `verif3_1` was simulated beside an unmutated
-copy of the chip on the same pins, in a harness built outside the
-repository from the check's own mutated netlist. Through all eight runs,
-and through 40 us of shift mode (`test_mode` and `scan_en` high, `scan_clk`
-at 25 MHz, random `scan_in`) added to `spi`, no output pin of any of the
-six differed for more than 0.2 ns after the power-on reset. Mutant 0 of the
-same draw, which `spi` catches, differed on `spi_miso` in both.
+In control logic four mutants survive, above the bar:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - test, or why no test at the pins catches it
+   * - 90, `jrx_mbist.sv:130`, `done` of the BIST controller without reset
+     - None in the budget. `done` is high for one core cycle at the end of
+       BIST, together with the fall of `BIST_BUSY`, and only a `rst_n`
+       falling in that cycle leaves it set into the next session. No pin
+       marks that cycle, and `STATUS` is read over SPI every 2.5 us, so a
+       test would have to place the reset by the cycle count of the RTL
+       itself.
+   * - 105, `jrx_sram_512x32.sv:55`, `read_pending` of F1 without reset
+     - None. A stale flag loads the read register beside F1 once after a
+       reset, and every user of that register reads F1 again before it
+       takes the data. The macro pins do not change.
+   * - 92, `jrx_corr.sv:176`, load condition of the late tone valid
+       inverted
+     - None found. By our reading of the RTL the group copies still see the
+       right valid in every half-chip but the first after a start, where
+       they take the valid of the last half-chip of the previous pass. A
+       scratch copy of the RTL with the mutant passes the long run too,
+       whose 32-chip preamble reaches every half-chip (26 checks, `BENCH
+       PASS`, 539 s).
+   * - 110, `jrx_corr_lane.sv:190`, `product_valid` inverted in the data
+       clock gate enable of correlator lane 1
+     - None found. The gate then closes in the cycle after the last product
+       of a group, so that addition waits for the lane's next clock, and
+       the runs show the same pins. We have not traced whether a score can
+       be read before that clock comes. Only the lane's own clock changes,
+       which is not a macro pin.
 
 The ideas we checked and left out:
 
-- A port B read of Q in the host reset is a memory enabled without an
-  access, which the specification forbids, but only the wrapper's own
-  assertion can see it, and the check reads the RTL without assertions.
-- The specification gives no rule for the read enable in a write cycle.
-  A rule would again be seen only by an assertion in the wrapper.
-- A short run in shift mode toggles `scan_clk`, but the gated clocks and
-  the macros are not visible at the pins.
+- The specification gives no rule at the pins for when the read register
+  loads, so a check of F1's read register after reset would test the RTL's
+  choice, not the specification.
 - `host_data` changes only when a byte is shown, but the interface
   document does not say that it holds while `host_valid` is low, and none
   of the six reaches `host_data`.
@@ -1009,19 +1421,13 @@ The ideas we checked and left out:
 The check leaves four of the survivors in classes that it can set aside by
 rule (reads that no output uses, a clock gate's test pin) or prove
 equivalent, but its analysis does not finish on this design. In run
-`verif3_3` it set aside only control mutant 104. Run `verif3_5` repeated
-the check from a copy of the configuration with `patience = 16` instead of
-4, which multiplies every time-out of the sign-off command. It took 45
-minutes against 15 and gave the same verdicts, so no survivor was proved or
-set aside with four times the time either. The mutation bar therefore
-stays open as an item of the command (`signoff/pending`). The sixth
-survivor is caught by the long run, which the check does not run because
-it does not fit the time budget.
-
-In control logic four mutants survive, above the bar: `done` of the BIST
-controller and `read_pending` of F1 without reset, the load condition of
-the late tone valid in the correlator inverted, and `product_valid`
-inverted in the data clock gate enable of correlator lane 1.
+`verif3_3` it set aside only control mutant 104, which the monitor catches
+as well. Run `verif3_5` repeated the check from a copy of the configuration
+with `patience = 16` instead of 4, which multiplies every time-out of the
+sign-off command. It took 45 minutes against 15 and gave the same verdicts,
+so no survivor was proved or set aside with four times the time either.
+The mutation bar therefore stays open as an item of the command
+(`signoff/pending`).
 
 Coverage
 --------
