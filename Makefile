@@ -20,10 +20,10 @@ model-test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench --out $(OUT)/signoff/function -j $(SIGNOFF_JOBS)
 
-bench: function
+bench: function bench-local
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(OUT)/signoff/mutants -j $(SIGNOFF_JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(OUT)/signoff/mutants -j $(SIGNOFF_JOBS)
 
 include flow/flow.mk
 include flow/final.mk
@@ -123,13 +123,22 @@ BENCH_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv \
   $(SRAM_MODELS)/RM_IHPSG13_1P_512x32_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_512x16_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-VERILATOR_BENCH = verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
+BENCH_JOBS ?= 4
+VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 -j $(BENCH_JOBS)"
 
-$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
-	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(BENCH_SOURCES) $(BENCH_MODELS) > $(OUT)/bench.build.log
+# The sign-off bench may not reach inside the design, so the SRAM enable
+# monitor, which is bound to the macro models, goes only into these builds.
+SRAM_MONITOR = +define+SRAM_MONITOR tb/jrx_sram_monitor.sv
+
+$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+	mkdir -p $(OUT)/bench
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(SRAM_MONITOR) $(BENCH_SOURCES) $(BENCH_MODELS) \
+	  > $(OUT)/bench.build.log
 
 # The bench must ignore outputs before the first reset and still catch a strobe held over its release.
+# The probe is built without the SRAM monitor: with the monitor's SPI decoder beside the probe's
+# forces, Verilator 5.046 never wakes the SPI master for its first frame.
 bench-reset-probe: $(BENCH_SOURCES) tb/jrx_reset_probe.sv
 	$(VERILATOR_BENCH) --top-module jrx_reset_probe -Mdir $(OUT)/reset_probe -o probe $(BENCH_SOURCES) tb/jrx_reset_probe.sv \
 	  $(BENCH_MODELS) > $(OUT)/reset_probe.build.log
@@ -160,11 +169,24 @@ bench-bist-fault: $(FAULT_SOURCES) tb/jrx_bist_fault.sv
 	done
 	@echo "each stuck bit was reported on its own memory only"
 
+# Every run with the SRAM monitor, which prints a line for each macro port.
 bench-local: $(OUT)/bench/jrx_tb
-	@for run in $(BENCH_RUNS); do \
+	@failed=""; for run in $(BENCH_RUNS); do \
 	  $(OUT)/bench/jrx_tb +test=$$run +period_ns=8.477 > $(OUT)/bench/$$run.log 2>&1; \
-	  grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1 | sed "s/^/$$run: /"; \
-	done
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $(OUT)/bench/$$run.log | tail -1); \
+	  echo "$$run: $${verdict:-no verdict}"; \
+	  grep -E "^sram " $(OUT)/bench/$$run.log | sed "s/^/  /"; \
+	  [ "$$verdict" = "BENCH PASS" ] || failed="$$failed $$run"; \
+	done; \
+	echo "failed runs:$${failed:- none}"; [ -z "$$failed" ]
+
+# Scratch copies of the RTL with one fault each, built like the bench: F0's read enable in
+# write cycles, H1's write enable left high while idle, qb_req without reset, B0's gate test
+# enable tied low and Q's port B gate open for either port's request (the RTL before befd0fd).
+# Each run must end with BENCH FAIL on the monitor's line for its fault.
+.PHONY: bench-sram-bad
+bench-sram-bad:
+	python3 tb/sram_bad.py --out $(OUT)/sram_bad --jobs $(BENCH_JOBS)
 
 # LONG RUNS OUTSIDE CI
 # Run detect with its second receive session (the guard case, 26 more hops at
@@ -177,9 +199,10 @@ LONG_BAD_WORD ?= 100
 
 .PHONY: bench-long bench-long-bad
 
-$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(LONG_DIR)
-	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(LONG_SOURCES) $(BENCH_MODELS) > $(LONG_DIR)/build.log
+	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(SRAM_MONITOR) $(LONG_SOURCES) $(BENCH_MODELS) \
+	  > $(LONG_DIR)/build.log
 
 bench-long: $(LONG_DIR)/jrx_tb
 	/usr/bin/time -f "%e s wall" $(LONG_DIR)/jrx_tb +test=detect_guard +period_ns=8.477 > $(LONG_DIR)/detect_guard.log 2>&1 || true
