@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/shift_hold.tcl
+source $::env(FLOW_DIR)/tree_report.tcl
 
 # SETTINGS
 set top           $::env(TOP)
@@ -124,15 +125,23 @@ proc buffer_far_leaves {max_distance group_size buffer} {
     if {[llength $driver] != 1} {
       continue
     }
-    # The builder's dummy loads (an inverter whose output drives nothing) stay on the leaf net.
+    # The builder's dummy loads (an inverter whose output net has no load) stay on the leaf net.
+    # Their output still has a net, so a test for a connected output skipped the register-file
+    # leaves whose sinks stand 300 um from their buffer (418 ps of clock-pin slew in route_07).
     set loads {}
     set leaf 1
     foreach pin [get_pins -of_objects $net -filter "direction == input"] {
       set cell [get_cells -of_objects $pin]
       if {[[[sta::sta_to_db_inst $cell] getMaster] isSequential]} {
         lappend loads $pin
-      } elseif {[llength [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]} {
-        set leaf 0
+        continue
+      }
+      foreach output_net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]] {
+        if {[llength [get_pins -quiet -of_objects $output_net -filter "direction == input"]]} {
+          set leaf 0
+        }
+      }
+      if {!$leaf} {
         break
       }
     }
@@ -210,13 +219,22 @@ report_unit_latency $out/unit_latency_tree.rpt
 # SRAM CLOCK BRANCHES
 # The memory wrappers hang on the core clock ahead of the root gates, so their branches come out
 # about 2 ns earlier than the unit trees that drive and read the macros. Delay cells in front of each
-# wrapper's gates move the read registers to a little before the latest of the registers they feed,
-# and the macro clock to its address registers' mean arrival less the lead that covers the macro's
-# input hold. The read registers feed both the datapath behind leaf gates and the register file
-# near the root, up to 2 ns apart; timed to their mean, the datapath side took hold cells that the
-# register file's read path then had to cross (route_04).
+# wrapper's gates set three arrivals, at the slow corner:
+# - The macro clock goes to its address registers' mean arrival less the lead that covers the
+#   macro's input hold, and no later than the earliest register on any data, mask or enable pin less
+#   a smaller lead. Timed to the address registers alone, H3's clock came 1.2 ns after the sample
+#   writer's and its data pins missed hold by 0.44 ns (route_07).
+# - The read registers go to a little before the latest register they feed, since timed to their
+#   mean the datapath side took hold cells that the register file's read path then had to cross
+#   (route_04). They are held earlier where a path behind them has less setup slack than the delay
+#   would take: H1's read register, timed to its latest consumer at 6.08 ns, missed setup by
+#   1.73 ns into the BIST fail flags across the chip (route_07).
+# - The read-enable register goes to the read gate's arrival.
 set sram_lead   0.8               ;# ns, macro clock ahead of its address registers
+set input_lead  0.3               ;# ns, macro clock ahead of the earliest register on its inputs
 set read_lead   0.3               ;# ns, read registers ahead of the latest register they feed
+set read_margin 1.0               ;# ns of setup slack left behind the read registers, for routing
+set input_margin 0.3              ;# ns of setup slack kept on the macro's read path into them
 set skew_window 0.12              ;# ns, stop when this close to the target
 set delay_steps {{0.65 sg13g2_dlygate4sd3_1} {0.3 sg13g2_dlygate4sd1_1} {0.12 sg13g2_buf_2}}
 set delay_count 0
@@ -240,6 +258,46 @@ proc latest_clock_arrival {cells} {
     error "no register clock pins among [llength $cells] cells"
   }
   return $latest
+}
+
+proc earliest_clock_arrival {cells} {
+  set earliest {}
+  foreach cell $cells {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $clock_pin]} {
+      set arrival [pin_arrival $clock_pin]
+      if {$earliest eq {} || $arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+  }
+  if {$earliest eq {}} {
+    error "no register clock pins among [llength $cells] cells"
+  }
+  return $earliest
+}
+
+# Worst setup slack through the given register pins (outputs for the paths behind, D for the paths in).
+proc worst_pin_slack {cells direction} {
+  set worst {}
+  foreach cell $cells {
+    set name [get_full_name $cell]
+    set pins [expr {$direction eq "output" ? [get_pins -of_objects $cell -filter "direction == output"] \
+      : [get_pins -quiet $name/D]}]
+    foreach pin $pins {
+      set slack [get_property $pin slack_max]
+      if {$slack eq "INF" || $slack eq ""} {
+        continue
+      }
+      if {$worst eq {} || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq {}} {
+    error "no timed $direction pins among [llength $cells] registers"
+  }
+  return $worst
 }
 
 proc mean_clock_arrival {cells} {
@@ -288,7 +346,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
   regsub {\.u_macro$} $macro_name {} wrapper
   regsub -all {[^A-Za-z0-9]+} [string map {u_core. {}} $wrapper] _ tag
 
-  # Read branch: the read gate of port A on the core clock, then its enable register to the same arrival.
+  # Read branch: the read gate of port A on the core clock.
   set read_gate_pin [get_pins -quiet [list $wrapper.u_read_gate.u_cell/CLK $wrapper.u_a_read_gate.u_cell/CLK]]
   set pending_pin [get_pins -quiet [list $wrapper.read_pending_reg/CLK $wrapper.a_read_pending_reg/CLK]]
   if {[llength $read_gate_pin] != 1 || [llength $pending_pin] != 1} {
@@ -297,14 +355,12 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
   puts "branch $tag: [clock format [clock seconds] -format %T]"
   set read_registers [get_fanout -from [get_pins $macro_name/A_DOUT*] -endpoints_only -only_cells]
   set consumers [get_fanout -from [get_pins -of_objects $read_registers -filter "direction == output"] -endpoints_only -only_cells]
-  set read_target [expr {[latest_clock_arrival $consumers] - $read_lead}]
   set read_before [mean_clock_arrival $read_registers]
+  set read_target [expr {[latest_clock_arrival $consumers] - $read_lead}]
+  set behind_slack [worst_pin_slack $read_registers output]
+  set read_target [expr {min($read_target, $read_before + $behind_slack - $read_margin)}]
   set shortfall [delay_branch $read_gate_pin [list mean_clock_arrival $read_registers] $read_target ${tag}_read]
   puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper read $read_before $read_target [expr {$read_target - $shortfall}]]
-  set pending_before [pin_arrival $pending_pin]
-  set pending_target [pin_arrival $read_gate_pin]
-  set shortfall [delay_branch $pending_pin [list pin_arrival $pending_pin] $pending_target ${tag}_pending]
-  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper enable $pending_before $pending_target [expr {$pending_target - $shortfall}]]
 
   # Macro branch: the macro clock gate.
   set macro_gate_pins [get_pins -quiet [list $wrapper.u_macro_gate.u_cell/CLK $wrapper.u_a_gate.u_cell/CLK]]
@@ -312,11 +368,30 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13*"] {
     error "$wrapper: macro clock gate not found"
   }
   set address_registers [get_fanin -to [get_pins $macro_name/A_ADDR*] -startpoints_only -only_cells]
-  set macro_target [expr {[mean_clock_arrival $address_registers] - $sram_lead}]
+  set input_registers [get_fanin -to [get_pins [list $macro_name/A_DIN* $macro_name/A_BM* $macro_name/A_MEN \
+    $macro_name/A_WEN $macro_name/A_REN]] -startpoints_only -only_cells]
+  set macro_target [expr {min([mean_clock_arrival $address_registers] - $sram_lead, \
+    [earliest_clock_arrival $input_registers] - $input_lead)}]
   set macro_clock [get_pins $macro_name/A_CLK]
   set macro_before [pin_arrival $macro_clock]
   set shortfall [delay_branch $macro_gate_pins [list pin_arrival $macro_clock] $macro_target ${tag}_macro]
   puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper macro $macro_before $macro_target [expr {$macro_target - $shortfall}]]
+
+  # The read path from the macro, with its clock now set, keeps its margin: the read branch moves
+  # later where it would not.
+  set read_slack [worst_pin_slack $read_registers D]
+  if {$read_slack < $input_margin} {
+    set read_now [mean_clock_arrival $read_registers]
+    set read_floor [expr {$read_now + $input_margin - $read_slack}]
+    set shortfall [delay_branch $read_gate_pin [list mean_clock_arrival $read_registers] $read_floor ${tag}_floor]
+    puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper floor $read_now $read_floor [expr {$read_floor - $shortfall}]]
+  }
+
+  # Read-enable register: to the read gate's final arrival.
+  set pending_before [pin_arrival $pending_pin]
+  set pending_target [pin_arrival $read_gate_pin]
+  set shortfall [delay_branch $pending_pin [list pin_arrival $pending_pin] $pending_target ${tag}_pending]
+  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $wrapper enable $pending_before $pending_target [expr {$pending_target - $shortfall}]]
 }
 
 # Reset synchronizers: their flops sit on the trunk in the cluster, 2.5 ns ahead of the registers
@@ -389,23 +464,68 @@ if {$tree_only} {
 # constant net alone, so both are freed for setup and hold repair of the shift paths.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-proc hold_cell_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match hold* [$inst getName]]} {
-      incr count
-    }
-  }
-  return $count
-}
-set buffers_before [hold_cell_count]
+set buffers_before [named_cell_count hold*]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 repair_shift_hold $hold_margin
 repair_bist_hold $hold_margin
-set hold_cells [expr {[hold_cell_count] - $buffers_before}]
+set hold_cells [expr {[named_cell_count hold*] - $buffers_before}]
+
+# MACRO INPUT DRIVERS
+# Hold repair puts its delay cells beside the driving register, which can stand far up the
+# channel: a dlygate4sd3_1 180 um from F0's data pins gave them 1.1 ns of slew against the
+# macro's 0.595 ns (route_07). A buffer beside the pin drives the last stretch of every input net
+# whose driver is farther away than the limit.
+set macro_input_reach 120         ;# um from driver to macro pin
+set pin_offset 8                  ;# um from the macro edge into the channel
+proc buffer_macro_inputs {reach offset} {
+  set block [ord::get_db_block]
+  set inserted 0
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      if {![$iterm isInputSignal] || [$iterm isClocked]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set driver {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq {} || [[$driver getInst] isFixed] || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      lassign [$driver getAvgXY] found_driver driver_x driver_y
+      if {!$found || !$found_driver} {
+        error "no shape for [$macro getName]/[[$iterm getMTerm] getName]"
+      }
+      if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) <= [ord::microns_to_dbu $reach]} {
+        continue
+      }
+      set step [ord::microns_to_dbu $offset]
+      set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - $step : [$box yMax] + $step}]
+      set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $y]] \
+        -buffer_name macro_in_$inserted -net_name macro_in_net_$inserted
+      incr inserted
+    }
+  }
+  return $inserted
+}
+set macro_input_buffers [buffer_macro_inputs $macro_input_reach $pin_offset]
+puts "macro inputs buffered for distance: $macro_input_buffers"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -419,6 +539,9 @@ foreach corner $corners {
 report_clock_skew -digits 3 > $out/skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_design_area > $out/area.rpt
+report_unit_latency $out/unit_latency.rpt
+report_unit_skew $out/unit_skew.rpt
+report_memory_timing $out/memory_timing.rpt
 
 # SRAM CLOCK LEAD
 # Each macro's clock pin against the mean arrival of the registers that drive its address, at the
@@ -471,4 +594,5 @@ puts $summary [format "total setup slack  %.3f ns" [sta::time_sta_ui [sta::total
 puts $summary "tree cells         $tree_cells"
 puts $summary "branch delay cells $delay_count"
 puts $summary "hold cells         $hold_cells"
+puts $summary "macro input buffers $macro_input_buffers"
 close $summary

@@ -93,7 +93,7 @@ $(SCAN_DB): $(BUILD)/scan/inputs.md5
 
 # CLOCK TREE
 $(BUILD)/cts/inputs.md5: $(SCAN_DB) FORCE
-	@$(call stamp,$(SCAN_DB) $(SDC_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(SCAN_DB) $(SDC_FILES) $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/tree_report.tcl)
 
 $(CTS_DB): $(BUILD)/cts/inputs.md5
 	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(SCAN_DB) SDC=$(SDC) \
@@ -101,7 +101,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.md5
 
 # GLOBAL ROUTE, REPAIR, ANTENNAS AND FILL
 $(BUILD)/grt/inputs.md5: $(CTS_DB) FORCE
-	@$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/tree_report.tcl)
 
 $(GRT_DB): $(BUILD)/grt/inputs.md5
 	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) SDC=$(SDC) \

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/shift_hold.tcl
+source $::env(FLOW_DIR)/tree_report.tcl
 
 # SETTINGS
 set top            $::env(TOP)
@@ -41,6 +42,8 @@ set before_repair [utl::teeStringEnd]
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+set hold_before [named_cell_count hold*]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
@@ -51,6 +54,8 @@ repair_shift_hold $hold_margin
 repair_bist_hold $hold_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+set hold_added [expr {[named_cell_count hold*] - $hold_before}]
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
 
@@ -71,6 +76,8 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
 report_design_area > $out/area.rpt
+report_unit_skew $out/unit_skew.rpt
+report_memory_timing $out/memory_timing.rpt
 set summary [open $out/summary.txt w]
 puts $summary "before repair:"
 puts $summary $before_repair
@@ -81,6 +88,7 @@ foreach corner $corners {
   }
 }
 puts $summary [format "total setup slack  %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary "cells added by repair $cells_added (hold cells $hold_added)"
 close $summary
 
 # Cells added by repair, the tree and fill take their supply pins here.

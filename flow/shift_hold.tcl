@@ -16,7 +16,15 @@ proc repair_shift_hold {hold_margin} {
   # the cells that repair put there broke its 8 ns bound from host_ready (route_05e, 13 cells).
   set functional_inputs [get_ports {host_ready spi_mosi spi_cs_n}]
   set_false_path -hold -from $functional_inputs
+
+  # The functional SDC holds the two enables of port B's clock mux constant, which left the
+  # paths from them into the host-side stages untimed here; in shift they toggle with the chain
+  # and missed hold by 0.83 ns (host_stage1 in route_07).
+  set mux_enables [get_pins {*u_host_mux_gf.host_enable_reg/Q *host_core_selected_reg/Q}]
+  unset_case_analysis $mux_enables
   repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 1 [get_pins *u_host_mux_gf.host_enable_reg/Q]
+  set_case_analysis 0 [get_pins *host_core_selected_reg/Q]
   unset_path_exceptions -hold -from $functional_inputs
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
