@@ -26,9 +26,10 @@ set_max_transition $max_slew [current_design]
 unset_case_analysis [get_ports scan_en]
 
 # CLOCK CLUSTER
-# The core clock mux, the root gates and their enable registers stand in a few rows just inside the core
-# below the clk pad, so that with the units gated off only this short trunk toggles.
-set cluster_width  60.0
+# The core clock mux, the master gate with its enable register, the root gates with their enable
+# registers and controller gate, and the SPI word synchronizer stand in a few rows just inside the
+# core below the clk pad, so that with the units gated off only this short trunk toggles.
+set cluster_width  80.0
 set cluster_height 37.8           ;# ten rows
 set block [ord::get_db_block]
 foreach iterm [[$block findNet core_clk] getITerms] {
@@ -50,13 +51,16 @@ lassign $cluster_box cluster_x0 cluster_y0 cluster_x1 cluster_y1
 set cluster_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[string match u_core.u_clkrst.u_core_mux.* $name] || [string match u_core.u_clkrst.g_unit_gate* $name]} {
-    lappend cluster_cells $inst
+  foreach pattern {u_core_mux.* u_master_gate.* u_controller_gate.* g_unit_gate* u_spi_toggle_sync.*} {
+    if {[string match u_core.u_clkrst.$pattern $name]} {
+      lappend cluster_cells $inst
+      break
+    }
   }
 }
 set cluster_count [llength $cluster_cells]
-if {$cluster_count < 23} {
-  error "clock cluster: $cluster_count cells found, expected the core mux, 11 root gates and their registers"
+if {$cluster_count < 38} {
+  error "clock cluster: $cluster_count cells found, expected the core mux, the master gate, 16 root gates, their registers and the SPI synchronizer"
 }
 
 # The placer diverges on a fence this small, so the cells are set in rows by hand, top row first,
@@ -139,6 +143,52 @@ if {$read_registers < 500} {
   error "read registers: $read_registers found, expected the read registers of the eleven memories"
 }
 puts "read registers: $read_registers set in front of their memory pins"
+
+# TIE CELLS
+# The floorplan gives every constant pin a tie cell of its own (1,559 in route_07, mostly the
+# RESET_B pins of flops without a reset, since every flop of the kit has one). Ties within one
+# bin share the first of them, up to the fanout limit, and the rest are removed.
+set tie_bin   [ord::microns_to_dbu 40.0]
+set tie_loads 8
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  dict lappend tie_groups [list $master [expr {$x / $tie_bin}] [expr {$y / $tie_bin}]] [list $inst $net]
+}
+set ties_before 0
+set ties_removed 0
+dict for {key members} $tie_groups {
+  incr ties_before [llength $members]
+  set keeper {}
+  set keeper_loads 0
+  foreach member $members {
+    lassign $member inst net
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm getInst] eq $inst ? [continue] : $iterm}}]
+    if {$keeper ne {} && $keeper_loads + [llength $loads] <= $tie_loads} {
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $keeper
+      }
+      incr keeper_loads [llength $loads]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr ties_removed
+    } else {
+      set keeper $net
+      set keeper_loads [llength $loads]
+    }
+  }
+}
+puts "tie cells: $ties_before, $ties_removed merged into a neighbour"
 
 # REPAIR
 # test_mode is static and held by case analysis, which keeps repair off its net, so it is freed

@@ -219,6 +219,16 @@ its pin, past the 25 um halo, and the legalizer finds rows for them there
 (592 registers on the placement of route_07, before repair buffers some of
 the nets).
 
+Tie cells
+---------
+
+Every flop of the kit has a reset pin, so each flop without a reset has
+its `RESET_B` tied high, and the floorplan stage gives every constant pin a
+tie cell of its own (1,559 tie cells in route_07). After global placement
+the tie cells of one polarity within a 40 um bin share the first of them,
+up to the fanout limit of eight loads, and the others are removed. On the
+placed database of route_07 this keeps 364 of 1,563 tie cells.
+
 Keep-out
 --------
 
@@ -316,22 +326,50 @@ Two faults of the builder's leaves are mended next:
   inverter with nothing on its output) were skipped until route_05e, and
   all 41 clock pins over the limit there sat 300 to 490 um from the leaf
   buffer of such a net. The dummy loads now stay on the leaf net and the
-  registers get the buffer.
+  registers get the buffer. A dummy load is told from a real branch by
+  its output net having no load, since its output still has a net. The
+  first version of the test looked for any output net, skipped those
+  leaves again, and left the 35 pins over the limit in route_07
+  (`resp_toggle_reg` at 418 ps, 300 um from its leaf buffer).
 
 The trees are not balanced against each other by the tool. The memory
 wrappers hang on the core clock ahead of the root gates, so their macros and
 read registers come out about 2 ns earlier than the unit registers around
-them (run cts_01). After the tree, the stage measures each wrapper and puts
-delay cells in front of its gates:
+them (run cts_01). After the tree, the stage measures each wrapper at the
+slow corner and puts delay cells in front of its gates, in this order:
 
-- the read gate, until the read registers sit 0.3 ns ahead of the latest
+- The read gate, until the read registers sit 0.3 ns ahead of the latest
   register they feed, since the paths into the datapath behind the leaf
   gates are short (timing them to the mean of their consumers left about
-  6 ns of hold cells on register-file paths, run tree_07);
-- the read enable register, level with its read gate;
-- the macro clock gate, until the macro clock is 0.8 ns ahead of the mean
+  6 ns of hold cells on register-file paths, run tree_07). The delay stops
+  where the worst path behind the read registers would keep less than
+  1 ns of setup slack. Timed to its latest consumer alone, H1's read
+  register came 6.08 ns after the edge and its path to the BIST fail flags
+  in the north band missed setup by 1.73 ns after routing (route_07).
+- The macro clock gate, until the macro clock is 0.8 ns ahead of the mean
   arrival of its address registers, which covers most of the macros' input
-  hold (1.06 ns at the slow corner) and gives the read path the same lead.
+  hold (1.06 ns at the slow corner) and gives the read path the same lead,
+  and never later than 0.3 ns ahead of the earliest register on any data,
+  mask or enable pin. Timed to its address registers alone, H3's clock
+  came 1.2 ns after the sample writer's registers, and the writer's data
+  missed hold at H3 by 0.44 ns after routing (route_07).
+- The read gate again, later, where the read path from the macro with its
+  clock now set would keep less than 0.3 ns of setup slack.
+- The read enable register, level with its read gate.
+
+Each stage from the tree on writes `memory_timing.rpt`: per memory, the
+macro clock and the read registers' mean arrival, and the worst slack of the
+read path into the read registers, of the paths behind them and of hold at
+the macro's own inputs. `unit_skew.rpt` gives, for each pair of units that
+exchange data in one cycle, the count of paths and the spread of clock skew
+between launch and capture register, taken from the worst path to every
+endpoint.
+
+Hold repair puts its delay cells beside the driving register, which can be
+far from a macro: a `sg13g2_dlygate4sd3_1` 180 um from F0's data pins gave
+them 1.11 ns of slew against the macro's 0.595 ns (route_07). After hold
+repair, every macro input whose driver stands more than 120 um from the pin
+gets a `sg13g2_buf_4` 8 um in front of it (499 in cts_08).
 
 In shift every register takes `scan_clk` through the test clock mux of its
 own domain. The SPI and host trees are short, and the core tree behind the
@@ -353,8 +391,12 @@ so a second hold pass follows with `scan_clk` created, `test_mode` and
 `scan_en` at 1 and every other setting as before (`flow/shift_hold.tcl`).
 A third pass takes the bist settings, in which the glitch-free mux puts
 port B of the FIFO memory on `clk`, so that its BIST pins are timed from
-the BIST registers (0.96 ns short in route_04). Global routing repeats the
-three hold passes on its own parasitics.
+the BIST registers (0.96 ns short in route_04). The functional SDC holds
+the two enables of that mux constant, so the shift pass frees them for its
+repair: with them held, the paths from the core-side enable into the
+host-side stage of the mux were never timed there and missed hold in shift
+by 0.83 ns after routing (route_07). Global routing repeats the three hold
+passes on its own parasitics.
 
 After detailed routing the ECO stage extracts each corner in a session of
 its own, repairs slew, setup and the three hold passes on those
