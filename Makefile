@@ -132,9 +132,10 @@ bench-reset-probe: $(BENCH_SOURCES) tb/jrx_reset_probe.sv
 	grep -q "^PROBE 0 host words taken, 0 ADC errors, 1 strobe errors$$" $(OUT)/reset_probe/run.log
 	@echo "reset probe: the bench ignored the outputs before reset and caught the strobe at the release"
 
-# A bit held at one memory output must show in BIST_RESULT as exactly that memory, in each of the
-# four BIST runs of bist_nohost, with BIST_FAIL set. Each fault is a build of its own (about a minute
-# on two cores). FAULT_SOURCES can name a scratch copy of the RTL.
+# A bit held at one memory output through the first BIST of bist_nohost must show in BIST_RESULT as
+# exactly that memory, with BIST_FAIL set, and the three BIST runs after its release must pass.
+# Each fault is a build of its own (about a minute on two cores). FAULT_SOURCES can name a scratch
+# copy of the RTL.
 FAULT_DIR ?= $(OUT)/bist_fault
 FAULT_SOURCES ?= $(BENCH_SOURCES)
 BIST_FAULTS = h0:0001 h1:0002 h2:0004 h3:0008 c:0010 f0:0020 f1:0040 b0:0080 b1:0100 x:0200 qa:0400 qb:0400
@@ -149,11 +150,13 @@ bench-bist-fault: $(FAULT_SOURCES) tb/jrx_bist_fault.sv
 	  $$dir/probe +test=bist_nohost +period_ns=8.477 > $$dir/run.log 2>&1 || true; \
 	  reads=$$(grep -c "BIST_RESULT reads " $$dir/run.log); \
 	  right=$$(grep -c "BIST_RESULT reads $$result " $$dir/run.log); \
+	  clean=$$(grep -c "BIST_RESULT reads 0000 " $$dir/run.log); \
 	  flagged=$$(grep -c ": STATUS 000d without BIST_FAIL" $$dir/run.log); \
-	  echo "$$name: BIST_RESULT $$result in $$right of $$reads reads, BIST_FAIL in $$flagged"; \
-	  [ $$reads -eq 4 ] && [ $$right -eq 4 ] && [ $$flagged -eq 4 ] || exit 1; \
+	  echo "$$name: of $$reads BIST_RESULT reads $$right gave $$result and $$clean gave 0000, BIST_FAIL in $$flagged"; \
+	  [ $$reads -eq 4 ] && [ $$right -eq 1 ] && [ $$clean -eq 3 ] && [ $$flagged -eq 1 ] || exit 1; \
+	  grep "BIST_RESULT reads " $$dir/run.log | head -1 | grep -q "host_clk stopped: BIST_RESULT reads $$result " || exit 1; \
 	done
-	@echo "each stuck bit was reported on its own memory only"
+	@echo "each stuck bit was reported on its own memory only, and cleared by the next BIST"
 
 bench-local: $(OUT)/bench/jrx_tb
 	@for run in $(BENCH_RUNS); do \

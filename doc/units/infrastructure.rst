@@ -585,11 +585,15 @@ test flags C and X in every run, and with the strobes one cycle early it
 flags all eleven.
 
 `make bench-bist-fault` runs the chip bench's `bist_nohost` with one bit held
-at a macro output, once for each of the twelve read ports. Every one of the
-four BIST runs must read that memory's bit alone in `BIST_RESULT`, with
-`STATUS.BIST_FAIL` set, so it also checks the order of the flags in
-`jrx_core` and the register file. All twelve pass, and with the flags of H0
-and H1 swapped in a copy of `jrx_core` the H1 fault reads 0001 and the check
-fails. Each fault is built on its own, because the bench stalls under
+at a macro output until the first of its four BIST runs is done, once for
+each of the twelve read ports. The first BIST must read that memory's bit
+alone in `BIST_RESULT`, with `STATUS.BIST_FAIL` set, and the three after it
+must read 0, so the check also covers the order of the flags in `jrx_core`,
+the register file and the clear at start. All twelve pass. With the flags of
+H0 and H1 swapped in a copy of `jrx_core` the H1 fault reads 0001, and with
+`bist_clear` taken out of the flag gate enable the B1 fault reads 0100 in all
+four runs, and the check fails on both. A fault-free chip never sets a flag,
+so the clear cannot be seen at the pins, and the sign-off bench does not run
+this check. Each fault is built on its own, because the bench stalls under
 Verilator 5.046 when several of the forces are compiled together, and the
 twelve take about ten minutes on two cores.
