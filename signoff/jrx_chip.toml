@@ -125,14 +125,14 @@ reason = "BIST drives port B of the FIFO memory only after the glitch-free mux h
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.qb_req_reg", "u_core.qb_addr[*]_reg", "u_core.q_bist_b_rdata[*]_reg"]
+from = ["u_core.qb_req_reg", "u_core.qb_addr[*]_reg", "u_core.qb_rdata[*]_reg"]
 modes = ["bist"]
 reason = "in BIST the host read side is stopped by the handshake before port B is switched to clk, so its request, address and data hold still"
 
 [[crossing]]
 scheme = "static"
-from = ["u_core.q_bist_b_rdata[*]_reg"]
-to = ["u_core.mbist_fail[*]_reg"]
+from = ["u_core.qb_rdata[*]_reg"]
+to = ["u_core.qb_bist_fail_reg"]
 reason = "the BIST fail flags load port B's read data only during BIST, when port B and its read register run on clk"
 
 [[crossing]]
