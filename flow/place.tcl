@@ -51,8 +51,10 @@ lassign $cluster_box cluster_x0 cluster_y0 cluster_x1 cluster_y1
 set cluster_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  foreach pattern {u_core_mux.* u_master_gate.* u_controller_gate.* g_unit_gate* u_spi_toggle_sync.*} {
-    if {[string match u_core.u_clkrst.$pattern $name]} {
+  # The synchronizer's second stage takes the name of the core's wire that it drives.
+  foreach pattern {u_clkrst.u_core_mux.* u_clkrst.u_master_gate.* u_clkrst.master_enable_reg
+                   u_clkrst.u_controller_gate.* u_clkrst.g_unit_gate* u_clkrst.u_spi_toggle_sync.* req_toggle_sync_reg} {
+    if {[string match u_core.$pattern $name]} {
       lappend cluster_cells $inst
       break
     }
