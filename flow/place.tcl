@@ -78,19 +78,28 @@ foreach row [$block getRows] {
 set cluster_rows [lsort -integer -decreasing -index 0 $cluster_rows]
 set site_width [[[lindex $cluster_rows 0 1] getSite] getWidth]
 set row_index 0
-set x [expr {$cluster_x0 + $cell_padding * $site_width}]
+set x [expr {$cluster_x0 + 2 * $cell_padding * $site_width}]
 foreach inst $cluster_cells {
   set width [[$inst getMaster] getWidth]
-  if {$x + $width + $cell_padding * $site_width > $cluster_x1} {
-    incr row_index
-    set x [expr {$cluster_x0 + $cell_padding * $site_width}]
-  }
   if {$row_index >= [llength $cluster_rows]} {
     error "clock cluster: the cells do not fit in ($cluster_box)"
   }
   lassign [lindex $cluster_rows $row_index] y row
   set row_x0 [[$row getBBox] xMin]
   set x [expr {$row_x0 + (($x - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+
+  # A cell that would end inside twice the padding from the cluster's edge starts the next row, so
+  # that no cell outside the cluster can stand within its padding.
+  if {$x + $width + 2 * $cell_padding * $site_width > $cluster_x1} {
+    incr row_index
+    if {$row_index >= [llength $cluster_rows]} {
+      error "clock cluster: the cells do not fit in ($cluster_box)"
+    }
+    lassign [lindex $cluster_rows $row_index] y row
+    set row_x0 [[$row getBBox] xMin]
+    set x [expr {$cluster_x0 + 2 * $cell_padding * $site_width}]
+    set x [expr {$row_x0 + (($x - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+  }
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
