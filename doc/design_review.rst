@@ -239,3 +239,51 @@ Energy estimate
      - clock-gating script (always-clocked count); power script on the
        receive-disabled workload.
      - open
+
+Review of the clock structure for the power targets
+---------------------------------------------------
+
+The master gate, the memory root gates and the activity-gated sequencer, ADC
+receivers and FIFO write side were read by a reviewer who had no part in
+them, with only the requirements, the specification and the change. The
+reviewer worked receive enable and disable, SPI memory access, BIST start
+and stop with the port B handover, a stopped host clock, host reset alone,
+core reset with the gates closed and shift mode through the RTL and the
+bench, with a monitor bound into the core that checks every root gate passes
+an edge whenever its unit needs one. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 25 15
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - The host reset asserts at any time, and its edge request for the FIFO
+       write side's clock reached the master enable register, the
+       controller gate's enable and a root-gate enable register without a
+       synchronizer. A metastable controller gate could clock all sixteen
+       enable registers with a runt edge.
+     - minor
+     - The request compares the write side's copy with the host reset level
+       taken through a 2-flop synchronizer on the ungated clock.
+     - sign-off crossings (synchronizer entry for `host_rst_n`); bench runs
+       `resets` and `bist` (host reset alone in mid-traffic).
+     - bench covered; crossings open until the next full sign-off
+   * - A stop request held after BIST for a stopped host clock kept the five
+       memory root gates and the register file clocked on every cycle, for
+       as long as the host clock stayed stopped (3,016 of 3,016 cycles in
+       the reviewer's count on `bist_stop`).
+     - minor
+     - Memory and register-file requests take the self test without the
+       held stop request; the BIST unit and the FIFO keep it.
+     - bench run `bist_stop`; the power script on the three workloads.
+     - bench covered; no power run shows this case
+   * - The SPI turnaround table still gave 8 cycles worst case; with the
+       cluster stopped it is 10 cycles (84.8 ns), inside the 35-cycle budget.
+     - minor
+     - Unit notes of the SPI slave and register file corrected.
+     - bench run `spi` (reads while idle).
+     - covered

@@ -367,6 +367,8 @@ module jrx_core #(
   logic adc_write_next;
   logic adc_hop_next;
   logic ofifo_reset_edge;
+  logic host_reset_level;
+  logic bist_running;
   logic context_clear;
 
   assign context_clear = (|busy_clear_stretch) | (|bist_clear_stretch);
@@ -380,22 +382,33 @@ module jrx_core #(
   assign det_enable   = det_request | det_clear;
   assign dmd_enable   = dmd_request | det_request | busy_set_valid | (|busy_set_stretch) | busy_clear | context_clear
                       | bist_start | bist_start_delayed;
-  assign mbist_enable = bist_start | bist_start_delayed | mbist_busy | stop_req;
+  assign bist_running = bist_start | bist_start_delayed | mbist_busy;
+  assign mbist_enable = bist_running | stop_req;
   assign ofifo_enable = dmd_enable | mbist_enable | (|fifo_level) | ofifo_reset_edge;
+
+  // The host reset level for the write side's clock request, on the ungated clock.
+  jrx_sync2 #(.RESET_VALUE(1'b0)) u_host_reset_level_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (rst_host_core_n),
+    .q     (host_reset_level)
+  );
   assign host_request = (|fifo_level) | mbist_busy | stop_req;
 
   // The register file runs for an SPI word and its stretched pulses, and while
   // a unit can raise one of its status events (the overrun one cycle ahead).
   assign cfg_enable   = cfg_active | (|busy_set_stretch) | bist_start_delayed | (|bist_clear_stretch)
-                      | (hop_event & seq_busy) | det_enable | dmd_enable | mbist_enable;
+                      | (hop_event & seq_busy) | det_enable | dmd_enable | bist_running;
 
   // Each memory group runs while one of its accessors runs, for SPI access in
-  // the two steps around its request, and for a sample write.
-  assign memory_enable[0] = adc_write_next | ppf_enable | cfg_memory_step | mbist_enable;
-  assign memory_enable[1] = ppf_enable | cfg_memory_step | mbist_enable;
-  assign memory_enable[2] = ppf_enable | fft_enable | pwr_enable | cfg_memory_step | mbist_enable;
-  assign memory_enable[3] = pwr_enable | corr_enable | dmd_enable | cfg_memory_step | mbist_enable;
-  assign memory_enable[4] = dmd_enable | cfg_memory_step | mbist_enable;
+  // the two steps around its request, and for a sample write. A stop request held
+  // after BIST for a stopped host clock needs neither the memories nor the
+  // register file, so they take the self test without it.
+  assign memory_enable[0] = adc_write_next | ppf_enable | cfg_memory_step | bist_running;
+  assign memory_enable[1] = ppf_enable | cfg_memory_step | bist_running;
+  assign memory_enable[2] = ppf_enable | fft_enable | pwr_enable | cfg_memory_step | bist_running;
+  assign memory_enable[3] = pwr_enable | corr_enable | dmd_enable | cfg_memory_step | bist_running;
+  assign memory_enable[4] = dmd_enable | cfg_memory_step | bist_running;
 
   // ADC
   logic [3:0]  adc_h_req;
@@ -683,6 +696,7 @@ module jrx_core #(
     .stop_req        (stop_req),
     .stop_ack        (stop_ack),
     .host_rst_core_n (rst_host_core_n),
+    .host_reset_level (host_reset_level),
     .reset_edge      (ofifo_reset_edge)
   );
 

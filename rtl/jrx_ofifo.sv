@@ -25,6 +25,7 @@ module jrx_ofifo (
   input  logic        stop_req,
   output logic        stop_ack,
   input  logic        host_rst_core_n,
+  input  logic        host_reset_level,  // host_rst_core_n through a synchronizer on the ungated clock
   output logic        reset_edge         // the host reset changed and the write side has not seen it
 );
 
@@ -114,8 +115,11 @@ module jrx_ofifo (
 
   assign fifo_free = host_running ? DEPTH - fifo_level : 10'd0;
 
-  // The host reset can change with the unit clock stopped, so its edge asks for the clock.
-  assign reset_edge = host_running != host_rst_core_n;
+  // The host reset can change with the unit clock stopped, so its edge asks for the clock. The
+  // request reaches the clock controller, so it compares with the synchronized level, since the
+  // reset itself asserts at any time. Whenever the clock runs, host_running follows the reset as
+  // before.
+  assign reset_edge = host_running != host_reset_level;
 
   // stop acknowledge into the core
   logic stopped;                         // host side

@@ -78,15 +78,17 @@ Every request, write or read, is answered by copying the toggle into
 `resp_toggle` together with `resp_rdata`. The SPI side synchronizes
 `resp_toggle` and loads `resp_rdata` into the shift register at edge 32 only
 if the two toggles agree, and loads zeros otherwise. A held word stays put
-for at least 16 SCLK periods (800 ns), while the core loads it at most four
-cycles (34 ns) after the toggle.
+for at least 16 SCLK periods (800 ns), while the core loads it at most six
+cycles (51 ns) after the toggle. Two of those cycles are the wake-up of the
+clock cluster, when every unit clock is stopped.
 
 Turnaround budget
 -----------------
 
 The read request flips at edge 24. The core needs up to one cycle until the
 first synchronizer stage samples it, one more for a metastable first stage,
-two synchronizer cycles, the load cycle and the four steps:
+two synchronizer cycles, two cycles for the clock cluster to wake when it is
+stopped, the load cycle and the four steps:
 
 .. list-table::
    :header-rows: 1
@@ -100,17 +102,22 @@ two synchronizer cycles, the load cycle and the four steps:
    * - synchronizer and edge flop
      - 1
      - 8.5 ns
+   * - wake-up of the stopped clock cluster
+     - 2
+     - 17.0 ns
    * - load and steps 1-4
      - 5
      - 42.4 ns
    * - request to `resp_toggle`, worst case
-     - 8
-     - 67.8 ns
+     - 10
+     - 84.8 ns
 
 The SPI synchronizer samples `resp_toggle` at edges 30 and 31, so the core
 has the six periods from edge 24 to edge 30, 300 ns at 20 MHz or 35 core
 cycles. The eight turnaround periods are these six plus the two synchronizer
-edges. The bench measured at most 59.3 ns (7.0 cycles) without metastability.
+edges. The bench measured at most 59.3 ns (7.0 cycles) without metastability
+before the clock cluster could stop; with the wake-up it is two cycles more,
+and it has not been measured again.
 The value returned is that of the register at step 4, of the table row at
 step 3 or of the memory word read in step 2, 40 to 70 ns into the turnaround.
 The tables are read a cycle early because their row select reaches every

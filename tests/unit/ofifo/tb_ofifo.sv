@@ -40,12 +40,14 @@ module tb_ofifo;
   logic rst_n;
   logic host_rst_n_sync;
   logic host_rst_core_n;
+  logic host_reset_level;
 
   assign host_clear_n = rst_pad_n & host_rst_pad_n;
 
   jrx_sync2 u_core_reset (.clk(clk), .rst_n(rst_pad_n), .d(1'b1), .q(rst_n));
   jrx_sync2 u_host_reset (.clk(host_clk), .rst_n(host_clear_n), .d(1'b1), .q(host_rst_n_sync));
   jrx_sync2 u_host_core_reset (.clk(clk), .rst_n(host_clear_n), .d(host_rst_n_sync), .q(host_rst_core_n));
+  jrx_sync2 u_host_reset_level (.clk(clk), .rst_n(rst_n), .d(host_rst_core_n), .q(host_reset_level));
 
   // DUT
   logic        rec_valid = 1'b0;
@@ -89,7 +91,8 @@ module tb_ofifo;
     .flush           (flush),
     .stop_req        (stop_req),
     .stop_ack        (stop_ack),
-    .host_rst_core_n (host_rst_core_n)
+    .host_rst_core_n (host_rst_core_n),
+    .host_reset_level (host_reset_level)
   );
 
   // FIFO MEMORY
