@@ -477,7 +477,8 @@ set hold_cells [expr {[named_cell_count hold*] - $buffers_before}]
 # Hold repair puts its delay cells beside the driving register, which can stand far up the
 # channel: a dlygate4sd3_1 180 um from F0's data pins gave them 1.1 ns of slew against the
 # macro's 0.595 ns (route_07). A buffer beside the pin drives the last stretch of every input net
-# whose driver is farther away than the limit.
+# whose driver is a delay cell farther away than the limit. Buffering every far input (499 in
+# cts_08) crowded the macro edges, and the global route after repair did not converge.
 set macro_input_reach 120         ;# um from driver to macro pin
 set pin_offset 8                  ;# um from the macro edge into the channel
 proc buffer_macro_inputs {reach offset} {
@@ -502,7 +503,7 @@ proc buffer_macro_inputs {reach offset} {
           set driver $other
         }
       }
-      if {$driver eq {} || [[$driver getInst] isFixed] || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+      if {$driver eq {} || ![string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
       lassign [$iterm getAvgXY] found pin_x pin_y

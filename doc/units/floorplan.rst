@@ -368,8 +368,12 @@ endpoint.
 Hold repair puts its delay cells beside the driving register, which can be
 far from a macro: a `sg13g2_dlygate4sd3_1` 180 um from F0's data pins gave
 them 1.11 ns of slew against the macro's 0.595 ns (route_07). After hold
-repair, every macro input whose driver stands more than 120 um from the pin
-gets a `sg13g2_buf_4` 8 um in front of it (499 in cts_08).
+repair, every macro input driven by a delay cell more than 120 um from the
+pin gets a `sg13g2_buf_4` 8 um in front of it. Buffering every input with a
+far driver (499 pins in cts_08, most of them H0 to H3 data pins in
+channel 1) crowded the channel, and the incremental global route after
+repair was still shedding non-default rules on the polyphase clock nets after
+50 minutes, where route_07's whole stage took 37, so that run was stopped.
 
 In shift every register takes `scan_clk` through the test clock mux of its
 own domain. The SPI and host trees are short, and the core tree behind the
