@@ -213,6 +213,11 @@ if {$repair} {
   foreach net $clock_nets {
     $net setDoNotTouch 1
   }
+  # The cluster cells stand in rows by hand, two sites apart, so repair may not size them up
+  # (req_toggle_sync_reg grew into its neighbour's padding, DPL-0033).
+  foreach inst $cluster_cells {
+    $inst setDoNotTouch 1
+  }
   # Fanout repair took sg13g2_buf_1 and chained it, two deep on the FFT write data, where each
   # stage of eight loads cost 0.35 to 0.41 ns (placement of commit 387212d), so the smallest
   # buffer is left out of this pass.
@@ -221,6 +226,9 @@ if {$repair} {
   unset_dont_use sg13g2_buf_1
   foreach net $clock_nets {
     $net setDoNotTouch 0
+  }
+  foreach inst $cluster_cells {
+    $inst setDoNotTouch 0
   }
   set_case_analysis 0 [get_ports test_mode]
 
