@@ -1478,3 +1478,13 @@ still left out are reachable but not reached by the runs:
 The coverage check gives 99.95% of lines and 99.06% of branches, with the
 same uncovered points, for the bench before and after the shorter waits of
 Time budget.
+
+Coverage is now part of CI: the CI step `function` runs `make mutants`,
+which checks `lock,design,bench,coverage,mutants`. On this revision it
+gives 99.95% of lines (2,065 of 2,066) and 99.07% of branches (854 of 862),
+with the uncovered points of the table above. The coverage check runs
+beside the mutation check, which bounds the step. One after the other on
+two cores with `-j 2`, the step took 1,354 s with coverage and 1,434 s
+without it, so the difference is within the noise of a shared machine. The
+new CI step `sram-monitor` (`make bench-local`, build and eight runs) took
+94 s on the same two cores.
