@@ -433,7 +433,10 @@ eight runs normally, and we have not found the cause.
 Monitor results
 ~~~~~~~~~~~~~~~
 
-All eight CI runs pass with the monitor. The edges of each port in each run
+All eight CI runs pass with the monitor, and so does `detect_guard` (39
+checks). `long_packet` was run with the monitor only on the scratch copy
+with mutant 92, which changes the correlator alone (Mutation results), and
+gave no violation on any port. The edges of each port in each CI run
 (local build of this revision, `make bench-local`):
 
 .. list-table::
