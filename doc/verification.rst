@@ -433,7 +433,10 @@ eight runs normally, and we have not found the cause.
 Monitor results
 ~~~~~~~~~~~~~~~
 
-All eight CI runs pass with the monitor. The edges of each port in each run
+All eight CI runs pass with the monitor, and so does `detect_guard` (39
+checks). `long_packet` was run with the monitor only on the scratch copy
+with mutant 92, which changes the correlator alone (Mutation results), and
+gave no violation on any port. The edges of each port in each CI run
 (local build of this revision, `make bench-local`):
 
 .. list-table::
@@ -1478,3 +1481,13 @@ still left out are reachable but not reached by the runs:
 The coverage check gives 99.95% of lines and 99.06% of branches, with the
 same uncovered points, for the bench before and after the shorter waits of
 Time budget.
+
+Coverage is now part of CI: the CI step `function` runs `make mutants`,
+which checks `lock,design,bench,coverage,mutants`. On this revision it
+gives 99.95% of lines (2,065 of 2,066) and 99.07% of branches (854 of 862),
+with the uncovered points of the table above. The coverage check runs
+beside the mutation check, which bounds the step. One after the other on
+two cores with `-j 2`, the step took 1,354 s with coverage and 1,434 s
+without it, so the difference is within the noise of a shared machine. The
+new CI step `sram-monitor` (`make bench-local`, build and eight runs) took
+94 s on the same two cores.
