@@ -289,6 +289,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
      - 1,093,528
      - 67,613
+   * - cts_08
+     - 13f929b placement of route_07; tree and shift hold scripts of 10d8aa3 (7 threads)
+     - global route, stopped in the incremental route after repair
+     - +0.186 tree; -0.038 global route after repair
+     - 0 tree
+     - -0.021 slow, +0.034 fast tree; +0.050 global route after the three passes
+     - 0 before repair; incremental route did not converge
+     -
+     - not read
+     - not read
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode
