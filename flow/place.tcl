@@ -103,7 +103,9 @@ foreach inst $cluster_cells {
   $inst setOrient [$row getOrient]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  set x [expr {$x + $width + 2 * $cell_padding * $site_width}]
+  # Repair may size a cluster cell up by a site or two (req_toggle_sync_reg grew into its
+  # neighbour's padding, DPL-0033), so the cells stand two sites further apart than the padding.
+  set x [expr {$x + $width + (2 * $cell_padding + 2) * $site_width}]
 }
 puts "clock cluster: $cluster_count cells in ($cluster_box)"
 
@@ -213,11 +215,6 @@ if {$repair} {
   foreach net $clock_nets {
     $net setDoNotTouch 1
   }
-  # The cluster cells stand in rows by hand, two sites apart, so repair may not size them up
-  # (req_toggle_sync_reg grew into its neighbour's padding, DPL-0033).
-  foreach inst $cluster_cells {
-    $inst setDoNotTouch 1
-  }
   # Fanout repair took sg13g2_buf_1 and chained it, two deep on the FFT write data, where each
   # stage of eight loads cost 0.35 to 0.41 ns (placement of commit 387212d), so the smallest
   # buffer is left out of this pass.
@@ -226,9 +223,6 @@ if {$repair} {
   unset_dont_use sg13g2_buf_1
   foreach net $clock_nets {
     $net setDoNotTouch 0
-  }
-  foreach inst $cluster_cells {
-    $inst setDoNotTouch 0
   }
   set_case_analysis 0 [get_ports test_mode]
 
