@@ -28,7 +28,7 @@ LATE_CORNERS ?= slow fast
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco cell-causes check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -154,3 +154,15 @@ flow-clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco
 
 FORCE:
+
+# CELLS BY CAUSE
+# One row for each stage database that exists, in flow order; a missing stage is left out.
+CAUSE_STAGES ?= place scan cts grt route eco final
+cell-causes:
+	@rm -f $(BUILD)/cell_causes.rpt
+	@for stage in $(CAUSE_STAGES); do \
+	  db=$(BUILD)/$$stage/$(TOP).odb; [ -f $$db ] || continue; \
+	  $(FLOW_ENV) STAGE=$$stage DB=$$db REPORT=$(BUILD)/cell_causes.rpt $(OPENROAD) $(FLOW_DIR)/cell_causes.tcl \
+	    > $(BUILD)/cell_causes_$$stage.log 2>&1 || { tail -5 $(BUILD)/cell_causes_$$stage.log; exit 1; }; \
+	done
+	@cat $(BUILD)/cell_causes.rpt
