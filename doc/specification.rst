@@ -67,6 +67,25 @@ sites (2,109.12 um) wide and 558 rows (2,109.24 um) high, and the die is
 2,812 um square. The extra height goes to the two channels (channel 1 from
 160 to 170 um, channel 2 from 500 to 560 um) and to the north band.
 
+Cell count
+----------
+
+The plan put the chip at about 32,000 placed cells, and `HYPOTHESIS_COUNT`
+is already at 6, the smallest accepted count. The synthesized design is
+larger than that before any repair: 39,914 logic cells and 5,665 registers
+in run route_07, and 40,075 logic cells, 5,674 registers and 119 clock
+gates at placement of the current RTL (run place_09, commit e4d06f4), with
+8,880 repair buffers and 417 tie cells on top, 55,165 placed cells. The tree, hold repair, repair on global-route
+parasitics and the antenna diodes bring the routed chip to about 67,000
+cells (67,613 in route_07). The logic is not cut to reach the planned
+figure, since every unit serves the function, so the planned size is
+corrected to about 55,000 placed and 67,000 routed cells at
+`HYPOTHESIS_COUNT` 6. The reasons are the width of the datapath (64-bit
+read registers beside every memory, 32-bit correlator scores and their
+bilinear interpolation in each lane) and the fanout repair of the
+frame broadcast, not an added feature. `make cell-causes` gives the count of
+each cause at every stage.
+
 Units
 -----
 
