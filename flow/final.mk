@@ -66,3 +66,35 @@ $(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_DB) $(FLOW_DIR)/views.tcl $(SDC_FILES)
 $(VIEWS_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	$(FLOW_ENV) CORNERS="$(VIEW_CORNERS)" STAGE_DIR=$(@D) VIEW=sdc MODE=$* SDC=sdc/jrx_$*.sdc FINAL_DB=$(FINAL_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(@D)/sdc_$*.log 2>&1 || { tail -20 $(@D)/sdc_$*.log; exit 1; }
+
+# PAD ORDER
+# The table in doc/ is generated from a final database and committed; RUN_NAME goes into its first line.
+PAD_DB    ?= $(FINAL_DB)
+PAD_TABLE ?= doc/pad_order.rst
+PAD_BAD   = $(OUT)/pads
+
+.PHONY: pad-order check-pads check-pads-bad
+
+pad-order:
+	@test -n "$(RUN_NAME)" || { echo "name the run that gave $(PAD_DB): make pad-order RUN_NAME=..."; exit 1; }
+	@test -f $(PAD_DB) || { echo "no final database $(PAD_DB)"; exit 1; }
+	taskset -c $(CPUS) python3 $(FLOW_DIR)/pad_order.py $(PAD_DB) --run $(RUN_NAME) --out $(PAD_TABLE)
+	python3 tests/pads/check_pad_order.py $(PAD_TABLE)
+
+check-pads:
+	python3 tests/pads/check_pad_order.py $(PAD_TABLE)
+
+# The check must refuse the table with a host output swapped with the IO supply pad beside it, an ADC
+# input swapped with a scan input, and the south VDD pad swapped with a west IO supply pad.
+check-pads-bad:
+	@mkdir -p $(PAD_BAD)
+	@for bad in "supply:u_pad_e_08_iovdd u_pad_e_09_host_data4:host outputs in" \
+	            "side:u_pad_w_03_adc_sdata0 u_pad_s_06_scan_in0:every signal on the side" \
+	            "rail:u_pad_s_00_vdd u_pad_w_02_iovdd:VDD pads, wanted"; do \
+	  name=$${bad%%:*}; rest=$${bad#*:}; pads=$${rest%%:*}; rule=$${rest#*:}; \
+	  python3 tests/pads/check_pad_order.py $(PAD_TABLE) --swap $$pads --out $(PAD_BAD)/$$name.rst || exit 1; \
+	  if python3 tests/pads/check_pad_order.py $(PAD_BAD)/$$name.rst > $(PAD_BAD)/$$name.log; then \
+	    echo "check_pad_order passed the $$name table"; exit 1; fi; \
+	  grep -q "^  FAIL  .*$$rule" $(PAD_BAD)/$$name.log || { cat $(PAD_BAD)/$$name.log; exit 1; }; \
+	  echo "check_pad_order refused the $$name table, as it must"; \
+	done
