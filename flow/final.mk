@@ -73,7 +73,7 @@ PAD_DB    ?= $(FINAL_DB)
 PAD_TABLE ?= doc/pad_order.rst
 PAD_BAD   = $(OUT)/pads
 
-.PHONY: pad-order check-pads check-pads-bad
+.PHONY: pad-order check-pads check-pads-bad views-check views-check-bad
 
 pad-order:
 	@test -n "$(RUN_NAME)" || { echo "name the run that gave $(PAD_DB): make pad-order RUN_NAME=..."; exit 1; }
@@ -98,3 +98,36 @@ check-pads-bad:
 	  grep -q "^  FAIL  .*$$rule" $(PAD_BAD)/$$name.log || { cat $(PAD_BAD)/$$name.log; exit 1; }; \
 	  echo "check_pad_order refused the $$name table, as it must"; \
 	done
+
+# VIEW LOADS
+# Each view is read by the tool that an integrator would use, and the port timing of the chip's
+# own Liberty is set against sign-off's figures for the same corner. Run it after make views and
+# the full sign-off run.
+VIEWS_CHECK_DIR ?= $(VIEWS_DIR)
+SIGNOFF_TIMING  ?= $(OUT)/signoff/full/timing
+VIEWS_CHECK_OUT ?= $(OUT)/views_check
+
+views-check:
+	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_CHECK_DIR) --signoff-timing $(SIGNOFF_TIMING) \
+	  --out $(VIEWS_CHECK_OUT) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
+
+# The check must refuse the views with the typical SPEF missing, and with a clock-to-output table
+# of host_data[0] that cannot be read in the slow Liberty (slow corner and func mode only).
+VIEWS_BAD = $(OUT)/views_bad
+
+views-check-bad:
+	@rm -rf $(VIEWS_BAD); mkdir -p $(VIEWS_BAD)/missing $(VIEWS_BAD)/broken
+	@for view in $(VIEWS_CHECK_DIR)/$(TOP).*; do ln -s $$(realpath $$view) $(VIEWS_BAD)/missing/; ln -s $$(realpath $$view) $(VIEWS_BAD)/broken/; done
+	@rm $(VIEWS_BAD)/missing/$(TOP).typ.spef $(VIEWS_BAD)/broken/$(TOP).slow.lib
+	@awk '/pin\("host_data\[0\]"\)/ {found = 1} found && /values\(/ && !done {sub(/values\(.*\)/, "values(\"broken\")"); done = 1} {print}' \
+	  $(VIEWS_CHECK_DIR)/$(TOP).slow.lib > $(VIEWS_BAD)/broken/$(TOP).slow.lib
+	@if taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_BAD)/missing --signoff-timing $(SIGNOFF_TIMING) \
+	  --out $(VIEWS_BAD)/missing_check --top $(TOP) > $(VIEWS_BAD)/missing.log 2>&1; then \
+	  echo "views_check passed the views without the typical SPEF"; exit 1; fi
+	@grep -q "^  FAIL  .*($(TOP).typ.spef missing)" $(VIEWS_BAD)/missing.log || { tail -5 $(VIEWS_BAD)/missing.log; exit 1; }
+	@echo "views_check refused the views without the typical SPEF, as it must"
+	@if taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_BAD)/broken --signoff-timing $(SIGNOFF_TIMING) \
+	  --out $(VIEWS_BAD)/broken_check --top $(TOP) --corners slow --modes func > $(VIEWS_BAD)/broken.log 2>&1; then \
+	  echo "views_check passed the broken slow Liberty"; exit 1; fi
+	@grep -q "^  FAIL  .*host_data\[0\]" $(VIEWS_BAD)/broken.log || { tail -5 $(VIEWS_BAD)/broken.log; exit 1; }
+	@echo "views_check refused the broken slow Liberty, as it must"
