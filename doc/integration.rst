@@ -1,0 +1,424 @@
+Klausen-JRX integration notes
+=============================
+
+`jrx_chip` is a flat die of 2,812 um square in IHP SG13G2 with a ring of 64
+pads (36 signal pads and 28 supply pads, 16 to a side), a seal ring and fill.
+It runs on one core clock of 117.96 MHz and has two asynchronous interface
+clocks, SPI and the host port. Register and record formats are in the
+interface document (Klausen-JRX interface).
+
+The design is not signed off. Figures that depend on the layout (timing,
+power, IR drop) are from run route_07 and name it. They are replaced by the
+figures of the release run.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file in `build/jrx_chip/views/`
+     - read with
+   * - layout with seal ring and fill
+     - `jrx_chip.gds`
+     - KLayout
+   * - abstract, pins on TopMetal2
+     - `jrx_chip.lef`
+     - OpenROAD, after the kit technology LEF
+   * - gate netlist with pad cells
+     - `jrx_chip.v`
+     - OpenSTA with the kit Liberty of the corner
+   * - timing model per corner (`slow`, `typ`, `fast`)
+     - `jrx_chip.<corner>.lib`
+     - OpenSTA
+   * - parasitics per corner
+     - `jrx_chip.<corner>.spef`
+     - OpenSTA with the netlist
+   * - constraints per mode (`func`, `shift`, `bist`)
+     - `jrx_chip.<mode>.sdc`
+     - OpenSTA with the netlist
+
+The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
+`fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
+same corner. `make views-check` reads every view with the tool in the table
+and fails on a missing view, a load error or a figure that it cannot parse.
+
+Pins and pads
+-------------
+
+Every pad, with its instance, cell, net and bond-pad centre, is listed in the
+pad order table (Pad order). The bond pads are 70 x 70 um on a pitch of
+132 um, with their centres 105 um inside the die edge. Inputs use
+`sg13g2_IOPadIn` and outputs `sg13g2_IOPadOut16mA`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - dir
+     - side, positions
+     - clock
+   * - `clk`, `rst_n`
+     - in
+     - north 03, 04
+     - `clk`, async
+   * - `spi_sclk`, `spi_cs_n`, `spi_mosi`
+     - in
+     - north 06 to 08
+     - `spi_sclk`
+   * - `spi_miso`
+     - out
+     - north 09
+     - `spi_sclk`
+   * - `det_strobe`
+     - out
+     - north 11
+     - `clk`
+   * - `adc_sdata[3:0]`
+     - in
+     - west 03, 04, 06, 07
+     - async
+   * - `adc_bclk`, `adc_fsync`
+     - out
+     - west 09, 10
+     - `clk`
+   * - `host_clk`, `host_rst_n`
+     - in
+     - east 02, 03
+     - `host_clk`, async
+   * - `host_data[7:0]`
+     - out
+     - east 04 to 07, 09 to 12
+     - `host_clk`
+   * - `host_valid`, `host_ready`
+     - out, in
+     - east 14, 15
+     - `host_clk`
+   * - `test_mode`, `scan_en`, `scan_clk`
+     - in
+     - south 03 to 05
+     - static, `scan_clk`
+   * - `scan_in[3:0]`
+     - in
+     - south 06 to 09
+     - `scan_clk`
+   * - `scan_out[3:0]`
+     - out
+     - south 11 to 14
+     - `scan_clk`
+
+Positions count from the west end of the north and south sides and from the
+south end of the west and east sides.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - nominal
+     - corners
+     - pads (west, north, east, south)
+   * - `VDD`, `VSS`, core
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - 6 each (2, 2, 1, 1)
+   * - `IOVDD`, pad ring
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - 8 (3, 3, 1, 1)
+   * - `IOVSS`, pad ring
+     - 0 V
+     -
+     - 8 (3, 2, 1, 2)
+
+The core is fed only from the core pads, through a ring on TopMetal1 and
+TopMetal2. Every core pad must be bonded, since the IR figures below assume
+all twelve. On the east side an IO supply pad sits beside every four host-port
+outputs (IOVDD between `host_data[3]` and `host_data[4]`, IOVSS between
+`host_data[7]` and `host_valid`), so the board should give those pads short
+leads to keep the output switching noise down.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - duty
+     - note
+   * - `clk`
+     - 8.477 ns (117.96 MHz)
+     -
+     - core clock, 1,440 cycles a sample
+   * - `spi_sclk`
+     - at least 50 ns (20 MHz)
+     - 45 to 55%
+     - mode 0, idles low
+   * - `host_clk`
+     - 40 ns (25 MHz)
+     - 45 to 55%
+     - host port
+   * - `scan_clk`
+     - 40 ns (25 MHz)
+     -
+     - shift only
+   * - `adc_bclk` (out)
+     - `ADC_DIV` cycles of `clk`, 508.62 ns at 60
+     - high for the first half
+     - low while receive is disabled
+
+The functional clocks are asynchronous to each other. Resets assert
+asynchronously and are released through 2-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+   * - `rst_n` low
+     - 100 ns, with `spi_cs_n` high during it and for 100 ns after
+     - every core and SPI register and the host read side; the FIFO is flushed
+   * - `host_rst_n` low
+     - 100 ns
+     - the host read side; the core runs on and drops records while the FIFO is full
+   * - `spi_cs_n` high
+     - 100 ns between frames
+     - the SPI bit counter and shift register
+
+No port accepts a transfer while the logic behind it is in reset:
+`host_valid` is low while the host read side is in reset, and SPI frames have
+no effect and read zeros while `rst_n` is low.
+
+Port budgets
+------------
+
+The constraints put 5 pF on every output and, for the flat netlist, an
+`sg13g2_buf_4` driver on every input. The budgets are at the pads, against the
+pin edge of the clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock edge
+     - budget outside the chip
+     - setup slack, slow
+     - hold slack, fast
+   * - `host_ready` in
+     - `host_clk` rising
+     - input delay 16 ns max, 0 ns min
+     - 20.568 ns
+     - 0.301 ns (netlist view)
+   * - `host_data[7:0]`, `host_valid` out
+     - `host_clk` rising
+     - output delay 18 ns max, 0 ns min
+     - 14.232 ns
+     - 2.165 ns
+   * - `spi_cs_n`, `spi_mosi` in
+     - `spi_sclk` rising
+     - input delay 20 ns max, 0 ns min
+     - 26.278 ns
+     - 0.393 ns
+   * - `spi_miso` out
+     - `spi_sclk` rising
+     - output delay 20 ns max, 0 ns min
+     - 20.393 ns
+     - 2.708 ns
+
+The slacks are sign-off's for the functional mode in route_07. Sign-off
+gives no hold figure for `host_ready`, so that entry is the flat netlist
+view's (`make views-check`). Read data on `spi_miso` changes on the rising
+edge and is taken by the host on the next rising edge. A frame ends with
+`spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
+
+The ADC lines have no budget of their own. `adc_sdata` is synchronized and
+taken mid-bit. The round trip from `adc_bclk` through pads, board and ADC must
+stay within 25 ns, which the smallest `ADC_DIV` of 12 allows for.
+
+Test modes
+----------
+
+Scan shift runs with `test_mode` and `scan_en` at 1 and `scan_clk` at 25 MHz,
+which then clocks every register. The resets are released inside the chip
+in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input
+     - output
+     - flops
+     - lockup latches
+   * - 0
+     - `scan_in[0]`
+     - `scan_out[0]`
+     - 1,417
+     - 0
+   * - 1
+     - `scan_in[1]`
+     - `scan_out[1]`
+     - 1,416
+     - 0
+   * - 2
+     - `scan_in[2]`
+     - `scan_out[2]`
+     - 1,416
+     - 1
+   * - 3
+     - `scan_in[3]`
+     - `scan_out[3]`
+     - 1,416
+     - 2
+
+The lengths are those of route_07, whose final netlist shifts through all
+four chains in simulation. The lockup latches stand where a chain crosses
+from one clock branch to another. The order of every chain is written to
+`scan_chains.rpt` beside the scan database.
+
+Memory BIST runs March C- over all eleven SRAMs at the core clock. It is
+started over SPI:
+
+1. Wait until `STATUS.IDLE` is 1 (receive disabled and the last hop done).
+   A start at any other time is refused and sets `STATUS.ACCESS_ERROR`.
+2. Write 1 to `CTRL.BIST_START`. `STATUS.BIST_BUSY` is 1 while the test runs,
+   about 10,400 core cycles (88 us).
+3. When `STATUS.BIST_DONE` is 1, `STATUS.BIST_FAIL` gives the verdict, and
+   `BIST_RESULT` (0x011) has one fail bit per memory, bit 0 for H0 up to
+   bit 10 for Q, in the order H0, H1, H2, H3, C, F0, F1, B0, B1, X, Q.
+
+A host read in progress stops after its current byte, and the FIFO is
+flushed when the test ends. `host_clk` need not run: after 64 core cycles
+without a toggle the chip goes on without it.
+
+Process-monitor keep-out
+------------------------
+
+The south-east corner of the core, 250 x 250 um from (2209.52, 351.54) to
+(2459.52, 601.54) um in die coordinates, holds no cells and no signal wires
+on Metal1 to Metal5. The core supply ring and the TopMetal straps cross it.
+The fab's process monitor goes there.
+
+Power
+-----
+
+Standard-cell power at the typical corner on the final database of route_07
+with extracted parasitics, one hop of each workload simulated on the final
+netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - standard cells
+     - macros
+     - pads
+     - total
+     - cells, of full load
+     - limit
+   * - full load (four hydrophones, eight contexts busy)
+     - 10.040 mW
+     - 0.017 mW
+     - 0.213 mW
+     - 10.269 mW
+     - 100%
+     -
+   * - one hydrophone live, no packet
+     - 9.800 mW
+     - 0.007 mW
+     - 0.159 mW
+     - 9.965 mW
+     - 97.6%
+     - 50%
+   * - receive disabled, clock running
+     - 4.533 mW
+     - 0.003 mW
+     - 0.012 mW
+     - 4.549 mW
+     - 45.2%
+     - 15%
+
+IR drop
+-------
+
+Static IR drop at full load, from the core pads only, on the final database
+of route_07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - sources
+     - worst drop
+     - mean drop
+     - sign-off worst
+     - limit
+   * - VDD
+     - 6 pads
+     - 5.83 mV (0.486%)
+     - 0.207%
+     - 0.728%
+     - 1.6%
+   * - VSS
+     - 6 pads
+     - 4.54 mV (0.379%)
+     - 0.175%
+     - 0.454%
+     - 1.6%
+
+The limit of 1.6% at full load is the specification's 2% at 1.25 times that
+power. The maps run from blue at no drop to red at the worst drop.
+
+.. image:: ../runs/route_07_ir_vdd.png
+   :width: 45%
+
+.. image:: ../runs/route_07_ir_vss.png
+   :width: 45%
+
+Known weaknesses
+----------------
+
+- Timing is not closed in route_07. Functional setup is -1.726 ns on 19
+  internal endpoints at the slow corner, and hold is -0.444, -0.364 and
+  -0.300 ns at the slow, typical and fast corners, with the same figures in
+  the BIST mode and -0.825 ns of shift hold. The port paths above are met.
+- Both power ratios miss by far (97.6% and 45.2% against 50% and 15%),
+  because the clock branches that run whatever the workload dominate.
+- The Liberty timing models are optimistic against sign-off at every port
+  and corner. At the slow corner they give 0.40 to 0.41 ns more setup slack
+  on the inputs, 0.58 to 0.70 ns more on the outputs and up to 0.99 ns more
+  hold slack on `spi_miso`. Each arc has a single delay, so the early paths
+  through a model take the late delay. The cause of the setup difference has
+  not been traced. A top-level analysis should time the flat netlist with its
+  SPEF, which agrees with sign-off within 0.061 ns on these ports, or keep
+  1 ns of margin on the models.
+- The models have the arcs of `adc_bclk` related to `adc_bclk` itself, which
+  OpenSTA drops with a warning (`timing group from output port`), so
+  `adc_bclk` has no clock-to-output timing in them.
+- 35 of 5,668 clock pins are over the 150 ps slew target (up to 418 ps), and
+  12 data pins of F0 are over their Liberty slew limit.
+
+Rebuilding the views
+--------------------
+
+From a clean checkout with the tools on PATH and the kit under `PDK_ROOT`,
+`make signoff` builds every stage to the final database and the GDS, writes
+the views, runs the full sign-off and the project's own checks. `make views`
+rebuilds only the views from an existing final database. Then:
+
+.. code-block:: sh
+
+   make signoff                         # or: make views
+   make views-check                     # loads every view, port table in build/views_check/
+   make pad-order RUN_NAME=<run>        # writes and checks the pad order table
+
+`make views-check` also writes `build/views_check/ports.tsv`, which sets the
+Liberty arcs of the host and SPI ports and the model's slacks against the flat
+netlist view and sign-off for every corner. A full rebuild takes several
+hours on eight cores (`CPUS`, `THREADS` and `SIGNOFF_JOBS` set them).
