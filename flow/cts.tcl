@@ -260,6 +260,14 @@ proc latest_clock_arrival {cells} {
   return $latest
 }
 
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc earliest_clock_arrival {cells} {
   set earliest {}
   foreach cell $cells {
@@ -405,15 +413,17 @@ dict for {pin corners_arrival} [dict get [::clock_arrival::latencies] clk] {
 }
 set register_mean [expr {$register_mean / $register_count}]
 set reset_lead 0.3
+# The four stages stand together in the clock cluster and share one chain of delay cells, since
+# the chain toggles in every cycle (18 cells in four chains drew 0.06 mW, cts of route_09).
+set reset_pins {}
 foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_sync_n_reg
               u_core.u_clkrst.u_host_core_reset_sync.stage1_reg u_core.u_clkrst.host_core_sync_n_reg} {
-  set clock_pin [get_pins $flop/CLK]
-  set before [pin_arrival $clock_pin]
-  regsub -all {[^A-Za-z0-9]+} [string map {u_core.u_clkrst. {}} $flop] _ tag
-  set shortfall [delay_branch $clock_pin [list pin_arrival $clock_pin] [expr {$register_mean - $reset_lead}] reset_$tag]
-  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $flop reset $before [expr {$register_mean - $reset_lead}] \
-    [expr {$register_mean - $reset_lead - $shortfall}]]
+  lappend reset_pins [get_pins $flop/CLK]
 }
+set before [mean_pin_arrival $reset_pins]
+set shortfall [delay_branch $reset_pins [list mean_pin_arrival $reset_pins] [expr {$register_mean - $reset_lead}] reset_sync]
+puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" "reset synchronizers" reset $before [expr {$register_mean - $reset_lead}] \
+  [expr {$register_mean - $reset_lead - $shortfall}]]
 
 # SHIFT BALANCE
 # In shift every register takes scan_clk through its own domain's test clock mux. The SPI and host
@@ -425,13 +435,6 @@ foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_
 set domain_pins [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict set domain_pins $clock [dict keys $pins]
-}
-proc mean_pin_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
 }
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]

@@ -27,10 +27,15 @@ unset_case_analysis [get_ports scan_en]
 
 # CLOCK CLUSTER
 # The core clock mux, the master gate with its enable register, the root gates with their enable
-# registers and controller gate, and the SPI word synchronizer stand in a few rows just inside the
-# core below the clk pad, so that with the units gated off only this short trunk toggles.
-set cluster_width  80.0
-set cluster_height 37.8           ;# ten rows
+# registers and controller gate, and every register on the ungated clock (reset and SPI word
+# synchronizers, the reset stages of the port B mux) stand in a few rows just inside the core below
+# the clk pad, so that with the units gated off only this short trunk toggles. Placed by their
+# loads, the trunk's registers drew 27 tree cells across the core and 0.30 mW with receive disabled
+# (cts of route_09). The ADC's divider and its leaf gates stand there too: the divider is the one
+# register of a receiving unit clocked in every cycle, and with the leaf gates in the west its whole
+# root tree toggled in every cycle (0.47 mW).
+set cluster_width  100.0
+set cluster_height 52.92          ;# fourteen rows
 set block [ord::get_db_block]
 foreach iterm [[$block findNet core_clk] getITerms] {
   if {[[$iterm getMTerm] getName] eq "p2c"} {
@@ -53,7 +58,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   # The synchronizer's second stage takes the name of the core's wire that it drives.
   foreach pattern {u_clkrst.u_core_mux.* u_clkrst.u_master_gate.* u_clkrst.master_enable_reg
-                   u_clkrst.u_controller_gate.* u_clkrst.g_unit_gate* u_clkrst.u_spi_toggle_sync.* req_toggle_sync_reg} {
+                   u_clkrst.u_controller_gate.* u_clkrst.g_unit_gate* u_clkrst.u_spi_toggle_sync.* req_toggle_sync_reg
+                   u_clkrst.u_core_reset_sync.* u_clkrst.core_sync_n_reg u_clkrst.u_host_core_reset_sync.*
+                   u_clkrst.host_core_sync_n_reg u_clkrst.mux_reset_* u_host_reset_level_sync.* host_reset_level_reg
+                   u_adc.count* u_adc.*u_gate.u_cell u_adc.u_*_gate.u_cell} {
     if {[string match u_core.$pattern $name]} {
       lappend cluster_cells $inst
       break
@@ -61,8 +69,8 @@ foreach inst [$block getInsts] {
   }
 }
 set cluster_count [llength $cluster_cells]
-if {$cluster_count < 38} {
-  error "clock cluster: $cluster_count cells found, expected the core mux, the master gate, 16 root gates, their registers and the SPI synchronizer"
+if {$cluster_count < 62} {
+  error "clock cluster: $cluster_count cells found, expected the core mux, the master gate, 16 root gates, their registers, the trunk's registers and the ADC's divider and leaf gates"
 }
 
 # The placer diverges on a fence this small, so the cells are set in rows by hand, top row first,

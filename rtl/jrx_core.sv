@@ -27,6 +27,7 @@ module jrx_core #(
   localparam int ScoreWidth = HYPOTHESIS_COUNT * 20;
 
   // CLOCKS AND RESETS
+  logic clk_core;                        // ungated, for the host reset level synchronizer only
   logic clk_adc;
   logic clk_ppf;
   logic clk_fft;
@@ -97,7 +98,7 @@ module jrx_core #(
     .spi_toggle_sync    (req_toggle_sync),
     .host_core_selected (host_core_selected),
     .host_toggle        (host_toggle),
-    .clk_core           (),
+    .clk_core           (clk_core),
     .clk_adc            (clk_adc),
     .clk_ppf            (clk_ppf),
     .clk_fft            (clk_fft),
