@@ -413,17 +413,24 @@ dict for {pin corners_arrival} [dict get [::clock_arrival::latencies] clk] {
 }
 set register_mean [expr {$register_mean / $register_count}]
 set reset_lead 0.3
-# The four stages stand together in the clock cluster and share one chain of delay cells, since
-# the chain toggles in every cycle (18 cells in four chains drew 0.06 mW, cts of route_09).
-set reset_pins {}
+# The four stages stand together in the clock cluster, and those on one leaf net share one chain
+# of delay cells, since the chains toggle in every cycle (18 cells in four chains drew 0.06 mW,
+# cts of route_09).
+set reset_groups [dict create]
 foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_sync_n_reg
               u_core.u_clkrst.u_host_core_reset_sync.stage1_reg u_core.u_clkrst.host_core_sync_n_reg} {
-  lappend reset_pins [get_pins $flop/CLK]
+  set clock_pin [get_pins $flop/CLK]
+  dict lappend reset_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
 }
-set before [mean_pin_arrival $reset_pins]
-set shortfall [delay_branch $reset_pins [list mean_pin_arrival $reset_pins] [expr {$register_mean - $reset_lead}] reset_sync]
-puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" "reset synchronizers" reset $before [expr {$register_mean - $reset_lead}] \
-  [expr {$register_mean - $reset_lead - $shortfall}]]
+set group_index 0
+dict for {net reset_pins} $reset_groups {
+  set before [mean_pin_arrival $reset_pins]
+  set shortfall [delay_branch $reset_pins [list mean_pin_arrival $reset_pins] [expr {$register_mean - $reset_lead}] \
+    reset_sync_$group_index]
+  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" "reset stages on $net" reset $before \
+    [expr {$register_mean - $reset_lead}] [expr {$register_mean - $reset_lead - $shortfall}]]
+  incr group_index
+}
 
 # SHIFT BALANCE
 # In shift every register takes scan_clk through its own domain's test clock mux. The SPI and host
