@@ -475,7 +475,14 @@ if {$tree_only} {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set buffers_before [named_cell_count hold*]
+set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set chain_buffers [remove_rebuffer_chains 4]
+if {$chain_buffers} {
+  puts "rebuffer chains removed: $chain_buffers cells"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -606,4 +613,5 @@ puts $summary "tree cells         $tree_cells"
 puts $summary "branch delay cells $delay_count"
 puts $summary "hold cells         $hold_cells"
 puts $summary "macro input buffers $macro_input_buffers"
+puts $summary "rebuffer chain cells removed $chain_buffers"
 close $summary

@@ -46,7 +46,14 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 set hold_before [named_cell_count hold*]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire
+set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
+set chain_buffers [remove_rebuffer_chains 4]
+if {$chain_buffers} {
+  puts "rebuffer chains removed: $chain_buffers cells"
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+}
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]

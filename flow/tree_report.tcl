@@ -112,3 +112,51 @@ proc report_memory_timing {file_name} {
   }
   close $report
 }
+
+# REBUFFER CHAINS
+# Setup repair can string dozens of sg13g2_buf_1 rebuffer cells in series on a side path, which
+# then fails itself (35 in a row from hop_event_reg took 4.3 ns at the tree of cts_10). Chains of
+# at least the given length are removed; the caller repairs again without sg13g2_buf_1.
+proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
+  set next [dict create]
+  set has_previous [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name]} {
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+      dict set next $name [[lindex $loads 0] getName]
+      dict set has_previous [[lindex $loads 0] getName] 1
+    }
+  }
+  set names {}
+  dict for {name following} $next {
+    if {[dict exists $has_previous $name]} {
+      continue
+    }
+    set chain [list $name]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    if {[llength $chain] >= $min_length} {
+      lappend names {*}$chain
+    }
+  }
+  # remove_buffers with no argument removes every buffer, the clock tree too.
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
