@@ -456,6 +456,58 @@ With receive disabled, 27 of the 1,452 clock buffers still toggle in every
 cycle (0.64 mW), and the delay cells that balance the SRAM clock branches
 drive the always-clocked memory read flags (0.39 mW).
 
+Clock structure on the clock-tree database
+------------------------------------------
+
+The clock structure above was measured on the clock-tree databases of the
+current RTL before routing, with placement parasitics, the same activity
+set-up and the budget script. Standard-cell power in mW, with the ratio to
+full load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - full load
+     - one live
+     - disabled
+   * - route_07 (routed, extracted)
+     - wrappers and their delay cells on the ungated trunk, sequencer, ADC
+       and FIFO write side clocked while receiving
+     - 10.04
+     - 9.80 (97.6%)
+     - 4.53 (45.2%)
+   * - tree of route_09 (commit e4d06f4)
+     - master gate, memory root gates, activity-gated sequencer, ADC and
+       FIFO write side
+     - 2.29
+     - 2.00 (87.3%)
+     - 0.48 (21.1%)
+   * - cts_10 (commit 3ea9c8a with the tree fixes after it)
+     - the host reset level synchronizer on its clock (it was left without
+       one, so the FIFO write side's request never fell), the trunk's
+       registers and the ADC divider with its leaf gates in the clock
+       cluster, one delay chain for the reset stages
+     - 1.28
+     - 0.98 (76.1%)
+     - 0.33 (26.1%)
+
+Both ratios still miss. With receive disabled, cts_10's 0.33 mW are the
+trunk from the pad (13 tree cells and 11 flops, 0.14 mW, since the core side
+of the port B clock mux beside Q still takes the ungated clock across the
+north band), the host clock domain ahead of its gate (0.07 mW, the host-clock
+watchdog toggle runs on every host edge), the delay cells ahead of the reset
+stages (0.044 mW) and the always-clocked flops. The limit is 0.19 mW at this
+full load. The one-live ratio is held up by what runs whatever the live
+count: the ADC root (0.21 mW), the trunk, the master cluster (0.13 mW) and
+the host domain come to about 0.6 mW against 1.28 mW at full load, so the
+datapath that scales with the live hydrophones is too small a share for 50%.
+Next steps are a gated core clock for the port B mux (needed only in BIST),
+the watchdog toggle clocked only while BIST waits for the host, the reset
+stages without clock delay (removal then repaired in the reset tree, which
+toggles only at reset), and a shallower ADC root tree.
+
 Flops clocked in every cycle
 ----------------------------
 
