@@ -494,17 +494,16 @@ full load:
      - 0.33 (26.1%)
 
 Both ratios still miss. With receive disabled, cts_10's 0.33 mW are the
-trunk from the pad (13 tree cells and 11 flops, 0.14 mW, since the core side
-of the port B clock mux beside Q still takes the ungated clock across the
-north band), the host clock domain ahead of its gate (0.07 mW, the host-clock
+trunk from the pad (0.14 mW in 13 tree cells, six of them `sg13g2_buf_16`
+within 80 um of each other in the cluster, which the tree builder took as
+root buffers for a net of a few short loads), the host clock domain ahead of its gate (0.07 mW, the host-clock
 watchdog toggle runs on every host edge), the delay cells ahead of the reset
 stages (0.044 mW) and the always-clocked flops. The limit is 0.19 mW at this
 full load. The one-live ratio is held up by what runs whatever the live
 count: the ADC root (0.21 mW), the trunk, the master cluster (0.13 mW) and
 the host domain come to about 0.6 mW against 1.28 mW at full load, so the
 datapath that scales with the live hydrophones is too small a share for 50%.
-Next steps are a gated core clock for the port B mux (needed only in BIST),
-the watchdog toggle clocked only while BIST waits for the host, the reset
+Next steps are smaller buffers on the ungated trunk, the watchdog toggle clocked only while BIST waits for the host, the reset
 stages without clock delay (removal then repaired in the reset tree, which
 toggles only at reset), and a shallower ADC root tree.
 
