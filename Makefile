@@ -128,10 +128,11 @@ VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1
   --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 -j $(BENCH_JOBS)"
 
 # The sign-off bench may not reach inside the design, so the SRAM enable
-# monitor, which is bound to the macro models, goes only into these builds.
-SRAM_MONITOR = +define+SRAM_MONITOR tb/jrx_sram_monitor.sv
+# monitor, which is bound to the macro models, and the clock monitor, which is
+# bound to the clock cluster, go only into these builds.
+SRAM_MONITOR = +define+SRAM_MONITOR +define+CLOCK_MONITOR tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv
 
-$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(OUT)/bench
 	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(SRAM_MONITOR) $(BENCH_SOURCES) $(BENCH_MODELS) \
 	  > $(OUT)/bench.build.log
@@ -202,7 +203,7 @@ LONG_BAD_WORD ?= 100
 
 .PHONY: bench-long bench-long-bad
 
-$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(LONG_DIR)
 	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(SRAM_MONITOR) $(LONG_SOURCES) $(BENCH_MODELS) \
 	  > $(LONG_DIR)/build.log

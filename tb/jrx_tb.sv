@@ -114,6 +114,10 @@ module jrx_tb;
                              .scan_en(scan_en), .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi),
                              .spi_miso(spi_miso));
 `endif
+`ifdef CLOCK_MONITOR
+  jrx_clock_state clock_state (.rst_n(rst_n), .host_rst_n(host_rst_n), .host_clk(host_clk), .spi_sclk(spi_sclk),
+                               .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso));
+`endif
 
   // CLOCKS
   realtime period = 8.477ns;
@@ -195,6 +199,9 @@ module jrx_tb;
 `ifdef SRAM_MONITOR
     total += jrx_sram_check::violations() + jrx_sram_check::port_count_errors();
 `endif
+`ifdef CLOCK_MONITOR
+    total += jrx_clock_check::violations();
+`endif
     return total;
   endfunction
 
@@ -209,6 +216,9 @@ module jrx_tb;
 `ifdef SRAM_MONITOR
     chip_state.update();
     jrx_sram_check::report();
+`endif
+`ifdef CLOCK_MONITOR
+    jrx_clock_check::report();
 `endif
     if (finished && errors + model_errors() == 0 && checks > 0)
       $display("BENCH PASS");
