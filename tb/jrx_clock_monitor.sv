@@ -26,7 +26,7 @@ package jrx_clock_check;
   bit      busy_frame = 1'b0;           // CTX_BUSY written, which sets flags in the demodulator
   realtime busy_end = -1.0s;
   bit      host_reset_pending = 1'b0;   // host reset moved, the host clock has not yet carried it
-  realtime host_reset_end = -1.0s;
+  realtime host_reset_carried = -1.0s; // last host clock edge that can carry it
   bit      stop_pending = 1'b0;         // BIST started, the host clock has not yet run after it
   realtime stop_end = -1.0s;
   bit      receiving = 1'b0;            // RX_ENABLE written, until a STATUS read shows idle
@@ -35,6 +35,7 @@ package jrx_clock_check;
   longint idle_edges [GATES];
   longint receive_edges [GATES];
   int     violation_count [GATES];
+  int     receive_violations = 0;
 
   function automatic void violation(input int gate, input string what);
     violation_count[gate]++;
@@ -52,7 +53,7 @@ package jrx_clock_check;
     bit stop_window;
     spi_window = spi_frame || $realtime < spi_end + SPI_TAIL;
     busy_window = busy_frame || $realtime < busy_end + SPI_TAIL;
-    host_reset_window = host_reset_pending || $realtime < host_reset_end + HOST_RESET_TAIL;
+    host_reset_window = $realtime < host_reset_carried + HOST_RESET_TAIL;
     stop_window = stop_pending || $realtime < stop_end + HOST_RESET_TAIL;
     case (gate)
       MASTER:              return spi_window || host_reset_window || stop_window;
@@ -77,8 +78,11 @@ package jrx_clock_check;
     end
     if (receiving) begin
       receive_edges[gate]++;
-      if (gate == MBIST)
-        violation(gate, "BIST clock edge while receiving");
+      if (gate == MBIST) begin
+        receive_violations++;
+        if (receive_violations <= MESSAGES)
+          $display("BENCH FAIL: clock mbist: BIST clock edge while receiving (at %0.3f us)", $realtime / 1.0us);
+      end
     end
   endfunction
 
@@ -100,7 +104,7 @@ package jrx_clock_check;
 
   function automatic int violations();
     int total;
-    total = 0;
+    total = receive_violations;
     foreach (violation_count[i])
       total += violation_count[i];
     return total;
@@ -109,7 +113,7 @@ package jrx_clock_check;
   function automatic void report();
     foreach (edges[i])
       $display("clock %s: %0d edges idle, %0d receiving, %0d in all, %0d violations", GATE_NAMES[i], idle_edges[i],
-               receive_edges[i], edges[i], violation_count[i]);
+               receive_edges[i], edges[i], violation_count[i] + (i == MBIST ? receive_violations : 0));
   endfunction
 
 endpackage
@@ -179,7 +183,8 @@ module jrx_clock_state (
         busy_frame = 1'b1;
       if (address + 16'((bits - 40) / 16) == CTRL && (shift & RX_ENABLE) != 0)
         receiving = 1'b1;
-      if (address + 16'((bits - 40) / 16) == CTRL && (shift & BIST_START) != 0) begin
+      // BIST is refused while receiving, so only a start from idle opens the window.
+      if (address + 16'((bits - 40) / 16) == CTRL && (shift & BIST_START) != 0 && !receiving) begin
         stop_pending = 1'b1;
         host_edges = 0;
       end
@@ -220,10 +225,9 @@ module jrx_clock_state (
     end
     if (host_reset_pending) begin
       host_reset_edges++;
-      if (host_reset_edges >= HOST_EDGES) begin
+      host_reset_carried = $realtime;
+      if (host_reset_edges >= HOST_EDGES)
         host_reset_pending = 1'b0;
-        host_reset_end = $realtime;
-      end
     end
   end
 

@@ -55,6 +55,19 @@ BAD_INPUTS = {
         "edits": [("jrx_sram_2p_512x16.sv", [(".en      (bist_en ? bist_b_req : b_req),", ".en      (b_req | bist_b_req),")])],
         "expect": "BENCH FAIL: sram Q port B: clock edge with MEN 0",
     },
+    "mbist_request_stuck": {
+        "run": "spi",
+        "copies": [],
+        "edits": [("jrx_core.sv", [("  assign mbist_enable = bist_running | stop_req;", "  assign mbist_enable = 1'b1;")])],
+        "expect": "BENCH FAIL: clock mbist: BIST clock edge while receiving",
+    },
+    "master_gate_open": {
+        "run": "bist_nohost",
+        "copies": [],
+        "edits": [("jrx_clkrst.sv", [("      master_enable <= (|unit_request) | (|unit_gate_enable);",
+                                      "      master_enable <= 1'b1;")])],
+        "expect": "BENCH FAIL: clock master: clock edge while the chip is idle",
+    },
 }
 
 
