@@ -673,6 +673,115 @@ with the host clock stopped), and the monitor counts the same 7,685 edges
 as the counter added to a copy of the wrapper did then. Every other check
 of those runs passes on these copies.
 
+Clock activity monitor
+----------------------
+
+The power document asks that, with receive disabled and no SPI word in
+flight, the master gate be closed, so that no root gate runs (power,
+Clock structure). A root gate left open changes no output pin, only power,
+so the mutation check cannot see it. The mutant of `jrx_core.sv` 386 that
+holds `mbist_enable` at 1 survived for that reason. `tb/jrx_clock_monitor.sv`
+counts the rising edges of the master gate and of the sixteen root gates at
+the `gclk` port of their `jrx_clkgate` wrappers. It is bound to
+`jrx_clkgate` by type and keeps only the instances `u_clkrst.u_master_gate`
+and `u_clkrst.g_unit_gate[0..15].u_gate`, so the leaf gates inside the units
+are left alone. It is compiled with `+define+CLOCK_MONITOR` into the same
+builds as the SRAM monitor and uses its idle state, for the same reason
+(Where the monitor runs).
+
+A bind that connected the sixteen gate outputs from `jrx_clkrst` by
+hierarchical names built, but stopped the SPI master before its first frame
+in every run, as with the reset probe, so the monitor binds to the wrapper
+type instead.
+
+While the chip is idle, a gate may run only inside the wake windows that
+the specification gives it. All windows are taken from the pins by
+`jrx_clock_state`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - window
+     - opened by, closed after
+     - gates allowed
+   * - SPI word
+     - `spi_cs_n` low, until 1 us after it rises
+     - master, register file, the five memory gates
+   * - `CTX_BUSY` write
+     - a write word to `CTX_BUSY`, until 1 us after the frame
+     - master, demodulator, FIFO write side, memory B, memory X Q
+   * - host reset edge
+     - an edge of `rst_n` or `host_rst_n`, while the next 16 `host_clk`
+       edges carry it, and 1 us after the last of them
+     - master, FIFO write side
+   * - stop request after BIST
+     - a `BIST_START` written while not receiving, until 16 `host_clk`
+       edges after the `STATUS` read that shows the end, and 1 us more
+     - master, FIFO write side, BIST unit
+
+The memory gates are in the SPI window because the register file requests
+all five for the two steps after every SPI word, whether or not the frame
+addresses a memory. A second rule needs no window: from a `CTRL` write with
+`RX_ENABLE` until a `STATUS` read shows idle, the BIST unit's gate must give
+no edge. The first four violations of a gate are printed as `BENCH FAIL:
+clock <gate>: clock edge while the chip is idle`, and those of the second
+rule as `BENCH FAIL: clock mbist: BIST clock edge while receiving`. Each
+counts as a model error. Every run prints one line per gate, for example
+from `detect`, which is idle for 205 us of 23,325 us:
+
+.. code-block:: text
+
+   clock master: 15752 edges idle, 2536980 receiving, 2651503 in all, 0 violations
+   clock cfg: 613 edges idle, 21425 receiving, 30390 in all, 0 violations
+   clock ofifo: 15044 edges idle, 2536980 receiving, 2642411 in all, 14930 violations
+
+A stop request held after BIST with the host clock stopped is allowed by
+the specification, so the stop window stays open as long as the host clock
+does. The monitor cannot judge the master gate in such stretches.
+
+Clock monitor results
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of this revision fails the monitor in seven of the eight runs, all
+on the FIFO write side's gate (and the master gate behind it in `bist`,
+`disable` and `bist_stop`). The cause is in `jrx_core.sv`: the `clk_core`
+output of `u_clkrst` is left open (`.clk_core ()`), so `clk_core`, which
+clocks `u_host_reset_level_sync`, is an undeclared net that never toggles.
+`host_reset_level` then stays 0, and `reset_edge` of the FIFO is high from
+the first write-side clock after reset. From then on the FIFO write side
+and the master gate are requested on every cycle, in idle and while
+receiving (`detect`: 2,642,411 write-side edges, with 2,651,503 master
+edges). No output pin shows it.
+
+On a scratch copy with only that port connected, `spi`, `detect` and
+`full_load` pass. `resets`, `bist`, `bist_nohost`, `disable` and
+`bist_stop` still fail on FIFO write-side edges in idle (2 to 2,745 per
+run). We have not traced these. They may be writes drained from the FIFO
+while idle, which the power document allows and the monitor does not yet
+see from the pins, or a fault of their own. Until both are settled the
+monitor fails `make bench-local`.
+
+Two faults in scratch copies were added to `make bench-sram-bad`. Both are
+refused on a line that the unmutated RTL does not give in the same run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - fault in the copy
+     - run
+     - first line of the monitor
+   * - `mbist_enable` tied to 1 (the surviving mutant of `jrx_core.sv` 386)
+     - `spi`
+     - `mbist: BIST clock edge while receiving` at 1,368.1 us
+   * - master gate enable register loaded with 1
+     - `bist_nohost`
+     - `master: clock edge while the chip is idle` at 1.6 us
+
+The eight runs with both monitors took 26.3 s one after the
+other on one core, against 24.7 s with the SRAM monitor alone.
+
 Findings
 --------
 
