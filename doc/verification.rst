@@ -780,7 +780,8 @@ refused on a line that the unmutated RTL does not give in the same run:
      - `master: clock edge while the chip is idle` at 1.6 us
 
 The eight runs with both monitors took 26.3 s one after the
-other on one core, against 24.7 s with the SRAM monitor alone.
+other on one core, against the 24.7 s given for the SRAM monitor alone
+(SRAM monitor), which we did not measure again.
 
 Findings
 --------
