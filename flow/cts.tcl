@@ -260,6 +260,14 @@ proc latest_clock_arrival {cells} {
   return $latest
 }
 
+proc mean_pin_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [pin_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
 proc earliest_clock_arrival {cells} {
   set earliest {}
   foreach cell $cells {
@@ -405,14 +413,23 @@ dict for {pin corners_arrival} [dict get [::clock_arrival::latencies] clk] {
 }
 set register_mean [expr {$register_mean / $register_count}]
 set reset_lead 0.3
+# The four stages stand together in the clock cluster, and those on one leaf net share one chain
+# of delay cells, since the chains toggle in every cycle (18 cells in four chains drew 0.06 mW,
+# cts of route_09).
+set reset_groups [dict create]
 foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_sync_n_reg
               u_core.u_clkrst.u_host_core_reset_sync.stage1_reg u_core.u_clkrst.host_core_sync_n_reg} {
   set clock_pin [get_pins $flop/CLK]
-  set before [pin_arrival $clock_pin]
-  regsub -all {[^A-Za-z0-9]+} [string map {u_core.u_clkrst. {}} $flop] _ tag
-  set shortfall [delay_branch $clock_pin [list pin_arrival $clock_pin] [expr {$register_mean - $reset_lead}] reset_$tag]
-  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" $flop reset $before [expr {$register_mean - $reset_lead}] \
-    [expr {$register_mean - $reset_lead - $shortfall}]]
+  dict lappend reset_groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+set group_index 0
+dict for {net reset_pins} $reset_groups {
+  set before [mean_pin_arrival $reset_pins]
+  set shortfall [delay_branch $reset_pins [list mean_pin_arrival $reset_pins] [expr {$register_mean - $reset_lead}] \
+    reset_sync_$group_index]
+  puts $branch_report [format "%-34s %-6s %9.3f %9.3f %9.3f" "reset stages on $net" reset $before \
+    [expr {$register_mean - $reset_lead}] [expr {$register_mean - $reset_lead - $shortfall}]]
+  incr group_index
 }
 
 # SHIFT BALANCE
@@ -425,13 +442,6 @@ foreach flop {u_core.u_clkrst.u_core_reset_sync.stage1_reg u_core.u_clkrst.core_
 set domain_pins [dict create]
 dict for {clock pins} [::clock_arrival::latencies] {
   dict set domain_pins $clock [dict keys $pins]
-}
-proc mean_pin_arrival {pins} {
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [pin_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
 }
 create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 set_propagated_clock [get_clocks scan_clk]
@@ -465,7 +475,14 @@ if {$tree_only} {
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set buffers_before [named_cell_count hold*]
+set_dont_use sg13g2_buf_1
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+set chain_buffers [remove_rebuffer_chains 4]
+if {$chain_buffers} {
+  puts "rebuffer chains removed: $chain_buffers cells"
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -max_buffer_percent $hold_buffer_percent
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
@@ -596,4 +613,5 @@ puts $summary "tree cells         $tree_cells"
 puts $summary "branch delay cells $delay_count"
 puts $summary "hold cells         $hold_cells"
 puts $summary "macro input buffers $macro_input_buffers"
+puts $summary "rebuffer chain cells removed $chain_buffers"
 close $summary
