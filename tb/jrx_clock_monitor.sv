@@ -30,6 +30,8 @@ package jrx_clock_check;
   bit      stop_pending = 1'b0;         // BIST started, the host clock has not yet run after it
   realtime stop_end = -1.0s;
   bit      receiving = 1'b0;            // RX_ENABLE written, until a STATUS read shows idle
+  bit      fifo_words = 1'b0;           // a receive session may have left words the host has not taken
+  realtime fifo_end = -1.0s;
 
   longint edges [GATES];
   longint idle_edges [GATES];
@@ -51,14 +53,16 @@ package jrx_clock_check;
     bit busy_window;
     bit host_reset_window;
     bit stop_window;
+    bit fifo_window;
     spi_window = spi_frame || $realtime < spi_end + SPI_TAIL;
     busy_window = busy_frame || $realtime < busy_end + SPI_TAIL;
     host_reset_window = $realtime < host_reset_carried + HOST_RESET_TAIL;
     stop_window = stop_pending || $realtime < stop_end + HOST_RESET_TAIL;
+    fifo_window = fifo_words || $realtime < fifo_end + HOST_RESET_TAIL;
     case (gate)
-      MASTER:              return spi_window || host_reset_window || stop_window;
+      MASTER:              return spi_window || host_reset_window || stop_window || fifo_window;
       DMD:                 return busy_window;
-      OFIFO:               return host_reset_window || busy_window || stop_window;
+      OFIFO:               return host_reset_window || busy_window || stop_window || fifo_window;
       CFG:                 return spi_window;
       MBIST:               return stop_window;
       MEMORY_B, MEMORY_XQ: return spi_window || busy_window;
@@ -141,6 +145,7 @@ module jrx_clock_state (
   input logic rst_n,
   input logic host_rst_n,
   input logic host_clk,
+  input logic host_valid,
   input logic spi_sclk,
   input logic spi_cs_n,
   input logic spi_mosi,
@@ -163,6 +168,7 @@ module jrx_clock_state (
   logic [15:0] shift;
   logic [15:0] status;
   int          host_edges = 0;
+  int          quiet_edges = 0;         // host clock edges without host_valid since the session ended
 
   // SPI FRAMES
   always @(negedge spi_cs_n) begin
@@ -181,12 +187,16 @@ module jrx_clock_state (
     if (command == 8'h02 && bits >= 40 && bits % 16 == 8) begin
       if (address + 16'((bits - 40) / 16) == CTX_BUSY)
         busy_frame = 1'b1;
-      if (address + 16'((bits - 40) / 16) == CTRL && (shift & RX_ENABLE) != 0)
+      if (address + 16'((bits - 40) / 16) == CTRL && (shift & RX_ENABLE) != 0) begin
         receiving = 1'b1;
+        fifo_words = 1'b1;
+        quiet_edges = 0;
+      end
       // BIST is refused while receiving, so only a start from idle opens the window.
       if (address + 16'((bits - 40) / 16) == CTRL && (shift & BIST_START) != 0 && !receiving) begin
         stop_pending = 1'b1;
         host_edges = 0;
+        fifo_words = 1'b0;
       end
     end
   end
@@ -229,13 +239,27 @@ module jrx_clock_state (
       if (host_reset_edges >= HOST_EDGES)
         host_reset_pending = 1'b0;
     end
+    if (fifo_words && !receiving) begin
+      quiet_edges = host_valid ? 0 : quiet_edges + 1;
+      if (quiet_edges >= HOST_EDGES) begin
+        fifo_words = 1'b0;
+        fifo_end = $realtime;
+      end
+    end
   end
 
   // RESETS
-  // Either reset moves the host reset that the FIFO write side sees.
-  always @(rst_n, host_rst_n) begin
+  // Either reset moves the host reset that the FIFO write side sees, and
+  // either clears the write pointer. An asserted reset reaches the core copy
+  // without the host clock, so the window opens at the edge itself. The block
+  // waits on edges because the level-sensitive form opened no window for most
+  // rst_n pulses of resets in the Verilator build.
+  always @(posedge rst_n or negedge rst_n or posedge host_rst_n or negedge host_rst_n) begin
     host_reset_pending = 1'b1;
     host_reset_edges = 0;
+    host_reset_carried = $realtime;
+    if (!rst_n || !host_rst_n)
+      fifo_words = 1'b0;
     if (!rst_n)
       receiving = 1'b0;
   end

@@ -115,8 +115,8 @@ module jrx_tb;
                              .spi_miso(spi_miso));
 `endif
 `ifdef CLOCK_MONITOR
-  jrx_clock_state clock_state (.rst_n(rst_n), .host_rst_n(host_rst_n), .host_clk(host_clk), .spi_sclk(spi_sclk),
-                               .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso));
+  jrx_clock_state clock_state (.rst_n(rst_n), .host_rst_n(host_rst_n), .host_clk(host_clk), .host_valid(host_valid),
+                               .spi_sclk(spi_sclk), .spi_cs_n(spi_cs_n), .spi_mosi(spi_mosi), .spi_miso(spi_miso));
 `endif
 
   // CLOCKS
