@@ -187,7 +187,8 @@ bench-local: $(OUT)/bench/jrx_tb
 # Scratch copies of the RTL with one fault each, built like the bench: F0's read enable in
 # write cycles, H1's write enable left high while idle, qb_req without reset, B0's gate test
 # enable tied low and Q's port B gate open for either port's request (the RTL before befd0fd),
-# and for the clock monitor the BIST unit's clock request held high and the master gate held open.
+# and for the clock monitor the BIST unit's clock request held high, the master gate held open and
+# a FIFO level that ignores the host's reads, so that the write side stays requested once drained.
 # Each run must end with BENCH FAIL on the monitor's line for its fault.
 .PHONY: bench-sram-bad
 bench-sram-bad:

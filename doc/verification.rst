@@ -712,13 +712,30 @@ the specification gives it. All windows are taken from the pins by
      - a write word to `CTX_BUSY`, until 1 us after the frame
      - master, demodulator, FIFO write side, memory B, memory X Q
    * - host reset edge
-     - an edge of `rst_n` or `host_rst_n`, while the next 16 `host_clk`
-       edges carry it, and 1 us after the last of them
+     - an edge of `rst_n` or `host_rst_n`, until 1 us after the edge and
+       after each of the next 16 `host_clk` edges
      - master, FIFO write side
    * - stop request after BIST
      - a `BIST_START` written while not receiving, until 16 `host_clk`
        edges after the `STATUS` read that shows the end, and 1 us more
      - master, FIFO write side, BIST unit
+   * - words left by a receive session
+     - a `CTRL` write with `RX_ENABLE`, until 16 `host_clk` edges in a row
+       without `host_valid` once a `STATUS` read shows idle, and 1 us more
+     - master, FIFO write side
+
+The FIFO write side is requested while the FIFO holds words and on an edge
+of the host reset (power, Clock structure), and the master gate follows it.
+The pins show neither the FIFO level nor the synchronized host reset, so
+the last two windows are taken wide. A host that has not taken every word
+keeps `host_valid` high, or low for at most the four host cycles of a
+fetch, so 16 quiet `host_clk` edges after the session show the FIFO empty.
+The level reaches the core through the read pointer synchronizer in a few
+core cycles, which the 1 us covers. A `BIST_START` accepted from idle
+flushes the FIFO, and either reset clears the write pointer, so both close
+the window at once and leave the stop and host reset windows open. An
+asserted host reset reaches the core's copy without the host clock, so the
+host reset window opens at the edge and does not wait for a `host_clk` edge.
 
 The memory gates are in the SPI window because the register file requests
 all five for the two steps after every SPI word, whether or not the frame
@@ -732,38 +749,100 @@ from `detect`, which is idle for 205 us of 23,325 us:
 
 .. code-block:: text
 
-   clock master: 15752 edges idle, 2536980 receiving, 2651503 in all, 0 violations
+   clock master: 821 edges idle, 2536701 receiving, 2548658 in all, 0 violations
    clock cfg: 613 edges idle, 21425 receiving, 30390 in all, 0 violations
-   clock ofifo: 15044 edges idle, 2536980 receiving, 2642411 in all, 14930 violations
+   clock ofifo: 6 edges idle, 2398881 receiving, 2398887 in all, 0 violations
 
 A stop request held after BIST with the host clock stopped is allowed by
 the specification, so the stop window stays open as long as the host clock
-does. The monitor cannot judge the master gate in such stretches.
+does. The same holds for words left in the FIFO when the host stops its
+clock (`disable`, and `bist_stop` before each BIST). The monitor cannot
+judge the master gate and the FIFO write side in such stretches.
 
 Clock monitor results
 ~~~~~~~~~~~~~~~~~~~~~
 
-The RTL of this revision fails the monitor in seven of the eight runs, all
-on the FIFO write side's gate (and the master gate behind it in `bist`,
-`disable` and `bist_stop`). The cause is in `jrx_core.sv`: the `clk_core`
-output of `u_clkrst` is left open (`.clk_core ()`), so `clk_core`, which
-clocks `u_host_reset_level_sync`, is an undeclared net that never toggles.
-`host_reset_level` then stays 0, and `reset_edge` of the FIFO is high from
-the first write-side clock after reset. From then on the FIFO write side
-and the master gate are requested on every cycle, in idle and while
-receiving (`detect`: 2,642,411 write-side edges, with 2,651,503 master
-edges). No output pin shows it.
+The monitor first found a fault of the RTL. The `clk_core` output of
+`u_clkrst` was left open in `jrx_core.sv`, so `u_host_reset_level_sync`
+never clocked, `reset_edge` of the FIFO stayed high from the first
+write-side clock after reset, and the FIFO write side and the master gate
+ran on every cycle, in idle and while receiving (`detect`: 2,642,411
+write-side edges with 2,651,503 master edges). No output pin showed it.
+The port is connected now.
 
-On a scratch copy with only that port connected, `spi`, `detect` and
-`full_load` pass. `resets`, `bist`, `bist_nohost`, `disable` and
-`bist_stop` still fail on FIFO write-side edges in idle (2 to 2,745 per
-run). We have not traced these. They may be writes drained from the FIFO
-while idle, which the power document allows and the monitor does not yet
-see from the pins, or a fault of their own. Until both are settled the
-monitor fails `make bench-local`.
+With that fix and the windows of the earlier monitor, five runs still
+failed on the FIFO write side and the master gate. We traced every idle
+edge with the gate requests and the FIFO state printed at each violation
+(a scratch copy of the monitor, not kept). All of them are requests that
+the power document allows:
 
-Two faults in scratch copies were added to `make bench-sram-bad`. Both are
-refused on a line that the unmutated RTL does not give in the same run:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - run
+     - violations (write side, master)
+     - cause
+   * - `resets`
+     - 72, 2
+     - two write-side edges about 110 ns after each of 36 `rst_n`
+       releases, when `host_running` takes up the synchronized host reset
+   * - `bist`
+     - 765, 0
+     - 763 edges with 13 and then 3 words in the FIFO and the host holding
+       a byte, from the idle `STATUS` read to `BIST_START`, and 2 edges
+       after the `host_rst_n` release
+   * - `bist_nohost`
+     - 2, 0
+     - two edges after the final `rst_n` pulse
+   * - `disable`
+     - 2,745, 472
+     - 8 words in the FIFO with `host_clk` stopped, from idle at 837 us to
+       the `BIST_START` write at 882.7 us
+   * - `bist_stop`
+     - 599, 46
+     - 597 edges with 2 or 3 words in the FIFO after `host_clk` stopped at
+       817.1 us, up to the BIST, and 2 edges after an `rst_n` pulse
+
+The host reset window was meant to cover the reset edges, but its
+level-sensitive block in `jrx_clock_state` opened no window for most
+`rst_n` pulses in the Verilator build, and the window opened only at the
+next `host_clk` edge. The block now waits on the edges of both resets and
+opens the window at once. The words left in the FIFO had no window, so
+the last row of the window table was added.
+
+With both changes all eight runs of `make bench-local` pass. Every gate of `disable`, which is idle for
+49.6 us of 984.0 us:
+
+.. code-block:: text
+
+   clock master: 2831 edges idle, 93791 receiving, 109889 in all, 0 violations
+   clock adc: 0 edges idle, 93623 receiving, 93623 in all, 0 violations
+   clock ppf: 0 edges idle, 2060 receiving, 2060 in all, 0 violations
+   clock fft: 0 edges idle, 17044 receiving, 17044 in all, 0 violations
+   clock pwr: 0 edges idle, 529 receiving, 529 in all, 0 violations
+   clock corr: 0 edges idle, 527 receiving, 527 in all, 0 violations
+   clock det: 0 edges idle, 374 receiving, 374 in all, 0 violations
+   clock dmd: 8 edges idle, 374 receiving, 387 in all, 0 violations
+   clock ofifo: 2755 edges idle, 517 receiving, 16354 in all, 0 violations
+   clock cfg: 98 edges idle, 709 receiving, 11405 in all, 0 violations
+   clock mbist: 0 edges idle, 0 receiving, 10386 in all, 0 violations
+   clock seq: 0 edges idle, 20003 receiving, 20003 in all, 0 violations
+   clock memory H: 32 edges idle, 2410 receiving, 12898 in all, 0 violations
+   clock memory C: 32 edges idle, 2154 receiving, 12642 in all, 0 violations
+   clock memory F: 32 edges idle, 19112 receiving, 29600 in all, 0 violations
+   clock memory B: 38 edges idle, 1532 receiving, 12026 in all, 0 violations
+   clock memory X Q: 38 edges idle, 486 receiving, 10980 in all, 0 violations
+
+Note that a host that stops its clock with words left keeps the FIFO write
+side and the master gate running for as long as the words stay, so the
+idle power figure holds only with the FIFO empty.
+
+Three faults in scratch copies are in `make bench-sram-bad` for the clock
+monitor. Each is refused on a line that the unmutated RTL does not give in
+the same run. The third shows that the window for words left by a session
+closes once the host has drained the FIFO, before the bench's own drain
+check fails at 7,862.0 us.
 
 .. list-table::
    :header-rows: 1
@@ -778,10 +857,14 @@ refused on a line that the unmutated RTL does not give in the same run:
    * - master gate enable register loaded with 1
      - `bist_nohost`
      - `master: clock edge while the chip is idle` at 1.6 us
+   * - FIFO level counted from the write pointer alone, so the write side
+       stays requested after the host has taken every word
+     - `full_load`
+     - `ofifo: clock edge while the chip is idle` at 7,354.6 us
 
-The eight runs with both monitors took 26.3 s one after the
-other on one core, against the 24.7 s given for the SRAM monitor alone
-(SRAM monitor), which we did not measure again.
+The eight runs with both monitors took 33.4 s one after the other on one
+core. The 26.3 s of the earlier monitor and the 24.7 s given for the SRAM
+monitor alone (SRAM monitor) were not measured again.
 
 Findings
 --------

@@ -68,6 +68,13 @@ BAD_INPUTS = {
                                       "      master_enable <= 1'b1;")])],
         "expect": "BENCH FAIL: clock master: clock edge while the chip is idle",
     },
+    "fifo_level_without_reads": {
+        "run": "full_load",
+        "copies": [],
+        "edits": [("jrx_ofifo.sv", [("  assign used = write_bin - (read_reset_pending ? 10'd0 : read_bin_core);",
+                                     "  assign used = write_bin;")])],
+        "expect": "BENCH FAIL: clock ofifo: clock edge while the chip is idle",
+    },
 }
 
 
