@@ -128,10 +128,11 @@ VERILATOR_BENCH = verilator --binary --timing -j $(BENCH_JOBS) --timescale 1ns/1
   --x-assign fast --x-initial fast -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2 -j $(BENCH_JOBS)"
 
 # The sign-off bench may not reach inside the design, so the SRAM enable
-# monitor, which is bound to the macro models, goes only into these builds.
-SRAM_MONITOR = +define+SRAM_MONITOR tb/jrx_sram_monitor.sv
+# monitor, which is bound to the macro models, and the clock monitor, which is
+# bound to the clock cluster, go only into these builds.
+SRAM_MONITOR = +define+SRAM_MONITOR +define+CLOCK_MONITOR tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv
 
-$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(OUT)/bench/jrx_tb: $(BENCH_SOURCES) tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(OUT)/bench
 	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(OUT)/bench -o jrx_tb $(SRAM_MONITOR) $(BENCH_SOURCES) $(BENCH_MODELS) \
 	  > $(OUT)/bench.build.log
@@ -185,7 +186,9 @@ bench-local: $(OUT)/bench/jrx_tb
 
 # Scratch copies of the RTL with one fault each, built like the bench: F0's read enable in
 # write cycles, H1's write enable left high while idle, qb_req without reset, B0's gate test
-# enable tied low and Q's port B gate open for either port's request (the RTL before befd0fd).
+# enable tied low and Q's port B gate open for either port's request (the RTL before befd0fd),
+# and for the clock monitor the BIST unit's clock request held high, the master gate held open and
+# a FIFO level that ignores the host's reads, so that the write side stays requested once drained.
 # Each run must end with BENCH FAIL on the monitor's line for its fault.
 .PHONY: bench-sram-bad
 bench-sram-bad:
@@ -202,7 +205,7 @@ LONG_BAD_WORD ?= 100
 
 .PHONY: bench-long bench-long-bad
 
-$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
+$(LONG_DIR)/jrx_tb: $(LONG_SOURCES) tb/jrx_sram_monitor.sv tb/jrx_clock_monitor.sv tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv
 	mkdir -p $(LONG_DIR)
 	$(VERILATOR_BENCH) --top-module jrx_tb -Mdir $(LONG_DIR) -o jrx_tb $(SRAM_MONITOR) $(LONG_SOURCES) $(BENCH_MODELS) \
 	  > $(LONG_DIR)/build.log
