@@ -52,6 +52,41 @@ foreach gate [get_cells u_core.u_clkrst.g_unit_gate*.u_gate.u_cell] {
 }
 repair_clock_nets -max_wire_length $clock_wire_max
 
+# CLUSTER TREES
+# The builder takes sg13g2_buf_16 for a tree's root, and the root gates get one beside them. Three
+# trees end inside the clock cluster and toggle in every cycle of their state: the ungated trunk
+# (master gate and a dozen registers within 80 um), the master gate's tree to the root gates, and
+# the ADC root's tree to the divider and the ADC's leaf gates. With receive disabled six
+# sg13g2_buf_16 on the trunk drew 0.14 mW (cts_10). Every sg13g2_buf_16 and sg13g2_buf_8 on these
+# trees, down to the next gate or register, is made an sg13g2_buf_4.
+proc shrink_tree_buffers {driver_pin} {
+  set resized 0
+  set nets [list [get_nets -of_objects [get_pins $driver_pin]]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+        continue
+      }
+      if {$master in {sg13g2_buf_16 sg13g2_buf_8}} {
+        replace_cell $cell sg13g2_buf_4
+        incr resized
+      }
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  return $resized
+}
+set cluster_buffers 0
+foreach driver_pin {u_core.u_clkrst.u_core_mux.u_cell/X u_core.u_clkrst.u_master_gate.u_cell/GCLK
+                    u_core.u_clkrst.g_unit_gate\[0\].u_gate.u_cell/GCLK} {
+  incr cluster_buffers [shrink_tree_buffers $driver_pin]
+}
+puts "cluster tree buffers made smaller: $cluster_buffers"
+
 # CLOCK FANOUT
 # The builder left two tree nets with 16 loads (the SPI and power-unit roots in route_04) against
 # the fanout limit of 8. Their loads are split by position under buffers of their own.
