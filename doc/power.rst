@@ -492,20 +492,35 @@ full load:
      - 1.28
      - 0.98 (76.1%)
      - 0.33 (26.1%)
+   * - cts_11
+     - the ungated trunk's six `sg13g2_buf_16` root buffers, all within the
+       cluster, made `sg13g2_buf_4`
+     - 1.19
+     - 0.88 (74.1%)
+     - 0.24 (20.1%)
+   * - cts_12
+     - the same for the master gate's tree and the ADC root's tree, which
+       also end in the cluster
+     - 0.99
+     - 0.68 (68.9%)
+     - 0.24 (24.2%)
 
-Both ratios still miss. With receive disabled, cts_10's 0.33 mW are the
-trunk from the pad (0.14 mW in 13 tree cells, six of them `sg13g2_buf_16`
-within 80 um of each other in the cluster, which the tree builder took as
-root buffers for a net of a few short loads), the host clock domain ahead of its gate (0.07 mW, the host-clock
-watchdog toggle runs on every host edge), the delay cells ahead of the reset
-stages (0.044 mW) and the always-clocked flops. The limit is 0.19 mW at this
-full load. The one-live ratio is held up by what runs whatever the live
-count: the ADC root (0.21 mW), the trunk, the master cluster (0.13 mW) and
-the host domain come to about 0.6 mW against 1.28 mW at full load, so the
-datapath that scales with the live hydrophones is too small a share for 50%.
-Next steps are smaller buffers on the ungated trunk, the watchdog toggle clocked only while BIST waits for the host, the reset
-stages without clock delay (removal then repaired in the reset tree, which
-toggles only at reset), and a shallower ADC root tree.
+Both ratios still miss after these three attempts, and they stay listed.
+With receive disabled, cts_12's 0.24 mW are the host clock domain ahead of
+its gate (0.069 mW, where the host-clock watchdog toggle runs on every host
+edge), the always-clocked flops (0.057 mW), the trunk's tree (0.047 mW) and
+the delay cells ahead of the reset stages (0.044 mW), against a limit of
+0.15 mW at this full load. Each cut in the gated trees lowers full load
+too, which is why the disabled ratio rose from cts_11 to cts_12. The
+one-live ratio is held up by what runs whatever the live count: the ADC root
+(0.09 mW), the trunk, the master cluster, the host domain and the
+always-clocked flops come to about 0.34 mW against 0.99 mW at full load, and
+the datapath that scales with the live hydrophones is too small a share for
+50%. Next steps are the watchdog toggle clocked only while BIST waits for the
+host, the reset stages without clock delay (removal then repaired in the
+reset tree, which toggles only at reset), and a datapath that scales further
+with the live count (correlation and the power unit run the same for one
+live hydrophone as for four).
 
 Flops clocked in every cycle
 ----------------------------
