@@ -299,6 +299,46 @@ Metal5. Area is standard-cell area without the macros.
      -
      - not read
      - not read
+   * - place_09
+     - e4d06f4 (new clock structure, per-memory BIST compare, shared ties), clean checkout, 8 threads
+     - placement
+     - +0.993; +0.265 global-route estimate
+     - 0
+     - -0.548 ideal clocks
+     - 0
+     -
+     - 861,063
+     - 55,165
+   * - cts_10
+     - 3ea9c8a with the tree fixes up to the rebuffer chain removal, 6 threads
+     - clock tree, power at the tree
+     - +0.101
+     - 0
+     - +0.045 slow, +0.030 fast
+     -
+     -
+     - 863,868 at placement
+     - 55,251 at placement
+   * - cts_11
+     - as cts_10, trunk buffers sg13g2_buf_4
+     - clock tree, power at the tree
+     - +0.202
+     - 0
+     - +0.034 slow, +0.031 fast
+     -
+     -
+     - not read
+     - not read
+   * - cts_12
+     - as cts_11, master and ADC root trees sg13g2_buf_4 (commit of the tree script after it)
+     - clock tree, power at the tree
+     - +0.082
+     - 0
+     - +0.063 slow, +0.036 fast
+     -
+     -
+     - not read
+     - not read
    * - route_04
      - cf61246, clean checkout, make signoff
      - GDS and full sign-off in every mode
