@@ -28,7 +28,7 @@ LATE_CORNERS ?= slow fast
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco cell-causes check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -166,3 +166,26 @@ cell-causes:
 	    > $(BUILD)/cell_causes_$$stage.log 2>&1 || { tail -5 $(BUILD)/cell_causes_$$stage.log; exit 1; }; \
 	done
 	@cat $(BUILD)/cell_causes.rpt
+
+# WORST ENDPOINTS BY STAGE
+# The 50 worst setup endpoints of the full sign-off run (slow corner, func), with their slack on
+# each stage database: placement (ideal clocks), global route (its guides), detailed route
+# before the ECO and after it (the ECO's extractions), and sign-off.
+SIGNOFF_STA ?= $(OUT)/signoff/full/timing/func/slow_1p08V_125C/sta.tsv
+ENDPOINT_DIR = $(BUILD)/endpoints
+ENDPOINT_ENV = $(FLOW_ENV) CORNERS=slow SDC=$(SDC) ENDPOINTS=$(ENDPOINT_DIR)/endpoints.txt
+
+endpoint-table:
+	@test -f $(SIGNOFF_STA) || { echo "no sign-off timing: $(SIGNOFF_STA)"; exit 1; }
+	mkdir -p $(ENDPOINT_DIR)
+	python3 $(FLOW_DIR)/endpoint_table.py pick $(SIGNOFF_STA) $(ENDPOINT_DIR)/endpoints.txt
+	$(ENDPOINT_ENV) DB=$(PLACE_DB) REPORT=$(ENDPOINT_DIR)/place.txt $(OPENROAD) $(FLOW_DIR)/endpoint_slack.tcl > $(ENDPOINT_DIR)/place.log 2>&1
+	$(ENDPOINT_ENV) DB=$(GRT_DB) PROPAGATED=1 GUIDES=$(BUILD)/grt/$(TOP).guide REPORT=$(ENDPOINT_DIR)/grt.txt \
+	  $(OPENROAD) $(FLOW_DIR)/endpoint_slack.tcl > $(ENDPOINT_DIR)/grt.log 2>&1
+	$(ENDPOINT_ENV) DB=$(ROUTE_DB) PROPAGATED=1 SPEF=$(BUILD)/eco/before.slow.spef REPORT=$(ENDPOINT_DIR)/route.txt \
+	  $(OPENROAD) $(FLOW_DIR)/endpoint_slack.tcl > $(ENDPOINT_DIR)/route.log 2>&1
+	$(ENDPOINT_ENV) DB=$(ECO_DB) PROPAGATED=1 SPEF=$(BUILD)/eco/after.spef REPORT=$(ENDPOINT_DIR)/eco.txt \
+	  $(OPENROAD) $(FLOW_DIR)/endpoint_slack.tcl > $(ENDPOINT_DIR)/eco.log 2>&1
+	python3 $(FLOW_DIR)/endpoint_table.py join $(SIGNOFF_STA) $(ENDPOINT_DIR)/endpoints.txt --csv $(ENDPOINT_DIR)/endpoints.csv \
+	  --stage placement $(ENDPOINT_DIR)/place.txt --stage global_route $(ENDPOINT_DIR)/grt.txt \
+	  --stage routed_before_eco $(ENDPOINT_DIR)/route.txt --stage after_eco $(ENDPOINT_DIR)/eco.txt

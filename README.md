@@ -123,11 +123,11 @@ under `$FLOW_HOME` (its bond-pad view and pad Liberty).
     bash .ci/run
 
 It runs, and counts in its last line: the model tests, `signoff run
-signoff/jrx_chip.toml --only lock,design,bench,mutants`, the bench's reset
-probe, the flow through
-placement and scan stitching, `signoff run --early` on the scan database,
-the floorplan check and the chain check, each also on a deliberately broken
-copy.
+signoff/jrx_chip.toml --only lock,design,bench,coverage,mutants`, the
+bench's reset probe, the eight bench runs with the SRAM enable and clock
+activity monitors (`make bench-local`), the flow through placement and scan
+stitching, `signoff run --early` on the scan database, the floorplan check
+and the chain check, each also on a deliberately broken copy.
 
 ## Make targets
 
@@ -146,6 +146,12 @@ copy.
 | `make check-floorplan`, `check-chains` (and `-bad`) | floorplan, scan and utilization targets |
 | `make scan-sim`, `xcheck`, `check-gating` (and `-bad`) | scan shift through every chain, four-state reset check, clock-gating check |
 | `make power`, `make ir` (and `power-check-bad`, `ir-check-bad`) | standard-cell power of the three workloads and the IR maps |
+| `make power-budget` (and `-bad`) | power of the three workloads by clock group (trunk, master cluster, each root and wrapper, delay cells, always-clocked flops) |
+| `make bench-sram-bad` | scratch copies of the RTL with one fault each, which the SRAM and clock monitors must refuse |
+| `make bench-bist-fault` | a stuck bit at each memory port, which BIST must report on that memory alone |
+| `make cell-causes` | cells of each stage database by cause |
+| `make pad-order`, `make check-pads` (and `-bad`) | pad table from the final database, and its check against the RTL's pad list and the side rules |
+| `make views-check` (and `-bad`) | each hand-off view loaded by the tool an integrator would use, with the port timing of the Liberty against sign-off's |
 | `make signoff` | everything to GDS, the full sign-off run and the project's scripts on the final netlist |
 
 A stage is redone when the content of its inputs changes. Make `build` a
