@@ -269,9 +269,12 @@ an edge whenever its unit needs one. No serious fault was found.
      - minor
      - The request compares the write side's copy with the host reset level
        taken through a 2-flop synchronizer on the ungated clock.
-     - sign-off crossings (synchronizer entry for `host_rst_n`); bench runs
-       `resets` and `bist` (host reset alone in mid-traffic).
-     - bench covered; crossings open until the next full sign-off
+     - bench runs `resets` and `bist` (host reset alone in mid-traffic) and
+       the clock-activity monitor, which found the synchronizer's clock left
+       unconnected at first (fixed in commit 3ea9c8a). Sign-off's crossings
+       check sees the host reset end at the reset stages on `clk` and finds
+       no further crossing, so it needs no entry of its own (route_09).
+     - covered
    * - A stop request held after BIST for a stopped host clock kept the five
        memory root gates and the register file clocked on every cycle, for
        as long as the host clock stayed stopped (3,016 of 3,016 cycles in

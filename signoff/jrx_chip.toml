@@ -113,12 +113,6 @@ to = ["u_core.u_clkrst.host_core_sync_n_reg", "u_core.u_clkrst.host_sync_n_reg",
 reason = "host reset asserts asynchronously and is released through its synchronizers on host_clk and on clk"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["host_rst_n"]
-to = ["u_core.u_host_reset_level_sync.stage1_reg"]
-reason = "the host reset's level, which asserts asynchronously, is taken through a 2-flop synchronizer on the ungated core clock before it asks for the FIFO write side's clock"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "u_core.host_force_core_reg", "u_core.u_clkrst.host_sync_n_reg", "u_core.u_clkrst.mux_reset_n_reg"]
 reason = "chip reset, and the host-side reset that follows it, assert asynchronously and are released through the synchronizers of each domain"
