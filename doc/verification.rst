@@ -1495,6 +1495,41 @@ catches it, outside the sign-off check.
 Mutation results
 ----------------
 
+The RTL changes of the clock structure and the per-memory BIST compare
+gave a new draw. On commit e4d06f4 (run route_09 and the CI run of the same
+RTL) the check catches 23 of 30 over all modules (85% needed) and 16 of 20
+in control logic. The seven survivors over all modules, and what catches
+each outside the sign-off bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - test, or why no test at the pins catches it
+   * - 0, `jrx_core.sv:386`, `mbist_enable` stuck at 1
+     - The clock-activity monitor in `spi` (BIST clock edge while
+       receiving); only power changes at the pins.
+   * - 4, `jrx_bist_check.sv:23`, the fail flag's clear stuck at 0 in the
+       flag gate's enable
+     - `make bench-bist-fault`. A fault-free chip never sets a flag, so the
+       clear is seen only after a fault.
+   * - 6, `jrx_ofifo.sv:202`, `qb_req` without reset
+     - The SRAM enable monitor in `bist`, as mutant 4 of the old draw.
+   * - 22, `jrx_sram_512x32.sv:41`, read enable of F0 high in write cycles
+     - The SRAM enable monitor, as mutant 21 of the old draw.
+   * - 3, `jrx_dmd.sv:369`, and 29, `jrx_dmd.sv:278`
+     - None, as mutants 2 and 28 of the old draw below.
+   * - 8, `jrx_corr_lane.sv:212`
+     - The long run outside CI, as mutant 6 of the old draw.
+
+The sign-off's design check refuses a bind into the design, so the
+monitors stay out of the bench that the check runs, and the first four
+count as survivors there. The control survivors are those of the old draw
+(90, 92, 105, 110).
+
+The old draw:
+
 Sign-off run `verif3_3` with the default draw and the bench of this
 revision gives the same figures and survivors as run `verif3_1` (bench
 before the reset gating) and run `verif2_1`. Every mutant is caught by the
