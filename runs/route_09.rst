@@ -10,6 +10,25 @@ held for the path behind them, far-leaf buffering that tells a dummy load
 by its unloaded output, the shift hold pass with the port B mux enables
 freed).
 
+The command's verdict::
+
+   SIGNOFF FAIL jrx_chip (not signed off): 22 passed; failed: crossings, clocks; open: mutants, routing, slack, electrical
+
+Crossings failed on an entry of ours for the host reset level synchronizer,
+which matched no crossing: the check reads its input as a register on `clk`
+(the host reset ends at the reset stages). Clocks failed only because the
+pending row of the clock-pin slew found nothing left to cover. Both are
+removed on main. DRC (the kit deck with density, 62 minutes), LVS,
+antennas, equivalence, coverage (99.71% of lines, 98.74% of branches), gate
+simulation, the grid, static IR (0.651%) and the bench pass. Of the
+project's checks the scan shift (4 of 4 chains), the four-state reset
+check, the clock-gating check (5,659 of 5,674 flops behind gates, 15 always
+clocked, every root gate behind the master gate), the floorplan check and
+the IR maps (0.420% VDD, 0.334% VSS, pictures `route_09_ir_vdd.png` and
+`route_09_ir_vss.png`) pass; the power check fails on its two ratios.
+Utilization is 54.1% by sign-off and the die 2,812 um square
+(7,907,344 um2, under the goal of 8,112,000 um2).
+
 Before and after
 ----------------
 

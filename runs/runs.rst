@@ -299,6 +299,16 @@ Metal5. Area is standard-cell area without the macros.
      -
      - not read
      - not read
+   * - route_09
+     - e4d06f4, clean checkout, make signoff (8 threads)
+     - GDS and full sign-off in every mode, final database from the ECO
+     - -1.354 sign-off func (ECO: -5.669 before, -0.775 estimate, -1.114 after its route)
+     - -11.2 sign-off func
+     - met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,094,791
+     - 67,127
    * - place_09
      - e4d06f4 (new clock structure, per-memory BIST compare, shared ties), clean checkout, 8 threads
      - placement

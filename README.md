@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_07](runs/route_07.png)
+![routed chip with pad ring, run route_09](runs/route_09.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,95 +19,103 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Run route_07 is the routed chip of commit
-13f929b on the 2,109 um core sized for 53% utilization: a `make signoff`
-from a clean checkout, with the ECO script of commit 71b2f44, to the final
-database, a filled GDS with a seal ring, the hand-off views and a full
-sign-off in every mode (`func`, `shift`, `bist`). Its verdict is SIGNOFF
-OPEN with 23 checks passed. LVS, DRC (the kit deck with density), antennas,
-crossings, the power grid, static IR, equivalence, coverage, gate
-simulation, the constraints and the bench pass. Against route_05e (commit
-9275438, the 2,003.5 um core) it closes the SRAM output capacitance, the
-BIST enable slew, shift setup and recovery, and comes nearer the
-utilization target, but functional setup and hold and shift hold are open
-again: the memory read registers now stand at their pins, and the BIST
-compare path behind the read register of H1 crosses the chip with the
-register's late clock (runs/route_07.rst). The best routed timing is still
-route_05e (functional setup +0.008 ns, functional and bist hold met).
+The design is not signed off. Run route_09 is the routed chip of commit
+e4d06f4: a `make signoff` from a clean checkout to the final database, a
+filled GDS with a seal ring, the hand-off views and a full sign-off in
+every mode (`func`, `shift`, `bist`), with the project's own checks on the
+final netlist. Its verdict is SIGNOFF FAIL with 22 checks passed: the
+crossings check refused one entry of ours that matched no crossing, and the
+clocks check refused the pending row of the clock-pin slew that route_09
+closed; both are removed on main. DRC (the kit deck with density), LVS,
+antennas, equivalence, coverage, gate simulation, static IR and the bench
+pass, and so do the project's scan shift, four-state reset, clock-gating,
+floorplan and IR checks; its power check fails on the two ratios.
+Against route_07 it closes hold in every mode and corner, shift hold and
+the clock-pin slew, removes the BIST compare path across the chip (every
+memory now compares beside its read register), and brings standard-cell
+power at full load from 10.04 to 2.77 mW under the new clock structure
+(master gate, memory root gates, activity-gated sequencer, ADC and FIFO
+write side). Functional setup is open at -1.354 ns on 18 endpoints of the
+polyphase accumulator of lane 1, and 11 SRAM data pins are over their slew
+limit (runs/route_09.rst).
+
+Two faults were found after route_09 had started: the host reset level
+synchronizer had no clock (so the FIFO write side's clock request never
+fell), and setup repair could string rebuffer chains. Both are fixed on
+main, and the power of the fixed clock structure is measured on the tree
+database only (cts_10 to cts_12); no routed run of the fixed RTL exists
+yet. The figures below name their run.
 
 The routing check names the chip's own pins on TopMetal2, which stays a
-tool item, and the mutation bar is a tool item too (both tried again with
-signoff 1.6d). RTL is frozen at commit fbe653d: later RTL changes carry
-their reason from a report, a review or a failing test in the commit
-message (one since: the power unit's log at 13f929b, from the placement
-report of place_07a). Every miss stands in `signoff/pending` with its
-figure; figures name the run that gave them, and `runs/runs.rst` lists
-every run.
+tool item (the project's floorplan check holds signal routing to Metal5),
+and the mutation bar is a tool item too: the command's bench may look only
+at the pins, so survivors that the project's monitored bench catches count
+as survivors there. RTL changes after the freeze carry their reason from a
+report, a review or a failing test in the commit message. Every miss stands
+in `signoff/pending` with its figure, and `runs/runs.rst` lists every run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_07 |
-| bench runs pass on RTL | all, under 40 s | 8 of 8 in 25.8 s on one core; the guard session of `detect` runs outside CI as `detect_guard` | verif4_2 |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open; five survivors change no output pin, the sixth fails the long run | route_07, verif4_2 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_07 |
-| coverage, lines and branches | 90% | 99.95% and 99.07% | verif4_2 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_07 |
-| placed timing, slow corner | -0.42 ns or better | +0.788 ns (+0.020 ns global-route estimate) | place_07b |
-| setup, func, slow corner, extracted | 0 ns or better | -1.726 ns on 19 endpoints, open (route_05e +0.008) | route_07 |
-| hold, func, slow, typical and fast | 0 ns or better | -0.444, -0.364, -0.300 ns, open (route_05e met) | route_07 |
-| setup and hold, bist | 0 ns or better | as func, open (route_05e met) | route_07 |
-| setup and hold, shift | 0 ns or better | setup met (route_05e -2.387); hold -0.825 ns on 74 endpoints, open | route_07 |
-| recovery and removal | 0 ns or better | met (route_05e recovery -0.023) | route_07 |
-| clock-pin slew, typical | 150 ps | 418 ps, 35 of 5,668 pins over, open (route_05e: 41) | route_07 |
-| slew and capacitance | Liberty limits | 12 slew misses on F0 data pins, up to 1.114 ns against 0.595 ns, open; no capacitance miss | route_07 |
-| detailed-route violations | 0 | 0 | route_07 |
-| DRC (kit deck with density), LVS | clean | pass, pass | route_07 |
-| antenna | no net over the ratio | 0 nets | route_07 |
-| clock-domain crossings | every crossing listed | pass | route_07 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.728%; own maps 0.486% VDD, 0.379% VSS | route_07 |
-| standard-cell power, receive disabled | 15% of full load | 45.2%, open | route_07 |
-| standard-cell power, one hydrophone live | 50% of full load | 97.6%, open | route_07 |
-| flops behind clock gates | at least 90% | 99.14% (5,616 of 5,665), root gate ahead of every unit | route_07 |
-| always-clocked flops | at most 64 | 49 | route_07 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_07 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_07 |
-| core utilization | 53% | 54.1% by sign-off, 54.9% by the project's floorplan check, open (route_05e: 57.8%) | route_07 |
-| placed cells | about 32,000 | 67,613 routed (45,676 without buffers and ties), open | route_07 |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_09 |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 36 s with the machine loaded; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_09 |
+| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs; five faulty copies refused (`make bench-sram-bad`) | local CI run of 5ee93ac |
+| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open; four survivors caught by the project's monitored bench or `bench-bist-fault` | route_09 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_09 |
+| coverage, lines and branches | 90% | 99.71% and 98.74% | route_09 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_09 |
+| placed timing, slow corner | -0.42 ns or better | +0.993 ns (+0.265 ns global-route estimate) | place_09 |
+| setup, func and bist, slow corner, extracted | 0 ns or better | -1.354 ns on 18 endpoints, open | route_09 |
+| hold, func, bist and shift, every corner | 0 ns or better | met | route_09 |
+| setup, shift; recovery and removal | 0 ns or better | met | route_09 |
+| clock-pin slew, typical | 150 ps | met | route_09 |
+| slew and capacitance | Liberty limits | 11 slew misses on SRAM data pins, up to 0.804 ns against 0.595 ns, open | route_09 |
+| detailed-route violations | 0 | 0 | route_09 |
+| DRC (kit deck with density), LVS | clean | pass, pass | route_09 |
+| antenna | no net over the ratio | 0 nets | route_09 |
+| clock-domain crossings | every crossing listed | one stale entry of ours matched nothing (removed on main); every crossing found was listed | route_09 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.651%; own maps 0.420% VDD, 0.334% VSS (`route_09_ir_vdd.png`, `route_09_ir_vss.png`) | route_09 |
+| standard-cell power, receive disabled | 15% of full load | 20.9% of 2.77 mW, open (24.2% of 0.99 mW on the fixed RTL's tree, cts_12) | route_09 |
+| standard-cell power, one hydrophone live | 50% of full load | 88.1%, open (68.9% in cts_12) | route_09 |
+| flops behind clock gates | at least 90% | 99.74% (5,659 of 5,674), root gate ahead of every unit, all root gates behind the master gate | route_09 |
+| always-clocked flops | at most 64 | 15 | route_09 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_09 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_09 |
+| core utilization | 53% | 54.1% by sign-off, open (2,812 um die under the 8,112,000 um2 goal) | route_09 |
+| die area | at most 8,112,000 um2 | 7,907,344 um2 (2,812 um square) | route_09 |
+| placed cells | about 32,000 | 55,165 placed, 67,127 routed, open; the specification now plans about 55,000 and 67,000 | route_09 |
 
 Known weaknesses, also listed in `signoff/pending`:
 
-- Both power ratios miss by far. 211 flops are clocked on every cycle while
-  receiving (sequencer, ADC receivers, FIFO write side, top-level
-  registers), and the memory wrappers' clock branches with their delay
-  cells toggle with the trunk. The datapath runs about 20,000 of 368,640
-  cycles a hop, so these dominate every workload.
-- Timing closes only through the ECO on the routed database, and only when
-  the ECO is small: in route_05e 268 changed cells routed within 0.1 ns of
-  the repair estimate, while in route_06 and route_07 about 1,000 to 1,500
-  changed cells lost 1.2 to 1.4 ns of it again after legalization and
-  routing.
-- The read registers of the memories now stand at their pins, but the
-  tree still delays their clocks for the read path into them (6.08 ns at
-  the BIST read register of H1), so the paths behind them lost that time.
-- The global-route stage's own final report read a removal miss of
-  -4.555 ns on correlator lane 0 in route_06, where a fresh session from
-  the saved database and routes gives +1.965 ns; its repairs ran on sane
-  figures, but its summary cannot be trusted for that path.
+- The global-route estimate reads the worst 50 endpoints a median 2.8 ns
+  better than the routed extraction (`make endpoint-table`, route_09; 2.4 ns
+  in route_07), and the placement estimate of the worst path is 1.1 ns
+  optimistic on the final database, with wire capacitance 13 to 33% low.
+  Repair before routing therefore aims at the wrong figure, and the ECO
+  recovers about 1.4 ns of it with a few hundred cells (433 in route_09).
+- The polyphase accumulator's carry-propagate add is a 30-stage ripple,
+  the worst path of route_09 and the second of route_07.
+- Both power ratios miss after three attempts on the tree database: what
+  runs whatever the live count (ADC root, trunk, master cluster, host
+  domain) is too large a share of full load for 50%, and with receive
+  disabled the host clock domain, the always-clocked flops, the trunk and
+  the reset stages' delay cells exceed 15% (power plan).
+- The macro clocks now hang behind the memory root gates and arrive too
+  late to lead their input registers, so their input hold is met by hold
+  cells (3,072 in route_09, 806 of cts_08's 1,481 on scan data pins between
+  clock branches).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
   at -0.5% the last data chip is decided wrong (expected failures in
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
+- The hand-off Liberty models relate `adc_bclk`'s arcs to itself, which
+  OpenSTA drops, and are optimistic against sign-off at the host and SPI
+  ports (`make views-check` fails on route_07's views for that reason).
 - Two checks do not fit the bench budget of 40 s and run outside CI with
-  `make bench-long`: the second receive session of `detect`, which checks
-  that receive enable clears the detector's guard (run `detect_guard`),
-  and a full 32-chip preamble with a 144-chip packet at the real rate
-  (`long_packet`). Both passed at 13f929b (long_02). With the guard session
-  in CI the eight runs took 37.3 to 42.9 s; without it the mutation
-  verdicts and coverage are unchanged (verif4_1). The long run refuses a
-  corrupted expected word (`make bench-long-bad`) and catches the one
-  surviving mutant that needs such a preamble.
+  `make bench-long`: the second receive session of `detect` (run
+  `detect_guard`) and a full 32-chip preamble with a 144-chip packet at the
+  real rate (`long_packet`). @LONG@
 
 ## Tools
 
