@@ -297,9 +297,15 @@ Clock tree
 ----------
 
 The core clock enters at the `clk` pad on the north side. The core test
-clock mux, the eleven root gates and their enable registers are set by the
-placement stage in the rows just below that pad, so that with every unit
-gated off only this short trunk and the memory wrappers' branches toggle.
+clock mux, the master gate with its enable register, the sixteen root gates
+with their enable registers and controller gate, every register on the
+ungated clock (reset and SPI word synchronizers, the reset stages of the
+port B mux) and the ADC's divider with its leaf gates are set by the
+placement stage in fourteen rows (100 x 53 um) just below that pad, so that
+with every unit gated off only this short trunk toggles. The buffers of the
+trees that end inside this cluster (the ungated trunk, the master gate's
+tree and the ADC root's tree) are made `sg13g2_buf_4` after the tree is
+built, since they toggle in every cycle (cts_11 and cts_12).
 From each root gate the gated clock runs to its unit, and the tree builder
 starts a new tree at every gate output (leaf clusters of at most eight
 sinks, the Liberty fanout limit, and a buffer at least every 150 um, with
@@ -332,10 +338,15 @@ Two faults of the builder's leaves are mended next:
   leaves again, and left the 35 pins over the limit in route_07
   (`resp_toggle_reg` at 418 ps, 300 um from its leaf buffer).
 
-The trees are not balanced against each other by the tool. The memory
-wrappers hang on the core clock ahead of the root gates, so their macros and
-read registers come out about 2 ns earlier than the unit registers around
-them (run cts_01). After the tree, the stage measures each wrapper at the
+The trees are not balanced against each other by the tool. Up to
+route_07 the memory wrappers hung on the core clock ahead of the root gates,
+so their macros and read registers came out about 2 ns earlier than the
+unit registers around them (run cts_01). They now hang behind the five
+memory root gates and come out at about the arrival of the units, so the
+delay cells below are few (52 in route_09 against 153), and a macro clock
+that should lead its input registers often cannot, since delay cells only
+make a branch later; its input hold is then met by hold cells. After the
+tree, the stage measures each wrapper at the
 slow corner and puts delay cells in front of its gates, in this order:
 
 - The read gate, until the read registers sit 0.3 ns ahead of the latest
