@@ -420,6 +420,10 @@ Function runs:
      - 13f929b, make bench-long on one core
      - runs outside CI
      - detect_guard passes its 39 checks (17.8 s); long_packet passes its 26 checks (364 hops, 487 s)
+   * - long_03
+     - d987ce3, make bench-long on two cores
+     - runs outside CI
+     - detect_guard passes its 39 checks (26.5 s); long_packet passes its 26 checks (364 hops, 565 s)
    * - gates_04
      - a1ac1fa bench, route_04 netlists
      - lock, design, bench, gatesim
