@@ -47,7 +47,7 @@ Main figures
      - 60,000 cycles a hop
      - about 21,000 planned with four live hydrophones
    * - die for 53% utilization
-     - 2,812 um square, core 2,109 um (the routed passes up to route_05e had 2,706 um, 57.8 to 58.7%)
+     - 2,838 um square, core 2,136 um (2,812 um and 54.1% in route_07 and route_09)
      - see Die size below
 
 Die size
@@ -66,6 +66,14 @@ runs and came out at 57.8 to 58.7%. From run route_07 the core is 4,394
 sites (2,109.12 um) wide and 558 rows (2,109.24 um) high, and the die is
 2,812 um square. The extra height goes to the two channels (channel 1 from
 160 to 170 um, channel 2 from 500 to 560 um) and to the north band.
+
+That core gave 54.1% in route_07 and route_09, since the routed chip holds
+more repair and hold cells than route_02. Their routed cell area scales the
+core by 54.1 / 53, which is 1.0104 on each side, so from run route_10 the core
+is 4,450 sites (2,136.00 um) wide and 565 rows (2,135.70 um) high, which gives
+about 52.7% with route_09's cells. The die is 2,838 um square (8,054,244 um2),
+under the outline goal of 8,112,000 um2, and the extra 27 um of height goes to
+the north band.
 
 Cell count
 ----------
