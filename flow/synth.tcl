@@ -29,7 +29,24 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_IOPad*
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten
+# The generic ABC pass is left to the end of this section, so that the polyphase lanes can be kept
+# out of it.
+synth -top $top -flatten -noabc
+
+# POLYPHASE LANES
+# ABC recovers area on every path up to the longest path of the netlist that it is given (87 ns in
+# its own model here), so the final 34-bit add of each accumulator came out as a ripple of 30 gates
+# (7.6 ns unplaced) and the multiply-accumulate at 4.9 ns (route_09). The cones of each lane's
+# accumulator and total registers are mapped in runs of their own, where ABC is bounded by their own
+# depth: 2.5 and 3.3 ns unplaced, for 4% more logic area.
+set flop_types {$_DFF_PN0_,$_DFF_PN1_,$_DFF_PP0_,$_DFF_P_,$_DFF_NN0_,$_DFFE_PN0P_,$_DFFE_PN0N_,$_DFFE_PN1P_,$_DFFE_PP0P_}
+select -set lane_flops w:u_core.u_ppf.g_lane*.total w:u_core.u_ppf.g_lane*.acc_sum w:u_core.u_ppf.g_lane*.acc_carry %u %u %ci1 {t:$_DFF*} %i
+select -set lane_cones @lane_flops {%ci1:+[D]} w:* %i %ci*:-$flop_types
+select -set lane_logic @lane_cones {t:$_*} %i {t:$_DFF*} %d
+select -assert-min 4000 @lane_logic
+select -set other_logic {t:$_*} {t:$_DFF*} %d @lane_logic %d
+abc @other_logic
+opt -fast
 chformal -remove
 delete t:\$print
 opt_clean -purge
@@ -58,6 +75,7 @@ set abc_args [list -D $period_ps -liberty $cell_lib {*}$dont_use_args -constr $o
 if {$::env(ABC_SCRIPT) eq "delay"} {
   lappend abc_args -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 }
+abc {*}$abc_args @lane_logic
 abc {*}$abc_args
 
 splitnets
