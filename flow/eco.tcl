@@ -7,6 +7,7 @@ set out             $::env(STAGE_DIR)
 set step            $::env(ECO_STEP)
 set rcx_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set hold_margin     0.03
+set slew_margin     20             ;# percent below the Liberty limits
 set setup_margin    0.05           ;# ns for the rerouted nets, which repair only estimates (recovery -0.023 ns in route_05e)
 set antenna_cell    sg13g2_antennanp
 set antenna_margin  30
@@ -89,8 +90,9 @@ if {$step eq "repair"} {
   # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Long
   # nets get their repeaters at global route: here a wire limit of 400 um added 1,010 to 2,087
   # buffers (route_06, route_07), and the incremental global route of their nets had not ended
-  # after 35 and 60 minutes.
-  repair_design
+  # after 35 and 60 minutes. The margin is for the nets that are routed again: 11 SRAM data pins
+  # repaired here without one were up to 0.21 ns over their limit once extracted (route_09).
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100

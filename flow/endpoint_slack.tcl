@@ -1,7 +1,7 @@
 # ENDPOINT SLACK BY STAGE
 # Setup slack at the slow corner of the endpoints listed in ENDPOINTS (one pin a line), on the
-# database DB with the parasitics that the stage had: placement estimate, global-route guides
-# (GUIDES) or extracted (SPEF). One line a pin to REPORT: pin, slack in ns. An endpoint that the
+# database DB with the parasitics that the stage had: placement estimate, global route (GUIDES set)
+# or extracted (SPEF). One line a pin to REPORT: pin, slack in ns. An endpoint that the
 # database does not have is an error.
 source $::env(FLOW_DIR)/platform.tcl
 
@@ -14,7 +14,12 @@ read_sdc $::env(SDC)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(GUIDES)] && $::env(GUIDES) ne ""} {
-  read_guides $::env(GUIDES)
+  # Guides read back from the file gave slacks up to 1.5 ns better than the global-route stage
+  # reported on the same database (route_09), so the route is made again with the stage's settings.
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -congestion_iterations 30
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
