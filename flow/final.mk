@@ -21,7 +21,8 @@ VIEW_MODES   ?= func shift bist
 
 final: $(FINAL_GDS)
 views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).early.lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
 # The final database is the ECO's: timing repaired on extracted parasitics, changed nets routed.
 $(BUILD)/final/inputs.md5: $(ECO_DB) FORCE
@@ -57,11 +58,14 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(FLOW_DIR)/views.tcl
 	$(FLOW_ENV) STAGE_DIR=$(@D) VIEW=abstract FINAL_DB=$(FINAL_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(@D)/abstract.log 2>&1 || { tail -20 $(@D)/abstract.log; exit 1; }
 
-# One session for each corner writes its SPEF and its timing model.
-$(VIEWS_DIR)/$(TOP).%.lib: $(FINAL_DB) $(FLOW_DIR)/views.tcl $(SDC_FILES)
+# For each corner, one session writes the SPEF and the board slews and a second one the late and
+# early timing models, since the board drivers of the first cannot be taken out again.
+$(VIEWS_DIR)/$(TOP).%.lib $(VIEWS_DIR)/$(TOP).%.early.lib: $(FINAL_DB) $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	$(FLOW_ENV) CORNERS=$* STAGE_DIR=$(@D) VIEW=corner FINAL_DB=$(FINAL_DB) RCX_RULES=$(RCX_RULES) SDC=$(SDC) \
 	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(@D)/corner_$*.log 2>&1 || { tail -20 $(@D)/corner_$*.log; exit 1; }
+	$(FLOW_ENV) CORNERS=$* STAGE_DIR=$(@D) VIEW=model FINAL_DB=$(FINAL_DB) SDC=$(SDC) \
+	  $(OPENROAD) $(FLOW_DIR)/views.tcl > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(TOP).%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib) $(FLOW_DIR)/views.tcl $(SDC_FILES)
 	$(FLOW_ENV) CORNERS="$(VIEW_CORNERS)" STAGE_DIR=$(@D) VIEW=sdc MODE=$* SDC=sdc/jrx_$*.sdc FINAL_DB=$(FINAL_DB) \
