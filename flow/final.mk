@@ -115,16 +115,26 @@ views-check:
 	taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_CHECK_DIR) --signoff-timing $(SIGNOFF_TIMING) \
 	  --out $(VIEWS_CHECK_OUT) --top $(TOP) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES)
 
-# The check must refuse the views with the typical SPEF missing, and with a clock-to-output table
-# of host_data[0] that cannot be read in the slow Liberty (slow corner and func mode only).
+# The check must refuse the views with the typical SPEF missing, with a clock-to-output table
+# of host_data[0] that cannot be read in the slow Liberty, with the setup of host_ready 0.5 ns
+# short in it, and with adc_bclk timed from itself in it (the last three at the slow corner and
+# in func mode only).
 VIEWS_BAD = $(OUT)/views_bad
+VIEWS_BAD_CASES = missing broken short bclk
 
 views-check-bad:
-	@rm -rf $(VIEWS_BAD); mkdir -p $(VIEWS_BAD)/missing $(VIEWS_BAD)/broken
-	@for view in $(VIEWS_CHECK_DIR)/$(TOP).*; do ln -s $$(realpath $$view) $(VIEWS_BAD)/missing/; ln -s $$(realpath $$view) $(VIEWS_BAD)/broken/; done
-	@rm $(VIEWS_BAD)/missing/$(TOP).typ.spef $(VIEWS_BAD)/broken/$(TOP).slow.lib
+	@rm -rf $(VIEWS_BAD); mkdir -p $(foreach case,$(VIEWS_BAD_CASES),$(VIEWS_BAD)/$(case))
+	@for view in $(VIEWS_CHECK_DIR)/$(TOP).*; do \
+	  for copy in $(VIEWS_BAD_CASES); do ln -s $$(realpath $$view) $(VIEWS_BAD)/$$copy/; done; done
+	@rm $(VIEWS_BAD)/missing/$(TOP).typ.spef $(foreach case,broken short bclk,$(VIEWS_BAD)/$(case)/$(TOP).slow.lib)
 	@awk '/pin\("host_data\[0\]"\)/ {found = 1} found && /values\(/ && !done {sub(/values\(.*\)/, "values(\"broken\")"); done = 1} {print}' \
 	  $(VIEWS_CHECK_DIR)/$(TOP).slow.lib > $(VIEWS_BAD)/broken/$(TOP).slow.lib
+	@awk '/pin\("host_ready"\)/ {found = 1} found && /setup_rising/ {setup = 1} \
+	  setup && /values\(/ && done < 2 && match($$0, /"-?[0-9.]+"/) { \
+	    $$0 = substr($$0, 1, RSTART) sprintf("%.5f", substr($$0, RSTART + 1, RLENGTH - 2) - 0.5) substr($$0, RSTART + RLENGTH - 1); done++ } \
+	  {print}' $(VIEWS_CHECK_DIR)/$(TOP).slow.lib > $(VIEWS_BAD)/short/$(TOP).slow.lib
+	@awk '/pin\("adc_bclk"\)/ {found = 1} found && !done && /related_pin/ {sub(/"clk"/, "\"adc_bclk\""); done = 1} {print}' \
+	  $(VIEWS_CHECK_DIR)/$(TOP).slow.lib > $(VIEWS_BAD)/bclk/$(TOP).slow.lib
 	@if taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_BAD)/missing --signoff-timing $(SIGNOFF_TIMING) \
 	  --out $(VIEWS_BAD)/missing_check --top $(TOP) > $(VIEWS_BAD)/missing.log 2>&1; then \
 	  echo "views_check passed the views without the typical SPEF"; exit 1; fi
@@ -135,3 +145,11 @@ views-check-bad:
 	  echo "views_check passed the broken slow Liberty"; exit 1; fi
 	@grep -q "^  FAIL  .*host_data\[0\]" $(VIEWS_BAD)/broken.log || { tail -5 $(VIEWS_BAD)/broken.log; exit 1; }
 	@echo "views_check refused the broken slow Liberty, as it must"
+	@for bad in "short:model minus sign-off.*host_ready setup" "bclk:slow.lib has clock to output from clk"; do \
+	  copy=$${bad%%:*}; rule=$${bad#*:}; \
+	  if taskset -c $(CPUS) $(PYTHON_EXE) $(FLOW_DIR)/views_check.py --views $(VIEWS_BAD)/$$copy --signoff-timing $(SIGNOFF_TIMING) \
+	    --out $(VIEWS_BAD)/$${copy}_check --top $(TOP) --corners slow --modes func > $(VIEWS_BAD)/$$copy.log 2>&1; then \
+	    echo "views_check passed the $$copy slow Liberty"; exit 1; fi; \
+	  grep -q "^  FAIL  .*$$rule" $(VIEWS_BAD)/$$copy.log || { tail -5 $(VIEWS_BAD)/$$copy.log; exit 1; }; \
+	  echo "views_check refused the $$copy slow Liberty, as it must"; \
+	done

@@ -22,6 +22,10 @@ PORTS = INPUTS + OUTPUTS
 # The timing models are written with the functional constraints, so they are compared with
 # sign-off's functional figures.
 MODEL_MODE = "func"
+# Setup through the models must be within this of sign-off either way, and hold no more optimistic.
+TOLERANCE = 0.1
+# The ADC bit clock and frame sync leave the divider registers on clk.
+ADC_OUTPUTS = ["adc_bclk", "adc_fsync"]
 
 # Corner and filler cells of the pad ring have no timing view, and the timer makes black boxes of them.
 PHYSICAL_ONLY = re.compile(r"^Warning \d+: .* module sg13g2_(Corner|Filler\d+) not found\. Creating black box")
@@ -91,12 +95,12 @@ def signoff_figures(tsv):
 
 
 # LIBERTY ARCS
-def liberty_arcs(liberty, loads):
+def liberty_arcs(liberty, loads, ports=PORTS):
     """Setup and hold of the input ports and clock to output of the output ports, the latter
     at the load that the constraints put on the port."""
     text = Path(liberty).read_text()
     arcs = {}
-    for port in PORTS:
+    for port in ports:
         start = text.find(f'pin("{port}")')
         if start < 0:
             check(False, f"{liberty}: no pin {port}")
@@ -168,16 +172,17 @@ def model_wrapper(liberty, target):
 
 
 def model_constraints(sdc, target):
-    """The clocks and port budgets of the mode's constraints. Drivers, derating and the exceptions
-    on internal pins are left out, since the model has no internal pins and the board's drivers and
-    derating are the integrator's own. The clocks stay propagated: with ideal clocks the timer takes
-    the model's clock tree latency off its clock-to-output arcs."""
+    """The clocks, port budgets and board drivers of the mode's constraints, so that the model sees
+    sign-off's board. Derating and the exceptions on internal pins are left out, since the model
+    has no internal pins and carries the chip's own derating in its arcs. The clocks stay
+    propagated: with ideal clocks the timer takes the model's clock tree latency off its
+    clock-to-output arcs."""
     commands = Path(sdc).read_text().replace("\\\n", " ").splitlines()
     clocks = {match[1] for match in map(re.compile(r"create_clock -name (\S+) ").match, commands) if match}
     kept = []
     for command in commands:
         if not re.match(r"(create_clock|set_clock_uncertainty|set_propagated_clock|set_input_delay|set_output_delay"
-                        r"|set_load) ", command) or "get_pins" in command or "get_cells" in command:
+                        r"|set_load|set_driving_cell) ", command) or "get_pins" in command or "get_cells" in command:
             continue
         named = re.findall(r"get_clocks \{(\S+)\}", command) or \
             ([command.split()[-1]] if command.startswith("set_clock_uncertainty") else [])
@@ -202,7 +207,7 @@ def main():
 
     # VIEWS PRESENT
     expected = [f"{top}.gds", f"{top}.v", f"{top}.lef"] + [f"{top}.{corner}.{kind}" for corner in arguments.corners
-                                                           for kind in ("lib", "spef")] \
+                                                           for kind in ("lib", "early.lib", "spef")] \
         + [f"{top}.{mode}.sdc" for mode in arguments.modes]
     missing = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
     if not check(not missing, f"{len(expected)} views in {views}" + listed([f"{name} missing" for name in missing])):
@@ -255,24 +260,36 @@ def main():
     rows = []
     for corner in arguments.corners:
         liberty = views / f"{top}.{corner}.lib"
+        early = views / f"{top}.{corner}.early.lib"
         sdc = views / f"{top}.{MODEL_MODE}.sdc"
         model_wrapper(liberty, out / f"board_{corner}.v")
         kept = model_constraints(sdc, out / f"board_{corner}.sdc")
         log = out / f"model_{corner}.log"
+        drivers = kit / f"sg13g2_stdcell/lib/sg13g2_stdcell_{KIT_CORNERS[corner][0]}.lib"
         status, lines = run(["sta", "-no_init", "-no_splash", "-exit", str(FLOW / "views_sta.tcl")], log,
-                            {"LIBERTY_FILES": str(liberty), "NETLIST": str(out / f"board_{corner}.v"),
+                            {"LIBERTY_FILES": f"{drivers} {liberty}", "LIBERTY_MIN_FILES": str(early),
+                             "NETLIST": str(out / f"board_{corner}.v"),
                              "DESIGN": "jrx_board", "SDC": str(out / f"board_{corner}.sdc")})
         model = port_lines(lines, log.name)
         errors = load_errors(lines)
         timed = [figure for figure in model.values() if figure is not None]
         check(status == 0 and not errors and len(timed) == 2 * len(PORTS),
-              f"{corner}: Liberty model read by OpenSTA with {kept} port constraints, {len(timed)} of "
+              f"{corner}: late and early Liberty models read by OpenSTA with {kept} port constraints, {len(timed)} of "
               f"{2 * len(PORTS)} port checks timed" + listed(errors[:2]))
 
-        pins = set(re.findall(r'^ +pin\("([^"]+)"\)', liberty.read_text(), re.MULTILINE))
-        check(pins == set(lef_pins), f"{corner}: the Liberty model has the {len(lef_pins)} pins of the LEF"
-              + listed(sorted(pins ^ set(lef_pins))[:4]))
+        for view in (liberty, early):
+            pins = set(re.findall(r'^ +pin\("([^"]+)"\)', view.read_text(), re.MULTILINE))
+            check(pins == set(lef_pins), f"{corner}: {view.name} has the {len(lef_pins)} pins of the LEF"
+                  + listed(sorted(pins ^ set(lef_pins))[:4]))
+            adc = liberty_arcs(view, sdc_loads(sdc), ADC_OUTPUTS)
+            check(all(adc.get((port, "max"), ("",))[0] == "clk" for port in ADC_OUTPUTS),
+                  f"{corner}: {view.name} has clock to output from clk for "
+                  + ", ".join(f"{port} {adc[(port, 'max')][2]:.3f} ns" if (port, "max") in adc else f"{port} none"
+                              for port in ADC_OUTPUTS))
+
+        # Hold goes through the early model, setup through the late one.
         arcs = liberty_arcs(liberty, sdc_loads(sdc))
+        arcs.update({key: arc for key, arc in liberty_arcs(early, sdc_loads(sdc)).items() if key[1] == "min"})
         tsv = Path(arguments.signoff_timing) / MODEL_MODE / KIT_CORNERS[corner][3] / "sta.tsv"
         if not check(tsv.is_file(), f"{corner}: sign-off timing table {tsv}"):
             continue
@@ -301,6 +318,19 @@ def main():
                    if model_slack is not None and signoff_slack is not None]
     print(f"port table: {len(rows)} rows in {out / 'ports.tsv'}, {len(differences)} with a sign-off figure, "
           f"model against sign-off within {max(differences, default=float('nan')):.3f} ns")
+
+    # MODEL AGAINST SIGN-OFF
+    for corner in arguments.corners:
+        compared = [(port, kind, model_slack - signoff_slack) for row_corner, port, kind, _, model_slack, _, signoff_slack
+                    in rows if row_corner == corner and model_slack is not None and signoff_slack is not None]
+        setup = [difference for _, kind, difference in compared if kind == "setup"]
+        hold = [difference for _, kind, difference in compared if kind == "hold"]
+        outside = [f"{port} {kind} {difference:+.3f}" for port, kind, difference in compared
+                   if (kind == "setup" and abs(difference) > TOLERANCE) or (kind == "hold" and difference > TOLERANCE)]
+        check(setup and hold and not outside,
+              f"{corner}: model minus sign-off {min(setup, default=float('nan')):+.3f} to "
+              f"{max(setup, default=float('nan')):+.3f} ns in setup, at most {max(hold, default=float('nan')):+.3f} ns "
+              f"in hold, against {TOLERANCE} ns" + listed(outside[:4]))
 
     print(f"views check: {len(failures)} failed")
     return 1 if failures else 0

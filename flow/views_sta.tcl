@@ -2,6 +2,11 @@
 foreach liberty $::env(LIBERTY_FILES) {
   read_liberty $liberty
 }
+if {[info exists ::env(LIBERTY_MIN_FILES)]} {
+  foreach liberty $::env(LIBERTY_MIN_FILES) {
+    read_liberty -min $liberty
+  }
+}
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
 if {[info exists ::env(SPEF)]} {
