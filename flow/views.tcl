@@ -136,9 +136,11 @@ if {$view eq "corner"} {
   set slews [open $out/board_slews_$corner.sdc w]
   foreach port [all_inputs] {
     foreach rf {rise fall} {
-      set slew [get_property $port slew_max_$rf]
-      if {$slew ne "" && $slew > 0} {
-        puts $slews [format "set_input_transition -%s %.5f \[get_ports {%s}\]" $rf $slew [get_full_name $port]]
+      foreach delay {max min} {
+        set slew [get_property $port slew_${delay}_$rf]
+        if {$slew ne "" && $slew > 0} {
+          puts $slews [format "set_input_transition -%s -%s %.5f \[get_ports {%s}\]" $rf $delay $slew [get_full_name $port]]
+        }
       }
     }
   }

@@ -284,8 +284,8 @@ def main():
             adc = liberty_arcs(view, sdc_loads(sdc), ADC_OUTPUTS)
             check(all(adc.get((port, "max"), ("",))[0] == "clk" for port in ADC_OUTPUTS),
                   f"{corner}: {view.name} has clock to output from clk for "
-                  + ", ".join(f"{port} {adc[(port, 'max')][2]:.3f} ns" if (port, "max") in adc else f"{port} none"
-                              for port in ADC_OUTPUTS))
+                  + ", ".join(f"{port} {adc[(port, 'max')][2]:.3f} ns from {adc[(port, 'max')][0]}"
+                              if (port, "max") in adc else f"{port} none" for port in ADC_OUTPUTS))
 
         # Hold goes through the early model, setup through the late one.
         arcs = liberty_arcs(liberty, sdc_loads(sdc))
