@@ -29,9 +29,9 @@ Hand-off views
    * - gate netlist with pad cells
      - `jrx_chip.v`
      - OpenSTA with the kit Liberty of the corner
-   * - timing model per corner (`slow`, `typ`, `fast`)
-     - `jrx_chip.<corner>.lib`
-     - OpenSTA
+   * - late and early timing models per corner (`slow`, `typ`, `fast`)
+     - `jrx_chip.<corner>.lib`, `jrx_chip.<corner>.early.lib`
+     - OpenSTA, the early model with `read_liberty -min`
    * - parasitics per corner
      - `jrx_chip.<corner>.spef`
      - OpenSTA with the netlist
@@ -41,8 +41,72 @@ Hand-off views
 
 The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
 `fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
-same corner. `make views-check` reads every view with the tool in the table
-and fails on a missing view, a load error or a figure that it cannot parse.
+same corner. The views and the figures in this section were written by the
+present `flow/views.tcl` from the final database of route_09.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each timing model is a cell `jrx_chip` with scalar setup and hold constraints
+on the inputs and clock-to-output tables against the output load. It is
+written by OpenROAD's `write_timing_model` from the functional constraints and
+the SPEF of its corner, and then corrected so that it gives sign-off's port
+slacks:
+
+- The board drivers of sign-off (`sg13g2_buf_4` on every input) are left out
+  of the arcs, since the integrator's board drives the model's pins. The
+  inputs are given the slews that those drivers produce all the same (up to
+  0.40 ns rising and 0.31 ns falling at the slow corner), because the delay
+  of the input pads grows with the slew at their pins.
+- `write_timing_model` sets the 5% derating of the constraints aside. Each
+  setup and hold constraint is raised by the slack that the derating takes
+  from the worst path behind it, and each clock-to-output table is scaled by
+  the ratio of the derated arrival to the underated one.
+- An arc holds a single delay. The late model has the late clock-to-output
+  delays and the early model the early ones, with the same constraints, so
+  hold at the outputs must be timed with the early model read by
+  `read_liberty -min`.
+- The ADC bit clock is created on its own output port, which would relate
+  every arc of `adc_bclk` to the port itself. The models are written without
+  that generated clock, so `adc_bclk` and `adc_fsync` have clock-to-output
+  arcs from `clk`. An integrator who needs `adc_bclk` as a clock creates it on
+  the model's pin, divided by 60 from `clk`.
+
+`make views-check` reads every view with the tool in the table and fails on a
+missing view, a load error or a figure that it cannot parse. It also times the
+models on a board with sign-off's drivers, loads and budgets, and fails where
+the setup slack of a host or SPI port differs from sign-off's by more than
+0.1 ns, where a hold slack is more than 0.1 ns above sign-off's, or where
+`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_09 the
+model minus sign-off is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, inputs
+     - setup, outputs
+     - hold, inputs
+     - hold, outputs
+   * - slow
+     - +0.012 to +0.047 ns
+     - -0.031 to -0.023 ns
+     - +0.034 to +0.043 ns
+     - +0.018 to +0.037 ns
+   * - typ
+     - +0.002 to +0.027 ns
+     - -0.023 to -0.017 ns
+     - +0.015 to +0.022 ns
+     - +0.005 to +0.018 ns
+   * - fast
+     - -0.006 to +0.014 ns
+     - -0.019 to -0.014 ns
+     - +0.006 to +0.010 ns
+     - -0.003 to +0.006 ns
+
+Before these corrections the slow models were 0.38 to 0.42 ns optimistic in
+setup on the inputs and 0.59 to 0.69 ns on the outputs, and up to 0.71 ns in
+hold on `spi_miso`.
 
 Pins and pads
 -------------
@@ -390,17 +454,15 @@ Known weaknesses
   the BIST mode and -0.825 ns of shift hold. The port paths above are met.
 - Both power ratios miss by far (97.6% and 45.2% against 50% and 15%),
   because the clock branches that run whatever the workload dominate.
-- The Liberty timing models are optimistic against sign-off at every port
-  and corner. At the slow corner they give 0.40 to 0.41 ns more setup slack
-  on the inputs, 0.58 to 0.70 ns more on the outputs and up to 0.99 ns more
-  hold slack on `spi_miso`. Each arc has a single delay, so the early paths
-  through a model take the late delay. The cause of the setup difference has
-  not been traced. A top-level analysis should time the flat netlist with its
-  SPEF, which agrees with sign-off within 0.061 ns on these ports, or keep
-  1 ns of margin on the models.
-- The models have the arcs of `adc_bclk` related to `adc_bclk` itself, which
-  OpenSTA drops with a warning (`timing group from output port`), so
-  `adc_bclk` has no clock-to-output timing in them.
+- The setup and hold constraints of the timing models hold at the board
+  slews given above, and the clock-to-output tables follow the load but not
+  the slew at the clock pin. A board with much slower or sharper edges at the
+  pads should time the flat netlist with its SPEF. The clock tree latencies
+  of the models are not derated.
+- The early models keep the late delay on the outputs whose hold the
+  constraints leave unchecked (`adc_fsync`, `det_strobe`, `scan_out`).
+- Taking `adc_bclk` as a generated clock through the model's arc from `clk`
+  has not been tried in OpenSTA.
 - 35 of 5,668 clock pins are over the 150 ps slew target (up to 418 ps), and
   12 data pins of F0 are over their Liberty slew limit.
 
@@ -419,6 +481,7 @@ rebuilds only the views from an existing final database. Then:
    make pad-order RUN_NAME=<run>        # writes and checks the pad order table
 
 `make views-check` also writes `build/views_check/ports.tsv`, which sets the
-Liberty arcs of the host and SPI ports and the model's slacks against the flat
-netlist view and sign-off for every corner. A full rebuild takes several
+Liberty arcs of the host and SPI ports and the models' slacks against the flat
+netlist view and sign-off for every corner. It needs the timing tables of the
+full sign-off run on the same final database. A full rebuild takes several
 hours on eight cores (`CPUS`, `THREADS` and `SIGNOFF_JOBS` set them).
