@@ -29,6 +29,9 @@ Hand-off views
    * - gate netlist with pad cells
      - `jrx_chip.v`
      - OpenSTA with the kit Liberty of the corner
+   * - the same netlist with supply pins
+     - `jrx_chip.pg.v`
+     - LVS and power-aware simulation
    * - late and early timing models per corner (`slow`, `typ`, `fast`)
      - `jrx_chip.<corner>.lib`, `jrx_chip.<corner>.early.lib`
      - OpenSTA, the early model with `read_liberty -min`

@@ -20,7 +20,7 @@ VIEW_MODES   ?= func shift bist
 .PHONY: final views
 
 final: $(FINAL_GDS)
-views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).lef \
+views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(VIEWS_DIR)/$(TOP).lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).early.lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
@@ -52,6 +52,9 @@ $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 
 $(VIEWS_DIR)/$(TOP).v: $(FINAL_DB)
 	@mkdir -p $(@D); cp $(BUILD)/final/$(TOP).v $@
+
+$(VIEWS_DIR)/$(TOP).pg.v: $(FINAL_DB)
+	@mkdir -p $(@D); cp $(BUILD)/final/$(TOP).pg.v $@
 
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(FLOW_DIR)/views.tcl
 	@mkdir -p $(@D)

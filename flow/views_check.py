@@ -206,7 +206,7 @@ def main():
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref"
 
     # VIEWS PRESENT
-    expected = [f"{top}.gds", f"{top}.v", f"{top}.lef"] + [f"{top}.{corner}.{kind}" for corner in arguments.corners
+    expected = [f"{top}.gds", f"{top}.v", f"{top}.pg.v", f"{top}.lef"] + [f"{top}.{corner}.{kind}" for corner in arguments.corners
                                                            for kind in ("lib", "early.lib", "spef")] \
         + [f"{top}.{mode}.sdc" for mode in arguments.modes]
     missing = [name for name in expected if not (views / name).is_file() or (views / name).stat().st_size == 0]
