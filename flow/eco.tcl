@@ -146,7 +146,9 @@ if {$step eq "repair"} {
   # The incremental maze router of this OpenROAD build can stop with a heap underflow (GRT-0183,
   # route_06, on a correlator net). The whole design is then routed globally
   # afresh, and the detailed router keeps the wires that are still there.
-  if {[catch {global_route -end_incremental} message]} {
+  # It can also spend hours on a few congested cells (route_10's global-route stage), so it stops
+  # with what congestion is left, which the detailed router takes up.
+  if {[catch {global_route -end_incremental -allow_congestion} message]} {
     if {![string match {*GRT-0183*} $message] && ![string match {*heap underflow*} $message]} {
       error $message
     }

@@ -63,7 +63,11 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 set hold_added [expr {[named_cell_count hold*] - $hold_before}]
-global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+# The incremental router can spend hours on a few congested cells after repair (over 90 minutes
+# in route_10 without an end), so it stops with what congestion is left, and the whole design is
+# routed again with the same iterations as above.
+global_route -end_incremental -allow_congestion
+global_route -verbose -congestion_iterations 30 -congestion_report_file $out/congestion_repair.rpt
 estimate_parasitics -global_routing
 
 # ANTENNAS
