@@ -25,6 +25,49 @@ set_dont_use $dont_use
 set_max_transition $max_slew [current_design]
 set_max_fanout $max_fanout [current_design]
 
+# CLOCK NETS OVER THE MACROS
+# The tree's non-default rule (double width and spacing) on a clock net that crosses a macro row
+# needs Metal5 tracks over the SRAMs, where the grid's straps leave few. In route_10 the global
+# router took such rules off one net at a time (GRT-0273) and had not converged after 90 minutes,
+# so every clock net whose pins span a macro loses the rule here.
+set block [ord::get_db_block]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set rules_taken 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach box $macro_boxes {
+    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
+      $net setNonDefaultRule NULL
+      incr rules_taken
+      break
+    }
+  }
+}
+puts "clock nets over a macro, non-default rule taken off: $rules_taken"
+
 # GLOBAL ROUTE
 # Metal2 and Metal3 are derated as the detailed router will find them near the cell pins. The
 # route must end without overflow, so congestion is an error here.
