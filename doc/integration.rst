@@ -1,15 +1,17 @@
 Klausen-JRX integration notes
 =============================
 
-`jrx_chip` is a flat die of 2,812 um square in IHP SG13G2 with a ring of 64
+`jrx_chip` is a flat die of 2,838 um square in IHP SG13G2 with a ring of 64
 pads (36 signal pads and 28 supply pads, 16 to a side), a seal ring and fill.
 It runs on one core clock of 117.96 MHz and has two asynchronous interface
 clocks, SPI and the host port. Register and record formats are in the
 interface document (Klausen-JRX interface).
 
-The design is not signed off. Figures that depend on the layout (timing,
-power, IR drop) are from run route_07 and name it. They are replaced by the
-figures of the release run.
+The design is not signed off. The outline and keep-out above are those of
+the present floorplan script (2,136 um core). Figures that depend on the
+layout (timing, power, IR drop, pad positions) are from the routed runs
+route_07 and route_09 on the 2,812 um die and name their run. They are
+replaced by the figures of the release run.
 
 Hand-off views
 --------------
@@ -367,8 +369,8 @@ without a toggle the chip goes on without it.
 Process-monitor keep-out
 ------------------------
 
-The south-east corner of the core, 250 x 250 um from (2209.52, 351.54) to
-(2459.52, 601.54) um in die coordinates, holds no cells and no signal wires
+The south-east corner of the core, 250 x 250 um from (2236.40, 351.54) to
+(2486.40, 601.54) um in die coordinates, holds no cells and no signal wires
 on Metal1 to Metal5. The core supply ring and the TopMetal straps cross it.
 The fab's process monitor goes there.
 

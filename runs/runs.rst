@@ -299,6 +299,26 @@ Metal5. Area is standard-cell area without the macros.
      -
      - not read
      - not read
+   * - route_10
+     - f9c19ca (lanes mapped apart, core 2,136 um), clean checkout, make signoff (8 threads); restarted at global route on 857d979
+     - global route, stopped twice in the router's congestion loop
+     - +0.224 placed, +0.102 tree, +0.028 global route after repair
+     - 0
+     - +0.138 slow, +0.022 fast (tree)
+     - not cleared after repair (GRT-0273 loop)
+     -
+     - 882,787 at placement
+     - 57,842 at placement
+   * - synth_10
+     - f9c19ca, synthesis alone, and variants of the ABC script
+     - synthesis; OpenSTA on the netlist, ideal clocks, no wires
+     - lane `total[33]` 2.52 ns (7.61 before), accumulator 3.34 ns (4.90)
+     -
+     -
+     -
+     -
+     -
+     - 59,723 with ABC buffers
    * - route_09
      - e4d06f4, clean checkout, make signoff (8 threads)
      - GDS and full sign-off in every mode, final database from the ECO

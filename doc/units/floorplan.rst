@@ -69,8 +69,10 @@ The routed chips on that core came out at 57.8 to 58.7%, because the tree,
 hold and repair cells add about a fifth to the placed cell area. Sized
 from the routed area of run route_02 instead (specification, Die size), the
 core is 4,394 sites (2,109.12 um) wide and 558 rows (2,109.24 um) high from
-run route_07 on, and the die is 2,812 um square (7.91 mm2). It places at
-49.7%.
+run route_07 on, and the die is 2,812 um square (7.91 mm2). It placed at
+49.7% and routed at 54.1% (route_07, route_09), so from run route_10 the
+core is 4,450 sites (2,136.00 um) by 565 rows (2,135.70 um) and the die
+2,838 um square (8.05 mm2), about 52.7% with route_09's routed cells.
 
 Pad ring
 --------

@@ -43,8 +43,27 @@ Two faults were found after route_09 had started: the host reset level
 synchronizer had no clock (so the FIFO write side's clock request never
 fell), and setup repair could string rebuffer chains. Both are fixed on
 main, and the power of the fixed clock structure is measured on the tree
-database only (cts_10 to cts_12); no routed run of the fixed RTL exists
-yet. The figures below name their run.
+database only (cts_10 to cts_12). The figures below name their run.
+
+Main carries further changes that no routed run has yet:
+
+- Synthesis maps the polyphase accumulators in ABC runs of their own. ABC
+  had made route_09's worst path, each lane's 34-bit add, a 30-gate ripple
+  by recovering area up to the longest path of the whole netlist; mapped
+  apart it takes 2.5 ns instead of 7.6 ns unplaced (runs/synth_10.rst).
+- The core is 2,136 um square for 53% utilization, and the die 2,838 um
+  (8,054,244 um2, under the goal).
+- The ECO repairs slew with a 20% margin, for the SRAM data pins that
+  route_09 left over their limit.
+- The timing models carry sign-off's derating and board slews, with an
+  early model per corner for hold, and time `adc_bclk` and `adc_fsync` from
+  `clk`. On route_09's final database, views rebuilt this way agree with
+  sign-off's port figures within 0.047 ns and `make views-check` passes.
+- Global route takes the tree's non-default rule off the clock nets that
+  cross a macro row. Run route_10 (commit f9c19ca) placed at +0.224 ns and
+  built its tree at +0.102 ns, and then stopped at global route twice: the
+  router could not clear the congestion after repair, taking the rule off
+  one such clock net at a time (runs/route_10.rst).
 
 The routing check names the chip's own pins on TopMetal2, which stays a
 tool item (the project's floorplan check holds signal routing to Metal5),
@@ -86,14 +105,18 @@ in `signoff/pending` with its figure, and `runs/runs.rst` lists every run.
 
 Known weaknesses, also listed in `signoff/pending`:
 
-- The global-route estimate reads the worst 50 endpoints a median 2.8 ns
-  better than the routed extraction (`make endpoint-table`, route_09; 2.4 ns
-  in route_07), and the placement estimate of the worst path is 1.1 ns
-  optimistic on the final database, with wire capacitance 13 to 33% low.
-  Repair before routing therefore aims at the wrong figure, and the ECO
-  recovers about 1.4 ns of it with a few hundred cells (433 in route_09).
-- The polyphase accumulator's carry-propagate add is a 30-stage ripple,
-  the worst path of route_09 and the second of route_07.
+- Route_09's worst path was already failing at global route (-1.138 ns);
+  the global-route column of its endpoint table was read from saved guides
+  and was up to 1.5 ns optimistic, and now routes the database again. The
+  ECO recovered about 1.4 ns with 433 cells.
+- The polyphase accumulator's carry-propagate add was a 30-stage ripple,
+  the worst path of route_09 and the second of route_07. Synthesis now maps
+  it apart (2.5 ns unplaced), which no routed run has yet.
+- Lane 1 of the polyphase filter places split between channel 1 and
+  channel 2 (route_09, route_10), with its accumulator across the macro
+  rows, while the other three lanes stand in channel 2.
+- The global router of route_10 did not clear the congestion after repair
+  (runs/route_10.rst); the fix on main is not yet through a run.
 - Both power ratios miss after three attempts on the tree database: what
   runs whatever the live count (ADC root, trunk, master cluster, host
   domain) is too large a share of full load for 50%, and with receive
@@ -109,9 +132,9 @@ Known weaknesses, also listed in `signoff/pending`:
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
-- The hand-off Liberty models relate `adc_bclk`'s arcs to itself, which
-  OpenSTA drops, and are optimistic against sign-off at the host and SPI
-  ports (`make views-check` fails on route_07's views for that reason).
+- The timing models' setup, hold and clock-to-output hold at the board
+  slews of sign-off's drivers, and their clock latency arcs are not
+  derated (integration notes, Timing models).
 - Two checks do not fit the bench budget of 40 s and run outside CI with
   `make bench-long`: the second receive session of `detect` (run
   `detect_guard`) and a full 32-chip preamble with a 144-chip packet at the
