@@ -25,49 +25,6 @@ set_dont_use $dont_use
 set_max_transition $max_slew [current_design]
 set_max_fanout $max_fanout [current_design]
 
-# CLOCK NETS OVER THE MACROS
-# The tree's non-default rule (double width and spacing) on a clock net that crosses a macro row
-# needs Metal5 tracks over the SRAMs, where the grid's straps leave few. In route_10 the global
-# router took such rules off one net at a time (GRT-0273) and had not converged after 90 minutes,
-# so every clock net whose pins span a macro loses the rule here.
-set block [ord::get_db_block]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
-    lappend macro_boxes [$inst getBBox]
-  }
-}
-set rules_taken 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] eq "NULL"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} {
-    continue
-  }
-  set x0 [tcl::mathfunc::min {*}$xs]
-  set x1 [tcl::mathfunc::max {*}$xs]
-  set y0 [tcl::mathfunc::min {*}$ys]
-  set y1 [tcl::mathfunc::max {*}$ys]
-  foreach box $macro_boxes {
-    if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} {
-      $net setNonDefaultRule NULL
-      incr rules_taken
-      break
-    }
-  }
-}
-puts "clock nets over a macro, non-default rule taken off: $rules_taken"
-
 # GLOBAL ROUTE
 # Metal2 and Metal3 are derated as the detailed router will find them near the cell pins. The
 # route must end without overflow, so congestion is an error here.
@@ -106,11 +63,21 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 set hold_added [expr {[named_cell_count hold*] - $hold_before}]
-# The incremental router can spend hours on a few congested cells after repair (over 90 minutes
-# in route_10 without an end), so it stops with what congestion is left, and the whole design is
-# routed again with the same iterations as above.
+# The router can spend hours on a few congested cells after repair, taking the tree's
+# non-default rule off one clock net at a time (route_10: over 90 minutes in the incremental
+# route, 35 in a full one, without an end). Both routes therefore stop with what congestion is
+# left, and the stage fails on any overflow, with its report.
 global_route -end_incremental -allow_congestion
-global_route -verbose -congestion_iterations 30 -congestion_report_file $out/congestion_repair.rpt
+file delete -force $out/congestion_repair.rpt
+utl::teeStringBegin
+global_route -allow_congestion -verbose -congestion_iterations 30 -congestion_report_file $out/congestion_repair.rpt
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+  error "global route after repair printed no total overflow"
+}
+if {$overflow != 0} {
+  error "global route after repair ends with $overflow overflows, see $out/congestion_repair.rpt"
+}
 estimate_parasitics -global_routing
 
 # ANTENNAS

@@ -76,9 +76,24 @@ double-width clock wire there has almost no room. A global route of the tree
 database with two congestion iterations put its overflow along the macro pin
 edges and over the macros (9,125 congested cells, capacity 0 in some).
 
-Fix under test: the global-route stage takes the non-default rule off every
-clock net whose pins span a macro before it routes (be8517c, 26 nets of
-route_10's tree).
+The first fix tried took the non-default rule off every clock net whose
+pins span a macro before the first route (be8517c, 26 nets of route_10's
+tree). On route_10's tree database (runs g2 on eight threads and g3 on
+three) the first route then cleared its overflow in 14 iterations instead of
+16, with setup at -0.779 ns before repair, but `repair_timing` stopped in
+both runs at the same place::
+
+   [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (162, 137) usage=65535 limit=3400
+
+A usage of 65535 is an edge count below zero, which points to the router's
+bookkeeping when repair undoes its moves under the incremental route rather
+than to the design. The gcell lies near the north-east corner of C, beside
+the wiring column. The change was taken out again. The stage now lets both
+routes after repair end with what congestion is left, fails at once on any
+overflow with its report (seen to fail on the tree database with the layers
+derated to 0.9), and so no longer runs for hours. The congestion itself is
+open: the next run has to find why the repair's cells leave overflow near
+the macro pin edges and the wiring column, which route_09 cleared.
 
 The endpoint table of route_09
 ------------------------------

@@ -59,11 +59,13 @@ Main carries further changes that no routed run has yet:
   early model per corner for hold, and time `adc_bclk` and `adc_fsync` from
   `clk`. On route_09's final database, views rebuilt this way agree with
   sign-off's port figures within 0.047 ns and `make views-check` passes.
-- Global route takes the tree's non-default rule off the clock nets that
-  cross a macro row. Run route_10 (commit f9c19ca) placed at +0.224 ns and
-  built its tree at +0.102 ns, and then stopped at global route twice: the
-  router could not clear the congestion after repair, taking the rule off
-  one such clock net at a time (runs/route_10.rst).
+- Run route_10 (commit f9c19ca) placed at +0.224 ns and built its tree at
+  +0.102 ns, and then stopped at global route twice: the router could not
+  clear the congestion after repair, taking the tree's non-default rule off
+  one clock net over a macro row at a time (runs/route_10.rst). Taking those
+  rules off beforehand made repair stop on a router error (GRT-0228), so
+  the stage now ends its routes after repair with what congestion is left
+  and fails at once on any overflow.
 
 The routing check names the chip's own pins on TopMetal2, which stays a
 tool item (the project's floorplan check holds signal routing to Metal5),
@@ -116,7 +118,8 @@ Known weaknesses, also listed in `signoff/pending`:
   channel 2 (route_09, route_10), with its accumulator across the macro
   rows, while the other three lanes stand in channel 2.
 - The global router of route_10 did not clear the congestion after repair
-  (runs/route_10.rst); the fix on main is not yet through a run.
+  (runs/route_10.rst). Until that is found, `make signoff` of main stops at
+  global route with the overflow and its report.
 - Both power ratios miss after three attempts on the tree database: what
   runs whatever the live count (ADC root, trunk, master cluster, host
   domain) is too large a share of full load for 50%, and with receive
