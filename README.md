@@ -175,7 +175,7 @@ and the chain check, each also on a deliberately broken copy.
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
 | `make eco` | timing ECO on the routed database (slew, setup and hold on extracted parasitics), whose database `make final` takes |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
-| `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make views` | hand-off views: GDS, LEF, netlist with and without supply pins, late and early Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
 | `make check-floorplan`, `check-chains` (and `-bad`) | floorplan, scan and utilization targets |
 | `make scan-sim`, `xcheck`, `check-gating` (and `-bad`) | scan shift through every chain, four-state reset check, clock-gating check |
