@@ -30,9 +30,13 @@ set_max_fanout $max_fanout [current_design]
 # CLOCK TREE
 # Each root gate of the clock cluster drives its own unit's subtree, and every leaf gate its own
 # leaf tree below that, since the builder starts a tree at each gate output.
+# The tree keeps default width and spacing. Its upper levels cross the macro rows through the
+# 40 um gaps and over the SRAMs on Metal5 between the grid's straps, where a double-width rule
+# finds no room. The global router then drops the rule from one net per 30 congestion
+# iterations (GRT-0273), which held route_10 for over 90 minutes and tree_06 for over 100.
 set tree_args [list -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size $sink_cluster -sink_clustering_max_diameter $sink_diameter \
-  -distance_between_buffers $buffer_pitch -obstruction_aware -repair_clock_nets]
+  -distance_between_buffers $buffer_pitch -obstruction_aware -repair_clock_nets -apply_ndr none]
 if {$balance_levels} {
   lappend tree_args -balance_levels
 }
