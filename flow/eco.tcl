@@ -83,8 +83,8 @@ if {$step eq "repair"} {
   }
   remove_fillers
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal3 0.45
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
   global_route -start_incremental
 
   # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Long

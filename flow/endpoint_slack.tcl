@@ -17,8 +17,8 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   # Guides read back from the file gave slacks up to 1.5 ns better than the global-route stage
   # reported on the same database (route_09), so the route is made again with the stage's settings.
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
-  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  set_global_routing_layer_adjustment Metal3 0.45
+  set_global_routing_layer_adjustment Metal4-Metal5 0.05
   global_route -congestion_iterations 30
   estimate_parasitics -global_routing
 } else {

@@ -27,10 +27,14 @@ set_max_fanout $max_fanout [current_design]
 
 # GLOBAL ROUTE
 # Metal2 and Metal3 are derated as the detailed router will find them near the cell pins. The
-# route must end without overflow, so congestion is an error here.
+# route must end without overflow, so congestion is an error here. With Metal3 at 0.5 and the
+# upper layers at 0.15, route_11's route after repair ended with 92 overflows of one or two
+# tracks, all on the horizontal layers, in channel 2 over F0's pin field and at the mouth of the
+# wiring column. The repaired database routed without overflow at 0.45 and 0.05, and the upper
+# layers have no cell pins to reach.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -verbose -congestion_iterations 30 -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 
