@@ -221,6 +221,11 @@ if {$antenna_nets > 0} {
       }
     }
   }
+  # The ECO's incremental route can leave congested guides, which the detailed router refuses
+  # once the antenna round has changed its nets (DRT-0352, route_11). The whole design is routed
+  # globally again, which must end without overflow, and the detailed router keeps the wires
+  # that are still there.
+  global_route -congestion_iterations 30
   global_connect
   set attempts [route_changed_nets $out/drc_eco.rpt]
   set antenna_nets [antenna_count]
