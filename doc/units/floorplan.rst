@@ -311,7 +311,11 @@ built, since they toggle in every cycle (cts_11 and cts_12).
 From each root gate the gated clock runs to its unit, and the tree builder
 starts a new tree at every gate output (leaf clusters of at most eight
 sinks, the Liberty fanout limit, and a buffer at least every 150 um, with
-the macros as obstructions).
+the macros as obstructions). The tree's wires keep the default width and
+spacing. With the builder's double-width rule on its upper levels, the
+global router found no room for the wires that cross a macro row and took
+the rule off one net per 30 congestion iterations, which held route_10 for
+over 90 minutes.
 
 A root gate (`sg13g2_slgcp_1`) is a weak driver for the several hundred um
 of wire down to its unit. In route_03 the gate outputs had 1.1 to 1.5 ns of
@@ -503,7 +507,11 @@ constraints, the slow corner and ideal clocks. From floor_01 on, the global
 route at the end of placement derates Metal2 by 0.65, Metal3 by 0.5 and
 Metal4 and Metal5 by 0.15, as the detailed router will find them, while the
 placer keeps the platform's flat 0.2. The overflow is counted with these
-adjustments.
+adjustments. From route_11 on, the global-route stage and the ECO derate
+Metal3 by 0.45 and the upper layers by 0.05, since route_11's route after
+repair overflowed by one or two tracks on the horizontal layers in channel 2
+with the placement's setting. The estimate at the end of placement keeps the
+stricter setting.
 
 .. list-table::
    :header-rows: 1
