@@ -221,11 +221,12 @@ if {$antenna_nets > 0} {
       }
     }
   }
-  # The ECO's incremental route can leave congested guides, which the detailed router refuses
-  # once the antenna round has changed its nets (DRT-0352, route_11). The whole design is routed
-  # globally again, which must end without overflow, and the detailed router keeps the wires
-  # that are still there.
-  global_route -congestion_iterations 30
+  # The incremental route above may end with congestion, but the antenna repair routes its nets
+  # again and then marks every guide congested, which the detailed router refuses (DRT-0352,
+  # route_11). The guides are written and read back without the mark, as the route stage reads
+  # its own. A full global route here did not converge (GRT-0116).
+  write_guides $out/antenna.guide
+  read_guides $out/antenna.guide
   global_connect
   set attempts [route_changed_nets $out/drc_eco.rpt]
   set antenna_nets [antenna_count]
