@@ -233,6 +233,34 @@ if {$antenna_nets > 0} {
 }
 lappend summary_lines "antenna nets after the ECO route: $antenna_nets"
 
+# LEGAL SITES
+# In route_11 two new buffers overlapped a resized one after the antenna round (DPL-0005). The
+# placement is legalized once more, and the nets of every cell that moved are routed again.
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set locations [$inst getName] [$inst getLocation]
+}
+detailed_placement
+set moved_cells 0
+foreach inst [$block getInsts] {
+  if {[$inst getLocation] eq [dict get $locations [$inst getName]]} {
+    continue
+  }
+  incr moved_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+if {$moved_cells > 0} {
+  global_connect
+  route_changed_nets $out/drc_eco.rpt
+  set antenna_nets [antenna_count]
+}
+lappend summary_lines "cells moved to legal sites after the ECO route: $moved_cells, antenna nets then $antenna_nets"
+
 # FILL
 filler_placement $fillers
 check_placement -verbose
