@@ -23,12 +23,13 @@ CTS_DB       = $(BUILD)/cts/$(TOP).odb
 GRT_DB       = $(BUILD)/grt/$(TOP).odb
 ROUTE_DB     = $(BUILD)/route/$(TOP).odb
 ECO_DB       = $(BUILD)/eco/$(TOP).odb
+ECO2_DB      = $(BUILD)/eco2/$(TOP).odb
 LATE_CORNERS ?= slow fast
 
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -39,6 +40,7 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
+eco2: $(ECO2_DB)
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.md5: FORCE
@@ -120,13 +122,26 @@ $(BUILD)/eco/inputs.md5: $(ROUTE_DB) FORCE
 	@$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 # Each corner is extracted in a session of its own before the repair session reads them.
+define eco_round
+for corner in $(LATE_CORNERS); do \
+  $(FLOW_ENV) CORNERS=$$corner STAGE_DIR=$(@D) INPUT_DB=$(1) ECO_STEP=extract \
+    $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
+done
+$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(1) SDC=$(SDC) ECO_STEP=repair \
+  $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+endef
+
 $(ECO_DB): $(BUILD)/eco/inputs.md5
-	for corner in $(LATE_CORNERS); do \
-	  $(FLOW_ENV) CORNERS=$$corner STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) ECO_STEP=extract \
-	    $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
-	done
-	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(ROUTE_DB) SDC=$(SDC) ECO_STEP=repair \
-	  $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	$(call eco_round,$(ROUTE_DB))
+
+# A second round repairs on the extraction of the first one's routed database. The first round
+# sees the nets that it changes only as estimates from their placement, and in route_11 their
+# routed wires came out 2.4 ns slower (31 nets grew by more than 50 fF on detours).
+$(BUILD)/eco2/inputs.md5: $(ECO_DB) FORCE
+	@$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+
+$(ECO2_DB): $(BUILD)/eco2/inputs.md5
+	$(call eco_round,$(ECO_DB))
 
 # CHECKS
 # The check must refuse a floorplan with a macro turned away from its channel and a cell in the keep-out.
@@ -151,13 +166,13 @@ flow-summary: $(PLACE_DB)
 	@cat $(BUILD)/place/summary.txt
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2
 
 FORCE:
 
 # CELLS BY CAUSE
 # One row for each stage database that exists, in flow order; a missing stage is left out.
-CAUSE_STAGES ?= place scan cts grt route eco final
+CAUSE_STAGES ?= place scan cts grt route eco eco2 final
 cell-causes:
 	@rm -f $(BUILD)/cell_causes.rpt
 	@for stage in $(CAUSE_STAGES); do \
