@@ -7,11 +7,9 @@ It runs on one core clock of 117.96 MHz and has two asynchronous interface
 clocks, SPI and the host port. Register and record formats are in the
 interface document (Klausen-JRX interface).
 
-The design is not signed off. The outline and keep-out above are those of
-the present floorplan script (2,136 um core). Figures that depend on the
-layout (timing, power, IR drop, pad positions) are from the routed runs
-route_07 and route_09 on the 2,812 um die and name their run. They are
-replaced by the figures of the release run.
+The design is not signed off. Figures that depend on the layout (timing,
+power, IR drop, pad positions) are from run route_11 on the 2,838 um die
+(2,136 um core), a `make signoff` from a clean checkout, and name their run.
 
 Hand-off views
 --------------
@@ -46,8 +44,8 @@ Hand-off views
 
 The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
 `fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
-same corner. The views and the figures in this section were written by the
-present `flow/views.tcl` from the final database of route_09.
+same corner. The views and the figures in this section were written by
+`flow/views.tcl` from the final database of route_11.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -82,7 +80,7 @@ missing view, a load error or a figure that it cannot parse. It also times the
 models on a board with sign-off's drivers, loads and budgets, and fails where
 the setup slack of a host or SPI port differs from sign-off's by more than
 0.1 ns, where a hold slack is more than 0.1 ns above sign-off's, or where
-`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_09 the
+`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_11 the
 model minus sign-off is:
 
 .. list-table::
@@ -94,20 +92,20 @@ model minus sign-off is:
      - hold, inputs
      - hold, outputs
    * - slow
-     - +0.012 to +0.047 ns
-     - -0.031 to -0.023 ns
-     - +0.034 to +0.043 ns
-     - +0.018 to +0.037 ns
+     - +0.011 to +0.055 ns
+     - -0.030 to -0.021 ns
+     - +0.026 to +0.043 ns
+     - +0.017 to +0.040 ns
    * - typ
-     - +0.002 to +0.027 ns
-     - -0.023 to -0.017 ns
-     - +0.015 to +0.022 ns
-     - +0.005 to +0.018 ns
+     - 0.000 to +0.033 ns
+     - -0.025 to -0.018 ns
+     - +0.009 to +0.023 ns
+     - +0.003 to +0.021 ns
    * - fast
-     - -0.006 to +0.014 ns
-     - -0.019 to -0.014 ns
-     - +0.006 to +0.010 ns
-     - -0.003 to +0.006 ns
+     - -0.008 to +0.019 ns
+     - -0.021 to -0.015 ns
+     - 0.000 to +0.012 ns
+     - -0.005 to +0.010 ns
 
 Before these corrections the slow models were 0.38 to 0.42 ns optimistic in
 setup on the inputs and 0.59 to 0.69 ns on the outputs, and up to 0.71 ns in
@@ -282,27 +280,25 @@ pin edge of the clock.
    * - `host_ready` in
      - `host_clk` rising
      - input delay 16 ns max, 0 ns min
-     - 20.568 ns
-     - 0.301 ns (netlist view)
+     - 20.704 ns
+     - 0.230 ns
    * - `host_data[7:0]`, `host_valid` out
      - `host_clk` rising
      - output delay 18 ns max, 0 ns min
-     - 14.232 ns
-     - 2.165 ns
+     - 13.219 ns
+     - 2.483 ns
    * - `spi_cs_n`, `spi_mosi` in
      - `spi_sclk` rising
      - input delay 20 ns max, 0 ns min
-     - 26.278 ns
-     - 0.393 ns
+     - 27.192 ns
+     - 0.150 ns
    * - `spi_miso` out
      - `spi_sclk` rising
      - output delay 20 ns max, 0 ns min
-     - 20.393 ns
-     - 2.708 ns
+     - 22.884 ns
+     - 2.045 ns
 
-The slacks are sign-off's for the functional mode in route_07. Sign-off
-gives no hold figure for `host_ready`, so that entry is the flat netlist
-view's (`make views-check`). Read data on `spi_miso` changes on the rising
+The slacks are sign-off's for the functional mode in route_11. Read data on `spi_miso` changes on the rising
 edge and is taken by the host on the next rising edge. A frame ends with
 `spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
 
@@ -328,25 +324,25 @@ in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
    * - 0
      - `scan_in[0]`
      - `scan_out[0]`
-     - 1,417
+     - 1,419
      - 0
    * - 1
      - `scan_in[1]`
      - `scan_out[1]`
-     - 1,416
+     - 1,419
      - 0
    * - 2
      - `scan_in[2]`
      - `scan_out[2]`
-     - 1,416
+     - 1,419
      - 1
    * - 3
      - `scan_in[3]`
      - `scan_out[3]`
-     - 1,416
+     - 1,419
      - 2
 
-The lengths are those of route_07, whose final netlist shifts through all
+The lengths are those of route_11, whose final netlist shifts through all
 four chains in simulation. The lockup latches stand where a chain crosses
 from one clock branch to another. The order of every chain is written to
 `scan_chains.rpt` beside the scan database.
@@ -377,7 +373,7 @@ The fab's process monitor goes there.
 Power
 -----
 
-Standard-cell power at the typical corner on the final database of route_07
+Standard-cell power at the typical corner on the final database of route_11
 with extracted parasitics, one hop of each workload simulated on the final
 netlist.
 
@@ -392,32 +388,32 @@ netlist.
      - cells, of full load
      - limit
    * - full load (four hydrophones, eight contexts busy)
-     - 10.040 mW
+     - 1.202 mW
      - 0.017 mW
-     - 0.213 mW
-     - 10.269 mW
+     - 0.190 mW
+     - 1.409 mW
      - 100%
      -
    * - one hydrophone live, no packet
-     - 9.800 mW
+     - 0.841 mW
      - 0.007 mW
-     - 0.159 mW
-     - 9.965 mW
-     - 97.6%
+     - 0.163 mW
+     - 1.010 mW
+     - 69.9%
      - 50%
    * - receive disabled, clock running
-     - 4.533 mW
+     - 0.307 mW
      - 0.003 mW
-     - 0.012 mW
-     - 4.549 mW
-     - 45.2%
+     - 0.013 mW
+     - 0.323 mW
+     - 25.5%
      - 15%
 
 IR drop
 -------
 
 Static IR drop at full load, from the core pads only, on the final database
-of route_07.
+of route_11, at the power of its busiest phase (the polyphase pass).
 
 .. list-table::
    :header-rows: 1
@@ -430,35 +426,36 @@ of route_07.
      - limit
    * - VDD
      - 6 pads
-     - 5.83 mV (0.486%)
-     - 0.207%
-     - 0.728%
+     - 5.33 mV (0.444%)
+     - 0.204%
+     - 0.628%
      - 1.6%
    * - VSS
      - 6 pads
-     - 4.54 mV (0.379%)
-     - 0.175%
-     - 0.454%
+     - 5.17 mV (0.431%)
+     - 0.156%
+     - 0.505%
      - 1.6%
 
 The limit of 1.6% at full load is the specification's 2% at 1.25 times that
 power. The maps run from blue at no drop to red at the worst drop.
 
-.. image:: ../runs/route_07_ir_vdd.png
+.. image:: ../runs/route_11_ir_vdd.png
    :width: 45%
 
-.. image:: ../runs/route_07_ir_vss.png
+.. image:: ../runs/route_11_ir_vss.png
    :width: 45%
 
 Known weaknesses
 ----------------
 
-- Timing is not closed in route_07. Functional setup is -1.726 ns on 19
-  internal endpoints at the slow corner, and hold is -0.444, -0.364 and
-  -0.300 ns at the slow, typical and fast corners, with the same figures in
-  the BIST mode and -0.825 ns of shift hold. The port paths above are met.
-- Both power ratios miss by far (97.6% and 45.2% against 50% and 15%),
-  because the clock branches that run whatever the workload dominate.
+- Timing is not closed in route_11. Functional and BIST setup miss by
+  3.078 ns on 51 internal endpoints at the slow corner (the SPI
+  configuration write into B0's data register, on nets that the timing ECO
+  rerouted with detours). Hold is met in every mode and corner, and the port
+  paths above are met.
+- Both power ratios miss (69.9% and 25.5% against 50% and 15%), because the
+  clock branches that run whatever the workload take too large a share.
 - The setup and hold constraints of the timing models hold at the board
   slews given above, and the clock-to-output tables follow the load but not
   the slew at the clock pin. A board with much slower or sharper edges at the
@@ -468,8 +465,9 @@ Known weaknesses
   constraints leave unchecked (`adc_fsync`, `det_strobe`, `scan_out`).
 - Taking `adc_bclk` as a generated clock through the model's arc from `clk`
   has not been tried in OpenSTA.
-- 35 of 5,668 clock pins are over the 150 ps slew target (up to 418 ps), and
-  12 data pins of F0 are over their Liberty slew limit.
+- One clock pin is over the 150 ps slew target at the typical corner (179 ps),
+  two pins of one detoured net are over their Liberty slew limit and one
+  register output is 10 fF over its capacitance limit (route_11).
 
 Rebuilding the views
 --------------------

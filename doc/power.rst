@@ -428,6 +428,56 @@ place_03 (56,571 cells, no clock tree) with placement parasitics, in mW:
 Both ratios are far over their limits. Every pin of the netlist takes its
 activity from the SAIF file in all three runs.
 
+On the final database of route_11 (commit e54f864, routed, with the typical
+extraction), measured the same way by `make power`, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - sequential
+     - combinational
+     - clock
+     - standard cells
+     - macros
+     - pads
+     - total
+     - of full load
+     - limit
+   * - full load
+     - 0.278
+     - 0.198
+     - 0.727
+     - 1.202
+     - 0.017
+     - 0.190
+     - 1.409
+     - 100%
+     -
+   * - one hydrophone, no packet
+     - 0.192
+     - 0.096
+     - 0.553
+     - 0.841
+     - 0.007
+     - 0.163
+     - 1.010
+     - 69.9%
+     - 50%
+   * - receive disabled
+     - 0.071
+     - 0.018
+     - 0.217
+     - 0.307
+     - 0.003
+     - 0.013
+     - 0.323
+     - 25.5%
+     - 15%
+
+Both ratios still miss. The flops that see every edge number 19 while
+receiving and 11 with receive disabled.
+
 The first database after clock-tree synthesis, run the same way, moves the
 clock group to 2.98 mW at full load and 1.21 mW with receive disabled, and the
 ratios further from their limits:
@@ -504,8 +554,17 @@ full load:
      - 0.99
      - 0.68 (68.9%)
      - 0.24 (24.2%)
+   * - route_11 (routed, extracted, commit e54f864)
+     - the clock structure of cts_12, routed, the tree's wires at default
+       width
+     - 1.20
+     - 0.84 (69.9%)
+     - 0.31 (25.5%)
 
 Both ratios still miss after these three attempts, and they stay listed.
+Routed and extracted (route_11), full load is 1.20 mW of standard cells and
+the ratios are 69.9% and 25.5%, close to cts_12's, since the routed wires add
+to every workload alike.
 With receive disabled, cts_12's 0.24 mW are the host clock domain ahead of
 its gate (0.069 mW, where the host-clock watchdog toggle runs on every host
 edge), the always-clocked flops (0.057 mW), the trunk's tree (0.047 mW) and
@@ -608,6 +667,10 @@ linear in current, so 1.6% at full load is 2% at 1.25 times full-load power.
      - 3.22 mV (0.27%)
      - 0.16%
      - 1.6%
+
+On the final database of route_11 the worst drops are 5.33 mV (0.444%) on
+VDD and 5.17 mV (0.431%) on VSS, with means of 0.204% and 0.156%
+(`runs/route_11_ir_vdd.png`, `runs/route_11_ir_vss.png`).
 
 The worst drop lies in the middle and southern cell bands, away from the
 pads. On the clock-tree database the window draws 66.8 mW and the worst drops

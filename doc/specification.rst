@@ -47,7 +47,7 @@ Main figures
      - 60,000 cycles a hop
      - about 21,000 planned with four live hydrophones
    * - die for 53% utilization
-     - 2,838 um square, core 2,136 um (2,812 um and 54.1% in route_07 and route_09)
+     - 2,838 um square, core 2,136 um (53.8% in route_11; 2,812 um and 54.1% in route_07 and route_09)
      - see Die size below
 
 Die size
@@ -74,6 +74,9 @@ is 4,450 sites (2,136.00 um) wide and 565 rows (2,135.70 um) high, which gives
 about 52.7% with route_09's cells. The die is 2,838 um square (8,054,244 um2),
 under the outline goal of 8,112,000 um2, and the extra 27 um of height goes to
 the north band.
+Route_11 routed 1,107,481 um2 of standard cells (69,092 cells) on this core,
+which is 53.8% of the core less the keep-out, since its repair and hold cells
+grew again.
 
 Cell count
 ----------

@@ -309,6 +309,26 @@ Metal5. Area is standard-cell area without the macros.
      -
      - 882,787 at placement
      - 57,842 at placement
+   * - route_11
+     - clean checkout, make signoff (8 threads): f87a804 to the tree (no non-default rule), 60699f8 global and detailed route (layer adjustments), e54f864 from the ECO
+     - GDS and full sign-off in every mode, final database from the ECO
+     - +0.224 placed, +0.102 tree, -0.556 global route, -2.264 routed, -3.078 sign-off func (ECO estimate -0.067)
+     - -60.8 sign-off func
+     - met in every mode and corner
+     - 92 after repair at 0.5 / 0.15, then 0 at 0.45 / 0.05
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,107,481
+     - 69,092
+   * - route_12
+     - route_11's database through its ECO, and a second ECO round at 54d76c3 (8 threads)
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -2.819 sign-off func (second round estimate -1.439)
+     - -48.6 sign-off func
+     - met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC @@R12DRC@@
+     - @@R12AREA@@
+     - @@R12CELLS@@
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -73,6 +73,7 @@ run route_07 on, and the die is 2,812 um square (7.91 mm2). It placed at
 49.7% and routed at 54.1% (route_07, route_09), so from run route_10 the
 core is 4,450 sites (2,136.00 um) by 565 rows (2,135.70 um) and the die
 2,838 um square (8.05 mm2), about 52.7% with route_09's routed cells.
+Route_11 placed at 48.8% and routed at 53.8% on it.
 
 Pad ring
 --------

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_09](runs/route_09.png)
+![routed chip with pad ring, run route_11](runs/route_11.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,116 +19,96 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Run route_09 is the routed chip of commit
-e4d06f4: a `make signoff` from a clean checkout to the final database, a
-filled GDS with a seal ring, the hand-off views and a full sign-off in
-every mode (`func`, `shift`, `bist`), with the project's own checks on the
-final netlist. Its verdict is SIGNOFF FAIL with 22 checks passed: the
-crossings check refused one entry of ours that matched no crossing, and the
-clocks check refused the pending row of the clock-pin slew that route_09
-closed; both are removed on main. DRC (the kit deck with density), LVS,
-antennas, equivalence, coverage, gate simulation, static IR and the bench
-pass, and so do the project's scan shift, four-state reset, clock-gating,
-floorplan and IR checks; its power check fails on the two ratios.
-Against route_07 it closes hold in every mode and corner, shift hold and
-the clock-pin slew, removes the BIST compare path across the chip (every
-memory now compares beside its read register), and brings standard-cell
-power at full load from 10.04 to 2.77 mW under the new clock structure
-(master gate, memory root gates, activity-gated sequencer, ADC and FIFO
-write side). Functional setup is open at -1.354 ns on 18 endpoints of the
-polyphase accumulator of lane 1, and 11 SRAM data pins are over their slew
-limit (runs/route_09.rst).
+The design is not signed off. The latest routed chip is run route_11, a
+`make signoff` from a clean checkout on eight threads: synthesis,
+floorplan, grid, placement, scan, clock tree, global and detailed route, the
+timing ECO, the final database with a filled GDS and seal ring, the hand-off
+views, the full sign-off in every mode (`func`, `shift`, `bist`) and the
+project's own checks on the final netlist. The stages up to detailed route
+ran at commits f87a804 and 60699f8, and the ECO and everything after it at
+e54f864. Each restart changed only the stage it restarted, so make kept the
+databases before it, and a clean run of e54f864 builds the same chip
+(runs/route_11.rst). Sign-off's verdict on route_11 is SIGNOFF FAIL with 23 checks passed: the
+clocks check failed on one clock pin over the slew target (no pending row
+stood for it), and mutants, routing, slack and electrical are open.
 
-Two faults were found after route_09 had started: the host reset level
-synchronizer had no clock (so the FIFO write side's clock request never
-fell), and setup repair could string rebuffer chains. Both are fixed on
-main, and the power of the fixed clock structure is measured on the tree
-database only (cts_10 to cts_12). The figures below name their run.
+Route_11 is the first routed run with the polyphase accumulators mapped
+apart in synthesis, the 2,136 um core for 53% utilization and a clock tree
+without the double-width rule, whose removal let global route finish (it
+had stopped route_10). Against route_09 it closes the SRAM data-pin slew
+(the ECO's 20% margin), brings utilization from 54.1% to 53.8% against
+the 53% target, keeps hold met in every mode and corner, and brings full-load standard-cell power from 2.77 to
+1.20 mW. Setup is open and worse: the ECO met it to -0.067 ns in its own
+estimate, but routed 31 nets on detours through the congested mouth of the
+central wiring column and the pin field of B0, and sign-off finds
+-3.078 ns on SPI configuration writes into B0's data register.
+A second ECO round on route_11's extracted result, now part of the flow,
+was run on route_11's database as route_12: it sized up 170 cells and took
+setup to -2.819 ns, with the same detoured net still over its slew limit.
 
-Main carries further changes that no routed run has yet:
-
-- Synthesis maps the polyphase accumulators in ABC runs of their own. ABC
-  had made route_09's worst path, each lane's 34-bit add, a 30-gate ripple
-  by recovering area up to the longest path of the whole netlist; mapped
-  apart it takes 2.5 ns instead of 7.6 ns unplaced (runs/synth_10.rst).
-- The core is 2,136 um square for 53% utilization, and the die 2,838 um
-  (8,054,244 um2, under the goal).
-- The ECO repairs slew with a 20% margin, for the SRAM data pins that
-  route_09 left over their limit.
-- The timing models carry sign-off's derating and board slews, with an
-  early model per corner for hold, and time `adc_bclk` and `adc_fsync` from
-  `clk`. On route_09's final database, views rebuilt this way agree with
-  sign-off's port figures within 0.047 ns and `make views-check` passes.
-- Run route_10 (commit f9c19ca) placed at +0.224 ns and built its tree at
-  +0.102 ns, and then stopped at global route twice: the router could not
-  clear the congestion after repair, taking the tree's non-default rule off
-  one clock net over a macro row at a time (runs/route_10.rst). Taking those
-  rules off beforehand made repair stop on a router error (GRT-0228), so
-  the stage now ends its routes after repair with what congestion is left
-  and fails at once on any overflow.
-
-The routing check names the chip's own pins on TopMetal2, which stays a
-tool item (the project's floorplan check holds signal routing to Metal5),
-and the mutation bar is a tool item too: the command's bench may look only
-at the pins, so survivors that the project's monitored bench catches count
-as survivors there. RTL changes after the freeze carry their reason from a
-report, a review or a failing test in the commit message. Every miss stands
-in `signoff/pending` with its figure, and `runs/runs.rst` lists every run.
+Every miss stands in `signoff/pending` with its figure, and
+`runs/runs.rst` lists every run. The routing check names the chip's own pins
+on TopMetal2, which stays a tool item (the project's floorplan check holds
+signal routing to Metal5), and the mutation bar is a tool item too: the
+command's bench may look only at the pins, so survivors that the project's
+monitored bench catches count as survivors there.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_09 |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 36 s with the machine loaded; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_09 |
-| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs; five faulty copies refused (`make bench-sram-bad`) | local CI run of 5ee93ac |
-| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open; four survivors caught by the project's monitored bench or `bench-bist-fault` | route_09 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_09 |
-| coverage, lines and branches | 90% | 99.71% and 98.74% | route_09 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_09 |
-| placed timing, slow corner | -0.42 ns or better | +0.993 ns (+0.265 ns global-route estimate) | place_09 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -1.354 ns on 18 endpoints, open | route_09 |
-| hold, func, bist and shift, every corner | 0 ns or better | met | route_09 |
-| setup, shift; recovery and removal | 0 ns or better | met | route_09 |
-| clock-pin slew, typical | 150 ps | met | route_09 |
-| slew and capacitance | Liberty limits | 11 slew misses on SRAM data pins, up to 0.804 ns against 0.595 ns, open | route_09 |
-| detailed-route violations | 0 | 0 | route_09 |
-| DRC (kit deck with density), LVS | clean | pass, pass | route_09 |
-| antenna | no net over the ratio | 0 nets | route_09 |
-| clock-domain crossings | every crossing listed | one stale entry of ours matched nothing (removed on main); every crossing found was listed | route_09 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.651%; own maps 0.420% VDD, 0.334% VSS (`route_09_ir_vdd.png`, `route_09_ir_vss.png`) | route_09 |
-| standard-cell power, receive disabled | 15% of full load | 20.9% of 2.77 mW, open (24.2% of 0.99 mW on the fixed RTL's tree, cts_12) | route_09 |
-| standard-cell power, one hydrophone live | 50% of full load | 88.1%, open (68.9% in cts_12) | route_09 |
-| flops behind clock gates | at least 90% | 99.74% (5,659 of 5,674), root gate ahead of every unit, all root gates behind the master gate | route_09 |
-| always-clocked flops | at most 64 | 15 | route_09 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_09 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_09 |
-| core utilization | 53% | 54.1% by sign-off, open (2,812 um die under the 8,112,000 um2 goal) | route_09 |
-| die area | at most 8,112,000 um2 | 7,907,344 um2 (2,812 um square) | route_09 |
-| placed cells | about 32,000 | 55,165 placed, 67,127 routed, open; the specification now plans about 55,000 and 67,000 | route_09 |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_11 |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 20.7 s; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_11 |
+| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs; five faulty copies refused (`make bench-sram-bad`) | local CI run of 5ee93ac; monitored runs pass in the local CI run of 60699f8 |
+| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open; four survivors caught by the project's monitored bench or `bench-bist-fault` | route_11 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_11 |
+| coverage, lines and branches | 90% | 99.71% and 98.74% | route_11 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_11 |
+| placed timing, slow corner | -0.42 ns or better | +0.224 ns (-0.538 ns global-route estimate) | route_11 |
+| setup, func and bist, slow corner, extracted | 0 ns or better | -3.078 ns on 51 endpoints, open (-2.264 ns before the ECO; -2.819 ns on 46 after a second ECO round, route_12) | route_11 |
+| hold, func, bist and shift, every corner | 0 ns or better | met | route_11 |
+| setup, shift; recovery and removal | 0 ns or better | met | route_11 |
+| clock-pin slew, typical | 150 ps | 179 ps on 1 of 5,679 pins, open | route_11 |
+| slew and capacitance | Liberty limits | 3.978 ns against 2.507 ns at the two pins of one detoured net and 609.6 fF against 600 fF on one register, open; the SRAM data pins of route_09 met | route_11 |
+| detailed-route violations | 0 | 0 | route_11 |
+| DRC (kit deck with density), LVS | clean | pass, pass | route_11 |
+| antenna | no net over the ratio | 0 nets | route_11 |
+| clock-domain crossings | every crossing listed | every crossing listed | route_11 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.628% VDD, 0.505% VSS; own maps 0.444% VDD, 0.431% VSS (`route_11_ir_vdd.png`, `route_11_ir_vss.png`) | route_11 |
+| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open | route_11 |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open | route_11 |
+| flops behind clock gates | at least 90% | 99.70% (5,659 of 5,676), root gate ahead of every unit, all root gates behind the master gate | route_11 |
+| always-clocked flops | at most 64 | 17 | route_11 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_11 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_11 |
+| core utilization | 53% | 53.8% of the core less the keep-out (53.05% of the whole core by sign-off), open | route_11 |
+| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_11 |
+| placed cells | about 32,000 | 57,842 placed, 69,092 routed, open; the specification now plans about 55,000 and 67,000 | route_11 |
 
 Known weaknesses, also listed in `signoff/pending`:
 
-- Route_09's worst path was already failing at global route (-1.138 ns);
-  the global-route column of its endpoint table was read from saved guides
-  and was up to 1.5 ns optimistic, and now routes the database again. The
-  ECO recovered about 1.4 ns with 433 cells.
-- The polyphase accumulator's carry-propagate add was a 30-stage ripple,
-  the worst path of route_09 and the second of route_07. Synthesis now maps
-  it apart (2.5 ns unplaced), which no routed run has yet.
+- The timing ECO estimates the nets that it changes from their placement.
+  In route_11 it routed 31 of them on detours of up to 640 um around the
+  congested mouth of the central wiring column and the pin field of B0
+  (one load rose from 42 to 285 fF), which took setup from -2.264 ns before
+  the ECO to -3.078 ns at sign-off. Main adds a second ECO round on the
+  extracted result; the congestion there is the cause to remove.
+- Global route after repair overflowed by one or two tracks on the
+  horizontal layers of channel 2 in route_11 with Metal3 derated by 0.5 and
+  the upper layers by 0.15; the stage now derates them by 0.45 and 0.05,
+  and the repaired database routed without overflow.
 - Lane 1 of the polyphase filter places split between channel 1 and
-  channel 2 (route_09, route_10), with its accumulator across the macro
-  rows, while the other three lanes stand in channel 2.
-- The global router of route_10 did not clear the congestion after repair
-  (runs/route_10.rst). Until that is found, `make signoff` of main stops at
-  global route with the overflow and its report.
-- Both power ratios miss after three attempts on the tree database: what
-  runs whatever the live count (ADC root, trunk, master cluster, host
-  domain) is too large a share of full load for 50%, and with receive
-  disabled the host clock domain, the always-clocked flops, the trunk and
-  the reset stages' delay cells exceed 15% (power plan).
+  channel 2 (route_09 to route_11), with its accumulator across the macro
+  rows, while the other three lanes stand in channel 2. Its accumulator
+  led the routed misses of route_11 before the ECO (-2.264 ns).
+- Both power ratios miss after three attempts on the tree database, and
+  routed (route_11: 69.9% and 25.5%): what runs whatever the live count
+  (ADC root, trunk, master cluster, host domain) is too large a share of
+  full load for 50%, and with receive disabled the host clock domain, the
+  always-clocked flops, the trunk and the reset stages' delay cells exceed
+  15% (power plan).
 - The macro clocks now hang behind the memory root gates and arrive too
   late to lead their input registers, so their input hold is met by hold
-  cells (3,072 in route_09, 806 of cts_08's 1,481 on scan data pins between
-  clock branches).
+  cells (2,444 in route_11, 806 of cts_08's 1,481 on scan data pins
+  between clock branches).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
   at -0.5% the last data chip is decided wrong (expected failures in
