@@ -82,9 +82,12 @@ if {$step eq "repair"} {
     dict set state_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   remove_fillers
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.45
-  set_global_routing_layer_adjustment Metal4-Metal5 0.05
+
+  # On a routed database the global router already counts the wires as blockages (route_11:
+  # Metal2 to Metal5 lose 15 to 28% of their tracks to them), so the derating of the global-route
+  # stage would take the free tracks a second time. With it, the ECO's route sent 31 nets of
+  # route_11 round the congested channel, up to 640 um out of their way.
+  set_global_routing_layer_adjustment Metal2-Metal5 0
   global_route -start_incremental
 
   # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Long
