@@ -326,9 +326,9 @@ Metal5. Area is standard-cell area without the macros.
      - -48.6 sign-off func
      - met in every mode and corner
      - 0
-     - 0 routing, 0 antenna nets, kit DRC @@R12DRC@@
-     - @@R12AREA@@
-     - @@R12CELLS@@
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,109,752
+     - 69,097
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires
