@@ -449,11 +449,11 @@ power. The maps run from blue at no drop to red at the worst drop.
 Known weaknesses
 ----------------
 
-- Timing is not closed in route_11. Functional and BIST setup miss by
-  3.078 ns on 51 internal endpoints at the slow corner (the SPI
-  configuration write into B0's data register, on nets that the timing ECO
-  rerouted with detours). Hold is met in every mode and corner, and the port
-  paths above are met.
+- Timing is not closed. In route_13 functional and BIST setup miss by
+  0.270 ns on 4 internal endpoints at the slow corner (H3's BIST compare,
+  the clock controller's enables and a polyphase address), and in route_11,
+  whose views and figures this document gives, by 3.078 ns on 51. Hold is
+  met in every mode and corner, and the port paths above are met.
 - Both power ratios miss (69.9% and 25.5% against 50% and 15%), because the
   clock branches that run whatever the workload take too large a share.
 - The setup and hold constraints of the timing models hold at the board

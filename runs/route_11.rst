@@ -213,7 +213,12 @@ Cells by cause (`make cell-causes`):
 .. image:: route_11_ir_vss.png
    :width: 25%
 
-What was not done: the `--release` run of the sign-off command was not made
-on route_11, and the mutation check of the local CI run of 60699f8 caught 24
-of 30 with one proved equivalent, where sign-off caught 23 of 30 on the same
-RTL; the difference was not traced.
+With `--release`, which admits nothing open, the command gave on route_11's
+results::
+
+   SIGNOFF FAIL jrx_chip (not signed off): 24 passed; failed: mutants,
+   routing, slack, clocks, electrical
+
+Not traced: the mutation check of the local CI run of 60699f8 caught 24 of
+30 with one proved equivalent, where sign-off caught 23 of 30 on the same
+RTL.

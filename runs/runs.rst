@@ -329,6 +329,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
      - 1,109,752
      - 69,097
+   * - route_13
+     - route_11's databases to detailed route; both ECO rounds without the second derating, final, views, sign-off and own checks at b67115f (8 threads)
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -0.270 sign-off func on 4 endpoints (ECO rounds: -2.125 and -0.041 nominal)
+     - -0.61 sign-off func
+     - met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,108,306
+     - 69,084
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -19,32 +19,30 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The latest routed chip is run route_11, a
-`make signoff` from a clean checkout on eight threads: synthesis,
-floorplan, grid, placement, scan, clock tree, global and detailed route, the
-timing ECO, the final database with a filled GDS and seal ring, the hand-off
-views, the full sign-off in every mode (`func`, `shift`, `bist`) and the
-project's own checks on the final netlist. The stages up to detailed route
-ran at commits f87a804 and 60699f8, and the ECO and everything after it at
-e54f864. Each restart changed only the stage it restarted, so make kept the
-databases before it, and a clean run of e54f864 builds the same chip
-(runs/route_11.rst). Sign-off's verdict on route_11 is SIGNOFF FAIL with 23 checks passed: the
-clocks check failed on one clock pin over the slew target (no pending row
-stood for it), and mutants, routing, slack and electrical are open.
+The design is not signed off. The latest routed chip is run route_13, the
+flow of commit b67115f: its stages up to detailed route are those of run
+route_11, a `make signoff` from a clean checkout on eight threads, whose
+inputs b67115f leaves unchanged, and its two ECO rounds, final database with
+a filled GDS and seal ring, hand-off views, full sign-off in every mode
+(`func`, `shift`, `bist`) and the project's own checks ran at b67115f
+(runs/route_13.rst). Sign-off's verdict on route_13 is
+SIGNOFF OPEN with 23 checks passed: everything that did not pass stands in the pending list (mutants, routing, slack, clocks, electrical), and DRC, LVS, antennas, equivalence, coverage, gate simulation, crossings, static IR and the bench pass.
 
-Route_11 is the first routed run with the polyphase accumulators mapped
-apart in synthesis, the 2,136 um core for 53% utilization and a clock tree
-without the double-width rule, whose removal let global route finish (it
-had stopped route_10). Against route_09 it closes the SRAM data-pin slew
-(the ECO's 20% margin), brings utilization from 54.1% to 53.8% against
-the 53% target, keeps hold met in every mode and corner, and brings full-load standard-cell power from 2.77 to
-1.20 mW. Setup is open and worse: the ECO met it to -0.067 ns in its own
-estimate, but routed 31 nets on detours through the congested mouth of the
-central wiring column and the pin field of B0, and sign-off finds
--3.078 ns on SPI configuration writes into B0's data register.
-A second ECO round on route_11's extracted result, now part of the flow,
-was run on route_11's database as route_12: it sized up 170 cells and took
-setup to -2.819 ns, with the same detoured net still over its slew limit.
+Route_11 (runs/route_11.rst) is the first routed run with the polyphase
+accumulators mapped apart in synthesis, the 2,136 um core for 53%
+utilization and a clock tree without the double-width rule, whose removal
+let global route finish (it had stopped route_10). Against route_09 it
+closed the SRAM data-pin slew, brought utilization from 54.1% to 53.8%,
+kept hold met in every mode and corner and brought full-load standard-cell
+power from 2.77 to 1.20 mW, but its ECO routed 31 nets on detours and
+sign-off found setup at -3.078 ns (SIGNOFF FAIL, 23 checks passed). The
+cause was the ECO's global route, which took the free tracks of a routed
+database twice: once as the wires' blockages and again by the global-route
+stage's derating. Without that derating and with a second ECO round on the
+extracted result, route_13 misses setup by 0.270 ns on 4 endpoints (H3's
+BIST compare, the clock controller's two enables and a polyphase address),
+with one SRAM data pin over its slew limit and one clock pin over the slew
+target.
 
 Every miss stands in `signoff/pending` with its figure, and
 `runs/runs.rst` lists every run. The routing check names the chip's own pins
@@ -63,18 +61,18 @@ monitored bench catches count as survivors there.
 | coverage, lines and branches | 90% | 99.71% and 98.74% | route_11 |
 | gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_11 |
 | placed timing, slow corner | -0.42 ns or better | +0.224 ns (-0.538 ns global-route estimate) | route_11 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -3.078 ns on 51 endpoints, open (-2.264 ns before the ECO; -2.819 ns on 46 after a second ECO round, route_12) | route_11 |
-| hold, func, bist and shift, every corner | 0 ns or better | met | route_11 |
-| setup, shift; recovery and removal | 0 ns or better | met | route_11 |
-| clock-pin slew, typical | 150 ps | 179 ps on 1 of 5,679 pins, open | route_11 |
-| slew and capacitance | Liberty limits | 3.978 ns against 2.507 ns at the two pins of one detoured net and 609.6 fF against 600 fF on one register, open; the SRAM data pins of route_09 met | route_11 |
+| setup, func and bist, slow corner, extracted | 0 ns or better | -0.270 ns on 4 endpoints, TNS -0.61 ns, open (route_11: -3.078 ns on 51; route_12: -2.819 ns on 46) | route_13 |
+| hold, func, bist and shift, every corner | 0 ns or better | met | route_13 |
+| setup, shift; recovery and removal | 0 ns or better | met | route_13 |
+| clock-pin slew, typical | 150 ps | 165 ps on 1 of 5,679 pins, open (route_11: 179 ps) | route_13 |
+| slew and capacitance | Liberty limits | one SRAM data pin, C `A_DIN[57]` 0.858 ns against 0.595 ns (slow) and 0.499 against 0.476 ns (typical), open; capacitance met | route_13 |
 | detailed-route violations | 0 | 0 | route_11 |
 | DRC (kit deck with density), LVS | clean | pass, pass | route_11 |
 | antenna | no net over the ratio | 0 nets | route_11 |
 | clock-domain crossings | every crossing listed | every crossing listed | route_11 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.628% VDD, 0.505% VSS; own maps 0.444% VDD, 0.431% VSS (`route_11_ir_vdd.png`, `route_11_ir_vss.png`) | route_11 |
-| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open | route_11 |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open | route_11 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.628% VDD, 0.505% VSS; own maps 0.444% VDD, 0.431% VSS (`route_11_ir_vdd.png`, `route_11_ir_vss.png`); the same own maps on route_13 | route_11 |
+| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open (route_13 the same) | route_11 |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open (route_13 the same) | route_11 |
 | flops behind clock gates | at least 90% | 99.70% (5,659 of 5,676), root gate ahead of every unit, all root gates behind the master gate | route_11 |
 | always-clocked flops | at most 64 | 17 | route_11 |
 | scan chains shift on the final netlist | 4 chains | 4 of 4 | route_11 |
@@ -85,12 +83,13 @@ monitored bench catches count as survivors there.
 
 Known weaknesses, also listed in `signoff/pending`:
 
-- The timing ECO estimates the nets that it changes from their placement.
-  In route_11 it routed 31 of them on detours of up to 640 um around the
-  congested mouth of the central wiring column and the pin field of B0
-  (one load rose from 42 to 285 fF), which took setup from -2.264 ns before
-  the ECO to -3.078 ns at sign-off. Main adds a second ECO round on the
-  extracted result; the congestion there is the cause to remove.
+- The timing ECO estimates the nets that it changes from their placement
+  and routes them again. Its global route took the free tracks of the
+  routed database twice (blocked by the wires, then derated again), and in
+  route_11 it sent 31 nets on detours of up to 640 um, which took setup from
+  -2.264 ns before the ECO to -3.078 ns at sign-off. Without the second
+  derating and with a second round on the extracted result (route_13),
+  setup misses by 0.270 ns on 4 endpoints.
 - Global route after repair overflowed by one or two tracks on the
   horizontal layers of channel 2 in route_11 with Metal3 derated by 0.5 and
   the upper layers by 0.15; the stage now derates them by 0.45 and 0.05,
