@@ -98,8 +98,10 @@ the tree, which the plan lists as a risk of root gates. The SRAM data pin over i
 and the clock pin over its slew target (lane 1's `total[28]`) are single
 pins. Hold is met in every mode and corner.
 
-The project's power and IR checks on route_13's final database give the
-same figures as route_11's to the third decimal (1.202 mW full load, 69.9%
+The project's own checks on route_13's final netlist pass scan shift
+(4 of 4 chains), the four-state reset check, clock gating, the floorplan
+check and the IR maps, and the power check fails on both ratios. Its power
+and IR figures are the same as route_11's to the third decimal (1.202 mW full load, 69.9%
 and 25.5%; 0.444% and 0.431% drop).
 
 .. list-table::
