@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/shift_hold.tcl
 set top             $::env(TOP)
 set out             $::env(STAGE_DIR)
 set step            $::env(ECO_STEP)
+set round           [file tail $out]
 set rcx_rules       $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set hold_margin     0.03
 set slew_margin     20             ;# percent below the Liberty limits
@@ -67,6 +68,11 @@ proc antenna_count {} {
 }
 
 set summary_lines [list]
+proc summary_note {line} {
+  global summary_lines
+  lappend summary_lines $line
+  puts $line
+}
 if {$step eq "repair"} {
   lappend summary_lines [slack_line "extracted, before the ECO:"]
   report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
@@ -90,6 +96,83 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment Metal2-Metal5 0
   global_route -start_incremental
 
+  # CLOCK PIN SLEW
+  # The tree can leave a register on a long upper net (route_13: lane 1's total[28] on a 600 um
+  # net, 167 ps at the typical corner against 150 ps). Such a register gets a buffer of its own
+  # beside it. The threshold is the typical limit times that pin's slow-to-typical slew ratio
+  # (1.32), less 10%.
+  set clock_pin_slew 0.178
+  set clock_pin_buffers 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_pin_slew} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set name clkpin_${round}_$clock_pin_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    [[$inst findITerm [get_property $pin lib_pin_name]] getNet] setSigType CLOCK
+    incr clock_pin_buffers
+  }
+  summary_note "registers given a clock buffer of their own for slew: $clock_pin_buffers"
+
+  # USEFUL SKEW
+  # Some registers take data from a branch that is clocked far later than their own (route_13:
+  # the clock controller's master_enable_reg, 0.97 ns, from the sample writer's counter, 4.56 ns).
+  # A failing register of that kind gets one delay cell on its clock pin, about 0.6 ns at the slow
+  # corner, when the paths out of it have that much more than the margin to spare and hold into it
+  # keeps the margin. Clock gates are left alone, since delaying one delays its whole branch.
+  set skew_cell  sg13g2_dlygate4sd3_1
+  set skew_delay 0.6
+  set skew_spare 1.0
+  set skewed [list]
+  foreach data_pin [all_registers -data_pins] {
+    if {[get_property $data_pin slack_max] >= 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $data_pin]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $skewed $name] >= 0 || [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    set clock_pin {}
+    set output_pin {}
+    set checked_pins [list]
+    foreach pin [get_pins -of_objects $cell] {
+      switch [get_property $pin lib_pin_name] {
+        CLK {set clock_pin $pin}
+        Q {set output_pin $pin}
+        D - RESET_B {lappend checked_pins $pin}
+      }
+    }
+    if {$clock_pin eq {} || $output_pin eq {}} {
+      continue
+    }
+    if {[get_property $output_pin slack_max] < $skew_delay + $skew_spare} {
+      continue
+    }
+    # The scan input is left to the shift-hold repair below, which pads the chain link.
+    set hold_room 1
+    foreach pin $checked_pins {
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack ne "INF" && $hold_slack < $skew_delay + $hold_margin} {
+        set hold_room 0
+      }
+    }
+    if {!$hold_room} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set buffer clkdly_${round}_[llength $skewed]
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    lappend skewed $name
+  }
+  summary_note "registers clocked later by one delay cell: [llength $skewed] ([join $skewed {, }])"
+
   # Slew and capacitance first: the hold cells of the earlier stages drive some long wires. Long
   # nets get their repeaters at global route: here a wire limit of 400 um added 1,010 to 2,087
   # buffers (route_06, route_07), and the incremental global route of their nets had not ended
@@ -109,20 +192,57 @@ if {$step eq "repair"} {
   # Resized cells stay free, since a larger cell locked in place overlapped its neighbours (17
   # overlaps in the route_05 ECO). New cells take no padding: with it they went up to 227 um from
   # where repair put them, between locked neighbours.
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $state_before $name] && [dict get $state_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+  proc legalize_changed_cells {state_before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $state_before $name] && [dict get $state_before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+      }
     }
   }
   set_placement_padding -global -left 0 -right 0
-  detailed_placement
+  legalize_changed_cells $state_before
+
+  # HOLD CELLS ON LONG WIRES
+  # Legalization can carry a new hold cell far from where repair put it (route_13: one for C's
+  # A_DIN[57] ended 138 um from the pin, 0.858 ns of slew against 0.595 ns). Repair here sees a
+  # changed net only through a wire-load model, so the distance is checked instead: a load farther
+  # than the reach from a new delay cell gets a buffer beside it.
+  set hold_cell_reach 100
+  set hold_cell_buffers 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
+    if {[dict exists $state_before [$inst getName]] || ![string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {!$found || abs($load_x - $driver_x) + abs($load_y - $driver_y) <= [ord::microns_to_dbu $hold_cell_reach]} {
+        continue
+      }
+      set name holdbuf_${round}_$hold_cell_buffers
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+        -location [list [ord::dbu_to_microns $load_x] [ord::dbu_to_microns $load_y]] -buffer_name $name -net_name ${name}_net
+      incr hold_cell_buffers
     }
   }
+  if {$hold_cell_buffers > 0} {
+    legalize_changed_cells $state_before
+  }
+  summary_note "loads of new hold cells beyond $hold_cell_reach um given a buffer: $hold_cell_buffers"
 
   set touched_nets [dict create]
   set changed_cells 0
@@ -283,15 +403,20 @@ if {[file exists $out/drc_eco.rpt]} {
   close $report
 }
 lappend summary_lines "route drc: $drc_count"
-# Both corners read the nominal extraction here, so these figures are estimates; sign-off
-# extracts each corner on its own.
+# One extraction serves every corner: its capacitance is scaled for each in turn, as the
+# extraction step does, and the nominal one is kept for the endpoint table.
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/after.spef
+set applied_scale 1.0
 foreach corner $corners {
-  read_spef -corner $corner $out/after.spef
+  set factor [expr {$capacitance_scale($corner) / $applied_scale}]
+  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
+  set applied_scale $capacitance_scale($corner)
+  write_spef $out/after.$corner.spef
+  read_spef -corner $corner $out/after.$corner.spef
 }
-lappend summary_lines [slack_line "nominal extraction, after the ECO:"]
+lappend summary_lines [slack_line "extracted, after the ECO:"]
 report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
