@@ -28,15 +28,15 @@ proc cell_cause {name master} {
   if {[string match clkdly* $name]} {
     return branch_delay_cells
   }
-  foreach prefix {clkbuf clkload clkleaf clkroot clksplit} {
+  foreach prefix {clkbuf clkload clkleaf clkroot clksplit clkpin} {
     if {[string match $prefix* $name]} {
       return tree_buffers
     }
   }
-  if {[string match hold* $name]} {
+  if {[string match hold* $name] && ![string match holdbuf* $name]} {
     return hold_cells
   }
-  foreach prefix {wire fanout max_length load_slew max_cap rebuffer split macro_in} {
+  foreach prefix {wire fanout max_length load_slew max_cap rebuffer split macro_in holdbuf} {
     if {[string match $prefix* $name]} {
       return repair_buffers
     }
