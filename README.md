@@ -152,7 +152,7 @@ and the chain check, each also on a deliberately broken copy.
 | `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
-| `make eco`, `make eco2`, `make eco3` | timing ECO on the routed database (slew, setup and hold on extracted parasitics), then two more rounds, each on the routed and extracted database of the one before; `make final` takes the third |
+| `make eco`, `make eco2` | timing ECO on the routed database (slew, setup and hold on extracted parasitics), and a second round on the first one's routed and extracted database, which `make final` takes |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
 | `make views` | hand-off views: GDS, LEF, netlist with and without supply pins, late and early Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
