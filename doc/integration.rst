@@ -8,8 +8,9 @@ clocks, SPI and the host port. Register and record formats are in the
 interface document (Klausen-JRX interface).
 
 The design is not signed off. Figures that depend on the layout (timing,
-power, IR drop, pad positions) are from run route_11 on the 2,838 um die
-(2,136 um core), a `make signoff` from a clean checkout, and name their run.
+power, IR drop, pad positions) are from run route_14 on the 2,838 um die
+(2,136 um core), the `make signoff` of release 1.0 from a clean checkout, and
+name their run.
 
 Hand-off views
 --------------
@@ -45,7 +46,7 @@ Hand-off views
 The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
 `fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
 same corner. The views and the figures in this section were written by
-`flow/views.tcl` from the final database of route_11.
+`flow/views.tcl` from the final database of route_14.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -80,7 +81,7 @@ missing view, a load error or a figure that it cannot parse. It also times the
 models on a board with sign-off's drivers, loads and budgets, and fails where
 the setup slack of a host or SPI port differs from sign-off's by more than
 0.1 ns, where a hold slack is more than 0.1 ns above sign-off's, or where
-`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_11 the
+`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_14 the
 model minus sign-off is:
 
 .. list-table::
@@ -290,15 +291,15 @@ pin edge of the clock.
    * - `spi_cs_n`, `spi_mosi` in
      - `spi_sclk` rising
      - input delay 20 ns max, 0 ns min
-     - 27.192 ns
-     - 0.150 ns
+     - 27.188 ns
+     - 0.153 ns
    * - `spi_miso` out
      - `spi_sclk` rising
      - output delay 20 ns max, 0 ns min
-     - 22.884 ns
-     - 2.045 ns
+     - 22.890 ns
+     - 2.043 ns
 
-The slacks are sign-off's for the functional mode in route_11. Read data on `spi_miso` changes on the rising
+The slacks are sign-off's for the functional mode in route_14. Read data on `spi_miso` changes on the rising
 edge and is taken by the host on the next rising edge. A frame ends with
 `spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
 
@@ -342,7 +343,7 @@ in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
      - 1,419
      - 2
 
-The lengths are those of route_11, whose final netlist shifts through all
+The lengths are those of route_14, whose final netlist shifts through all
 four chains in simulation. The lockup latches stand where a chain crosses
 from one clock branch to another. The order of every chain is written to
 `scan_chains.rpt` beside the scan database.
@@ -373,7 +374,7 @@ The fab's process monitor goes there.
 Power
 -----
 
-Standard-cell power at the typical corner on the final database of route_11
+Standard-cell power at the typical corner on the final database of route_14
 with extracted parasitics, one hop of each workload simulated on the final
 netlist.
 
@@ -388,7 +389,7 @@ netlist.
      - cells, of full load
      - limit
    * - full load (four hydrophones, eight contexts busy)
-     - 1.202 mW
+     - 1.203 mW
      - 0.017 mW
      - 0.190 mW
      - 1.409 mW
@@ -413,7 +414,7 @@ IR drop
 -------
 
 Static IR drop at full load, from the core pads only, on the final database
-of route_11, at the power of its busiest phase (the polyphase pass).
+of route_14, at the power of its busiest phase (the polyphase pass).
 
 .. list-table::
    :header-rows: 1
@@ -426,9 +427,9 @@ of route_11, at the power of its busiest phase (the polyphase pass).
      - limit
    * - VDD
      - 6 pads
-     - 5.33 mV (0.444%)
+     - 5.34 mV (0.445%)
      - 0.204%
-     - 0.628%
+     - 0.629%
      - 1.6%
    * - VSS
      - 6 pads
@@ -440,20 +441,19 @@ of route_11, at the power of its busiest phase (the polyphase pass).
 The limit of 1.6% at full load is the specification's 2% at 1.25 times that
 power. The maps run from blue at no drop to red at the worst drop.
 
-.. image:: ../runs/route_11_ir_vdd.png
+.. image:: ../runs/route_14_ir_vdd.png
    :width: 45%
 
-.. image:: ../runs/route_11_ir_vss.png
+.. image:: ../runs/route_14_ir_vss.png
    :width: 45%
 
 Known weaknesses
 ----------------
 
-- Timing is not closed. In route_13 functional and BIST setup miss by
-  0.270 ns on 4 internal endpoints at the slow corner (H3's BIST compare,
-  the clock controller's enables and a polyphase address), and in route_11,
-  whose views and figures this document gives, by 3.078 ns on 51. Hold is
-  met in every mode and corner, and the port paths above are met.
+- Timing is not closed. In route_14 functional and BIST setup miss by
+  0.173 ns on 2 internal endpoints at the slow corner, both enables of the
+  clock controller, which take the sample writer's counter across the core.
+  Hold is met in every mode and corner, and the port paths above are met.
 - Both power ratios miss (69.9% and 25.5% against 50% and 15%), because the
   clock branches that run whatever the workload take too large a share.
 - The setup and hold constraints of the timing models hold at the board
@@ -465,9 +465,6 @@ Known weaknesses
   constraints leave unchecked (`adc_fsync`, `det_strobe`, `scan_out`).
 - Taking `adc_bclk` as a generated clock through the model's arc from `clk`
   has not been tried in OpenSTA.
-- One clock pin is over the 150 ps slew target at the typical corner (179 ps),
-  two pins of one detoured net are over their Liberty slew limit and one
-  register output is 10 fF over its capacitance limit (route_11).
 
 Rebuilding the views
 --------------------

@@ -428,8 +428,9 @@ place_03 (56,571 cells, no clock tree) with placement parasitics, in mW:
 Both ratios are far over their limits. Every pin of the netlist takes its
 activity from the SAIF file in all three runs.
 
-On the final database of route_11 (commit e54f864, routed, with the typical
-extraction), measured the same way by `make power`, in mW:
+On the final database of route_14 (release 1.0, flow of commit 9f19315,
+routed, with the typical extraction), measured the same way by
+`make power`, in mW:
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +448,8 @@ extraction), measured the same way by `make power`, in mW:
    * - full load
      - 0.278
      - 0.198
-     - 0.727
-     - 1.202
+     - 0.728
+     - 1.203
      - 0.017
      - 0.190
      - 1.409
@@ -560,6 +561,12 @@ full load:
      - 1.20
      - 0.84 (69.9%)
      - 0.31 (25.5%)
+   * - route_14 (release 1.0, routed, extracted)
+     - the same, with the ECO's 16 clock delay cells and one register
+       clock buffer
+     - 1.20
+     - 0.84 (69.9%)
+     - 0.31 (25.5%)
 
 Both ratios still miss after these three attempts, and they stay listed.
 Routed and extracted (route_11), full load is 1.20 mW of standard cells and
@@ -668,9 +675,10 @@ linear in current, so 1.6% at full load is 2% at 1.25 times full-load power.
      - 0.16%
      - 1.6%
 
-On the final database of route_11 the worst drops are 5.33 mV (0.444%) on
+On the final database of route_14 the worst drops are 5.34 mV (0.445%) on
 VDD and 5.17 mV (0.431%) on VSS, with means of 0.204% and 0.156%
-(`runs/route_11_ir_vdd.png`, `runs/route_11_ir_vss.png`).
+(`runs/route_14_ir_vdd.png`, `runs/route_14_ir_vss.png`). Route_11 gave
+5.33 mV and 5.17 mV.
 
 The worst drop lies in the middle and southern cell bands, away from the
 pads. On the clock-tree database the window draws 66.8 mW and the worst drops

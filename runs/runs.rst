@@ -339,6 +339,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
      - 1,108,306
      - 69,084
+   * - route_14
+     - clean checkout, make route at 06b8ea3, then make signoff at 4add3d1 (ECO) and 9f19315 (final onward), 8 threads; stages to detailed route bit-identical to route_11
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - +0.224 placed, +0.102 tree, -0.556 global route, -2.264 routed, -0.173 sign-off func on 2 endpoints (ECO rounds: -2.709 and -0.305 on the slow extraction)
+     - -0.232 sign-off func
+     - +0.055 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,108,615
+     - 69,116
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

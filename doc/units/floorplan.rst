@@ -508,11 +508,12 @@ constraints, the slow corner and ideal clocks. From floor_01 on, the global
 route at the end of placement derates Metal2 by 0.65, Metal3 by 0.5 and
 Metal4 and Metal5 by 0.15, as the detailed router will find them, while the
 placer keeps the platform's flat 0.2. The overflow is counted with these
-adjustments. From route_11 on, the global-route stage and the ECO derate
-Metal3 by 0.45 and the upper layers by 0.05, since route_11's route after
-repair overflowed by one or two tracks on the horizontal layers in channel 2
-with the placement's setting. The estimate at the end of placement keeps the
-stricter setting.
+adjustments. From route_11 on, the global-route stage derates Metal3 by
+0.45 and the upper layers by 0.05, since route_11's route after repair
+overflowed by one or two tracks on the horizontal layers in channel 2 with
+the placement's setting. The ECO derates nothing, since on a routed database
+the wires already block their tracks (route_13). The estimate at the end of
+placement keeps the stricter setting.
 
 .. list-table::
    :header-rows: 1

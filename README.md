@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_11](runs/route_11.png)
+![routed chip with pad ring, run route_14](runs/route_14.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,94 +19,108 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The latest routed chip is run route_13, the
-flow of commit b67115f: its stages up to detailed route are those of run
-route_11, a `make signoff` from a clean checkout on eight threads, whose
-inputs b67115f leaves unchanged, and its two ECO rounds, final database with
-a filled GDS and seal ring, hand-off views, full sign-off in every mode
-(`func`, `shift`, `bist`) and the project's own checks ran at b67115f
-(runs/route_13.rst). Sign-off's verdict on route_13 is
-SIGNOFF OPEN with 23 checks passed: everything that did not pass stands in the pending list (mutants, routing, slack, clocks, electrical), and DRC, LVS, antennas, equivalence, coverage, gate simulation, crossings, static IR and the bench pass.
+The design is not signed off. Release 1.0 is tagged `v1.0`
+(doc/release.rst). Its flow is that of commit 9f19315, since the later
+commits change documents only, and its figures come from run route_14, one
+`make signoff` from a clean checkout on eight threads (runs/route_14.rst):
+every stage to the final database with a filled GDS and seal ring, the
+hand-off views, the full sign-off in every mode (`func`, `shift`, `bist`)
+and the project's own checks. Sign-off's verdict on route_14 is
+SIGNOFF OPEN with 25 checks passed: what did not pass stands in the pending
+list (slack, and the tool items mutants and routing), and DRC, LVS,
+antennas, electrical, clocks, equivalence, coverage, gate simulation with
+memory BIST on the final netlist, crossings, static IR and the bench pass.
+With `--release`, which admits no open item, it is SIGNOFF FAIL with 26
+checks passed (failed: mutants, routing, slack).
 
-Route_11 (runs/route_11.rst) is the first routed run with the polyphase
-accumulators mapped apart in synthesis, the 2,136 um core for 53%
-utilization and a clock tree without the double-width rule, whose removal
-let global route finish (it had stopped route_10). Against route_09 it
-closed the SRAM data-pin slew, brought utilization from 54.1% to 53.8%,
-kept hold met in every mode and corner and brought full-load standard-cell
-power from 2.77 to 1.20 mW, but its ECO routed 31 nets on detours and
-sign-off found setup at -3.078 ns (SIGNOFF FAIL, 23 checks passed). The
-cause was the ECO's global route, which took the free tracks of a routed
-database twice: once as the wires' blockages and again by the global-route
-stage's derating. Without that derating and with a second ECO round on the
-extracted result, route_13 misses setup by 0.270 ns on 4 endpoints (H3's
-BIST compare, the clock controller's two enables and a polyphase address),
-with one SRAM data pin over its slew limit and one clock pin over the slew
-target.
+Route_14 closes the slew and clock-pin slew items and brings setup to
+-0.173 ns on 2 endpoints, both in the clock controller (route_13:
+-0.270 ns on 4, route_11: -3.078 ns on 51). Its ECO gives a register on a
+long clock net a buffer of its own, delays the clock of a failing register
+by one delay cell where hold and its output paths leave room, and buffers
+the far loads of new hold cells. The two endpoints left take the sample
+writer's counter, which is clocked about 3.6 ns after the controller,
+through a ten-gate compare and a wire across the core; the controller
+gate is a clock gate, which the delay-cell rule leaves alone, and
+`master_enable_reg` fell 12 ps short of the rule's hold condition.
+
+The project's own checks on route_14's final netlist pass scan shift (4 of
+4 chains), the four-state reset check, clock gating, the floorplan check and
+the IR maps. The power check fails on both ratios (69.9% and 25.5% against
+50% and 15%), which three attempts have not met (power plan).
 
 Every miss stands in `signoff/pending` with its figure, and
 `runs/runs.rst` lists every run. The routing check names the chip's own pins
 on TopMetal2, which stays a tool item (the project's floorplan check holds
 signal routing to Metal5), and the mutation bar is a tool item too: the
 command's bench may look only at the pins, so survivors that the project's
-monitored bench catches count as survivors there.
+monitored bench catches count as survivors there. Both were tried again
+with signoff 1.6d in route_14 and gave the same result.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_11 |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 20.7 s; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_11 |
+| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_14 |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 23.2 s; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_14 |
 | no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs; five faulty copies refused (`make bench-sram-bad`) | local CI run of 5ee93ac; monitored runs pass in the local CI run of 60699f8 |
-| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open; four survivors caught by the project's monitored bench or `bench-bist-fault` | route_11 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_11 |
-| coverage, lines and branches | 90% | 99.71% and 98.74% | route_11 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_11 |
-| placed timing, slow corner | -0.42 ns or better | +0.224 ns (-0.538 ns global-route estimate) | route_11 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -0.270 ns on 4 endpoints, TNS -0.61 ns, open (route_11: -3.078 ns on 51; route_12: -2.819 ns on 46) | route_13 |
-| hold, func, bist and shift, every corner | 0 ns or better | met | route_13 |
-| setup, shift; recovery and removal | 0 ns or better | met | route_13 |
-| clock-pin slew, typical | 150 ps | 165 ps on 1 of 5,679 pins, open (route_11: 179 ps) | route_13 |
-| slew and capacitance | Liberty limits | one SRAM data pin, C `A_DIN[57]` 0.858 ns against 0.595 ns (slow) and 0.499 against 0.476 ns (typical), open; capacitance met | route_13 |
-| detailed-route violations | 0 | 0 | route_11 |
-| DRC (kit deck with density), LVS | clean | pass, pass | route_11 |
-| antenna | no net over the ratio | 0 nets | route_11 |
-| clock-domain crossings | every crossing listed | every crossing listed | route_11 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.628% VDD, 0.505% VSS; own maps 0.444% VDD, 0.431% VSS (`route_11_ir_vdd.png`, `route_11_ir_vss.png`); the same own maps on route_13 | route_11 |
-| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open (route_13 the same) | route_11 |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open (route_13 the same) | route_11 |
-| flops behind clock gates | at least 90% | 99.70% (5,659 of 5,676), root gate ahead of every unit, all root gates behind the master gate | route_11 |
-| always-clocked flops | at most 64 | 17 | route_11 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_11 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_11 |
-| core utilization | 53% | 53.8% of the core less the keep-out (53.05% of the whole core by sign-off), open | route_11 |
-| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_11 |
-| placed cells | about 32,000 | 57,842 placed, 69,092 routed, open; the specification now plans about 55,000 and 67,000 | route_11 |
+| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open (tool item); four survivors caught by the project's monitored bench or `bench-bist-fault` | route_14 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_14 |
+| coverage, lines and branches | 90% | 99.71% and 98.74% | route_14 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_14 |
+| placed timing, slow corner | -0.42 ns or better | +0.224 ns (-0.556 ns global-route estimate after repair) | route_14 |
+| setup, func and bist, slow corner, extracted | 0 ns or better | -0.173 ns on 2 endpoints in the clock controller, TNS -0.232 ns, open (route_13: -0.270 ns on 4; route_11: -3.078 ns on 51) | route_14 |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.055 ns (fast corner) | route_14 |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +1.569 ns) | route_14 |
+| clock-pin slew, typical | 150 ps | 100 ps (route_13: 165 ps on one pin) | route_14 |
+| slew and capacitance | Liberty limits | met in every mode and corner (route_13: C `A_DIN[57]` 0.858 ns against 0.595 ns) | route_14 |
+| detailed-route violations | 0 | 0 | route_14 |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_14 |
+| antenna | no net over the ratio | 0 nets | route_14 |
+| clock-domain crossings | every crossing listed | every crossing listed (483) | route_14 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.629% VDD, 0.505% VSS; own maps 0.445% VDD, 0.431% VSS (`route_14_ir_vdd.png`, `route_14_ir_vss.png`) | route_14 |
+| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open after three attempts | route_14 |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_14 |
+| flops behind clock gates | at least 90% | 99.70% (5,659 of 5,676), root gate ahead of every unit, all root gates behind the master gate | route_14 |
+| always-clocked flops | at most 64 | 17 | route_14 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_14 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_14 |
+| core utilization | 53% | 53.8% of the core less the keep-out (53.07% of the whole core by sign-off), open | route_14 |
+| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_14 |
+| placed cells | about 32,000 | 57,842 placed, 69,116 routed, open; the specification now plans about 55,000 and 67,000 | route_14 |
 
 Known weaknesses, also listed in `signoff/pending`:
 
-- The timing ECO estimates the nets that it changes from their placement
-  and routes them again. Its global route took the free tracks of the
-  routed database twice (blocked by the wires, then derated again), and in
-  route_11 it sent 31 nets on detours of up to 640 um, which took setup from
-  -2.264 ns before the ECO to -3.078 ns at sign-off. Without the second
-  derating and with a second round on the extracted result (route_13),
-  setup misses by 0.270 ns on 4 endpoints.
+- Setup is closed by the ECO on the routed database, not before detailed
+  route (global route after repair: -0.556 ns). The ECO sees the nets that
+  it changes through a wire-load model, so each round is judged only after
+  its route and extraction, and it needs two rounds. Its delay-cell rule
+  charges the slow corner's delay against the hold slack of every corner,
+  which left `master_enable_reg` 12 ps short of it, and a third round
+  stopped in the resizer (RSZ-0074). The two endpoints that miss are the
+  clock controller's enables, fed from the sample writer's counter across
+  the core. A register for that compare beside the counter is the fix at
+  the cause; it is an RTL change and was not made for this release.
+- The ECO's end-of-round extraction scales the fast corner by 0.786
+  instead of 0.88, so the fast figures in its own summary are optimistic;
+  sign-off extracts each corner itself.
 - Global route after repair overflowed by one or two tracks on the
   horizontal layers of channel 2 in route_11 with Metal3 derated by 0.5 and
   the upper layers by 0.15; the stage now derates them by 0.45 and 0.05,
   and the repaired database routed without overflow.
 - Lane 1 of the polyphase filter places split between channel 1 and
-  channel 2 (route_09 to route_11), with its accumulator across the macro
+  channel 2 (route_09 to route_14), with its accumulator across the macro
   rows, while the other three lanes stand in channel 2. Its accumulator
-  led the routed misses of route_11 before the ECO (-2.264 ns).
+  led the routed misses of route_11 and route_14 before the ECO
+  (-2.264 ns), and one of its registers hung on a 600 um clock net until
+  the ECO gave it a buffer of its own.
 - Both power ratios miss after three attempts on the tree database, and
-  routed (route_11: 69.9% and 25.5%): what runs whatever the live count
+  routed (route_14: 69.9% and 25.5%): what runs whatever the live count
   (ADC root, trunk, master cluster, host domain) is too large a share of
   full load for 50%, and with receive disabled the host clock domain, the
   always-clocked flops, the trunk and the reset stages' delay cells exceed
   15% (power plan).
 - The macro clocks now hang behind the memory root gates and arrive too
   late to lead their input registers, so their input hold is met by hold
-  cells (2,444 in route_11, 806 of cts_08's 1,481 on scan data pins
+  cells (2,446 in route_14, 806 of cts_08's 1,481 on scan data pins
   between clock branches).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
