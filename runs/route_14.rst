@@ -104,7 +104,7 @@ A first sign-off of route_14 with route_13's pending list gave FAIL on the
 slew and clock items, because nothing failed under their pending rows any
 more. The rows were taken out (04ca865), and the sign-off above, and the
 one with `--release`, ran on the same results afterwards. DRC is the kit
-deck with density and the kit's extra rules (64 minutes), and LVS passes
+deck with density and the kit's extra rules (about an hour, the longest check), and LVS passes
 with the macros and pads as black boxes. With `--release`, which leaves
 out the kit's extra rules at this size, the verdict is::
 
