@@ -181,6 +181,38 @@ channel 1) and 0.505% on VSS (6.06 mV at a hold cell, at 1307 um,
 0.055 ns of sign-off's port slacks (runs/route_14_views.txt), and the pad
 order regenerated from route_14's final database passes its check.
 
+Endpoints by stage
+------------------
+
+`make endpoint-table` gives the slack of sign-off's 50 worst setup
+endpoints on each stage database. Placement is timed with ideal clocks,
+global route with the tree and its guides, the routed database and the
+first ECO round with their slow extractions. The loss from one stage to
+the next, median and range, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - median
+     - range
+   * - placement to global route
+     - 3.392
+     - 0.997 to 4.397
+   * - global route to routed, before the ECO
+     - 1.120
+     - -0.136 to 1.982
+   * - routed to after the first ECO round
+     - -0.666
+     - -1.666 to 0.031
+   * - after the first round to sign-off
+     - -0.142
+     - -0.866 to -0.029
+
+Against route_09 (median 2.837 ns from global route to routed) the
+detailed route now loses 1.120 ns at the median. The two failing endpoints
+read -0.215 and -0.062 ns at global route and -0.602 and -0.448 ns routed.
+
 Not done, and faults found
 --------------------------
 
