@@ -70,9 +70,10 @@ Result
 The 15 registers of the first round are the read flags of H0 to H3, B1
 and X, the SPI access requests of B0, H2, Q and X, three B0 write data bits
 and two bits of lane 1's accumulator carry. `master_enable_reg`
-was not among them: its data pin keeps 0.618 ns of hold (the least over
-both corners), 12 ps short of the rule, which charges the slow corner's
-delay at every corner. The worst path after the first round (-2.709 ns) is H2's
+was not among them: its data pin keeps about 0.62 ns of hold at the fast
+corner (0.618 to 0.629 ns in the extractions read here), just under the
+0.63 ns of the rule, which charges the slow corner's delay at every
+corner. The worst path after the first round (-2.709 ns) is H2's
 read register to the SPI read response, on a net that the round routed
 again; the second round repaired it. After the second round four endpoints
 miss: `master_enable_reg` (-0.305 ns), the controller gate's enable
@@ -224,5 +225,7 @@ Not done, and faults found
   figures of the `extracted, after the ECO` lines above are therefore too
   optimistic, as the next round's line shows (4.375 against 4.142 ns).
 - The delay-cell rule could not take `master_enable_reg`,
-  `ppf_h_addr[8]` (0.411 ns of hold) or H3's fail flag (0.266 ns), and the
-  controller gate's enable is a clock gate, which the rule leaves alone.
+  `ppf_h_addr[8]` or H3's fail flag (0.411 and 0.266 ns of hold after the
+  second round), and the controller gate's enable is a clock gate, which
+  the rule leaves alone. A rule that charges each corner its own delay
+  would have taken `master_enable_reg`.

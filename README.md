@@ -42,7 +42,7 @@ the far loads of new hold cells. The two endpoints left take the sample
 writer's counter, which is clocked about 3.6 ns after the controller,
 through a ten-gate compare and a wire across the core; the controller
 gate is a clock gate, which the delay-cell rule leaves alone, and
-`master_enable_reg` fell 12 ps short of the rule's hold condition.
+`master_enable_reg` fell just short of the rule's hold condition.
 
 The project's own checks on route_14's final netlist pass scan shift (4 of
 4 chains), the four-state reset check, clock gating, the floorplan check and
@@ -94,7 +94,8 @@ Known weaknesses, also listed in `signoff/pending`:
   it changes through a wire-load model, so each round is judged only after
   its route and extraction, and it needs two rounds. Its delay-cell rule
   charges the slow corner's delay against the hold slack of every corner,
-  which left `master_enable_reg` 12 ps short of it, and a third round
+  which left out `master_enable_reg` (about 0.62 ns of hold at the fast
+  corner against the 0.63 ns it asks), and a third round
   stopped in the resizer (RSZ-0074). The two endpoints that miss are the
   clock controller's enables, fed from the sample writer's counter across
   the core. A register for that compare beside the counter is the fix at
