@@ -408,11 +408,10 @@ lappend summary_lines "route drc: $drc_count"
 define_process_corner -ext_model_index 0 rcx
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/after.spef
-set applied_scale 1.0
+# Each scaling applies to the extracted values, not to the last scaling (route_14 scaled its fast
+# corner by 0.88 / 1.12 this way).
 foreach corner $corners {
-  set factor [expr {$capacitance_scale($corner) / $applied_scale}]
-  adjust_rc -res_factor 1.0 -cc_factor $factor -gndc_factor $factor
-  set applied_scale $capacitance_scale($corner)
+  adjust_rc -res_factor 1.0 -cc_factor $capacitance_scale($corner) -gndc_factor $capacitance_scale($corner)
   write_spef $out/after.$corner.spef
   read_spef -corner $corner $out/after.$corner.spef
 }
