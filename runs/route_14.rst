@@ -223,9 +223,10 @@ Not done, and faults found
   (0.88 / 1.12) is applied alone. Only the round's own report and
   `after.fast.spef` are affected; sign-off extracts on its own. The fast
   figures of the `extracted, after the ECO` lines above are therefore too
-  optimistic, as the next round's line shows (4.375 against 4.142 ns).
+  optimistic, as the next round's line shows (4.375 against 4.142 ns). The
+  flow after the release scales from the extracted values (runs/eco_03.rst).
 - The delay-cell rule could not take `master_enable_reg`,
   `ppf_h_addr[8]` or H3's fail flag (0.411 and 0.266 ns of hold after the
   second round), and the controller gate's enable is a clock gate, which
   the rule leaves alone. A rule that charges each corner its own delay
-  would have taken `master_enable_reg`.
+  took `master_enable_reg` in the trial eco_03 but did worse as a whole.

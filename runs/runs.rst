@@ -349,6 +349,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
      - 1,108,615
      - 69,116
+   * - eco_03
+     - route_14's routed database; both ECO rounds with the delay-cell rule charging each corner its own delay, outside the release (14 threads)
+     - final database and views; sign-off's slack, electrical and clock checks only
+     - -0.463 sign-off func on 2 endpoints (ECO rounds: -0.984 and -0.536 on the slow extraction)
+     - -0.538 sign-off func
+     - -0.023 fast (lane 1 acc_carry[33])
+     - 0
+     - 0 routing; DRC and LVS not run
+     - not read
+     - not read
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

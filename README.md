@@ -20,8 +20,8 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 ## State
 
 The design is not signed off. Release 1.0 is tagged `v1.0`
-(doc/release.rst). Its flow is that of commit 9f19315, since the later
-commits change documents only, and its figures come from run route_14, one
+(doc/release.rst). Its flow is that of commit 9f19315, since the commits
+up to the tag change documents only, and its figures come from run route_14, one
 `make signoff` from a clean checkout on eight threads (runs/route_14.rst):
 every stage to the final database with a filled GDS and seal ring, the
 hand-off views, the full sign-off in every mode (`func`, `shift`, `bist`)
@@ -100,9 +100,15 @@ Known weaknesses, also listed in `signoff/pending`:
   clock controller's enables, fed from the sample writer's counter across
   the core. A register for that compare beside the counter is the fix at
   the cause; it is an RTL change and was not made for this release.
-- The ECO's end-of-round extraction scales the fast corner by 0.786
-  instead of 0.88, so the fast figures in its own summary are optimistic;
-  sign-off extracts each corner itself.
+- In release 1.0 the ECO's end-of-round extraction scales the fast corner
+  by 0.786 instead of 0.88, so the fast figures in its own summary are
+  optimistic; sign-off extracts each corner itself. The flow after the
+  release scales each corner from the extracted values. The databases are
+  written before that extraction, so they do not change.
+- A delay-cell rule that charges each corner its own delay took
+  `master_enable_reg` but did worse as a whole (eco_03, after the release):
+  -0.463 ns of setup, a hold miss of 0.023 ns and a clock pin at 230 ps
+  behind two delay cells in a row.
 - Global route after repair overflowed by one or two tracks on the
   horizontal layers of channel 2 in route_11 with Metal3 derated by 0.5 and
   the upper layers by 0.15; the stage now derates them by 0.45 and 0.05,
