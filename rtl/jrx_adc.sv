@@ -32,6 +32,7 @@ module jrx_adc (
   logic [7:0]  count;                    // core cycle within the bit slot
   logic [4:0]  slot;
   logic        writing;                  // sample write in this cycle, live or not
+  logic        hop_last;                 // and it is the last of a hop
   logic [3:0]  hop_total [4];            // hops written since live, saturating at 8
 
   // SYNCHRONIZERS
@@ -75,7 +76,7 @@ module jrx_adc (
   assign half_end = count_next == {1'b0, adc_div[7:1]};
   assign frame_end = slot == 5'(SlotCount - 1);
   assign write_now = running & slot_end & (slot == 5'(LastDataSlot));
-  assign hop_end = writing & (sample_index[7:0] == 8'hFF);
+  assign hop_end = hop_last;
   assign start = rx_enable & ~running;
 
   // The divider count is the only register of the unit clocked in every cycle
@@ -173,12 +174,14 @@ module jrx_adc (
       h_req <= 4'd0;
       ppf_stall <= 1'b0;
       writing <= 1'b0;
+      hop_last <= 1'b0;
       hop_event <= 1'b0;
       sample_index <= 11'h7FF;
     end else if (!rx_enable) begin
       h_req <= 4'd0;
       ppf_stall <= 1'b0;
       writing <= 1'b0;
+      hop_last <= 1'b0;
       hop_event <= 1'b0;
     end else if (start) begin
       sample_index <= 11'h7FF;
@@ -186,6 +189,7 @@ module jrx_adc (
       h_req <= {4{write_now}} & live;
       ppf_stall <= write_now & (live != 4'd0);
       writing <= write_now;
+      hop_last <= write_now & (sample_index[7:0] == 8'hFE);
       hop_event <= hop_end;
       if (write_now) begin
         sample_index <= sample_index + 11'd1;

@@ -77,6 +77,13 @@ hops. A count grows when the hydrophone was live in the hop just written and
 stays live, is cleared otherwise, and saturates at 8, which is exactly 2,048
 samples. `hist_valid` is its top bit.
 
+The writer flags the last write of a hop in a register of its own, loaded
+with the write when the index ends in 254. `hop_next`, which asks the clock
+controller for the sequencer's clock a cycle ahead of `hop_event`, therefore
+leaves that register and not the index compare. The writer is clocked about
+3.6 ns after the controller, and the compare ahead of the request missed
+setup there.
+
 The receiver needs its clock in the first cycle with `rx_enable` low, in
 which it clears `adc_bclk`, `adc_fsync`, `h_req` and `hop_event`. A write
 requested for that cycle still takes place, but no hop event follows it.
