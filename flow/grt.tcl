@@ -11,8 +11,10 @@ set max_fanout     8
 set hold_margin    0.05
 # Repair estimates wires from their Steiner trees, which read the routed BIST enable of H1 and H3
 # at a third of its extracted 417 fF (1.45 ns slew against 1 ns in route_05e), so long nets get
-# repeaters whatever the estimate says.
-set max_wire       400            ;# um between repeaters
+# repeaters whatever the estimate says. At 400 um, route_14 took 4,063 buffers on 2,299 nets here,
+# strings of buf_16 at 0.12 to 0.2 ns each on the worst paths, against a repeater length of
+# 1,483 um by the resizer's own figure (RSZ-0065). 600 um is the placement stage's length.
+set max_wire       600            ;# um between repeaters
 set antenna_cell   sg13g2_antennanp
 set antenna_margin 30             ;# percent below the ratio limits
 set fillers        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
