@@ -67,8 +67,6 @@ repair_shift_hold $hold_margin
 repair_bist_hold $hold_margin
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
-set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
-set hold_added [expr {[named_cell_count hold*] - $hold_before}]
 # The router can spend hours on a few congested cells after repair, taking the tree's
 # non-default rule off one clock net at a time (route_10: over 90 minutes in the incremental
 # route, 35 in a full one, without an end). Both routes therefore stop with what congestion is
@@ -84,6 +82,39 @@ if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
 if {$overflow != 0} {
   error "global route after repair ends with $overflow overflows, see $out/congestion_repair.rpt"
 }
+estimate_parasitics -global_routing
+
+# REPAIR ON THE FINAL ROUTE
+# The full route takes other paths than the incremental one that repair judged (route_15a:
+# +0.001 ns after repair, -0.625 ns on the full route), and detailed routing follows its guides.
+# A second incremental round repairs on them and reroutes only the nets that it touches.
+utl::teeStringBegin
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+set before_second_repair [utl::teeStringEnd]
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+global_route -start_incremental
+set_dont_use sg13g2_buf_1
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+unset_dont_use sg13g2_buf_1
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+repair_shift_hold $hold_margin
+repair_bist_hold $hold_margin
+detailed_placement
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+  error "global route after the second repair printed no total overflow"
+}
+if {$overflow != 0} {
+  error "global route after the second repair ends with $overflow overflows"
+}
+set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
+set hold_added [expr {[named_cell_count hold*] - $hold_before}]
 estimate_parasitics -global_routing
 
 # ANTENNAS
@@ -108,6 +139,8 @@ report_memory_timing $out/memory_timing.rpt
 set summary [open $out/summary.txt w]
 puts $summary "before repair:"
 puts $summary $before_repair
+puts $summary "before the second repair, on the final route:"
+puts $summary $before_second_repair
 foreach corner $corners {
   foreach {side name} {max setup min hold} {
     set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
