@@ -33,6 +33,9 @@ module jrx_adc (
   logic [4:0]  slot;
   logic        writing;                  // sample write in this cycle, live or not
   logic        hop_last;                 // and it is the last of a hop
+  logic [10:0] index_next;
+  logic [8:0]  write_word;               // history word of sample_index
+  logic [3:0]  write_lane;               // sample_index[1:0], one-hot
   logic [3:0]  hop_total [4];            // hops written since live, saturating at 8
 
   // SYNCHRONIZERS
@@ -169,6 +172,11 @@ module jrx_adc (
     .gclk    (writer_clk)
   );
 
+  // The history word and lane are copies of the index for the SRAM pins, so that the hold
+  // cells of those pins stay off the increment. They reset to zero, where nothing is written,
+  // which also keeps synthesis from merging the word with the index.
+  assign index_next = sample_index + 11'd1;
+
   always_ff @(posedge writer_clk or negedge rst_n) begin
     if (!rst_n) begin
       h_req <= 4'd0;
@@ -177,6 +185,8 @@ module jrx_adc (
       hop_last <= 1'b0;
       hop_event <= 1'b0;
       sample_index <= 11'h7FF;
+      write_word <= 9'h000;
+      write_lane <= 4'b0000;
     end else if (!rx_enable) begin
       h_req <= 4'd0;
       ppf_stall <= 1'b0;
@@ -185,6 +195,8 @@ module jrx_adc (
       hop_event <= 1'b0;
     end else if (start) begin
       sample_index <= 11'h7FF;
+      write_word <= 9'h1FF;
+      write_lane <= 4'b1000;
     end else begin
       h_req <= {4{write_now}} & live;
       ppf_stall <= write_now & (live != 4'd0);
@@ -192,16 +204,18 @@ module jrx_adc (
       hop_last <= write_now & (sample_index[7:0] == 8'hFE);
       hop_event <= hop_end;
       if (write_now) begin
-        sample_index <= sample_index + 11'd1;
+        sample_index <= index_next;
+        write_word <= index_next[10:2];
+        write_lane <= 4'b0001 << index_next[1:0];
       end
     end
   end
 
   assign h_we = 1'b1;
-  assign h_addr = sample_index[10:2];
+  assign h_addr = write_word;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_mask
-    assign h_wmask[16*lane +: 16] = {16{sample_index[1:0] == 2'(lane)}};
+    assign h_wmask[16*lane +: 16] = {16{write_lane[lane]}};
   end
 
   assign write_next = rx_enable & write_now & (live != 4'd0);
