@@ -67,7 +67,11 @@ registers, hydrophone h in bits 16h+15..16h, so the core must present
 `{4{h_wdata[16h+15:16h]}}` to Hh. `ppf_stall` is a register loaded with the
 same condition as `h_req`, so it is high in exactly the write cycles.
 `sample_index` changes in the write cycle to the number of the sample being
-written.
+written. `h_addr` and the lane of `h_wmask` come from two registers loaded
+with the index, so that the delay cells that the history memories' input
+hold needs sit on registers that feed only those pins, and not ahead of the
+index's own increment. They reset to zero, and receive enable loads them
+with the index.
 
 `hop_event` is high in the cycle after the write of sample 256 i + 255. The
 same edge loads `LIVE_MASK` into `live` and updates the history counts, so the
