@@ -359,6 +359,46 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing; DRC and LVS not run
      - not read
      - not read
+   * - route_15a
+     - clean checkout of 5c6699b (the hop compare registered), 8 threads
+     - sign-off stopped in DRC after 26 checks, to free its cores
+     - +0.457 placed, +0.133 tree, -0.625 global route, -4.470 routed, -2.008 sign-off func on 7 endpoints in one correlator lane (ECO rounds: -2.917 and -2.162)
+     - -5.853 sign-off func
+     - met in sign-off's hold check
+     - 0
+     - 0 routing, 2 antenna nets after the ECO, slew on 4 pins; DRC not finished
+     - not read
+     - not read
+   * - route_15b
+     - clean checkout of 5b4f7fd (slow wire capacitance 1.3, repeaters every 600 um), 7 threads
+     - stopped after the first ECO extraction, to free its cores
+     - -0.030 placed, -0.494 tree, -2.828 global route, -4.470 routed on 79 endpoints
+     - -22.319 global route
+     - -0.379 fast, global route
+     - 0
+     - 0 routing
+     - 931,493 placed
+     - 59,538 placed
+   * - route_15c
+     - 6b4750d (second global-route repair) on route_15b's stages to the tree, 7 threads
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -1.786 global route, -3.223 routed on 77 endpoints, -2.714 sign-off func on 5 endpoints in correlator lane 0 (ECO rounds: -2.106 and -2.827)
+     - -6.802 sign-off func
+     - -0.320 slow, one scan path in correlator lane 0
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass; clock-pin slew 208 ps and 2 pins over 300 fF
+     - 1,139,487
+     - 68,660
+   * - route_16
+     - clean checkout of 952c5f6 (registers of their own for the history memories' pins), 8 threads
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -1.538 placed, -0.317 tree, -6.581 global route, -10.116 routed on 27 endpoints, -1.819 sign-off func on 3 endpoints, one net (ECO rounds: -2.047 and -1.937)
+     - -1.990 sign-off func
+     - +0.054 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass; slew and capacitance on one net
+     - 1,134,161
+     - 68,380
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

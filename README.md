@@ -19,8 +19,9 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Release 1.0 is tagged `v1.0`
-(doc/release.rst). Its flow is that of commit 9f19315, since the commits
+The design is not signed off. Release 1.0, tagged `v1.0`
+(doc/release.rst), is still the best routed result, and the table below
+gives its figures. Its flow is that of commit 9f19315, since the commits
 up to the tag change documents only, and its figures come from run route_14, one
 `make signoff` from a clean checkout on eight threads (runs/route_14.rst):
 every stage to the final database with a filled GDS and seal ring, the
@@ -56,6 +57,54 @@ signal routing to Metal5), and the mutation bar is a tool item too: the
 command's bench may look only at the pins, so survivors that the project's
 monitored bench catches count as survivors there. Both were tried again
 with signoff 1.6d in route_14 and gave the same result.
+
+### Main since the release
+
+Main has four changes since the release, each aimed at a cause found in
+route_14 or in the runs after it (runs/route_15.rst, runs/route_16.rst):
+
+- The ADC writer registers the last write of a hop, so the clock
+  controller's hop request leaves a register and not a compare (5c6699b).
+- The slow corner's signal capacitance is scaled by 1.3 at every
+  estimating stage, the ratio of route_14's extraction to its global-route
+  estimate on nets of 20 to 200 fF, and global-route repair places
+  repeaters every 600 um instead of 400 um (5b4f7fd).
+- Global route repairs a second time on the guides of its final route
+  (6b4750d).
+- The history memories take their word address and lane mask from
+  registers of their own, so that the hold cells of those pins no longer
+  delay the writer's increment (952c5f6).
+
+None of the runs of these commits reaches the release's slack yet:
+
+| figure | route_14 (9f19315) | route_15c (6b4750d) | route_16 (952c5f6) |
+|---|---|---|---|
+| global route after repair, setup | -0.556 ns | -1.786 ns | -6.581 ns (one 375 fF net) |
+| routed before the ECO, setup | -2.264 ns on 121 endpoints | -3.223 ns on 77 | -10.116 ns on 27 |
+| after two ECO rounds, setup | -0.305 ns | -2.827 ns | -1.937 ns |
+| sign-off setup, func | -0.173 ns on 2 endpoints | -2.714 ns on 5 | -1.819 ns on 3, one net; next -0.086 ns |
+| sign-off hold | +0.055 ns | -0.320 ns (slow), one scan path | +0.054 ns |
+| clock-pin slew, electrical | pass, pass | 208 ps on one pin, 2 pins over 300 fF | pass; slew and capacitance on that one net |
+| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 23 passed | SIGNOFF FAIL, 24 passed (failed: electrical, one net) |
+
+The controller's two endpoints pass since the compare became a register
+(route_15a: +0.147 and +0.299 ns), and the scaled wire model brings the
+global-route estimate to the routed extraction: on sign-off's 50 worst
+endpoints, route_16's routed slack is a median 0.351 ns better than its
+global-route estimate, where route_14's was 1.120 ns worse. Route_15c's misses
+all sit in correlator lane 0, whose nets reach 300 fF in this netlist
+(route_14: +1.751 ns on the same endpoint), for a cause not yet found.
+Route_16 takes the writer's increment out of the worst paths: 27
+endpoints missed before the ECO, against 77 in route_15c. Its sign-off
+misses come from one net, an `sg13g2_o21ai_1` with 426 fF of routed wire
+to a register 160 um away, which the resizer could not buffer in either ECO
+round (RSZ-0075), and from two polyphase address registers at -0.086 ns.
+Hold and clock-pin slew pass. The second global-route repair runs timing
+repair only; running `repair_design` in it and rerouting such a net from
+scratch are the next fixes (runs/route_16.rst). Its own checks pass scan
+shift, the four-state reset check, clock gating, the floorplan check and
+the IR maps; power misses as before (70.0% and 25.8%), and utilization is
+54.4% (route_14: 53.8%), since the scaled wire model adds repair cells.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -99,7 +148,22 @@ Known weaknesses, also listed in `signoff/pending`:
   stopped in the resizer (RSZ-0074). The two endpoints that miss are the
   clock controller's enables, fed from the sample writer's counter across
   the core. A register for that compare beside the counter is the fix at
-  the cause; it is an RTL change and was not made for this release.
+  the cause; it is an RTL change and was not made for this release. Main
+  makes it (5c6699b), and those endpoints pass in route_15a.
+- On main, route_16's sign-off misses come from one net on a detour of
+  about 2 mm that both ECO rounds failed to buffer (RSZ-0075), with setup
+  -1.819 ns and slew and capacitance misses on it, and from two polyphase
+  address registers at -0.086 ns. The second global-route repair, which
+  runs timing repair only, can leave such nets.
+- Route_15c's misses sit in correlator lane 0, whose nets reach 300 fF in
+  the netlist of 6b4750d (setup -2.714 ns, hold -0.320 ns on a scan path,
+  a clock pin at 208 ps), and its scan stitching put a core register ahead
+  of the host reset synchronizer without a lockup latch, which the
+  floorplan check refuses. Route_16's netlist does not show either; the
+  cause in lane 0 was not found.
+- With the scaled wire model the ECO's own estimate still misses the
+  extraction: route_15c's second round estimated -0.742 ns and extracted
+  -2.827 ns, worse than before it.
 - In release 1.0 the ECO's end-of-round extraction scales the fast corner
   by 0.786 instead of 0.88, so the fast figures in its own summary are
   optimistic; sign-off extracts each corner itself. The flow after the
