@@ -50,13 +50,14 @@ The project's own checks on route_14's final netlist pass scan shift (4 of
 the IR maps. The power check fails on both ratios (69.9% and 25.5% against
 50% and 15%), which three attempts have not met (power plan).
 
-Every miss stands in `signoff/pending` with its figure, and
-`runs/runs.rst` lists every run. The routing check names the chip's own pins
+Every miss of main's latest run (route_16) stands in `signoff/pending`
+with its figure, and `runs/runs.rst` lists every run. The routing check names the chip's own pins
 on TopMetal2, which stays a tool item (the project's floorplan check holds
 signal routing to Metal5), and the mutation bar is a tool item too: the
 command's bench may look only at the pins, so survivors that the project's
 monitored bench catches count as survivors there. Both were tried again
-with signoff 1.6d in route_14 and gave the same result.
+with signoff 1.6d in route_14, route_15c and route_16 and gave the same
+result.
 
 ### Main since the release
 
