@@ -177,7 +177,7 @@ live history memory (the hop event). The sequencer then runs:
      - cycles
      - notes
    * - polyphase
-     - 2,048 + stalls + 9
+     - 2,048 + stalls + 10
      - live lanes in parallel, oldest tap first
    * - FFT, live hydrophones in turn
      - 4,200 each

@@ -42,13 +42,11 @@ module jrx_ppf (
   // TAP ADDRESSES
   // Sample n - p - 512 m is n + 1 + {tap[1:0], tap[10:2]}, and the symmetric
   // coefficient index of h[p + 512 m] is {tap[1] ^ tap[0], tap[10:2] ^ tap[1]}.
-  logic [10:0] base;
   logic [10:0] sample_next;
   logic [9:0]  coeff_next;
   logic        advance;
 
-  assign base = start ? newest_index : newest;
-  assign sample_next = base + {tap[1:0], tap[10:2]} + 11'd1;
+  assign sample_next = newest + {tap[1:0], tap[10:2]} + 11'd1;
   assign coeff_next = {tap[1] ^ tap[0], tap[10:2] ^ {9{tap[1]}}};
   assign advance = ~c_req | ~ppf_stall;
 
@@ -75,8 +73,14 @@ module jrx_ppf (
         newest <= newest_index;
       end
 
-      if ((start & (live != 4'd0)) | (issuing & advance)) begin
-        h_req <= start ? live : lanes;
+      // The first request leaves one cycle after start, so that the start
+      // pulse, which comes from the sequencer across the die, only loads
+      // registers and never enters the address adder.
+      if (start) begin
+        issuing <= live != 4'd0;
+        tap <= 11'd0;
+      end else if (issuing & advance) begin
+        h_req <= lanes;
         h_addr <= sample_next[10:2];
         c_req <= 1'b1;
         c_addr <= coeff_next[9:2];

@@ -191,10 +191,13 @@ that is not live therefore keeps its accumulated sum unchanged, issues no H
 request and writes nothing. The third gate serves the F word and hold registers, each with its
 own load enable.
 
-With `start` in cycle S, the first request is in S + 1, the last in
-S + 2048 + stalls, and `done` is in S + 2055 + stalls. The sequencer starts
-the pass two cycles after the hop event, so the phase takes 2,048 + 9 cycles
-plus one per stalled read. With no live lane, `done` follows `start` in the
+With `start` in cycle S, the first request is in S + 2, the last in
+S + 2049 + stalls, and `done` is in S + 2056 + stalls. The start pulse only
+loads the tap counter and the newest index, and the addresses are formed
+from those registers, because the pulse comes from the sequencer on the far
+side of the die (route_16: 2.9 ns of wire ahead of the address adder). The
+sequencer starts the pass two cycles after the hop event, so the phase takes
+2,048 + 10 cycles plus one per stalled read. With no live lane, `done` follows `start` in the
 next cycle and no memory is requested.
 
 Stalls
