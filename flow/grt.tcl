@@ -87,35 +87,62 @@ estimate_parasitics -global_routing
 # REPAIR ON THE FINAL ROUTE
 # The full route takes other paths than the incremental one that repair judged (route_15a:
 # +0.001 ns after repair, -0.625 ns on the full route), and detailed routing follows its guides.
-# A second incremental round repairs on them and reroutes only the nets that it touches.
+# Incremental rounds repair on them and reroute only the nets that they touch. Each reroute can
+# send a changed net round a congested channel in turn (route_16: one o21ai_1 output 160 um from
+# its register went 1,945 um round channel 1, 426 fF, and the stage ended with no repair after
+# it), so the rounds go on until the estimate is clean, up to a bound.
+set final_rounds 3
 utl::teeStringBegin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 set before_second_repair [utl::teeStringEnd]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-global_route -start_incremental
-set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-unset_dont_use sg13g2_buf_1
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-repair_shift_hold $hold_margin
-repair_bist_hold $hold_margin
-detailed_placement
-utl::teeStringBegin
-global_route -end_incremental -allow_congestion -verbose
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
-  error "global route after the second repair printed no total overflow"
-}
-if {$overflow != 0} {
-  error "global route after the second repair ends with $overflow overflows"
+set final_round_lines [list]
+for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
+  set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  # The pads' own pins see the board load, which no repair in the core changes.
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical_log [utl::teeStringEnd]
+  set electrical_pins [list]
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $electrical_log] {
+    set found [get_pins -quiet $pin]
+    if {[llength $found] == 1 && [string match sg13g2_IOPad* [get_property [get_lib_cells -of_objects [get_cells -of_objects $found]] name]]} {
+      continue
+    }
+    lappend electrical_pins $pin
+  }
+  lappend final_round_lines [format "round %d on the final route: setup %.3f ns, %d core pins over a slew or capacitance limit" \
+    $final_round $worst_setup [llength $electrical_pins]]
+  puts [lindex $final_round_lines end]
+  if {$worst_setup >= 0 && [llength $electrical_pins] == 0} {
+    break
+  }
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  global_route -start_incremental
+  repair_design -max_wire_length $max_wire
+  set_dont_use sg13g2_buf_1
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  unset_dont_use sg13g2_buf_1
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+  repair_shift_hold $hold_margin
+  repair_bist_hold $hold_margin
+  detailed_placement
+  utl::teeStringBegin
+  global_route -end_incremental -allow_congestion -verbose
+  set route_log [utl::teeStringEnd]
+  if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+    error "global route after repair round $final_round printed no total overflow"
+  }
+  if {$overflow != 0} {
+    error "global route after repair round $final_round ends with $overflow overflows"
+  }
+  estimate_parasitics -global_routing
 }
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 set hold_added [expr {[named_cell_count hold*] - $hold_before}]
-estimate_parasitics -global_routing
 
 # ANTENNAS
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
@@ -141,6 +168,7 @@ puts $summary "before repair:"
 puts $summary $before_repair
 puts $summary "before the second repair, on the final route:"
 puts $summary $before_second_repair
+puts $summary [join $final_round_lines \n]
 foreach corner $corners {
   foreach {side name} {max setup min hold} {
     set slack [sta::worst_slack_scene [sta::find_scene $corner] $side]
