@@ -96,6 +96,70 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment Metal2-Metal5 0
   global_route -start_incremental
 
+  # DETOURS
+  # The global router's incremental rounds can send a net far round a congested channel (route_16:
+  # 33 nets routed at over three times their pin box and 300 um more, one o21ai_1 output at 1,945
+  # um for 180 um, 426 fF). Repair cannot buffer such a net on its extracted wire (RSZ-0075). Each
+  # one is reconnected, so that the incremental route here, which sees the real free tracks, routes
+  # it again from its pins.
+  set detour_ratio  3
+  set detour_excess 300            ;# um
+  proc routed_length {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last {}
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set last {}
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$last ne {}} {
+          set length [expr {$length + abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        }
+        set last $point
+      }
+    }
+    return $length
+  }
+  set detour_nets [list]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set xs [list]
+    set ys [list]
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set pin_box [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    set length [routed_length [$net getWire]]
+    if {$length > $detour_ratio * $pin_box + [ord::microns_to_dbu $detour_excess]} {
+      lappend detour_nets [$net getName]
+      puts [format "detour: %s, pin box %.1f um, routed %.1f um" [$net getName] [ord::dbu_to_microns $pin_box] [ord::dbu_to_microns $length]]
+    }
+  }
+  foreach name $detour_nets {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  summary_note "nets routed again for a detour: [llength $detour_nets]"
+
   # CLOCK PIN SLEW
   # The tree can leave a register on a long upper net (route_13: lane 1's total[28] on a 600 um
   # net, 167 ps at the typical corner against 150 ps). Such a register gets a buffer of its own
@@ -245,6 +309,12 @@ if {$step eq "repair"} {
   summary_note "loads of new hold cells beyond $hold_cell_reach um given a buffer: $hold_cell_buffers"
 
   set touched_nets [dict create]
+  foreach name $detour_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched_nets $name $net
+    }
+  }
   set changed_cells 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
