@@ -99,17 +99,27 @@ set before_second_repair [utl::teeStringEnd]
 set final_round_lines [list]
 for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  # The pads' own pins see the board load, which no repair in the core changes.
+  # Nets on the chip's own pins see the board load, which no repair in the core changes.
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
   set electrical_log [utl::teeStringEnd]
   set electrical_pins [list]
   foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $electrical_log] {
-    set found [get_pins -quiet $pin]
-    if {[llength $found] == 1 && [string match sg13g2_IOPad* [get_property [get_lib_cells -of_objects [get_cells -of_objects $found]] name]]} {
+    if {[llength [get_ports -quiet $pin]] == 1} {
       continue
     }
+    set found [get_pins -quiet $pin]
+    if {[llength $found] == 1} {
+      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $found]] findITerm [get_property $found lib_pin_name]]
+      if {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getBTerms]] > 0} {
+        continue
+      }
+    }
     lappend electrical_pins $pin
+  }
+  set violations [regexp -all -line {\(VIOLATED\)} $electrical_log]
+  if {$violations != [llength [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $electrical_log]] / 2} {
+    error "electrical report has violation lines that were not read"
   }
   lappend final_round_lines [format "round %d on the final route: setup %.3f ns, %d core pins over a slew or capacitance limit" \
     $final_round $worst_setup [llength $electrical_pins]]
