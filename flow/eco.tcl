@@ -99,9 +99,10 @@ if {$step eq "repair"} {
   # DETOURS
   # The global router's incremental rounds can send a net far round a congested channel (route_16:
   # 33 nets routed at over three times their pin box and 300 um more, one o21ai_1 output at 1,945
-  # um for 180 um, 426 fF). Repair cannot buffer such a net on its extracted wire (RSZ-0075). Each
-  # one is reconnected, so that the incremental route here, which sees the real free tracks, routes
-  # it again from its pins.
+  # um for 180 um, 426 fF). Repair cannot buffer such a net on its extracted wire (RSZ-0075). The
+  # incremental route reroutes only new nets and the nets of moved cells, not a net whose wire is
+  # taken away or whose pins are reconnected, so each such net is made again under its own name.
+  # The route here sees the real free tracks, and took route_16's worst one straight through.
   set detour_ratio  3
   set detour_excess 300            ;# um
   proc routed_length {wire} {
@@ -154,9 +155,16 @@ if {$step eq "repair"} {
   }
   foreach name $detour_nets {
     set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] end]
-    $iterm disconnect
-    $iterm connect $net
+    set iterms [$net getITerms]
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType SIGNAL
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
   }
   summary_note "nets routed again for a detour: [llength $detour_nets]"
 
