@@ -139,7 +139,15 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   set_case_analysis 0 [get_ports test_mode]
   repair_shift_hold $hold_margin
   repair_bist_hold $hold_margin
-  detailed_placement
+  # The padded cells may not fit beside H1's read registers (route_17: 17 cells, DPL-0036), and
+  # such a round is legalized without padding.
+  if {[catch {detailed_placement} message]} {
+    puts "placement with padding failed in round $final_round: $message"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    set_placement_padding -global -left $cell_padding -right $cell_padding
+    lappend final_round_lines "round $final_round legalized without padding"
+  }
   utl::teeStringBegin
   global_route -end_incremental -allow_congestion -verbose
   set route_log [utl::teeStringEnd]
