@@ -90,8 +90,10 @@ estimate_parasitics -global_routing
 # Incremental rounds repair on them and reroute only the nets that they touch. Each reroute can
 # send a changed net round a congested channel in turn (route_16: one o21ai_1 output 160 um from
 # its register went 1,945 um round channel 1, 426 fF, and the stage ended with no repair after
-# it), so the rounds go on until the estimate is clean, up to a bound.
-set final_rounds 3
+# it), so the rounds go on until the estimate is clean, up to a bound. In route_17 the second
+# round's repair_design spent over 30 minutes in the global router's maze route on its dirty nets
+# without an end, so the bound is one round. The ECO reroutes the detours that are left.
+set final_rounds 1
 utl::teeStringBegin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -124,6 +126,7 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   lappend final_round_lines [format "round %d on the final route: setup %.3f ns, %d core pins over a slew or capacitance limit" \
     $final_round $worst_setup [llength $electrical_pins]]
   puts [lindex $final_round_lines end]
+  flush stdout
   if {$worst_setup >= 0 && [llength $electrical_pins] == 0} {
     break
   }
@@ -143,6 +146,7 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   # such a round is legalized without padding.
   if {[catch {detailed_placement} message]} {
     puts "placement with padding failed in round $final_round: $message"
+    flush stdout
     set_placement_padding -global -left 0 -right 0
     detailed_placement
     set_placement_padding -global -left $cell_padding -right $cell_padding
