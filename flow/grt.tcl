@@ -87,12 +87,13 @@ estimate_parasitics -global_routing
 # REPAIR ON THE FINAL ROUTE
 # The full route takes other paths than the incremental one that repair judged (route_15a:
 # +0.001 ns after repair, -0.625 ns on the full route), and detailed routing follows its guides.
-# Incremental rounds repair on them and reroute only the nets that they touch. Each reroute can
-# send a changed net round a congested channel in turn (route_16: one o21ai_1 output 160 um from
-# its register went 1,945 um round channel 1, 426 fF, and the stage ended with no repair after
-# it), so the rounds go on until the estimate is clean, up to a bound. In route_17 the second
-# round's repair_design spent over 30 minutes in the global router's maze route on its dirty nets
-# without an end, so the bound is one round. The ECO reroutes the detours that are left.
+# A round of timing repair on them reroutes only the nets that it touches. repair_design is left
+# out of it: in route_17 it legalized its own buffers, failed to place 24 of them beside H1's read
+# registers (DPL-0036) and then spent over 30 minutes in the router's maze route on its dirty nets,
+# twice. A reroute can still send a changed net round a congested channel (route_16: one o21ai_1
+# output 160 um from its register went 1,945 um round H0, 426 fF), and the ECO routes such nets
+# again and repairs slew and capacitance on the extraction. The round's line names the core pins
+# over a limit that it leaves.
 set final_rounds 1
 utl::teeStringBegin
 report_worst_slack -max -digits 3
@@ -133,7 +134,6 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   global_route -start_incremental
-  repair_design -max_wire_length $max_wire
   set_dont_use sg13g2_buf_1
   repair_timing -setup -setup_margin 0.0 -repair_tns 100
   unset_dont_use sg13g2_buf_1
@@ -142,8 +142,8 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   set_case_analysis 0 [get_ports test_mode]
   repair_shift_hold $hold_margin
   repair_bist_hold $hold_margin
-  # The padded cells may not fit beside H1's read registers (route_17: 17 cells, DPL-0036), and
-  # such a round is legalized without padding.
+  # The padded cells may not fit beside H1's read registers, and such a round is legalized
+  # without padding.
   if {[catch {detailed_placement} message]} {
     puts "placement with padding failed in round $final_round: $message"
     flush stdout
