@@ -165,6 +165,65 @@ if {$read_registers < 500} {
 }
 puts "read registers: $read_registers set in front of their memory pins"
 
+# BIST FLAGS
+# Each memory's BIST compare ends in a sticky fail flag behind a clock gate of its own. Placed by
+# wire length, the flags of H0 to H3, C, B0 and B1 stood by the status read-back in the north band,
+# so the compare crossed the core in the cycle after the read (route_17: H0's flag 1,300 um from its
+# compare, the one sign-off miss at -1.009 ns). Each flag, its gate and the cell ahead of its data
+# pin are set among the read registers of its port. The long wire is then on the flag's output,
+# which the read-back register takes in the next cycle (4.47 ns to spare in route_17).
+set bist_flags 0
+foreach gate [$block getInsts] {
+  if {![regexp {^(.*)\.u_(a_|b_)?check\.u_check_gate\.u_cell$} [$gate getName] -> wrapper port]} {
+    continue
+  }
+  set macro [$block findInst $wrapper.u_macro]
+  if {$macro eq "NULL"} {
+    error "bist flags: no memory for [$gate getName]"
+  }
+  set pin_prefix [expr {$port eq "b_" ? "B_DOUT" : "A_DOUT"}]
+  set xs [list]
+  set ys [list]
+  foreach iterm [$macro getITerms] {
+    if {![string match $pin_prefix* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load getInst] ne $macro && [[[$load getInst] getMaster] isSequential]} {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs] == 0} {
+    error "bist flags: no read registers on $pin_prefix of [$macro getName]"
+  }
+  set target_x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set target_y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set moved [list $gate]
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    set flag [$load getInst]
+    if {$flag eq $gate || ![[$flag getMaster] isSequential]} {
+      continue
+    }
+    lappend moved $flag
+    foreach driver [[[$flag findITerm D] getNet] getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isSequential]} {
+        lappend moved [$driver getInst]
+      }
+    }
+    incr bist_flags
+  }
+  foreach inst $moved {
+    $inst setLocation $target_x $target_y
+  }
+}
+if {$bist_flags != 12} {
+  error "bist flags: $bist_flags found, expected one for each memory port that is read back"
+}
+puts "bist flags: $bist_flags set among their read registers"
+
 # TIE CELLS
 # The floorplan gives every constant pin a tie cell of its own (1,559 in route_07, mostly the
 # RESET_B pins of flops without a reset, since every flop of the kit has one). Ties within one
