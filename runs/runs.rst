@@ -399,6 +399,26 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass; slew and capacitance on one net
      - 1,134,161
      - 68,380
+   * - route_17
+     - 2349120 (start pulse off the address adder, detours made again in the ECO), stages to the tree from a clean checkout of da8fd87 with the same inputs, 8 threads
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -0.060 placed, +0.147 tree, -0.397 global route, -0.912 routed, -1.009 sign-off func on 1 endpoint, H0's BIST fail flag (ECO rounds: -1.053 and -1.080)
+     - -1.009 sign-off func
+     - +0.054 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,134,060
+     - 68,411
+   * - p18
+     - 57f4150 (BIST flags among their read registers), stages to the grid from route_17, 7 threads
+     - global route (continued to sign-off after this row was written)
+     - -0.056 placed, -0.434 tree (hop_event_reg to ppf_enable_reg), -0.525 global route; BIST flags' data pins +1.93 or more at the tree
+     - -2.203 global route
+     - +0.025 fast, global route
+     - 0
+     -
+     - 931,134 placed
+     - 59,524 placed
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -222,6 +222,16 @@ its pin, past the 25 um halo, and the legalizer finds rows for them there
 (592 registers on the placement of route_07, before repair buffers some of
 the nets).
 
+Each memory's BIST compare ends in a sticky fail flag with its own clock
+gate. By wire length alone the placer set the flags of H0 to H3, C, B0 and
+B1 beside the status read-back in the north band, so the compare crossed
+the core in the cycle after the read (route_17: H0's flag 1,300 um from
+its compare, -1.009 ns at sign-off). After the read registers are set, the
+flow moves each flag, its clock gate and the cell ahead of its data pin to
+the middle of the read registers of its memory port (twelve flags, one for
+each port that is read back). The long wire is then on the flag's output,
+which the read-back register takes in the next cycle.
+
 Tie cells
 ---------
 

@@ -50,19 +50,20 @@ The project's own checks on route_14's final netlist pass scan shift (4 of
 the IR maps. The power check fails on both ratios (69.9% and 25.5% against
 50% and 15%), which three attempts have not met (power plan).
 
-Every miss of main's latest run (route_16) stands in `signoff/pending`
+Every miss of main's latest run (route_17) stands in `signoff/pending`
 with its figure, and `runs/runs.rst` lists every run. The routing check names the chip's own pins
 on TopMetal2, which stays a tool item (the project's floorplan check holds
 signal routing to Metal5), and the mutation bar is a tool item too: the
 command's bench may look only at the pins, so survivors that the project's
 monitored bench catches count as survivors there. Both were tried again
-with signoff 1.6d in route_14, route_15c and route_16 and gave the same
+with signoff 1.6d in route_14, route_15c, route_16 and route_17 and gave the same
 result.
 
 ### Main since the release
 
-Main has four changes since the release, each aimed at a cause found in
-route_14 or in the runs after it (runs/route_15.rst, runs/route_16.rst):
+Main has seven changes since the release, each aimed at a cause found in
+route_14 or in the runs after it (runs/route_15.rst, runs/route_16.rst,
+runs/route_17.rst):
 
 - The ADC writer registers the last write of a hop, so the clock
   controller's hop request leaves a register and not a compare (5c6699b).
@@ -70,42 +71,44 @@ route_14 or in the runs after it (runs/route_15.rst, runs/route_16.rst):
   estimating stage, the ratio of route_14's extraction to its global-route
   estimate on nets of 20 to 200 fF, and global-route repair places
   repeaters every 600 um instead of 400 um (5b4f7fd).
-- Global route repairs a second time on the guides of its final route
-  (6b4750d).
+- Global route repairs timing a second time on the guides of its final
+  route (6b4750d, 2349120).
 - The history memories take their word address and lane mask from
   registers of their own, so that the hold cells of those pins no longer
   delay the writer's increment (952c5f6).
+- The polyphase filter's start pulse, which comes from the sequencer
+  across the die, only loads registers, and the first request leaves one
+  cycle later (2be52ba).
+- The ECO makes each net that the global router sent far round a channel
+  (over three times its pin box and 300 um more) again, so that its
+  incremental route starts from the pins (2ceb770).
+- Placement sets every memory's BIST fail flag among the memory's read
+  registers (57f4150). This one is not yet in a routed run.
 
-None of the runs of these commits reaches the release's slack yet:
+Main's latest signed-off run is route_17 (2349120). Its sign-off misses
+on one endpoint only, H0's BIST fail flag, which placement had put by the
+status read-back in the north band, 1,300 um from its compare:
 
-| figure | route_14 (9f19315) | route_15c (6b4750d) | route_16 (952c5f6) |
+| figure | route_14 (9f19315) | route_16 (952c5f6) | route_17 (2349120) |
 |---|---|---|---|
-| global route after repair, setup | -0.556 ns | -1.786 ns | -6.581 ns (one 375 fF net) |
-| routed before the ECO, setup | -2.264 ns on 121 endpoints | -3.223 ns on 77 | -10.116 ns on 27 |
-| after two ECO rounds, setup | -0.305 ns | -2.827 ns | -1.937 ns |
-| sign-off setup, func | -0.173 ns on 2 endpoints | -2.714 ns on 5 | -1.819 ns on 3, one net; next -0.086 ns |
-| sign-off hold | +0.055 ns | -0.320 ns (slow), one scan path | +0.054 ns |
-| clock-pin slew, electrical | pass, pass | 208 ps on one pin, 2 pins over 300 fF | pass; slew and capacitance on that one net |
-| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 23 passed | SIGNOFF FAIL, 24 passed (failed: electrical, one net) |
+| global route after repair, setup | -0.556 ns | -6.581 ns (one 375 fF net) | -0.397 ns |
+| routed before the ECO, setup | -2.264 ns on 121 endpoints | -10.116 ns on 27 | -0.912 ns |
+| after two ECO rounds, setup | -0.305 ns | -1.937 ns | -1.080 ns |
+| sign-off setup, func | -0.173 ns on 2 endpoints | -1.819 ns on 3, one net | -1.009 ns on 1 (next +0.030 ns) |
+| sign-off hold | +0.055 ns | +0.054 ns | +0.054 ns |
+| clock-pin slew, electrical | pass, pass | pass; one net over | pass, pass |
+| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed |
 
-The controller's two endpoints pass since the compare became a register
-(route_15a: +0.147 and +0.299 ns), and the scaled wire model brings the
-global-route estimate to the routed extraction: on sign-off's 50 worst
-endpoints, route_16's routed slack is a median 0.351 ns better than its
-global-route estimate, where route_14's was 1.120 ns worse. Route_15c's misses
-all sit in correlator lane 0, whose nets reach 300 fF in this netlist
-(route_14: +1.751 ns on the same endpoint), for a cause not yet found.
-Route_16 takes the writer's increment out of the worst paths: 27
-endpoints missed before the ECO, against 77 in route_15c. Its sign-off
-misses come from one net, an `sg13g2_o21ai_1` with 426 fF of routed wire
-to a register 160 um away, which the resizer could not buffer in either ECO
-round (RSZ-0075), and from two polyphase address registers at -0.086 ns.
-Hold and clock-pin slew pass. The second global-route repair runs timing
-repair only; running `repair_design` in it and rerouting such a net from
-scratch are the next fixes (runs/route_16.rst). Its own checks pass scan
-shift, the four-state reset check, clock gating, the floorplan check and
-the IR maps; power misses as before (70.0% and 25.8%), and utilization is
-54.4% (route_14: 53.8%), since the scaled wire model adds repair cells.
+Route_17's verdict is FAIL only because the pending row for electrical
+had nothing left to cover; that row is now removed, and every slew,
+capacitance and fanout item passes. Release 1.0 stays the release, since
+its two misses are smaller than route_17's one (-0.173 ns against
+-1.009 ns). Route_17's own checks pass scan shift, the four-state reset
+check, clock gating, the floorplan check and the IR maps (0.421% VDD,
+0.334% VSS); power misses as before (69.8% and 23.8%), and utilization
+is 54.4%. A trial placement of 57f4150 (p18) puts the twelve flags at
+their memories with 1.93 ns or more to spare at the tree; its routed
+result is not in yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -151,11 +154,21 @@ Known weaknesses, also listed in `signoff/pending`:
   the core. A register for that compare beside the counter is the fix at
   the cause; it is an RTL change and was not made for this release. Main
   makes it (5c6699b), and those endpoints pass in route_15a.
-- On main, route_16's sign-off misses come from one net on a detour of
-  about 2 mm that both ECO rounds failed to buffer (RSZ-0075), with setup
-  -1.819 ns and slew and capacitance misses on it, and from two polyphase
-  address registers at -0.086 ns. The second global-route repair, which
-  runs timing repair only, can leave such nets.
+- On main, route_17's one sign-off miss is H0's BIST fail flag
+  (-1.009 ns): the placer set the far memories' flags by the status
+  read-back, so the compare crosses the core in one cycle on 17
+  repeaters. The ECO's later-clock rule could not take it (hold room
+  0.571 ns from `bist_clear_reg`, reset removal 1.045 ns, against the
+  1.06 ns needed). The placement fix (57f4150) is not yet routed.
+- Route_16's miss was one net on a 2 mm detour round a congested channel,
+  which neither ECO round could buffer (RSZ-0075). The global router's
+  incremental route leaves such nets on their old guides unless they are
+  made again, which the ECO now does; the congestion at the mouths of the
+  gaps between H0 and H1, H2 and H3, and B0 and B1 that causes them is
+  still there (Metal5 at 68% of its tracks in channel 1 at the gap).
+- Global route's repair on its final route runs timing repair only:
+  `repair_design` there stayed over 30 minutes in the router's maze
+  route, twice, and slew and capacitance are left to the ECO.
 - Route_15c's misses sit in correlator lane 0, whose nets reach 300 fF in
   the netlist of 6b4750d (setup -2.714 ns, hold -0.320 ns on a scan path,
   a clock pin at 208 ps), and its scan stitching put a core register ahead
