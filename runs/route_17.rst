@@ -108,6 +108,37 @@ with 1.93 ns or more of data-pin slack at the tree (route_17: 1.106 ns),
 and global route after repair reads -0.525 ns. It was not routed in this
 record.
 
+`make endpoint-table` gives the loss from one stage to the next on
+sign-off's 50 worst setup endpoints, in ns (a negative loss is a gain).
+Global route now reads 0.132 ns better than the routed extraction at the
+median, and the ECO's own estimate is within 0.083 ns of sign-off's. H0's
+flag lost 0.925 ns from global route to the routed database and 0.141 ns
+more in the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from, to
+     - route_16 median
+     - route_17 median
+     - route_17 range
+   * - placement to global route
+     - 0.854
+     - 1.970
+     - 0.053 to 4.695
+   * - global route to routed, before the ECO
+     - -0.351
+     - 0.132
+     - -0.622 to 0.925
+   * - routed to after the first ECO round
+     - -0.004
+     - 0.000
+     - -0.579 to 1.092
+   * - after the first round to sign-off
+     - -0.100
+     - -0.083
+     - -0.863 to -0.044
+
 Own checks
 ----------
 
