@@ -409,16 +409,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,134,060
      - 68,411
-   * - p18
-     - 57f4150 (BIST flags among their read registers), stages to the grid from route_17, 7 threads
-     - global route (continued to sign-off after this row was written)
-     - -0.056 placed, -0.434 tree (hop_event_reg to ppf_enable_reg), -0.525 global route; BIST flags' data pins +1.93 or more at the tree
-     - -2.203 global route
-     - +0.025 fast, global route
+   * - route_18
+     - 57f4150 (BIST flags among their read registers), synthesis, floorplan and grid from route_17 (same inputs), 7 threads
+     - GDS and full sign-off in every mode, final database from the second ECO round
+     - -0.056 placed, -0.434 tree, -0.525 global route, -0.383 routed, +0.233 sign-off func and bist (ECO rounds: +0.004 and +0.034)
+     - 0 sign-off
+     - +0.057 fast, met in every mode and corner
      - 0
-     -
-     - 931,134 placed
-     - 59,524 placed
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,132,922
+     - 68,343
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_14](runs/route_14.png)
+![routed chip with pad ring, run route_18](runs/route_18.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,9 +19,22 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Release 1.0, tagged `v1.0`
-(doc/release.rst), is still the best routed result, and the table below
-gives its figures. Its flow is that of commit 9f19315, since the commits
+The design is not signed off. Main's latest routed run, route_18 (commit
+57f4150, runs/route_18.rst), meets setup and hold in every mode and corner
+at sign-off (+0.233 ns setup, +0.057 ns hold) with every slew, capacitance
+and fanout item met, and DRC, LVS, antennas, clocks, equivalence,
+coverage, gate simulation with memory BIST on the final netlist,
+crossings, static IR and the bench pass. Its verdict is SIGNOFF FAIL with
+24 checks passed only because the pending list of its checkout still held
+rows for slack and electrical with nothing left to cover; those rows are
+removed on main, and what stays open is the two tool items (mutants,
+routing). Route_18 is not one run from a clean checkout: its synthesis,
+floorplan and grid came from route_17 with the same inputs, and it ran on
+seven threads. The project's own power check fails on both ratios, and
+utilization is 54.4% against 53%.
+
+Release 1.0, tagged `v1.0` (doc/release.rst), is the last release.
+The table below gives its figures. Its flow is that of commit 9f19315, since the commits
 up to the tag change documents only, and its figures come from run route_14, one
 `make signoff` from a clean checkout on eight threads (runs/route_14.rst):
 every stage to the final database with a filled GDS and seal ring, the
@@ -50,13 +63,13 @@ The project's own checks on route_14's final netlist pass scan shift (4 of
 the IR maps. The power check fails on both ratios (69.9% and 25.5% against
 50% and 15%), which three attempts have not met (power plan).
 
-Every miss of main's latest run (route_17) stands in `signoff/pending`
+Every miss of main's latest run (route_18) stands in `signoff/pending`
 with its figure, and `runs/runs.rst` lists every run. The routing check names the chip's own pins
 on TopMetal2, which stays a tool item (the project's floorplan check holds
 signal routing to Metal5), and the mutation bar is a tool item too: the
 command's bench may look only at the pins, so survivors that the project's
 monitored bench catches count as survivors there. Both were tried again
-with signoff 1.6d in route_14, route_15c, route_16 and route_17 and gave the same
+with signoff 1.6d in route_14, route_15c, route_16, route_17 and route_18 and gave the same
 result.
 
 ### Main since the release
@@ -83,32 +96,32 @@ runs/route_17.rst):
   (over three times its pin box and 300 um more) again, so that its
   incremental route starts from the pins (2ceb770).
 - Placement sets every memory's BIST fail flag among the memory's read
-  registers (57f4150). This one is not yet in a routed run.
+  registers (57f4150).
 
-Main's latest signed-off run is route_17 (2349120). Its sign-off misses
-on one endpoint only, H0's BIST fail flag, which placement had put by the
-status read-back in the north band, 1,300 um from its compare:
+Route_17 (2349120) missed at sign-off on one endpoint only, H0's BIST
+fail flag, which placement had put by the status read-back in the north
+band, 1,300 um from its compare. Route_18 (57f4150) moves the flags and
+meets timing:
 
-| figure | route_14 (9f19315) | route_16 (952c5f6) | route_17 (2349120) |
-|---|---|---|---|
-| global route after repair, setup | -0.556 ns | -6.581 ns (one 375 fF net) | -0.397 ns |
-| routed before the ECO, setup | -2.264 ns on 121 endpoints | -10.116 ns on 27 | -0.912 ns |
-| after two ECO rounds, setup | -0.305 ns | -1.937 ns | -1.080 ns |
-| sign-off setup, func | -0.173 ns on 2 endpoints | -1.819 ns on 3, one net | -1.009 ns on 1 (next +0.030 ns) |
-| sign-off hold | +0.055 ns | +0.054 ns | +0.054 ns |
-| clock-pin slew, electrical | pass, pass | pass; one net over | pass, pass |
-| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed |
+| figure | route_14 (9f19315) | route_16 (952c5f6) | route_17 (2349120) | route_18 (57f4150) |
+|---|---|---|---|---|
+| global route after repair, setup | -0.556 ns | -6.581 ns (one 375 fF net) | -0.397 ns | -0.525 ns |
+| routed before the ECO, setup | -2.264 ns on 121 endpoints | -10.116 ns on 27 | -0.912 ns | -0.383 ns |
+| after two ECO rounds, setup | -0.305 ns | -1.937 ns | -1.080 ns | +0.034 ns |
+| sign-off setup, func | -0.173 ns on 2 endpoints | -1.819 ns on 3, one net | -1.009 ns on 1 (next +0.030 ns) | +0.233 ns |
+| sign-off hold | +0.055 ns | +0.054 ns | +0.054 ns | +0.057 ns |
+| clock-pin slew, electrical | pass, pass | pass; one net over | pass, pass | pass, pass |
+| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed (stale pending rows) |
 
-Route_17's verdict is FAIL only because the pending row for electrical
-had nothing left to cover; that row is now removed, and every slew,
-capacitance and fanout item passes. Release 1.0 stays the release, since
-its two misses are smaller than route_17's one (-0.173 ns against
--1.009 ns). Route_17's own checks pass scan shift, the four-state reset
-check, clock gating, the floorplan check and the IR maps (0.421% VDD,
-0.334% VSS); power misses as before (69.8% and 23.8%), and utilization
-is 54.4%. A trial placement of 57f4150 (p18) puts the twelve flags at
-their memories with 1.93 ns or more to spare at the tree; its routed
-result is not in yet.
+The verdicts of route_17 and route_18 fail on pending rows that had
+nothing left to cover (electrical in both, slack in route_18). Release
+1.0 has not been redone from main. Route_18's own checks pass scan shift,
+the four-state reset check, clock gating, the floorplan check and the IR
+maps (0.420% VDD, 0.343% VSS); power misses as before (69.9% and 24.1%),
+and utilization is 54.4%.
+
+The table gives release 1.0's figures (route_14); route_18's are in its
+record.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -154,12 +167,14 @@ Known weaknesses, also listed in `signoff/pending`:
   the core. A register for that compare beside the counter is the fix at
   the cause; it is an RTL change and was not made for this release. Main
   makes it (5c6699b), and those endpoints pass in route_15a.
-- On main, route_17's one sign-off miss is H0's BIST fail flag
-  (-1.009 ns): the placer set the far memories' flags by the status
-  read-back, so the compare crosses the core in one cycle on 17
-  repeaters. The ECO's later-clock rule could not take it (hold room
-  0.571 ns from `bist_clear_reg`, reset removal 1.045 ns, against the
-  1.06 ns needed). The placement fix (57f4150) is not yet routed.
+- Route_17's one sign-off miss was H0's BIST fail flag (-1.009 ns): the
+  placer had set the far memories' flags by the status read-back, so the
+  compare crossed the core in one cycle on 17 repeaters, and the ECO's
+  later-clock rule could not take it (hold room 0.571 ns, reset removal
+  1.045 ns, against the 1.06 ns needed). Route_18 places the flags at
+  their memories and meets timing, with +0.233 ns of setup: the margin is
+  small, and the ECO's first round still leaves hold misses for the
+  second (-0.158 ns in route_18).
 - Route_16's miss was one net on a 2 mm detour round a congested channel,
   which neither ECO round could buffer (RSZ-0075). The global router's
   incremental route leaves such nets on their old guides unless they are
