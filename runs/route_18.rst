@@ -46,16 +46,16 @@ Sign-off times every mode and corner without a miss:
      - setup, slow (ns)
      - hold, fast (ns)
    * - func
-     - +0.233
+     - +0.232
      - +0.057
    * - bist
-     - +0.233
+     - +0.232
      - +0.057
    * - shift
      - +2.021
      - +0.057
 
-The worst setup endpoint has +0.233 ns. Slew, capacitance, fanout and
+The worst setup endpoint has +0.232 ns. Slew, capacitance, fanout and
 clock-pin slew pass. Sign-off's verdict is SIGNOFF FAIL with 24 checks
 passed, and the two failed checks, slack and electrical, fail only because
 the checkout's pending list still held rows for them with nothing left to
@@ -106,7 +106,7 @@ Before and after
      - +0.034 ns
    * - sign-off setup, func and bist
      - -1.009 ns on 1 endpoint
-     - +0.233 ns
+     - +0.232 ns
    * - sign-off hold
      - +0.054 ns
      - +0.057 ns

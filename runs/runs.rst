@@ -412,7 +412,17 @@ Metal5. Area is standard-cell area without the macros.
    * - route_18
      - 57f4150 (BIST flags among their read registers), synthesis, floorplan and grid from route_17 (same inputs), 7 threads
      - GDS and full sign-off in every mode, final database from the second ECO round
-     - -0.056 placed, -0.434 tree, -0.525 global route, -0.383 routed, +0.233 sign-off func and bist (ECO rounds: +0.004 and +0.034)
+     - -0.056 placed, -0.434 tree, -0.525 global route, -0.383 routed, +0.232 sign-off func and bist (ECO rounds: +0.004 and +0.034)
+     - 0 sign-off
+     - +0.057 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,132,922
+     - 68,343
+   * - route_19
+     - fc0c246, one `make signoff` from a clean checkout, 8 threads (a 7-thread twin matched it to the first ECO round and was stopped)
+     - GDS and full sign-off in every mode, own checks; SIGNOFF OPEN, 26 passed (open: mutants, routing); `--release` FAIL on those two
+     - -0.056 placed, -0.434 tree, -0.525 global route, -0.383 routed, +0.232 sign-off func and bist (final DEF byte-identical to route_18)
      - 0 sign-off
      - +0.057 fast, met in every mode and corner
      - 0
