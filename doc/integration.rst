@@ -8,8 +8,8 @@ clocks, SPI and the host port. Register and record formats are in the
 interface document (Klausen-JRX interface).
 
 The design is not signed off. Figures that depend on the layout (timing,
-power, IR drop, pad positions) are from run route_14 on the 2,838 um die
-(2,136 um core), the `make signoff` of release 1.0 from a clean checkout, and
+power, IR drop, pad positions) are from run route_19 on the 2,838 um die
+(2,136 um core), the `make signoff` of release 1.1 from a clean checkout, and
 name their run.
 
 Hand-off views
@@ -46,7 +46,7 @@ Hand-off views
 The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
 `fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
 same corner. The views and the figures in this section were written by
-`flow/views.tcl` from the final database of route_14.
+`flow/views.tcl` from the final database of route_19.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -81,7 +81,7 @@ missing view, a load error or a figure that it cannot parse. It also times the
 models on a board with sign-off's drivers, loads and budgets, and fails where
 the setup slack of a host or SPI port differs from sign-off's by more than
 0.1 ns, where a hold slack is more than 0.1 ns above sign-off's, or where
-`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_14 the
+`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_19 the
 model minus sign-off is:
 
 .. list-table::
@@ -93,20 +93,20 @@ model minus sign-off is:
      - hold, inputs
      - hold, outputs
    * - slow
-     - +0.011 to +0.055 ns
-     - -0.030 to -0.021 ns
-     - +0.026 to +0.043 ns
-     - +0.017 to +0.040 ns
+     - +0.009 to +0.038 ns
+     - -0.031 to -0.024 ns
+     - +0.027 to +0.043 ns
+     - +0.016 to +0.041 ns
    * - typ
-     - 0.000 to +0.033 ns
-     - -0.025 to -0.018 ns
-     - +0.009 to +0.023 ns
-     - +0.003 to +0.021 ns
+     - -0.002 to +0.020 ns
+     - -0.025 to -0.020 ns
+     - +0.011 to +0.022 ns
+     - +0.002 to +0.021 ns
    * - fast
-     - -0.008 to +0.019 ns
-     - -0.021 to -0.015 ns
+     - -0.011 to +0.009 ns
+     - -0.022 to -0.017 ns
      - 0.000 to +0.012 ns
-     - -0.005 to +0.010 ns
+     - -0.006 to +0.010 ns
 
 Before these corrections the slow models were 0.38 to 0.42 ns optimistic in
 setup on the inputs and 0.59 to 0.69 ns on the outputs, and up to 0.71 ns in
@@ -281,25 +281,25 @@ pin edge of the clock.
    * - `host_ready` in
      - `host_clk` rising
      - input delay 16 ns max, 0 ns min
-     - 20.704 ns
-     - 0.230 ns
+     - 20.710 ns
+     - 0.218 ns
    * - `host_data[7:0]`, `host_valid` out
      - `host_clk` rising
      - output delay 18 ns max, 0 ns min
-     - 13.219 ns
-     - 2.483 ns
+     - 13.556 ns
+     - 2.479 ns
    * - `spi_cs_n`, `spi_mosi` in
      - `spi_sclk` rising
      - input delay 20 ns max, 0 ns min
-     - 27.188 ns
-     - 0.153 ns
+     - 27.036 ns
+     - 0.080 ns
    * - `spi_miso` out
      - `spi_sclk` rising
      - output delay 20 ns max, 0 ns min
-     - 22.890 ns
-     - 2.043 ns
+     - 23.298 ns
+     - 1.895 ns
 
-The slacks are sign-off's for the functional mode in route_14. Read data on `spi_miso` changes on the rising
+The slacks are sign-off's for the functional mode in route_19. Read data on `spi_miso` changes on the rising
 edge and is taken by the host on the next rising edge. A frame ends with
 `spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
 
@@ -325,25 +325,25 @@ in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
    * - 0
      - `scan_in[0]`
      - `scan_out[0]`
-     - 1,419
+     - 1,423
      - 0
    * - 1
      - `scan_in[1]`
      - `scan_out[1]`
-     - 1,419
+     - 1,423
      - 0
    * - 2
      - `scan_in[2]`
      - `scan_out[2]`
-     - 1,419
+     - 1,422
      - 1
    * - 3
      - `scan_in[3]`
      - `scan_out[3]`
-     - 1,419
+     - 1,422
      - 2
 
-The lengths are those of route_14, whose final netlist shifts through all
+The lengths are those of route_19, whose final netlist shifts through all
 four chains in simulation. The lockup latches stand where a chain crosses
 from one clock branch to another. The order of every chain is written to
 `scan_chains.rpt` beside the scan database.
@@ -374,7 +374,7 @@ The fab's process monitor goes there.
 Power
 -----
 
-Standard-cell power at the typical corner on the final database of route_14
+Standard-cell power at the typical corner on the final database of route_19
 with extracted parasitics, one hop of each workload simulated on the final
 netlist.
 
@@ -389,32 +389,32 @@ netlist.
      - cells, of full load
      - limit
    * - full load (four hydrophones, eight contexts busy)
-     - 1.203 mW
+     - 1.211 mW
      - 0.017 mW
-     - 0.190 mW
-     - 1.409 mW
+     - 0.202 mW
+     - 1.430 mW
      - 100%
      -
    * - one hydrophone live, no packet
-     - 0.841 mW
+     - 0.847 mW
      - 0.007 mW
-     - 0.163 mW
-     - 1.010 mW
+     - 0.159 mW
+     - 1.012 mW
      - 69.9%
      - 50%
    * - receive disabled, clock running
-     - 0.307 mW
+     - 0.291 mW
      - 0.003 mW
-     - 0.013 mW
-     - 0.323 mW
-     - 25.5%
+     - 0.012 mW
+     - 0.307 mW
+     - 24.1%
      - 15%
 
 IR drop
 -------
 
 Static IR drop at full load, from the core pads only, on the final database
-of route_14, at the power of its busiest phase (the polyphase pass).
+of route_19, at the power of its busiest phase (the polyphase pass).
 
 .. list-table::
    :header-rows: 1
@@ -427,34 +427,33 @@ of route_14, at the power of its busiest phase (the polyphase pass).
      - limit
    * - VDD
      - 6 pads
-     - 5.34 mV (0.445%)
-     - 0.204%
+     - 5.04 mV (0.420%)
+     - 0.201%
      - 0.629%
      - 1.6%
    * - VSS
      - 6 pads
-     - 5.17 mV (0.431%)
-     - 0.156%
-     - 0.505%
+     - 4.11 mV (0.343%)
+     - 0.153%
+     - 0.439%
      - 1.6%
 
 The limit of 1.6% at full load is the specification's 2% at 1.25 times that
 power. The maps run from blue at no drop to red at the worst drop.
 
-.. image:: ../runs/route_14_ir_vdd.png
+.. image:: ../runs/route_19_ir_vdd.png
    :width: 45%
 
-.. image:: ../runs/route_14_ir_vss.png
+.. image:: ../runs/route_19_ir_vss.png
    :width: 45%
 
 Known weaknesses
 ----------------
 
-- Timing is not closed. In route_14 functional and BIST setup miss by
-  0.173 ns on 2 internal endpoints at the slow corner, both enables of the
-  clock controller, which take the sample writer's counter across the core.
-  Hold is met in every mode and corner, and the port paths above are met.
-- Both power ratios miss (69.9% and 25.5% against 50% and 15%), because the
+- Timing is met in every mode and corner in route_19, with little margin:
+  +0.232 ns of setup at the slow corner and +0.057 ns of hold at the fast
+  corner.
+- Both power ratios miss (69.9% and 24.1% against 50% and 15%), because the
   clock branches that run whatever the workload take too large a share.
 - The setup and hold constraints of the timing models hold at the board
   slews given above, and the clock-to-output tables follow the load but not

@@ -479,6 +479,56 @@ routed, with the typical extraction), measured the same way by
 Both ratios still miss. The flops that see every edge number 19 while
 receiving and 11 with receive disabled.
 
+On the final database of route_19 (release 1.1, flow of commit fc0c246),
+measured the same way, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - sequential
+     - combinational
+     - clock
+     - standard cells
+     - macros
+     - pads
+     - total
+     - of full load
+     - limit
+   * - full load
+     - 0.277
+     - 0.229
+     - 0.705
+     - 1.211
+     - 0.017
+     - 0.202
+     - 1.430
+     - 100%
+     -
+   * - one hydrophone, no packet
+     - 0.192
+     - 0.119
+     - 0.535
+     - 0.847
+     - 0.007
+     - 0.159
+     - 1.012
+     - 69.9%
+     - 50%
+   * - receive disabled
+     - 0.072
+     - 0.015
+     - 0.205
+     - 0.291
+     - 0.003
+     - 0.012
+     - 0.307
+     - 24.1%
+     - 15%
+
+The flops that see every edge are again 19 while receiving and 11 with
+receive disabled.
+
 The first database after clock-tree synthesis, run the same way, moves the
 clock group to 2.98 mW at full load and 1.21 mW with receive disabled, and the
 ratios further from their limits:
@@ -567,6 +617,12 @@ full load:
      - 1.20
      - 0.84 (69.9%)
      - 0.31 (25.5%)
+   * - route_19 (release 1.1, routed, extracted)
+     - the same clock structure, with 41 clock delay cells (38 placed with
+       the tree, 3 by the ECO)
+     - 1.21
+     - 0.85 (69.9%)
+     - 0.29 (24.1%)
 
 Both ratios still miss after these three attempts, and they stay listed.
 Routed and extracted (route_11), full load is 1.20 mW of standard cells and
@@ -678,7 +734,9 @@ linear in current, so 1.6% at full load is 2% at 1.25 times full-load power.
 On the final database of route_14 the worst drops are 5.34 mV (0.445%) on
 VDD and 5.17 mV (0.431%) on VSS, with means of 0.204% and 0.156%
 (`runs/route_14_ir_vdd.png`, `runs/route_14_ir_vss.png`). Route_11 gave
-5.33 mV and 5.17 mV.
+5.33 mV and 5.17 mV. On route_19's final database they are 5.04 mV
+(0.420%) and 4.11 mV (0.343%), with means of 0.201% and 0.153%
+(`runs/route_19_ir_vdd.png`, `runs/route_19_ir_vss.png`).
 
 The worst drop lies in the middle and southern cell bands, away from the
 pads. On the clock-tree database the window draws 66.8 mW and the worst drops

@@ -1,41 +1,49 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of `jrx_chip` is tagged `v1.0`. Its flow is that of commit
-9f19315, and the commits after it up to the tag change documents and the
-list of open items only. Every figure of the release comes from run
-route_14 (runs/route_14.rst), one `make signoff` from a clean checkout on
-eight threads: synthesis, floorplan, grid, placement, scan, clock tree,
-global and detailed route, two timing ECO rounds, the final database with
-its filled GDS and seal ring, the hand-off views, the full sign-off in every
+Release 1.1 of `jrx_chip` is tagged `v1.1`. Its flow is that of commit
+fc0c246, and the commits after it up to the tag add run records and
+documents only. Every figure of the release comes from run route_19
+(runs/route_19.rst), one `make signoff` from a clean checkout on eight
+threads: synthesis, floorplan, grid, placement, scan, clock tree, global
+and detailed route, two timing ECO rounds, the final database with its
+filled GDS and seal ring, the hand-off views, the full sign-off in every
 mode and the project's own checks on the final netlist.
 
-The chip is not signed off. The sign-off command's verdict on route_14 is::
+The chip is not signed off. The sign-off command's verdict on route_19
+is::
 
-   SIGNOFF OPEN jrx_chip (not signed off): 25 passed; open: mutants,
-   routing, slack; not applicable: lock, frozen, rebuilt, levels, faults,
-   record
+   SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants,
+   routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 and with `--release`, which admits no open item::
 
-   SIGNOFF FAIL jrx_chip (not signed off): 26 passed; failed: mutants,
-   routing, slack; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL jrx_chip (not signed off): 27 passed; failed: mutants,
+   routing; not applicable: lock, frozen, rebuilt, levels, faults
+
+Both open items are tool items: the routing check counts the chip's bond-pad
+pins on TopMetal2 as signal routing, and the mutation check's bench may
+look only at the pins. Release 1.0 (tag `v1.0`, run route_14) left setup
+open at -0.173 ns on 2 endpoints.
 
 What is closed
 --------------
 
+- Setup in every mode at the slow corner: +0.232 ns in `func` and `bist`,
+  +2.021 ns in `shift`, with recovery, removal and the host and SPI port
+  budgets met.
+- Hold in every mode and corner (worst +0.057 ns, fast corner).
+- Slew, capacitance and fanout at every pin, and clock-pin slew (101.7 ps
+  worst at the typical corner, against 150 ps).
 - DRC with the kit deck, density and the kit's extra rules, and LVS.
 - Detailed route with no violation and no antenna net.
-- Hold in every mode and corner (worst +0.055 ns, fast corner), shift setup,
-  recovery and removal, and the host and SPI port budgets.
-- Slew, capacitance and fanout at every pin, and clock-pin slew (100 ps
-  worst at the typical corner, against 150 ps).
-- Static IR drop at full load from the core pads: 0.629% on VDD and 0.505%
-  on VSS by sign-off, 0.445% and 0.431% by the project's maps, against
+- Static IR drop at full load from the core pads: 0.629% on VDD and 0.439%
+  on VSS by sign-off, 0.420% and 0.343% by the project's maps, against
   1.6%.
-- The bench, coverage (99.71% of lines, 98.74% of branches), equivalence,
-  clock-domain crossings and gate simulation of the synthesized and final
-  netlists, with memory BIST passing on the final netlist.
+- The bench (19,694 hop cycles against 60,000), coverage (99.67% of
+  lines, 98.73% of branches), equivalence, clock-domain crossings and gate
+  simulation of the synthesized and final netlists, with memory BIST
+  passing on the final netlist.
 - Scan shift through all four chains and the four-state reset check on the
   final netlist, clock gating (99.70% of flops behind a gate, 17 always
   clocked) and the floorplan check.
@@ -46,15 +54,11 @@ What is open
 
 Each item stands in `signoff/pending` with its figure and cause.
 
-- Setup in the functional and BIST modes at the slow corner: -0.173 ns on
-  2 of 13,164 endpoints (TNS -0.232 ns). Both are enables of the clock
-  controller, fed from the sample writer's counter, which is clocked about
-  3.6 ns later, through a ten-gate compare and a wire across the core.
 - Standard-cell power ratios: one hydrophone live 69.9% (limit 50%) and
-  receive disabled 25.5% (limit 15%) of a 1.20 mW full load, after three
+  receive disabled 24.1% (limit 15%) of a 1.21 mW full load, after three
   attempts. The clock branches that run whatever the workload are too
   large a share of full load (power plan).
-- Core utilization 53.8% by the project's measure against 53%, and 69,116
+- Core utilization 54.4% by the project's measure against 53%, and 68,343
   routed cells against the 32,000 of the first plan (the specification's
   plan is now about 67,000).
 - Mutants: 23 of 30 caught against 85%, a tool item. The command's bench may
@@ -94,8 +98,8 @@ Views
 The corners are `slow`, `typ` and `fast`, the modes `func`, `shift` and
 `bist`. The pad order is the generated table in the pad order document, the
 power figures of the three workloads are in the power plan and the
-integration notes, and the IR maps are `runs/route_14_ir_vdd.png` and
-`runs/route_14_ir_vss.png`.
+integration notes, and the IR maps are `runs/route_19_ir_vdd.png` and
+`runs/route_19_ir_vss.png`.
 
 Rebuilding
 ----------
@@ -105,12 +109,13 @@ The release is rebuilt from the tag with the tools on PATH and the kit under
 
 .. code-block:: sh
 
-   git checkout v1.0
+   git checkout v1.1
    ln -s /some/scratch/folder build
    make signoff CPUS=0-7 THREADS=8 SIGNOFF_JOBS=8
    make views-check
 
-At a fixed thread count the stages repeat exactly: route_14's routed
-database is bit for bit that of route_11, which ran the same stages from
-another checkout. The run takes about three hours on eight cores, of which
-sign-off with the kit's DRC deck takes about one.
+The stages repeat exactly: route_19's final DEF is byte for byte that of
+route_18, which ran from placement on seven threads, and a second clean
+checkout of fc0c246 on seven threads gave the same routed and first-ECO
+DEF files. Route_19 took 2 h 15 min on eight cores, of which the sign-off
+command took about 70 minutes, most of it in the kit's DRC deck.

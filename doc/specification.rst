@@ -47,7 +47,7 @@ Main figures
      - 60,000 cycles a hop
      - about 21,000 planned with four live hydrophones
    * - die for 53% utilization
-     - 2,838 um square, core 2,136 um (53.8% in route_11 and route_14; 2,812 um and 54.1% in route_07 and route_09)
+     - 2,838 um square, core 2,136 um (54.4% in route_16 to route_19, 53.8% in route_11 and route_14; 2,812 um and 54.1% in route_07 and route_09)
      - see Die size below
 
 Die size

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_18](runs/route_18.png)
+![routed chip with pad ring, run route_19](runs/route_19.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,64 +19,87 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Main's latest routed run, route_18 (commit
-57f4150, runs/route_18.rst), meets setup and hold in every mode and corner
-at sign-off (+0.233 ns setup, +0.057 ns hold) with every slew, capacitance
-and fanout item met, and DRC, LVS, antennas, clocks, equivalence,
-coverage, gate simulation with memory BIST on the final netlist,
-crossings, static IR and the bench pass. Its verdict is SIGNOFF FAIL with
-24 checks passed only because the pending list of its checkout still held
-rows for slack and electrical with nothing left to cover; those rows are
-removed on main, and what stays open is the two tool items (mutants,
-routing). Route_18 is not one run from a clean checkout: its synthesis,
-floorplan and grid came from route_17 with the same inputs, and it ran on
-seven threads. The project's own power check fails on both ratios, and
-utilization is 54.4% against 53%.
+The design is not signed off. Release 1.1, tagged `v1.1` (doc/release.rst),
+is one `make signoff` of commit fc0c246 from a clean checkout on eight
+threads, run route_19 (runs/route_19.rst). Every figure below comes from
+that run unless its row names another. Sign-off's verdict is
 
-Release 1.0, tagged `v1.0` (doc/release.rst), is the last release.
-The table below gives its figures. Its flow is that of commit 9f19315, since the commits
-up to the tag change documents only, and its figures come from run route_14, one
-`make signoff` from a clean checkout on eight threads (runs/route_14.rst):
-every stage to the final database with a filled GDS and seal ring, the
-hand-off views, the full sign-off in every mode (`func`, `shift`, `bist`)
-and the project's own checks. Sign-off's verdict on route_14 is
-SIGNOFF OPEN with 25 checks passed: what did not pass stands in the pending
-list (slack, and the tool items mutants and routing), and DRC, LVS,
-antennas, electrical, clocks, equivalence, coverage, gate simulation with
-memory BIST on the final netlist, crossings, static IR and the bench pass.
-With `--release`, which admits no open item, it is SIGNOFF FAIL with 26
-checks passed (failed: mutants, routing, slack).
+    SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants, routing
 
-Route_14 closes the slew and clock-pin slew items and brings setup to
--0.173 ns on 2 endpoints, both in the clock controller (route_13:
--0.270 ns on 4, route_11: -3.078 ns on 51). Its ECO gives a register on a
-long clock net a buffer of its own, delays the clock of a failing register
-by one delay cell where hold and its output paths leave room, and buffers
-the far loads of new hold cells. The two endpoints left take the sample
-writer's counter, which is clocked about 3.6 ns after the controller,
-through a ten-gate compare and a wire across the core; the controller
-gate is a clock gate, which the delay-cell rule leaves alone, and
-`master_enable_reg` fell just short of the rule's hold condition.
+and with `--release`, which admits no open item, SIGNOFF FAIL with 27
+checks passed (failed: mutants, routing). Both open items stand in
+`signoff/pending` as tool items, each with the project's own check that
+stands in:
 
-The project's own checks on route_14's final netlist pass scan shift (4 of
-4 chains), the four-state reset check, clock gating, the floorplan check and
-the IR maps. The power check fails on both ratios (69.9% and 25.5% against
-50% and 15%), which three attempts have not met (power plan).
+- Routing names the chip's 36 bond-pad pins, 70 um squares on TopMetal2,
+  as signal wires above Metal5. No signal wire runs above Metal5, which
+  the project's floorplan check holds on the final database.
+- Mutants: 23 of 30 caught over all modules against 85% (control logic 16
+  of 20, which passes). The command's bench may look only at the chip's
+  pins. Three survivors are refused by the project's bench with its SRAM
+  enable and clock monitors (`make bench-sram-bad`), one by the BIST fault
+  runs (`make bench-bist-fault`), and three change no output pin in the
+  runs (verification notes).
 
-Every miss of main's latest run (route_18) stands in `signoff/pending`
-with its figure, and `runs/runs.rst` lists every run. The routing check names the chip's own pins
-on TopMetal2, which stays a tool item (the project's floorplan check holds
-signal routing to Metal5), and the mutation bar is a tool item too: the
-command's bench may look only at the pins, so survivors that the project's
-monitored bench catches count as survivors there. Both were tried again
-with signoff 1.6d in route_14, route_15c, route_16, route_17 and route_18 and gave the same
-result.
+Setup and hold are met in every mode and corner, and DRC, LVS, antennas,
+electrical, clocks, equivalence, coverage, gate simulation with memory
+BIST on the final netlist, crossings, static IR and the bench pass. The
+project's own checks on the final netlist pass scan shift, the
+four-state reset check, clock gating, the floorplan check and the IR maps.
+Three targets of the specification are missed and listed:
 
-### Main since the release
+- standard-cell power with one hydrophone live, 69.9% of full load against
+  50%, and with receive disabled, 24.1% against 15%, after three attempts
+  (power plan): the clock branches that run whatever the workload (ADC
+  root, trunk, master gate cluster, host domain) are too large a share of
+  a 1.21 mW full load;
+- core utilization, 54.4% of the core less the keep-out against 53%
+  (53.61% of the whole core by sign-off); the die is 2,838 um and the
+  outline goal allows 2,848 um, about 53.9%;
+- the model test's Doppler discrimination (below).
 
-Main has seven changes since the release, each aimed at a cause found in
-route_14 or in the runs after it (runs/route_15.rst, runs/route_16.rst,
-runs/route_17.rst):
+| target | limit | measured | run |
+|---|---|---|---|
+| hop processing, last sample to detection | 60,000 cycles | 19,694 cycles (full load) | route_19 |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 23.5 s | route_19 |
+| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs (local CI run of fc0c246); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on fc0c246) | fc0c246 |
+| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open (tool item) | route_19 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_19 |
+| coverage, lines and branches | 90% | 99.67% and 98.73% | route_19 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_19 |
+| memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on fc0c246) | fc0c246 |
+| setup, func and bist, slow corner, extracted | 0 ns or better | +0.232 ns | route_19 |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +2.021 ns) | route_19 |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.057 ns (fast corner) | route_19 |
+| clock-pin slew, typical | 150 ps | 101.7 ps | route_19 |
+| port skew | 1.2 ns host, 1.5 ns SPI | 0.41 ns, 0.015 ns | route_19 |
+| slew, capacitance and fanout | Liberty limits | met in every mode and corner | route_19 |
+| detailed-route violations | 0 | 0 | route_19 |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_19 |
+| antenna | no net over the ratio | 0 nets | route_19 |
+| clock-domain crossings | every crossing listed | every crossing listed (483) | route_19 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.629% VDD, 0.439% VSS; own maps 0.420% VDD, 0.343% VSS (`runs/route_19_ir_vdd.png`, `runs/route_19_ir_vss.png`) | route_19 |
+| standard-cell power, receive disabled | 15% of full load | 24.1% of 1.21 mW, open after three attempts | route_19 |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_19 |
+| flops behind clock gates | at least 90% | 99.70% (5,673 of 5,690), root gate ahead of every unit's leaf gates | route_19 |
+| always-clocked flops | at most 64 | 17 | route_19 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_19 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_19 |
+| core utilization | 53% | 54.4% of the core less the keep-out (53.61% of the whole core by sign-off), open | route_19 |
+| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_19 |
+| placed cells | about 32,000 | 59,524 placed, 68,343 routed, open; the specification now plans about 55,000 and 67,000 | route_19 |
+| hand-off views against sign-off | within 0.1 ns | within 0.043 ns (`make views-check`) | route_19 |
+
+Route_19's final database is byte for byte that of route_18, which took
+its first three stages from another run; a second clean checkout on seven
+threads matched route_19 to the first ECO round. Runs are listed in
+`runs/runs.rst`.
+
+### Changes since release 1.0
+
+Release 1.0 (route_14, SIGNOFF OPEN with slack open at -0.173 ns on 2
+endpoints) was followed by seven changes, each at a cause found in route_14
+or the runs after it (runs/route_15.rst to runs/route_18.rst):
 
 - The ADC writer registers the last write of a hop, so the clock
   controller's hop request leaves a register and not a compare (5c6699b).
@@ -98,133 +121,46 @@ runs/route_17.rst):
 - Placement sets every memory's BIST fail flag among the memory's read
   registers (57f4150).
 
-Route_17 (2349120) missed at sign-off on one endpoint only, H0's BIST
-fail flag, which placement had put by the status read-back in the north
-band, 1,300 um from its compare. Route_18 (57f4150) moves the flags and
-meets timing:
-
-| figure | route_14 (9f19315) | route_16 (952c5f6) | route_17 (2349120) | route_18 (57f4150) |
-|---|---|---|---|---|
-| global route after repair, setup | -0.556 ns | -6.581 ns (one 375 fF net) | -0.397 ns | -0.525 ns |
-| routed before the ECO, setup | -2.264 ns on 121 endpoints | -10.116 ns on 27 | -0.912 ns | -0.383 ns |
-| after two ECO rounds, setup | -0.305 ns | -1.937 ns | -1.080 ns | +0.034 ns |
-| sign-off setup, func | -0.173 ns on 2 endpoints | -1.819 ns on 3, one net | -1.009 ns on 1 (next +0.030 ns) | +0.233 ns |
-| sign-off hold | +0.055 ns | +0.054 ns | +0.054 ns | +0.057 ns |
-| clock-pin slew, electrical | pass, pass | pass; one net over | pass, pass | pass, pass |
-| verdict | SIGNOFF OPEN, 25 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed | SIGNOFF FAIL, 24 passed (stale pending rows) |
-
-The verdicts of route_17 and route_18 fail on pending rows that had
-nothing left to cover (electrical in both, slack in route_18). Release
-1.0 has not been redone from main. Route_18's own checks pass scan shift,
-the four-state reset check, clock gating, the floorplan check and the IR
-maps (0.420% VDD, 0.343% VSS); power misses as before (69.9% and 24.1%),
-and utilization is 54.4%.
-
-The table gives release 1.0's figures (route_14); route_18's are in its
-record.
-
-| target | limit | measured | run |
+| figure | route_14 (release 1.0) | route_17 (2349120) | route_19 (release 1.1) |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,693 cycles (port count, full load) | route_14 |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 23.2 s; 8 of 8 with the SRAM and clock monitors in 33.4 s on one core (commit 6acc273) | route_14 |
-| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs; five faulty copies refused (`make bench-sram-bad`) | local CI run of 5ee93ac; monitored runs pass in the local CI run of 60699f8 |
-| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open (tool item); four survivors caught by the project's monitored bench or `bench-bist-fault` | route_14 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_14 |
-| coverage, lines and branches | 90% | 99.71% and 98.74% | route_14 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_14 |
-| placed timing, slow corner | -0.42 ns or better | +0.224 ns (-0.556 ns global-route estimate after repair) | route_14 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -0.173 ns on 2 endpoints in the clock controller, TNS -0.232 ns, open (route_13: -0.270 ns on 4; route_11: -3.078 ns on 51) | route_14 |
-| hold, func, bist and shift, every corner | 0 ns or better | +0.055 ns (fast corner) | route_14 |
-| setup, shift; recovery and removal | 0 ns or better | met (shift setup +1.569 ns) | route_14 |
-| clock-pin slew, typical | 150 ps | 100 ps (route_13: 165 ps on one pin) | route_14 |
-| slew and capacitance | Liberty limits | met in every mode and corner (route_13: C `A_DIN[57]` 0.858 ns against 0.595 ns) | route_14 |
-| detailed-route violations | 0 | 0 | route_14 |
-| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_14 |
-| antenna | no net over the ratio | 0 nets | route_14 |
-| clock-domain crossings | every crossing listed | every crossing listed (483) | route_14 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.629% VDD, 0.505% VSS; own maps 0.445% VDD, 0.431% VSS (`route_14_ir_vdd.png`, `route_14_ir_vss.png`) | route_14 |
-| standard-cell power, receive disabled | 15% of full load | 25.5% of 1.20 mW, open after three attempts | route_14 |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_14 |
-| flops behind clock gates | at least 90% | 99.70% (5,659 of 5,676), root gate ahead of every unit, all root gates behind the master gate | route_14 |
-| always-clocked flops | at most 64 | 17 | route_14 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_14 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_14 |
-| core utilization | 53% | 53.8% of the core less the keep-out (53.07% of the whole core by sign-off), open | route_14 |
-| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_14 |
-| placed cells | about 32,000 | 57,842 placed, 69,116 routed, open; the specification now plans about 55,000 and 67,000 | route_14 |
+| global route after repair, setup | -0.556 ns | -0.397 ns | -0.525 ns |
+| routed before the ECO, setup | -2.264 ns on 121 endpoints | -0.912 ns | -0.383 ns |
+| after two ECO rounds, setup | -0.305 ns | -1.080 ns | +0.034 ns |
+| sign-off setup, func | -0.173 ns on 2 endpoints | -1.009 ns on 1 | +0.232 ns |
+| sign-off hold | +0.055 ns | +0.054 ns | +0.057 ns |
+| verdict | SIGNOFF OPEN, 25 passed (slack open) | SIGNOFF FAIL, 24 passed | SIGNOFF OPEN, 26 passed |
 
-Known weaknesses, also listed in `signoff/pending`:
+Known weaknesses:
 
-- Setup is closed by the ECO on the routed database, not before detailed
-  route (global route after repair: -0.556 ns). The ECO sees the nets that
-  it changes through a wire-load model, so each round is judged only after
-  its route and extraction, and it needs two rounds. Its delay-cell rule
-  charges the slow corner's delay against the hold slack of every corner,
-  which left out `master_enable_reg` (about 0.62 ns of hold at the fast
-  corner against the 0.63 ns it asks), and a third round
-  stopped in the resizer (RSZ-0074). The two endpoints that miss are the
-  clock controller's enables, fed from the sample writer's counter across
-  the core. A register for that compare beside the counter is the fix at
-  the cause; it is an RTL change and was not made for this release. Main
-  makes it (5c6699b), and those endpoints pass in route_15a.
-- Route_17's one sign-off miss was H0's BIST fail flag (-1.009 ns): the
-  placer had set the far memories' flags by the status read-back, so the
-  compare crossed the core in one cycle on 17 repeaters, and the ECO's
-  later-clock rule could not take it (hold room 0.571 ns, reset removal
-  1.045 ns, against the 1.06 ns needed). Route_18 places the flags at
-  their memories and meets timing, with +0.233 ns of setup: the margin is
-  small, and the ECO's first round still leaves hold misses for the
-  second (-0.158 ns in route_18).
-- Route_16's miss was one net on a 2 mm detour round a congested channel,
-  which neither ECO round could buffer (RSZ-0075). The global router's
-  incremental route leaves such nets on their old guides unless they are
-  made again, which the ECO now does; the congestion at the mouths of the
-  gaps between H0 and H1, H2 and H3, and B0 and B1 that causes them is
-  still there (Metal5 at 68% of its tracks in channel 1 at the gap).
+- Timing is closed with little margin (+0.232 ns of setup, +0.057 ns of
+  hold), and by the ECO on the routed database: global route after repair
+  ends at -0.525 ns and the routed database at -0.383 ns. The ECO's first
+  round leaves hold misses (-0.158 ns) that its second round repairs.
+- Global route is congested at the mouths of the gaps between H0 and H1,
+  H2 and H3, and B0 and B1, and sends some nets round a channel. The ECO
+  makes such nets again (none in route_19), but the cause is still there
+  (Metal5 at 68% of its tracks in channel 1 at the gap).
 - Global route's repair on its final route runs timing repair only:
   `repair_design` there stayed over 30 minutes in the router's maze
   route, twice, and slew and capacitance are left to the ECO.
-- Route_15c's misses sit in correlator lane 0, whose nets reach 300 fF in
-  the netlist of 6b4750d (setup -2.714 ns, hold -0.320 ns on a scan path,
-  a clock pin at 208 ps), and its scan stitching put a core register ahead
-  of the host reset synchronizer without a lockup latch, which the
-  floorplan check refuses. Route_16's netlist does not show either; the
-  cause in lane 0 was not found.
-- With the scaled wire model the ECO's own estimate still misses the
-  extraction: route_15c's second round estimated -0.742 ns and extracted
-  -2.827 ns, worse than before it.
-- In release 1.0 the ECO's end-of-round extraction scales the fast corner
-  by 0.786 instead of 0.88, so the fast figures in its own summary are
-  optimistic; sign-off extracts each corner itself. The flow after the
-  release scales each corner from the extracted values. The databases are
-  written before that extraction, so they do not change.
-- A delay-cell rule that charges each corner its own delay took
-  `master_enable_reg` but did worse as a whole (eco_03, after the release):
-  -0.463 ns of setup, a hold miss of 0.023 ns and a clock pin at 230 ps
-  behind two delay cells in a row.
-- Global route after repair overflowed by one or two tracks on the
-  horizontal layers of channel 2 in route_11 with Metal3 derated by 0.5 and
-  the upper layers by 0.15; the stage now derates them by 0.45 and 0.05,
-  and the repaired database routed without overflow.
-- Lane 1 of the polyphase filter places split between channel 1 and
-  channel 2 (route_09 to route_14), with its accumulator across the macro
-  rows, while the other three lanes stand in channel 2. Its accumulator
-  led the routed misses of route_11 and route_14 before the ECO
-  (-2.264 ns), and one of its registers hung on a 600 um clock net until
-  the ECO gave it a buffer of its own.
-- Both power ratios miss after three attempts on the tree database, and
-  routed (route_14: 69.9% and 25.5%): what runs whatever the live count
-  (ADC root, trunk, master cluster, host domain) is too large a share of
-  full load for 50%, and with receive disabled the host clock domain, the
-  always-clocked flops, the trunk and the reset stages' delay cells exceed
-  15% (power plan).
-- The macro clocks now hang behind the memory root gates and arrive too
-  late to lead their input registers, so their input hold is met by hold
-  cells (2,446 in route_14, 806 of cts_08's 1,481 on scan data pins
-  between clock branches).
+  `flow/grt.tcl` checks the overflow in two places with the same code.
+- The ECO sees the nets it changes through a wire model, so each round is
+  judged only after its route and extraction (route_15c's second round
+  estimated -0.742 ns and extracted -2.827 ns).
+- Repair buffers are 14,336 of the 68,343 routed cells; 5,215 of them are
+  long-wire repeaters sized to `sg13g2_buf_8` (123,000 um2), which with the
+  tree (about 90,000 um2) and hold cells (37,000 um2) keep utilization
+  above 53%.
+- Both power ratios miss after three attempts on the tree database and
+  routed: with receive disabled the host clock domain, the always-clocked
+  flops, the trunk and the reset stages' delay cells exceed 15% (power
+  plan).
+- The macro clocks hang behind the memory root gates and arrive too late
+  to lead their input registers, so their input hold is met by hold cells
+  (2,314 in route_19).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
-  model test the lanes at -0.5% and +0.5% lose to their inner neighbours, and
-  at -0.5% the last data chip is decided wrong (expected failures in
+  model test the lanes at -0.5% and +0.5% lose to their inner neighbours,
+  and at -0.5% the last data chip is decided wrong (expected failures in
   `tests/model/test_model.py`).
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
@@ -234,7 +170,8 @@ Known weaknesses, also listed in `signoff/pending`:
 - Two checks do not fit the bench budget of 40 s and run outside CI with
   `make bench-long`: the second receive session of `detect` (run
   `detect_guard`) and a full 32-chip preamble with a 144-chip packet at the
-  real rate (`long_packet`). Both pass at d987ce3 (long_03: `detect_guard` 39 checks in 26.5 s, `long_packet` 26 checks in 565 s).
+  real rate (`long_packet`). Both pass at d987ce3 (long_03: `detect_guard`
+  39 checks in 26.5 s, `long_packet` 26 checks in 565 s).
 
 ## Tools
 
