@@ -429,6 +429,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,132,922
      - 68,343
+   * - grt_19a
+     - fc0c246 with area recovery after setup repair at global route, on route_19's tree database, 8 threads, not landed
+     - global route
+     - -0.106 global route (route_19: -0.525), 947 core pins over a slew or capacitance limit (route_19: 56)
+     - -1.110
+     - -0.028 fast
+     - 0
+     - not run
+     - 1,115,241 (route_19: 1,131,982)
+     - 68,070 (route_19: 68,259 at global route)
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -54,8 +54,10 @@ Three targets of the specification are missed and listed:
   root, trunk, master gate cluster, host domain) are too large a share of
   a 1.21 mW full load;
 - core utilization, 54.4% of the core less the keep-out against 53%
-  (53.61% of the whole core by sign-off); the die is 2,838 um and the
-  outline goal allows 2,848 um, about 53.9%;
+  (53.61% of the whole core by sign-off), after four attempts (two core
+  sizes, shared tie cells, and area recovery at global route, grt_19a);
+  the die is 2,838 um and the outline goal allows 2,848 um, about 53.9%,
+  so 53% needs about 60,000 um2 less cell area;
 - the model test's Doppler discrimination (below).
 
 | target | limit | measured | run |
