@@ -439,6 +439,16 @@ Metal5. Area is standard-cell area without the macros.
      - not run
      - 1,115,241 (route_19: 1,131,982)
      - 68,070 (route_19: 68,259 at global route)
+   * - cts_19b
+     - fc0c246 with no sg13g2_buf_16 below the tree's roots, on route_19's scan database, 7 threads, not landed
+     - clock tree
+     - +0.150 tree (route_19: -0.434)
+     - 0
+     - +0.027 fast
+     - -
+     - not run
+     - 1,062,531 (route_19: 1,084,333 at the tree)
+     - same tree cell count (2,298)
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

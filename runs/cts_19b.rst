@@ -1,0 +1,50 @@
+cts_19b: clock tree without sg13g2_buf_16 below the roots
+=========================================================
+
+In route_19 the clock tree holds 1,809 `sg13g2_buf_16` (82,000 um2 of the
+1,132,922 um2 of cells), since the tree builder may take `sg13g2_buf_16`
+at every level and the clock nets split for fanout get one each.
+Utilization misses 53% by about 60,000 um2 of cell area (runs/grt_19a.rst),
+so we tried the tree with `sg13g2_buf_4` and `sg13g2_buf_8` only below its
+root (`sg13g2_buf_16` stays at the root and beside each root gate) and
+`sg13g2_buf_8` for the fanout splits.
+
+Run cts_19b is the clock-tree stage of a copy of fc0c246 with that change
+in `flow/cts.tcl`, on route_19's scan database (7 threads). It was judged
+at the tree and not run further. The change was not landed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, end of the clock-tree stage
+     - route_19
+     - cts_19b
+   * - cell area
+     - 1,084,333 um2
+     - 1,062,531 um2
+   * - tree `sg13g2_buf_16`
+     - 1,809
+     - 862
+   * - tree cells
+     - 2,298
+     - 2,298
+   * - hold cells
+     - 1,719
+     - 1,720
+   * - worst setup, slow
+     - -0.434 ns
+     - +0.150 ns
+   * - worst hold, fast
+     - +0.003 ns
+     - +0.027 ns
+   * - worst clock-pin slew, placement estimate, either corner
+     - 179 ps (`mux_reset_n_reg`, 5 pins over 150 ps)
+     - 179 ps (the same pin, 5 pins over 150 ps)
+
+The tree is 21,800 um2 smaller with the same worst clock-pin slew, and the
+setup figure at the tree is better. At the present die that is about
+0.5 points of utilization (to about 53.9%), and with the die at the
+outline goal's 2,848 um about 53.4%, so it does not reach 53% alone. The
+clock-pin slew at sign-off's typical corner, the hold cells after global
+route and the power of the smaller tree were not measured, since no
+routed run was made from it.
