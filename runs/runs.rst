@@ -441,13 +441,13 @@ Metal5. Area is standard-cell area without the macros.
      - 68,070 (route_19: 68,259 at global route)
    * - cts_19b
      - fc0c246 with no sg13g2_buf_16 below the tree's roots, on route_19's scan database, 7 threads, not landed
-     - clock tree
-     - +0.150 tree (route_19: -0.434)
+     - clock tree, global route
+     - +0.150 tree, -0.311 global route (route_19: -0.434, -0.525); 72 core pins over a slew or capacitance limit (route_19: 56)
+     - -1.121 global route
+     - +0.031 fast
      - 0
-     - +0.027 fast
-     - -
      - not run
-     - 1,062,531 (route_19: 1,084,333 at the tree)
+     - 1,062,531 at the tree, 1,107,483 at global route (route_19: 1,084,333, 1,131,982)
      - same tree cell count (2,298)
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script

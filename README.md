@@ -153,9 +153,8 @@ Known weaknesses:
   long-wire repeaters sized to `sg13g2_buf_8` (123,000 um2), which with the
   tree (1,809 `sg13g2_buf_16`, 82,000 um2) and hold cells (37,000 um2) keep
   utilization above 53%. Downsizing at global route broke slew (grt_19a);
-  a tree without `sg13g2_buf_16` below its roots was 21,800 um2 smaller at
-  the tree stage with the same worst clock-pin slew (cts_19b), and has not
-  been routed.
+  a tree without `sg13g2_buf_16` below its roots was 24,500 um2 smaller
+  at global route with better setup (cts_19b), and has not been landed.
 - Both power ratios miss after three attempts on the tree database and
   routed: with receive disabled the host clock domain, the always-clocked
   flops, the trunk and the reset stages' delay cells exceed 15% (power
