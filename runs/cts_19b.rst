@@ -12,6 +12,7 @@ root (`sg13g2_buf_16` stays at the root and beside each root gate) and
 Run cts_19b is the clock-tree stage of a copy of fc0c246 with that change
 in `flow/cts.tcl`, on route_19's scan database (7 threads), followed by
 the unchanged global-route stage (8 threads). The change was not landed.
+Run route_20 takes it through sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -449,6 +449,16 @@ Metal5. Area is standard-cell area without the macros.
      - not run
      - 1,062,531 at the tree, 1,107,483 at global route (route_19: 1,084,333, 1,131,982)
      - same tree cell count (2,298)
+   * - route_20
+     - fc0c246 with cts_19b's tree (no sg13g2_buf_16 below the roots), stages to scan from route_19 (same inputs), 8 threads, not landed
+     - GDS and full sign-off in every mode, own checks; SIGNOFF OPEN, 26 passed (open: mutants, routing)
+     - +0.150 tree, -0.311 global route, -0.315 routed, +0.139 sign-off func and bist (ECO rounds: +0.051, no change)
+     - 0 sign-off
+     - +0.053 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,108,442
+     - 68,165
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires

@@ -153,8 +153,11 @@ Known weaknesses:
   long-wire repeaters sized to `sg13g2_buf_8` (123,000 um2), which with the
   tree (1,809 `sg13g2_buf_16`, 82,000 um2) and hold cells (37,000 um2) keep
   utilization above 53%. Downsizing at global route broke slew (grt_19a);
-  a tree without `sg13g2_buf_16` below its roots was 24,500 um2 smaller
-  at global route with better setup (cts_19b), and has not been landed.
+  a tree without `sg13g2_buf_16` below its roots (cts_19b, routed to
+  sign-off in route_20) gives SIGNOFF OPEN with the same two tool items,
+  53.8% utilization, +0.139 ns of setup, and power ratios of 70.8% and
+  24.8%; it was not landed, since it closes neither miss and moves the
+  ratios the wrong way.
 - Both power ratios miss after three attempts on the tree database and
   routed: with receive disabled the host clock domain, the always-clocked
   flops, the trunk and the reset stages' delay cells exceed 15% (power
