@@ -8,7 +8,7 @@ set out           $::env(STAGE_DIR)
 set cell_padding  1
 set max_slew      0.75            ;# ns, as in placement
 set max_fanout    8               ;# Liberty default, which binds the tree too
-set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_buffers  {sg13g2_buf_4 sg13g2_buf_8}  ;# see below
 set sink_cluster  8               ;# sinks under one leaf buffer, the fanout limit
 set sink_diameter 60              ;# um across one leaf cluster
 set buffer_pitch  [expr {[info exists ::env(BUFFER_PITCH)] ? $::env(BUFFER_PITCH) : 150}]  ;# um between buffers on long tree wires
@@ -40,6 +40,12 @@ set tree_args [list -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
 if {$balance_levels} {
   lappend tree_args -balance_levels
 }
+# With sg13g2_buf_16 in the list the builder took 1,809 of them (82,000 um2 in route_19), which kept
+# utilization over 53%. Without them the tree was 21,800 um2 smaller with the same worst clock-pin
+# slew, and setup at the tree improved (cts_19b). The builder's trunk levels take the root buffer,
+# 810 sg13g2_buf_16 in grt_21a. With sg13g2_buf_8 there the same scan database had 20,500 um2 less
+# at global route, but the clock controller's enables from the ADC's hop event register ended at
+# -0.378 ns (grt_21d against grt_21g's -0.002 ns), so the root buffer stays.
 clock_tree_synthesis {*}$tree_args
 
 # ROOT GATE DRIVERS
@@ -135,7 +141,7 @@ proc split_clock_fanout {max_fanout buffer} {
   }
   return $split
 }
-puts "clock nets split for fanout: [split_clock_fanout $max_fanout sg13g2_buf_16]"
+puts "clock nets split for fanout: [split_clock_fanout $max_fanout sg13g2_buf_8]"
 
 # FAR LEAVES
 # The builder can leave a leaf buffer of a small gated tree several hundred um from its sinks, and

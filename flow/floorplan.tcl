@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/platform.tcl
 # SETTINGS
 set top          $::env(TOP)
 set out          $::env(STAGE_DIR)
-set core_width   2136.00            ;# 4,450 sites of 0.48 um
-set core_height  2135.70            ;# 565 rows of 3.78 um
+set core_width   2145.60            ;# 4,470 sites of 0.48 um
+set core_height  2143.26            ;# 567 rows of 3.78 um
 set ring_margin  30.0               ;# core ring between pads and core
 set seal_offset  70.0
 set bondpad_size 70.0

@@ -46,6 +46,10 @@ report_worst_slack -min -digits 3
 set before_repair [utl::teeStringEnd]
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
+# Setup repair inside an incremental route keeps its buffers. In grt_21c and grt_21e the router
+# stopped in the first moves of a setup repair on an edge usage of 65535 (GRT-0228), an unsigned
+# count taken below zero. Rerouting the nets that a buffer removal merges is the router's fragile
+# case, and without removals the same databases were repaired through (grt_21f, grt_21g).
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 set cells_before [llength [[ord::get_db_block] getInsts]]
@@ -53,11 +57,11 @@ set hold_before [named_cell_count hold*]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire
 set_dont_use sg13g2_buf_1
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 set chain_buffers [remove_rebuffer_chains 4]
 if {$chain_buffers} {
   puts "rebuffer chains removed: $chain_buffers cells"
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
 }
 unset_dont_use sg13g2_buf_1
 repair_timing -hold -hold_margin $hold_margin
@@ -93,8 +97,10 @@ estimate_parasitics -global_routing
 # twice. A reroute can still send a changed net round a congested channel (route_16: one o21ai_1
 # output 160 um from its register went 1,945 um round H0, 426 fF), and the ECO routes such nets
 # again and repairs slew and capacitance on the extraction. The round's line names the core pins
-# over a limit that it leaves.
-set final_rounds 1
+# over a limit that it leaves. Rounds repeat until setup is met, at most three: in grt_21g the
+# second round took -0.097 ns to -0.002 ns, and a round with nothing left to repair ends within a
+# few ps of its start (grt_21d, -0.341 ns to -0.378 ns).
+set final_rounds 3
 utl::teeStringBegin
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -135,7 +141,7 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
   unset_case_analysis [get_ports test_mode]
   global_route -start_incremental
   set_dont_use sg13g2_buf_1
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal
   unset_dont_use sg13g2_buf_1
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]

@@ -33,18 +33,35 @@ setattr -set keep 1 t:sg13g2_IOPad*
 # out of it.
 synth -top $top -flatten -noabc
 
-# POLYPHASE LANES
-# ABC recovers area on every path up to the longest path of the netlist that it is given (87 ns in
-# its own model here), so the final 34-bit add of each accumulator came out as a ripple of 30 gates
-# (7.6 ns unplaced) and the multiply-accumulate at 4.9 ns (route_09). The cones of each lane's
-# accumulator and total registers are mapped in runs of their own, where ABC is bounded by their own
-# depth: 2.5 and 3.3 ns unplaced, for 4% more logic area.
+# DATAPATH CONES MAPPED APART
+# ABC recovers area on every path up to the longest path of the netlist that it is given, so deep
+# arithmetic came out as ripples: the final 34-bit add of each polyphase accumulator as 30 gates
+# (7.6 ns unplaced, route_09), the 17-bit adds of the real-input split into the power unit's sum
+# delay line and the multiplier's operand registers 22 to 26 gates deep (4.1 to 4.6 ns, the worst
+# paths at global route and on the routed database of route_19). The cones of these registers are
+# mapped in runs of their own, one run per group, where ABC is bounded by the group's own depth
+# (lanes 2.5 and 3.3 ns, split and operands 2.0 ns unplaced). The magnitudes, the multiplier's
+# partial products and the detector's peak search were the next paths at global route or placement
+# of the trial with the first two groups (grt_21a: -0.127, -0.112 and -0.345 ns). Mapped apart they
+# come to 2.3, 3.8 and 3.3 ns unplaced (5.9, 4.7 and 4.7 ns before), and the five groups cost
+# 8,500 um2 more logic than the first two alone.
 set flop_types {$_DFF_PN0_,$_DFF_PN1_,$_DFF_PP0_,$_DFF_P_,$_DFF_NN0_,$_DFFE_PN0P_,$_DFFE_PN0N_,$_DFFE_PN1P_,$_DFFE_PP0P_}
-select -set lane_flops w:u_core.u_ppf.g_lane*.total w:u_core.u_ppf.g_lane*.acc_sum w:u_core.u_ppf.g_lane*.acc_carry %u %u %ci1 {t:$_DFF*} %i
-select -set lane_cones @lane_flops {%ci1:+[D]} w:* %i %ci*:-$flop_types
-select -set lane_logic @lane_cones {t:$_*} %i {t:$_DFF*} %d
-select -assert-min 4000 @lane_logic
-select -set other_logic {t:$_*} {t:$_DFF*} %d @lane_logic %d
+set apart_groups {
+  lanes      {w:u_core.u_ppf.g_lane*.total w:u_core.u_ppf.g_lane*.acc_sum w:u_core.u_ppf.g_lane*.acc_carry}
+  split      {w:u_core.u_pwr.sum_delay w:u_core.u_fft.u_cmul.operand_re w:u_core.u_fft.u_cmul.operand_im}
+  magnitudes {w:u_core.u_pwr.magnitude_re w:u_core.u_pwr.magnitude_im}
+  products   {w:u_core.u_fft.u_cmul.partial_re w:u_core.u_fft.u_cmul.partial_im}
+  peak       {w:u_core.u_det.quarter_best}
+}
+select -set apart_logic {t:$_*} {t:$_*} %d
+foreach {group registers} $apart_groups {
+  select -set ${group}_flops {*}$registers {*}[lrepeat [expr {[llength $registers] - 1}] %u] %ci1 {t:$_DFF*} %i
+  select -set ${group}_cones @${group}_flops {%ci1:+[D]} w:* %i %ci*:-$flop_types
+  select -set ${group}_logic @${group}_cones {t:$_*} %i {t:$_DFF*} %d @apart_logic %d
+  select -assert-min 100 @${group}_logic
+  select -set apart_logic @apart_logic @${group}_logic %u
+}
+select -set other_logic {t:$_*} {t:$_DFF*} %d @apart_logic %d
 abc @other_logic
 opt -fast
 chformal -remove
@@ -75,7 +92,9 @@ set abc_args [list -D $period_ps -liberty $cell_lib {*}$dont_use_args -constr $o
 if {$::env(ABC_SCRIPT) eq "delay"} {
   lappend abc_args -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 }
-abc {*}$abc_args @lane_logic
+foreach {group registers} $apart_groups {
+  abc {*}$abc_args @${group}_logic
+}
 abc {*}$abc_args
 
 splitnets
