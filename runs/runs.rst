@@ -459,6 +459,76 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,108,442
      - 68,165
+   * - grt_21a
+     - c8ae405 with the split and operand cones mapped apart in synthesis and cts_19b's tree, 8 threads, not landed
+     - global route
+     - -0.345 placed, -0.041 tree, -0.127 global route
+     - -1.418
+     - -0.001 fast
+     - 0
+     - not run
+     - 1,106,526
+     - 68,157
+   * - grt_21b
+     - grt_21a on the 2,847 um die, 7 threads, not landed
+     - global route
+     - -0.251 placed, -0.161 global route
+     - -1.108
+     - +0.031 fast
+     - 0
+     - not run
+     - 1,106,583
+     - 68,112
+   * - grt_21c
+     - five cone groups mapped apart, 2,847 um die, cts_19b's tree, two rounds on the final route, 8 threads
+     - global route, stopped in setup repair (GRT-0228)
+     - -1.164 placed, -0.145 tree, -0.851 at the start of setup repair
+     - not written
+     - +0.030 fast (tree)
+     - not written
+     - not run
+     - 943,530 placed
+     - 61,202 placed
+   * - grt_21d
+     - grt_21c's scan database, sg13g2_buf_8 as the tree's root buffer, 7 threads, not landed
+     - global route
+     - -0.094 tree, -0.378 global route
+     - -0.514
+     - +0.030 fast
+     - 0
+     - not run
+     - 1,103,636
+     - 69,905
+   * - grt_21e
+     - grt_21d with the hop event register in the clock cluster, one round on the final route, 8 threads
+     - global route, stopped in setup repair (GRT-0228)
+     - -1.016 placed, +0.031 tree, -0.803 at the first round on the final route
+     - not written
+     - +0.041 fast (tree)
+     - not written
+     - not run
+     - 943,383 placed
+     - 61,185 placed
+   * - grt_21f
+     - grt_21e with setup repair at global route never removing buffers, 8 threads, not landed
+     - global route
+     - -0.941 global route
+     - -1.985
+     - +0.029 fast
+     - 0
+     - not run
+     - 1,106,510
+     - 70,061
+   * - grt_21g
+     - grt_21c's scan database with setup repair at global route never removing buffers, 7 threads; its settings landed in e9667c4
+     - global route
+     - -0.145 tree, -0.002 global route
+     - -0.002
+     - +0.001 fast
+     - 0
+     - not run
+     - 1,124,110
+     - 69,950
    * - synth_10
      - f9c19ca, synthesis alone, and variants of the ABC script
      - synthesis; OpenSTA on the netlist, ideal clocks, no wires
