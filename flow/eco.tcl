@@ -257,6 +257,22 @@ if {$step eq "repair"} {
   repair_timing -hold -hold_margin $hold_margin
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+
+  # The bist settings put port B of the FIFO memory on clk, and with it the scan lockup latches of
+  # its branch. The latch ahead of the sequencer's hop_total[11] then reaches that flop's scan input
+  # half a cycle after it opens, a path that the functional settings never time, and it was 0.30 ns
+  # late at sign-off in route_21. Setup is therefore repaired once more under the bist settings.
+  set_case_analysis 0 [get_pins *u_host_mux_gf.host_enable_reg/Q]
+  set_case_analysis 1 [get_pins *host_core_selected_reg/Q]
+  set_case_analysis 1 [get_pins *u_core.bist_en_reg/Q]
+  set bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  summary_note [format "bist setup before its repair %.3f ns, after it %.3f ns (changed nets estimated)" \
+    $bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set_case_analysis 1 [get_pins *u_host_mux_gf.host_enable_reg/Q]
+  set_case_analysis 0 [get_pins *host_core_selected_reg/Q]
+  unset_case_analysis [get_pins *u_core.bist_en_reg/Q]
+
   repair_shift_hold $hold_margin
   repair_bist_hold $hold_margin
   lappend summary_lines [slack_line "after repair, changed nets estimated:"]
