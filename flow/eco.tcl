@@ -254,25 +254,62 @@ if {$step eq "repair"} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  repair_timing -hold -hold_margin $hold_margin
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 
   # The bist settings put port B of the FIFO memory on clk, and with it the scan lockup latches of
   # its branch. The latch ahead of the sequencer's hop_total[11] then reaches that flop's scan input
   # half a cycle after it opens, a path that the functional settings never time, and it was 0.30 ns
   # late at sign-off in route_21. Setup is therefore repaired once more under the bist settings.
+  # Repair took that path from -0.383 ns to -0.172 ns only (route_21b), so a flop still missing
+  # then is clocked later by one delay cell, as above, where the paths out of it have room. The
+  # hold repair that follows pads its data input where the later clock needs it.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_pins *u_host_mux_gf.host_enable_reg/Q]
   set_case_analysis 1 [get_pins *host_core_selected_reg/Q]
   set_case_analysis 1 [get_pins *u_core.bist_en_reg/Q]
   set bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-  summary_note [format "bist setup before its repair %.3f ns, after it %.3f ns (changed nets estimated)" \
-    $bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set bist_skewed [list]
+  foreach data_pin [all_registers -data_pins] {
+    if {[get_property $data_pin slack_max] >= 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $data_pin]
+    set name [get_full_name $cell]
+    set clock_pin {}
+    set output_pin {}
+    foreach pin [get_pins -of_objects $cell] {
+      switch [get_property $pin lib_pin_name] {
+        CLK {set clock_pin $pin}
+        Q {set output_pin $pin}
+      }
+    }
+    if {[lsearch -exact $skewed $name] >= 0 || $clock_pin eq {} || $output_pin eq {}} {
+      continue
+    }
+    if {[get_property $output_pin slack_max] < $skew_delay + $skew_spare} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    lassign [$inst getLocation] x y
+    set buffer clkdly_${round}_[llength $skewed]
+    insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+    lappend skewed $name
+    lappend bist_skewed $name
+  }
+  summary_note [format "bist setup before its repair %.3f ns, after it %.3f ns (changed nets estimated); clocked later: %d (%s)" \
+    $bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]] [llength $bist_skewed] [join $bist_skewed {, }]]
   set_case_analysis 1 [get_pins *u_host_mux_gf.host_enable_reg/Q]
   set_case_analysis 0 [get_pins *host_core_selected_reg/Q]
   unset_case_analysis [get_pins *u_core.bist_en_reg/Q]
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
 
+  repair_timing -hold -hold_margin $hold_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
   repair_shift_hold $hold_margin
   repair_bist_hold $hold_margin
   lappend summary_lines [slack_line "after repair, changed nets estimated:"]
