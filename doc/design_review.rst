@@ -55,9 +55,13 @@ First review
      - bench covered (bench_01); `bist` mode timed in sign-off: route_04
        missed hold by 0.956 ns at the port B BIST read enable of Q; with a
        hold pass in bist settings and the ECO, `bist` setup and hold are met
-       at every corner (route_05e); in release 1.1 (route_19) `bist` setup
-       and hold are met at every corner (+0.232 ns slow, +0.057 ns fast),
-       port B included, covered
+       at every corner (route_05e); in route_21 `bist` setup missed by
+       0.301 ns from a scan lockup latch of port B's branch, which the bist
+       settings put on `clk`, to a core scan input, since the ECO repaired
+       setup in the functional settings only; the ECO now repairs it in the
+       bist settings too (ef6899e), and in release 1.2 (route_21c) `bist`
+       setup and hold are met at every corner (+0.151 ns slow, +0.051 ns
+       fast), port B included, covered
    * - Stale SRAM contents after reset, enable or BIST drove detections.
      - serious
      - History-valid and frame-valid counts hold detection off; busy flags
@@ -70,7 +74,7 @@ First review
        at fbe653d; with the bench judging outputs only after the first
        reset, the synthesized and final netlists pass every run from three
        random starts and all ones (gates_04 on route_04, and the sign-offs of
-       route_05e, route_14 and route_19), covered
+       route_05e, route_14, route_19 and route_21c), covered
    * - The one-hydrophone workload ran at full-load power.
      - serious
      - A hydrophone that is not live is skipped with its gates off.
@@ -78,9 +82,9 @@ First review
        takes one FFT pass.
      - one FFT pass a live hydrophone checked in `detect` (7,253 cycles
        with one against 19,637 with four, verif2_1); power script on the
-       routed netlist of release 1.1: 69.9% of full load against 50%
-       (route_19 and route_14; 97.4% in route_05e), open after three
-       attempts, because
+       routed netlist of release 1.2: 70.8% of full load against 50%
+       (route_21c; 69.9% in route_19 and route_14, 97.4% in route_05e), open
+       after three attempts, because
        the clock branches that run whatever the live count take too large a
        share
    * - The idle target failed under the 90% gating rule alone.
@@ -88,10 +92,10 @@ First review
      - Few always-clocked flops, ADC gated with receive enable, per-phase
        energy estimate.
      - clock-gating script; power script on the receive-disabled workload.
-     - gating script: 99.70% behind gates, 17 always-clocked (route_19
-       and route_14; 99.14% and 49 in route_05e); receive disabled at 24.1%
-       of full load against 15% (route_19; 25.5% in route_14, 45.3% in
-       route_05e), open after three attempts
+     - gating script: 99.70% behind gates, 17 always-clocked (route_21c,
+       route_19 and route_14; 99.14% and 49 in route_05e); receive disabled
+       at 26.9% of full load against 15% (route_21c; 24.1% in route_19,
+       25.5% in route_14, 45.3% in route_05e), open after three attempts
    * - Channel 2 was overfilled between macros that block Metal1 to Metal4.
      - serious
      - Channel 2 about 500 um, sized for 12 lanes; 560 um on the 2,109 um
@@ -113,9 +117,9 @@ First review
        route_05e); shift hold still misses by 0.535 ns on two endpoints away
        from the memories; on the 2,109 um core (route_07) func hold missed
        again, by 0.444 ns at the slow corner, worst at the data pins of H3;
-       in release 1.1 (route_19) hold is met in every mode and corner
-       (+0.057 ns at fast), with 2,314 hold cells (route_14: +0.055 ns with
-       2,446), covered
+       in release 1.2 (route_21c) hold is met in every mode and corner
+       (+0.051 ns at fast), with 2,357 hold cells (route_19: +0.057 ns with
+       2,314), covered
    * - Four 8-bit logs summed to 10 bits.
      - minor
      - The frame holds the mean of the contributing hydrophones.

@@ -1,16 +1,15 @@
 Klausen-JRX integration notes
 =============================
 
-`jrx_chip` is a flat die of 2,838 um square in IHP SG13G2 with a ring of 64
+`jrx_chip` is a flat die of 2,847 um square in IHP SG13G2 with a ring of 64
 pads (36 signal pads and 28 supply pads, 16 to a side), a seal ring and fill.
 It runs on one core clock of 117.96 MHz and has two asynchronous interface
 clocks, SPI and the host port. Register and record formats are in the
 interface document (Klausen-JRX interface).
 
 The design is not signed off. Figures that depend on the layout (timing,
-power, IR drop, pad positions) are from run route_19 on the 2,838 um die
-(2,136 um core), the `make signoff` of release 1.1 from a clean checkout, and
-name their run.
+power, IR drop, pad positions) are from run route_21c on the 2,847 um die
+(2,146 um core), the `make signoff` of release 1.2, and name their run.
 
 Hand-off views
 --------------
@@ -46,7 +45,7 @@ Hand-off views
 The corners are the kit's `slow_1p08V_125C`, `typ_1p20V_25C` and
 `fast_1p32V_m40C` for the standard cells, with the pad and SRAM Liberty of the
 same corner. The views and the figures in this section were written by
-`flow/views.tcl` from the final database of route_19.
+`flow/views.tcl` from the final database of route_21c.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -81,7 +80,7 @@ missing view, a load error or a figure that it cannot parse. It also times the
 models on a board with sign-off's drivers, loads and budgets, and fails where
 the setup slack of a host or SPI port differs from sign-off's by more than
 0.1 ns, where a hold slack is more than 0.1 ns above sign-off's, or where
-`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_19 the
+`adc_bclk` or `adc_fsync` has no arc from `clk`. On the views of route_21c the
 model minus sign-off is:
 
 .. list-table::
@@ -93,20 +92,20 @@ model minus sign-off is:
      - hold, inputs
      - hold, outputs
    * - slow
-     - +0.009 to +0.038 ns
-     - -0.031 to -0.024 ns
-     - +0.027 to +0.043 ns
-     - +0.016 to +0.041 ns
+     - +0.003 to +0.037 ns
+     - -0.036 to -0.029 ns
+     - +0.023 to +0.045 ns
+     - +0.012 to +0.038 ns
    * - typ
-     - -0.002 to +0.020 ns
-     - -0.025 to -0.020 ns
-     - +0.011 to +0.022 ns
-     - +0.002 to +0.021 ns
+     - -0.007 to +0.020 ns
+     - -0.028 to -0.024 ns
+     - +0.008 to +0.025 ns
+     - -0.001 to +0.020 ns
    * - fast
-     - -0.011 to +0.009 ns
-     - -0.022 to -0.017 ns
-     - 0.000 to +0.012 ns
-     - -0.006 to +0.010 ns
+     - -0.013 to +0.008 ns
+     - -0.023 to -0.021 ns
+     - -0.002 to +0.013 ns
+     - -0.008 to +0.008 ns
 
 Before these corrections the slow models were 0.38 to 0.42 ns optimistic in
 setup on the inputs and 0.59 to 0.69 ns on the outputs, and up to 0.71 ns in
@@ -281,25 +280,25 @@ pin edge of the clock.
    * - `host_ready` in
      - `host_clk` rising
      - input delay 16 ns max, 0 ns min
-     - 20.710 ns
-     - 0.218 ns
+     - 20.477 ns
+     - 0.234 ns
    * - `host_data[7:0]`, `host_valid` out
      - `host_clk` rising
      - output delay 18 ns max, 0 ns min
-     - 13.556 ns
-     - 2.479 ns
+     - 12.951 ns
+     - 2.693 ns
    * - `spi_cs_n`, `spi_mosi` in
      - `spi_sclk` rising
      - input delay 20 ns max, 0 ns min
-     - 27.036 ns
-     - 0.080 ns
+     - 27.519 ns
+     - 0.158 ns
    * - `spi_miso` out
      - `spi_sclk` rising
      - output delay 20 ns max, 0 ns min
-     - 23.298 ns
-     - 1.895 ns
+     - 23.132 ns
+     - 1.933 ns
 
-The slacks are sign-off's for the functional mode in route_19. Read data on `spi_miso` changes on the rising
+The slacks are sign-off's for the functional mode in route_21c, hold and removal together. Read data on `spi_miso` changes on the rising
 edge and is taken by the host on the next rising edge. A frame ends with
 `spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
 
@@ -343,8 +342,11 @@ in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
      - 1,422
      - 2
 
-The lengths are those of route_19, whose final netlist shifts through all
-four chains in simulation. The lockup latches stand where a chain crosses
+The lengths are those of route_21c, whose final netlist shifts through all
+four chains in simulation. On its final database the tree builder had
+cloned the host test clock mux, so one link of chain 3 passes from a flop
+on one mux to a flop on the other without a lockup latch; shift hold on it
+is met at sign-off. The lockup latches stand where a chain crosses
 from one clock branch to another. The order of every chain is written to
 `scan_chains.rpt` beside the scan database.
 
@@ -366,15 +368,15 @@ without a toggle the chip goes on without it.
 Process-monitor keep-out
 ------------------------
 
-The south-east corner of the core, 250 x 250 um from (2236.40, 351.54) to
-(2486.40, 601.54) um in die coordinates, holds no cells and no signal wires
+The south-east corner of the core, 250 x 250 um from (2246.00, 351.54) to
+(2496.00, 601.54) um in die coordinates, holds no cells and no signal wires
 on Metal1 to Metal5. The core supply ring and the TopMetal straps cross it.
 The fab's process monitor goes there.
 
 Power
 -----
 
-Standard-cell power at the typical corner on the final database of route_19
+Standard-cell power at the typical corner on the final database of route_21c
 with extracted parasitics, one hop of each workload simulated on the final
 netlist.
 
@@ -389,32 +391,32 @@ netlist.
      - cells, of full load
      - limit
    * - full load (four hydrophones, eight contexts busy)
-     - 1.211 mW
+     - 1.175 mW
      - 0.017 mW
-     - 0.202 mW
-     - 1.430 mW
+     - 0.206 mW
+     - 1.398 mW
      - 100%
      -
    * - one hydrophone live, no packet
-     - 0.847 mW
+     - 0.832 mW
      - 0.007 mW
-     - 0.159 mW
-     - 1.012 mW
-     - 69.9%
+     - 0.180 mW
+     - 1.019 mW
+     - 70.8%
      - 50%
    * - receive disabled, clock running
-     - 0.291 mW
+     - 0.317 mW
      - 0.003 mW
-     - 0.012 mW
-     - 0.307 mW
-     - 24.1%
+     - 0.013 mW
+     - 0.333 mW
+     - 26.9%
      - 15%
 
 IR drop
 -------
 
 Static IR drop at full load, from the core pads only, on the final database
-of route_19, at the power of its busiest phase (the polyphase pass).
+of route_21c, at the power of its busiest phase (the polyphase pass).
 
 .. list-table::
    :header-rows: 1
@@ -427,33 +429,33 @@ of route_19, at the power of its busiest phase (the polyphase pass).
      - limit
    * - VDD
      - 6 pads
-     - 5.04 mV (0.420%)
-     - 0.201%
-     - 0.629%
+     - 5.15 mV (0.429%)
+     - 0.193%
+     - 0.614%
      - 1.6%
    * - VSS
      - 6 pads
-     - 4.11 mV (0.343%)
-     - 0.153%
-     - 0.439%
+     - 3.86 mV (0.322%)
+     - 0.144%
+     - 0.402%
      - 1.6%
 
 The limit of 1.6% at full load is the specification's 2% at 1.25 times that
 power. The maps run from blue at no drop to red at the worst drop.
 
-.. image:: ../runs/route_19_ir_vdd.png
+.. image:: ../runs/route_21_ir_vdd.png
    :width: 45%
 
-.. image:: ../runs/route_19_ir_vss.png
+.. image:: ../runs/route_21_ir_vss.png
    :width: 45%
 
 Known weaknesses
 ----------------
 
-- Timing is met in every mode and corner in route_19, with little margin:
-  +0.232 ns of setup at the slow corner and +0.057 ns of hold at the fast
+- Timing is met in every mode and corner in route_21c, with little margin:
+  +0.151 ns of setup at the slow corner and +0.051 ns of hold at the fast
   corner.
-- Both power ratios miss (69.9% and 24.1% against 50% and 15%), because the
+- Both power ratios miss (70.8% and 26.9% against 50% and 15%), because the
   clock branches that run whatever the workload take too large a share.
 - The setup and hold constraints of the timing models hold at the board
   slews given above, and the clock-to-output tables follow the load but not

@@ -529,6 +529,60 @@ measured the same way, in mW:
 The flops that see every edge are again 19 while receiving and 11 with
 receive disabled.
 
+On the final database of route_21c (release 1.2, flow of commit ef6899e),
+measured the same way, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - sequential
+     - combinational
+     - clock
+     - standard cells
+     - macros
+     - pads
+     - total
+     - of full load
+     - limit
+   * - full load
+     - 0.280
+     - 0.206
+     - 0.689
+     - 1.175
+     - 0.017
+     - 0.206
+     - 1.398
+     - 100%
+     -
+   * - one hydrophone, no packet
+     - 0.194
+     - 0.098
+     - 0.541
+     - 0.832
+     - 0.007
+     - 0.180
+     - 1.019
+     - 70.8%
+     - 50%
+   * - receive disabled
+     - 0.071
+     - 0.017
+     - 0.229
+     - 0.317
+     - 0.003
+     - 0.013
+     - 0.333
+     - 26.9%
+     - 15%
+
+Against route_19, full load fell by 36 uW (the tree without
+`sg13g2_buf_16` in its buffer list took 58 uW off it in route_20), and
+receive disabled rose by 25 uW, 24 uW of it clock power. The tree builder cloned the host test clock mux in this
+run, and the host domain runs with receive disabled, but the rise was not
+traced to its cells. Both ratios are further from their limits than in
+route_19.
+
 The first database after clock-tree synthesis, run the same way, moves the
 clock group to 2.98 mW at full load and 1.21 mW with receive disabled, and the
 ratios further from their limits:
@@ -623,6 +677,12 @@ full load:
      - 1.21
      - 0.85 (69.9%)
      - 0.29 (24.1%)
+   * - route_21c (release 1.2, routed, extracted)
+     - the same clock structure, a tree without `sg13g2_buf_16` in its
+       buffer list, and a clone of the host test clock mux
+     - 1.18
+     - 0.83 (70.8%)
+     - 0.32 (26.9%)
 
 Both ratios still miss after these three attempts, and they stay listed.
 Routed and extracted (route_11), full load is 1.20 mW of standard cells and
@@ -736,7 +796,10 @@ VDD and 5.17 mV (0.431%) on VSS, with means of 0.204% and 0.156%
 (`runs/route_14_ir_vdd.png`, `runs/route_14_ir_vss.png`). Route_11 gave
 5.33 mV and 5.17 mV. On route_19's final database they are 5.04 mV
 (0.420%) and 4.11 mV (0.343%), with means of 0.201% and 0.153%
-(`runs/route_19_ir_vdd.png`, `runs/route_19_ir_vss.png`).
+(`runs/route_19_ir_vdd.png`, `runs/route_19_ir_vss.png`). On route_21c's
+final database, on the 2,847 um die, they are 5.15 mV (0.429%) and 3.86 mV
+(0.322%), with means of 0.193% and 0.144% (`runs/route_21_ir_vdd.png`,
+`runs/route_21_ir_vss.png`), and sign-off gives 0.614% and 0.402%.
 
 The worst drop lies in the middle and southern cell bands, away from the
 pads. On the clock-tree database the window draws 66.8 mW and the worst drops

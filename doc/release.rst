@@ -1,66 +1,72 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 of `jrx_chip` is tagged `v1.1`. Its flow is that of commit
-fc0c246, and the commits after it up to the tag add run records and
-documents only. Every figure of the release comes from run route_19
-(runs/route_19.rst), one `make signoff` from a clean checkout on eight
-threads: synthesis, floorplan, grid, placement, scan, clock tree, global
-and detailed route, two timing ECO rounds, the final database with its
-filled GDS and seal ring, the hand-off views, the full sign-off in every
-mode and the project's own checks on the final netlist.
+Release 1.2 of `jrx_chip` is tagged `v1.2`. Its flow is that of commit
+ef6899e, and the commits after it up to the tag add run records and
+documents only. Every figure of the release comes from run route_21c
+(runs/route_21.rst): `make signoff` of ef6899e on eight threads, with the
+stages from synthesis to detailed route taken from run route_21, a clean
+`make signoff` of e9667c4, since those stages have the same inputs at both
+commits. Route_21c ran the two timing ECO rounds, the final database with
+its filled GDS and seal ring, the hand-off views, the full sign-off in
+every mode and the project's own checks on the final netlist.
 
-The chip is not signed off. The sign-off command's verdict on route_19
+The chip is not signed off. The sign-off command's verdict on route_21c
 is::
 
    SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants,
    routing; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and with `--release`, which admits no open item::
-
-   SIGNOFF FAIL jrx_chip (not signed off): 27 passed; failed: mutants,
-   routing; not applicable: lock, frozen, rebuilt, levels, faults
-
 Both open items are tool items: the routing check counts the chip's bond-pad
 pins on TopMetal2 as signal routing, and the mutation check's bench may
-look only at the pins. Release 1.0 (tag `v1.0`, run route_14) left setup
-open at -0.173 ns on 2 endpoints.
+look only at the pins. The sign-off with `--release` was not run on this
+build; it fails on those two items (route_19). Release 1.1 (tag `v1.1`,
+run route_19) closed timing only in the ECO on the routed database, and
+release 1.0 (tag `v1.0`, run route_14) left setup open at -0.173 ns.
 
 What is closed
 --------------
 
-- Setup in every mode at the slow corner: +0.232 ns in `func` and `bist`,
-  +2.021 ns in `shift`, with recovery, removal and the host and SPI port
+- Setup in every mode at the slow corner: +0.151 ns in `func` and `bist`,
+  +1.344 ns in `shift`, with recovery, removal and the host and SPI port
   budgets met.
-- Hold in every mode and corner (worst +0.057 ns, fast corner).
-- Slew, capacitance and fanout at every pin, and clock-pin slew (101.7 ps
+- Setup and hold on the routed database before the ECO (+0.069 ns and
+  +0.006 ns). Global route ends 2 ps short on one endpoint (-0.002 ns),
+  after its last repair round found no violation.
+- Hold in every mode and corner (worst +0.051 ns, fast corner).
+- Slew, capacitance and fanout at every pin, and clock-pin slew (100.6 ps
   worst at the typical corner, against 150 ps).
 - DRC with the kit deck, density and the kit's extra rules, and LVS.
 - Detailed route with no violation and no antenna net.
-- Static IR drop at full load from the core pads: 0.629% on VDD and 0.439%
-  on VSS by sign-off, 0.420% and 0.343% by the project's maps, against
+- Static IR drop at full load from the core pads: 0.614% on VDD and 0.402%
+  on VSS by sign-off, 0.429% and 0.322% by the project's maps, against
   1.6%.
 - The bench (19,694 hop cycles against 60,000), coverage (99.67% of
   lines, 98.73% of branches), equivalence, clock-domain crossings and gate
   simulation of the synthesized and final netlists, with memory BIST
   passing on the final netlist.
 - Scan shift through all four chains and the four-state reset check on the
-  final netlist, clock gating (99.70% of flops behind a gate, 17 always
-  clocked) and the floorplan check.
-- Die area 8,054,244 um2, under the outline goal of 8,112,000 um2.
+  final netlist, and clock gating (99.70% of flops behind a gate, 17 always
+  clocked).
+- Die area 8,105,409 um2 (2,847 um square), under the outline goal of
+  8,112,000 um2.
 
 What is open
 ------------
 
 Each item stands in `signoff/pending` with its figure and cause.
 
-- Standard-cell power ratios: one hydrophone live 69.9% (limit 50%) and
-  receive disabled 24.1% (limit 15%) of a 1.21 mW full load, after three
+- Standard-cell power ratios: one hydrophone live 70.8% (limit 50%) and
+  receive disabled 26.9% (limit 15%) of a 1.175 mW full load, after three
   attempts. The clock branches that run whatever the workload are too
   large a share of full load (power plan).
-- Core utilization 54.4% by the project's measure against 53%, and 68,343
-  routed cells against the 32,000 of the first plan (the specification's
-  plan is now about 67,000).
+- Core utilization 53.7% by the project's measure against 53% (53.00% of
+  the whole core by sign-off), after five attempts, and 70,017 routed cells
+  against the 32,000 of the first plan (the specification's plan is now
+  about 70,000).
+- The floorplan check on the final database: the tree builder cloned the
+  host test clock mux, and one link of chain 3 passes between flops on the
+  two muxes without a lockup latch. Shift hold is met at sign-off.
 - Mutants: 23 of 30 caught against 85%, a tool item. The command's bench may
   look only at the pins, and four survivors are caught by the project's
   monitored bench or its BIST fault runs.
@@ -98,8 +104,8 @@ Views
 The corners are `slow`, `typ` and `fast`, the modes `func`, `shift` and
 `bist`. The pad order is the generated table in the pad order document, the
 power figures of the three workloads are in the power plan and the
-integration notes, and the IR maps are `runs/route_19_ir_vdd.png` and
-`runs/route_19_ir_vss.png`.
+integration notes, and the IR maps are `runs/route_21_ir_vdd.png` and
+`runs/route_21_ir_vss.png`.
 
 Rebuilding
 ----------
@@ -109,13 +115,14 @@ The release is rebuilt from the tag with the tools on PATH and the kit under
 
 .. code-block:: sh
 
-   git checkout v1.1
+   git checkout v1.2
    ln -s /some/scratch/folder build
    make signoff CPUS=0-7 THREADS=8 SIGNOFF_JOBS=8
    make views-check
 
-The stages repeat exactly: route_19's final DEF is byte for byte that of
-route_18, which ran from placement on seven threads, and a second clean
-checkout of fc0c246 on seven threads gave the same routed and first-ECO
-DEF files. Route_19 took 2 h 15 min on eight cores, of which the sign-off
-command took about 70 minutes, most of it in the kit's DRC deck.
+The stages repeat exactly at a fixed thread count: route_21's placement
+and clock tree are byte for byte those of trial grt_21c, and route_19's
+final DEF was byte for byte that of route_18. Route_21 took 1 h 8 min from
+synthesis to the end of the second ECO round on eight cores, and the
+sign-off command about 80 minutes on route_21c, most of it in the kit's
+DRC deck.

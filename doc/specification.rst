@@ -47,7 +47,7 @@ Main figures
      - 60,000 cycles a hop
      - about 21,000 planned with four live hydrophones
    * - die for 53% utilization
-     - 2,838 um square, core 2,136 um (54.4% in route_16 to route_19, 53.8% in route_11 and route_14; 2,812 um and 54.1% in route_07 and route_09)
+     - 2,847 um square, core 2,146 um, the largest square under the outline goal (53.7% in route_21c; 2,838 um and 54.4% in route_16 to route_19, 53.8% in route_11 and route_14; 2,812 um and 54.1% in route_07 and route_09)
      - see Die size below
 
 Die size
@@ -76,7 +76,10 @@ under the outline goal of 8,112,000 um2, and the extra 27 um of height goes to
 the north band.
 Route_11 routed 1,107,481 um2 of standard cells (69,092 cells) on this core,
 which is 53.8% of the core less the keep-out, since its repair and hold cells
-grew again.
+grew again. From run route_21 the core is 4,470 sites (2,145.60 um) by 567
+rows (2,143.26 um) and the die 2,847 um square (8,105,409 um2), the largest
+square under the goal, and route_21c routed 1,124,790 um2 of standard
+cells (70,017 cells) on it, 53.7% of the core less the keep-out.
 
 Cell count
 ----------
@@ -94,8 +97,11 @@ corrected to about 55,000 placed and 67,000 routed cells at
 `HYPOTHESIS_COUNT` 6. The reasons are the width of the datapath (64-bit
 read registers beside every memory, 32-bit correlator scores and their
 bilinear interpolation in each lane) and the fanout repair of the
-frame broadcast, not an added feature. `make cell-causes` gives the count of
-each cause at every stage.
+frame broadcast, not an added feature. From run route_21 synthesis maps
+five groups of datapath cones for depth (floorplan notes, Logic mapping),
+which takes the logic from 42,587 to 44,347 cells, so the plan is now about
+61,000 placed and 70,000 routed cells (61,202 and 70,017 in route_21c).
+`make cell-causes` gives the count of each cause at every stage.
 
 Units
 -----

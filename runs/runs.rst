@@ -459,6 +459,36 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,108,442
      - 68,165
+   * - route_21
+     - e9667c4, one `make signoff` from a clean checkout, 8 threads
+     - GDS and sign-off, stopped after LVS; SIGNOFF FAIL on slack (bist setup -0.301 ns, lockup latch to a scan input), DRC not run
+     - -1.164 placed, -0.145 tree, -0.002 global route, +0.069 routed before the ECO, +0.069 after it (func)
+     - -0.301 bist sign-off
+     - +0.006 routed before the ECO, +0.035 after it
+     - 0
+     - 0 routing, 0 antenna nets, LVS pass, DRC not run
+     - not measured
+     - not counted
+   * - route_21b
+     - dddfb23 (bist setup repair in the ECO) on route_21's routed database, 8 threads, stopped
+     - first ECO round
+     - bist setup -0.383 to -0.172 ns estimated
+     - not written
+     - +0.035 fast
+     - 0
+     - 0 routing
+     - not written
+     - not written
+   * - route_21c
+     - ef6899e, `make signoff` with synthesis to detailed route from route_21 (same inputs), 8 threads; release 1.2
+     - GDS and full sign-off in every mode, own checks; SIGNOFF OPEN, 26 passed (open: mutants, routing); floorplan check fails on one chain link (cloned host test mux), power fails
+     - -0.002 global route, +0.069 routed before the ECO, +0.151 sign-off func and bist (bist before the ECO -0.383)
+     - 0 sign-off
+     - +0.051 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,124,790
+     - 70,017
    * - grt_21a
      - c8ae405 with the split and operand cones mapped apart in synthesis and cts_19b's tree, 8 threads, not landed
      - global route

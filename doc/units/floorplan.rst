@@ -73,7 +73,11 @@ run route_07 on, and the die is 2,812 um square (7.91 mm2). It placed at
 49.7% and routed at 54.1% (route_07, route_09), so from run route_10 the
 core is 4,450 sites (2,136.00 um) by 565 rows (2,135.70 um) and the die
 2,838 um square (8.05 mm2), about 52.7% with route_09's routed cells.
-Route_11 placed at 48.8% and routed at 53.8% on it.
+Route_11 placed at 48.8% and routed at 53.8% on it. From run route_21 the
+core is 4,470 sites (2,145.60 um) by 567 rows (2,143.26 um) and the die
+2,847 um square (8,105,409 um2), the largest square die under the outline
+goal of 8,112,000 um2. At the same cells this takes 0.44 points off
+utilization (grt_21a against grt_21b).
 
 Pad ring
 --------
@@ -323,7 +327,13 @@ From each root gate the gated clock runs to its unit, and the tree builder
 starts a new tree at every gate output (leaf clusters of at most eight
 sinks, the Liberty fanout limit, and a buffer at least every 150 um, with
 the macros as obstructions). The tree's wires keep the default width and
-spacing. With the builder's double-width rule on its upper levels, the
+spacing. The builder's buffers are `sg13g2_buf_4` and `sg13g2_buf_8`, and
+its trunk levels take its root buffer, `sg13g2_buf_16`. With
+`sg13g2_buf_16` in the list it took 1,809 of them (82,000 um2 in route_19)
+for the same worst clock-pin slew (cts_19b). With `sg13g2_buf_8` as the
+root buffer too the tree was 20,500 um2 smaller at global route, but the
+clock controller's enables ended 0.38 ns short there (grt_21d), so that
+change was not taken. With the builder's double-width rule on its upper levels, the
 global router found no room for the wires that cross a macro row and took
 the rule off one net per 30 congestion iterations, which held route_10 for
 over 90 minutes.
@@ -429,6 +439,17 @@ repair: with them held, the paths from the core-side enable into the
 host-side stage of the mux were never timed there and missed hold in shift
 by 0.83 ns after routing (route_07). Global routing repeats the three hold
 passes on its own parasitics.
+
+Setup is repaired at global route with no margin, and then again on the
+final route, in rounds until it is met (at most three). The margin comes
+from `make endpoint-table` on route_19: on sign-off's 50 worst endpoints
+global route reads 0.26 ns below sign-off at the median, since the slow
+corner's wire capacitance is scaled by 1.3, and the routed database gains
+0.12 ns on it (range -0.77 to +0.42 ns). The clock tree keeps its 0.2 ns,
+which the step from placement to global-route parasitics takes (median
+1.7 ns on the same endpoints, before the repair at global route). Repair at
+global route never removes a buffer: rerouting the merged nets stopped the
+router twice on an edge usage of 65535 (GRT-0228, grt_21c and grt_21e).
 
 After detailed routing the ECO stage extracts each corner in a session of
 its own, repairs slew, setup and the three hold passes on those
@@ -623,6 +644,44 @@ where the chip misses 8.477 ns by over 2 ns. We keep it. Neither script comes
 near the planned 32,000 placed cells. Of the 55,012 placed cells of floor_04,
 9,467 are repair buffers and 1,564 are tie cells (one for each tied pin), so the cell target also needs shared tie cells and fewer
 repair buffers.
+
+ABC recovers area on every path up to the longest path of the netlist that
+it maps, so deep arithmetic came out as ripples. The cones of five groups
+of registers are therefore mapped in runs of their own, one run a group,
+where ABC is bounded by the group's own depth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - registers
+     - worst path, unplaced, mapped with the rest
+     - mapped apart
+   * - lanes
+     - polyphase accumulators and totals
+     - 7.61 ns (route_09)
+     - 2.52 ns
+   * - split
+     - power unit's sum delay line, multiplier operands
+     - 4.60 ns
+     - 2.01 ns
+   * - magnitudes
+     - power unit's magnitudes
+     - 5.86 ns
+     - 2.29 ns
+   * - products
+     - multiplier's partial products
+     - 4.74 ns
+     - 3.80 ns
+   * - peak
+     - detector's peak search
+     - 4.69 ns
+     - 3.26 ns
+
+The split group took 1,600 um2 off the logic. The last three cost 8,500 um2
+of logic, and 17,500 um2 at global route after repair (grt_21g against
+grt_21b). With them no datapath path is left among the worst at
+global route (runs/grt_21.rst).
 
 Electrical limits
 -----------------

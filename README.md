@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_19](runs/route_19.png)
+![routed chip with pad ring, run route_21c](runs/route_21.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,17 +19,17 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. Release 1.1, tagged `v1.1` (doc/release.rst),
-is one `make signoff` of commit fc0c246 from a clean checkout on eight
-threads, run route_19 (runs/route_19.rst). Every figure below comes from
-that run unless its row names another. Sign-off's verdict is
+The design is not signed off. Release 1.2, tagged `v1.2` (doc/release.rst),
+is run route_21c (runs/route_21.rst): `make signoff` of commit ef6899e on
+eight threads, with the stages up to detailed route taken from run
+route_21, a clean `make signoff` of e9667c4 whose inputs to those stages
+are the same. Every figure below comes from route_21c unless its row names
+another. Sign-off's verdict is
 
     SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants, routing
 
-and with `--release`, which admits no open item, SIGNOFF FAIL with 27
-checks passed (failed: mutants, routing). Both open items stand in
-`signoff/pending` as tool items, each with the project's own check that
-stands in:
+Both open items stand in `signoff/pending` as tool items, each with the
+project's own check that stands in:
 
 - Routing names the chip's 36 bond-pad pins, 70 um squares on TopMetal2,
   as signal wires above Metal5. No signal wire runs above Metal5, which
@@ -41,107 +41,125 @@ stands in:
   runs (`make bench-bist-fault`), and three change no output pin in the
   runs (verification notes).
 
-Setup and hold are met in every mode and corner, and DRC, LVS, antennas,
-electrical, clocks, equivalence, coverage, gate simulation with memory
-BIST on the final netlist, crossings, static IR and the bench pass. The
-project's own checks on the final netlist pass scan shift, the
-four-state reset check, clock gating, the floorplan check and the IR maps.
-Three targets of the specification are missed and listed:
+Setup and hold are met in every mode and corner. The routed database
+meets setup (+0.069 ns) and hold (+0.006 ns) before the ECO, and global
+route ends 2 ps short on one endpoint (-0.002 ns, the clock controller's
+gate): its last repair round found no violation, and the stage's report,
+taken after the antenna diodes, reads -0.002 ns. DRC, LVS, antennas, electrical,
+clocks, equivalence, coverage, gate simulation with memory BIST on the
+final netlist, crossings, static IR and the bench pass. The project's own
+checks on the final netlist pass scan shift, the four-state reset check,
+clock gating and the IR maps. The floorplan check fails on the final
+database on one chain link: the tree builder cloned the host test clock
+mux, and chain 3 passes from a flop on the original mux to one on the clone
+without a lockup latch (shift hold there is met at sign-off, +0.051 ns in
+every mode). Three targets of the specification are missed and listed:
 
-- standard-cell power with one hydrophone live, 69.9% of full load against
-  50%, and with receive disabled, 24.1% against 15%, after three attempts
-  (power plan): the clock branches that run whatever the workload (ADC
-  root, trunk, master gate cluster, host domain) are too large a share of
-  a 1.21 mW full load;
-- core utilization, 54.4% of the core less the keep-out against 53%
-  (53.61% of the whole core by sign-off), after four attempts (two core
-  sizes, shared tie cells, and area recovery at global route, grt_19a);
-  the die is 2,838 um and the outline goal allows 2,848 um, about 53.9%,
-  so 53% needs about 60,000 um2 less cell area;
+- standard-cell power with one hydrophone live, 70.8% of full load against
+  50%, and with receive disabled, 26.9% against 15%, after three
+  attempts (power plan): the clock branches that run whatever the workload
+  (ADC root, trunk, master gate cluster, host domain) are too large a share
+  of a 1.175 mW full load;
+- core utilization, 53.7% of the core less the keep-out against 53%
+  (53.00% of the whole core by sign-off), after five attempts (two core
+  sizes, shared tie cells, area recovery at global route, and the die at
+  the outline goal, 2,847 um, the largest square that the goal allows);
+  53% needs about 33,000 um2 less cell area;
 - the model test's Doppler discrimination (below).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,694 cycles (full load) | route_19 |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items, 23.5 s | route_19 |
-| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs (local CI run of fc0c246); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on fc0c246) | fc0c246 |
-| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open (tool item) | route_19 |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_19 |
-| coverage, lines and branches | 90% | 99.67% and 98.73% | route_19 |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_19 |
-| memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on fc0c246) | fc0c246 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | +0.232 ns | route_19 |
-| setup, shift; recovery and removal | 0 ns or better | met (shift setup +2.021 ns) | route_19 |
-| hold, func, bist and shift, every corner | 0 ns or better | +0.057 ns (fast corner) | route_19 |
-| clock-pin slew, typical | 150 ps | 101.7 ps | route_19 |
-| port skew | 1.2 ns host, 1.5 ns SPI | 0.41 ns, 0.015 ns | route_19 |
-| slew, capacitance and fanout | Liberty limits | met in every mode and corner | route_19 |
-| detailed-route violations | 0 | 0 | route_19 |
-| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_19 |
-| antenna | no net over the ratio | 0 nets | route_19 |
-| clock-domain crossings | every crossing listed | every crossing listed (483) | route_19 |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.629% VDD, 0.439% VSS; own maps 0.420% VDD, 0.343% VSS (`runs/route_19_ir_vdd.png`, `runs/route_19_ir_vss.png`) | route_19 |
-| standard-cell power, receive disabled | 15% of full load | 24.1% of 1.21 mW, open after three attempts | route_19 |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_19 |
-| flops behind clock gates | at least 90% | 99.70% (5,673 of 5,690), root gate ahead of every unit's leaf gates | route_19 |
-| always-clocked flops | at most 64 | 17 | route_19 |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_19 |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_19 |
-| core utilization | 53% | 54.4% of the core less the keep-out (53.61% of the whole core by sign-off), open | route_19 |
-| die area | at most 8,112,000 um2 | 8,054,244 um2 (2,838 um square) | route_19 |
-| placed cells | about 32,000 | 59,524 placed, 68,343 routed, open; the specification now plans about 55,000 and 67,000 | route_19 |
-| hand-off views against sign-off | within 0.1 ns | within 0.043 ns (`make views-check`) | route_19 |
+| hop processing, last sample to detection | 60,000 cycles | 19,694 cycles (full load) | route_21c |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 14 of 14 items | route_21c |
+| no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 8 runs (local CI run of e9667c4); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on ef6899e) | ef6899e |
+| mutants caught, all modules | 85% of 30 | 77% (23 of 30), open (tool item) | route_21c |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_21c |
+| coverage, lines and branches | 90% | 99.67% and 98.73% | route_21c |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 16 of 16 items | route_21c |
+| memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on ef6899e) | ef6899e |
+| setup, func and bist, slow corner, extracted | 0 ns or better | +0.151 ns | route_21c |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +1.344 ns) | route_21c |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.051 ns (fast corner) | route_21c |
+| setup before detailed routing | closed at global route | -0.002 ns at the end of global route, +0.069 ns routed before the ECO | route_21 |
+| clock-pin slew, typical | 150 ps | 100.6 ps | route_21c |
+| port skew | 1.2 ns host, 1.5 ns SPI | 0.42 ns, 0.016 ns | route_21c |
+| slew, capacitance and fanout | Liberty limits | met in every mode and corner | route_21c |
+| detailed-route violations | 0 | 0 | route_21c |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_21c |
+| antenna | no net over the ratio | 0 nets | route_21c |
+| clock-domain crossings | every crossing listed | every crossing listed | route_21c |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off 0.614% VDD, 0.402% VSS; own maps 0.429% VDD, 0.322% VSS (`runs/route_21_ir_vdd.png`, `runs/route_21_ir_vss.png`) | route_21c |
+| standard-cell power, receive disabled | 15% of full load | 26.9% of 1.175 mW, open after three attempts | route_21c |
+| standard-cell power, one hydrophone live | 50% of full load | 70.8%, open after three attempts | route_21c |
+| flops behind clock gates | at least 90% | 99.70% (5,673 of 5,690), root gate ahead of every unit's leaf gates | route_21c |
+| always-clocked flops | at most 64 | 17 | route_21c |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_21c |
+| floorplan and chain check, final database | every item | fails on one chain link without a lockup latch (cloned host test mux), open | route_21c |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_21c |
+| core utilization | 53% | 53.7% of the core less the keep-out (53.00% of the whole core by sign-off), open | route_21c |
+| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_21c |
+| placed cells | about 32,000 | 61,202 placed, 70,017 routed, open; the specification now plans about 61,000 and 70,000 | route_21c |
+| hand-off views against sign-off | within 0.1 ns | within 0.045 ns (`make views-check`) | route_21c |
 
-Route_19's final database is byte for byte that of route_18, which took
-its first three stages from another run; a second clean checkout on seven
-threads matched route_19 to the first ECO round. Runs are listed in
-`runs/runs.rst`.
+Runs are listed in `runs/runs.rst`.
 
-### Changes since release 1.0
+### Changes since release 1.1
 
-Release 1.0 (route_14, SIGNOFF OPEN with slack open at -0.173 ns on 2
-endpoints) was followed by seven changes, each at a cause found in route_14
-or the runs after it (runs/route_15.rst to runs/route_18.rst):
+Release 1.1 (route_19) met timing only in the two ECO rounds on the
+routed database: global route ended at -0.525 ns after its repair and the
+routed database at -0.383 ns, both on 17-bit adds that ABC had mapped as
+ripples. Five changes followed (runs/grt_21.rst, runs/route_21.rst):
 
-- The ADC writer registers the last write of a hop, so the clock
-  controller's hop request leaves a register and not a compare (5c6699b).
-- The slow corner's signal capacitance is scaled by 1.3 at every
-  estimating stage, the ratio of route_14's extraction to its global-route
-  estimate on nets of 20 to 200 fF, and global-route repair places
-  repeaters every 600 um instead of 400 um (5b4f7fd).
-- Global route repairs timing a second time on the guides of its final
-  route (6b4750d, 2349120).
-- The history memories take their word address and lane mask from
-  registers of their own, so that the hold cells of those pins no longer
-  delay the writer's increment (952c5f6).
-- The polyphase filter's start pulse, which comes from the sequencer
-  across the die, only loads registers, and the first request leaves one
-  cycle later (2be52ba).
-- The ECO makes each net that the global router sent far round a channel
-  (over three times its pin box and 300 um more) again, so that its
-  incremental route starts from the pins (2ceb770).
-- Placement sets every memory's BIST fail flag among the memory's read
-  registers (57f4150).
+- Synthesis maps the cones of five groups of datapath registers in ABC
+  runs of their own, as it did for the polyphase lanes: the split's adds
+  and the multiplier's operand select, the magnitudes, the partial
+  products and the detector's peak search (e9667c4).
+- The tree builder's buffer list holds `sg13g2_buf_4` and `sg13g2_buf_8`,
+  so `sg13g2_buf_16` is left to its root and trunk buffers (cts_19b,
+  e9667c4).
+- The die is 2,847 um, the largest square under the outline goal
+  (e9667c4).
+- Setup repair at global route never removes a buffer, since rerouting
+  the merged nets stopped the router twice (GRT-0228), and repair on the
+  final route repeats until setup is met, at most three rounds (e9667c4).
+- The ECO repairs setup under the bist settings too, where the scan lockup
+  latches of port B's branch are on `clk`, and clocks a flop one delay
+  cell later where that leaves its scan input short (dddfb23, ef6899e).
 
-| figure | route_14 (release 1.0) | route_17 (2349120) | route_19 (release 1.1) |
-|---|---|---|---|
-| global route after repair, setup | -0.556 ns | -0.397 ns | -0.525 ns |
-| routed before the ECO, setup | -2.264 ns on 121 endpoints | -0.912 ns | -0.383 ns |
-| after two ECO rounds, setup | -0.305 ns | -1.080 ns | +0.034 ns |
-| sign-off setup, func | -0.173 ns on 2 endpoints | -1.009 ns on 1 | +0.232 ns |
-| sign-off hold | +0.055 ns | +0.054 ns | +0.057 ns |
-| verdict | SIGNOFF OPEN, 25 passed (slack open) | SIGNOFF FAIL, 24 passed | SIGNOFF OPEN, 26 passed |
+| figure | route_19 (release 1.1) | route_21c (release 1.2) |
+|---|---|---|
+| global route after repair, setup | -0.525 ns | -0.002 ns |
+| routed before the ECO, setup and hold | -0.383 ns, -0.052 ns | +0.069 ns, +0.006 ns |
+| cells changed by the two ECO rounds | 79 and 6 | 46 and 1 |
+| sign-off setup, func and bist | +0.232 ns | +0.151 ns |
+| sign-off hold | +0.057 ns | +0.051 ns |
+| utilization, core less keep-out | 54.4% | 53.7% |
+| standard-cell power, full load | 1.211 mW | 1.175 mW |
+| verdict | SIGNOFF OPEN, 26 passed | SIGNOFF OPEN, 26 passed |
 
 Known weaknesses:
 
-- Timing is closed with little margin (+0.232 ns of setup, +0.057 ns of
-  hold), and by the ECO on the routed database: global route after repair
-  ends at -0.525 ns and the routed database at -0.383 ns. The ECO's first
-  round leaves hold misses (-0.158 ns) that its second round repairs.
+- The tree builder cloned the host test clock mux (`clone_1_u_core.u_clkrst.u_host_mux.u_cell`,
+  five register and macro sinks), which the chain check counts as a new
+  clock branch without a lockup latch. It is in route_21's tree and not in
+  route_19's; the flow does not yet stop the builder from cloning a mux,
+  and the clone's tree also runs with receive disabled.
+- Timing margins are small (+0.151 ns of setup, +0.051 ns of hold). The
+  worst path at global route is the clock controller's gate enable from
+  the ADC's hop event register, which is clocked 5.6 ns into the ADC's
+  tree and captured at the top of the tree (1.5 ns), through ten gates and
+  a long wire. Placing that register in the clock cluster made it worse
+  (grt_21f).
+- In the bist settings the scan lockup latches of port B's branch reach
+  core scan inputs half a cycle after they open. One of them needs the
+  ECO's later clock on `hop_total[11]`, and no stage before the ECO times
+  the bist settings for setup.
+- Setup repair at global route runs without buffer removal, because the
+  router stopped on an edge usage of 65535 (GRT-0228) when rerouting the
+  nets that a removal merges (grt_21c, grt_21e).
 - Global route is congested at the mouths of the gaps between H0 and H1,
   H2 and H3, and B0 and B1, and sends some nets round a channel. The ECO
-  makes such nets again (none in route_19), but the cause is still there
-  (Metal5 at 68% of its tracks in channel 1 at the gap).
+  makes such nets again, but the cause is still there.
 - Global route's repair on its final route runs timing repair only:
   `repair_design` there stayed over 30 minutes in the router's maze
   route, twice, and slew and capacitance are left to the ECO.
@@ -149,22 +167,23 @@ Known weaknesses:
 - The ECO sees the nets it changes through a wire model, so each round is
   judged only after its route and extraction (route_15c's second round
   estimated -0.742 ns and extracted -2.827 ns).
-- Repair buffers are 14,336 of the 68,343 routed cells; 5,215 of them are
-  long-wire repeaters sized to `sg13g2_buf_8` (123,000 um2), which with the
-  tree (1,809 `sg13g2_buf_16`, 82,000 um2) and hold cells (37,000 um2) keep
-  utilization above 53%. Downsizing at global route broke slew (grt_19a);
-  a tree without `sg13g2_buf_16` below its roots (cts_19b, routed to
-  sign-off in route_20) gives SIGNOFF OPEN with the same two tool items,
-  53.8% utilization, +0.139 ns of setup, and power ratios of 70.8% and
-  24.8%; it was not landed, since it closes neither miss and moves the
-  ratios the wrong way.
+- Repair buffers are 14,118 of the 70,017 routed cells; 5,104 of them are
+  long-wire repeaters sized to `sg13g2_buf_8` (120,000 um2), which with the
+  tree's trunk (874 `sg13g2_buf_16`, 40,000 um2) and hold cells (38,000 um2)
+  keep utilization above 53%. Downsizing at global route broke slew
+  (grt_19a). `sg13g2_buf_8` as the tree's root buffer saved 20,500 um2 at
+  global route but missed the controller's enable by 0.378 ns there
+  (grt_21d). Mapping the datapath cones apart costs 17,500 um2 at global
+  route.
 - Both power ratios miss after three attempts on the tree database and
   routed: with receive disabled the host clock domain, the always-clocked
   flops, the trunk and the reset stages' delay cells exceed 15% (power
   plan).
 - The macro clocks hang behind the memory root gates and arrive too late
   to lead their input registers, so their input hold is met by hold cells
-  (2,314 in route_19).
+  (2,357 in route_21c).
+- `flow/eco.tcl` inserts the later clock's delay cell in two places with
+  the same code (functional and bist settings).
 - The correlator lanes discriminate the Doppler hypotheses weakly. In the
   model test the lanes at -0.5% and +0.5% lose to their inner neighbours,
   and at -0.5% the last data chip is decided wrong (expected failures in
