@@ -46,7 +46,25 @@ if {$balance_levels} {
 # 810 sg13g2_buf_16 in grt_21a. With sg13g2_buf_8 there the same scan database had 20,500 um2 less
 # at global route, but the clock controller's enables from the ADC's hop event register ended at
 # -0.378 ns (grt_21d against grt_21g's -0.002 ns), so the root buffer stays.
+
+# The builder clones a clock cell whose loads lie far apart and moves each copy to its loads,
+# unless the cell is fixed. A copy of the host test mux (route_21) split scan chain 3 between
+# two branches with no lockup latch at the link, so every clock cell of the clock and reset unit
+# is held in place while the tree is built (the unit's flops too, which the builder never clones).
+set held_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_core.u_clkrst.* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
+    lappend held_cells $inst
+  }
+}
+puts "clock cells held during the tree: [llength $held_cells]"
 clock_tree_synthesis {*}$tree_args
+foreach inst $held_cells {
+  $inst setPlacementStatus PLACED
+}
+set clones [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] clone_*]
+puts "clock cells cloned by the tree builder: [llength $clones] $clones"
 
 # ROOT GATE DRIVERS
 # A root gate (sg13g2_slgcp_1) in the cluster drives the gated wire down to its unit's tree, several
