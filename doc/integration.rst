@@ -249,8 +249,10 @@ asynchronously and are released through 2-flop synchronizers.
      - minimum length
      - clears
    * - `rst_n` low
-     - 100 ns, with `spi_cs_n` high during it and for 100 ns after
-     - every core and SPI register and the host read side; the FIFO is flushed
+     - 100 ns, with `spi_cs_n` high for the last 100 ns of it and for 100 ns
+       after
+     - every core and SPI register and the host read side; the FIFO is
+       flushed; memory contents are kept, so C need not be loaded again
    * - `host_rst_n` low
      - 100 ns
      - the host read side; the core runs on and drops records while the FIFO is full
@@ -303,8 +305,10 @@ edge and is taken by the host on the next rising edge. A frame ends with
 `spi_cs_n` rising at least 25 ns after the last rising edge of `spi_sclk`.
 
 The ADC lines have no budget of their own. `adc_sdata` is synchronized and
-taken mid-bit. The round trip from `adc_bclk` through pads, board and ADC must
-stay within 25 ns, which the smallest `ADC_DIV` of 12 allows for.
+taken mid-bit. The round trip from the `adc_bclk` pin through board and ADC
+back to the `adc_sdata` pin must stay within 25 ns. With the chip's own pad
+paths, each bounded to 8 ns, `ADC_SAMPLE_AT` must be 6 or more, which the
+smallest `ADC_DIV` of 12 allows for.
 
 Test modes
 ----------
@@ -312,6 +316,8 @@ Test modes
 Scan shift runs with `test_mode` and `scan_en` at 1 and `scan_clk` at 25 MHz,
 which then clocks every register. The resets are released inside the chip
 in test mode, so `rst_n` and `host_rst_n` do not matter during shift.
+`spi_cs_n` must be held at 0, because its high level clears the SPI bit
+counter and shift register, which are in a chain.
 
 .. list-table::
    :header-rows: 1

@@ -125,7 +125,10 @@ frame is 24 slots. `adc_fsync` is high for the whole of slot 0. Each ADC
 shifts its sample out MSB first in slots 1 to 16, changing `adc_sdata` after
 the rising edge of `adc_bclk` that starts the slot; the round trip may take up
 to 25 ns. The chip takes each bit at core cycle `ADC_SAMPLE_AT` of its slot
-(counting from 0 at the rising edge), after a 2-flop synchronizer. Slots 0 and
+(counting from 0 at the rising edge), after a 2-flop synchronizer. The value
+must lie from 6 to `ADC_DIV` - 1, since the pad level is then taken at least
+42.4 ns after the `adc_bclk` register's edge, which covers the round trip and
+the chip's own `adc_bclk` and `adc_sdata` pad paths (8 ns each). Slots 0 and
 17 to 23 are ignored. A sample is written to its history memory in the first
 cycle of slot 17.
 
@@ -238,7 +241,7 @@ Registers
      - `ADC_SAMPLE_AT`
      - RW
      - 32
-     - 7-0, below `ADC_DIV`
+     - 7-0, 6 to `ADC_DIV` - 1
    * - 0x005
      - `PREAMBLE_LEN`
      - RW
@@ -350,7 +353,8 @@ Records are two words:
      - word 0
      - word 1
    * - packet start
-     - 15-14 `01`, 13-11 context, 3-0 hypothesis
+     - 15-14 `01`, 13-11 context, 3-0 hypothesis d, 0 to 5 in `jrx_chip`
+       (`HYPOTHESIS_COUNT` 6), a compression of -0.5% + 0.2% d
      - first data frame `F0`
    * - chip
      - 15-14 `10`, 13-11 context, 9-0 chip index
@@ -416,5 +420,9 @@ Requests that meet
      - applied in order
    * - `CTX_BUSY` write and a grant
      - cannot meet, since the write needs idle
+   * - writes to other registers and tables while receiving
+     - take effect in the next cycle, so the hop being processed (for
+       `ADC_DIV` and `ADC_SAMPLE_AT`, the sample being received) may use the
+       old value in some phases and the new one in later ones
    * - writes to `CTRL` while a hop is processed
      - `LIVE_MASK` at the next hop event; `RX_ENABLE` low after the hop

@@ -41,7 +41,7 @@ Main figures
      - 64 frames
      - 32 chips, the longest preamble
    * - hypotheses
-     - `HYPOTHESIS_COUNT`, 6 to 12, planned 8
+     - `HYPOTHESIS_COUNT` 6 in `jrx_chip` (the parameter accepts 6 to 12)
      - time compression from -0.5% to +0.5% in equal steps
    * - processing bound
      - 60,000 cycles a hop
@@ -330,7 +330,8 @@ The interpolated value of tone `t` at position `T` is
     v = (8 - phi) * ((8 - psi) P[fi][bi]   + psi P[fi][bi+1])
       +      phi  * ((8 - psi) P[fi+1][bi] + psi P[fi+1][bi+1])
 
-where a bin outside 0..127 or a frame that is not held reads as 0. In the
+where a bin outside 0..127 or a frame that is not held reads as 0. A frame is
+held when its age is below the frame-valid count. In the
 correlator a negative age also reads as 0 (a late lane reaches age -1 at
 half-chip 0). This one
 definition serves both the correlator lanes and the demodulator.
@@ -354,7 +355,7 @@ Detector and allocator
 ----------------------
 
 Let `S_d(N)` be lane d's score at hop N. At hop N a lane has a candidate when
-`S_d(N-1) >= DET_THRESHOLD`, `S_d(N-1) > S_d(N-2)` and `S_d(N-1) >= S_d(N)`,
+`S_d(N-1) >> 4 >= DET_THRESHOLD`, `S_d(N-1) > S_d(N-2)` and `S_d(N-1) >= S_d(N)`,
 and detection is enabled: the frame-valid count is at least `2L + 2`, capped
 at 64, in both hops. The candidate with the highest score wins, the lowest
 lane on a tie. It is suppressed if a grant was made in the last `DET_GUARD`
@@ -476,8 +477,10 @@ reset synchronizer.
      - clears
      - effect on the other domains
    * - `rst_n`
-     - 100 ns, with `spi_cs_n` high and for 100 ns after
-     - every core and SPI register, the host read side
+     - 100 ns, with `spi_cs_n` high for the last 100 ns of it and for 100 ns
+       after
+     - every core and SPI register, the host read side; memory contents are
+       kept, so C need not be loaded again
      - the FIFO is flushed on both sides
    * - `host_rst_n`
      - 100 ns
@@ -504,7 +507,8 @@ Crossings:
 - ADC data: `adc_sdata[3:0]` pass through 2-flop synchronizers and are taken
   at the divider count `ADC_SAMPLE_AT` (default 32, half the divider plus the
   synchronizer latency). The round trip through pads, board and ADC is at most
-  25 ns, so the divider's minimum is 12 (half a bit is then 51 ns).
+  25 ns and each of the chip's pad paths is bounded to 8 ns, so the count must
+  be at least 6, and the divider's minimum is 12 (half a bit is then 51 ns).
 
 Memories
 --------
@@ -555,7 +559,8 @@ Modes
 
 - `func`: all functional clocks, `test_mode` and `scan_en` held at 0.
 - `shift`: `scan_clk` at 25 MHz drives every register through the clock
-  muxes, clock gates open by their test enable, resets held inactive. Four
+  muxes, clock gates open by their test enable, resets held inactive,
+  `spi_cs_n` at 0. Four
   balanced chains, with lockup latches where a chain crosses a clock branch,
   and no chain ends on a synchronizer's first stage.
 - `bist`: functional clocks at speed, with the BIST enable held at 1.

@@ -156,3 +156,21 @@ views-check-bad:
 	  grep -q "^  FAIL  .*$$rule" $(VIEWS_BAD)/$$copy.log || { tail -5 $(VIEWS_BAD)/$$copy.log; exit 1; }; \
 	  echo "views_check refused the $$copy slow Liberty, as it must"; \
 	done
+
+# ADC SAMPLE WINDOW
+# The bit clock's pad path and the sampling window at the smallest ADC_SAMPLE_AT, on the final
+# database with its slow extraction. The bad run asks for ADC_SAMPLE_AT 3, which the window
+# cannot hold, and must fail.
+.PHONY: check-adc-window check-adc-window-bad
+
+check-adc-window: $(VIEWS_DIR)/$(TOP).slow.lib
+	$(FLOW_ENV) FINAL_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/$(TOP).slow.spef SDC=$(SDC) \
+	  $(OPENROAD) $(FLOW_DIR)/adc_window.tcl
+
+check-adc-window-bad: $(VIEWS_DIR)/$(TOP).slow.lib
+	@mkdir -p $(OUT)/adc_window_bad
+	@if $(FLOW_ENV) FINAL_DB=$(FINAL_DB) SPEF=$(VIEWS_DIR)/$(TOP).slow.spef SDC=$(SDC) SAMPLE_AT=3 \
+	  $(OPENROAD) $(FLOW_DIR)/adc_window.tcl > $(OUT)/adc_window_bad/run.log 2>&1; then \
+	  echo "adc_window passed ADC_SAMPLE_AT 3"; exit 1; fi
+	@grep -q "^FAIL adc window" $(OUT)/adc_window_bad/run.log || { tail -5 $(OUT)/adc_window_bad/run.log; exit 1; }
+	@echo "adc_window refused ADC_SAMPLE_AT 3, as it must"

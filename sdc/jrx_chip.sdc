@@ -99,6 +99,8 @@ if {$functional} {
 
   # The ADC takes adc_fsync half a bit slot (254 ns) after adc_bclk, and both leave registers on
   # the same core edge, so a bound on each pad path keeps their skew far inside that window.
+  # adc_bclk's own path is the generated clock's source latency, which STA never times as data,
+  # so its bound and the ADC_SAMPLE_AT window are checked on the final database (flow/adc_window.tcl).
   set_max_delay $max_delay -ignore_clock_latency -to [get_ports adc_fsync]
   set_false_path -hold -to [get_ports adc_fsync]
 

@@ -19,8 +19,12 @@ one cycle after receive enable, and both lines drop at the first edge with
 
 Each `adc_sdata` bit passes a `jrx_sync2`. The synchronizer output seen at
 count `ADC_SAMPLE_AT` = s is the pad level taken at the edge that ends count
-s - 2, which is (s - 1) core cycles after the rising edge of `adc_bclk`. The
-bit is valid at the pad from the round trip (at most 25 ns) until the next
+s - 2, which is (s - 1) core cycles after the edge of the `adc_bclk` register.
+The bit reaches that synchronizer after the register-to-pad path of `adc_bclk`,
+the round trip through pads, board and ADC (at most 25 ns) and the pad path of
+`adc_sdata`. The constraints bound each pad path to 8 ns, so (s - 1) cycles
+must cover 41 ns plus the clock skew between the two registers, and s = 6
+(42.4 ns) is the smallest count that does. The bit then holds until the next
 rising edge, which gives the window below.
 
 .. list-table::
@@ -34,12 +38,12 @@ rising edge, which gives the window below.
    * - 60
      - 508.6 ns
      - counts 0-29
-     - 4 to 59
+     - 6 to 59
      - 32, 262.8 ns after the rising edge
    * - 12
      - 101.7 ns
      - counts 0-5
-     - 4 to 11
+     - 6 to 11
      - 8, 59.3 ns after the rising edge
 
 One slot at `ADC_DIV` = 12 and `ADC_SAMPLE_AT` = 8, in core cycles of
@@ -424,5 +428,6 @@ Unit testbenches (Verilator) compare the RTL with the models:
        in the last hop
      - starts, enables, counters and idle as above
 
-At `ADC_DIV` = 12 with a 25 ns round trip, `ADC_SAMPLE_AT` from 4 to 11 gives
-the right samples and 2 does not, as the window above predicts.
+At `ADC_DIV` = 12 with a 25 ns round trip and no pad delay, `ADC_SAMPLE_AT`
+from 4 to 11 gives the right samples and 2 does not. The simulation has no
+pad paths, so it shows the round trip's share of the window only.

@@ -69,7 +69,8 @@ which also drives the wide hop pattern select.
 Decisions that the specification leaves open:
 
 - A context whose frame of `T(-1)` is older than `n - 63` is freed, pulses
-  `missed` and writes no record. Otherwise every frame it reads is held.
+  `missed` and writes no record. Otherwise it reads frames of age 63 or
+  less, and one that is not held reads as 0.
 - A context is served for at most one chip a hop. A chip lasts two frames, so
   a context on time never falls behind, and a seeded context that is behind
   gains about one frame a hop.
