@@ -32,10 +32,9 @@ First review
      - bench run `detect` (packets at -0.5%, 0 and +0.5%, records equal to
        the model's); unit tests of the lanes and the demodulator against the
        model; model test of three compressions.
-     - open: the lanes score distinctly and the records match the model,
-       but the outer lanes lose to their inner neighbours, so the right lane
-       is not granted, and at -0.5% the last chip is decided wrong (model
-       test, expected failures)
+     - covered at -0.5% and +0.5% (the outer lanes win and every chip is
+       right); open at 0% with high tones, where an outer neighbour of the
+       nearest lane is granted (review of the correlator score below)
    * - Raising `spi_cs_n` cleared the SPI crossing before the core loaded
        it, which faked a write to address 0.
      - serious
@@ -300,4 +299,82 @@ an edge whenever its unit needs one. No serious fault was found.
      - minor
      - Unit notes of the SPI slave and register file corrected.
      - bench run `spi` (reads while idle).
+     - covered
+
+Review of the correlator score and detector rule
+------------------------------------------------
+
+Two faults of the receiver changed the correlator score and the detector.
+Data chips in the band raised every lane's score to 60 to 70% of a
+preamble's peak, so one packet made five to seven arrivals. Bilinear
+interpolation of log power scores highest at a bin centre, so the granted
+lane was up to 1.0% away from the packet's compression, and the detector
+compared lanes within one hop only, so a wrong lane's peak one hop early was
+granted first. The change takes each preamble tone as a peak estimate from
+its two bins, subtracts a band level common to all lanes, and detects a peak
+of the hop maximum over lanes. A reviewer who had no part in it was given the
+requirements, the specification and the change, and worked overlapping
+packets, long packets, the three compressions, other prototypes and the
+arithmetic through the reference model. We then measured eleven band
+references and two lane choices against the findings (specification,
+Correlator).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 25 15
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - One packet with 16 data chips in the band (ADC_DIV 12, noise 150 to
+       350 peak, tones 2,500 to 5,000): 5 to 7 grants.
+     - serious
+     - Peak estimate less the band level, hop-maximum detector.
+     - model test `test_data_chips_make_no_arrival` (HYPOTHESIS_COUNT 6
+       and 12, three seeds)
+     - covered
+   * - A packet at -0.4%: granted on lane 3 of 0..5; packets at +-0.5%
+       with tones at band bins 100 to 125: lanes 0.4 to 1.0% away, 3 to 7
+       of 8 chips wrong.
+     - serious
+     - As above.
+     - model tests `test_lane_at_minus_four_tenths` and
+       `test_own_lane_and_chips_at_half_percent`
+     - covered
+   * - A packet of amplitude 2,500 whose preamble lies in the data of a
+       packet of 15,000: never granted, since the band maximum is the loud
+       packet's data tone.
+     - serious
+     - None found. Eleven references were measured (band mean, clipped
+       mean, smaller byte of each pair, smallest of each group of 8, the
+       32nd smallest byte, a per-tone contrast and others); none lifted the
+       weak preamble over the loud packet's data hops in every seed.
+     - model test `test_weak_preamble_inside_louder_data`
+     - open: fails 3 of 3 (expected failure)
+   * - A packet of 144 data chips at +-0.5% with DET_THRESHOLD 1,250: 6
+       false grants at each hypothesis count from its own data.
+     - serious
+     - DET_THRESHOLD of about 2,100 for 8 chips, scaled with the preamble
+       length (interface, Registers). The margin is thin: for 8 chips the
+       largest data hop seen was 32,000 and the weakest preamble peak 38,144
+       against a threshold of 33,600.
+     - model test `test_long_packet_makes_one_grant`
+     - open: fails 1 of 4 (a +0.5% packet granted on lane 1, 63 of 144
+       chips wrong; expected failure)
+   * - 0% compression with tones at band bins 100 to 125: lane 1 of 0..5 in
+       4 of 6 seeds, 1 to 4 of 8 chips wrong.
+     - serious
+     - None found. The middle of the lanes within a margin of the best and
+       a loadable drop table were both worse. The peak estimate adds up to
+       16 to every bin for lanes between bins, which favours the outer lanes.
+     - model test `test_nearest_lane_without_compression`
+     - open: fails 10 of 12 (expected failure)
+   * - All-zero frames give lane scores of up to 9,216, since the drop table
+       is added to bins that read 0, while the text said they read 0.
+     - minor
+     - The specification states that a bin that reads 0 still takes its
+       table entry, as the model and RTL do.
+     - unit test of the correlator with zero frames
      - covered

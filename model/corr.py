@@ -4,6 +4,11 @@ from model import doppler
 
 FRAMES = 64
 BINS = 128
+SCORE_MAX = (1 << 20) - 1
+
+# Drop of the log power (format 5.3) of the prototype's bin response at an
+# offset of q/8 bin from a tone, q = 0..8
+BIN_DROP = (0, 1, 4, 8, 16, 28, 45, 70, 105)
 
 
 def preamble_chips(preamble_len):
@@ -15,11 +20,32 @@ def half_chip_position(k, d, count):
     return (((2 * k + 1) * doppler.time_scale(d, count)) >> 1) - 32768
 
 
-def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
-    """Score of each lane d for a preamble that ended with the newest frame.
+def peak_estimate(power, frame, tone, d, count, band_base):
+    """Tone level in one frame as the lower of its two bins, each corrected by its expected drop.
 
-    power_by_age(age, bin) gives the frame byte, age 0 the newest frame.
+    A bin outside the band or a frame that is not held reads 0, and its drop is still added.
     """
+    position = doppler.bin_position(tone, d, count, band_base)
+    low_bin = position >> 3
+    psi = position & 7
+    return min(power(frame, low_bin) + BIN_DROP[psi], power(frame, low_bin + 1) + BIN_DROP[8 - psi])
+
+
+def band_level(frame_bytes):
+    """Band reference of one frame: the mean of the band mean and the band maximum."""
+    return ((sum(frame_bytes) >> 7) + max(frame_bytes)) >> 1
+
+
+def reference(power_by_age, preamble_len):
+    """64 times the band levels of the ages 0 to 2L - 1."""
+    total = 0
+    for age in range(2 * preamble_chips(preamble_len)):
+        total += band_level([power_by_age(age, bin_index) for bin_index in range(BINS)])
+    return 64 * total
+
+
+def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
+    """Unreferenced sum of each lane for a preamble that ended with the newest frame."""
 
     def power(age, bin_index):
         if age < 0 or age >= FRAMES or bin_index < 0 or bin_index >= BINS:
@@ -35,6 +61,18 @@ def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
             position = half_chip_position(k, d, count)
             frame = position >> 16
             phi = (position >> 13) & 7
-            total += doppler.interpolate(power, frame, phi, tone, d, count, band_base)
+            early = peak_estimate(power, frame, tone, d, count, band_base)
+            late = peak_estimate(power, frame + 1, tone, d, count, band_base)
+            total += 8 * ((8 - phi) * early + phi * late)
         result.append(total)
     return result
+
+
+def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
+    """Score of each lane d for a preamble that ended with the newest frame.
+
+    power_by_age(age, bin) gives the frame byte, age 0 the newest frame.
+    """
+    sums = tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count)
+    level = reference(power_by_age, preamble_len)
+    return [min(SCORE_MAX, max(0, total - level)) for total in sums]

@@ -11,9 +11,11 @@ class Detector:
         self.reset()
 
     def reset(self):
-        """Receive enable: clear the score history and the guard counter."""
+        """Receive enable: clear the hop maxima, the held lane and the guard counter."""
         self.previous = [0] * self.count
-        self.before_previous = [0] * self.count
+        self.hop_max = 0
+        self.hop_lane = 0
+        self.rising = False
         self.guard_count = 0
 
     def hop(self, scores, detect_enable, frame_number, busy_mask):
@@ -22,23 +24,20 @@ class Detector:
         Returns (grant, missed); grant is None or
         (context, hypothesis, first_data_frame).
         """
-        winner = None
-        for d in range(self.count):
-            peak = (
-                detect_enable
-                and (self.previous[d] >> 4) >= self.threshold
-                and self.previous[d] > self.before_previous[d]
-                and self.previous[d] >= scores[d]
-            )
-            if peak and (winner is None or self.previous[d] > self.previous[winner]):
-                winner = d
+        best = max(scores)
+        peak = (
+            detect_enable
+            and (self.hop_max >> 4) >= self.threshold
+            and self.rising
+            and self.hop_max >= best
+        )
 
         grant = None
         missed = False
-        if winner is not None and self.guard_count == 0:
+        if peak and self.guard_count == 0:
             free = [c for c in range(CONTEXTS) if not (busy_mask >> c) & 1]
             if free:
-                grant = (free[0], winner, frame_number & 0xFFFF)
+                grant = (free[0], self.hop_lane, frame_number & 0xFFFF)
             else:
                 missed = True
 
@@ -47,6 +46,8 @@ class Detector:
         elif self.guard_count:
             self.guard_count -= 1
 
-        self.before_previous = self.previous
+        self.rising = best > self.hop_max
+        self.hop_max = best
+        self.hop_lane = scores.index(best)
         self.previous = list(scores)
         return grant, missed

@@ -72,33 +72,50 @@ module jrx_corr #(
   // follows the last word out of the broadcast registers. A step reaches the
   // lane slots two cycles later, as the half-chip it loads reaches the
   // lanes' position registers, so the slots move when the last word is
-  // captured. The lanes finish seven cycles after the last copy.
+  // captured.
+  //
+  // Frames 64 and -1 by age are not held but still add their bin drops. The
+  // second start step opens frame 64, and one step after the last request
+  // opens frame -1. Both are marked empty, and each gets a copy with no words.
+  // The lanes subtract the reference after the last accumulation.
+  logic       last_read;
   logic       step;
+  logic       step_empty;
   logic       step_late;
+  logic       step_empty_late;
   logic       copy;
   logic       finishing;
   logic [2:0] finish_count;
+  logic       finish;
+
+  assign last_read = read_valid[0] & ~b_req;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= 1'b0;
+      step_empty <= 1'b0;
       step_late <= 1'b0;
+      step_empty_late <= 1'b0;
       copy <= 1'b0;
       finishing <= 1'b0;
       finish_count <= '0;
+      finish <= 1'b0;
       done <= 1'b0;
     end else begin
-      step <= start | start_delayed | (b_req & (b_addr[2:0] == 3'd7));
+      step <= start | start_delayed | (b_req & (b_addr[2:0] == 3'd7)) | last_read;
+      step_empty <= start_delayed | last_read;
       step_late <= step;
-      copy <= read_valid[1] & (read_word[1] == 3'd7);
-      if (copy & ~read_valid[1]) begin
+      step_empty_late <= step_empty;
+      copy <= (read_valid[1] & (read_word[1] == 3'd7)) | (step_empty_late & read_valid[0]) | (finishing & (finish_count == 3'd0));
+      if (copy & ~read_valid[1] & ~finishing) begin
         finishing <= 1'b1;
         finish_count <= '0;
       end else if (finishing) begin
-        finishing <= finish_count != 3'd5;
+        finishing <= finish_count != 3'd6;
         finish_count <= finish_count + 3'd1;
       end
-      done <= finishing & (finish_count == 3'd5);
+      finish <= finishing & (finish_count == 3'd4);
+      done <= finishing & (finish_count == 3'd6);
     end
   end
 
@@ -197,9 +214,17 @@ module jrx_corr #(
   localparam int GROUP_SIZE = 4;
   localparam int GROUP_COUNT = (HYPOTHESIS_COUNT + GROUP_SIZE - 1) / GROUP_SIZE;
 
-  logic stream_clk;
+  logic        stream_clk;
+  logic        band_enable;
+  logic        band_valid;
+  logic [2:0]  band_word;
+  logic [63:0] band_b0;
+  logic [63:0] band_b1;
+  logic [13:0] reference;                  // sum of the band levels, R / 64
 
-  jrx_clkgate u_stream_gate (.clk(clk), .en(read_valid[1]), .test_en(scan_en), .gclk(stream_clk));
+  // The band level registers share the gate of the frame words, which stays
+  // open while they work, so the broadcast registers load a few idle words
+  jrx_clkgate u_stream_gate (.clk(clk), .en(read_valid[1] | band_enable), .test_en(scan_en), .gclk(stream_clk));
 
   for (genvar g = 0; g < GROUP_COUNT; g++) begin : g_group
     localparam int FIRST_LANE = g * GROUP_SIZE;
@@ -208,6 +233,8 @@ module jrx_corr #(
     logic        group_valid;
     logic [2:0]  group_word;
     logic        group_step;
+    logic        group_step_empty;
+    logic        group_finish;
     logic        group_position_load;
     logic        group_clear;
     logic [63:0] group_b0;
@@ -226,12 +253,16 @@ module jrx_corr #(
         group_valid <= 1'b0;
         group_word <= '0;
         group_step <= 1'b0;
+        group_step_empty <= 1'b0;
+        group_finish <= 1'b0;
         group_position_load <= 1'b0;
         group_clear <= 1'b0;
       end else begin
         group_valid <= read_valid[1];
         group_word <= read_word[1];
         group_step <= step_late;
+        group_step_empty <= step_empty_late;
+        group_finish <= finish;
         group_position_load <= tone_loaded;
         group_clear <= start;
       end
@@ -267,6 +298,14 @@ module jrx_corr #(
       end
     end
 
+    // The band level taps the last group, which has the fewest lanes at 6
+    if (g == GROUP_COUNT - 1) begin : g_band_tap
+      assign band_valid = group_valid;
+      assign band_word = group_word;
+      assign band_b0 = group_b0;
+      assign band_b1 = group_b1;
+    end
+
     for (genvar d = FIRST_LANE; d < LAST_LANE; d++) begin : g_lane
       // The copy loads all operand bytes of the lane, so each lane has its
       // own flop for it
@@ -292,6 +331,7 @@ module jrx_corr #(
         .stream_b0        (group_b0),
         .stream_b1        (group_b1),
         .step             (group_step),
+        .step_empty       (group_step_empty),
         .tone_early       (group_tone_early),
         .tone_early_sum   (group_tone_early_sum),
         .tone_early_valid (group_tone_early_valid),
@@ -302,12 +342,109 @@ module jrx_corr #(
         .position_load    (group_position_load),
         .copy             (lane_copy),
         .clear            (group_clear),
+        .finish           (group_finish),
+        .reference        (reference),
         .score            (scores[20*d +: 20])
       );
     end
   end
 
+  // BAND LEVEL
+  // Sum and maximum of each word pair's 16 bytes, registered, then of the
+  // frame. The level ((B >> 7) + X) >> 1 of each frame of ages 0 to 2L - 1
+  // is added to the reference, which the lanes subtract at the finish.
+  logic [7:0]  band_byte [16];
+  logic [11:0] pair_sum [15];
+  logic [7:0]  pair_max [15];
+  logic        word_valid;
+  logic        word_first;
+  logic        word_last;
+  logic [11:0] word_sum;
+  logic [7:0]  word_max;
+  logic [14:0] frame_sum;
+  logic [7:0]  frame_max;
+  logic        frame_done;
+  logic [5:0]  frame_index;                // 0 for the oldest frame
+  logic [5:0]  first_counted;
+  logic [8:0]  level_sum;
+
+  for (genvar j = 0; j < 8; j++) begin : g_band_byte
+    assign band_byte[j] = band_b0[8*j +: 8];
+    assign band_byte[8 + j] = band_b1[8*j +: 8];
+  end
+
+  // Trees over the 16 bytes, entries 0 to 7 the first level and 14 the root
+  for (genvar i = 0; i < 8; i++) begin : g_band_leaf
+    assign pair_sum[i] = {4'd0, band_byte[2*i]} + {4'd0, band_byte[2*i+1]};
+    assign pair_max[i] = (band_byte[2*i+1] > band_byte[2*i]) ? band_byte[2*i+1] : band_byte[2*i];
+  end
+
+  for (genvar i = 8; i < 15; i++) begin : g_band_node
+    localparam int LEFT = 2 * (i - 8);
+    assign pair_sum[i] = pair_sum[LEFT] + pair_sum[LEFT+1];
+    assign pair_max[i] = (pair_max[LEFT+1] > pair_max[LEFT]) ? pair_max[LEFT+1] : pair_max[LEFT];
+  end
+
+  always_comb begin
+    case (preamble_len)
+      2'd0: first_counted = 6'd48;
+      2'd1: first_counted = 6'd32;
+      default: first_counted = 6'd0;
+    endcase
+  end
+
+  assign level_sum = {1'b0, frame_sum[14:7]} + {1'b0, frame_max};
+  assign band_enable = start | band_valid | word_valid | frame_done;
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_last <= 1'b0;
+      word_sum <= '0;
+      word_max <= '0;
+    end else begin
+      word_valid <= band_valid;
+      word_first <= band_word == 3'd0;
+      word_last <= band_word == 3'd7;
+      word_sum <= pair_sum[14];
+      word_max <= pair_max[14];
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_sum <= '0;
+      frame_max <= '0;
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= word_valid & word_last;
+      if (word_valid & word_first) begin
+        frame_sum <= {3'd0, word_sum};
+        frame_max <= word_max;
+      end else if (word_valid) begin
+        frame_sum <= frame_sum + {3'd0, word_sum};
+        frame_max <= (word_max > frame_max) ? word_max : frame_max;
+      end
+    end
+  end
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_index <= '0;
+      reference <= '0;
+    end else if (start) begin
+      frame_index <= '0;
+      reference <= '0;
+    end else if (frame_done) begin
+      frame_index <= frame_index + 6'd1;
+      if (frame_index >= first_counted) begin
+        reference <= reference + {6'd0, level_sum[8:1]};
+      end
+    end
+  end
+
   // ASSERTIONS
-  assert property (@(posedge clk) (start -> ~(b_req | read_valid[0] | read_valid[1] | copy | finishing)));
+  assert property (@(posedge clk) disable iff (!rst_n) (start -> ~(b_req | read_valid[0] | read_valid[1] | copy | finishing)));
 
 endmodule

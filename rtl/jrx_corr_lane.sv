@@ -11,6 +11,7 @@ module jrx_corr_lane #(
   input  logic [63:0] stream_b0,
   input  logic [63:0] stream_b1,
   input  logic        step,
+  input  logic        step_empty,
   input  logic [6:0]  tone_early,
   input  logic [8:0]  tone_early_sum,
   input  logic        tone_early_valid,
@@ -21,6 +22,8 @@ module jrx_corr_lane #(
   input  logic        position_load,
   input  logic        copy,
   input  logic        clear,
+  input  logic        finish,
+  input  logic [13:0] reference,
   output logic [19:0] score
 );
 
@@ -180,14 +183,14 @@ module jrx_corr_lane #(
   logic [7:0] capture [4];
   logic       data_clk;
   logic       mac_valid;
-  logic [1:0] mac_index;
+  logic       mac_index;
   logic       product_valid;
 
-  // The captures, operands, product and score share one gate, each with its
+  // The captures, estimates, product and score share one gate, each with its
   // own load enable
   jrx_clkgate u_data_gate (
     .clk     (clk),
-    .en      (stream_valid | copy | mac_valid | product_valid | clear),
+    .en      (stream_valid | copy | mac_valid | product_valid | clear | finish),
     .test_en (scan_en),
     .gclk    (data_clk)
   );
@@ -222,7 +225,9 @@ module jrx_corr_lane #(
 
   // OPERANDS OF THE FINISHED FRAME
   // Weights are taken at the step that ends the frame, one cycle ahead of the
-  // bytes, because the slots move on at that step.
+  // bytes, because the slots move on at that step. The steps that open the
+  // frames before the oldest and after the newest clear the inside flags, so
+  // that those frames read as zeros.
   logic [3:0] weight [2];
   logic [2:0] fraction [2];
   logic [3:0] operand_inside;
@@ -237,56 +242,69 @@ module jrx_corr_lane #(
       weight[1] <= slot[1].valid ? {1'b0, slot[1].phase} : 4'd0;
       fraction[0] <= slot[0].fraction;
       fraction[1] <= slot[1].fraction;
-      operand_inside <= wanted_inside;
+      operand_inside <= step_empty ? 4'd0 : wanted_inside;
     end
   end
 
-  // Byte i takes the frame weight of slot i / 2 and the bin weight of its
-  // low (even i) or high (odd i) bin. The copy loads the four bytes, and each
-  // MAC cycle shifts the next one down to entry 0. The coefficient register
-  // runs one byte ahead, so the product starts from flops.
-  logic [7:0] operand [4];
-  logic [1:0] coefficient_index;
-  logic [3:0] bin_weight;
-  logic [6:0] coefficient;
-  logic       mac_shift;
+  // PEAK ESTIMATES
+  // Each slot's two bytes are raised by the bin response's drop at their
+  // distance from the tone, and the lower one is kept. The copy loads both
+  // estimates with their weights, so the slots and weights can move on.
+  function automatic logic [6:0] bin_drop(input logic [3:0] eighths);
+    case (eighths)
+      4'd0: return 7'd0;
+      4'd1: return 7'd1;
+      4'd2: return 7'd4;
+      4'd3: return 7'd8;
+      4'd4: return 7'd16;
+      4'd5: return 7'd28;
+      4'd6: return 7'd45;
+      4'd7: return 7'd70;
+      default: return 7'd105;
+    endcase
+  endfunction
 
-  assign coefficient_index = copy ? 2'd0 : mac_index + 2'd1;
-  assign bin_weight = coefficient_index[0] ? {1'b0, fraction[coefficient_index[1]]}
-                                           : 4'd8 - {1'b0, fraction[coefficient_index[1]]};
-  assign mac_shift = mac_valid & ~copy;
+  logic [8:0] estimate_next [2];
+  logic [8:0] estimate [2];
+  logic [3:0] estimate_weight [2];
+
+  for (genvar s = 0; s < 2; s++) begin : g_estimate
+    logic [7:0] low_byte;
+    logic [7:0] high_byte;
+    logic [8:0] low_level;
+    logic [8:0] high_level;
+
+    assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
+    assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
+    assign low_level = {1'b0, low_byte} + {2'b0, bin_drop({1'b0, fraction[s]})};
+    assign high_level = {1'b0, high_byte} + {2'b0, bin_drop(4'd8 - {1'b0, fraction[s]})};
+    assign estimate_next[s] = (high_level < low_level) ? high_level : low_level;
+  end
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      operand <= '{default: '0};
+      estimate <= '{default: '0};
+      estimate_weight <= '{default: '0};
     end else if (copy) begin
-      operand <= capture;
-    end else if (mac_shift) begin
-      operand <= '{operand[1], operand[2], operand[3], 8'd0};
-    end
-  end
-
-  always_ff @(posedge data_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      coefficient <= '0;
-    end else if (copy | mac_valid) begin
-      coefficient <= operand_inside[coefficient_index] ? 7'(weight[coefficient_index[1]] * bin_weight) : 7'd0;
+      estimate <= estimate_next;
+      estimate_weight <= weight;
     end
   end
 
   // MULTIPLY AND ACCUMULATE
-  // One byte a cycle for four cycles after the copy. The product is
-  // registered before the accumulator to keep both paths short.
-  logic [14:0] product;
+  // One slot a cycle for two cycles after the copy. The product is registered
+  // before the accumulator to keep both paths short. The sum is kept in
+  // eighths of the lane sum, which the final subtraction scales.
+  logic [11:0] product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mac_valid <= 1'b0;
-      mac_index <= '0;
+      mac_index <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      mac_valid <= copy | (mac_valid & (mac_index != 2'd3));
-      mac_index <= copy ? 2'd0 : mac_index + 2'(mac_valid);
+      mac_valid <= copy | (mac_valid & ~mac_index);
+      mac_index <= copy ? 1'b0 : mac_index ^ mac_valid;
       product_valid <= mac_valid;
     end
   end
@@ -295,15 +313,30 @@ module jrx_corr_lane #(
     if (!rst_n) begin
       product <= '0;
     end else if (mac_valid) begin
-      product <= operand[0] * coefficient;
+      product <= 12'(estimate_weight[mac_index] * estimate[mac_index]);
     end
   end
+
+  // REFERENCED SCORE
+  // score holds U / 8 until the finish and reference is R / 64, so the score
+  // U - R is 8 (score - 8 reference), clamped to 0 and 2^20 - 1.
+  logic signed [20:0] difference;
+
+  assign difference = $signed({1'b0, score}) - $signed({4'b0, reference, 3'b0});
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       score <= '0;
     end else if (clear) begin
       score <= '0;
+    end else if (finish) begin
+      if (difference[20]) begin
+        score <= '0;
+      end else if (difference[19:17] != 3'd0) begin
+        score <= '1;
+      end else begin
+        score <= {difference[16:0], 3'd0};
+      end
     end else if (product_valid) begin
       score <= score + 20'(product);
     end

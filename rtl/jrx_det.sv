@@ -39,75 +39,40 @@ module jrx_det #(
     end
   end
 
-  // SCORE HISTORY
-  // held is S(N-1) and rising is S(N-1) > S(N-2). The correlator holds S(N)
-  // until its next start, so held takes it only in stage three, after the
-  // winner has used S(N-1). After receive enable the history reads as zero:
-  // rising is cleared and the first hop compares S(N) with zero.
-  logic [19:0]      score [LANES];
-  logic [19:0]      held [LANES];
-  logic [LANES-1:0] rising;
-  logic             fresh;
-  logic             held_clk;
+  // HOP MAXIMUM HISTORY
+  // hop_max is G(N-1), hop_lane D(N-1) and rising G(N-1) > G(N-2). Stage two
+  // reads them and loads the values of hop N in the same edge. Receive
+  // enable clears them, so the first hop after it cannot be a peak.
+  logic [19:0] score [LANES];
+  logic [19:0] hop_max;
+  logic [3:0]  hop_lane;
+  logic        rising;
+  logic        held_clk;
 
   for (genvar d = 0; d < LANES; d++) begin : g_score
     assign score[d] = scores[20*d +: 20];
   end
 
-  jrx_clkgate u_held_gate (.clk(clk), .en(stage_valid[1]), .test_en(scan_en), .gclk(held_clk));
-
-  always_ff @(posedge held_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held <= '{default: '0};
-    end else begin
-      held <= score;
-    end
-  end
-
-  // STAGE 1: SCORE REGISTER
-  // Only the comparisons of the new scores are registered.
-  logic [LANES-1:0] newer;
-  logic [LANES-1:0] nonzero;
-  logic [LANES-1:0] armed;               // above the threshold with detection enabled
-  logic             stage1_clk;
-
-  jrx_clkgate u_stage1_gate (.clk(clk), .en(start), .test_en(scan_en), .gclk(stage1_clk));
-
-  always_ff @(posedge stage1_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      newer <= '0;
-      nonzero <= '0;
-      armed <= '0;
-    end else begin
-      for (int d = 0; d < LANES; d++) begin
-        newer[d] <= score[d] > held[d];
-        nonzero[d] <= score[d] != '0;
-        armed[d] <= detect_enable && (held[d][19:4] >= det_threshold);
-      end
-    end
-  end
-
-  // WINNER SELECTION
-  // Pairwise tree on {candidate, S(N-1)}: lanes in fours in stage two, the
-  // fours in stage three. The right input wins only when strictly larger, so
+  // LANE MAXIMUM
+  // Pairwise tree on the scores, the lanes in fours in stage one and the
+  // fours in stage two. The right input wins only when strictly larger, so
   // the lowest lane wins a tie.
   localparam int QUARTERS = (LANES + 3) / 4;
 
   typedef struct packed {
-    logic [20:0] key;
+    logic [19:0] value;
     logic [3:0]  lane;
   } contender_t;
 
   function automatic contender_t better(contender_t left, contender_t right);
-    return (right.key > left.key) ? right : left;
+    return (right.value > left.value) ? right : left;
   endfunction
 
-  function automatic contender_t best_of_quarter(logic [LANES-1:0] candidates,
-                                                 logic [19:0] values [LANES], int quarter);
+  function automatic contender_t best_of_quarter(logic [19:0] values [LANES], int quarter);
     contender_t entry [4];
     for (int i = 0; i < 4; i++) begin
       entry[i].lane = 4'(4 * quarter + i);
-      entry[i].key = (4 * quarter + i < LANES) ? {candidates[4*quarter+i], values[4*quarter+i]} : '0;
+      entry[i].value = (4 * quarter + i < LANES) ? values[4*quarter+i] : '0;
     end
     return better(better(entry[0], entry[1]), better(entry[2], entry[3]));
   endfunction
@@ -120,44 +85,73 @@ module jrx_det #(
     return better(better(entry[0], entry[1]), better(entry[2], entry[3]));
   endfunction
 
-  // STAGE 2: THRESHOLD AND PEAK
-  logic [LANES-1:0] candidate;
-  contender_t       quarter_best [QUARTERS];
+  // STAGE 1: SCORE REGISTER
+  // The threshold and rising tests need only the held values.
+  contender_t quarter_best [QUARTERS];
+  logic       armed;                      // G(N-1) rising and above the threshold with detection enabled
+  logic       stage1_clk;
 
-  assign candidate = armed & rising & ~newer;
+  jrx_clkgate u_stage1_gate (.clk(clk), .en(start), .test_en(scan_en), .gclk(stage1_clk));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_best <= '{default: '0};
-      rising <= '0;
-      fresh <= 1'b0;
-    end else if (rx_enable_rise) begin
-      rising <= '0;
-      fresh <= 1'b1;
-    end else if (stage_valid[0]) begin
+      armed <= 1'b0;
+    end else begin
       for (int q = 0; q < QUARTERS; q++) begin
-        quarter_best[q] <= best_of_quarter(candidate, held, q);
+        quarter_best[q] <= best_of_quarter(score, q);
       end
-      rising <= fresh ? nonzero : newer;
-      fresh <= 1'b0;
+      armed <= detect_enable & rising & (hop_max[19:4] >= det_threshold);
     end
   end
 
-  // STAGE 3: SUPPRESSION ACROSS LANES AND HOPS
-  contender_t winner;
+  // STAGE 2: HOP MAXIMUM AND PEAK
+  contender_t hop_best;
+  logic       peak;
+  logic [3:0] peak_lane;
+
+  assign hop_best = best_of_all(quarter_best);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= 1'b0;
+      peak_lane <= '0;
+    end else if (stage_valid[0]) begin
+      peak <= armed & (hop_max >= hop_best.value);
+      peak_lane <= hop_lane;
+    end
+  end
+
+  jrx_clkgate u_held_gate (.clk(clk), .en(stage_valid[0] | rx_enable_rise), .test_en(scan_en), .gclk(held_clk));
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hop_max <= '0;
+      hop_lane <= '0;
+      rising <= 1'b0;
+    end else if (rx_enable_rise) begin
+      hop_max <= '0;
+      hop_lane <= '0;
+      rising <= 1'b0;
+    end else if (stage_valid[0]) begin
+      hop_max <= hop_best.value;
+      hop_lane <= hop_best.lane;
+      rising <= hop_best.value > hop_max;
+    end
+  end
+
+  // STAGE 3: SUPPRESSION ACROSS HOPS
   logic [7:0] guard_count;
   logic       arrival;
   logic [3:0] arrival_lane;
-
-  assign winner = best_of_all(quarter_best);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arrival <= 1'b0;
       arrival_lane <= '0;
     end else if (stage_valid[1]) begin
-      arrival <= winner.key[20] & (guard_count == 8'd0);
-      arrival_lane <= winner.lane;
+      arrival <= peak & (guard_count == 8'd0);
+      arrival_lane <= peak_lane;
     end else begin
       arrival <= 1'b0;
     end
@@ -237,17 +231,37 @@ module jrx_det #(
 
   // ASSERTIONS
   // A peak seen at start, with no guard running and a context free, is
-  // granted four cycles later.
-  logic [LANES-1:0] peak_at_start;
-  logic             grant_expected;
+  // granted four cycles later, and done follows every start after four
+  // cycles. The unit clock stops during a reset, so each trigger is carried
+  // forward in flops that the reset clears, and no check spans a reset.
+`ifndef SYNTHESIS
+  logic [19:0] lane_max;
+  logic        grant_expected;
+  logic [3:0]  start_trail;
+  logic [3:0]  expected_trail;
 
-  for (genvar d = 0; d < LANES; d++) begin : g_peak
-    assign peak_at_start[d] = detect_enable & (held[d][19:4] >= det_threshold) & rising[d] & (score[d] <= held[d]);
+  always_comb begin
+    lane_max = '0;
+    for (int d = 0; d < LANES; d++) begin
+      lane_max = (score[d] > lane_max) ? score[d] : lane_max;
+    end
   end
 
-  assign grant_expected = start & (|peak_at_start) & (guard_count == 8'd0) & ~(&ctx_busy) & ~rx_enable_rise;
+  assign grant_expected = start & detect_enable & rising & (hop_max[19:4] >= det_threshold) & (hop_max >= lane_max)
+                        & (guard_count == 8'd0) & ~(&ctx_busy) & ~rx_enable_rise;
 
-  assert property (@(posedge clk) ($past(grant_expected, 4) -> grant));
-  assert property (@(posedge clk) ($past(start, 4) -> done));
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_trail <= '0;
+      expected_trail <= '0;
+    end else begin
+      start_trail <= {start_trail[2:0], start};
+      expected_trail <= {expected_trail[2:0], grant_expected};
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (expected_trail[3] -> grant));
+  assert property (@(posedge clk) disable iff (!rst_n) (start_trail[3] -> done));
+`endif
 
 endmodule

@@ -345,12 +345,11 @@ def score_trace(plan, streams, hops, coefficient_list, count, live):
 
 # THRESHOLD PLAN
 def peak_winner(before, previous, now, threshold):
-    winner = None
-    for lane in range(len(previous)):
-        if (previous[lane] >> 4) >= threshold and previous[lane] > before[lane] and previous[lane] >= now[lane]:
-            if winner is None or previous[lane] > previous[winner]:
-                winner = lane
-    return winner
+    """Lane of the hop maximum G(N-1) when it is a peak above the threshold, else None."""
+    peak = max(previous)
+    if (peak >> 4) >= threshold and peak > max(before) and peak >= max(now):
+        return previous.index(peak)
+    return None
 
 
 def sensitive_lanes(before, previous, now, threshold, winner):
@@ -371,9 +370,9 @@ def plan_thresholds(scores, enabled, arrivals, guard, default, guards=None):
     """DET_THRESHOLD for each hop with detection enabled.
 
     Every hop keeps the arrivals of the fixed threshold, and the threshold is
-    placed at the edge of the deciding score: at the winner's score at an
-    arrival, just above the highest peak elsewhere, and at 0 in the hops that
-    the guard suppresses. A lane score that is wrong by a few counts then
+    placed at the edge of the deciding score: at the hop maximum of the hop
+    before an arrival, just above it elsewhere, and at 0 in the hops that the
+    guard suppresses. A lane score that is wrong by a few counts then
     changes the host stream. Only a grant starts the guard.
     """
     thresholds = {}
@@ -388,7 +387,7 @@ def plan_thresholds(scores, enabled, arrivals, guard, default, guards=None):
             thresholds[hop] = 0
             continue
         before, previous, now = scores[hop - 2], scores[hop - 1], scores[hop]
-        choices = sorted({v >> 4 for v in previous} | {(v >> 4) + 1 for v in previous} | {default})
+        choices = sorted({max(previous) >> 4, (max(previous) >> 4) + 1, default})
         best = None
         for threshold in choices:
             winner = peak_winner(before, previous, now, threshold)
@@ -480,20 +479,11 @@ def packets_detect():
     return packets
 
 
-def threshold_plan(name, plan, streams, hops, coefficient_list, count, live, packet_hops=None):
-    """Fixed threshold halfway between noise and packets, then one per hop at the deciding score.
-
-    Noise is the highest score of the first 20 hops, or of every hop outside
-    packet_hops when given.
-    """
+def threshold_plan(name, plan, streams, hops, coefficient_list, count, live):
+    """Fixed threshold of 2,100 per 8 preamble chips, then one per hop at the deciding score."""
     scores, enabled = score_trace(plan, streams, hops, coefficient_list, count, live)
     if not plan["det_threshold"] or plan["det_threshold"] == 0xFFFF:
-        trace = [max(s) >> 4 for s in scores]
-        if packet_hops is None:
-            noise = max(trace[:20])
-        else:
-            noise = max(value for hop, value in enumerate(trace) if hop not in packet_hops)
-        plan["det_threshold"] = (noise + max(trace)) // 2
+        plan["det_threshold"] = 2100 * plan["preamble_chips"] // 8
     *_, arrivals = run_model(dict(plan, thresholds={}), streams, hops, coefficient_list, count, live)
     plan["thresholds"], covered = plan_thresholds(scores, enabled, arrivals, plan["det_guard"], plan["det_threshold"],
                                                   plan["guards"])
@@ -555,8 +545,7 @@ def long_packet(count, coefficient_list):
     packets = [Packet(preamble_end_start(LONG_END_FRAME, LONG_COMPRESSION, 32), LONG_COMPRESSION,
                       random_bits(LONG_CHIPS, 71), 5000.0, 81)]
     streams = make_samples((hops + 1) * HOP, packets, plan, GAINS, NOISE, 9)
-    arrivals = threshold_plan("long_packet", plan, streams, hops, coefficient_list, count, 0xF,
-                              range(LONG_END_FRAME - 4, LONG_END_FRAME + 4))
+    arrivals = threshold_plan("long_packet", plan, streams, hops, coefficient_list, count, 0xF)
     words, per_hop, status, chip, planned = run_model(plan, streams, hops, coefficient_list, count, 0xF, hops)
     describe("long_packet", per_hop)
     grants = grants_of(words)

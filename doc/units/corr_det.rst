@@ -3,8 +3,8 @@ Correlator bank and detector
 
 These notes cover `jrx_corr` with its lanes `jrx_corr_lane`, and `jrx_det`.
 The correlator reads the 64 frames of B0 and B1 once per hop and scores every
-Doppler hypothesis in parallel. The detector turns three hops of scores into
-at most one grant. The bit-exact models are `model.corr` (the scores as
+Doppler hypothesis in parallel. The detector turns the hop maxima of three
+hops into at most one grant. The bit-exact models are `model.corr` (the scores as
 defined in the specification, built on `model.doppler`) and `model.det`.
 
 Correlator
@@ -68,21 +68,45 @@ load is selected by a one-hot chip register from the 32 preamble tones, which
 lie spread over the configuration registers.
 
 During the frame, four byte registers take the low and high bin of each slot
-as their words pass. A bin outside 0 to 127 is never captured and gets a zero
-coefficient. A straddle between words (bin `8w + 7` and `8w + 8`), or between
-B0 and B1 (bins 63 and 64), needs no special case because each of the four
-bytes is matched on its own word. After the step the bytes are copied to
-operand registers, which shift down by one byte a cycle during four cycles.
-A coefficient register runs one byte ahead with `w (8 - psi)` or `w psi`, so
-one multiplier forms `byte * coefficient` from flops only, registered before
-the 20-bit accumulator. The next frame is captured meanwhile.
+as their words pass. A bin outside 0 to 127 is never captured and reads 0
+through its inside flag, which is taken at the step. A straddle between words
+(bin `8w + 7` and `8w + 8`), or between B0 and B1 (bins 63 and 64), needs no
+special case because each of the four bytes is matched on its own word.
+
+In the cycle after the step (the copy) each slot forms its peak estimate
+`e = min(low + DROP[psi], high + DROP[8 - psi])` from the byte registers and
+its fraction, and the copy loads both estimates with their frame weights.
+One 9 x 4 multiplier then forms `weight * e` for slot 0 and slot 1 in two
+cycles, registered before the accumulator. The accumulator holds `U_d / 8`,
+at most 184,320, so the factor 8 is applied only at the subtraction. The next
+frame is captured meanwhile.
+
+Frames of age 64 and -1 are not streamed, but a half-chip that reaches them
+still adds its weight times `min(DROP[psi], DROP[8 - psi])`. The bank
+therefore opens two empty frames: the second start step opens age 64 and a
+step after the last request opens age -1. Both steps clear the inside flags,
+and each is followed by a copy with no words. For age 64 only slot 1 of an
+early lane at 32 chips is valid, and for age -1 only slot 0 of a late lane.
+
+The band level is formed once in the bank from the last group's broadcast
+registers. The 16 bytes of a word pair go through an adder tree and a
+maximum tree into a pipeline register, and the frame's sum `B` (15 bits) and
+maximum `X` are accumulated from it. At the end of each frame of age below
+`2L` the level `((B >> 7) + X) >> 1` is added to a 14-bit register that holds
+`R / 64`. These registers sit behind the frame word gate, whose enable is
+held open while the band pipeline drains. The broadcast registers therefore
+load three idle words after the last frame, which no lane captures. After the
+last accumulation every lane loads its score register with
+`min(2^20 - 1, max(0, U_d - R))`, computed as `8 (U_d / 8 - 8 (R / 64))`
+with a 21-bit subtractor.
 
 Each lane has three leaf gates. The position gate clocks the position
 register one cycle after the group copies load. The step gate clocks the
 slots, weights and fractions, which all load at a step. The data gate is open while the lane
-takes words, copies, multiplies or clears, and the byte, operand, product and
-score registers inside it each have their own load enable. The copy flop is
-repeated for every lane, because it drives the enables of all 32 operand bits.
+takes words, copies, multiplies, clears or subtracts, and the byte, estimate,
+product and score registers inside it each have their own load enable. The
+copy flop is repeated for every lane, because it drives the enables of all the
+estimate bits.
 The bank adds two gates, one for the frame words and one for the tone
 registers with their group copies.
 
@@ -100,13 +124,19 @@ Cycles from the `start` cycle (cycle 0), with frame `m` = 63 - age:
    * - broadcast registers, frame `m`
      - 5 + 8m to 12 + 8m
    * - lane steps
-     - 3, 4 and 12 + 8m
-   * - operand copy
-     - 13 + 8m
+     - 3, 4 (opens age 64), 12 + 8m and 517 (opens age -1)
+   * - estimate copy
+     - 5 (age 64), 13 + 8m, 519 (age -1)
    * - products, accumulation
-     - 14 + 8m to 17 + 8m, 15 + 8m to 18 + 8m
-   * - `done`, scores final
+     - 14 + 8m and 15 + 8m, 15 + 8m and 16 + 8m
+   * - band word registers, frame `m`
+     - 6 + 8m to 13 + 8m
+   * - reference complete
+     - 519
+   * - subtraction into the score register
      - 523
+   * - `done`, scores final
+     - 524
 
 Scores are cleared in cycle 2 and hold from `done` until the next `start`.
 
@@ -128,24 +158,33 @@ Widths
    * - low bin `Bq >>> 3`
      - -2 to 128
      - 9, signed
-   * - coefficient `w (8 - psi)`, `w psi`
-     - 0 to 64
-     - 7
-   * - product
-     - 0 to 16,320
+   * - peak estimate `e`
+     - 0 to 360
+     - 9
+   * - product `weight * e`
+     - 0 to 2,880
+     - 12
+   * - accumulator `U_d / 8`
+     - 0 to 184,320
+     - 18 (in the 20-bit score register)
+   * - frame byte sum `B`
+     - 0 to 32,640
      - 15
+   * - reference `R / 64`
+     - 0 to 16,320
+     - 14
    * - score
-     - 0 to 1,044,480
+     - 0 to 1,048,575
      - 20
 
 Detector
 --------
 
-The detector keeps, per lane, `held` = S(N-1) and the flag `rising` =
-S(N-1) > S(N-2). This needs one 20-bit register and one comparator per lane
-where three scores would need three registers and two comparators. The
-correlator holds S(N) on its outputs until its next start, so `held` takes it
-only in stage three, after S(N-1) has been used.
+The detector keeps three values between hops: the hop maximum `G(N-1)`
+(20 bits), its lane `D(N-1)` (4 bits) and the flag `rising` =
+`G(N-1) > G(N-2)`. They sit behind one leaf gate, which opens in stage two
+and at receive enable. Stage two reads them and loads the values of hop N in
+the same edge, so the correlator's scores are used only in the `start` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -155,29 +194,30 @@ only in stage three, after S(N-1) has been used.
      - work
    * - 1, score register
      - 0 (the `start` cycle)
-     - S(N) > S(N-1), S(N) not zero, S(N-1) >> 4 >= `DET_THRESHOLD`, `detect_enable`
-   * - 2, threshold and peak
+     - maximum and lane of each group of four lanes, `G(N-1) >> 4 >=
+       DET_THRESHOLD` with `rising` and `detect_enable`
+   * - 2, hop maximum and peak
      - 1
-     - candidate flags, best of each four lanes, `rising` for the next hop
+     - maximum of the groups, `G(N-1) >= G(N)`, new `G`, `D` and `rising`
    * - 3, suppression
      - 2
-     - best of the fours, guard, `held` takes S(N)
+     - guard
    * - 4, grant
      - 3
      - lowest free context, `grant` or `missed`, `done`, guard update
 
-`grant`, `missed` and `done` are one-cycle pulses in cycle 4. The winner tree
-compares `{candidate, S(N-1)}` and takes the right input only when it is
-strictly larger, which gives the highest score and the lowest lane on a tie.
-It is split between stages two and three, because four levels of 21-bit
-compare and select do not fit one cycle at 12 lanes.
+`grant`, `missed` and `done` are one-cycle pulses in cycle 4. The maximum
+tree takes the right input only when it is strictly larger, which gives the
+lowest lane on a tie. At 12 lanes stage two holds two levels of 20-bit
+comparison followed by the comparison with `G(N-1)`, three levels in series.
+The threshold and rising tests use only held values, so they are done in
+stage one.
 
 The guard counter is loaded with `DET_GUARD` at a grant and counts down once
 per hop, so detections are suppressed in the `DET_GUARD` hops after a grant.
 An arrival that finds every context busy gives `missed` and does not start
-the guard. Receive enable (`rx_enable_rise`) clears `rising` and the guard
-and sets a flag under which the next hop compares S(N) with zero. This
-behaves exactly as history scores of zero.
+the guard. Receive enable (`rx_enable_rise`) clears `G`, `D`, `rising` and the
+guard.
 
 `det_strobe` is a register that stays high for 16 cycles after a trigger.
 With `STROBE_HOP` clear the trigger is `grant`, with it set `hop_done`, so
@@ -185,8 +225,13 @@ pulses never merge at one grant per hop.
 
 Two assertions are in the RTL: a peak seen at `start`, with the guard at zero
 and a context free, is granted four cycles later, and `done` follows `start`
-after four cycles. `jrx_corr` asserts that no `start` comes while a pass is
-running. The timing script must read the RTL with `--ignore-assertions`.
+after four cycles. The unit clock has no edges while the reset is low, so a
+check written with `$past` would compare samples from before a reset with
+registers that the reset cleared. The triggers are therefore carried forward
+in flops that the unit reset clears (outside synthesis), and each check reads
+them in the cycle it tests, disabled during the reset. `jrx_corr` asserts that
+no `start` comes while a pass is running. The timing script must read the RTL
+with `--ignore-assertions`.
 
 Verification
 ------------
@@ -195,15 +240,20 @@ The testbenches under `tests/unit/corr` and `tests/unit/det` run with
 Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
 `python3 tests/unit/det/run.py`, work files under `build/unit`).
 
-- Correlator: 40 cases per count of random frames, all-255 frames, sparse
-  frames and edge tones (0, 1, 126, 127), random `PREAMBLE_LEN`, `BAND_BASE`
-  (0, 1, 56, 127, 128, random, and random up to 255) and frame numbers. It
-  checks every score, 512 requests in address order and the cycle count.
+- Correlator: 48 cases per count of random frames, all-255 frames, all-zero
+  frames, sparse frames, a loud band edge over a quiet floor (scores clamped
+  at 0) and edge tones (0, 1, 126, 127), every `PREAMBLE_LEN` in turn, random
+  `BAND_BASE` (0, 1, 56, 127, 128, random, and random up to 255) and frame
+  numbers. It checks every score, 512 requests in address order and 524
+  cycles from `start` to `done`.
 - Detector: 3,000 hops per count of score walks with plateaus, ties across
   lanes and saturated values, random busy masks (all busy included),
-  thresholds, guards (0 to 255), `STROBE_HOP` and receive enables. It checks
-  grant, context, hypothesis, frame, `missed`, `done` after four cycles and
-  the number and width of strobe pulses.
+  thresholds, guards (0 to 255), `STROBE_HOP` and receive enables, some
+  followed by a hop of zero scores at threshold 0. About 2% of the hops get
+  `rst_n` for 100 ns one to three cycles after `start`, with the unit clock
+  stopped as on the chip, and then a receive enable. It checks grant,
+  context, hypothesis, frame, `missed`, `done` after four cycles, the number
+  and width of strobe pulses, and that no assertion fires.
 
 .. list-table::
    :header-rows: 1
@@ -213,75 +263,94 @@ Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
      - result
    * - correlator
      - 6, 8, 12
-     - 120 cases passed, 523 cycles
-   * - correlator
-     - 6 to 12
-     - 175 cases passed (seed 7)
+     - 144 cases passed, 524 cycles
    * - detector
      - 6, 8, 12
-     - 9,000 hops passed (1,297 grants, 255 missed)
+     - 9,000 hops passed (721 grants, 160 missed, 169 resets in a hop)
 
-Each comparison was seen to fail once with one expected value changed
-(`--break-expected`), and each assertion was seen to fire on a modified
-design or stimulus.
+Each bench was seen to fail on a scratch copy of the RTL with one fault: the
+correlator with one `DROP` entry changed (2 of 144 cases) and with the
+reference over one age too few (6 cases), the detector with `rising` kept
+over receive enable (19 hops) and with the earlier `$past` form of its
+assertions, which fired after the first reset in a hop. The zero-score hops
+after a receive enable were added because the first version of the
+detector bench passed the copy that keeps `rising`.
 
 Timing and size
 ---------------
 
 Quick synthesis and slow-corner STA (1.08 V, 125 C) at 8.477 ns with
 0.25 ns uncertainty, registers only, with the kit clock gate as a library
-cell:
+cell. The unit is read with `--ignore-assertions`, mapped with ABC's delay
+script at an 8,477 ps target, and timed without wires. The same script was
+run on the units before the change of score and detector rule, so the two
+columns compare directly.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - `HYPOTHESIS_COUNT`
-     - cells
-     - flops
+     - cells before
+     - cells after
+     - flops after
      - leaf gates
-     - worst slack
+     - worst slack before
+     - worst slack after
    * - `jrx_corr`
      - 6
-     - 8,229
-     - 1,347
-     - 14
-     - 0.442 ns
+     - 12,856
+     - 14,412
+     - 1,424
+     - 20
+     - 3.991 ns
+     - 2.802 ns
    * - `jrx_corr`
      - 8
-     - 10,617
-     - 1,640
-     - 18
-     - 0.525 ns
-   * - `jrx_corr`
-     - 12
-     - 15,577
-     - 2,424
+     - 16,770
+     - 18,254
+     - 1,720
      - 26
-     - 0.259 ns
+     - 4.034 ns
+     - 2.496 ns
+   * - `jrx_corr`
+     - 12
+     - 24,727
+     - 28,504
+     - 2,491
+     - 38
+     - 3.998 ns
+     - 1.564 ns
    * - `jrx_det`
      - 6
-     - 1,710
-     - 237
+     - 2,084
+     - 1,289
+     - 118
      - 2
-     - 2.345 ns
+     - 4.332 ns
+     - 4.916 ns
    * - `jrx_det`
      - 8
-     - 2,257
-     - 286
+     - 2,724
+     - 1,566
+     - 119
      - 2
-     - 0.404 ns
+     - 4.362 ns
+     - 4.842 ns
    * - `jrx_det`
      - 12
-     - 3,339
-     - 407
+     - 4,094
+     - 2,163
+     - 145
      - 2
-     - 1.325 ns
+     - 4.368 ns
+     - 3.443 ns
 
-A correlator lane costs about 1,020 cells, of which about 160 are the mux4
-cells of its four byte multiplexers. The critical correlator
-paths are the product (operand select, coefficient and 8 x 7 multiply) and
-the bin position of the next half-chip. The detector is larger than its
-first estimate of 1,000 cells at 8 lanes, because the 160 history bits and
-the 20-bit comparators are needed for the peak rule on full scores. Its
-critical path is the first two levels of the winner tree.
+The correlator grows by about 1,500 cells at 6 and 8 lanes and 3,800 at 12,
+so the estimate logic and the subtractor cost more than the coefficient
+multiplier they replace. Its worst path is now the band maximum, from a
+broadcast register through the four compare-and-select levels of the 16-byte
+tree into `word_max`. The broadcast registers of the last group drive this
+tree as well as their lanes. The detector loses the per-lane history and
+comparators. Its worst path at 12 lanes is the two levels of the group
+maximum in stage two followed by the comparison with `G(N-1)` into `peak`.

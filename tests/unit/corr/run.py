@@ -19,18 +19,23 @@ SOURCES = [
     "rtl/jrx_clkgate.sv",
     "tb/models/sg13g2_slgcp_1.sv",
 ]
-CASES = 40
-CYCLE_LIMIT = 525
+CASES = 48
+CYCLES = 524
 
 
 def make_case(rng, index):
-    kind = index % 5
+    kind = index % 6
     if kind == 0:
         memory = [[rng.randrange(256) for _ in range(128)] for _ in range(64)]
     elif kind == 1:
         memory = [[255] * 128 for _ in range(64)]
     elif kind == 2:
         memory = [[rng.choice((0, 0, 0, rng.randrange(256))) for _ in range(128)] for _ in range(64)]
+    elif kind == 4:
+        memory = [[0] * 128 for _ in range(64)]
+    elif kind == 5:
+        # a loud band edge over a quiet floor, so that the reference exceeds the lane sum
+        memory = [[255 if b >= 120 else rng.randrange(8) for b in range(128)] for _ in range(64)]
     else:
         memory = [[rng.randrange(256) for _ in range(128)] for _ in range(64)]
     band_base = rng.choice((0, 1, 56, 127, 128, rng.randrange(129), rng.randrange(129), rng.randrange(256)))
@@ -39,7 +44,7 @@ def make_case(rng, index):
         tones = [rng.choice((0, 1, 126, 127)) for _ in range(32)]
     return {
         "memory": memory,
-        "preamble_len": rng.randrange(4),
+        "preamble_len": (index // 6) % 4,
         "band_base": band_base,
         "frame_number": rng.randrange(65536),
         "tones": tones,
@@ -73,17 +78,25 @@ def write_inputs(directory, cases):
             settings.writelines(f"{w:04x}\n" for w in words)
 
 
-def simulate(directory, count, case_count):
+def source_paths(rtl):
+    """Bench sources, with the unit's RTL taken from rtl (a scratch copy can stand in)."""
+    return [os.path.join(rtl, os.path.basename(s)) if s.startswith("rtl/") else os.path.join(ROOT, s) for s in SOURCES]
+
+
+def simulate(rtl, directory, count, case_count):
     build = os.path.join(directory, "obj")
     command = [
         "verilator", "--binary", "--timing", "--assert", "-j", "4",
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         f"-GHYPOTHESIS_COUNT={count}", "--top-module", "tb_corr",
         "-Mdir", build, "-o", "tb_corr",
-    ] + [os.path.join(ROOT, s) for s in SOURCES]
+    ] + source_paths(rtl)
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    subprocess.run([os.path.join(build, "tb_corr"), f"+dir={directory}", f"+cases={case_count}"],
-                   check=True, stdout=subprocess.DEVNULL)
+    run = subprocess.run([os.path.join(build, "tb_corr"), f"+dir={directory}", f"+cases={case_count}"],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode:
+        print(run.stdout[-2000:])
+        raise SystemExit(f"FAIL count {count}: the simulation ended with status {run.returncode}")
     results = []
     with open(os.path.join(directory, "scores.txt")) as handle:
         for line in handle:
@@ -102,6 +115,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "unit", "corr"))
     parser.add_argument("--counts", default="6,8,12")
     parser.add_argument("--cases", type=int, default=CASES)
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the unit's RTL")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-expected", action="store_true",
                         help="add one to one expected score, to see the comparison fail")
@@ -115,7 +129,7 @@ def main():
         directory = os.path.join(arguments.work, f"count{count}")
         os.makedirs(directory, exist_ok=True)
         write_inputs(directory, cases)
-        results = simulate(directory, count, len(cases))
+        results = simulate(arguments.rtl, directory, count, len(cases))
         for index, (case, result) in enumerate(zip(cases, results)):
             expected = expected_scores(case, count)
             if arguments.break_expected and index == 0:
@@ -127,7 +141,7 @@ def main():
                 problems.append(f"{result['requests']} requests")
             if result["address_errors"]:
                 problems.append(f"{result['address_errors']} address errors")
-            if result["cycles"] > CYCLE_LIMIT:
+            if result["cycles"] != CYCLES:
                 problems.append(f"{result['cycles']} cycles")
             if problems:
                 failed += 1

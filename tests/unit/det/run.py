@@ -38,6 +38,11 @@ def make_hops(rng, count, hop_count):
         if rng.random() < 0.02:
             strobe_hop ^= 1
         shared = rng.randrange(1 << 20)
+        reset = 1 if index == 0 or rng.random() < 0.01 else 0
+        # all lanes at zero right after a receive enable, where only a cleared rising flag keeps G = 0 from a peak
+        silent = reset and rng.random() < 0.5
+        if silent:
+            threshold = 0
         scores = []
         for d in range(count):
             roll = rng.random()
@@ -49,17 +54,20 @@ def make_hops(rng, count, hop_count):
                 value = rng.choice((0, (1 << 20) - 1))
             else:
                 value = max(0, min((1 << 20) - 1, levels[d] + rng.randrange(-60000, 60000)))
+            if silent:
+                value = 0
             levels[d] = value
             scores.append(value)
         busy = rng.choice((0, rng.randrange(256), rng.randrange(256), 0xFF, 0x7F, 0xFE))
         hops.append({
-            "reset": 1 if index == 0 or rng.random() < 0.01 else 0,
+            "reset": reset,
             "enable": 1 if rng.random() < 0.85 else 0,
             "frame": frame,
             "busy": busy,
             "threshold": threshold,
             "guard": guard,
             "strobe_hop": strobe_hop,
+            "reset_after": rng.choice((1, 2, 3)) if index and rng.random() < 0.02 else 0,
             "scores": scores,
         })
         frame = (frame + 1) & 0xFFFF
@@ -74,16 +82,26 @@ def expected_results(hops, count):
             detector.reset()
         detector.threshold = hop["threshold"]
         detector.guard = hop["guard"]
+        if hop["reset_after"]:
+            # rst_n before the grant ends the hop, and receive enable follows
+            detector.reset()
+            results.append((None, False))
+            continue
         grant, missed = detector.hop(hop["scores"], bool(hop["enable"]), hop["frame"], hop["busy"])
         results.append((grant, missed))
     return results
 
 
-def simulate(directory, count, hops):
+def source_paths(rtl):
+    """Bench sources, with the unit's RTL taken from rtl (a scratch copy can stand in)."""
+    return [os.path.join(rtl, os.path.basename(s)) if s.startswith("rtl/") else os.path.join(ROOT, s) for s in SOURCES]
+
+
+def simulate(rtl, directory, count, hops):
     with open(os.path.join(directory, "hops.txt"), "w") as handle:
         for hop in hops:
             fields = [hop["reset"], hop["enable"], hop["frame"], hop["busy"], hop["threshold"],
-                      hop["guard"], hop["strobe_hop"]] + hop["scores"]
+                      hop["guard"], hop["strobe_hop"], hop["reset_after"]] + hop["scores"]
             handle.write(" ".join(f"{v:x}" for v in fields) + "\n")
     build = os.path.join(directory, "obj")
     command = [
@@ -91,9 +109,13 @@ def simulate(directory, count, hops):
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         f"-GHYPOTHESIS_COUNT={count}", "--top-module", "tb_det",
         "-Mdir", build, "-o", "tb_det",
-    ] + [os.path.join(ROOT, s) for s in SOURCES]
+    ] + source_paths(rtl)
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    subprocess.run([os.path.join(build, "tb_det"), f"+dir={directory}"], check=True, stdout=subprocess.DEVNULL)
+    run = subprocess.run([os.path.join(build, "tb_det"), f"+dir={directory}"],
+                         stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    if run.returncode:
+        print(run.stdout[-2000:])
+        raise SystemExit(f"FAIL count {count}: the simulation ended with status {run.returncode}")
     results = []
     with open(os.path.join(directory, "grants.txt")) as handle:
         for line in handle:
@@ -115,6 +137,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "unit", "det"))
     parser.add_argument("--counts", default="6,8,12")
     parser.add_argument("--hops", type=int, default=HOPS)
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the unit's RTL")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-expected", action="store_true",
                         help="change one expected grant, to see the comparison fail")
@@ -132,7 +155,7 @@ def main():
             expected[first] = ((context, (hypothesis + 1) % count, frame), expected[first][1])
         directory = os.path.join(arguments.work, f"count{count}")
         os.makedirs(directory, exist_ok=True)
-        results = simulate(directory, count, hops)
+        results = simulate(arguments.rtl, directory, count, hops)
 
         strobes = 0
         grant_total = 0
@@ -143,9 +166,10 @@ def main():
                 problems.append(f"grant {result['grant']} ({result['grants']} pulses) expected {grant}")
             if result["missed"] != int(missed):
                 problems.append(f"missed {result['missed']} expected {int(missed)}")
-            if result["cycles"] != DONE_CYCLES:
+            if result["cycles"] != (0 if hops[index]["reset_after"] else DONE_CYCLES):
                 problems.append(f"done after {result['cycles']} cycles")
-            strobes += 1 if hops[index]["strobe_hop"] else int(grant is not None)
+            if not hops[index]["reset_after"]:
+                strobes += 1 if hops[index]["strobe_hop"] else int(grant is not None)
             if result["strobes"] != strobes or result["strobe_errors"]:
                 problems.append(f"{result['strobes']} strobes, {result['strobe_errors']} of wrong length, "
                                 f"expected {strobes}")
@@ -160,7 +184,8 @@ def main():
         if len(results) != len(hops):
             failed += 1
             print(f"FAIL count {count}: {len(results)} results for {len(hops)} hops")
-        print(f"count {count}: {len(results)} hops, {grant_total} grants, {miss_total} missed")
+        resets = sum(1 for hop in hops if hop["reset_after"])
+        print(f"count {count}: {len(results)} hops, {grant_total} grants, {miss_total} missed, {resets} resets in a hop")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

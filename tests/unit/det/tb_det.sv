@@ -4,10 +4,16 @@ module tb_det;
   parameter int HYPOTHESIS_COUNT = 8;
 
   // CLOCK AND RESET
+  // The unit clock stops while rst_n is low, as the unit's root gate does on
+  // the chip.
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic clock_on = 1'b1;
+  logic unit_clk;
 
   always #5 clk = ~clk;
+
+  assign unit_clk = clk & clock_on;
 
   // DUT
   logic                          start = 1'b0;
@@ -29,7 +35,7 @@ module tb_det;
   logic                          rx_enable_rise = 1'b0;
 
   jrx_det #(.HYPOTHESIS_COUNT(HYPOTHESIS_COUNT)) u_dut (
-    .clk            (clk),
+    .clk            (unit_clk),
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .start          (start),
@@ -76,6 +82,7 @@ module tb_det;
   int          items;
   logic [31:0] value;
   logic        reset_history;
+  int          reset_after;
   int          cycles;
   int          grants;
   int          misses;
@@ -112,6 +119,8 @@ module tb_det;
       det_guard = value[7:0];
       items = $fscanf(input_file, "%h", value);
       strobe_hop = value[0];
+      items = $fscanf(input_file, "%h", value);
+      reset_after = int'(value[3:0]);
       for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
         items = $fscanf(input_file, "%h", value);
         scores[20*d +: 20] = value[19:0];
@@ -130,6 +139,37 @@ module tb_det;
       cycles = 1;
       grants = 0;
       misses = 0;
+
+      // rst_n for 100 ns that many cycles after the start, then receive enable
+      if (reset_after != 0) begin
+        repeat (reset_after - 1) begin
+          if (grant || missed || done) begin
+            grants += 100;
+          end
+          @(negedge clk);
+        end
+        #2;
+        clock_on = 1'b0;
+        rst_n = 1'b0;
+        #100;
+        rst_n = 1'b1;
+        @(negedge clk);
+        clock_on = 1'b1;
+        @(negedge clk);
+        rx_enable_rise = 1'b1;
+        @(negedge clk);
+        rx_enable_rise = 1'b0;
+        repeat (30) begin
+          if (grant || missed || done) begin
+            grants += 100;
+          end
+          @(negedge clk);
+        end
+        $fwrite(output_file, "hop cycles 0 grants %0d misses 0 grant - - - strobes %0d strobe_errors %0d\n",
+                grants, strobe_pulses, strobe_errors);
+        continue;
+      end
+
       while (!done) begin
         if (grant) begin
           grants++;

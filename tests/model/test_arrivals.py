@@ -1,0 +1,102 @@
+import os
+import unittest
+
+from tests.model.scenario import Scenario, run
+
+SEEDS = (1, 2, 3)
+COUNTS = (6, 12)
+
+# DET_THRESHOLD for 8-chip preambles, from runs with 144 data chips
+WORKING_THRESHOLD = int(os.environ.get("JRX_WORKING_THRESHOLD", 2100))
+
+
+class Arrivals(unittest.TestCase):
+    def check_one_grant(self, scenario, outcome):
+        self.assertEqual(len(outcome.grants), 1, f"{scenario}: grants {outcome.grants}")
+        _, _, first_frame = outcome.grants[0]
+        self.assertLessEqual(abs(first_frame - outcome.first_data_frame), 1.0,
+                             f"{scenario}: F0 {first_frame}, expected {outcome.first_data_frame:.1f}")
+
+    # Data chips in the preamble's band
+    def test_data_chips_make_no_arrival(self):
+        for count in COUNTS:
+            for seed in SEEDS:
+                scenario = Scenario(seed=seed, count=count)
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertEqual(outcome.wrong_chips(0), 0, f"{scenario}: grants {outcome.grants}")
+
+    # Packet at -0.4% without a guard
+    def test_lane_at_minus_four_tenths(self):
+        allowed = {6: (0, 1), 12: (0, 1, 2)}
+        for count in COUNTS:
+            for seed in SEEDS:
+                scenario = Scenario(seed=seed, count=count, compression=-0.004, guard=0, data_chips=4,
+                                    threshold_factor=3.0)
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertIn(outcome.grants[0][1], allowed[count], f"{scenario}: grants {outcome.grants}")
+
+    # Data tones at band bins 100 to 125, packet at +-0.5%
+    def test_own_lane_and_chips_at_half_percent(self):
+        for count in COUNTS:
+            for compression, lane in ((0.005, count - 1), (-0.005, 0)):
+                for seed in SEEDS:
+                    scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100,
+                                        data_chips=8, guard=8, threshold_factor=3.0)
+                    with self.subTest(count=count, compression=compression, seed=seed):
+                        outcome = run(scenario)
+                        self.check_one_grant(scenario, outcome)
+                        self.assertEqual(outcome.grants[0][1], lane, f"{scenario}: grants {outcome.grants}")
+                        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # Weaker packet whose preamble ends inside a louder packet's data
+    # Known miss: the band level takes the loud packet's data tone as its maximum, so the weak
+    # preamble's score falls to the height of the loud packet's data hops and is never granted.
+    @unittest.expectedFailure
+    def test_weak_preamble_inside_louder_data(self):
+        for seed in SEEDS:
+            scenario = Scenario(seed=seed, compression=0.003, amplitude=(15000.0, 15000.0), data_chips=60, guard=8,
+                                threshold=WORKING_THRESHOLD, other=(2500.0, -0.003, 20))
+            with self.subTest(seed=seed):
+                outcome = run(scenario)
+                frames = [grant[2] for grant in outcome.grants]
+                self.assertEqual(len(frames), 2, f"{scenario}: grants {outcome.grants}")
+                for expected in (outcome.first_data_frame, outcome.other_first_data_frame):
+                    self.assertTrue(any(abs(frame - expected) <= 1.0 for frame in frames),
+                                    f"{scenario}: grants {outcome.grants}, expected F0 {expected:.1f}")
+
+    # Packet of 144 data chips in the preamble's band
+    # Known miss: one of the four runs (+0.5%, seed 4) is granted on lane 1 and 63 of its 144 chips
+    # are decided wrong; the threshold stands only 5% above the largest data hop seen.
+    @unittest.expectedFailure
+    def test_long_packet_makes_one_grant(self):
+        for compression in (0.005, -0.005):
+            for seed in (3, 4):
+                scenario = Scenario(seed=seed, compression=compression, data_chips=144, guard=8,
+                                    threshold=WORKING_THRESHOLD)
+                with self.subTest(compression=compression, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertEqual(outcome.wrong_chips(0), 0, f"{scenario}: grants {outcome.grants}")
+
+    # Data tones at band bins 100 to 125, no compression
+    # Known miss: the peak estimate adds up to 16 to every bin for lanes that fall between bins, so an
+    # outer neighbour of the nearest lane wins in 10 of 12 runs and some chips are decided wrong.
+    @unittest.expectedFailure
+    def test_nearest_lane_without_compression(self):
+        nearest = {6: (2, 3), 12: (5, 6)}
+        for count in COUNTS:
+            for seed in (1, 2, 3, 4, 5, 6):
+                scenario = Scenario(seed=seed, count=count, pair_base=100, data_chips=8, guard=8, threshold_factor=3.0)
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertIn(outcome.grants[0][1], nearest[count], f"{scenario}: grants {outcome.grants}")
+                    self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+
+if __name__ == "__main__":
+    unittest.main()
