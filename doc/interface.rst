@@ -261,7 +261,8 @@ Registers
      - `DET_THRESHOLD`
      - RW
      - 0xFFFF
-     - 15-0, compared with the lane score shifted right by 4
+     - 15-0, compared with the hop maximum of the lane scores shifted right
+       by 4
    * - 0x009
      - `DET_GUARD`
      - RW
@@ -329,12 +330,19 @@ Registers
      - 6-0 `tone0`, 14-8 `tone1`, band bins
 
 Unlisted addresses read 0 and ignore writes. `LIVE_MASK` changes take effect
-at the next hop event. Setting `RX_ENABLE` clears the history-valid and
-frame-valid counts, `HOP_COUNT` and `HOP_CYCLES_MAX`. Clearing it lets the
-current hop finish before `STATUS.IDLE` rises. `BIST_START` while not idle is
-refused and sets `ACCESS_ERROR`.
+at the next hop event. Setting `RX_ENABLE` starts a receive session, which
+clears the history-valid and frame-valid counts, `HOP_COUNT` and
+`HOP_CYCLES_MAX`. Clearing it lets the current hop finish before
+`STATUS.IDLE` rises. `BIST_START` while not idle is refused and sets
+`ACCESS_ERROR`.
 
-The detection compares `score >> 4` with `DET_THRESHOLD`.
+The detection compares `G >> 4`, the highest lane score of a hop shifted
+right by 4, with `DET_THRESHOLD`. The score is a contrast against the band
+level, so it grows with the preamble length and not with the received level.
+The typical setting is 2,100 times L / 8 for a preamble of L chips (a score
+of 33,600 for 8 chips). With 8-chip preambles and long packets this lies only
+about 5% above the largest data hops seen in the model's runs. The reset
+value 0xFFFF keeps detection off, because scores stay below 2^20.
 
 Host port
 ---------
@@ -413,7 +421,8 @@ Requests that meet
    * - all contexts busy at a grant
      - the arrival is dropped and counted in `MISSED_COUNT`
    * - several lanes detect in one hop
-     - the highest score wins, the lowest lane on a tie; one grant a hop
+     - the lane with the highest score at the peak hop wins, the lowest lane
+       on a tie; one grant a hop
    * - detections in successive hops
      - suppressed for `DET_GUARD` hops after a grant
    * - two SPI writes to one register in one frame
@@ -426,3 +435,8 @@ Requests that meet
        old value in some phases and the new one in later ones
    * - writes to `CTRL` while a hop is processed
      - `LIVE_MASK` at the next hop event; `RX_ENABLE` low after the hop
+   * - `RX_ENABLE` set again before `STATUS.IDLE` rises
+     - the hop being processed finishes on its own samples in the old
+       session, and the busy flags are cleared after it; the new session
+       then starts as one from idle (sample 0 first, counts cleared), and
+       `STATUS.IDLE` stays 0

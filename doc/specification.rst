@@ -192,7 +192,7 @@ live history memory (the hop event). The sequencer then runs:
      - 530
      - F0 and F1 read in parallel, four reads a bin
    * - correlation
-     - 525
+     - 526
      - 64 frames of 8 words from B0 and B1 in parallel
    * - detect and allocate
      - 4
@@ -303,7 +303,7 @@ The frame byte is the mean over the contributing hydrophones,
 it is live and its history-valid count is full (2,048 samples written since it
 became live). With no contributing hydrophone the frame is written as zeros.
 
-Frame `f` (hop number `f` since receive was enabled, counted modulo 65,536)
+Frame `f` (hop number `f` since the receive session started, counted modulo 65,536)
 goes to slot `f mod 64`. B0 word `8 (f mod 64) + w` holds bins `8w .. 8w+7`
 and B1 word `8 (f mod 64) + w` bins `64 + 8w .. 64 + 8w + 7`, bin `8w + j` in
 bits `8j + 7 .. 8j`. Both words of a pair are written whole in one cycle.
@@ -331,10 +331,17 @@ The interpolated value of tone `t` at position `T` is
       +      phi  * ((8 - psi) P[fi+1][bi] + psi P[fi+1][bi+1])
 
 where a bin outside 0..127 or a frame that is not held reads as 0. A frame is
-held when its age is below the frame-valid count. In the
-correlator a negative age also reads as 0 (a late lane reaches age -1 at
-half-chip 0). This one
-definition serves both the correlator lanes and the demodulator.
+held when its age is below the frame-valid count. The demodulator uses `v`.
+
+The correlator uses the peak estimate of tone `t` in frame `f` instead,
+
+    e(f) = min(P[f][bi] + DROP[psi], P[f][bi+1] + DROP[8 - psi])
+
+with the constant table `DROP = 0, 1, 4, 8, 16, 28, 45, 70, 105`, the fall of
+the default prototype's bin response in format 5.3 at 0 to 8 eighths of a bin
+from a tone. It is a 9-bit value, at most 360. A bin outside 0..127 or a frame
+that is not held reads 0 for `P`, and the table entry is still added, so such
+a bin gives `DROP[psi]` or `DROP[8 - psi]`.
 
 Correlator
 ----------
@@ -347,26 +354,47 @@ a preamble of `L` chips belongs to chip `c = L - 1 - (k >> 1)` with tone
 
     T_k = (((2k + 1) * S_d) >> 1) - 32768
 
-and the lane score is the sum of `v` over `k = 0 .. 2L - 1`. Ages above 63
-read as 0. Each frame word pair is read once and broadcast to every lane
-through pipeline registers, oldest frame first.
+with `fi = T_k >> 16` and `phi = (T_k >> 13) & 7`. The lane sum is
+
+    U_d = sum over k = 0 .. 2L-1 of 8 * ((8 - phi) * e(fi) + phi * e(fi + 1))
+
+which needs 21 bits. In the correlator a frame of age above 63 or below 0 is
+not held (a late lane reaches age -1 at half-chip 0, an early lane age 64 at
+half-chip 63).
+
+The band reference is common to all lanes. Each frame has the band level
+`A = ((B >> 7) + X) >> 1`, with `B` the sum of its 128 bytes and `X` its
+largest byte. The reference is `R = 64 * sum of A over ages 0 .. 2L-1`, and
+the lane score is
+
+    S_d = min(2^20 - 1, max(0, U_d - R))
+
+a 20-bit value. Each frame word pair is read once and broadcast to every lane
+through pipeline registers, oldest frame first. The band sum and maximum of a
+frame are taken from the same broadcast.
 
 Detector and allocator
 ----------------------
 
-Let `S_d(N)` be lane d's score at hop N. At hop N a lane has a candidate when
-`S_d(N-1) >> 4 >= DET_THRESHOLD`, `S_d(N-1) > S_d(N-2)` and `S_d(N-1) >= S_d(N)`,
-and detection is enabled: the frame-valid count is at least `2L + 2`, capped
-at 64, in both hops. The candidate with the highest score wins, the lowest
-lane on a tie. It is suppressed if a grant was made in the last `DET_GUARD`
-hops; only a grant starts the guard, and an arrival dropped for want of a
-context does not. Otherwise the lowest free context is granted, with the winning
-hypothesis and first data frame `N`. With every context busy the arrival is
-counted in `MISSED_COUNT` and dropped. There is at most one grant a hop.
+Let `S_d(N)` be lane d's score at hop N, `G(N) = max_d S_d(N)` the hop
+maximum and `D(N)` the lowest lane with `S_d(N) = G(N)`. At hop N there is an
+arrival when `G(N-1) >> 4 >= DET_THRESHOLD`, `G(N-1) > G(N-2)` and
+`G(N-1) >= G(N)`, and detection is enabled: the frame-valid count is at least
+`2L + 2`, capped at 64, in both hops. The arrival takes hypothesis `D(N-1)`
+and first data frame `N`. It is suppressed if a grant was made in the last
+`DET_GUARD` hops. Only a grant starts the guard, and an arrival dropped for
+want of a context does not. Otherwise the lowest free context is granted.
+With every context busy the arrival is counted in `MISSED_COUNT` and dropped.
+There is at most one grant a hop.
 
-The pipeline is four stages (score register, threshold and peak, suppression,
-grant with the X write), so a peak reaches its context state in at most four
-cycles (asserted in the RTL).
+Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)` and
+`D(N-1)`. Receive enable clears `G` and the flag and sets `D` to 0, so the
+first hop after it cannot be a peak.
+
+The pipeline is four stages (score register with the maximum of each group
+of four lanes, hop maximum and peak test, suppression, grant with the X
+write), so a peak reaches its context state in at most four cycles (asserted
+in the RTL).
 
 Demodulator
 -----------
@@ -415,24 +443,30 @@ pointers cleared) by every reset and after BIST.
 Valid counts and busy flags
 ---------------------------
 
-After reset, after receive is enabled and after BIST, the history and frame
-memories hold nothing valid. Each hydrophone has a history-valid count of
-samples written since it became live, saturating at 2,048, cleared at those
-events and when it becomes live. The frame-valid count is the number of
-frames in a row with at least one contributing hydrophone, saturating at 64.
-Detection is held off as given above.
+After reset, at the start of a receive session and after BIST, the history
+and frame memories hold nothing valid. Each hydrophone has a history-valid
+count of samples written since it became live, saturating at 2,048, cleared
+at those events and when it becomes live. The frame-valid count is the number
+of frames in a row with at least one contributing hydrophone, saturating at
+64. Detection is held off as given above.
 
-Context busy flags are flops with reset. They are cleared when receive is
-disabled (after the last hop) and when BIST runs. While the chip is idle,
-`CTX_BUSY` can set them, and they are kept through receive enable, so that
-contexts can be seeded over SPI.
+Context busy flags are flops with reset. They are cleared at the end of every
+receive session, also one that a new session follows at once, and when BIST
+runs. While the chip is idle, `CTX_BUSY` can set them, and they are kept
+through receive enable, so that contexts can be seeded over SPI.
 
 Idle, receive disable and SRAM access
 -------------------------------------
 
-Receive disable lets the current hop finish, demodulation included, and then
-sets `STATUS.IDLE`. SRAM access over SPI and BIST start are accepted only while
-idle; a request at any other time is refused and sets `STATUS.ACCESS_ERROR`.
+A receive session starts when `RX_ENABLE` is set while idle. Receive disable
+lets the current hop finish, demodulation included, and then ends the
+session and sets `STATUS.IDLE`. If `RX_ENABLE` is set again before that, the
+hop still finishes on its own samples and ends the old session, and the new
+session starts at once, as one from idle does (sample 0 first, counts
+cleared), with `STATUS.IDLE` staying 0.
+
+SRAM access over SPI and BIST start are accepted only while idle; a request
+at any other time is refused and sets `STATUS.ACCESS_ERROR`.
 
 Clocks and resets
 -----------------
@@ -504,6 +538,10 @@ Crossings:
   reset only, never by `spi_cs_n`. Read data returns the same way, so a read
   frame has a turnaround of eight SCLK periods.
 - core to host: Q with Gray pointers through 2-flop synchronizers.
+- host reset to core: the core's copy of the host reset asserts at any time,
+  so the core takes it as data (FIFO writes, the stop acknowledge, the BIST
+  stop step) only through a further 2-flop synchronizer on `clk`. The raw
+  reset reaches only asynchronous clears.
 - ADC data: `adc_sdata[3:0]` pass through 2-flop synchronizers and are taken
   at the divider count `ADC_SAMPLE_AT` (default 32, half the divider plus the
   synchronizer latency). The round trip through pads, board and ADC is at most

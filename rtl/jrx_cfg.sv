@@ -234,8 +234,8 @@ module jrx_cfg (
   logic        memory_refused;
   logic [2:0]  stage_write;
 
-  // RX_ENABLE is checked as well, because the sample writer starts before
-  // the sequencer may have dropped IDLE
+  // RX_ENABLE is checked as well, because the sequencer drops IDLE a few
+  // cycles after it is set
   assign access_allowed   = idle && !bist_busy && !rx_enable;
   assign write_strobe     = step1 && held_we;
   assign register_written = {32{write_strobe && group_register}} & row_select;

@@ -145,6 +145,7 @@ module jrx_core #(
 
   logic                rx_enable;
   logic                rx_enable_rise;
+  logic                rx_session;
   logic                strobe_hop;
   logic [3:0]          live_mask;
   logic                bist_start;
@@ -319,6 +320,7 @@ module jrx_core #(
     .busy_clear        (busy_clear),
     .hop_done          (hop_done),
     .rx_enable_rise    (rx_enable_rise),
+    .session           (rx_session),
     .active            (seq_active)
   );
 
@@ -375,7 +377,7 @@ module jrx_core #(
   assign context_clear = (|busy_clear_stretch) | (|bist_clear_stretch);
 
   assign seq_enable   = seq_active | adc_hop_next | hop_event | (|det_clear_stretch) | (|busy_clear_stretch);
-  assign adc_enable   = rx_enable | seq_busy;
+  assign adc_enable   = rx_session | seq_busy;
   assign ppf_enable   = ppf_request;
   assign fft_enable   = fft_request;
   assign pwr_enable   = pwr_request;
@@ -387,7 +389,9 @@ module jrx_core #(
   assign mbist_enable = bist_running | stop_req;
   assign ofifo_enable = dmd_enable | mbist_enable | (|fifo_level) | ofifo_reset_edge;
 
-  // The host reset level for the write side's clock request, on the ungated clock.
+  // The host reset as data for the core, on the ungated clock so that an edge with every unit
+  // clock stopped still reaches the write side's clock request. rst_host_core_n asserts at any
+  // time and goes nowhere else.
   jrx_sync2 #(.RESET_VALUE(1'b0)) u_host_reset_level_sync (
     .clk   (clk_core),
     .rst_n (rst_core_n),
@@ -426,7 +430,7 @@ module jrx_core #(
     .clk           (clk_adc),
     .rst_n         (rst_core_n),
     .scan_en       (scan_en),
-    .rx_enable     (rx_enable),
+    .rx_enable     (rx_session),
     .adc_div       (adc_div),
     .adc_sample_at (adc_sample_at),
     .live_mask_reg (live_mask),
@@ -696,7 +700,6 @@ module jrx_core #(
     .read_reset_pending (read_reset_pending),
     .stop_req        (stop_req),
     .stop_ack        (stop_ack),
-    .host_rst_core_n (rst_host_core_n),
     .host_reset_level (host_reset_level),
     .reset_edge      (ofifo_reset_edge)
   );
@@ -737,7 +740,7 @@ module jrx_core #(
     .bist_clear         (bist_clear),
     .stop_req           (stop_req),
     .stop_ack           (stop_ack),
-    .host_rst_core_n    (rst_host_core_n),
+    .host_reset_level   (host_reset_level),
     .host_toggle        (host_toggle),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),

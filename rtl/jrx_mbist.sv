@@ -17,7 +17,7 @@ module jrx_mbist (
   output logic        bist_clear,
   output logic        stop_req,
   input  logic        stop_ack,
-  input  logic        host_rst_core_n,
+  input  logic        host_reset_level,      // host side out of reset, synchronized
   input  logic        host_toggle,
   output logic        host_select_core,
   output logic        host_force_core,
@@ -104,7 +104,7 @@ module jrx_mbist (
   end
 
   assign host_clock_stopped = (watchdog_count == 7'(WATCHDOG));
-  assign host_stopped       = stop_ack || !host_rst_core_n || host_clock_stopped;
+  assign host_stopped       = stop_ack || !host_reset_level || host_clock_stopped;
 
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,7 +284,22 @@ module jrx_mbist (
   // CHECKS
   assert property (@(posedge clk) !(host_force_core && !host_select_core))
     else $error("port B clock forced without the select");
-  assert property (@(posedge clk) !(bist_en != $past(bist_en) && ((|$past(bist_req)) || $past(bist_b_req))))
+
+  // The enable of the last edge is kept in a flop that the unit reset clears, because $past on this
+  // gated clock would carry the enable from before a reset to the first edge after it.
+`ifndef SYNTHESIS
+  logic enable_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_last <= 1'b0;
+    end else begin
+      enable_last <= bist_en;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) ((|bist_req) || bist_b_req) |=> bist_en == enable_last)
     else $error("BIST enable changed next to an access");
+`endif
 
 endmodule

@@ -24,8 +24,7 @@ module jrx_ofifo (
   input  logic        read_reset_pending,
   input  logic        stop_req,
   output logic        stop_ack,
-  input  logic        host_rst_core_n,
-  input  logic        host_reset_level,  // host_rst_core_n through a synchronizer on the ungated clock
+  input  logic        host_reset_level,  // host side out of reset, synchronized on the ungated clock
   output logic        reset_edge         // the host reset changed and the write side has not seen it
 );
 
@@ -45,8 +44,8 @@ module jrx_ofifo (
   logic       host_running;
 
   // A host side in reset takes no words, and the pointer is held at zero with it.
-  assign write_take = rec_valid && host_rst_core_n;
-  assign write_clear = flush || !host_rst_core_n;
+  assign write_take = rec_valid && host_reset_level;
+  assign write_clear = flush || !host_reset_level;
   assign write_next = write_bin + 10'd1;
 
   assign qa_req = write_take;
@@ -109,16 +108,13 @@ module jrx_ofifo (
       host_running <= 1'b0;
     end else begin
       fifo_level <= (used > DEPTH) ? DEPTH : used;
-      host_running <= host_rst_core_n;
+      host_running <= host_reset_level;
     end
   end
 
   assign fifo_free = host_running ? DEPTH - fifo_level : 10'd0;
 
-  // The host reset can change with the unit clock stopped, so its edge asks for the clock. The
-  // request reaches the clock controller, so it compares with the synchronized level, since the
-  // reset itself asserts at any time. Whenever the clock runs, host_running follows the reset as
-  // before.
+  // The host reset can change with the unit clock stopped, so its edge asks for the clock.
   assign reset_edge = host_running != host_reset_level;
 
   // stop acknowledge into the core
@@ -132,7 +128,7 @@ module jrx_ofifo (
     .q     (stopped_core)
   );
 
-  assign stop_ack = stopped_core || !host_rst_core_n;
+  assign stop_ack = stopped_core || !host_reset_level;
 
   // READ SIDE
   typedef enum logic [2:0] {

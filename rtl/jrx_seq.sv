@@ -37,6 +37,7 @@ module jrx_seq (
   output logic        busy_clear,
   output logic        hop_done,
   output logic        rx_enable_rise,
+  output logic        session,           // receive as the datapath sees it
   output logic        active
 );
 
@@ -56,14 +57,16 @@ module jrx_seq (
   phase_t phase;
   phase_t phase_next;
   logic   launch;                        // start the unit of the phase in the next cycle
-  logic   rx_enable_last;
+  logic   session_last;
+  logic   session_next;
+  logic   hop_free;                      // no hop in flight after the next edge
   logic   accept;
   logic   phase_end;
   logic   rise;
   logic   hop_end;
 
   // PHASES
-  assign rise = rx_enable & ~rx_enable_last;
+  assign rise = session & ~session_last;
   assign accept = hop_event & ~busy;
   assign hop_end = (phase == PhaseDmd) & dmd_done;
 
@@ -106,7 +109,7 @@ module jrx_seq (
       phase <= PhaseIdle;
       launch <= 1'b0;
       busy <= 1'b0;
-      rx_enable_last <= 1'b0;
+      session_last <= 1'b0;
       rx_enable_rise <= 1'b0;
       overrun <= 1'b0;
       hop_done <= 1'b0;
@@ -114,7 +117,7 @@ module jrx_seq (
       phase <= phase_next;
       launch <= accept | (phase_end & (phase != PhaseDmd));
       busy <= phase_next != PhaseIdle;
-      rx_enable_last <= rx_enable;
+      session_last <= session;
       rx_enable_rise <= rise;
       overrun <= hop_event & busy;
       hop_done <= hop_end;
@@ -140,6 +143,23 @@ module jrx_seq (
     end
   end
 
+  // RECEIVE SESSION
+  // RX_ENABLE set again during the last hop of a session waits for that hop,
+  // so the hop keeps its samples, frame number and counts, and the busy clear
+  // of the old session comes with the new start (IDLE then stays low). A
+  // session closes at the earliest one edge after RX_ENABLE falls, because
+  // the ADC unit sees the end one edge later and can still raise a hop event.
+  assign hop_free = phase_next == PhaseIdle;
+  assign session_next = rx_enable & (session | hop_free);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      session <= 1'b0;
+    end else begin
+      session <= session_next;
+    end
+  end
+
   // UNIT ENABLES
   // An enable rises one cycle before the start pulse and falls three cycles
   // after the done pulse. The fft stays on through the pwr phase, whose
@@ -154,8 +174,8 @@ module jrx_seq (
   logic       clear_next;
   logic [4:0] det_hold;
 
-  assign idle_next = ~rx_enable & (phase_next == PhaseIdle);
-  assign clear_next = idle_next & ~idle;
+  assign idle_next = ~session & ~session_next & hop_free;
+  assign clear_next = ~session & ~idle & hop_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -179,9 +199,10 @@ module jrx_seq (
       pwr_tail <= pwr_done;
       corr_tail <= corr_done;
       dmd_tail <= dmd_done | busy_clear;
+      // A session that starts one cycle after a hop end keeps that hop's strobe hold.
       if (hop_end) begin
         det_hold <= StrobeHold;
-      end else if (rise) begin
+      end else if (rise && (det_hold < 5'd3)) begin
         det_hold <= 5'd2;
       end else if (det_hold != 5'd0) begin
         det_hold <= det_hold - 5'd1;
@@ -312,6 +333,6 @@ module jrx_seq (
                 | ppf_tail | fft_tail | pwr_tail | corr_tail | dmd_tail | (det_hold != 5'd0)
                 | ppf_enable | fft_enable | pwr_enable | corr_enable | det_enable | dmd_enable
                 | ppf_done | fft_done | pwr_done | corr_done | det_done | dmd_done
-                | (idle != idle_next) | (rx_enable != rx_enable_last);
+                | (idle != idle_next) | (session != session_next) | (session != session_last);
 
 endmodule

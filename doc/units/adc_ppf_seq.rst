@@ -15,7 +15,8 @@ high for the first time, and it stays high for counts 0 to `ADC_DIV`/2 - 1.
 `adc_fsync` is high for the whole of slot 0. The first cycle with `rx_enable`
 high loads count 0 of slot 0 into the registers, so the first frame begins
 one cycle after receive enable, and both lines drop at the first edge with
-`rx_enable` low.
+`rx_enable` low. The core drives this input with the sequencer's `session`,
+not with `CTRL.RX_ENABLE` (Receive session below).
 
 Each `adc_sdata` bit passes a `jrx_sync2`. The synchronizer output seen at
 count `ADC_SAMPLE_AT` = s is the pad level taken at the edge that ends count
@@ -242,6 +243,24 @@ otherwise skipped. It still takes a hop number, so `frame_number` keeps time,
 and it clears the frame-valid count, because the slot of the skipped frame
 still holds a frame 64 hops old.
 
+Receive session
+~~~~~~~~~~~~~~~
+
+`session` is the receive enable as the ADC unit and the sequencer's own
+counters see it. It rises when `rx_enable` is high and no hop is in flight
+after the edge, and falls at the first edge with `rx_enable` low. After it
+falls the session closes once no hop is in flight, at the earliest one edge
+later, since the ADC unit sees the end one edge late and can still raise a
+hop event. The close raises `busy_clear` and, unless `rx_enable` is high
+again, `idle`.
+
+- `rx_enable` low, then high again while the last hop is processed: that hop
+  keeps its samples, frame number and counts, because the ADC unit has
+  stopped and nothing is cleared until it is done. At its end `busy_clear`
+  and the new `session` rise on one edge, and `idle` stays low.
+- The new session then starts exactly as one from idle: `rx_enable_rise`
+  follows one cycle after `session`, and the ADC unit starts with sample 0.
+
 Unit enables
 ~~~~~~~~~~~~
 
@@ -290,16 +309,16 @@ Counters
   when `frame_contrib` is high and is cleared otherwise. `detect_enable` is
   high when the count after this frame and the count after the previous frame
   are both at least 18, 34 or 64 for `PREAMBLE_LEN` 0, 1 and 2 or 3.
-- `idle` is high when `rx_enable` is low and no hop is in progress. It is 1
-  after reset. `busy_clear` is high for the one cycle in which `idle` rises
-  after a receive disable.
+- `idle` is high while no session is open, from the close of a session to
+  the start of the next. It is 1 after reset. `busy_clear` is high for one
+  cycle at each close.
 
-Receive enable (`rx_enable_rise`) clears the hop numbers, `hop_count`,
+The session start (`rx_enable_rise`) clears the hop numbers, `hop_count`,
 `hop_cycles_max`, the frame-valid count and `detect_enable`.
 
 The sequencer is stopped between hops. Its output `active` is high while any
 register is away from its rest state (phase idle, every pulse, tail, enable
-and hold count at 0, `idle` and the copy of `rx_enable` up to date), and with
+and hold count at 0, `idle`, `session` and its copy up to date), and with
 it low no register changes on the next edge unless a hop event comes. The
 core asks for the sequencer's clock with `active`, with `hop_next` from the
 ADC unit and with `hop_event` itself, so the unit sees the event and leaves
@@ -356,6 +375,9 @@ Ports
    * - `busy_clear`, `hop_done`, `rx_enable_rise`
      - out
      - pulses to dmd, det and det
+   * - `session`
+     - out
+     - receive session, to the ADC unit and its root gate request
    * - `active`
      - out
      - request of its own root gate

@@ -170,7 +170,7 @@ differs from the read pointer, and the read pointer moves with the fetch.
      - pointer cleared, stopped, `host_valid` low
    * - `host_rst_n`
      - pointer held at zero and every write refused while
-       `host_rst_core_n` is low, `fifo_free` 0
+       `host_reset_level` is low, `fifo_free` 0
      - pointer cleared, stopped, `host_valid` low
    * - `flush`
      - pointer cleared
@@ -179,6 +179,11 @@ differs from the read pointer, and the read pointer moves with the fetch.
 A stopped read side leaves the stop three cycles after it sees `stop_req`
 low, so a write pointer cleared before the release has arrived.
 
+The core side takes the host reset only as `host_reset_level`, which is the
+core copy `rst_host_core_n` after one more `jrx_sync2` on the ungated clock,
+because that copy asserts at any time against `clk`. The write side therefore
+sees a host reset two core cycles after the copy falls.
+
 BIST handshake
 --------------
 
@@ -186,7 +191,7 @@ BIST handshake
 shows (the host must take it), drops the rest of that word, or drops a word
 it has fetched but not yet shown, and then stops with its pointer at zero.
 The stopped flag is a flop that crosses back as `stop_ack`, which is also
-high while `host_rst_core_n` is low. During BIST the port-B clock is `clk`
+high while `host_reset_level` is low. During BIST the port-B clock is `clk`
 and the read side stays stopped, so `qb_req` stays low while BIST reads port
 B. The flush clears the write pointer, and the read side resumes with an
 empty FIFO after `stop_req` falls.

@@ -207,6 +207,9 @@ Flops that see every edge of a functional clock:
    * - host reset into the core
      - 2
      - `clk`
+   * - host reset level for the core logic (`jrx_core`)
+     - 2
+     - `clk`
    * - port B mux reset synchronizer
      - 2
      - `clk`, falling edge
@@ -226,7 +229,7 @@ Flops that see every edge of a functional clock:
      - 1
      - `host_clk`
    * - total
-     - 15
+     - 17
      -
 
 The twelve BIST fail flags of the wrappers are behind their own gates and are
@@ -273,9 +276,14 @@ output) on the data input and the raw reset on the asynchronous clear.
      - at most 97 ns
 
 The core copy of the host reset follows the host-side release, so the FIFO
-write side never sees the read side out of reset early. A stopped host clock
-keeps both host resets asserted. In test mode the clears and the outputs are
-forced inactive, so shift runs with every reset released.
+write side never sees the read side out of reset early. Its assertion is
+asynchronous to `clk`, so no core logic takes it as data. It goes only to
+one more `jrx_sync2` on the ungated clock in `jrx_core`
+(`u_host_reset_level_sync`), and the FIFO write side and the self test see
+the host reset only as that synchronizer's output, `host_reset_level`. A
+stopped host clock keeps both host resets asserted. In test mode the clears
+and the outputs are forced inactive, so shift runs with every reset
+released.
 
 Assertion is asynchronous, so a reset needs no clock edge. The shortest pulse
 that clears every flop is the reset tree insertion spread plus the minimum
@@ -306,7 +314,7 @@ after `start` that clears every flag.
 Before the BIST enable changes, the host read side is stopped:
 
 1. `stop_req` rises. The read side counts as stopped on `stop_ack`, on the
-   host reset seen in the core (`host_rst_core_n` low), or when the watchdog
+   synchronized host reset (`host_reset_level` low), or when the watchdog
    sees no toggle of the host clock for 64 core cycles.
 2. `host_select_core` rises. If the watchdog has run out, `host_force_core`
    rises too, also later while the switch is still pending.
@@ -394,10 +402,11 @@ order. The ports are:
      - out, in
      - 1
      - host read side handshake, core domain
-   * - `host_rst_core_n`, `host_toggle`
+   * - `host_reset_level`, `host_toggle`
      - in
      - 1
-     - host reset in the core, host clock toggle (unsynchronized)
+     - host side out of reset (synchronized), host clock toggle
+       (unsynchronized)
    * - `host_select_core`, `host_force_core`
      - out
      - 1

@@ -144,7 +144,7 @@ where the interface document leaves a choice:
 
 - Memory access, `BIST_START` and `CTX_BUSY` writes are accepted only while
   `STATUS.IDLE` is 1, `BIST_BUSY` is 0 and `RX_ENABLE` is 0, because the
-  sample writer starts at enable, perhaps before `IDLE` falls. A
+  sequencer drops `IDLE` a few cycles after the enable. A
   `BIST_START` written together with `RX_ENABLE` is refused. Refused memory
   accesses and BIST starts set `ACCESS_ERROR`.
 - A `CTX_BUSY` write while not idle is ignored without an error.

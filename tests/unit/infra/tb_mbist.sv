@@ -27,6 +27,7 @@ module tb_mbist;
   // CLOCK CLUSTER
   logic clk_core, clk_mbist, clk_host, clk_host_mux;
   logic rst_core_n, rst_host_n, rst_host_core_n;
+  logic host_reset_level;
   logic host_select_core, host_force_core, host_core_selected, host_toggle;
   logic busy, done;
   logic [10:0] fail;
@@ -84,6 +85,9 @@ module tb_mbist;
     .rst_host_core_n    (rst_host_core_n)
   );
 
+  // The self test takes the host reset through a synchronizer on the ungated clock, as in the core.
+  jrx_sync2 u_host_reset_level (.clk (clk_core), .rst_n (rst_core_n), .d (rst_host_core_n), .q (host_reset_level));
+
   // SELF TEST
   logic        bist_en, bist_b_req, bist_we, bist_data, stop_ack, flush;
   logic [10:0] bist_req;
@@ -111,7 +115,7 @@ module tb_mbist;
     .bist_clear         (bist_clear),
     .stop_req           (stop_req),
     .stop_ack           (stop_ack),
-    .host_rst_core_n    (rst_host_core_n),
+    .host_reset_level   (host_reset_level),
     .host_toggle        (host_toggle),
     .host_select_core   (host_select_core),
     .host_force_core    (host_force_core),

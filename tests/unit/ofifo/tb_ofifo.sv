@@ -91,7 +91,6 @@ module tb_ofifo;
     .flush           (flush),
     .stop_req        (stop_req),
     .stop_ack        (stop_ack),
-    .host_rst_core_n (host_rst_core_n),
     .host_reset_level (host_reset_level)
   );
 
@@ -166,7 +165,7 @@ module tb_ofifo;
   int          break_at;
 
   always @(posedge clk) begin
-    if (rec_valid && host_rst_core_n && rst_n) begin
+    if (rec_valid && host_reset_level && rst_n) begin
       expected.push_back(rec_word);
       words_sent++;
       if (expected.size() > 513) begin
@@ -178,7 +177,7 @@ module tb_ofifo;
       $display("ERROR %0t: level %0d", $time, fifo_level);
       errors++;
     end
-    if (rst_n && host_rst_core_n && fifo_free + fifo_level != 10'd512 && fifo_level <= 10'd512) begin
+    if (rst_n && host_reset_level && fifo_free + fifo_level != 10'd512 && fifo_level <= 10'd512) begin
       if (u_dut.host_running) begin
         $display("ERROR %0t: free %0d level %0d", $time, fifo_free, fifo_level);
         errors++;
