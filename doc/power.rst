@@ -156,9 +156,10 @@ listed below see the clock.
   data synchronizers on the two edges before the sample point, the shift
   registers at the sample point, and the sample writer from its write
   decision until the hop event has fallen. Each group has its own leaf gate.
-- The sequencer is requested while it is away from its rest state, when
-  `rx_enable` differs from its copy, and for the hop event, which the ADC
-  unit announces one cycle ahead. Between hops it is stopped.
+- The sequencer is requested while it is away from its rest state, while a
+  receive session is to start or end (`rx_enable` against the session flag
+  and its copy), and for the hop event, which the ADC unit announces one
+  cycle ahead. Between hops it is stopped.
 - The FIFO write side is requested while the demodulator or the self test
   runs, while the FIFO holds words, and on an edge of the host reset. The
   register file is requested for an SPI word and its stretched pulses, and
