@@ -364,6 +364,8 @@ module jrx_corr #(
   logic [14:0] frame_sum;
   logic [7:0]  frame_max;
   logic        frame_done;
+  logic [7:0]  level;                      // band level of the last frame
+  logic        level_valid;
   logic [5:0]  frame_index;                // 0 for the oldest frame
   logic [5:0]  first_counted;
   logic [8:0]  level_sum;
@@ -394,7 +396,7 @@ module jrx_corr #(
   end
 
   assign level_sum = {1'b0, frame_sum[14:7]} + {1'b0, frame_max};
-  assign band_enable = start | band_valid | word_valid | frame_done;
+  assign band_enable = start | band_valid | word_valid | frame_done | level_valid;
 
   always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -429,6 +431,18 @@ module jrx_corr #(
     end
   end
 
+  // The frame's level is registered before it is added, to keep the two adds
+  // and the wire to the lanes in cycles of their own.
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level <= '0;
+      level_valid <= 1'b0;
+    end else begin
+      level <= level_sum[8:1];
+      level_valid <= frame_done & (frame_index >= first_counted);
+    end
+  end
+
   always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_index <= '0;
@@ -436,10 +450,12 @@ module jrx_corr #(
     end else if (start) begin
       frame_index <= '0;
       reference <= '0;
-    end else if (frame_done) begin
-      frame_index <= frame_index + 6'd1;
-      if (frame_index >= first_counted) begin
-        reference <= reference + {6'd0, level_sum[8:1]};
+    end else begin
+      if (frame_done) begin
+        frame_index <= frame_index + 6'd1;
+      end
+      if (level_valid) begin
+        reference <= reference + {6'd0, level};
       end
     end
   end

@@ -228,28 +228,7 @@ module jrx_corr_lane #(
   // bytes, because the slots move on at that step. The steps that open the
   // frames before the oldest and after the newest clear the inside flags, so
   // that those frames read as zeros.
-  logic [3:0] weight [2];
-  logic [2:0] fraction [2];
-  logic [3:0] operand_inside;
-
-  always_ff @(posedge step_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      weight <= '{default: '0};
-      fraction <= '{default: '0};
-      operand_inside <= '0;
-    end else begin
-      weight[0] <= slot[0].valid ? 4'd8 - {1'b0, slot[0].phase} : 4'd0;
-      weight[1] <= slot[1].valid ? {1'b0, slot[1].phase} : 4'd0;
-      fraction[0] <= slot[0].fraction;
-      fraction[1] <= slot[1].fraction;
-      operand_inside <= step_empty ? 4'd0 : wanted_inside;
-    end
-  end
-
-  // PEAK ESTIMATES
-  // Each slot's two bytes are raised by the bin response's drop at their
-  // distance from the tone, and the lower one is kept. The copy loads both
-  // estimates with their weights, so the slots and weights can move on.
+  // The drops of the two bins are looked up here, a cycle ahead of the adds.
   function automatic logic [6:0] bin_drop(input logic [3:0] eighths);
     case (eighths)
       4'd0: return 7'd0;
@@ -264,6 +243,33 @@ module jrx_corr_lane #(
     endcase
   endfunction
 
+  logic [3:0] weight [2];
+  logic [6:0] drop_low [2];
+  logic [6:0] drop_high [2];
+  logic [3:0] operand_inside;
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight <= '{default: '0};
+      drop_low <= '{default: '0};
+      drop_high <= '{default: '0};
+      operand_inside <= '0;
+    end else begin
+      weight[0] <= slot[0].valid ? 4'd8 - {1'b0, slot[0].phase} : 4'd0;
+      weight[1] <= slot[1].valid ? {1'b0, slot[1].phase} : 4'd0;
+      drop_low[0] <= bin_drop({1'b0, slot[0].fraction});
+      drop_high[0] <= bin_drop(4'd8 - {1'b0, slot[0].fraction});
+      drop_low[1] <= bin_drop({1'b0, slot[1].fraction});
+      drop_high[1] <= bin_drop(4'd8 - {1'b0, slot[1].fraction});
+      operand_inside <= step_empty ? 4'd0 : wanted_inside;
+    end
+  end
+
+  // PEAK ESTIMATES
+  // Each slot's two bytes are raised by the bin response's drop at their
+  // distance from the tone, and the lower one is kept. The copy loads both
+  // estimates with their weights, so the slots and weights can move on.
+
   logic [8:0] estimate_next [2];
   logic [8:0] estimate [2];
   logic [3:0] estimate_weight [2];
@@ -276,8 +282,8 @@ module jrx_corr_lane #(
 
     assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
     assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
-    assign low_level = {1'b0, low_byte} + {2'b0, bin_drop({1'b0, fraction[s]})};
-    assign high_level = {1'b0, high_byte} + {2'b0, bin_drop(4'd8 - {1'b0, fraction[s]})};
+    assign low_level = {1'b0, low_byte} + {2'b0, drop_low[s]};
+    assign high_level = {1'b0, high_byte} + {2'b0, drop_high[s]};
     assign estimate_next[s] = (high_level < low_level) ? high_level : low_level;
   end
 
