@@ -115,7 +115,7 @@ signoff: final views
 
 # LOCAL BENCH BUILD (faster C++ optimization than sign-off's own build)
 SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-BENCH_RUNS ?= spi resets bist bist_nohost disable detect full_load bist_stop
+BENCH_RUNS ?= spi resets bist bist_nohost disable detect full_load bist_stop rx_restart bist_reset bist_host_reset det_reset
 BENCH_SOURCES = $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["files"]))')
 
 BENCH_MODELS = tb/models/sg13g2_slgcp_1.sv tb/models/sg13g2_pads.sv \
@@ -193,6 +193,14 @@ bench-local: $(OUT)/bench/jrx_tb
 .PHONY: bench-sram-bad
 bench-sram-bad:
 	python3 tb/sram_bad.py --out $(OUT)/sram_bad --jobs $(BENCH_JOBS)
+
+# HOST RESET AT GATE LEVEL, OUTSIDE CI
+# jrx_core synthesized to generic cells; every flop that takes host_rst_n through logic takes
+# the fall a cycle apart from the others in the bist_host_reset run, and every BIST must end.
+.PHONY: gate-host-reset
+
+gate-host-reset:
+	GATE_CORES=$(CPUS) python3 tb/host_reset_gate.py --out $(OUT)/gate_host_reset --jobs $(BENCH_JOBS)
 
 # LONG RUNS OUTSIDE CI
 # Run detect with its second receive session (the guard case, 26 more hops at

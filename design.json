@@ -87,7 +87,11 @@
       "+test=bist_nohost",
       "+test=disable",
       "+test=detect",
-      "+test=bist_stop"
+      "+test=bist_stop",
+      "+test=rx_restart",
+      "+test=bist_reset",
+      "+test=bist_host_reset",
+      "+test=det_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,6 +50,11 @@ Bench components
      - one monitor bound to each port of every macro, and the chip state
        (reset, test mode, receive, BIST, memory frames) decoded from the
        pins (SRAM enable monitor)
+   * - `tb/host_reset_gate.py`, `tb/jrx_host_reset_gate.sv`
+     - host reset at gate level, outside the sign-off bench
+     - generic netlist of `jrx_core` with a flop model that lets one flop
+       take a `host_rst_n` fall a cycle apart from the rest (Host reset at
+       gate level)
 
 The `det_strobe` monitor checks that every pulse is 16 core cycles long and
 that the strobe is low when `rst_n` is released. It also records the rising
@@ -866,6 +871,116 @@ The eight runs with both monitors took 33.4 s one after the other on one
 core. The 26.3 s of the earlier monitor and the 24.7 s given for the SRAM
 monitor alone (SRAM monitor) were not measured again.
 
+Resets, restarts and design assertions
+--------------------------------------
+
+The design's assertions are compiled into both bench builds and are live.
+Verilator 5.046 enables them without `--assert`, and a failing assertion
+prints `%Error` with its file and line and stops the run at once, so `make
+bench-local` reports the run as having no verdict and the sign-off tool
+fails it on the `%Error` line. The runs below showed this on the RTL of
+commit 545a617. To see the bench's own checks behind a failing assertion,
+start the run with `+verilator+error+limit+100000000`.
+
+- `rx_restart` places each write of `CTRL` from the bit clock eight
+  samples ahead. The last sample of a hop is written in the first cycle of
+  its slot 17, and the hop event is the cycle after. A one-word write frame
+  has its last SCLK edge 1,975 ns after CS falls, and the next frame's last
+  edge can come no sooner than 2,100 ns (248 cycles) after it, so the
+  enable follows the disable by 250 cycles at the least.
+- `det_reset` places `rst_n` from `HOP_CYCLES_LAST` of hop 0. With the same
+  live mask every hop takes the same number of cycles, and the four detect
+  and allocate cycles end with cycle `HOP_CYCLES_LAST`, so the fall lands
+  half a cycle into the first, second or third of them, before the grant.
+  The run needs no peak, because the check of the detector's done pulse
+  reaches back four edges whatever the scores are. `det_reset_peak` has
+  the peak and takes 27 hops (12.6 s of processor time). On commit 545a617
+  it stops on the grant check, `jrx_det.sv:250`, after the enable that
+  follows the reset, and on commit 7a2e337 it passes.
+- `bist_reset` resets a BIST in the port B switch, at the start of the
+  March, 30 and 60 us into it, at its end and in the flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL of commit 545a617
+     - RTL of commit 7a2e337
+   * - `rx_restart`
+     - no verdict: `jrx_ppf.sv:476` (tap overwritten before it is read) in
+       the first restart; with the limit raised it fails 2,929 times in all
+       three restarts, and 12 of 22 checks fail: `CTX_BUSY` 0007, `HOP_COUNT`
+       1 and `HOP_CYCLES_MAX` 4CB5 before the new session's first hop event,
+       `HOP_COUNT` 2 after one hop of the last session, 24 host words where
+       6 are due
+     - pass
+   * - `bist_reset`
+     - no verdict: `jrx_mbist.sv:288` (BIST enable changed next to an
+       access) a few cycles after the second BIST start; with the limit
+       raised it fails after each of the four resets inside the March, not
+       after those in the switch and the flush
+     - pass
+   * - `det_reset`
+     - no verdict: `jrx_det.sv:251` after the first enable that follows a
+       reset; with the limit raised it fails after each of the three
+     - pass
+   * - `bist_host_reset`
+     - pass (see below)
+     - pass
+
+Host reset at gate level
+------------------------
+
+At RTL every flop sees the host reset's fall in the same cycle, so
+`bist_host_reset` passes on the RTL before the fix as well. The fault shows
+only where the fall reaches the data pins of several clk flops through
+logic of different delays and a clk edge comes inside that spread.
+`tb/host_reset_gate.py` makes that case.
+
+- It synthesizes `jrx_core` with yosys to generic cells (`synth -flatten`,
+  which recodes the BIST state machine one-hot) and follows `host_rst_n`
+  forward through logic and through flops that it clears asynchronously.
+  Every flop reached on D or E that the host reset does not clear itself is
+  listed, together with the clock gate and memory pins reached.
+- Every flop of the netlist becomes `jrx_mix_dff`. A listed flop that is
+  late loads, at its first edge within one clk period after the fall, the
+  value that it would have loaded had the fall come after that edge.
+- The bench is `jrx_tb` on that netlist, run `bist_host_reset`, which
+  announces each fall in `host_reset_planned` before it. Each listed flop
+  gets two runs: late alone, and early alone with every other listed flop
+  late. Every fall of a run takes that flop apart. The script fails if any
+  BIST does not end.
+
+.. code-block:: sh
+
+   python3 tb/host_reset_gate.py --out build/host_reset_gate --jobs 2
+
+On the RTL of commit 545a617 the script lists 40 flops: the BIST unit's
+stop-step flops (`host_select_core`, `host_force_core`, `stop_hold`,
+`stop_req`, two bits of the one-hot state), the FIFO write pointer and its
+Gray copy, `host_running`, the two read-pending flops of Q, and 12
+synchronizer first stages. It also reaches the clock gates of the FIFO's
+write and read sides, of both ports of Q and of the host clock, and pins of
+both ports of Q. Three of the 880 falls leave BIST waiting for ever, all
+at the first fall with the host holding off a byte, 0.5 ns before a clk
+edge: `host_select_core` late, so that the state moves to the switch step
+without the select, one bit of the recoded state late, and another early.
+`STATUS` then reads 0013, `BIST_BUSY` stays set, and a further BIST start
+and a C write are refused with `ACCESS_ERROR`. The second fall with a held
+byte comes at a falling clk edge and does not leave BIST waiting with the
+same flop taken apart. We have not traced why.
+
+On the RTL of commit 7a2e337 it lists 13 flops, 12 of them synchronizer
+first stages and the last `u_sram_q.b_read_pending`, which takes port B's
+request on port B's clock. The clock gates reached are those of the host
+clock, of the FIFO's read side and of Q's port B. All 286 falls let BIST
+run to its end, and the script passes. It takes about 5 minutes on two
+cores, of which synthesis is one and the bench build three.
+
+Only flops are taken apart. The clock gate latches and the memory pins that
+the fall reaches are not, and a fall is never spread over more than one
+cycle.
+
 Findings
 --------
 
@@ -987,12 +1102,54 @@ Test plan
        clock and frame sync low while disabled
      - review: SPI access or BIST during the last hop; busy contexts
        surviving disable; stale frames
+   * - `rx_restart`
+     - `ADC_DIV` 12, four live hydrophones, 64 taps, contexts 0 to 2 seeded
+       busy; receive disabled 20, 300 and 600 cycles after the hop event of
+       hop 0 and enabled again 250, 520 and 900 cycles later, each time in
+       the session that the previous enable started; after the finishing
+       hop and before the new session's first hop event `CTX_BUSY`,
+       `HOP_COUNT` and `HOP_CYCLES_MAX` read 0 and `STATUS.IDLE` 0; after
+       one hop of the last session `HOP_COUNT` reads 1 and `HOP_CYCLES_MAX`
+       that of a hop with four live hydrophones; the host receives chip 0
+       of contexts 0 to 2 and nothing else; the ADC models check that every
+       session starts with slot 0
+     - `RX_ENABLE` set again before `STATUS.IDLE` (Requests that meet); a
+       tap is never read after it is overwritten (polyphase assertion)
+   * - `bist_reset`
+     - `rst_n` of 100 ns at six points of a BIST, then BIST again: `STATUS`
+       reads only `IDLE` after each reset and the next BIST passes; a C word
+       written and read after the last
+     - reset table; the BIST unit's assertions hold across a reset
+   * - `det_reset`
+     - `ADC_DIV` 12, hydrophone 0 live, the hop strobe, `DET_THRESHOLD` 0,
+       `DET_GUARD` 0, 8-chip preamble; `rst_n` of 100 ns in the first, second
+       and third detect and allocate cycle of a hop, then the set-up again
+       and receive enabled; every register at its reset value after each
+       reset; a whole hop after the last, counted as hop 1 with the same
+       `HOP_CYCLES_LAST`, no context granted, no arrival missed, no host word
+     - reset table; the detector's assertions hold across a reset
+   * - `bist_host_reset`
+     - `host_rst_n` of 100 ns while BIST waits in its stop step: six times
+       with `host_clk` stopped, before and around the 64-cycle watchdog;
+       three times with the clock running, before the read side has
+       acknowledged; twice with the host holding off a byte; each fall at
+       another phase of clk; BIST ends and passes every time, the FIFO is
+       flushed and a C word is written and read after it; a last BIST
+       passes
+     - a host side in reset counts as stopped (Memories); the host reset
+       taken as data only through a synchronizer (Host reset at gate level)
    * - `detect_guard` (outside CI)
      - run `detect`, then the guard session of 26 hops with one live
        hydrophone, whose only arrival must be granted in hop 25 although the
        last grant before the disable had `DET_GUARD` 255 (Detector state at
        receive enable)
      - detector cleared at receive enable
+   * - `det_reset_peak` (outside CI)
+     - the guard case with the taps of the detect set-up, `DET_GUARD` 0 and
+       the hop strobe; `rst_n` of 100 ns in the second detect and allocate
+       cycle of hop 25, whose peak would be granted; then a hop of a new
+       session with no context granted and no host word
+     - the detector's assertions across a reset with a grant due
    * - `long_packet` (outside CI)
      - `ADC_DIV` 60, four live hydrophones, a 32-chip preamble detected in
        hop 72 and a packet of 144 chips to its end, 364 hops; stream,
@@ -1023,11 +1180,12 @@ folder). Cell models of the pads and of the clock mux cell must be in
      $SRAM/RM_IHPSG13_2P_512x16_c2_bm_bist.v \
      $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
      $SRAM/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-   for run in spi resets bist bist_nohost disable detect full_load bist_stop; do
+   for run in spi resets bist bist_nohost disable detect full_load bist_stop \
+              rx_restart bist_reset bist_host_reset det_reset; do
      build/bench/jrx_tb +test=$run +period_ns=8.477
    done
 
-This is the build of `make bench-local`, which runs the eight CI runs and
+This is the build of `make bench-local`, which runs the twelve CI runs and
 fails if any of them fails. Without the define and the monitor file it is
 the bench that the sign-off builds. `make bench-sram-bad` shows the monitor
 failing on its five bad inputs (about 4.5 minutes on two cores).
@@ -1060,6 +1218,13 @@ at an arrival as well. The guard session needs another 26 hops (16.6 ms),
 because detection starts 25 hops after an enable, and runs outside CI
 (Guard session outside CI below). Each `host_rst_n` step of
 `resets` flushes the FIFO and needs the records of a hop of its own.
+
+With the four reset and restart runs the twelve CI runs took 37.8 s of
+processor time in the sign-off tool's own build on commit 7a2e337, 7.8 s of
+it in the new runs (`rx_restart` 2.9 s, `det_reset` 2.1 s,
+`bist_host_reset` 2.1 s, `bist_reset` 0.8 s). `det_reset` and
+`rx_restart` need five hops each, and `bist_host_reset` spends two hops on
+traffic for the held byte.
 
 The host clock is stopped where the host has nothing to read (`spi`,
 `disable`, `full_load` until the last sample of hop 0, `detect` until hop

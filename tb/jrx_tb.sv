@@ -1666,6 +1666,327 @@ module jrx_tb;
     finish_run();
   endtask
 
+  // HOP TIMING
+  task automatic wait_until(input realtime at);
+    if (at > $realtime)
+      #(at - $realtime);
+  endtask
+
+  // The hop's last sample is written in the first cycle of its slot 17, and
+  // the hop event is the cycle after that write. Its start is taken from the
+  // bit clock eight samples ahead.
+  task automatic wait_hop_ahead(input int hop, output realtime event_time);
+    wait_samples(256 * hop + 248);
+    event_time = $realtime + ((8 * 24 + 1) * adc0.expected_div + 1) * period;
+  endtask
+
+  // RUN RX_RESTART
+  // A one-word write frame has its last SCLK edge 1,975 ns after CS falls,
+  // and the next frame's last edge comes 2,100 ns after it at the earliest.
+  task automatic restart_receive(input int after_event, input int apart, output realtime event_time);
+    wait_hop_ahead(0, event_time);
+    wait_until(event_time + after_event * period - 1975.0ns);
+    receive_off(16'h00F0);
+    #(apart * period - 2100.0ns);
+    receive_on(16'h00F0);
+  endtask
+
+  // Receive disabled in the polyphase pass of hop 0 and enabled again before
+  // STATUS.IDLE, three times over. The finishing hop belongs to the old
+  // session, so the contexts are freed after it, and each new session must
+  // start as one enabled from idle.
+  task automatic run_rx_restart();
+    int after_event [3] = '{20, 300, 600};
+    int apart [3] = '{250, 520, 900};
+    realtime event_time;
+    logic [15:0] data;
+    logic [15:0] words[$];
+    watchdog(6.0ms);
+    power_on();
+    fast_adc();
+    words = {};
+    for (int i = 0; i < 64; i++)
+      words.push_back(16'(i * 499 + 1200));
+    spi.write(memory_address(REGION_C, 0, 0), words);
+    reg_write(PACKET_LEN, 16'd1023);
+    seed_contexts(8'h07);
+    receive_on(16'h00F0);
+
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      string what;
+      what = $sformatf("enable %0d cycles after the disable, %0d cycles into hop 0", apart[attempt], after_event[attempt]);
+      restart_receive(after_event[attempt], apart[attempt], event_time);
+      // the finishing hop is done about 200 us after its event, and the new
+      // session's first hop event comes 625 us after its start
+      wait_until(event_time + 300.0us);
+      expect_reg(CTX_BUSY, 16'h0000, {what, ": contexts freed after the finishing hop"});
+      expect_reg(HOP_COUNT, 16'h0000, {what, ": HOP_COUNT cleared for the new session"});
+      expect_reg(HOP_CYCLES_MAX, 16'h0000, {what, ": HOP_CYCLES_MAX cleared for the new session"});
+      expect_reg(STATUS, 16'h0000, {what, ": receiving, no OVERRUN or ACCESS_ERROR"}, IDLE | OVERRUN | ACCESS_ERROR);
+      check(adc0.frames_sent < 256, $sformatf("%s: registers read before the new session's first hop event (%0d samples)",
+                                              what, adc0.frames_sent));
+    end
+
+    // the last session runs one hop on its own
+    wait_samples(256);
+    #(250.0us);
+    expect_reg(HOP_COUNT, 16'd1, "HOP_COUNT after the first hop of the last session");
+    reg_read(HOP_CYCLES_MAX, data);
+    check(int'(data) >= 2048 + 4 * 4200 && int'(data) <= 2048 + 4 * 4200 + 2100,
+          $sformatf("HOP_CYCLES_MAX %0d for one hop with four live hydrophones", data));
+    receive_off(16'h00F0);
+    wait_idle();
+    expect_reg(HOP_COUNT, 16'd1, "HOP_COUNT once idle");
+    expect_reg(STATUS, IDLE, "idle without OVERRUN or ACCESS_ERROR", IDLE | OVERRUN | ACCESS_ERROR);
+    expect_reg(CTX_BUSY, 16'h0000, "no context busy once idle");
+    drain_host();
+
+    // chip 0 of contexts 0 to 2 from the first finishing hop, and nothing after
+    begin
+      int wrong;
+      wrong = 0;
+      for (int r = 0; r < 3; r++)
+        if (host.words.size() < 2 * r + 2 || host.words[2 * r] != (16'h8000 | 16'(r << 11)) || host.words[2 * r + 1] != 16'h0)
+          wrong++;
+      for (int i = 0; i + 1 < host.words.size() && i < 12; i += 2)
+        $display("      record %0d: %s", i / 2, record_text(host.words[i], host.words[i + 1]));
+      check(wrong == 0 && host.words.size() == 6,
+            $sformatf("host stream is chip 0 of contexts 0 to 2 and nothing else (%0d words, %0d wrong)",
+                      host.words.size(), wrong));
+    end
+    finish_run();
+  endtask
+
+  // RUN BIST_RESET
+  // rst_n for its minimum at points through a BIST, from the port B switch
+  // to the flush, and then BIST again. The March starts about 0.3 us after
+  // the write and takes 10,240 cycles, and the flush ends about 87.7 us after
+  // the write.
+  task automatic run_bist_reset();
+    realtime points [6] = '{0.1us, 0.4us, 30.0us, 60.0us, 86.5us, 87.4us};
+    logic [63:0] value;
+    watchdog(3.0ms);
+    power_on();
+    for (int i = 0; i < 6; i++) begin
+      string what;
+      what = $sformatf("rst_n %0.1f us after BIST_START", points[i] / 1.0us);
+      reg_write(CTRL, BIST_START);
+      #(points[i]);
+      pulse_chip_reset(100.0ns);
+      expect_reg(STATUS, IDLE, {what, ": STATUS after the reset"});
+      run_bist_and_wait(what, 1.0ms);
+    end
+    mem_write(REGION_C, 21, 64'h0F1E_2D3C_4B5A_6978);
+    mem_read(REGION_C, 21, value);
+    check(value == 64'h0F1E_2D3C_4B5A_6978, $sformatf("C word written and read after the BIST runs (%016h)", value));
+    expect_reg(STATUS, IDLE | BIST_DONE, "no ACCESS_ERROR after the BIST runs", IDLE | BIST_DONE | ACCESS_ERROR);
+    finish_run();
+  endtask
+
+  // RUN DET_RESET
+  // rst_n for its minimum in the first, second or third of the four detect
+  // and allocate cycles, before the grant, and then receive again.
+  // HOP_CYCLES_LAST counts from the cycle after the hop event to the last of
+  // those cycles, so the first is cycle HOP_CYCLES_LAST - 3.
+  task automatic det_reset_setup();
+    fast_adc();
+    reg_write(PREAMBLE_LEN, 16'd0);
+    reg_write(DET_THRESHOLD, 16'h0000);
+    reg_write(DET_GUARD, 16'h0000);
+  endtask
+
+  task automatic reset_after_det_start(input realtime event_time, input int hop_cycles, input int after_start,
+                                       input string what);
+    int strobes;
+    wait_until(event_time + (hop_cycles - 4 + after_start) * period + period / 2);
+    strobes = strobe_rise.size();
+    pulse_chip_reset(100.0ns);
+    check(strobe_rise.size() == strobes, {what, ": rst_n came before the end of the hop"});
+    check_reset_values(what, TABLES_NONE);
+  endtask
+
+  task automatic run_det_reset();
+    logic [15:0] data;
+    realtime event_time;
+    int hop_cycles;
+    watchdog(6.0ms);
+    power_on();
+    det_reset_setup();
+    receive_on(16'h0014);
+    wait_samples(256);
+    wait_next_strobe();
+    reg_read(HOP_CYCLES_LAST, data);
+    hop_cycles = int'(data);
+    note($sformatf("hop 0 with one live hydrophone: HOP_CYCLES_LAST %0d", hop_cycles));
+
+    for (int after_start = 1; after_start <= 3; after_start++) begin
+      string what;
+      what = $sformatf("rst_n in detect and allocate cycle %0d", after_start);
+      wait_hop_ahead(after_start == 1 ? 1 : 0, event_time);
+      reset_after_det_start(event_time, hop_cycles, after_start, what);
+      det_reset_setup();
+      receive_on(16'h0014);
+    end
+
+    // a whole hop after the last reset
+    wait_samples(256);
+    wait_next_strobe();
+    expect_reg(HOP_COUNT, 16'd1, "HOP_COUNT after one hop since the last reset");
+    expect_reg(HOP_CYCLES_LAST, 16'(hop_cycles), "HOP_CYCLES_LAST as before the resets");
+    expect_reg(CTX_BUSY, 16'h0000, "no context granted");
+    expect_reg(MISSED_COUNT, 16'h0000, "no arrival missed");
+    receive_off(16'h0014);
+    wait_idle();
+    expect_reg(STATUS, IDLE, "idle without OVERRUN or ACCESS_ERROR", IDLE | OVERRUN | ACCESS_ERROR);
+    check(host.words.size() == 0, $sformatf("no host words (%0d)", host.words.size()));
+    finish_run();
+  endtask
+
+  // RUN DET_RESET_PEAK
+  // The guard case, whose only arrival is granted in its last hop, with
+  // rst_n in the second detect and allocate cycle of that hop. The taps come
+  // from the detect set-up. The run takes 27 hops, too long for the time
+  // budget, and is started by hand.
+  task automatic run_det_reset_peak();
+    bit ok;
+    logic [15:0] data;
+    realtime event_time;
+    int hop_cycles;
+    int last;
+    watchdog(25.0ms);
+    power_on();
+    load_case("detect", ok);
+    if (ok)
+      for (int i = 1; i <= setup_count; i++)
+        if (setup_words[i][31:28] == 4'(REGION_C))
+          spi.write(setup_words[i][31:16], {setup_words[i][15:0]});
+    if (ok)
+      load_case("guard", ok);
+    if (ok) begin
+      case_div = int'(expect_words[8]);
+      apply_setup();
+      reg_write(DET_GUARD, 16'h0000);
+      adc_set_div(case_div);
+      last = case_hops - 1;
+      receive_on(case_control | 16'h0004);
+      for (int hop = 0; hop < last; hop++) begin
+        wait_samples((hop + 1) * 256);
+        for (int i = 1; i <= hop_write_count; i++)
+          if (int'(hop_writes[i][47:32]) == hop)
+            reg_write(hop_writes[i][31:16], hop_writes[i][15:0]);
+      end
+      wait_next_strobe();
+      reg_read(HOP_CYCLES_LAST, data);
+      hop_cycles = int'(data);
+      note($sformatf("hop %0d: HOP_CYCLES_LAST %0d", last - 1, hop_cycles));
+      check(strobe_rise.size() == last, $sformatf("a strobe for each of the %0d hops before the peak", last));
+
+      wait_hop_ahead(last, event_time);
+      wait_samples((last + 1) * 256);
+      for (int i = 1; i <= hop_write_count; i++)
+        if (int'(hop_writes[i][47:32]) == last)
+          reg_write(hop_writes[i][31:16], hop_writes[i][15:0]);
+      reset_after_det_start(event_time, hop_cycles, 2, "rst_n in detect and allocate cycle 2 of the hop of the peak");
+
+      fast_adc();
+      receive_on(16'h0014);
+      wait_samples(256);
+      wait_next_strobe();
+      expect_reg(HOP_COUNT, 16'd1, "HOP_COUNT after one hop since the reset");
+      expect_reg(CTX_BUSY, 16'h0000, "no context granted");
+      receive_off(16'h0014);
+      wait_idle();
+      expect_reg(STATUS, IDLE, "idle without OVERRUN or ACCESS_ERROR", IDLE | OVERRUN | ACCESS_ERROR);
+      check(host.words.size() == 0, $sformatf("no host words (%0d)", host.words.size()));
+    end
+    finish_run();
+  endtask
+
+  // RUN BIST_HOST_RESET
+  // host_rst_n falls while BIST waits in its stop step, each time at another
+  // phase of clk, and BIST must run to its end. A BIST that never ends is
+  // cleared with rst_n, so that the next fall is still tried.
+  realtime host_reset_planned = -1.0;   // for the gate-level bench, set ahead of each fall
+
+  task automatic host_reset_in_stop(input realtime after_start, input bit byte_held, input string what);
+    logic [15:0] data;
+    logic [63:0] value;
+    bit reached;
+    realtime started;
+    reg_read(CTRL, data);
+    reg_write(CTRL, data | BIST_START);
+    started = $realtime;
+    if (byte_held) begin
+      reg_read(STATUS, data);
+      check((data & (BIST_BUSY | BIST_DONE)) == BIST_BUSY && host_valid,
+            $sformatf("%s: BIST waits for the held byte (STATUS %04h)", what, data));
+    end
+    host_reset_planned = started + after_start;
+    wait_until(host_reset_planned);
+    set_host_reset(1'b1);
+    #(100.0ns);
+    set_host_reset(1'b0);
+    host.mode = host.ALWAYS;
+    wait_status(BIST_DONE | BIST_BUSY, BIST_DONE, 1.0ms, {what, ": BIST done"}, reached);
+    if (reached) begin
+      reg_read(STATUS, data);
+      check((data & (BIST_FAIL | ACCESS_ERROR)) == 0 && (data & IDLE) != 0,
+            $sformatf("%s: STATUS %04h without BIST_FAIL or ACCESS_ERROR, idle", what, data));
+      expect_reg(BIST_RESULT, 16'h0000, {what, ": BIST_RESULT"});
+      expect_reg(FIFO_LEVEL, 16'h0000, {what, ": FIFO flushed"});
+      mem_write(REGION_C, 9, {16'hC0DE, 16'(after_start / 1ps), 32'h1234_5678});
+      mem_read(REGION_C, 9, value);
+      reg_read(STATUS, data);
+      check(value == {16'hC0DE, 16'(after_start / 1ps), 32'h1234_5678} && (data & ACCESS_ERROR) == 0,
+            $sformatf("%s: C word written and read after BIST (%016h, STATUS %04h)", what, value, data));
+    end else begin
+      reg_read(CTRL, data);
+      reg_write(CTRL, data | BIST_START);
+      mem_write(REGION_C, 9, 64'h0);
+      reg_read(STATUS, data);
+      note($sformatf("%s: STATUS %04h after a further BIST start and a C write%s", what, data,
+                     (data & (BIST_BUSY | ACCESS_ERROR)) == (BIST_BUSY | ACCESS_ERROR) ? ", both refused" : ""));
+      pulse_chip_reset(100.0ns);
+      #(1.0us);
+    end
+  endtask
+
+  task automatic run_bist_host_reset();
+    realtime step;
+    bit reached;
+    watchdog(6.0ms);
+    power_on();
+    step = period / 8;
+
+    // host_clk stopped: the watchdog takes it as stopped after 64 cycles
+    host_clock_on = 1'b0;
+    for (int i = 0; i < 6; i++)
+      host_reset_in_stop(100.0ns + i * (95.0ns + step), 1'b0,
+                         $sformatf("host_clk stopped, host_rst_n %0.2f ns after BIST_START", 100.0 + i * (95.0 + step / 1ns)));
+    host_clock_on = 1'b1;
+
+    // host_clk running with the FIFO empty: the read side acknowledges at once
+    for (int i = 0; i < 3; i++)
+      host_reset_in_stop(10.0ns + i * (30.0ns + 2 * step), 1'b0,
+                         $sformatf("host_clk running, host_rst_n %0.2f ns after BIST_START", 10.0 + i * (30.0 + 2 * step / 1ns)));
+
+    // the host holds off a byte, so the stop step waits for it
+    for (int i = 0; i < 2; i++) begin
+      host.mode = host.NEVER;
+      start_traffic(8'h03);
+      wait_fifo_level(3, 1.5 * hop_time(12), reached);
+      check(reached, $sformatf("records waiting in the FIFO, attempt %0d", i));
+      receive_off(16'h0010);
+      wait_idle();
+      wait_host_valid();
+      host_reset_in_stop(5.0us + (4 * i + 1) * step, 1'b1,
+                         $sformatf("byte held, host_rst_n %0.2f ns after BIST_START", 5000.0 + (4 * i + 1) * step / 1ns));
+    end
+
+    run_bist_and_wait("BIST after the host resets", 1.0ms);
+    finish_run();
+  endtask
+
   // CASE RUNS
   int case_div;
   int hop_cycles_last [$];
@@ -1926,7 +2247,8 @@ module jrx_tb;
     return name;
   endfunction
 
-  localparam string RUNS = "spi resets bist bist_nohost bist_stop disable detect full_load long_packet detect_guard";
+  localparam string RUNS = {"spi resets bist bist_nohost bist_stop bist_reset bist_host_reset disable rx_restart ",
+                            "det_reset detect full_load long_packet detect_guard det_reset_peak"};
 
   initial begin
     bit known;
@@ -1940,6 +2262,11 @@ module jrx_tb;
     known |= test_name == "bist_nohost";
     known |= test_name == "bist_stop";
     known |= test_name == "disable";
+    known |= test_name == "rx_restart";
+    known |= test_name == "bist_reset";
+    known |= test_name == "bist_host_reset";
+    known |= test_name == "det_reset";
+    known |= test_name == "det_reset_peak";
     known |= test_name == "detect";
     known |= test_name == "full_load";
     known |= test_name == "long_packet";
@@ -1956,6 +2283,11 @@ module jrx_tb;
   initial if (run_name() == "bist_nohost") run_bist_nohost();
   initial if (run_name() == "bist_stop") run_bist_stop();
   initial if (run_name() == "disable") run_disable();
+  initial if (run_name() == "rx_restart") run_rx_restart();
+  initial if (run_name() == "bist_reset") run_bist_reset();
+  initial if (run_name() == "bist_host_reset") run_bist_host_reset();
+  initial if (run_name() == "det_reset") run_det_reset();
+  initial if (run_name() == "det_reset_peak") run_det_reset_peak();
   initial if (run_name() == "detect") run_detect(1'b0);
   initial if (run_name() == "detect_guard") run_detect(1'b1);
   initial if (run_name() == "full_load") run_full_load();
