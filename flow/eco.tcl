@@ -79,6 +79,61 @@ if {$step eq "repair"} {
   report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_before.rpt
 }
 
+# USEFUL SKEW CANDIDATES
+# Some registers take data from a branch that is clocked far later than their own (route_13:
+# the clock controller's master_enable_reg, 0.97 ns, from the sample writer's counter, 4.56 ns).
+# A failing register of that kind gets one delay cell on its clock pin, about 0.6 ns at the slow
+# corner, when the paths out of it have that much more than the margin to spare and hold into it
+# keeps the margin. Clock gates are left alone, since delaying one delays its whole branch. The
+# registers are chosen here, on the extracted parasitics: once the detour nets below are made
+# again they lose theirs, and in route_22b's second round the lane estimates of the correlator,
+# -0.236 ns extracted, read as met through such a net and were passed over.
+set skew_cell  sg13g2_dlygate4sd3_1
+set skew_delay 0.6
+set skew_spare 1.0
+set skew_candidates [list]
+set skew_cells [list]
+if {$step eq "repair"} {
+  foreach data_pin [all_registers -data_pins] {
+    if {[get_property $data_pin slack_max] >= 0} {
+      continue
+    }
+    set cell [get_cells -of_objects $data_pin]
+    set name [get_full_name $cell]
+    if {[lsearch -exact $skew_candidates $name] >= 0 || [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      continue
+    }
+    set clock_pin {}
+    set output_pin {}
+    set checked_pins [list]
+    foreach pin [get_pins -of_objects $cell] {
+      switch [get_property $pin lib_pin_name] {
+        CLK {set clock_pin $pin}
+        Q {set output_pin $pin}
+        D - RESET_B {lappend checked_pins $pin}
+      }
+    }
+    if {$clock_pin eq {} || $output_pin eq {}} {
+      continue
+    }
+    if {[get_property $output_pin slack_max] < $skew_delay + $skew_spare} {
+      continue
+    }
+    # The scan input is left to the shift-hold repair below, which pads the chain link.
+    set hold_room 1
+    foreach pin $checked_pins {
+      set hold_slack [get_property $pin slack_min]
+      if {$hold_slack ne "INF" && $hold_slack < $skew_delay + $hold_margin} {
+        set hold_room 0
+      }
+    }
+    if {$hold_room} {
+      lappend skew_candidates $name
+      lappend skew_cells $cell
+    }
+  }
+}
+
 # TIMING ECO
 # Cells move or are added only where repair needs them: every other cell is locked in place, and
 # the nets of the cells that changed lose their wires and are routed again.
@@ -190,54 +245,12 @@ if {$step eq "repair"} {
   summary_note "registers given a clock buffer of their own for slew: $clock_pin_buffers"
 
   # USEFUL SKEW
-  # Some registers take data from a branch that is clocked far later than their own (route_13:
-  # the clock controller's master_enable_reg, 0.97 ns, from the sample writer's counter, 4.56 ns).
-  # A failing register of that kind gets one delay cell on its clock pin, about 0.6 ns at the slow
-  # corner, when the paths out of it have that much more than the margin to spare and hold into it
-  # keeps the margin. Clock gates are left alone, since delaying one delays its whole branch.
-  set skew_cell  sg13g2_dlygate4sd3_1
-  set skew_delay 0.6
-  set skew_spare 1.0
   set skewed [list]
-  foreach data_pin [all_registers -data_pins] {
-    if {[get_property $data_pin slack_max] >= 0} {
-      continue
-    }
-    set cell [get_cells -of_objects $data_pin]
-    set name [get_full_name $cell]
-    if {[lsearch -exact $skewed $name] >= 0 || [string match *lgcp* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      continue
-    }
-    set clock_pin {}
-    set output_pin {}
-    set checked_pins [list]
-    foreach pin [get_pins -of_objects $cell] {
-      switch [get_property $pin lib_pin_name] {
-        CLK {set clock_pin $pin}
-        Q {set output_pin $pin}
-        D - RESET_B {lappend checked_pins $pin}
-      }
-    }
-    if {$clock_pin eq {} || $output_pin eq {}} {
-      continue
-    }
-    if {[get_property $output_pin slack_max] < $skew_delay + $skew_spare} {
-      continue
-    }
-    # The scan input is left to the shift-hold repair below, which pads the chain link.
-    set hold_room 1
-    foreach pin $checked_pins {
-      set hold_slack [get_property $pin slack_min]
-      if {$hold_slack ne "INF" && $hold_slack < $skew_delay + $hold_margin} {
-        set hold_room 0
-      }
-    }
-    if {!$hold_room} {
-      continue
-    }
+  foreach name $skew_candidates cell $skew_cells {
     set inst [sta::sta_to_db_inst $cell]
     lassign [$inst getLocation] x y
     set buffer clkdly_${round}_[llength $skewed]
+    set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
     insert_buffer -buffer_cell $skew_cell -load_pins $clock_pin \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $buffer -net_name ${buffer}_net
     [[$inst findITerm CLK] getNet] setSigType CLOCK
