@@ -44,9 +44,7 @@ synth -top $top -flatten -noabc
 # partial products and the detector's peak search were the next paths at global route or placement
 # of the trial with the first two groups (grt_21a: -0.127, -0.112 and -0.345 ns). Mapped apart they
 # come to 2.3, 3.8 and 3.3 ns unplaced (5.9, 4.7 and 4.7 ns before), and the five groups cost
-# 8,500 um2 more logic than the first two alone. The correlator's peak estimates, band level and
-# referenced score came out as ripples too (the estimates -0.341 ns after the tree of route_22 and
-# -1.034 ns at its global route); mapped apart their unplaced slack rose from 3.85 to 4.21 ns.
+# 8,500 um2 more logic than the first two alone.
 set flop_types {$_DFF_PN0_,$_DFF_PN1_,$_DFF_PP0_,$_DFF_P_,$_DFF_NN0_,$_DFFE_PN0P_,$_DFFE_PN0N_,$_DFFE_PN1P_,$_DFFE_PP0P_}
 set apart_groups {
   lanes      {w:u_core.u_ppf.g_lane*.total w:u_core.u_ppf.g_lane*.acc_sum w:u_core.u_ppf.g_lane*.acc_carry}
@@ -54,9 +52,6 @@ set apart_groups {
   magnitudes {w:u_core.u_pwr.magnitude_re w:u_core.u_pwr.magnitude_im}
   products   {w:u_core.u_fft.u_cmul.partial_re w:u_core.u_fft.u_cmul.partial_im}
   peak       {w:u_core.u_det.quarter_best}
-  correlator {w:u_core.u_corr.g_group*.g_lane*.u_lane.estimate w:u_core.u_corr.g_group*.g_lane*.u_lane.score
-              w:u_core.u_corr.word_sum w:u_core.u_corr.word_max w:u_core.u_corr.frame_sum w:u_core.u_corr.frame_max
-              w:u_core.u_corr.reference w:u_core.u_corr.level}
 }
 select -set apart_logic {t:$_*} {t:$_*} %d
 foreach {group registers} $apart_groups {
