@@ -268,31 +268,36 @@ module jrx_corr_lane #(
   // PEAK ESTIMATES
   // Each slot's two bytes are raised by the bin response's drop at their
   // distance from the tone, and the lower one is kept. The copy loads both
-  // estimates with their weights, so the slots and weights can move on.
-
-  logic [8:0] estimate_next [2];
-  logic [8:0] estimate [2];
+  // raised bytes with their weights, so the slots and weights can move on,
+  // and the lower one is taken in the multiply cycle. The comparison sits
+  // there because the copy's path from the captures missed setup by 0.25 ns
+  // in one lane of route_22b, where the multiply had 3.5 ns to spare.
+  logic [8:0] level_low [2];
+  logic [8:0] level_high [2];
   logic [3:0] estimate_weight [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_estimate
     logic [7:0] low_byte;
     logic [7:0] high_byte;
-    logic [8:0] low_level;
-    logic [8:0] high_level;
 
     assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
     assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
-    assign low_level = {1'b0, low_byte} + {2'b0, drop_low[s]};
-    assign high_level = {1'b0, high_byte} + {2'b0, drop_high[s]};
-    assign estimate_next[s] = (high_level < low_level) ? high_level : low_level;
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        level_low[s] <= '0;
+        level_high[s] <= '0;
+      end else if (copy) begin
+        level_low[s] <= {1'b0, low_byte} + {2'b0, drop_low[s]};
+        level_high[s] <= {1'b0, high_byte} + {2'b0, drop_high[s]};
+      end
+    end
   end
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      estimate <= '{default: '0};
       estimate_weight <= '{default: '0};
     end else if (copy) begin
-      estimate <= estimate_next;
       estimate_weight <= weight;
     end
   end
@@ -315,11 +320,15 @@ module jrx_corr_lane #(
     end
   end
 
+  logic [8:0] estimate;
+
+  assign estimate = (level_high[mac_index] < level_low[mac_index]) ? level_high[mac_index] : level_low[mac_index];
+
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
     end else if (mac_valid) begin
-      product <= 12'(estimate_weight[mac_index] * estimate[mac_index]);
+      product <= 12'(estimate_weight[mac_index] * estimate);
     end
   end
 
