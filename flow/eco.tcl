@@ -84,10 +84,9 @@ if {$step eq "repair"} {
 # the clock controller's master_enable_reg, 0.97 ns, from the sample writer's counter, 4.56 ns).
 # A failing register of that kind gets one delay cell on its clock pin, about 0.6 ns at the slow
 # corner, when the paths out of it have that much more than the margin to spare and hold into it
-# keeps the margin. Clock gates are left alone, since delaying one delays its whole branch. The
-# registers are chosen here, on the extracted parasitics: once the detour nets below are made
-# again they lose theirs, and in route_22b's second round the lane estimates of the correlator,
-# -0.236 ns extracted, read as met through such a net and were passed over.
+# keeps the margin at both corners. Clock gates are left alone, since delaying one delays its
+# whole branch. The registers are chosen here, on the extracted parasitics, because the detour
+# nets below lose theirs when they are made again.
 set skew_cell  sg13g2_dlygate4sd3_1
 set skew_delay 0.6
 set skew_spare 1.0
