@@ -158,8 +158,8 @@ every context busy), and then writes `DET_THRESHOLD` again in every hop with
 detection enabled, about 3 us after the hop event and long before its
 detection stage:
 
-- at an arrival, at the winner's score shifted right by 4, so that the
-  winner does not arrive if its score falls below that multiple of 16;
+- at an arrival, at the hop maximum shifted right by 4, so that the
+  arrival does not come if that score falls below that multiple of 16;
 - in other hops, one above the highest peak, so that a peak a few counts
   higher arrives;
 - in the hops that `DET_GUARD` suppresses, 0, so that every peak must be
@@ -981,6 +981,51 @@ Only flops are taken apart. The clock gate latches and the memory pins that
 the fall reaches are not, and a fall is never spread over more than one
 cycle.
 
+Arrivals in the reference model
+-------------------------------
+
+`tests/model/test_arrivals.py` runs whole packets through the reference
+model (`tests/model/scenario.py` builds the ADC samples: noise of 150 to 350
+peak on every hydrophone, chips as sines at their bin times 160 Hz, hydrophone
+h delayed by 3h samples, time compression applied to chip length and tone
+frequency, the default windowed-sinc prototype). Each case runs at
+`HYPOTHESIS_COUNT` 6 and 12 on fixed seeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - case
+     - checks
+     - state
+   * - `test_data_chips_make_no_arrival`
+     - 8-chip preamble and 16 data chips in the band, `DET_GUARD` 4
+     - one grant, `F0` within one frame, every chip right
+     - passes (5 to 7 grants on the model of 545a617)
+   * - `test_lane_at_minus_four_tenths`
+     - -0.4%, 4 data chips, `DET_GUARD` 0
+     - one grant on lane 0 or 1 of 0..5 (0 to 2 of 0..11)
+     - passes (lane 3 of 0..5 before)
+   * - `test_own_lane_and_chips_at_half_percent`
+     - +-0.5%, tones at band bins 100 to 125, 8 data chips
+     - one grant on the packet's own lane, every chip right
+     - passes (lanes 0.4 to 1.0% off, 3 to 7 chips wrong before)
+   * - `test_weak_preamble_inside_louder_data`
+     - a packet of 2,500 ending its preamble in the data of one of 15,000
+     - both granted
+     - expected failure (never granted)
+   * - `test_long_packet_makes_one_grant`
+     - 144 data chips at +-0.5%, `DET_THRESHOLD` 2,100
+     - one grant, every chip right
+     - expected failure (1 of 4 runs on a wrong lane)
+   * - `test_nearest_lane_without_compression`
+     - 0%, tones at band bins 100 to 125
+     - one grant on the nearest lanes, every chip right
+     - expected failure (10 of 12 runs off)
+
+The three expected failures are the open findings of the review of the
+correlator score (design review).
+
 Findings
 --------
 
@@ -1031,9 +1076,9 @@ Test plan
        host is away (host clock stopped), until the FIFO is full and a record
        is dropped at hop 32; packets at +0.5%, -0.5% and 0 with preambles
        of 8 chips ending two hops apart, `DET_GUARD` 1, the threshold plan
-       above; the first arrivals (hops 25 and 26) find every context busy;
+       above; the first arrival (hop 25) finds every context busy;
        contexts 5 and 6 come free after 27 chips and the next packets are
-       granted to 5 (lane 0) and 6 (lane 3); the host then reads at random
+       granted to 5 (lane 0, hop 27) and 6 (lane 2, hop 29); the host then reads at random
        back-pressure; stream equal to the model's with the drop, a gap in
        the chip indices, `DROP_COUNT` and `MISSED_COUNT` equal to the
        model's, one `det_strobe` pulse a grant, one FFT pass a live

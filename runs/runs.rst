@@ -489,6 +489,46 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,124,790
      - 70,017
+   * - cts_22
+     - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
+     - global route
+     - -0.449 tree, -0.320 global route
+     - -0.680
+     - +0.050 fast
+     - 0
+     - not run
+     - 1,121,374
+     - 61,202 placed
+   * - route_22
+     - f8e141c (function repairs, new correlator score), clean checkout, 8 threads, stopped in global route
+     - global route, first repair
+     - -0.438 tree (correlator reference and estimate), -0.638 after the first repair at global route
+     -
+     -
+     - 0
+     - not run
+     - 1,077,004 at the tree
+     - 62,226 placed
+   * - route_22b
+     - bcfe59d, clean checkout, 8 threads; ECO and sign-off again at 21500c0 (same inputs up to the ECO)
+     - GDS and full sign-off in every mode
+     - -0.341 tree, -1.034 global route, -2.532 routed before the ECO, -0.248 after both rounds, -0.105 sign-off func and bist (2 endpoints, lane 3's estimate)
+     - -0.183 sign-off
+     - met
+     - 0
+     - 0 routing, 0 antenna nets, LVS pass
+     - 1,148,318 at global route
+     - 62,983 placed
+   * - route_22c
+     - ee36cd9 (correlator cones mapped apart), clean checkout, 7 threads, stopped in global route; reverted in 21500c0
+     - clock tree
+     - -2.122 placement, -0.415 tree (lane 3's estimate)
+     - -2.575 tree
+     - +0.046 fast
+     -
+     -
+     - 961,623 placed
+     - 63,103 placed
    * - grt_21a
      - c8ae405 with the split and operand cones mapped apart in synthesis and cts_19b's tree, 8 threads, not landed
      - global route
