@@ -1765,8 +1765,25 @@ module jrx_tb;
   task automatic run_bist_reset();
     realtime points [6] = '{0.1us, 0.4us, 30.0us, 60.0us, 86.5us, 87.4us};
     logic [63:0] value;
+    realtime start;
     watchdog(3.0ms);
     power_on();
+
+    // rst_n in the done cycle
+    // With the host clock stopped and the write started on a core clock
+    // edge, the BIST reports done exactly 10,623 cycles after that edge, and
+    // rst_n falls half a cycle later. A change of the BIST length moves the
+    // done cycle, and this point must move with it.
+    host_clock_on = 1'b0;
+    wait_until(spi.cs_rise_time + spi.gap_time);
+    @(posedge clk);
+    start = $realtime;
+    reg_write(CTRL, BIST_START);
+    wait_until(start + 10623.5 * period);
+    pulse_chip_reset(100.0ns);
+    host_clock_on = 1'b1;
+    expect_reg(STATUS, IDLE, "rst_n in the cycle of BIST done: STATUS after the reset");
+
     for (int i = 0; i < 6; i++) begin
       string what;
       what = $sformatf("rst_n %0.1f us after BIST_START", points[i] / 1.0us);
