@@ -986,7 +986,7 @@ Arrivals in the reference model
 
 `tests/model/test_arrivals.py` runs whole packets through the reference
 model (`tests/model/scenario.py` builds the ADC samples: noise of 150 to 350
-peak on every hydrophone, chips as sines at their bin times 160 Hz, hydrophone
+peak on every hydrophone, each chip a sine at its bin number times 160 Hz, hydrophone
 h delayed by 3h samples, time compression applied to chip length and tone
 frequency, the default windowed-sinc prototype). Each case runs at
 `HYPOTHESIS_COUNT` 6 and 12 on fixed seeds.
