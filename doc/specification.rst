@@ -95,12 +95,15 @@ cells (67,613 in route_07). The logic is not cut to reach the planned
 figure, since every unit serves the function, so the planned size is
 corrected to about 55,000 placed and 67,000 routed cells at
 `HYPOTHESIS_COUNT` 6. The reasons are the width of the datapath (64-bit
-read registers beside every memory, 32-bit correlator scores and their
-bilinear interpolation in each lane) and the fanout repair of the
+read registers beside every memory, 20-bit correlator scores and the
+interpolation in each lane) and the fanout repair of the
 frame broadcast, not an added feature. From run route_21 synthesis maps
 five groups of datapath cones for depth (floorplan notes, Logic mapping),
-which takes the logic from 42,587 to 44,347 cells, so the plan is now about
-61,000 placed and 70,000 routed cells (61,202 and 70,017 in route_21c).
+which takes the logic from 42,587 to 44,347 cells. The referenced
+correlator score (peak estimates, band level, both raised bytes held per
+slot) brings the logic to 46,487 cells and 5,797 registers, so the plan is
+now about 64,000 placed and 74,000 routed cells (64,011 and 73,544 in
+route_22d).
 `make cell-causes` gives the count of each cause at every stage.
 
 Units
