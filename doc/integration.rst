@@ -349,10 +349,7 @@ counter and shift register, which are in a chain.
      - 2
 
 The lengths are those of route_21c, whose final netlist shifts through all
-four chains in simulation. On its final database the tree builder had
-cloned the host test clock mux, so one link of chain 3 passes from a flop
-on one mux to a flop on the other without a lockup latch; shift hold on it
-is met at sign-off. The lockup latches stand where a chain crosses
+four chains in simulation. The lockup latches stand where a chain crosses
 from one clock branch to another. The order of every chain is written to
 `scan_chains.rpt` beside the scan database.
 

@@ -323,6 +323,10 @@ with every unit gated off only this short trunk toggles. The buffers of the
 trees that end inside this cluster (the ungated trunk, the master gate's
 tree and the ADC root's tree) are made `sg13g2_buf_4` after the tree is
 built, since they toggle in every cycle (cts_11 and cts_12).
+The builder clones a clock cell whose loads lie far apart unless the cell is
+fixed, so every cell of the clock and reset unit is held in place while the
+tree is built (route_21 had a copy of the host test mux, which split chain
+3 between two branches without a lockup latch).
 From each root gate the gated clock runs to its unit, and the tree builder
 starts a new tree at every gate output (leaf clusters of at most eight
 sinks, the Liberty fanout limit, and a buffer at least every 150 um, with
