@@ -489,6 +489,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,124,790
      - 70,017
+   * - route_22d
+     - 065b2bf (stages started at bb083ad with the same inputs), `make signoff` from an empty build folder, 8 threads
+     - GDS and full sign-off in every mode, own checks; SIGNOFF OPEN, 26 passed (open: mutants, routing); power fails
+     - +0.073 tree, -0.839 global route, -0.759 routed before the ECO, -0.032 after it (own extraction), +0.157 sign-off func and bist
+     - 0 sign-off
+     - +0.057 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,170,800
+     - 73,544
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route
@@ -738,3 +748,11 @@ Function runs:
      - a1ac1fa bench, route_04 netlists
      - lock, design, bench, gatesim
      - 16 of 16 items pass (every run from three random starts and all ones, both netlists)
+   * - long_04
+     - 8212c0d, make bench-long on two cores
+     - runs outside CI
+     - detect_guard passes its 39 checks (33.5 s); long_packet passes its 26 checks (364 hops, 779 s)
+   * - ci_22
+     - 8212c0d and 45ee1f7, `bash .ci/run` on a clean clone with an empty HOME, six threads
+     - lock, design, bench, coverage, mutants, model tests, flow to scan, floorplan and chain checks
+     - 11 of 11 steps pass both times; 24 of 30 mutants caught, control 17 of 20
