@@ -325,8 +325,9 @@ elaboration with `N = HYPOTHESIS_COUNT - 1`:
 Rounding is half up in integer arithmetic, `(2 num + den) / (2 den)`.
 
 A tone `t` of the band (0 to 127) lies at the Q3 bin position
-`Bq = ((BAND_BASE + t) * G_d) >> 13) - 8 BAND_BASE`, so its bin is
-`bi = Bq >>> 3` and its fraction `psi = Bq & 7`. A frame position in Q16
+`Bq = (((BAND_BASE + t) * G_d + 4096) >> 13) - 8 BAND_BASE`, rounded to the
+nearest eighth of a bin, so its bin is `bi = Bq >>> 3` and its fraction
+`psi = Bq & 7`. A frame position in Q16
 frames gives the frame `fi = T >> 16` and the fraction `phi = (T >> 13) & 7`.
 The interpolated value of tone `t` at position `T` is
 
@@ -376,11 +377,35 @@ a 20-bit value. Each frame word pair is read once and broadcast to every lane
 through pipeline registers, oldest frame first. The band sum and maximum of a
 frame are taken from the same broadcast.
 
+The score decides whether a preamble ended, and a second sum of each lane
+decides which lane it belongs to. The lane sum `V_d` is `U_d` with the lane
+estimate `l(f)` in place of `e(f)`:
+
+    l(f) = min(P[f][bi] + LDROP[psi], P[f][bi+1] + LDROP[8 - psi])
+
+with `LDROP = 0, 1, 3, 6, 10, 15, 21, 28, 36`. A bin outside 0..127 is left
+out of the minimum, and with both bins outside, `l(f)` is the smaller table
+entry. A frame that is not held reads 0 as before. The lane sum needs 21
+bits, and the RTL keeps `V_d / 8` in 18 bits.
+
+`DROP` is the fall of a steady tone. A chip lasts 512 samples, a quarter of
+the prototype, and in the frames of its half-chips its response falls far
+less, about 0, 0.5, 1.7, 3.5, 6.3, 10.5, 15.5, 22 and 31 at 0 to 8 eighths
+(model, tones 5 to 100 of the band). With `DROP`, the far bin of a chip
+raised by 45 to 105 stands above the near one, so `e(f)` at a position one
+to three eighths off the tone exceeds `e(f)` at the tone and a lane beside
+the right one wins. `LDROP` lies between that fall and the fall in the
+frame centred on the chip (0, 0, 3, 4, 9, 13, 22, 30, 46), so `l(f)` is
+largest at the tone. The score keeps `DROP`, since its margins against data
+chips and the resolution of preambles one chip apart were set with it.
+
 Detector and allocator
 ----------------------
 
 Let `S_d(N)` be lane d's score at hop N, `G(N) = max_d S_d(N)` the hop
-maximum and `D(N)` the lowest lane with `S_d(N) = G(N)`. At hop N there is an
+maximum and `D(N)` the lowest lane with the largest `V_d(N-1) + V_d(N)`,
+the sum of the lane sums of the hop and the hop before. The pair keeps
+one hop's chance alignment from deciding the lane. At hop N there is an
 arrival when `G(N-1) >> 4 >= DET_THRESHOLD`, `G(N-1) > G(N-2)` and
 `G(N-1) >= G(N)`, and detection is enabled: the frame-valid count is at least
 `2L + 2`, capped at 64, in both hops. The arrival takes hypothesis `D(N-1)`
@@ -390,9 +415,10 @@ want of a context does not. Otherwise the lowest free context is granted.
 With every context busy the arrival is counted in `MISSED_COUNT` and dropped.
 There is at most one grant a hop.
 
-Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)` and
-`D(N-1)`. Receive enable clears `G` and the flag and sets `D` to 0, so the
-first hop after it cannot be a peak.
+Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)`,
+`D(N-1)` and the lane sums `V_d(N-1)`. Receive enable clears `G`, the flag
+and the lane sums and sets `D` to 0, so the first hop after it cannot be a
+peak.
 
 The pipeline is four stages (score register with the maximum of each group
 of four lanes, hop maximum and peak test, suppression, grant with the X

@@ -10,6 +10,10 @@ SCORE_MAX = (1 << 20) - 1
 # offset of q/8 bin from a tone, q = 0..8
 BIN_DROP = (0, 1, 4, 8, 16, 28, 45, 70, 105)
 
+# Drop for the lane choice, the fall seen in the frames of a tone one chip
+# long, which is far shallower than that of a steady tone
+LANE_DROP = (0, 1, 3, 6, 10, 15, 21, 28, 36)
+
 
 def preamble_chips(preamble_len):
     return (8, 16, 32, 32)[preamble_len & 3]
@@ -76,3 +80,46 @@ def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
     sums = tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count)
     level = reference(power_by_age, preamble_len)
     return [min(SCORE_MAX, max(0, total - level)) for total in sums]
+
+
+def lane_estimate(power, frame, tone, d, count, band_base):
+    """Peak estimate with LANE_DROP, from the bins inside the band only.
+
+    With one bin outside the band the other one gives the estimate. With both
+    outside it is the smaller drop, as a bin that reads 0.
+    """
+    position = doppler.bin_position(tone, d, count, band_base)
+    low_bin = position >> 3
+    psi = position & 7
+    levels = []
+    if 0 <= low_bin < BINS:
+        levels.append(power(frame, low_bin) + LANE_DROP[psi])
+    if 0 <= low_bin + 1 < BINS:
+        levels.append(power(frame, low_bin + 1) + LANE_DROP[8 - psi])
+    if not levels:
+        return min(LANE_DROP[psi], LANE_DROP[8 - psi])
+    return min(levels)
+
+
+def lane_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
+    """Sum of each lane with lane_estimate in place of the peak estimate, for the choice among lanes."""
+
+    def power(age, bin_index):
+        if age < 0 or age >= FRAMES:
+            return 0
+        return power_by_age(age, bin_index)
+
+    chips = preamble_chips(preamble_len)
+    result = []
+    for d in range(count):
+        total = 0
+        for k in range(2 * chips):
+            tone = preamble_tones[chips - 1 - (k >> 1)]
+            position = half_chip_position(k, d, count)
+            frame = position >> 16
+            phi = (position >> 13) & 7
+            early = lane_estimate(power, frame, tone, d, count, band_base)
+            late = lane_estimate(power, frame + 1, tone, d, count, band_base)
+            total += 8 * ((8 - phi) * early + phi * late)
+        result.append(total)
+    return result

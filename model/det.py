@@ -11,15 +11,19 @@ class Detector:
         self.reset()
 
     def reset(self):
-        """Receive enable: clear the hop maxima, the held lane and the guard counter."""
+        """Receive enable: clear the hop maxima, the held lane, the lane sums and the guard counter."""
         self.previous = [0] * self.count
+        self.previous_lane_sums = [0] * self.count
         self.hop_max = 0
         self.hop_lane = 0
         self.rising = False
         self.guard_count = 0
 
-    def hop(self, scores, detect_enable, frame_number, busy_mask):
-        """Evaluate hop N with the lane scores S(N).
+    def hop(self, scores, detect_enable, frame_number, busy_mask, lane_sums=None):
+        """Evaluate hop N with the lane scores S(N) and lane sums V(N).
+
+        The held lane D(N) is the lane of the largest V(N-1) + V(N), the
+        lowest on a tie. Without lane sums the scores stand in for them.
 
         Returns (grant, missed); grant is None or
         (context, hypothesis, first_data_frame).
@@ -46,8 +50,12 @@ class Detector:
         elif self.guard_count:
             self.guard_count -= 1
 
+        if lane_sums is None:
+            lane_sums = scores
+        pair_sums = [a + b for a, b in zip(self.previous_lane_sums, lane_sums)]
         self.rising = best > self.hop_max
         self.hop_max = best
-        self.hop_lane = scores.index(best)
+        self.hop_lane = pair_sums.index(max(pair_sums))
         self.previous = list(scores)
+        self.previous_lane_sums = list(lane_sums)
         return grant, missed

@@ -16,8 +16,8 @@ def frequency_scale(d, count):
 
 
 def bin_position(tone, d, count, band_base):
-    """Q3 bin position of a band tone under hypothesis d."""
-    return (((band_base + tone) * frequency_scale(d, count)) >> 13) - 8 * band_base
+    """Q3 bin position of a band tone under hypothesis d, rounded half up."""
+    return (((band_base + tone) * frequency_scale(d, count) + 4096) >> 13) - 8 * band_base
 
 
 def interpolate(power, frame, phi, tone, d, count, band_base):

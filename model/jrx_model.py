@@ -127,12 +127,20 @@ class Chip:
             self.count,
         )
 
+        lane_sums = corr.lane_sums(
+            self._power_by_age(frame_number),
+            self.config.preamble_tones,
+            self.config.preamble_len,
+            self.config.band_base,
+            self.count,
+        )
+
         words = []
         dropped = self.demodulator.drop_count
         stale = self.demodulator.missed_count
         self.detector.threshold = self.config.det_threshold
         self.detector.guard = self.config.det_guard
-        grant, missed = self.detector.hop(scores, detect_enable, frame_number, self.demodulator.busy_mask())
+        grant, missed = self.detector.hop(scores, detect_enable, frame_number, self.demodulator.busy_mask(), lane_sums)
         if missed:
             self.missed_count += 1
         if grant is not None:

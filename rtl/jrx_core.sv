@@ -575,6 +575,7 @@ module jrx_core #(
   logic                  corr_b_req;
   logic [8:0]            corr_b_addr;
   logic [ScoreWidth-1:0] scores;
+  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums;
   logic                  grant;
   logic [2:0]            grant_ctx;
   logic [3:0]            grant_hyp;
@@ -594,7 +595,8 @@ module jrx_core #(
     .b_addr         (corr_b_addr),
     .b0_rdata       (b0_rdata),
     .b1_rdata       (b1_rdata),
-    .scores         (scores)
+    .scores         (scores),
+    .lane_sums      (lane_sums)
   );
 
   jrx_det #(.HYPOTHESIS_COUNT(HYPOTHESIS_COUNT)) u_det (
@@ -604,6 +606,7 @@ module jrx_core #(
     .start          (det_start),
     .done           (det_done),
     .scores         (scores),
+    .lane_sums      (lane_sums),
     .det_threshold  (det_threshold),
     .det_guard      (det_guard),
     .detect_enable  (detect_enable),

@@ -15,7 +15,8 @@ module jrx_corr #(
   output logic [8:0]                    b_addr,
   input  logic [63:0]                   b0_rdata,
   input  logic [63:0]                   b1_rdata,
-  output logic [HYPOTHESIS_COUNT*20-1:0] scores
+  output logic [HYPOTHESIS_COUNT*20-1:0] scores,
+  output logic [HYPOTHESIS_COUNT*18-1:0] lane_sums
 );
 
   // FRAME READS
@@ -344,7 +345,8 @@ module jrx_corr #(
         .clear            (group_clear),
         .finish           (group_finish),
         .reference        (reference),
-        .score            (scores[20*d +: 20])
+        .score            (scores[20*d +: 20]),
+        .lane_sum         (lane_sums[18*d +: 18])
       );
     end
   end

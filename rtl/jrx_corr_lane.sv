@@ -24,7 +24,8 @@ module jrx_corr_lane #(
   input  logic        clear,
   input  logic        finish,
   input  logic [13:0] reference,
-  output logic [19:0] score
+  output logic [19:0] score,
+  output logic [17:0] lane_sum
 );
 
   // HYPOTHESIS CONSTANTS
@@ -59,11 +60,12 @@ module jrx_corr_lane #(
   localparam logic [191:0] PHASE_TABLE = phase_table();
 
   // BIN POSITION OF THE NEXT HALF-CHIP
-  // The tone sum is BAND_BASE + t. Since (BAND_BASE + t) G >> 13 equals
-  // 8 (BAND_BASE + t) + ((BAND_BASE + t)(G - 65536) >> 13), the constant
-  // multiplier only needs the small G - 65536. It is a sum of shifted tone
-  // sums, one for each nonzero digit of G - 65536 in canonical signed-digit
-  // form, and is registered one cycle after the tone.
+  // The tone sum is BAND_BASE + t. Since (BAND_BASE + t) G rounded at bit 13
+  // equals 8 (BAND_BASE + t) + ((BAND_BASE + t)(G - 65536) rounded at bit
+  // 13), the constant multiplier only needs the small G - 65536. It is a sum
+  // of shifted tone sums, one for each nonzero digit of G - 65536 in
+  // canonical signed-digit form, and is registered one cycle after the tone.
+  // Bit 12 of the product is the rounding carry.
   function automatic logic [23:0] signed_digits(input int value);
     logic [11:0] plus;
     logic [11:0] minus;
@@ -128,7 +130,7 @@ module jrx_corr_lane #(
       next_valid <= LATE ? tone_late_valid : tone_early_valid;
       next_phase <= PHASE_TABLE[3*half_chip +: 3];
       next_tone <= tone;
-      correction <= 7'(correction_product >>> 13);
+      correction <= 7'((correction_product >>> 13) + 20'(correction_product[12]));
     end
   end
 
@@ -243,18 +245,45 @@ module jrx_corr_lane #(
     endcase
   endfunction
 
+  // The lane choice takes the fall seen in the frames of a tone one chip
+  // long. The steady tone's fall above would raise a bin next to a short
+  // tone above the tone's own level, which favours lanes beside the right one.
+  function automatic logic [5:0] lane_drop(input logic [3:0] eighths);
+    case (eighths)
+      4'd0: return 6'd0;
+      4'd1: return 6'd1;
+      4'd2: return 6'd3;
+      4'd3: return 6'd6;
+      4'd4: return 6'd10;
+      4'd5: return 6'd15;
+      4'd6: return 6'd21;
+      4'd7: return 6'd28;
+      default: return 6'd36;
+    endcase
+  endfunction
+
   logic [3:0] weight [2];
   logic [6:0] drop_low [2];
   logic [6:0] drop_high [2];
+  logic [5:0] lane_drop_low [2];
+  logic [5:0] lane_drop_high [2];
   logic [3:0] operand_inside;
+  logic [3:0] operand_in_band;
 
   always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
       weight <= '{default: '0};
       drop_low <= '{default: '0};
       drop_high <= '{default: '0};
+      lane_drop_low <= '{default: '0};
+      lane_drop_high <= '{default: '0};
       operand_inside <= '0;
+      operand_in_band <= '0;
     end else begin
+      lane_drop_low[0] <= lane_drop({1'b0, slot[0].fraction});
+      lane_drop_high[0] <= lane_drop(4'd8 - {1'b0, slot[0].fraction});
+      lane_drop_low[1] <= lane_drop({1'b0, slot[1].fraction});
+      lane_drop_high[1] <= lane_drop(4'd8 - {1'b0, slot[1].fraction});
       weight[0] <= slot[0].valid ? 4'd8 - {1'b0, slot[0].phase} : 4'd0;
       weight[1] <= slot[1].valid ? {1'b0, slot[1].phase} : 4'd0;
       drop_low[0] <= bin_drop({1'b0, slot[0].fraction});
@@ -262,6 +291,7 @@ module jrx_corr_lane #(
       drop_low[1] <= bin_drop({1'b0, slot[1].fraction});
       drop_high[1] <= bin_drop(4'd8 - {1'b0, slot[1].fraction});
       operand_inside <= step_empty ? 4'd0 : wanted_inside;
+      operand_in_band <= wanted_inside;
     end
   end
 
@@ -274,22 +304,36 @@ module jrx_corr_lane #(
   // in one lane of route_22b, where the multiply had 3.5 ns to spare.
   logic [8:0] level_low [2];
   logic [8:0] level_high [2];
+  logic [8:0] lane_level_low [2];
+  logic [8:0] lane_level_high [2];
   logic [3:0] estimate_weight [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_estimate
     logic [7:0] low_byte;
     logic [7:0] high_byte;
 
+    logic       low_used;
+    logic       high_used;
+
     assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
     assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
+
+    // For the lane sum a bin outside the band is left out of the lower-of-two,
+    // unless both are outside. Its level is set above any real one.
+    assign low_used = operand_in_band[2*s] | ~operand_in_band[2*s+1];
+    assign high_used = operand_in_band[2*s+1] | ~operand_in_band[2*s];
 
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
         level_low[s] <= '0;
         level_high[s] <= '0;
+        lane_level_low[s] <= '0;
+        lane_level_high[s] <= '0;
       end else if (copy) begin
         level_low[s] <= {1'b0, low_byte} + {2'b0, drop_low[s]};
         level_high[s] <= {1'b0, high_byte} + {2'b0, drop_high[s]};
+        lane_level_low[s] <= low_used ? {1'b0, low_byte} + {3'b0, lane_drop_low[s]} : 9'h1FF;
+        lane_level_high[s] <= high_used ? {1'b0, high_byte} + {3'b0, lane_drop_high[s]} : 9'h1FF;
       end
     end
   end
@@ -320,15 +364,34 @@ module jrx_corr_lane #(
     end
   end
 
-  logic [8:0] estimate;
+  logic [8:0]  estimate;
+  logic [8:0]  lane_estimate;
+  logic [11:0] lane_product;
 
   assign estimate = (level_high[mac_index] < level_low[mac_index]) ? level_high[mac_index] : level_low[mac_index];
+  assign lane_estimate = (lane_level_high[mac_index] < lane_level_low[mac_index]) ? lane_level_high[mac_index]
+                                                                                  : lane_level_low[mac_index];
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       product <= '0;
+      lane_product <= '0;
     end else if (mac_valid) begin
       product <= 12'(estimate_weight[mac_index] * estimate);
+      lane_product <= 12'(estimate_weight[mac_index] * lane_estimate);
+    end
+  end
+
+  // LANE SUM
+  // V / 8 for the lane choice, without reference or clamp. At most 64
+  // half-chips of 8 x 291, so 18 bits hold it.
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_sum <= '0;
+    end else if (clear) begin
+      lane_sum <= '0;
+    end else if (product_valid) begin
+      lane_sum <= lane_sum + 18'(lane_product);
     end
   end
 

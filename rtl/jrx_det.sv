@@ -8,6 +8,7 @@ module jrx_det #(
   input  logic                          start,
   output logic                          done,
   input  logic [HYPOTHESIS_COUNT*20-1:0] scores,
+  input  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums,
   input  logic [15:0]                   det_threshold,
   input  logic [7:0]                    det_guard,
   input  logic                          detect_enable,
@@ -41,9 +42,12 @@ module jrx_det #(
 
   // HOP MAXIMUM HISTORY
   // hop_max is G(N-1), hop_lane D(N-1) and rising G(N-1) > G(N-2). Stage two
-  // reads them and loads the values of hop N in the same edge. Receive
-  // enable clears them, so the first hop after it cannot be a peak.
+  // reads them and loads G(N) and the rising flag in the same edge, and
+  // stage three loads D(N). Receive enable clears them and the held lane
+  // scores, so the first hop after it cannot be a peak.
   logic [19:0] score [LANES];
+  logic [17:0] lane_value [LANES];
+  logic [17:0] previous [LANES];         // V(N-1) of each lane
   logic [19:0] hop_max;
   logic [3:0]  hop_lane;
   logic        rising;
@@ -51,6 +55,7 @@ module jrx_det #(
 
   for (genvar d = 0; d < LANES; d++) begin : g_score
     assign score[d] = scores[20*d +: 20];
+    assign lane_value[d] = lane_sums[18*d +: 18];
   end
 
   // LANE MAXIMUM
@@ -60,7 +65,7 @@ module jrx_det #(
   localparam int QUARTERS = (LANES + 3) / 4;
 
   typedef struct packed {
-    logic [19:0] value;
+    logic [20:0] value;
     logic [3:0]  lane;
   } contender_t;
 
@@ -68,7 +73,7 @@ module jrx_det #(
     return (right.value > left.value) ? right : left;
   endfunction
 
-  function automatic contender_t best_of_quarter(logic [19:0] values [LANES], int quarter);
+  function automatic contender_t best_of_quarter(logic [20:0] values [LANES], int quarter);
     contender_t entry [4];
     for (int i = 0; i < 4; i++) begin
       entry[i].lane = 4'(4 * quarter + i);
@@ -86,20 +91,31 @@ module jrx_det #(
   endfunction
 
   // STAGE 1: SCORE REGISTER
-  // The threshold and rising tests need only the held values.
-  contender_t quarter_best [QUARTERS];
-  logic       armed;                      // G(N-1) rising and above the threshold with detection enabled
-  logic       stage1_clk;
+  // The threshold and rising tests need only the held values. The pair sums
+  // V(N-1) + V(N) of the lane sums are registered here for the lane choice.
+  logic [20:0] score_wide [LANES];
+  logic [20:0] pair_sum [LANES];
+  contender_t  quarter_best [QUARTERS];
+  logic        armed;                     // G(N-1) rising and above the threshold with detection enabled
+  logic        stage1_clk;
+
+  for (genvar d = 0; d < LANES; d++) begin : g_score_wide
+    assign score_wide[d] = {1'b0, score[d]};
+  end
 
   jrx_clkgate u_stage1_gate (.clk(clk), .en(start), .test_en(scan_en), .gclk(stage1_clk));
 
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_best <= '{default: '0};
+      pair_sum <= '{default: '0};
       armed <= 1'b0;
     end else begin
       for (int q = 0; q < QUARTERS; q++) begin
-        quarter_best[q] <= best_of_quarter(score, q);
+        quarter_best[q] <= best_of_quarter(score_wide, q);
+      end
+      for (int d = 0; d < LANES; d++) begin
+        pair_sum[d] <= {2'b0, previous[d]} + {2'b0, lane_value[d]};
       end
       armed <= detect_enable & rising & (hop_max[19:4] >= det_threshold);
     end
@@ -107,6 +123,7 @@ module jrx_det #(
 
   // STAGE 2: HOP MAXIMUM AND PEAK
   contender_t hop_best;
+  contender_t sum_quarter_best [QUARTERS];
   logic       peak;
   logic [3:0] peak_lane;
 
@@ -117,26 +134,43 @@ module jrx_det #(
       peak <= 1'b0;
       peak_lane <= '0;
     end else if (stage_valid[0]) begin
-      peak <= armed & (hop_max >= hop_best.value);
+      peak <= armed & (hop_max >= hop_best.value[19:0]);
       peak_lane <= hop_lane;
     end
   end
 
-  jrx_clkgate u_held_gate (.clk(clk), .en(stage_valid[0] | rx_enable_rise), .test_en(scan_en), .gclk(held_clk));
+  // The held lane is that of the largest pair sum, the lowest on a tie. It
+  // is loaded one stage after the hop maximum, since stage two reads the
+  // lane of the hop before.
+  jrx_clkgate u_held_gate (
+    .clk     (clk),
+    .en      (stage_valid[0] | stage_valid[1] | rx_enable_rise),
+    .test_en (scan_en),
+    .gclk    (held_clk)
+  );
 
   always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_max <= '0;
       hop_lane <= '0;
       rising <= 1'b0;
+      previous <= '{default: '0};
+      sum_quarter_best <= '{default: '0};
     end else if (rx_enable_rise) begin
       hop_max <= '0;
       hop_lane <= '0;
       rising <= 1'b0;
+      previous <= '{default: '0};
+      sum_quarter_best <= '{default: '0};
     end else if (stage_valid[0]) begin
-      hop_max <= hop_best.value;
-      hop_lane <= hop_best.lane;
-      rising <= hop_best.value > hop_max;
+      hop_max <= hop_best.value[19:0];
+      rising <= hop_best.value[19:0] > hop_max;
+      previous <= lane_value;
+      for (int q = 0; q < QUARTERS; q++) begin
+        sum_quarter_best[q] <= best_of_quarter(pair_sum, q);
+      end
+    end else if (stage_valid[1]) begin
+      hop_lane <= best_of_all(sum_quarter_best).lane;
     end
   end
 

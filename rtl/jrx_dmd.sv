@@ -711,7 +711,7 @@ module jrx_dmd #(
       tone0 <= tone_pairs[14*pair_index +: 7];
       tone1 <= tone_pairs[14*pair_index+7 +: 7];
       bin_pos0 <= bin_pos1;
-      bin_pos1 <= 12'({1'b0, (mult_phase == 2'd1) ? tone0 : tone1, 3'd0}) + 12'(signed'(product[20:13]));
+      bin_pos1 <= 12'({1'b0, (mult_phase == 2'd1) ? tone0 : tone1, 3'd0}) + 12'(signed'(product[20:13])) + 12'(product[12]);
     end
   end
 

@@ -211,8 +211,8 @@ def run_model(plan, streams, hops, coefficient_list, count, live, host_from=0):
     arrivals = {}
     detect = chip.detector.hop
 
-    def recorded(scores, enable, frame_number, busy):
-        grant, missed = detect(scores, enable, frame_number, busy)
+    def recorded(scores, enable, frame_number, busy, lane_sums):
+        grant, missed = detect(scores, enable, frame_number, busy, lane_sums)
         if grant is not None or missed:
             arrivals[frame_number] = grant
         return grant, missed

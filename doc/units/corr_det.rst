@@ -100,6 +100,15 @@ last accumulation every lane loads its score register with
 `min(2^20 - 1, max(0, U_d - R))`, computed as `8 (U_d / 8 - 8 (R / 64))`
 with a 21-bit subtractor.
 
+The lane sum `V_d / 8` runs beside the score on the same captures, weights
+and cycles. Its raised bytes take `LDROP` from a second pair of table
+registers, loaded at the same step as the `DROP` entries. A bin outside
+the band is given the level 511 at the copy, so the lower-of-two takes the
+other bin, unless both are outside. A flag pair per slot, loaded at the
+step, holds whether each bin lies in the band apart from whether its frame
+is held. The lane sum has its own product register and an 18-bit
+accumulator, cleared with the score, and needs no reference or clamp.
+
 Each lane has three leaf gates. The position gate clocks the position
 register one cycle after the group copies load. The step gate clocks the
 slots, weights and fractions, which all load at a step. The data gate is open while the lane
@@ -167,6 +176,12 @@ Widths
    * - accumulator `U_d / 8`
      - 0 to 184,320
      - 18 (in the 20-bit score register)
+   * - lane estimate `l`
+     - 0 to 291
+     - 9
+   * - lane sum `V_d / 8`
+     - 0 to 149,000
+     - 18
    * - frame byte sum `B`
      - 0 to 32,640
      - 15
@@ -180,11 +195,15 @@ Widths
 Detector
 --------
 
-The detector keeps three values between hops: the hop maximum `G(N-1)`
-(20 bits), its lane `D(N-1)` (4 bits) and the flag `rising` =
-`G(N-1) > G(N-2)`. They sit behind one leaf gate, which opens in stage two
-and at receive enable. Stage two reads them and loads the values of hop N in
-the same edge, so the correlator's scores are used only in the `start` cycle.
+The detector keeps four values between hops: the hop maximum `G(N-1)`
+(20 bits), the lane `D(N-1)` (4 bits), the flag `rising` =
+`G(N-1) > G(N-2)` and the lane sums `V_d(N-1)` (18 bits each). They sit
+behind one leaf gate, which opens in stages two and three and at receive
+enable. Stage two reads `G`, `rising` and `D` and loads `G`, `rising` and
+the lane sums of hop N in the same edge. The pair sums `V_d(N-1) + V_d(N)`
+are registered in stage one, their group maxima in stage two, and the new
+`D` is loaded in stage three, after stage two has read the old one. The
+correlator's outputs are used only in the `start` cycle and the one after.
 
 .. list-table::
    :header-rows: 1
@@ -194,14 +213,15 @@ the same edge, so the correlator's scores are used only in the `start` cycle.
      - work
    * - 1, score register
      - 0 (the `start` cycle)
-     - maximum and lane of each group of four lanes, `G(N-1) >> 4 >=
-       DET_THRESHOLD` with `rising` and `detect_enable`
+     - maximum of each group of four lanes, `G(N-1) >> 4 >= DET_THRESHOLD`
+       with `rising` and `detect_enable`, pair sums of the lane sums
    * - 2, hop maximum and peak
      - 1
-     - maximum of the groups, `G(N-1) >= G(N)`, new `G`, `D` and `rising`
+     - maximum of the groups, `G(N-1) >= G(N)`, new `G` and `rising`, held
+       lane sums, largest pair sum of each group
    * - 3, suppression
      - 2
-     - guard
+     - guard, new `D` from the group results
    * - 4, grant
      - 3
      - lowest free context, `grant` or `missed`, `done`, guard update
@@ -244,10 +264,11 @@ Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
   frames, sparse frames, a loud band edge over a quiet floor (scores clamped
   at 0) and edge tones (0, 1, 126, 127), every `PREAMBLE_LEN` in turn, random
   `BAND_BASE` (0, 1, 56, 127, 128, random, and random up to 255) and frame
-  numbers. It checks every score, 512 requests in address order and 524
-  cycles from `start` to `done`.
-- Detector: 3,000 hops per count of score walks with plateaus, ties across
-  lanes and saturated values, random busy masks (all busy included),
+  numbers. It checks every score and every lane sum, 512 requests in
+  address order and 524 cycles from `start` to `done`.
+- Detector: 3,000 hops per count of score walks and lane-sum walks with
+  plateaus, ties across lanes and saturated values, random busy masks (all
+  busy included),
   thresholds, guards (0 to 255), `STROBE_HOP` and receive enables, some
   followed by a hop of zero scores at threshold 0. About 2% of the hops get
   `rst_n` for 100 ns one to three cycles after `start`, with the unit clock
@@ -266,13 +287,16 @@ Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
      - 144 cases passed, 524 cycles
    * - detector
      - 6, 8, 12
-     - 9,000 hops passed (721 grants, 160 missed, 169 resets in a hop)
+     - 9,000 hops passed (823 grants, 168 missed, 168 resets in a hop)
 
 Each bench was seen to fail on a scratch copy of the RTL with one fault: the
 correlator with one `DROP` entry changed (2 of 144 cases) and with the
-reference over one age too few (6 cases), the detector with `rising` kept
-over receive enable (19 hops) and with the earlier `$past` form of its
-assertions, which fired after the first reset in a hop. The zero-score hops
+reference over one age too few (6 cases), with one `LDROP` entry changed
+(140 cases) and with a bin outside the band kept in the lane estimate (21
+cases), the detector with `rising` kept over receive enable (19 hops), with
+the pair sum of the lane sums reduced to the hop's own (33 hops at 6
+lanes) and with the earlier `$past` form of its assertions, which fired
+after the first reset in a hop. The zero-score hops
 after a receive enable were added because the first version of the
 detector bench passed the copy that keeps `rising`.
 

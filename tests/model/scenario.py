@@ -29,6 +29,7 @@ class Scenario:
     amplitude: tuple = (2500.0, 5000.0)
     threshold: int = 0              # fixed DET_THRESHOLD, 0 for the noise rule
     other: tuple = ()               # second packet: amplitude, compression, start in chips after the first
+    start_hop: int = NOISE_HOPS + 1
 
 
 @dataclass
@@ -108,7 +109,7 @@ def run(scenario):
     generator = random.Random(scenario.seed)
     config = configuration(scenario, generator)
     bits = [generator.randint(0, 1) for _ in range(scenario.data_chips)]
-    start = (NOISE_HOPS + 1) * HOP + generator.randrange(HOP)
+    start = scenario.start_hop * HOP + generator.randrange(HOP)
     packet_chips = config.preamble_chips + scenario.data_chips
     packet_samples = packet_chips * CHIP_SAMPLES / (1.0 + scenario.compression)
     end = start + packet_samples
@@ -135,10 +136,10 @@ def run(scenario):
     scores = []
     threshold = 0xFFFF
     for hop in range(hops):
-        if hop == NOISE_HOPS and scenario.threshold:
+        if hop == 0 and scenario.threshold:
             threshold = scenario.threshold
             config.det_threshold = threshold
-        elif hop == NOISE_HOPS:
+        elif hop == NOISE_HOPS and not scenario.threshold:
             noise_peak = max(max(s) for s in scores[NOISE_HOPS - 8:])
             threshold = min(0xFFFF, int(scenario.threshold_factor * noise_peak) >> 4)
             config.det_threshold = threshold

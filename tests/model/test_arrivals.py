@@ -1,4 +1,5 @@
 import os
+import random
 import unittest
 
 from tests.model.scenario import Scenario, run
@@ -6,7 +7,8 @@ from tests.model.scenario import Scenario, run
 SEEDS = (1, 2, 3)
 COUNTS = (6, 12)
 
-# DET_THRESHOLD for 8-chip preambles, from runs with 144 data chips
+# DET_THRESHOLD for 8-chip preambles, from runs with 144 data chips (the
+# interface's typical setting)
 WORKING_THRESHOLD = int(os.environ.get("JRX_WORKING_THRESHOLD", 2100))
 
 
@@ -21,7 +23,7 @@ class Arrivals(unittest.TestCase):
     def test_data_chips_make_no_arrival(self):
         for count in COUNTS:
             for seed in SEEDS:
-                scenario = Scenario(seed=seed, count=count)
+                scenario = Scenario(seed=seed, count=count, threshold=WORKING_THRESHOLD)
                 with self.subTest(count=count, seed=seed):
                     outcome = run(scenario)
                     self.check_one_grant(scenario, outcome)
@@ -33,7 +35,7 @@ class Arrivals(unittest.TestCase):
         for count in COUNTS:
             for seed in SEEDS:
                 scenario = Scenario(seed=seed, count=count, compression=-0.004, guard=0, data_chips=4,
-                                    threshold_factor=3.0)
+                                    threshold=WORKING_THRESHOLD)
                 with self.subTest(count=count, seed=seed):
                     outcome = run(scenario)
                     self.check_one_grant(scenario, outcome)
@@ -45,7 +47,7 @@ class Arrivals(unittest.TestCase):
             for compression, lane in ((0.005, count - 1), (-0.005, 0)):
                 for seed in SEEDS:
                     scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100,
-                                        data_chips=8, guard=8, threshold_factor=3.0)
+                                        data_chips=8, guard=8, threshold=WORKING_THRESHOLD)
                     with self.subTest(count=count, compression=compression, seed=seed):
                         outcome = run(scenario)
                         self.check_one_grant(scenario, outcome)
@@ -69,9 +71,6 @@ class Arrivals(unittest.TestCase):
                                     f"{scenario}: grants {outcome.grants}, expected F0 {expected:.1f}")
 
     # Packet of 144 data chips in the preamble's band
-    # Known miss: one of the four runs (+0.5%, seed 4) is granted on lane 1 and 63 of its 144 chips
-    # are decided wrong; the threshold stands only 5% above the largest data hop seen.
-    @unittest.expectedFailure
     def test_long_packet_makes_one_grant(self):
         for compression in (0.005, -0.005):
             for seed in (3, 4):
@@ -83,19 +82,49 @@ class Arrivals(unittest.TestCase):
                     self.assertEqual(outcome.wrong_chips(0), 0, f"{scenario}: grants {outcome.grants}")
 
     # Data tones at band bins 100 to 125, no compression
-    # Known miss: the peak estimate adds up to 16 to every bin for lanes that fall between bins, so an
-    # outer neighbour of the nearest lane wins in 10 of 12 runs and some chips are decided wrong.
-    @unittest.expectedFailure
     def test_nearest_lane_without_compression(self):
         nearest = {6: (2, 3), 12: (5, 6)}
         for count in COUNTS:
             for seed in (1, 2, 3, 4, 5, 6):
-                scenario = Scenario(seed=seed, count=count, pair_base=100, data_chips=8, guard=8, threshold_factor=3.0)
+                scenario = Scenario(seed=seed, count=count, pair_base=100, data_chips=8, guard=8,
+                                    threshold=WORKING_THRESHOLD)
                 with self.subTest(count=count, seed=seed):
                     outcome = run(scenario)
                     self.check_one_grant(scenario, outcome)
                     self.assertIn(outcome.grants[0][1], nearest[count], f"{scenario}: grants {outcome.grants}")
                     self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # The same from hop 20, with the threshold written before the first packet
+    def test_nearest_lane_from_hop_twenty(self):
+        allowed = {6: (1, 2, 3, 4), 12: (4, 5, 6, 7)}
+        for count in COUNTS:
+            for seed in range(11, 19):
+                scenario = Scenario(seed=seed, count=count, pair_base=100, data_chips=8, guard=8,
+                                    threshold=WORKING_THRESHOLD, start_hop=20)
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertIn(outcome.grants[0][1], allowed[count], f"{scenario}: grants {outcome.grants}")
+                    self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # Weaker packet whose preamble ends 17 to 19 hops after a louder one starts, in its data
+    # Known miss: as above, the loud packet's data tone sets every band level of the weak preamble.
+    @unittest.expectedFailure
+    def test_weak_preamble_in_data_from_hop_sixteen(self):
+        draw = random.Random(30)
+        for count in COUNTS:
+            for seed in range(21, 29):
+                compressions = (draw.uniform(-0.005, 0.005), draw.uniform(-0.005, 0.005))
+                scenario = Scenario(seed=seed, count=count, compression=compressions[0], amplitude=(15000.0, 15000.0),
+                                    data_chips=20, guard=4, threshold=WORKING_THRESHOLD, start_hop=16,
+                                    other=(2500.0, compressions[1], 8.5))
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    frames = [grant[2] for grant in outcome.grants]
+                    self.assertEqual(len(frames), 2, f"{scenario}: grants {outcome.grants}")
+                    for expected in (outcome.first_data_frame, outcome.other_first_data_frame):
+                        self.assertTrue(any(abs(frame - expected) <= 1.0 for frame in frames),
+                                        f"{scenario}: grants {outcome.grants}, expected F0 {expected:.1f}")
 
 
 if __name__ == "__main__":

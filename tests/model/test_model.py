@@ -137,7 +137,8 @@ class Reception(unittest.TestCase):
     def test_bits_at_minus_half_percent(self):
         self.assertEqual(self.decided(self.records(-0.005)), self.BITS)
 
-    def lane_of_best_score(self, delta):
+    def lane_at_peak(self, delta):
+        """Lane that the detector holds for the hop of the largest score."""
         config = self.configuration()
         config.preamble_len = 2
         generator = random.Random(5)
@@ -148,18 +149,22 @@ class Reception(unittest.TestCase):
         signal = packet(config, [1, 0] * 6, delta, 10 * HOP, 100 * HOP)
         noise = random.Random(3)
         best = (0, 0)
+        previous = [0] * 6
         for hop in range(90):
             chip.run_hop([[int(round(signal[hop * HOP + n] + noise.gauss(0.0, 300.0))) for n in range(HOP)]
                           for _ in range(4)])
-            scores = corr.scores(chip._power_by_age(hop), config.preamble_tones, config.preamble_len,
-                                 config.band_base, 6)
-            for lane, score in enumerate(scores):
-                best = max(best, (score, -lane))
-        return -best[1]
+            power = chip._power_by_age(hop)
+            scores = corr.scores(power, config.preamble_tones, config.preamble_len, config.band_base, 6)
+            sums = corr.lane_sums(power, config.preamble_tones, config.preamble_len, config.band_base, 6)
+            pairs = [a + b for a, b in zip(previous, sums)]
+            if max(scores) > best[0]:
+                best = (max(scores), pairs.index(max(pairs)))
+            previous = sums
+        return best[1]
 
     def test_outer_lanes_win_at_full_compression(self):
-        self.assertEqual(self.lane_of_best_score(-0.005), 0)
-        self.assertEqual(self.lane_of_best_score(0.005), 5)
+        self.assertEqual(self.lane_at_peak(-0.005), 0)
+        self.assertEqual(self.lane_at_peak(0.005), 5)
 
 
 if __name__ == "__main__":

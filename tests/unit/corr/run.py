@@ -61,6 +61,16 @@ def expected_scores(case, count):
     return corr.scores(power_by_age, case["tones"], case["preamble_len"], case["band_base"], count)
 
 
+def expected_lane_sums(case, count):
+    memory = case["memory"]
+    newest = case["frame_number"]
+
+    def power_by_age(age, bin_index):
+        return memory[(newest - age) % 64][bin_index]
+
+    return corr.lane_sums(power_by_age, case["tones"], case["preamble_len"], case["band_base"], count)
+
+
 def write_inputs(directory, cases):
     with open(os.path.join(directory, "b0.hex"), "w") as b0, open(os.path.join(directory, "b1.hex"), "w") as b1:
         for case in cases:
@@ -101,11 +111,13 @@ def simulate(rtl, directory, count, case_count):
     with open(os.path.join(directory, "scores.txt")) as handle:
         for line in handle:
             fields = line.split()
+            split = fields.index("lane_sums")
             results.append({
                 "cycles": int(fields[3]),
                 "requests": int(fields[5]),
                 "address_errors": int(fields[7]),
-                "scores": [int(x) for x in fields[9:]],
+                "scores": [int(x) for x in fields[9:split]],
+                "lane_sums": [8 * int(x) for x in fields[split + 1:]],
             })
     return results
 
@@ -134,9 +146,14 @@ def main():
             expected = expected_scores(case, count)
             if arguments.break_expected and index == 0:
                 expected[count // 2] += 1
+            expected_lanes = expected_lane_sums(case, count)
+            if arguments.break_expected and index == 1:
+                expected_lanes[0] += 8
             problems = []
             if result["scores"] != expected:
                 problems.append(f"scores {result['scores']} expected {expected}")
+            if result["lane_sums"] != expected_lanes:
+                problems.append(f"lane sums {result['lane_sums']} expected {expected_lanes}")
             if result["requests"] != 512:
                 problems.append(f"{result['requests']} requests")
             if result["address_errors"]:

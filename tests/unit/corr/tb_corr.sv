@@ -22,6 +22,7 @@ module tb_corr;
   logic [63:0]                   b0_rdata;
   logic [63:0]                   b1_rdata;
   logic [HYPOTHESIS_COUNT*20-1:0] scores;
+  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums;
 
   jrx_corr #(.HYPOTHESIS_COUNT(HYPOTHESIS_COUNT)) u_dut (
     .clk            (clk),
@@ -37,7 +38,8 @@ module tb_corr;
     .b_addr         (b_addr),
     .b0_rdata       (b0_rdata),
     .b1_rdata       (b1_rdata),
-    .scores         (scores)
+    .scores         (scores),
+    .lane_sums      (lane_sums)
   );
 
   // FRAME MEMORIES
@@ -121,6 +123,10 @@ module tb_corr;
       $fwrite(output_file, "case %0d cycles %0d requests %0d address_errors %0d scores", c, cycles, request_count, address_errors);
       for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
         $fwrite(output_file, " %0d", scores[20*d +: 20]);
+      end
+      $fwrite(output_file, " lane_sums");
+      for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
+        $fwrite(output_file, " %0d", lane_sums[18*d +: 18]);
       end
       $fwrite(output_file, "\n");
       repeat (5) @(negedge clk);

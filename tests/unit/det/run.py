@@ -25,6 +25,7 @@ DONE_CYCLES = 4
 def make_hops(rng, count, hop_count):
     """Score walks with peaks, ties and plateaus, and changing settings."""
     levels = [rng.randrange(1 << 20) for _ in range(count)]
+    lane_levels = [rng.randrange(1 << 18) for _ in range(count)]
     threshold = rng.randrange(1 << 16)
     guard = 2
     strobe_hop = 0
@@ -58,6 +59,22 @@ def make_hops(rng, count, hop_count):
                 value = 0
             levels[d] = value
             scores.append(value)
+        # lane sums walk apart from the scores, with ties and plateaus of their own
+        lane_sums = []
+        for d in range(count):
+            roll = rng.random()
+            if roll < 0.2:
+                value = lane_levels[d]
+            elif roll < 0.3:
+                value = shared & 0x3FFFF
+            elif roll < 0.35:
+                value = rng.choice((0, (1 << 18) - 1))
+            else:
+                value = max(0, min((1 << 18) - 1, lane_levels[d] + rng.randrange(-3000, 3000)))
+            if silent:
+                value = 0
+            lane_levels[d] = value
+            lane_sums.append(value)
         busy = rng.choice((0, rng.randrange(256), rng.randrange(256), 0xFF, 0x7F, 0xFE))
         hops.append({
             "reset": reset,
@@ -69,6 +86,7 @@ def make_hops(rng, count, hop_count):
             "strobe_hop": strobe_hop,
             "reset_after": rng.choice((1, 2, 3)) if index and rng.random() < 0.02 else 0,
             "scores": scores,
+            "lane_sums": lane_sums,
         })
         frame = (frame + 1) & 0xFFFF
     return hops
@@ -87,7 +105,7 @@ def expected_results(hops, count):
             detector.reset()
             results.append((None, False))
             continue
-        grant, missed = detector.hop(hop["scores"], bool(hop["enable"]), hop["frame"], hop["busy"])
+        grant, missed = detector.hop(hop["scores"], bool(hop["enable"]), hop["frame"], hop["busy"], hop["lane_sums"])
         results.append((grant, missed))
     return results
 
@@ -101,7 +119,7 @@ def simulate(rtl, directory, count, hops):
     with open(os.path.join(directory, "hops.txt"), "w") as handle:
         for hop in hops:
             fields = [hop["reset"], hop["enable"], hop["frame"], hop["busy"], hop["threshold"],
-                      hop["guard"], hop["strobe_hop"], hop["reset_after"]] + hop["scores"]
+                      hop["guard"], hop["strobe_hop"], hop["reset_after"]] + hop["scores"] + hop["lane_sums"]
             handle.write(" ".join(f"{v:x}" for v in fields) + "\n")
     build = os.path.join(directory, "obj")
     command = [

@@ -19,6 +19,7 @@ module tb_det;
   logic                          start = 1'b0;
   logic                          done;
   logic [HYPOTHESIS_COUNT*20-1:0] scores = '0;
+  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums = '0;
   logic [15:0]                   det_threshold = '0;
   logic [7:0]                    det_guard = '0;
   logic                          detect_enable = 1'b0;
@@ -41,6 +42,7 @@ module tb_det;
     .start          (start),
     .done           (done),
     .scores         (scores),
+    .lane_sums      (lane_sums),
     .det_threshold  (det_threshold),
     .det_guard      (det_guard),
     .detect_enable  (detect_enable),
@@ -124,6 +126,10 @@ module tb_det;
       for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
         items = $fscanf(input_file, "%h", value);
         scores[20*d +: 20] = value[19:0];
+      end
+      for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
+        items = $fscanf(input_file, "%h", value);
+        lane_sums[18*d +: 18] = value[17:0];
       end
 
       if (reset_history) begin
