@@ -30,6 +30,7 @@ class Scenario:
     threshold: int = 0              # fixed DET_THRESHOLD, 0 for the noise rule
     other: tuple = ()               # second packet: amplitude, compression, start in chips after the first
     start_hop: int = NOISE_HOPS + 1
+    preamble_len: int = 0           # PREAMBLE_LEN: 8, 16 or 32 chips
 
 
 @dataclass
@@ -57,14 +58,15 @@ def configuration(scenario, generator):
     config = Config(
         adc_div=12,
         live_mask=0xF,
-        preamble_len=0,
+        preamble_len=scenario.preamble_len,
         packet_len=scenario.data_chips,
         band_base=56,
         det_threshold=0xFFFF,
         det_guard=scenario.guard,
         coeffs=_COEFFICIENTS,
     )
-    config.preamble_tones = [generator.randint(3, 28) for _ in range(8)] + [0] * 24
+    chips = config.preamble_chips
+    config.preamble_tones = [generator.randint(3, 28) for _ in range(chips)] + [0] * (32 - chips)
     config.hop_pattern = [generator.randint(0, 12) for _ in range(32)]
     config.tone_pairs = [(scenario.pair_base + 2 * j, scenario.pair_base + 1 + 2 * j) for j in range(16)]
     return config

@@ -2,7 +2,7 @@ import os
 import random
 import unittest
 
-from tests.model.scenario import Scenario, run
+from tests.model.scenario import Scenario, lane_error, run
 
 SEEDS = (1, 2, 3)
 COUNTS = (6, 12)
@@ -106,6 +106,23 @@ class Arrivals(unittest.TestCase):
                     self.check_one_grant(scenario, outcome)
                     self.assertIn(outcome.grants[0][1], allowed[count], f"{scenario}: grants {outcome.grants}")
                     self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # 16- and 32-chip preambles, data tones at band bins 100 to 125, compressions across the span
+    def test_lane_and_chips_with_longer_preambles(self):
+        for preamble_len, chips in ((1, 16), (2, 32)):
+            for count in COUNTS:
+                spacing = 0.010 / (count - 1)
+                for compression in (-0.005, -0.0025, 0.0, 0.0025, 0.005):
+                    scenario = Scenario(seed=5, count=count, compression=compression, pair_base=100,
+                                        data_chips=8, guard=8, threshold=WORKING_THRESHOLD * chips // 8,
+                                        start_hop=20, preamble_len=preamble_len)
+                    with self.subTest(chips=chips, count=count, compression=compression):
+                        outcome = run(scenario)
+                        self.check_one_grant(scenario, outcome)
+                        nearest = min(lane_error(scenario, lane) for lane in range(count))
+                        self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
+                                             f"{scenario}: grants {outcome.grants}")
+                        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
 
     # Weaker packet whose preamble ends 17 to 19 hops after a louder one starts, in its data
     # Known miss: as above, the loud packet's data tone sets every band level of the weak preamble.
