@@ -128,7 +128,7 @@ def scenario(rng, count, hops):
         # demodulation
         space = budget(rng)
         expected += [f"R {w:04x}" for w in model.hop(newest, power_abs, config, space)]
-        stimulus.append(command(OP_HOP, newest & 0xFFFF, space))
+        stimulus.append(command(OP_HOP, newest & 0xFFFF, space, min(64, hop + 1)))
         report()
 
     stimulus.append(command(OP_END))
@@ -136,14 +136,19 @@ def scenario(rng, count, hops):
     return stimulus, expected
 
 
-def simulate(directory, count):
+def source_paths(rtl):
+    """Bench sources, with the unit's RTL taken from rtl (a scratch copy can stand in)."""
+    return [os.path.join(rtl, os.path.basename(s)) if s.startswith("rtl/") else os.path.join(ROOT, s) for s in SOURCES]
+
+
+def simulate(rtl, directory, count):
     build = os.path.join(directory, "obj")
     subprocess.run([
         "verilator", "--binary", "--timing", "--assert", "-j", "4",
         "-Wno-fatal", "-Wno-lint", "-Wno-style",
         f"-GHYPOTHESIS_COUNT={count}", "--top-module", "tb_dmd",
         "-Mdir", build, "-o", "tb_dmd",
-    ] + [os.path.join(ROOT, s) for s in SOURCES], check=True, stdout=subprocess.DEVNULL)
+    ] + source_paths(rtl), check=True, stdout=subprocess.DEVNULL)
     subprocess.run([os.path.join(build, "tb_dmd"),
                     f"+stimulus={os.path.join(directory, 'stimulus.txt')}",
                     f"+result={os.path.join(directory, 'result.txt')}"],
@@ -155,10 +160,11 @@ def simulate(directory, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--work", default="/var/cache/jrx/unit/dmd")
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "unit", "dmd"))
     parser.add_argument("--counts", default="6,8,12")
     parser.add_argument("--hops", type=int, default=600)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the unit's RTL")
     parser.add_argument("--break-expected", action="store_true",
                         help="change one expected record word, to see the comparison fail")
     arguments = parser.parse_args()
@@ -174,7 +180,7 @@ def main():
         os.makedirs(directory, exist_ok=True)
         with open(os.path.join(directory, "stimulus.txt"), "w") as handle:
             handle.writelines(stimulus)
-        result, summary = simulate(directory, count)
+        result, summary = simulate(arguments.rtl, directory, count)
         stats = dict(zip(summary[1::2], summary[2::2]))
         words = [int(line[2:], 16) for line in expected if line.startswith("R ")]
         records = sum(1 for w in words[0::2] if w >> 14 == 2)

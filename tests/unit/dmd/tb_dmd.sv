@@ -33,6 +33,7 @@ module tb_dmd;
   logic              busy_set_valid = 1'b0;
   logic [7:0]        busy_set = '0;
   logic [15:0]       frame_number = '0;
+  logic [6:0]        frame_valid_count = '0;
   logic [7:0]        band_base = '0;
   logic [9:0]        packet_len = 10'd144;
   logic [15:0]       track_margin = 16'd64;
@@ -68,6 +69,7 @@ module tb_dmd;
     .busy_set_valid (busy_set_valid),
     .busy_set       (busy_set),
     .frame_number   (frame_number),
+    .frame_valid_count (frame_valid_count),
     .band_base      (band_base),
     .packet_len     (packet_len),
     .track_margin   (track_margin),
@@ -244,6 +246,7 @@ module tb_dmd;
           budget = int'(b);
           written = 0;
           frame_number = a[15:0];
+          frame_valid_count = c[6:0];
           cycles(3);
           start = 1'b1;
           cycles(1);
