@@ -358,7 +358,8 @@ a preamble of `L` chips belongs to chip `c = L - 1 - (k >> 1)` with tone
 
     T_k = (((2k + 1) * S_d) >> 1) - 32768
 
-with `fi = T_k >> 16` and `phi = (T_k >> 13) & 7`. The lane sum is
+with `fi = T_k >> 16` and the weight `phi = ((T_k + 4096) >> 13) - 8 fi`
+of frame `fi + 1`, rounded to the nearest eighth, so 0 to 8. The lane sum is
 
     U_d = sum over k = 0 .. 2L-1 of 8 * ((8 - phi) * e(fi) + phi * e(fi + 1))
 
@@ -383,42 +384,45 @@ estimate `l(f)` in place of `e(f)`:
 
     l(f) = min(P[f][bi] + LDROP[psi], P[f][bi+1] + LDROP[8 - psi])
 
-with `LDROP = 0, 1, 3, 6, 10, 15, 21, 28, 36`. A bin outside 0..127 is left
-out of the minimum, and with both bins outside, `l(f)` is the smaller table
-entry. A frame that is not held reads 0 as before. The lane sum needs 21
-bits, and the RTL keeps `V_d / 8` in 18 bits.
+with `LDROP = 0, 1, 3, 6, 10, 15, 21, 28, 36`. With one bin outside 0..127,
+`l(f)` is the other bin's byte without a table entry, so that no lane gains
+by placing a tone outside the band. With both outside it is the smaller
+table entry. A frame that is not held reads 0 as before. The lane sum needs
+21 bits, and the RTL keeps `V_d / 8` in 18 bits.
 
 `DROP` is the fall of a steady tone. A chip lasts 512 samples, a quarter of
-the prototype, and in the frames of its half-chips its response falls far
-less, about 0, 0.5, 1.7, 3.5, 6.3, 10.5, 15.5, 22 and 31 at 0 to 8 eighths
-(model, tones 5 to 100 of the band). With `DROP`, the far bin of a chip
-raised by 45 to 105 stands above the near one, so `e(f)` at a position one
-to three eighths off the tone exceeds `e(f)` at the tone and a lane beside
-the right one wins. `LDROP` lies between that fall and the fall in the
-frame centred on the chip (0, 0, 3, 4, 9, 13, 22, 30, 46), so `l(f)` is
-largest at the tone. The score keeps `DROP`, since its margins against data
-chips and the resolution of preambles one chip apart were set with it.
+the prototype, and its response falls far less: about 0, 0.5, 1.7, 3.5,
+6.3, 10.5, 15.5, 22 and 31 at 0 to 8 eighths in the frames of its
+half-chips, and 0, 0, 3, 4, 9, 13, 22, 30 and 46 in the frame centred on it
+(model, tones 5 to 100 of the band). With `DROP` the far bin, raised by 45
+to 105, stands above the near one, so `e(f)` one to three eighths off the
+tone exceeds `e(f)` at the tone and a lane beside the right one wins.
+`LDROP` lies near the centred frame's fall up to five eighths and below it
+beyond. Flatter tables (the half-chip fall) and steeper ones were measured
+as well (design review), and `LDROP` was the one that kept every lane
+choice of the model tests. The score keeps `DROP`, since its margins
+against data chips and the resolution of preambles one chip apart were set
+with it.
 
 Detector and allocator
 ----------------------
 
-Let `S_d(N)` be lane d's score at hop N, `G(N) = max_d S_d(N)` the hop
-maximum and `D(N)` the lowest lane with the largest `V_d(N-1) + V_d(N)`,
-the sum of the lane sums of the hop and the hop before. The pair keeps
-one hop's chance alignment from deciding the lane. At hop N there is an
-arrival when `G(N-1) >> 4 >= DET_THRESHOLD`, `G(N-1) > G(N-2)` and
-`G(N-1) >= G(N)`, and detection is enabled: the frame-valid count is at least
-`2L + 2`, capped at 64, in both hops. The arrival takes hypothesis `D(N-1)`
-and first data frame `N`. It is suppressed if a grant was made in the last
+Let `S_d(N)` be lane d's score at hop N and `G(N) = max_d S_d(N)` the hop
+maximum. At hop N there is an arrival when `G(N-1) >> 4 >= DET_THRESHOLD`,
+`G(N-1) > G(N-2)` and `G(N-1) >= G(N)`, and detection is enabled: the
+frame-valid count is at least `2L + 2`, capped at 64, in both hops. The
+arrival takes first data frame `N` and the hypothesis `D(N)`, the lowest
+lane with the largest `V_d(N-2) + V_d(N-1) + V_d(N)`, the lane sums of the
+peak hop and both its neighbours. The three hops keep one hop's chance
+alignment from deciding the lane. It is suppressed if a grant was made in the last
 `DET_GUARD` hops. Only a grant starts the guard, and an arrival dropped for
 want of a context does not. Otherwise the lowest free context is granted.
 With every context busy the arrival is counted in `MISSED_COUNT` and dropped.
 There is at most one grant a hop.
 
-Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)`,
-`D(N-1)` and the lane sums `V_d(N-1)`. Receive enable clears `G`, the flag
-and the lane sums and sets `D` to 0, so the first hop after it cannot be a
-peak.
+Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)` and
+the lane sums `V_d(N-1)` and `V_d(N-2)`. Receive enable clears them all, so
+the first hop after it cannot be a peak.
 
 The pipeline is four stages (score register with the maximum of each group
 of four lanes, hop maximum and peak test, suppression, grant with the X

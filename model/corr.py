@@ -24,6 +24,13 @@ def half_chip_position(k, d, count):
     return (((2 * k + 1) * doppler.time_scale(d, count)) >> 1) - 32768
 
 
+def half_chip_frame(k, d, count):
+    """Frame fi of half-chip k and its weight phi of frame fi + 1, rounded to eighths (0 to 8)."""
+    position = half_chip_position(k, d, count)
+    frame = position >> 16
+    return frame, ((position + 4096) >> 13) - 8 * frame
+
+
 def peak_estimate(power, frame, tone, d, count, band_base):
     """Tone level in one frame as the lower of its two bins, each corrected by its expected drop.
 
@@ -62,9 +69,7 @@ def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
         total = 0
         for k in range(2 * chips):
             tone = preamble_tones[chips - 1 - (k >> 1)]
-            position = half_chip_position(k, d, count)
-            frame = position >> 16
-            phi = (position >> 13) & 7
+            frame, phi = half_chip_frame(k, d, count)
             early = peak_estimate(power, frame, tone, d, count, band_base)
             late = peak_estimate(power, frame + 1, tone, d, count, band_base)
             total += 8 * ((8 - phi) * early + phi * late)
@@ -85,20 +90,22 @@ def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
 def lane_estimate(power, frame, tone, d, count, band_base):
     """Peak estimate with LANE_DROP, from the bins inside the band only.
 
-    With one bin outside the band the other one gives the estimate. With both
-    outside it is the smaller drop, as a bin that reads 0.
+    With one bin outside the band the other bin's byte is taken as it is, so
+    that no lane gains by placing a tone outside. With both outside it is the
+    smaller drop, as a bin that reads 0.
     """
     position = doppler.bin_position(tone, d, count, band_base)
     low_bin = position >> 3
     psi = position & 7
-    levels = []
-    if 0 <= low_bin < BINS:
-        levels.append(power(frame, low_bin) + LANE_DROP[psi])
-    if 0 <= low_bin + 1 < BINS:
-        levels.append(power(frame, low_bin + 1) + LANE_DROP[8 - psi])
-    if not levels:
-        return min(LANE_DROP[psi], LANE_DROP[8 - psi])
-    return min(levels)
+    low_inside = 0 <= low_bin < BINS
+    high_inside = 0 <= low_bin + 1 < BINS
+    if low_inside and high_inside:
+        return min(power(frame, low_bin) + LANE_DROP[psi], power(frame, low_bin + 1) + LANE_DROP[8 - psi])
+    if low_inside:
+        return power(frame, low_bin)
+    if high_inside:
+        return power(frame, low_bin + 1)
+    return min(LANE_DROP[psi], LANE_DROP[8 - psi])
 
 
 def lane_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
@@ -115,9 +122,7 @@ def lane_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
         total = 0
         for k in range(2 * chips):
             tone = preamble_tones[chips - 1 - (k >> 1)]
-            position = half_chip_position(k, d, count)
-            frame = position >> 16
-            phi = (position >> 13) & 7
+            frame, phi = half_chip_frame(k, d, count)
             early = lane_estimate(power, frame, tone, d, count, band_base)
             late = lane_estimate(power, frame + 1, tone, d, count, band_base)
             total += 8 * ((8 - phi) * early + phi * late)

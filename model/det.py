@@ -11,23 +11,29 @@ class Detector:
         self.reset()
 
     def reset(self):
-        """Receive enable: clear the hop maxima, the held lane, the lane sums and the guard counter."""
+        """Receive enable: clear the hop maximum, the held lane sums and the guard counter."""
         self.previous = [0] * self.count
-        self.previous_lane_sums = [0] * self.count
+        self.lane_history = [[0] * self.count, [0] * self.count]    # V(N-2), V(N-1)
         self.hop_max = 0
-        self.hop_lane = 0
         self.rising = False
         self.guard_count = 0
 
     def hop(self, scores, detect_enable, frame_number, busy_mask, lane_sums=None):
         """Evaluate hop N with the lane scores S(N) and lane sums V(N).
 
-        The held lane D(N) is the lane of the largest V(N-1) + V(N), the
-        lowest on a tie. Without lane sums the scores stand in for them.
+        An arrival takes the lane of the largest V(N-2) + V(N-1) + V(N), the
+        peak hop and both its neighbours, the lowest on a tie. Without lane
+        sums the scores stand in for them.
 
         Returns (grant, missed); grant is None or
         (context, hypothesis, first_data_frame).
         """
+        if lane_sums is None:
+            lane_sums = scores
+        older, newer = self.lane_history
+        sums = [a + b + c for a, b, c in zip(older, newer, lane_sums)]
+        lane = sums.index(max(sums))
+
         best = max(scores)
         peak = (
             detect_enable
@@ -41,7 +47,7 @@ class Detector:
         if peak and self.guard_count == 0:
             free = [c for c in range(CONTEXTS) if not (busy_mask >> c) & 1]
             if free:
-                grant = (free[0], self.hop_lane, frame_number & 0xFFFF)
+                grant = (free[0], lane, frame_number & 0xFFFF)
             else:
                 missed = True
 
@@ -50,12 +56,8 @@ class Detector:
         elif self.guard_count:
             self.guard_count -= 1
 
-        if lane_sums is None:
-            lane_sums = scores
-        pair_sums = [a + b for a, b in zip(self.previous_lane_sums, lane_sums)]
         self.rising = best > self.hop_max
         self.hop_max = best
-        self.hop_lane = pair_sums.index(max(pair_sums))
         self.previous = list(scores)
-        self.previous_lane_sums = list(lane_sums)
+        self.lane_history = [newer, list(lane_sums)]
         return grant, missed

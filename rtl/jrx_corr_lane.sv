@@ -43,21 +43,24 @@ module jrx_corr_lane #(
   // for half-chip h, an early lane frames h and h + 1.
   localparam bit LATE = TIME_SCALE < 65536;
 
-  // Frame phase of each half-chip. A late lane takes the tone one half-chip
+  // Frame phase of each half-chip, rounded to eighths within the lane's
+  // pair of frames, so 0 to 8. A late lane takes the tone one half-chip
   // older than half_chip, so its table is shifted by one.
-  function automatic logic [191:0] phase_table();
-    logic [191:0] table_bits;
+  function automatic logic [255:0] phase_table();
+    logic [255:0] table_bits;
     longint       half_chip_index;
     longint       position;
+    longint       frame;
     for (int index = 0; index < 64; index++) begin
       half_chip_index = (longint'(index) + longint'(LATE)) % 64;
       position = (((2 * half_chip_index + 1) * TIME_SCALE) >>> 1) - 32768;
-      table_bits[3*index +: 3] = 3'((position >>> 13) & 7);
+      frame = position >>> 16;
+      table_bits[4*index +: 4] = 4'(((position + 4096) >>> 13) - 8 * frame);
     end
     return table_bits;
   endfunction
 
-  localparam logic [191:0] PHASE_TABLE = phase_table();
+  localparam logic [255:0] PHASE_TABLE = phase_table();
 
   // BIN POSITION OF THE NEXT HALF-CHIP
   // The tone sum is BAND_BASE + t. Since (BAND_BASE + t) G rounded at bit 13
@@ -96,7 +99,7 @@ module jrx_corr_lane #(
   logic signed [19:0] correction_product;
   logic               position_clk;
   logic               next_valid;
-  logic [2:0]         next_phase;
+  logic [3:0]         next_phase;
   logic [6:0]         next_tone;
   logic signed [6:0]  correction;
   logic signed [11:0] position;
@@ -128,7 +131,7 @@ module jrx_corr_lane #(
       correction <= '0;
     end else begin
       next_valid <= LATE ? tone_late_valid : tone_early_valid;
-      next_phase <= PHASE_TABLE[3*half_chip +: 3];
+      next_phase <= PHASE_TABLE[4*half_chip +: 4];
       next_tone <= tone;
       correction <= 7'((correction_product >>> 13) + 20'(correction_product[12]));
     end
@@ -145,7 +148,7 @@ module jrx_corr_lane #(
   // step moves slot 1 into slot 0 and loads the next newer half-chip.
   typedef struct packed {
     logic       valid;
-    logic [2:0] phase;
+    logic [3:0] phase;
     logic [2:0] fraction;
     logic       low_inside;
     logic [6:0] low_bin;
@@ -284,8 +287,8 @@ module jrx_corr_lane #(
       lane_drop_high[0] <= lane_drop(4'd8 - {1'b0, slot[0].fraction});
       lane_drop_low[1] <= lane_drop({1'b0, slot[1].fraction});
       lane_drop_high[1] <= lane_drop(4'd8 - {1'b0, slot[1].fraction});
-      weight[0] <= slot[0].valid ? 4'd8 - {1'b0, slot[0].phase} : 4'd0;
-      weight[1] <= slot[1].valid ? {1'b0, slot[1].phase} : 4'd0;
+      weight[0] <= slot[0].valid ? 4'd8 - slot[0].phase : 4'd0;
+      weight[1] <= slot[1].valid ? slot[1].phase : 4'd0;
       drop_low[0] <= bin_drop({1'b0, slot[0].fraction});
       drop_high[0] <= bin_drop(4'd8 - {1'b0, slot[0].fraction});
       drop_low[1] <= bin_drop({1'b0, slot[1].fraction});
@@ -312,16 +315,32 @@ module jrx_corr_lane #(
     logic [7:0] low_byte;
     logic [7:0] high_byte;
 
-    logic       low_used;
-    logic       high_used;
+    logic       low_in;
+    logic       high_in;
+    logic [8:0] lane_low_next;
+    logic [8:0] lane_high_next;
 
     assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
     assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
 
-    // For the lane sum a bin outside the band is left out of the lower-of-two,
-    // unless both are outside. Its level is set above any real one.
-    assign low_used = operand_in_band[2*s] | ~operand_in_band[2*s+1];
-    assign high_used = operand_in_band[2*s+1] | ~operand_in_band[2*s];
+    // For the lane sum a bin outside the band is left out of the lower-of-two
+    // by a level above any real one, and the bin inside is taken without its
+    // drop, so that no lane gains by placing a tone outside the band
+    assign low_in = operand_in_band[2*s];
+    assign high_in = operand_in_band[2*s+1];
+
+    always_comb begin
+      if (low_in) begin
+        lane_low_next = {1'b0, low_byte} + (high_in ? {3'b0, lane_drop_low[s]} : 9'd0);
+      end else begin
+        lane_low_next = high_in ? 9'h1FF : {3'b0, lane_drop_low[s]};
+      end
+      if (high_in) begin
+        lane_high_next = {1'b0, high_byte} + (low_in ? {3'b0, lane_drop_high[s]} : 9'd0);
+      end else begin
+        lane_high_next = low_in ? 9'h1FF : {3'b0, lane_drop_high[s]};
+      end
+    end
 
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -332,8 +351,8 @@ module jrx_corr_lane #(
       end else if (copy) begin
         level_low[s] <= {1'b0, low_byte} + {2'b0, drop_low[s]};
         level_high[s] <= {1'b0, high_byte} + {2'b0, drop_high[s]};
-        lane_level_low[s] <= low_used ? {1'b0, low_byte} + {3'b0, lane_drop_low[s]} : 9'h1FF;
-        lane_level_high[s] <= high_used ? {1'b0, high_byte} + {3'b0, lane_drop_high[s]} : 9'h1FF;
+        lane_level_low[s] <= lane_low_next;
+        lane_level_high[s] <= lane_high_next;
       end
     end
   end

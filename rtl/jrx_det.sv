@@ -40,16 +40,16 @@ module jrx_det #(
     end
   end
 
-  // HOP MAXIMUM HISTORY
-  // hop_max is G(N-1), hop_lane D(N-1) and rising G(N-1) > G(N-2). Stage two
-  // reads them and loads G(N) and the rising flag in the same edge, and
-  // stage three loads D(N). Receive enable clears them and the held lane
-  // scores, so the first hop after it cannot be a peak.
+  // HOP HISTORY
+  // hop_max is G(N-1) and rising G(N-1) > G(N-2). Stage two reads them and
+  // loads the values of hop N in the same edge, with the held lane sums.
+  // Receive enable clears them all, so the first hop after it cannot be a
+  // peak.
   logic [19:0] score [LANES];
   logic [17:0] lane_value [LANES];
-  logic [17:0] previous [LANES];         // V(N-1) of each lane
+  logic [17:0] newer [LANES];            // V(N-1) of each lane
+  logic [17:0] older [LANES];            // V(N-2)
   logic [19:0] hop_max;
-  logic [3:0]  hop_lane;
   logic        rising;
   logic        held_clk;
 
@@ -91,10 +91,10 @@ module jrx_det #(
   endfunction
 
   // STAGE 1: SCORE REGISTER
-  // The threshold and rising tests need only the held values. The pair sums
-  // V(N-1) + V(N) of the lane sums are registered here for the lane choice.
+  // The threshold and rising tests need only the held values. The lane
+  // choice sums V(N-2) + V(N-1) + V(N) are registered here.
   logic [20:0] score_wide [LANES];
-  logic [20:0] pair_sum [LANES];
+  logic [20:0] lane_total [LANES];
   contender_t  quarter_best [QUARTERS];
   logic        armed;                     // G(N-1) rising and above the threshold with detection enabled
   logic        stage1_clk;
@@ -108,14 +108,14 @@ module jrx_det #(
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_best <= '{default: '0};
-      pair_sum <= '{default: '0};
+      lane_total <= '{default: '0};
       armed <= 1'b0;
     end else begin
       for (int q = 0; q < QUARTERS; q++) begin
         quarter_best[q] <= best_of_quarter(score_wide, q);
       end
       for (int d = 0; d < LANES; d++) begin
-        pair_sum[d] <= {2'b0, previous[d]} + {2'b0, lane_value[d]};
+        lane_total[d] <= {3'b0, older[d]} + {3'b0, newer[d]} + {3'b0, lane_value[d]};
       end
       armed <= detect_enable & rising & (hop_max[19:4] >= det_threshold);
     end
@@ -123,54 +123,41 @@ module jrx_det #(
 
   // STAGE 2: HOP MAXIMUM AND PEAK
   contender_t hop_best;
-  contender_t sum_quarter_best [QUARTERS];
+  contender_t total_quarter_best [QUARTERS];
   logic       peak;
-  logic [3:0] peak_lane;
 
   assign hop_best = best_of_all(quarter_best);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 1'b0;
-      peak_lane <= '0;
+      total_quarter_best <= '{default: '0};
     end else if (stage_valid[0]) begin
       peak <= armed & (hop_max >= hop_best.value[19:0]);
-      peak_lane <= hop_lane;
+      for (int q = 0; q < QUARTERS; q++) begin
+        total_quarter_best[q] <= best_of_quarter(lane_total, q);
+      end
     end
   end
 
-  // The held lane is that of the largest pair sum, the lowest on a tie. It
-  // is loaded one stage after the hop maximum, since stage two reads the
-  // lane of the hop before.
-  jrx_clkgate u_held_gate (
-    .clk     (clk),
-    .en      (stage_valid[0] | stage_valid[1] | rx_enable_rise),
-    .test_en (scan_en),
-    .gclk    (held_clk)
-  );
+  jrx_clkgate u_held_gate (.clk(clk), .en(stage_valid[0] | rx_enable_rise), .test_en(scan_en), .gclk(held_clk));
 
   always_ff @(posedge held_clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_max <= '0;
-      hop_lane <= '0;
       rising <= 1'b0;
-      previous <= '{default: '0};
-      sum_quarter_best <= '{default: '0};
+      newer <= '{default: '0};
+      older <= '{default: '0};
     end else if (rx_enable_rise) begin
       hop_max <= '0;
-      hop_lane <= '0;
       rising <= 1'b0;
-      previous <= '{default: '0};
-      sum_quarter_best <= '{default: '0};
+      newer <= '{default: '0};
+      older <= '{default: '0};
     end else if (stage_valid[0]) begin
       hop_max <= hop_best.value[19:0];
       rising <= hop_best.value[19:0] > hop_max;
-      previous <= lane_value;
-      for (int q = 0; q < QUARTERS; q++) begin
-        sum_quarter_best[q] <= best_of_quarter(pair_sum, q);
-      end
-    end else if (stage_valid[1]) begin
-      hop_lane <= best_of_all(sum_quarter_best).lane;
+      newer <= lane_value;
+      older <= newer;
     end
   end
 
@@ -185,7 +172,7 @@ module jrx_det #(
       arrival_lane <= '0;
     end else if (stage_valid[1]) begin
       arrival <= peak & (guard_count == 8'd0);
-      arrival_lane <= peak_lane;
+      arrival_lane <= best_of_all(total_quarter_best).lane;
     end else begin
       arrival <= 1'b0;
     end

@@ -49,8 +49,9 @@ bin position is computed per frame. Two extra steps before the first word
 load both slots for the oldest frame. The bank supplies the tone and the sum
 `BAND_BASE + t` of the next half-chip for early and for late lanes; each lane
 takes one by its constant `LATE`. The bin position uses
-`(BAND_BASE + t) G_d >> 13 = 8 (BAND_BASE + t) + ((BAND_BASE + t)(G_d - 65536) >> 13)`,
-so the constant multiplier works with `G_d - 65536` (within +-328) only. It
+`((BAND_BASE + t) G_d + 4096) >> 13 = 8 (BAND_BASE + t) + (((BAND_BASE + t)(G_d - 65536) + 4096) >> 13)`,
+so the constant multiplier works with `G_d - 65536` (within +-328) only,
+and bit 12 of its product is the rounding carry. It
 is written as a sum of shifted tone sums, one per nonzero digit of
 `G_d - 65536` in canonical signed-digit form (at most four), because the
 generic constant multiplier was an array of ripple adders that took most of a
@@ -60,7 +61,7 @@ table per lane, computed at elaboration.
 The tone passes three registers before it reaches the slots: the tone
 registers of the bank, the group copies, which add `BAND_BASE`, and the
 position register of each lane, which holds the tone, its phase and the
-correction `((BAND_BASE + t)(G_d - 65536)) >> 13`. The slots add the
+correction `(((BAND_BASE + t)(G_d - 65536)) + 4096) >> 13`. The slots add the
 correction to `8 t` and form the two bins. A step reaches the slots two cycles
 after it is made, so the bank makes the step of a frame at the request of its
 last word, and starts the reads one cycle after `start`. The tone of the next
@@ -102,11 +103,13 @@ with a 21-bit subtractor.
 
 The lane sum `V_d / 8` runs beside the score on the same captures, weights
 and cycles. Its raised bytes take `LDROP` from a second pair of table
-registers, loaded at the same step as the `DROP` entries. A bin outside
-the band is given the level 511 at the copy, so the lower-of-two takes the
-other bin, unless both are outside. A flag pair per slot, loaded at the
-step, holds whether each bin lies in the band apart from whether its frame
-is held. The lane sum has its own product register and an 18-bit
+registers, loaded at the same step as the `DROP` entries. With one bin
+outside the band, that bin is given the level 511 at the copy and the other
+keeps its byte without the table entry, so the lower-of-two takes the byte.
+A flag pair per slot, loaded at the step, holds whether each bin lies in the
+band apart from whether its frame is held. The frame phases in the lane's
+table are rounded to eighths within the lane's pair of frames, so a phase
+is 0 to 8 and takes four bits. The lane sum has its own product register and an 18-bit
 accumulator, cleared with the score, and needs no reference or clamp.
 
 Each lane has three leaf gates. The position gate clocks the position
@@ -195,15 +198,15 @@ Widths
 Detector
 --------
 
-The detector keeps four values between hops: the hop maximum `G(N-1)`
-(20 bits), the lane `D(N-1)` (4 bits), the flag `rising` =
-`G(N-1) > G(N-2)` and the lane sums `V_d(N-1)` (18 bits each). They sit
-behind one leaf gate, which opens in stages two and three and at receive
-enable. Stage two reads `G`, `rising` and `D` and loads `G`, `rising` and
-the lane sums of hop N in the same edge. The pair sums `V_d(N-1) + V_d(N)`
-are registered in stage one, their group maxima in stage two, and the new
-`D` is loaded in stage three, after stage two has read the old one. The
-correlator's outputs are used only in the `start` cycle and the one after.
+The detector keeps between hops the hop maximum `G(N-1)` (20 bits), the
+flag `rising` = `G(N-1) > G(N-2)` and the lane sums `V_d(N-1)` and
+`V_d(N-2)` (18 bits each). They sit behind one leaf gate, which opens in
+stage two and at receive enable. Stage two reads `G` and `rising` and loads
+the values of hop N in the same edge. The lane totals
+`V_d(N-2) + V_d(N-1) + V_d(N)` (20 bits) are registered in stage one, the
+largest of each group of four in stage two, and the arrival's lane in stage
+three. The correlator's outputs are used only in the `start` cycle and the
+one after.
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +217,14 @@ correlator's outputs are used only in the `start` cycle and the one after.
    * - 1, score register
      - 0 (the `start` cycle)
      - maximum of each group of four lanes, `G(N-1) >> 4 >= DET_THRESHOLD`
-       with `rising` and `detect_enable`, pair sums of the lane sums
+       with `rising` and `detect_enable`, lane totals
    * - 2, hop maximum and peak
      - 1
      - maximum of the groups, `G(N-1) >= G(N)`, new `G` and `rising`, held
-       lane sums, largest pair sum of each group
+       lane sums, largest lane total of each group
    * - 3, suppression
      - 2
-     - guard, new `D` from the group results
+     - guard, the arrival's lane from the group results
    * - 4, grant
      - 3
      - lowest free context, `grant` or `missed`, `done`, guard update
@@ -292,10 +295,10 @@ Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
 Each bench was seen to fail on a scratch copy of the RTL with one fault: the
 correlator with one `DROP` entry changed (2 of 144 cases) and with the
 reference over one age too few (6 cases), with one `LDROP` entry changed
-(140 cases) and with a bin outside the band kept in the lane estimate (21
+(140 cases), with the table entry added to the bin inside the band when
+the other is outside (55 cases) and with the frame phases floored (120
 cases), the detector with `rising` kept over receive enable (19 hops), with
-the pair sum of the lane sums reduced to the hop's own (33 hops at 6
-lanes) and with the earlier `$past` form of its assertions, which fired
+the lane total without `V_d(N-2)` (29 hops at 6 lanes) and with the earlier `$past` form of its assertions, which fired
 after the first reset in a hop. The zero-score hops
 after a receive enable were added because the first version of the
 detector bench passed the copy that keeps `rising`.

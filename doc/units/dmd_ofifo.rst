@@ -53,7 +53,8 @@ which equals the definition of the specification (Demodulator), because
 `floor(S / 2) - 32768 = floor(D / 2)`. `i D` comes from a serial multiplier
 (ten steps, started from `floor(D / 4)` so that one add gives `T(0)`). The
 tone bins use the same multiplier: with `G = 65536 + E` and `b = BAND_BASE +
-t`, `Bq = 8 t + floor(b E / 8192)`, which equals the shared Doppler model.
+t`, `Bq = 8 t + floor((b E + 4096) / 8192)`, which equals the shared Doppler
+model, the rounding taken as bit 12 of the product.
 `D` and `E` are the only per-hypothesis constants, computed at elaboration.
 
 One 33-bit adder walks the positions in steps of `-S`, `+S` and `+2S`:
@@ -253,7 +254,8 @@ Quick synthesis and slow-corner timing of each unit (1.08 V, 125 °C,
      - +2.99 ns
 
 The demodulator testbench (`tests/unit/dmd/run.py`) runs 600 hops for each
-of 6, 8 and 12 hypotheses against the model, with random frames, grants,
+of 6, 8 and 12 hypotheses against the model, with the frame-valid count of
+the frames written so far, random frames, grants,
 seeded contexts (stale, future, beyond the packet length, all eight ready at
 once), settings changes and small FIFO budgets, and compares every record
 word, the drop and missed pulses and busy flags of every hop, and the final
@@ -261,4 +263,5 @@ X words. The FIFO testbench (`tests/unit/ofifo/run.sh`) checks the byte
 stream word by word under random back-pressure, a full FIFO, host and core
 resets alone mid-traffic, BIST stops with the host reading and holding a
 byte, and a stop with the host side in reset. Both comparisons were seen to
-fail on a changed expected word.
+fail on a changed expected word, and the demodulator's on its RTL with
+floored bin positions (3 of 3 counts).
