@@ -352,12 +352,20 @@ module jrx_corr #(
   end
 
   // BAND LEVEL
-  // Sum and maximum of each word pair's 16 bytes, registered, then of the
-  // frame. The level ((B >> 7) + X) >> 1 of each frame of ages 0 to 2L - 1
-  // is added to the reference, which the lanes subtract at the finish.
+  // Sum and maximum of each word pair's 16 bytes in two registered halves of
+  // the trees, then of the frame. The level ((B >> 7) + X) >> 1 of each
+  // frame of ages 0 to 2L - 1 is added to the reference, which the lanes
+  // subtract at the finish. The trees are cut after the groups of four
+  // bytes, because the whole tree from the broadcast registers missed setup
+  // by 1 ns at global route with the wider lanes.
   logic [7:0]  band_byte [16];
   logic [11:0] pair_sum [15];
   logic [7:0]  pair_max [15];
+  logic        quad_valid;
+  logic        quad_first;
+  logic        quad_last;
+  logic [11:0] quad_sum [4];
+  logic [7:0]  quad_max [4];
   logic        word_valid;
   logic        word_first;
   logic        word_last;
@@ -383,11 +391,21 @@ module jrx_corr #(
     assign pair_max[i] = (band_byte[2*i+1] > band_byte[2*i]) ? band_byte[2*i+1] : band_byte[2*i];
   end
 
-  for (genvar i = 8; i < 15; i++) begin : g_band_node
+  for (genvar i = 8; i < 12; i++) begin : g_band_quad
     localparam int LEFT = 2 * (i - 8);
     assign pair_sum[i] = pair_sum[LEFT] + pair_sum[LEFT+1];
     assign pair_max[i] = (pair_max[LEFT+1] > pair_max[LEFT]) ? pair_max[LEFT+1] : pair_max[LEFT];
   end
+
+  // Entries 12 to 14 take the registered groups of four
+  for (genvar i = 12; i < 14; i++) begin : g_band_half
+    localparam int LEFT = 2 * (i - 12);
+    assign pair_sum[i] = quad_sum[LEFT] + quad_sum[LEFT+1];
+    assign pair_max[i] = (quad_max[LEFT+1] > quad_max[LEFT]) ? quad_max[LEFT+1] : quad_max[LEFT];
+  end
+
+  assign pair_sum[14] = pair_sum[12] + pair_sum[13];
+  assign pair_max[14] = (pair_max[13] > pair_max[12]) ? pair_max[13] : pair_max[12];
 
   always_comb begin
     case (preamble_len)
@@ -398,7 +416,25 @@ module jrx_corr #(
   end
 
   assign level_sum = {1'b0, frame_sum[14:7]} + {1'b0, frame_max};
-  assign band_enable = start | band_valid | word_valid | frame_done | level_valid;
+  assign band_enable = start | band_valid | quad_valid | word_valid | frame_done | level_valid;
+
+  always_ff @(posedge stream_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_valid <= 1'b0;
+      quad_first <= 1'b0;
+      quad_last <= 1'b0;
+      quad_sum <= '{default: '0};
+      quad_max <= '{default: '0};
+    end else begin
+      quad_valid <= band_valid;
+      quad_first <= band_word == 3'd0;
+      quad_last <= band_word == 3'd7;
+      for (int q = 0; q < 4; q++) begin
+        quad_sum[q] <= pair_sum[8+q];
+        quad_max[q] <= pair_max[8+q];
+      end
+    end
+  end
 
   always_ff @(posedge stream_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -408,9 +444,9 @@ module jrx_corr #(
       word_sum <= '0;
       word_max <= '0;
     end else begin
-      word_valid <= band_valid;
-      word_first <= band_word == 3'd0;
-      word_last <= band_word == 3'd7;
+      word_valid <= quad_valid;
+      word_first <= quad_first;
+      word_last <= quad_last;
       word_sum <= pair_sum[14];
       word_max <= pair_max[14];
     end

@@ -68,7 +68,8 @@ module jrx_corr_lane #(
   // 13), the constant multiplier only needs the small G - 65536. It is a sum
   // of shifted tone sums, one for each nonzero digit of G - 65536 in
   // canonical signed-digit form, and is registered one cycle after the tone.
-  // Bit 12 of the product is the rounding carry.
+  // The rounding constant 4096 is the sum's first term, so it costs no adder
+  // of its own.
   function automatic logic [23:0] signed_digits(input int value);
     logic [11:0] plus;
     logic [11:0] minus;
@@ -110,7 +111,7 @@ module jrx_corr_lane #(
   assign tone_sum = LATE ? tone_late_sum : tone_early_sum;
 
   always_comb begin
-    correction_product = '0;
+    correction_product = 20'sd4096;
     for (int k = 0; k < 12; k++) begin
       if (FREQUENCY_DIGITS[12+k]) begin
         correction_product = correction_product + (20'(tone_sum) << k);
@@ -133,7 +134,7 @@ module jrx_corr_lane #(
       next_valid <= LATE ? tone_late_valid : tone_early_valid;
       next_phase <= PHASE_TABLE[4*half_chip +: 4];
       next_tone <= tone;
-      correction <= 7'((correction_product >>> 13) + 20'(correction_product[12]));
+      correction <= 7'(correction_product >>> 13);
     end
   end
 

@@ -51,7 +51,7 @@ load both slots for the oldest frame. The bank supplies the tone and the sum
 takes one by its constant `LATE`. The bin position uses
 `((BAND_BASE + t) G_d + 4096) >> 13 = 8 (BAND_BASE + t) + (((BAND_BASE + t)(G_d - 65536) + 4096) >> 13)`,
 so the constant multiplier works with `G_d - 65536` (within +-328) only,
-and bit 12 of its product is the rounding carry. It
+and the rounding constant 4096 is the first term of its sum. It
 is written as a sum of shifted tone sums, one per nonzero digit of
 `G_d - 65536` in canonical signed-digit form (at most four), because the
 generic constant multiplier was an array of ripple adders that took most of a
@@ -141,10 +141,12 @@ Cycles from the `start` cycle (cycle 0), with frame `m` = 63 - age:
      - 5 (age 64), 13 + 8m, 519 (age -1)
    * - products, accumulation
      - 14 + 8m and 15 + 8m, 15 + 8m and 16 + 8m
-   * - band word registers, frame `m`
+   * - band group-of-four registers, frame `m`
      - 6 + 8m to 13 + 8m
+   * - band word registers, frame `m`
+     - 7 + 8m to 14 + 8m
    * - reference complete
-     - 519
+     - 520
    * - subtraction into the score register
      - 523
    * - `done`, scores final
