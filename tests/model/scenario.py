@@ -31,6 +31,7 @@ class Scenario:
     other: tuple = ()               # second packet: amplitude, compression, start in chips after the first
     start_hop: int = NOISE_HOPS + 1
     preamble_len: int = 0           # PREAMBLE_LEN: 8, 16 or 32 chips
+    preamble_tones: tuple = ()      # fixed PREAMBLE_TONE values, random 3 to 28 when empty
 
 
 @dataclass
@@ -67,6 +68,8 @@ def configuration(scenario, generator):
     )
     chips = config.preamble_chips
     config.preamble_tones = [generator.randint(3, 28) for _ in range(chips)] + [0] * (32 - chips)
+    if scenario.preamble_tones:
+        config.preamble_tones = list(scenario.preamble_tones) + [0] * (32 - len(scenario.preamble_tones))
     config.hop_pattern = [generator.randint(0, 12) for _ in range(32)]
     config.tone_pairs = [(scenario.pair_base + 2 * j, scenario.pair_base + 1 + 2 * j) for j in range(16)]
     return config

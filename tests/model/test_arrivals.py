@@ -124,6 +124,51 @@ class Arrivals(unittest.TestCase):
                                              f"{scenario}: grants {outcome.grants}")
                         self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
 
+    # +-0.25% between lanes, 16 data chips high in the band
+    def test_lane_at_a_quarter_percent(self):
+        for count in (8, 12):
+            spacing = 0.010 / (count - 1)
+            for compression in (0.0025, -0.0025):
+                for seed in (1, 3, 4):
+                    scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100,
+                                        data_chips=16, guard=8, threshold=WORKING_THRESHOLD)
+                    with self.subTest(count=count, compression=compression, seed=seed):
+                        outcome = run(scenario)
+                        self.check_one_grant(scenario, outcome)
+                        nearest = min(lane_error(scenario, lane) for lane in range(count))
+                        self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
+                                             f"{scenario}: grants {outcome.grants}")
+                        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # The same with preamble tones 4, 5, 5, 14, 8, 26, 28, 24, whose first chips lie one bin apart
+    # Known miss: the lanes near 0% keep the largest lane sums, and up to 7 of 16 chips are wrong.
+    @unittest.expectedFailure
+    def test_lane_at_a_quarter_percent_with_adjacent_tones(self):
+        for count in (8, 12):
+            spacing = 0.010 / (count - 1)
+            scenario = Scenario(seed=2, count=count, compression=0.0025, pair_base=100, data_chips=16, guard=8,
+                                threshold=WORKING_THRESHOLD)
+            with self.subTest(count=count):
+                outcome = run(scenario)
+                self.check_one_grant(scenario, outcome)
+                nearest = min(lane_error(scenario, lane) for lane in range(count))
+                self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
+                                     f"{scenario}: grants {outcome.grants}")
+                self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
+    # Preamble tones at the band's top bin among others, no compression
+    def test_band_edge_tone_does_not_pull_the_lane(self):
+        nearest = {6: (2, 3), 12: (5, 6)}
+        for count in COUNTS:
+            for seed in (1, 2):
+                scenario = Scenario(seed=seed, count=count, pair_base=100, data_chips=16, guard=8,
+                                    threshold=WORKING_THRESHOLD, preamble_tones=(127, 10, 20, 30, 127, 15, 25, 127))
+                with self.subTest(count=count, seed=seed):
+                    outcome = run(scenario)
+                    self.check_one_grant(scenario, outcome)
+                    self.assertIn(outcome.grants[0][1], nearest[count], f"{scenario}: grants {outcome.grants}")
+                    self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
     # Weaker packet whose preamble ends 17 to 19 hops after a louder one starts, in its data
     # Known miss: as above, the loud packet's data tone sets every band level of the weak preamble.
     @unittest.expectedFailure
