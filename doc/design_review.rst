@@ -347,12 +347,26 @@ Correlator).
        packet of 15,000: never granted, since the band maximum is the loud
        packet's data tone.
      - serious
-     - None found. Eleven references were measured (band mean, clipped
-       mean, smaller byte of each pair, smallest of each group of 8, the
-       32nd smallest byte, a per-tone contrast and others); none lifted the
-       weak preamble over the loud packet's data hops in every seed.
-     - model test `test_weak_preamble_inside_louder_data`
-     - open: fails 3 of 3 (expected failure)
+     - None found. Each chip of the loud packet starts with a phase step,
+       which spreads its power over the whole search band in most frames,
+       40 to 80 eighths below its tone. The weak packet is 41 eighths
+       below the loud one, so its preamble tones are no higher than the
+       spread and the near skirts of the loud tones that chance matches in
+       the data hops read. We measured on the model, against these packets
+       and single packets with data in the band: band references (mean,
+       mean and maximum, the 2nd to 12th largest byte, local means over 14
+       to 30 bins, the larger of the bytes two to four bins away, the rank
+       of the tone among the bytes), contrasts clipped per half-chip, a
+       penalty only for tones far below the maximum, the smallest to third
+       smallest half-chip contrast, the spread of the half-chip contrasts,
+       the frame maximum capped at the lane's own mean level, and the rise
+       of `G` over two to eight hops. In each, the weak preamble's peak and
+       the largest hop of the two packets' data came within a few percent
+       of each other, or the data of single packets rose above the weak
+       preamble, so no threshold grants the one and rejects the other.
+     - model tests `test_weak_preamble_inside_louder_data` and
+       `test_weak_preamble_in_data_from_hop_sixteen`
+     - open: fails 3 of 3 and 16 of 16 (expected failures)
    * - A packet of 144 data chips at +-0.5% with DET_THRESHOLD 1,250: 6
        false grants at each hypothesis count from its own data.
      - serious
@@ -361,16 +375,15 @@ Correlator).
        largest data hop seen was 32,000 and the weakest preamble peak 38,144
        against a threshold of 33,600.
      - model test `test_long_packet_makes_one_grant`
-     - open: fails 1 of 4 (a +0.5% packet granted on lane 1, 63 of 144
-       chips wrong; expected failure)
+     - covered since the lane choice below: its one miss (a +0.5% packet
+       granted on lane 1, 63 of 144 chips wrong) was a lane fault
    * - 0% compression with tones at band bins 100 to 125: lane 1 of 0..5 in
        4 of 6 seeds, 1 to 4 of 8 chips wrong.
      - serious
-     - None found. The middle of the lanes within a margin of the best and
-       a loadable drop table were both worse. The peak estimate adds up to
-       16 to every bin for lanes between bins, which favours the outer lanes.
-     - model test `test_nearest_lane_without_compression`
-     - open: fails 10 of 12 (expected failure)
+     - The lane is chosen apart from the score (below).
+     - model tests `test_nearest_lane_without_compression` and
+       `test_nearest_lane_from_hop_twenty`
+     - covered
    * - All-zero frames give lane scores of up to 9,216, since the drop table
        is added to bins that read 0, while the text said they read 0.
      - minor
@@ -378,3 +391,82 @@ Correlator).
        table entry, as the model and RTL do.
      - unit test of the correlator with zero frames
      - covered
+
+Review of the lane choice
+-------------------------
+
+With data tone pairs high in the band, the lane of the largest score was up
+to 0.3% from the packet at 0% compression, and the demodulator then read
+the pairs half a bin off. The drop table of a steady tone is steeper than
+the response of a 512-sample chip, so a position one to three eighths off a
+tone scored above the tone itself, and floored bin positions sat half an
+eighth low. The change keeps the score and the detection rule, rounds bin
+positions to the nearest eighth, and grants the lane of the largest sum of
+a second lane sum with a shallower table (specification, Correlator and
+Detector and allocator). The RTL of the first form was written before its
+review, and changed after it. A reviewer who had no part in it was given
+the requirements, the specification and the change, and worked about 550
+packets through the reference model: compressions across the span at 6, 8 and 12
+lanes, 16- and 32-chip preambles, tones at the band edges, overlapping
+packets, `DET_GUARD` 0 and the arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 25 15
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - +0.1 to +0.4% at 8 and 12 lanes: the lane at or just below 0% is
+       granted, 4 to 7 of 16 chips wrong (35 of 132 runs more than one lane
+       off, 25 with wrong chips).
+     - serious
+     - Frame phases rounded to the nearest eighth, 0 to 8: floored, every
+       half-chip of a lane with `S_d` below 65536 sat an eighth of a frame
+       early. The lane from the sums of the peak hop and both neighbours,
+       since with rounded phases the two-hop sum took lane 3 of 12 at -0.4%.
+     - model test `test_lane_at_a_quarter_percent`
+     - covered; 25 of 132 runs still more than one lane off, 16 with wrong
+       chips (76 and 61 on the rule before the change)
+   * - The same with preamble tones 4, 5, 5, 14, 8, 26, 28, 24 (first chips
+       one bin apart): lanes near 0% keep the largest sums at +0.16 to
+       +0.31%.
+     - serious
+     - None found. The adjacent chips' tones lie one bin from each other
+       and their spread sets the lane sums of lanes near 0%.
+     - model test `test_lane_at_a_quarter_percent_with_adjacent_tones`
+     - open (expected failure, 2 of 2)
+   * - Preamble tones 127, 10, 20, 30, 127, 15, 25, 127 at 0%: the top lane
+       is granted, 7 and 9 chips wrong, because the in-band bin of a tone
+       pushed out of the band took its full table entry.
+     - serious
+     - With one bin outside the band the other bin's byte is taken without
+       a table entry.
+     - model test `test_band_edge_tone_does_not_pull_the_lane`
+     - covered
+   * - A preamble of only tones 125 to 127 at -0.3%: a second grant four
+       chips early at a hop maximum of 2,156 against 2,100, where floored
+       positions gave 2,092.
+     - minor
+     - None. The preamble has two tones, and the hop lies at the threshold.
+       Preambles of only the band's edge tones stay weak (below).
+     - none
+     - open
+   * - The specification said `LDROP` lies between the two measured falls;
+       four of its entries lie above both.
+     - minor
+     - The text now gives both falls and says how the table was chosen.
+     - specification, Correlator
+     - covered
+
+Four other tables were measured with the final rule against every model
+test: the mean fall of a chip's half-chip frames, two steeper ones and the
+steady tone's `DROP`. They failed 12, 2, 6 and 32 subtests, and `LDROP`
+none. Preambles built only from the band's three edge tones (0 to 2 or 125
+to 127) give a lane more than one off or wrong chips in 13 of 48 runs (24
+on the rule before the change), and two overlapping packets in 9 of 78 (37
+before); neither has a test of its own. The change adds about 780 flops and 7,000
+cells at synthesis (the second estimate path and product in every lane,
+the held lane sums and totals in the detector).

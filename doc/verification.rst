@@ -989,7 +989,8 @@ model (`tests/model/scenario.py` builds the ADC samples: noise of 150 to 350
 peak on every hydrophone, each chip a sine at its bin number times 160 Hz, hydrophone
 h delayed by 3h samples, time compression applied to chip length and tone
 frequency, the default windowed-sinc prototype). Each case runs at
-`HYPOTHESIS_COUNT` 6 and 12 on fixed seeds.
+`HYPOTHESIS_COUNT` 6 and 12 on fixed seeds, with `DET_THRESHOLD` at the
+typical 2,100 per 8 preamble chips written before the first packet.
 
 .. list-table::
    :header-rows: 1
@@ -1005,26 +1006,60 @@ frequency, the default windowed-sinc prototype). Each case runs at
    * - `test_lane_at_minus_four_tenths`
      - -0.4%, 4 data chips, `DET_GUARD` 0
      - one grant on lane 0 or 1 of 0..5 (0 to 2 of 0..11)
-     - passes (lane 3 of 0..5 before)
+     - passes (lane 3 of 0..5 on the model of 545a617)
    * - `test_own_lane_and_chips_at_half_percent`
      - +-0.5%, tones at band bins 100 to 125, 8 data chips
      - one grant on the packet's own lane, every chip right
-     - passes (lanes 0.4 to 1.0% off, 3 to 7 chips wrong before)
+     - passes (lanes 0.4 to 1.0% off, 3 to 7 chips wrong on the model of
+       545a617)
+   * - `test_long_packet_makes_one_grant`
+     - 144 data chips at +-0.5%
+     - one grant, every chip right
+     - passes (1 of 4 runs on a wrong lane on the model of ad1d5e1)
+   * - `test_nearest_lane_without_compression`
+     - 0%, tones at band bins 100 to 125
+     - one grant on the nearest lanes, every chip right
+     - passes (10 of 12 runs off on the model of ad1d5e1)
+   * - `test_nearest_lane_from_hop_twenty`
+     - as above from hop 20, amplitudes 2,500 to 5,000
+     - one grant on a nearest lane or its neighbour, every chip right
+     - passes (8 of 16 runs off on the model of ad1d5e1)
+   * - `test_lane_and_chips_with_longer_preambles`
+     - 16- and 32-chip preambles at -0.5% to +0.5% in steps of 0.25%,
+       tones at band bins 100 to 125
+     - one grant on a nearest lane or its neighbour, every chip right
+     - passes (8 of 20 runs off on the model of ad1d5e1)
+   * - `test_lane_at_a_quarter_percent`
+     - +-0.25% at 8 and 12 lanes, 16 data chips at band bins 100 to 125
+     - one grant on a nearest lane or its neighbour, every chip right
+     - passes (8 of 24 runs off on the model of ad1d5e1, 4 on that of
+       520ab25)
+   * - `test_lane_at_a_quarter_percent_with_adjacent_tones`
+     - the same at +0.25% with preamble tones 4, 5, 5, 14, 8, 26, 28, 24
+     - as above
+     - expected failure (a lane near 0%, up to 7 of 16 chips wrong)
+   * - `test_band_edge_tone_does_not_pull_the_lane`
+     - preamble tones 127, 10, 20, 30, 127, 15, 25, 127 at 0%
+     - one grant on the nearest lanes, every chip right
+     - passes (2 of 4 runs off on the model of ad1d5e1, 4 on that of
+       520ab25)
    * - `test_weak_preamble_inside_louder_data`
      - a packet of 2,500 ending its preamble in the data of one of 15,000
      - both granted
      - expected failure (never granted)
-   * - `test_long_packet_makes_one_grant`
-     - 144 data chips at +-0.5%, `DET_THRESHOLD` 2,100
-     - one grant, every chip right
-     - expected failure (1 of 4 runs on a wrong lane)
-   * - `test_nearest_lane_without_compression`
-     - 0%, tones at band bins 100 to 125
-     - one grant on the nearest lanes, every chip right
-     - expected failure (10 of 12 runs off)
+   * - `test_weak_preamble_in_data_from_hop_sixteen`
+     - the same with the loud packet from hop 16, the weak one 17 to 19
+       hops later, both at random compressions
+     - both granted
+     - expected failure (never granted)
 
-The three expected failures are the open findings of the review of the
-correlator score (design review).
+The expected failures are open findings of the reviews of the correlator
+score and of the lane choice (design review). The first three tests took their
+threshold as a multiple of the largest score in a window of noise hops
+until ad1d5e1. That window still held frames that were not valid, so once
+bin positions were rounded it gave thresholds as low as 72, far below any
+usable setting. They pass at 2,100 on the models of ad1d5e1 and of the
+present lane choice.
 
 Findings
 --------
