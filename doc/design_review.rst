@@ -364,6 +364,11 @@ Correlator).
        the largest hop of the two packets' data came within a few percent
        of each other, or the data of single packets rose above the weak
        preamble, so no threshold grants the one and rejects the other.
+       Even with the loud packet's tone pairs (one bin either side) left
+       out of the band maximum and of the lane sum at each frame, taken
+       from the packet's true chip times, the weak preamble's peak stayed
+       at 10,800 to 32,000 against 33,600, since the spread lifts the
+       band mean.
      - model tests `test_weak_preamble_inside_louder_data` and
        `test_weak_preamble_in_data_from_hop_sixteen`
      - open: fails 3 of 3 and 16 of 16 (expected failures)
