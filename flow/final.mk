@@ -24,12 +24,12 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).early.lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
-# The final database is the second ECO round's: timing repaired on extracted parasitics, changed nets routed.
-$(BUILD)/final/inputs.md5: $(ECO2_DB) FORCE
-	@$(call stamp,$(ECO2_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
+# The final database is the third ECO round's: timing repaired on extracted parasitics, changed nets routed.
+$(BUILD)/final/inputs.md5: $(ECO3_DB) FORCE
+	@$(call stamp,$(ECO3_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
 
 $(FINAL_DB): $(BUILD)/final/inputs.md5
-	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(ECO2_DB) \
+	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(ECO3_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 
 # The kit's seal-ring script takes the die's y extent as width and its x extent as height.

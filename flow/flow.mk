@@ -24,12 +24,13 @@ GRT_DB       = $(BUILD)/grt/$(TOP).odb
 ROUTE_DB     = $(BUILD)/route/$(TOP).odb
 ECO_DB       = $(BUILD)/eco/$(TOP).odb
 ECO2_DB      = $(BUILD)/eco2/$(TOP).odb
+ECO3_DB      = $(BUILD)/eco3/$(TOP).odb
 LATE_CORNERS ?= slow fast
 
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco2 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -41,6 +42,7 @@ grt: $(GRT_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 eco2: $(ECO2_DB)
+eco3: $(ECO3_DB)
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.md5: FORCE
@@ -143,6 +145,16 @@ $(BUILD)/eco2/inputs.md5: $(ECO_DB) FORCE
 $(ECO2_DB): $(BUILD)/eco2/inputs.md5
 	$(call eco_round,$(ECO_DB))
 
+# A third round, for nets that the second round buffered on estimates and that came out slow
+# again once routed: in route_23b the second round's estimate read +0.029 ns and its extraction
+# -0.984 ns, on one xnor2_1 output of polyphase lane 1 that had been rerouted from a 2,280 um
+# detour in the first round.
+$(BUILD)/eco3/inputs.md5: $(ECO2_DB) FORCE
+	@$(call stamp,$(ECO2_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+
+$(ECO3_DB): $(BUILD)/eco3/inputs.md5
+	$(call eco_round,$(ECO2_DB))
+
 # CHECKS
 # The check must refuse a floorplan with a macro turned away from its channel and a cell in the keep-out.
 check-floorplan-bad: $(PLACE_DB)
@@ -166,13 +178,13 @@ flow-summary: $(PLACE_DB)
 	@cat $(BUILD)/place/summary.txt
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3
 
 FORCE:
 
 # CELLS BY CAUSE
 # One row for each stage database that exists, in flow order; a missing stage is left out.
-CAUSE_STAGES ?= place scan cts grt route eco eco2 final
+CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 final
 cell-causes:
 	@rm -f $(BUILD)/cell_causes.rpt
 	@for stage in $(CAUSE_STAGES); do \
