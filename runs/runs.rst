@@ -499,6 +499,36 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,170,800
      - 73,544
+   * - route_23
+     - 520ab25 (first form of the lane choice), clean checkout, 8 threads, stopped in global route
+     - global route, first repair round on the final route (2 overflows)
+     - -2.121 placement, -0.270 tree, -1.151 global route before repair, -0.983 after round 1
+     - -1.791 tree
+     - -0.009 fast (tree)
+     - 2 after repair round 1
+     - not run
+     - 1,084,071 placed
+     - 70,624 placed
+   * - route_23b
+     - f46a28a (lane choice after its review), clean checkout, 8 threads; sign-off stopped by hand during DRC, since the third ECO round of route_23c superseded its database
+     - second ECO and sign-off up to DRC; slack and electrical fail
+     - -1.408 placement, -0.063 tree, -7.981 global route after three final-route rounds, -11.787 routed before the ECO, -2.452 after it, -0.984 after the second (own extraction), -0.831 sign-off func
+     - -5.346 sign-off
+     - +0.031 fast (own extraction), met at sign-off
+     - 0
+     - 0 routing, 0 antenna nets, LVS pass, DRC not finished
+     -
+     - 84,838
+   * - route_23c
+     - 30df30b, `make signoff` on 7 threads with route_23b's stages to the second ECO round (same inputs)
+     - third ECO round, GDS and full sign-off in every mode, own checks; SIGNOFF FAIL, 24 passed (failed: slack, electrical; open: mutants, routing); floorplan check fails on utilization, power fails
+     - -0.837 after the third ECO round (own extraction), -0.686 sign-off func and bist
+     - -3.941 sign-off
+     - +0.049 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, slew over on 5 pins
+     - 1,360,810
+     - 84,847
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route
