@@ -207,12 +207,12 @@ Known weaknesses:
   property across a reset is checked by `det_reset_peak`, by hand (27 hops).
 - The check added to `bist_reset` for the control mutant "BIST done never
   reset" fails that mutant in the project's bench build, but sign-off's
-  mutant run of route_22d still counts it a survivor, which is not traced.
+  mutant run of route_23c still counts it a survivor, which is not traced.
   The check rests on a BIST length of 10,623 cycles measured on the present
   RTL. The correlator's `tone_late_valid` mutant changes only 32-chip
   scores, and F1's read flag never reset changes no pin.
-- The bench's twelve runs take 37.8 s of sign-off simulation against the
-  budget of 40 s.
+- The bench's twelve runs took 28.5 s of sign-off simulation in route_23c
+  and 37.8 s in route_22d, against the budget of 40 s.
 - Global route's repair rounds on the final route make setup worse through
   nets they send round the channels: in route_23b the second round found
   -5.124 ns and 316 core pins over a slew or capacitance limit after the
@@ -222,7 +222,7 @@ Known weaknesses:
   setup miss.
 - The timing margins are small, and the clock controller's enable from the
   ADC's hop event register (clocked 5.5 ns into its tree, captured at the
-  top) is again among the worst paths at global route.
+  top) was among the worst paths at global route in route_22d.
 - Both power ratios miss after three attempts (power plan).
 - The macro clocks hang behind the memory root gates and arrive too late to
   lead their input registers, so their input hold is met by hold cells.
@@ -236,8 +236,8 @@ Known weaknesses:
   derated (integration notes, Timing models).
 - Two checks do not fit the bench budget and run outside CI with
   `make bench-long`: the second receive session of `detect` and a 32-chip
-  preamble with a 144-chip packet at the real rate. Both pass on 8212c0d
-  (`detect_guard` 39 checks in 33.5 s, `long_packet` 26 checks in 779 s).
+  preamble with a 144-chip packet at the real rate. Both pass on a37d145
+  (`detect_guard` 39 checks in 22.0 s, `long_packet` 26 checks in 582 s).
 
 ## Tools
 
