@@ -55,8 +55,13 @@ def reference(power_by_age, preamble_len):
     return 64 * total
 
 
-def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
-    """Unreferenced sum of each lane for a preamble that ended with the newest frame."""
+def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count, estimate=None):
+    """Unreferenced sum of each lane for a preamble that ended with the newest frame.
+
+    estimate(power, frame, tone, d, count, band_base) gives a tone's level in a
+    frame, the peak estimate unless another is named.
+    """
+    estimate = estimate or peak_estimate
 
     def power(age, bin_index):
         if age < 0 or age >= FRAMES or bin_index < 0 or bin_index >= BINS:
@@ -70,8 +75,8 @@ def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
         for k in range(2 * chips):
             tone = preamble_tones[chips - 1 - (k >> 1)]
             frame, phi = half_chip_frame(k, d, count)
-            early = peak_estimate(power, frame, tone, d, count, band_base)
-            late = peak_estimate(power, frame + 1, tone, d, count, band_base)
+            early = estimate(power, frame, tone, d, count, band_base)
+            late = estimate(power, frame + 1, tone, d, count, band_base)
             total += 8 * ((8 - phi) * early + phi * late)
         result.append(total)
     return result
@@ -110,21 +115,4 @@ def lane_estimate(power, frame, tone, d, count, band_base):
 
 def lane_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
     """Sum of each lane with lane_estimate in place of the peak estimate, for the choice among lanes."""
-
-    def power(age, bin_index):
-        if age < 0 or age >= FRAMES:
-            return 0
-        return power_by_age(age, bin_index)
-
-    chips = preamble_chips(preamble_len)
-    result = []
-    for d in range(count):
-        total = 0
-        for k in range(2 * chips):
-            tone = preamble_tones[chips - 1 - (k >> 1)]
-            frame, phi = half_chip_frame(k, d, count)
-            early = lane_estimate(power, frame, tone, d, count, band_base)
-            late = lane_estimate(power, frame + 1, tone, d, count, band_base)
-            total += 8 * ((8 - phi) * early + phi * late)
-        result.append(total)
-    return result
+    return tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count, lane_estimate)

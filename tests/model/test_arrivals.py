@@ -19,6 +19,15 @@ class Arrivals(unittest.TestCase):
         self.assertLessEqual(abs(first_frame - outcome.first_data_frame), 1.0,
                              f"{scenario}: F0 {first_frame}, expected {outcome.first_data_frame:.1f}")
 
+    def check_near_lane_and_chips(self, scenario, outcome):
+        """One grant on a nearest lane or its neighbour, and every chip decided right."""
+        self.check_one_grant(scenario, outcome)
+        spacing = 1.0 / (scenario.count - 1)       # percent between lanes
+        nearest = min(lane_error(scenario, lane) for lane in range(scenario.count))
+        self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + spacing + 1e-9,
+                             f"{scenario}: grants {outcome.grants}")
+        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+
     # Data chips in the preamble's band
     def test_data_chips_make_no_arrival(self):
         for count in COUNTS:
@@ -111,50 +120,32 @@ class Arrivals(unittest.TestCase):
     def test_lane_and_chips_with_longer_preambles(self):
         for preamble_len, chips in ((1, 16), (2, 32)):
             for count in COUNTS:
-                spacing = 0.010 / (count - 1)
                 for compression in (-0.005, -0.0025, 0.0, 0.0025, 0.005):
                     scenario = Scenario(seed=5, count=count, compression=compression, pair_base=100,
                                         data_chips=8, guard=8, threshold=WORKING_THRESHOLD * chips // 8,
                                         start_hop=20, preamble_len=preamble_len)
                     with self.subTest(chips=chips, count=count, compression=compression):
-                        outcome = run(scenario)
-                        self.check_one_grant(scenario, outcome)
-                        nearest = min(lane_error(scenario, lane) for lane in range(count))
-                        self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
-                                             f"{scenario}: grants {outcome.grants}")
-                        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+                        self.check_near_lane_and_chips(scenario, run(scenario))
 
     # +-0.25% between lanes, 16 data chips high in the band
     def test_lane_at_a_quarter_percent(self):
         for count in (8, 12):
-            spacing = 0.010 / (count - 1)
             for compression in (0.0025, -0.0025):
                 for seed in (1, 3, 4):
                     scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100,
                                         data_chips=16, guard=8, threshold=WORKING_THRESHOLD)
                     with self.subTest(count=count, compression=compression, seed=seed):
-                        outcome = run(scenario)
-                        self.check_one_grant(scenario, outcome)
-                        nearest = min(lane_error(scenario, lane) for lane in range(count))
-                        self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
-                                             f"{scenario}: grants {outcome.grants}")
-                        self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+                        self.check_near_lane_and_chips(scenario, run(scenario))
 
     # The same with preamble tones 4, 5, 5, 14, 8, 26, 28, 24, whose first chips lie one bin apart
     # Known miss: the lanes near 0% keep the largest lane sums, and up to 7 of 16 chips are wrong.
     @unittest.expectedFailure
     def test_lane_at_a_quarter_percent_with_adjacent_tones(self):
         for count in (8, 12):
-            spacing = 0.010 / (count - 1)
             scenario = Scenario(seed=2, count=count, compression=0.0025, pair_base=100, data_chips=16, guard=8,
                                 threshold=WORKING_THRESHOLD)
             with self.subTest(count=count):
-                outcome = run(scenario)
-                self.check_one_grant(scenario, outcome)
-                nearest = min(lane_error(scenario, lane) for lane in range(count))
-                self.assertLessEqual(lane_error(scenario, outcome.grants[0][1]), nearest + 100.0 * spacing + 1e-9,
-                                     f"{scenario}: grants {outcome.grants}")
-                self.assertEqual(outcome.decided(0), outcome.bits, f"{scenario}: grants {outcome.grants}")
+                self.check_near_lane_and_chips(scenario, run(scenario))
 
     # Preamble tones at the band's top bin among others, no compression
     def test_band_edge_tone_does_not_pull_the_lane(self):
