@@ -421,8 +421,9 @@ Requests that meet
    * - all contexts busy at a grant
      - the arrival is dropped and counted in `MISSED_COUNT`
    * - several lanes detect in one hop
-     - the lane with the highest score at the peak hop wins, the lowest lane
-       on a tie; one grant a hop
+     - the lane with the largest sum of its lane sums over the peak hop and
+       both its neighbours wins (specification, Detector and allocator), the
+       lowest on a tie; one grant a hop
    * - detections in successive hops
      - suppressed for `DET_GUARD` hops after a grant
    * - two SPI writes to one register in one frame

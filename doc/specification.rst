@@ -101,9 +101,12 @@ frame broadcast, not an added feature. From run route_21 synthesis maps
 five groups of datapath cones for depth (floorplan notes, Logic mapping),
 which takes the logic from 42,587 to 44,347 cells. The referenced
 correlator score (peak estimates, band level, both raised bytes held per
-slot) brings the logic to 46,487 cells and 5,797 registers, so the plan is
-now about 64,000 placed and 74,000 routed cells (64,011 and 73,544 in
-route_22d).
+slot) brings the logic to 46,487 cells and 5,797 registers (64,011 placed
+and 73,544 routed cells in route_22d). The lane choice (a lane sum in every
+lane and the held sums of three hops in the detector) adds about 6,400 logic
+cells and 1,000 registers, so the plan is now about 73,000 placed and 85,000
+routed cells (72,679 and 84,847 in route_23c, with 52,848 logic cells and
+6,811 registers).
 `make cell-causes` gives the count of each cause at every stage.
 
 Units

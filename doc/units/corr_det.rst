@@ -241,8 +241,8 @@ stage one.
 The guard counter is loaded with `DET_GUARD` at a grant and counts down once
 per hop, so detections are suppressed in the `DET_GUARD` hops after a grant.
 An arrival that finds every context busy gives `missed` and does not start
-the guard. Receive enable (`rx_enable_rise`) clears `G`, `D`, `rising` and the
-guard.
+the guard. Receive enable (`rx_enable_rise`) clears `G`, `rising`, the held lane sums
+and the guard.
 
 `det_strobe` is a register that stays high for 16 cycles after a trigger.
 With `STROBE_HOP` clear the trigger is `grant`, with it set `hop_done`, so
