@@ -368,7 +368,18 @@ Correlator).
        out of the band maximum and of the lane sum at each frame, taken
        from the packet's true chip times, the weak preamble's peak stayed
        at 10,800 to 32,000 against 33,600, since the spread lifts the
-       band mean.
+       band mean. The weak preamble lifts its own bins by a median of 27
+       eighths over the same bins with the loud packet alone, and the
+       spread varies by 19 to 26 eighths from frame to frame. References
+       taken from the tone's own bin two or three chips away, clipped
+       half-chip contrasts with the threshold applied to a second score
+       (the peak test kept on `S_d`), and leaving out the tone pairs of
+       the contexts already granted were measured as well. The best of
+       them granted the weak packet in 13 to 14 of the 16 runs of the
+       model test, but on a set of seeds that no setting was chosen on
+       it still failed 22 to 24 of 170 runs (weak packets missed, extra
+       grants in long packets' data), so it was not adopted. It would
+       also need about 100 more flops a lane.
      - model tests `test_weak_preamble_inside_louder_data` and
        `test_weak_preamble_in_data_from_hop_sixteen`
      - open: fails 3 of 3 and 16 of 16 (expected failures)
@@ -443,6 +454,15 @@ packets, `DET_GUARD` 0 and the arithmetic.
        and their spread sets the lane sums of lanes near 0%.
      - model test `test_lane_at_a_quarter_percent_with_adjacent_tones`
      - open (expected failure, 2 of 2)
+   * - A 32-chip preamble at +0.25% on 12 lanes (seed 7 of the model
+       scenario): lane 5 (-0.05%) where lane 8 is nearest, one chip
+       wrong. Found by a run of seeds 6 to 9 over the cases of
+       `test_lane_and_chips_with_longer_preambles` (1 of 80 runs).
+     - serious
+     - None yet.
+     - model test
+       `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`
+     - open (expected failure)
    * - Preamble tones 127, 10, 20, 30, 127, 15, 25, 127 at 0%: the top lane
        is granted, 7 and 9 chips wrong, because the in-band bin of a tone
        pushed out of the band took its full table entry.

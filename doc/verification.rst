@@ -1029,6 +1029,10 @@ typical 2,100 per 8 preamble chips written before the first packet.
        tones at band bins 100 to 125
      - one grant on a nearest lane or its neighbour, every chip right
      - passes (8 of 20 runs off on the model of ad1d5e1)
+   * - `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`
+     - a 32-chip preamble at +0.25% on 12 lanes, seed 7
+     - as above
+     - expected failure (lane 5 where lane 8 is nearest, one chip wrong)
    * - `test_lane_at_a_quarter_percent`
      - +-0.25% at 8 and 12 lanes, 16 data chips at band bins 100 to 125
      - one grant on a nearest lane or its neighbour, every chip right

@@ -127,6 +127,14 @@ class Arrivals(unittest.TestCase):
                     with self.subTest(chips=chips, count=count, compression=compression):
                         self.check_near_lane_and_chips(scenario, run(scenario))
 
+    # A 32-chip preamble at +0.25% on 12 lanes, seed 7
+    # Known miss: granted on lane 5 (-0.05%), where lane 8 is nearest, and one of 8 chips is wrong.
+    @unittest.expectedFailure
+    def test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent(self):
+        scenario = Scenario(seed=7, count=12, compression=0.0025, pair_base=100, data_chips=8, guard=8,
+                            threshold=WORKING_THRESHOLD * 32 // 8, start_hop=20, preamble_len=2)
+        self.check_near_lane_and_chips(scenario, run(scenario))
+
     # +-0.25% between lanes, 16 data chips high in the band
     def test_lane_at_a_quarter_percent(self):
         for count in (8, 12):
