@@ -150,15 +150,7 @@ if {$step eq "repair"} {
   set_global_routing_layer_adjustment Metal2-Metal5 0
   global_route -start_incremental
 
-  # DETOURS
-  # The global router's incremental rounds can send a net far round a congested channel (route_16:
-  # 33 nets routed at over three times their pin box and 300 um more, one o21ai_1 output at 1,945
-  # um for 180 um, 426 fF). Repair cannot buffer such a net on its extracted wire (RSZ-0075). The
-  # incremental route reroutes only new nets and the nets of moved cells, not a net whose wire is
-  # taken away or whose pins are reconnected, so each such net is made again under its own name.
-  # The route here sees the real free tracks, and took route_16's worst one straight through.
-  set detour_ratio  3
-  set detour_excess 300            ;# um
+  # Length of a routed net along its wire, vias left out
   proc routed_length {wire} {
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
@@ -181,6 +173,55 @@ if {$step eq "repair"} {
     }
     return $length
   }
+
+  # LONG WIRES ON FAILING PATHS
+  # Repair cannot buffer a net on its extracted wire (RSZ-0075), so a net that the router took
+  # round a congested channel keeps its small driver. In route_23c one xnor2_1 output of polyphase
+  # lane 1's adder, a cell with no larger size, took 1.83 ns on its routed wire, three rounds
+  # running. On the worst path into each failing endpoint, a driver whose routed net is longer than
+  # the reach below gets a buffer beside it that takes every load, and repair then sees the buffer's
+  # net as an estimate.
+  set long_wire_reach [ord::microns_to_dbu 400.0]
+  set long_wire_nets [dict create]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max 0.0] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+      if {[$master isSequential] || [$master getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
+        continue
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {[dict exists $long_wire_nets [$net getName]] || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0
+          || [$net getSigType] ne "SIGNAL" || [routed_length [$net getWire]] <= $long_wire_reach} {
+        continue
+      }
+      dict set long_wire_nets [$net getName] $pin
+    }
+  }
+  set long_wire_buffers 0
+  dict for {net_name driver_pin} $long_wire_nets {
+    set net [get_nets -of_objects $driver_pin]
+    set load_pins [get_pins -of_objects $net -filter "direction==input"]
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    set name longwire_${round}_$long_wire_buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load_pins \
+      -location [lmap value [$driver_inst getLocation] {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net
+    puts "long wire: $net_name ([format %.0f [ord::dbu_to_microns [routed_length [[$block findNet $net_name] getWire]]]] um) given a buffer beside its driver"
+    incr long_wire_buffers
+  }
+  summary_note "drivers of long wires on failing paths given a buffer: $long_wire_buffers"
+
+  # DETOURS
+  # The global router's incremental rounds can send a net far round a congested channel (route_16:
+  # 33 nets routed at over three times their pin box and 300 um more, one o21ai_1 output at 1,945
+  # um for 180 um, 426 fF). Repair cannot buffer such a net on its extracted wire (RSZ-0075). The
+  # incremental route reroutes only new nets and the nets of moved cells, not a net whose wire is
+  # taken away or whose pins are reconnected, so each such net is made again under its own name.
+  # The route here sees the real free tracks, and took route_16's worst one straight through.
+  set detour_ratio  3
+  set detour_excess 300            ;# um
   set detour_nets [list]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
@@ -263,6 +304,77 @@ if {$step eq "repair"} {
   # after 35 and 60 minutes. The margin is for the nets that are routed again: 11 SRAM data pins
   # repaired here without one were up to 0.21 ns over their limit once extracted (route_09).
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+  # PINS LEFT OVER A SLEW LIMIT
+  # Repair cannot buffer a net on its extracted wire (RSZ-0075), and in route_23c two nets stayed
+  # over their limits through three rounds: an o21ai_1 output whose 160 um net was routed round the
+  # correlator lanes (2.61 ns against 2.51 ns) and C's A_DIN[60], 440 um from its buf_8 (0.69 ns
+  # against 0.60 ns). An input that far from its driver gets a buffer beside it, and any other net
+  # a buffer beside its driver that takes every load.
+  set slew_reach 100               ;# um
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set slew_log [utl::teeStringEnd]
+  set slew_lines [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $slew_log]
+  if {[regexp -all -line {\(VIOLATED\)} $slew_log] != [llength $slew_lines] / 2} {
+    error "slew report has violation lines that were not read"
+  }
+  set slew_pins [dict create]
+  foreach {line pin_name} $slew_lines {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+      dict lappend slew_pins [$net getName] [list $pin $iterm $pin_name]
+    }
+  }
+  set slew_fixes [list]
+  dict for {net_name over} $slew_pins {
+    set net [$block findNet $net_name]
+    set driver {}
+    set load_pins [list]
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      } elseif {[$net_iterm isInputSignal]} {
+        lappend load_pins [get_pins [[$net_iterm getInst] getName]/[[$net_iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq {}} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_loads [list]
+    foreach entry $over {
+      lassign $entry pin iterm pin_name
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {[$iterm isInputSignal] && abs($load_x - $driver_x) + abs($load_y - $driver_y) > [ord::microns_to_dbu $slew_reach]} {
+        lappend far_loads [list sg13g2_buf_4 $pin $load_x $load_y $pin_name]
+      } else {
+        set far_loads {}
+        break
+      }
+    }
+    if {[llength $far_loads] > 0} {
+      lappend slew_fixes {*}$far_loads
+    } else {
+      lappend slew_fixes [list sg13g2_buf_8 $load_pins $driver_x $driver_y $net_name]
+    }
+  }
+  set slew_buffers 0
+  foreach fix $slew_fixes {
+    lassign $fix cell pins x y label
+    set name slewbuf_${round}_$slew_buffers
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+    puts "slew: $name ($cell) for $label"
+    incr slew_buffers
+  }
+  summary_note "pins over a slew limit after repair given a buffer: $slew_buffers"
+
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -324,6 +436,36 @@ if {$step eq "repair"} {
   set_case_analysis 0 [get_ports test_mode]
   repair_shift_hold $hold_margin
   repair_bist_hold $hold_margin
+
+  # FANOUT
+  # Setup and hold repair come after repair_design and can leave a driver over the Liberty's
+  # fanout limit of 8 (a history read register with 9 loads after the third round of route_24's
+  # q1). The loads beyond the eighth go to a buffer beside the first of them.
+  utl::teeStringBegin
+  report_check_types -max_fanout -violators
+  set fanout_log [utl::teeStringEnd]
+  set fanout_lines [regexp -all -inline -line {^(\S+)\s+\d+\s+\d+\s+\(VIOLATED\)} $fanout_log]
+  if {[regexp -all -line {\(VIOLATED\)} $fanout_log] != [llength $fanout_lines] / 2} {
+    error "fanout report has violation lines that were not read"
+  }
+  set fanout_buffers 0
+  foreach {line driver_name} $fanout_lines {
+    set driver [get_pins -quiet $driver_name]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set net [get_nets -of_objects $driver]
+    if {[llength [[sta::sta_to_db_net $net] getBTerms]] > 0} {
+      continue
+    }
+    set loads [lrange [get_pins -of_objects $net -filter "direction==input"] 7 end]
+    set first [[sta::sta_to_db_inst [get_cells -of_objects [lindex $loads 0]]] getLocation]
+    set name fanoutbuf_${round}_$fanout_buffers
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+      -location [lmap value $first {ord::dbu_to_microns $value}] -buffer_name $name -net_name ${name}_net
+    incr fanout_buffers
+  }
+  summary_note "drivers over the fanout limit after repair given a buffer: $fanout_buffers"
   lappend summary_lines [slack_line "after repair, changed nets estimated:"]
 
   # Resized cells stay free, since a larger cell locked in place overlapped its neighbours (17
