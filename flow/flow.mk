@@ -25,12 +25,13 @@ ROUTE_DB     = $(BUILD)/route/$(TOP).odb
 ECO_DB       = $(BUILD)/eco/$(TOP).odb
 ECO2_DB      = $(BUILD)/eco2/$(TOP).odb
 ECO3_DB      = $(BUILD)/eco3/$(TOP).odb
+ECO4_DB      = $(BUILD)/eco4/$(TOP).odb
 LATE_CORNERS ?= slow fast
 
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 eco4 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -43,6 +44,7 @@ route: $(ROUTE_DB)
 eco: $(ECO_DB)
 eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
+eco4: $(ECO4_DB)
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.md5: FORCE
@@ -155,6 +157,15 @@ $(BUILD)/eco3/inputs.md5: $(ECO2_DB) FORCE
 $(ECO3_DB): $(BUILD)/eco3/inputs.md5
 	$(call eco_round,$(ECO2_DB))
 
+# A fourth round, since a round can also lose: in route_24's q2 the third round took setup from
+# -0.404 to -0.779 ns, when the router sent three short nets of its new buffers 500 to 650 um
+# round the correlator lanes. The final stage takes the best of the last three rounds.
+$(BUILD)/eco4/inputs.md5: $(ECO3_DB) FORCE
+	@$(call stamp,$(ECO3_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+
+$(ECO4_DB): $(BUILD)/eco4/inputs.md5
+	$(call eco_round,$(ECO3_DB))
+
 # CHECKS
 # The check must refuse a floorplan with a macro turned away from its channel and a cell in the keep-out.
 check-floorplan-bad: $(PLACE_DB)
@@ -178,13 +189,13 @@ flow-summary: $(PLACE_DB)
 	@cat $(BUILD)/place/summary.txt
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4
 
 FORCE:
 
 # CELLS BY CAUSE
 # One row for each stage database that exists, in flow order; a missing stage is left out.
-CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 final
+CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 eco4 final
 cell-causes:
 	@rm -f $(BUILD)/cell_causes.rpt
 	@for stage in $(CAUSE_STAGES); do \
