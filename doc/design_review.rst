@@ -392,7 +392,11 @@ Correlator).
        against a threshold of 33,600.
      - model test `test_long_packet_makes_one_grant`
      - covered since the lane choice below: its one miss (a +0.5% packet
-       granted on lane 1, 63 of 144 chips wrong) was a lane fault
+       granted on lane 1, 63 of 144 chips wrong) was a lane fault. A
+       second generator of the same case, with draws of its own, gave one
+       extra grant for a -0.5% packet at 6 and 12 lanes; the model
+       scenario's seeds 3 to 10 give one grant each (open, not reduced to
+       a model test)
    * - 0% compression with tones at band bins 100 to 125: lane 1 of 0..5 in
        4 of 6 seeds, 1 to 4 of 8 chips wrong.
      - serious

@@ -439,8 +439,8 @@ if {$step eq "repair"} {
 
   # FANOUT
   # Setup and hold repair come after repair_design and can leave a driver over the Liberty's
-  # fanout limit of 8 (a history read register with 9 loads after the third round of route_24's
-  # q1). The loads beyond the eighth go to a buffer beside the first of them.
+  # fanout limit of 8 (a history read register with 9 loads after the third round of
+  # route_24a). The loads beyond the eighth go to a buffer beside the first of them.
   utl::teeStringBegin
   report_check_types -max_fanout -violators
   set fanout_log [utl::teeStringEnd]

@@ -157,7 +157,7 @@ $(BUILD)/eco3/inputs.md5: $(ECO2_DB) FORCE
 $(ECO3_DB): $(BUILD)/eco3/inputs.md5
 	$(call eco_round,$(ECO2_DB))
 
-# A fourth round, since a round can also lose: in route_24's q2 the third round took setup from
+# A fourth round, since a round can also lose: in route_24b the third round took setup from
 # -0.404 to -0.779 ns, when the router sent three short nets of its new buffers 500 to 650 um
 # round the correlator lanes. The final stage takes the best of the last three rounds.
 $(BUILD)/eco4/inputs.md5: $(ECO3_DB) FORCE

@@ -529,6 +529,66 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, slew over on 5 pins
      - 1,360,810
      - 84,847
+   * - place_24a
+     - 64e1b99 with the lanes' loop registers set at the centre of each loop, route_23b's stages to the grid, 4 threads, not landed
+     - global route, first route (79 overflows)
+     - -1.659 placement, -0.491 tree
+     -
+     - +0.035 fast (tree)
+     - 4 placement estimate, 79 global route
+     - not run
+     - 1,116,295 placed
+     - 72,396 placed
+   * - place_24b
+     - as place_24a with the boxes at each accumulator, 7 threads, not landed
+     - global route, first route (55 overflows)
+     - -2.043 placement, -0.247 tree
+     -
+     - +0.036 fast (tree)
+     - 20 placement estimate, 55 global route
+     - not run
+     - 1,127,258 placed
+     - 72,918 placed
+   * - place_24c
+     - as place_24b with the boxes in channel 2, 7 threads, not landed
+     - global route, route after repair (3,284 overflows)
+     - -2.019 placement, +0.074 tree, -1.142 global route before repair
+     -
+     - +0.034 fast (tree)
+     - 0 placement estimate and first route, 3,284 after repair
+     - not run
+     - 1,130,654 placed
+     - 73,035 placed
+   * - route_24a
+     - 64e1b99 with the first slew rule of the ECO, route_23b's stages to the routed database, 8 threads; sign-off stopped by hand during DRC
+     - three ECO rounds, sign-off up to DRC; slack open, electrical met
+     - -4.728, -0.903 and -0.795 after the three ECO rounds (own extraction), -0.646 sign-off func and bist
+     -
+     - +0.031 fast (own extraction)
+     - 0
+     - 0 routing, 0 antenna nets, DRC not finished
+     -
+     -
+   * - route_24b
+     - 714e9e3, `make signoff` on 8 threads with route_23b's stages to the routed database (same inputs)
+     - three ECO rounds, GDS and full sign-off; SIGNOFF FAIL, 24 passed (failed: electrical, its pending row naming no miss; open: mutants, routing, slack)
+     - -2.304, -0.404 and -0.779 after the three ECO rounds (own extraction), -0.646 sign-off func and bist
+     -
+     - +0.049 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,361,328
+     - 84,886
+   * - route_24c
+     - 32c2c9c, `make signoff` on 7 threads with route_24b's stages to the third ECO round (same inputs)
+     - fourth ECO round, final from the second, GDS and full sign-off in every mode, own checks; SIGNOFF FAIL, 24 passed (failed: electrical, its pending row naming no miss; open: mutants, routing, slack); floorplan check fails on utilization, power fails
+     - -0.463 after the fourth round, -0.404 final (own extraction), -0.272 sign-off func and bist
+     - -1.273 sign-off
+     - +0.049 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,361,210
+     - 84,881
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route

@@ -458,7 +458,17 @@ router twice on an edge usage of 65535 (GRT-0228, grt_21c and grt_21e).
 After detailed routing the ECO stage extracts each corner in a session of
 its own, repairs slew, setup and the three hold passes on those
 parasitics with every unchanged cell locked, and routes the changed nets
-again. When the router stops on a pin without an access point (DRT-1231)
+again. Repair cannot buffer a net on its extracted wire (RSZ-0075), so the
+ECO does three things itself. A small driver on the worst path into a
+failing endpoint whose routed net runs over 400 um gets a `sg13g2_buf_8`
+beside it for every load. A pin that repair leaves over its slew limit gets
+a buffer beside it when it lies over 100 um from its driver, and its net a
+buffer beside the driver otherwise. A driver that setup and hold repair
+leave over the fanout limit of 8 hands its loads beyond the eighth to a
+buffer. Four rounds run, each on the extraction of the one before, since
+a round can also lose slack when the router sends its new nets round the
+correlator lanes. The final database is the round from the second on with
+the best setup slack on its own extraction. When the router stops on a pin without an access point (DRT-1231)
 on a net that the ECO did not touch, that net loses its wires too and the
 route is run again. The final database and the hand-off views come from
 the ECO's database.

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_23c](runs/route_23.png)
+![routed chip with pad ring, run route_24c](runs/route_24.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,39 +19,39 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The figures below come from run route_23c
-(runs/route_23.rst): `make signoff` of commit 30df30b on seven threads,
-whose stages up to the second ECO round are those of route_23b, the
-`make signoff` of f46a28a on eight threads from an empty build folder (the
-commits between add the third ECO round and change no other input of the
-flow). It lays out the lane choice listed under Changes since release 1.2.
+The design is not signed off. The figures below come from run route_24c
+(runs/route_24.rst): `make signoff` of commit 32c2c9c on seven threads,
+whose stages up to the third ECO round are those of route_24b (`make
+signoff` of 714e9e3 on eight threads), whose stages up to detailed routing
+are in turn route_23b's (`make signoff` of f46a28a from an empty build
+folder; the commits between change the ECO rounds, the final stage,
+documents and model tests, no input of the earlier stages). Main after
+32c2c9c changes documents, run records, `signoff/pending` and the run
+names in two comments of `flow/eco.tcl` and `flow/flow.mk`, which make a
+rebuild redo the ECO rounds with the same commands.
 Release 1.2 (`v1.2`, route_21c) is the last release.
 
-Sign-off's verdict is
+Sign-off's verdict on the final database was
 
-    SIGNOFF FAIL jrx_chip (not signed off): 24 passed; failed: slack, electrical; open: mutants, routing
+    SIGNOFF FAIL jrx_chip (not signed off): 24 passed; failed: electrical; open: mutants, routing, slack
 
-The two failed items now stand in `signoff/pending` with their figures,
-so that the next run reads them as open until they are mended.
+where electrical failed only because its pending row named no miss: slew,
+capacitance and fanout are met. With that row removed, as committed, a run
+of `--only electrical,slack` on the same database gave electrical 28 of 28
+and slack open, so the verdict with the committed rows is open on slack,
+mutants and routing. The full run was not repeated.
 
-Two items of the command fail, and both are new in this layout
-(route_22d met them):
-
-- Setup misses by 0.686 ns in func and bist at the slow corner, on 13
-  endpoints of polyphase lane 1's accumulator. One xnor2_1 output of that
-  adder (a cell with no larger size) drives cells 200 to 300 um apart, and
-  global route's repair rounds on the final route sent its nets round the
-  channel (2,280 um for a pin box of 231 um). Global route ended at -7.981
-  ns after those rounds, the routed database at -11.787 ns, and the three
-  ECO rounds cut it to -2.452, -0.984 and -0.837 ns (own extraction), each
-  round's repair reading the net better on its estimates than once routed.
-  Shift setup is +0.984 ns and hold +0.049 ns (fast), met in every mode and
-  corner.
-- Slew is over its limit on four pins at the slow corner (2.597 ns against
-  2.507 ns) and on C's `A_DIN[60]` at the typical and fast corners.
+- Setup misses by 0.272 ns in func and bist at the slow corner, on 11
+  endpoints (1.273 ns in all) of correlator group 0, from lane 0's early
+  tone sum to lane 1's correction register, whose capture clock arrives
+  about 0.5 ns before the launch. The final database is the second ECO
+  round's (-0.404 ns on its own extraction; the third and fourth read
+  -0.779 and -0.463 ns). Polyphase lane 1's miss of route_23c is mended by
+  the ECO's buffer on its long xnor2_1 wire. Shift setup +0.984 ns, hold
+  +0.049 ns (fast), met in every mode and corner.
 
 The tool items stand in `signoff/pending`, each with the project's own
-check that stands in:
+check that stands in, and were tried again in this run:
 
 - Routing names the chip's 36 bond-pad pins, 70 um squares on TopMetal2,
   as signal wires above Metal5. No signal wire runs above Metal5, which
@@ -69,7 +69,7 @@ check that stands in:
 The project's own checks on the final netlist and database pass scan shift
 (4 of 4 chains), the four-state reset check, clock gating (99.75%, 17
 always-clocked flops), the ADC sample window (margin +12.239 ns) and the IR
-maps (0.431% VDD, 0.317% VSS). The floorplan and chain check fails on
+maps (0.431% VDD, 0.316% VSS). The floorplan and chain check fails on
 utilization alone (58.9% against its band of 48 to 58%; chains 1,703,
 1,703, 1,703 and 1,702 flops). Targets of the specification missed and
 listed:
@@ -82,42 +82,42 @@ listed:
 - core utilization, 58.9% of the core less the keep-out against 53%, with
   the die at the outline goal (2,847 um); the lane choice added about
   6,400 logic cells, 1,000 registers and 1,750 hold cells;
-- the placed cell count, 72,679 placed and 84,847 routed, against about
+- the placed cell count, 72,679 placed and 84,881 routed, against about
   32,000 planned.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_23c |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 18 of 18 items, 12 runs | route_23c |
+| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_24c |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 18 of 18 items, 12 runs | route_24c |
 | no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 12 runs (`make bench-local` on f46a28a); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on 8212c0d) | f46a28a |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open (tool item) | route_23c |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_23c |
-| coverage, lines and branches | 90% | pass, 7 of 7 items | route_23c |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 24 of 24 items | route_23c |
+| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open (tool item) | route_24c |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_24c |
+| coverage, lines and branches | 90% | 99.60% and 98.38% | route_24c |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 24 of 24 items | route_24c |
 | memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on 21500c0) | 21500c0 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -0.686 ns on 13 endpoints (polyphase lane 1), open | route_23c |
-| setup, shift; recovery and removal | 0 ns or better | met (shift setup +0.984 ns) | route_23c |
-| hold, func, bist and shift, every corner | 0 ns or better | +0.049 ns (fast corner) | route_23c |
+| setup, func and bist, slow corner, extracted | 0 ns or better | -0.272 ns on 11 endpoints (correlator group 0), open | route_24c |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +0.984 ns) | route_24c |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.049 ns (fast corner) | route_24c |
 | setup before detailed routing | closed at global route | -0.063 ns after the tree, -7.981 ns at the end of global route, -11.787 ns routed before the ECO | route_23b |
-| clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_23c |
-| slew, capacitance and fanout | Liberty limits | slew over on 5 pins (2.597 ns against 2.507 ns at slow; C's `A_DIN[60]` at typical and fast), open; capacitance and fanout met | route_23c |
-| detailed-route violations | 0 | 0 | route_23b |
-| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_23c |
-| antenna | no net over the ratio | 0 nets | route_23c |
-| clock-domain crossings | every crossing listed | every crossing listed | route_23c |
-| ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_23c |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass; own maps 0.431% VDD, 0.317% VSS (`runs/route_23_ir_vdd.png`, `runs/route_23_ir_vss.png`) | route_23c |
-| standard-cell power, receive disabled | 15% of full load | 25.4% of 1.236 mW, open after three attempts | route_23c |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_23c |
-| flops behind clock gates | at least 90% | 99.75% (6,794 of 6,811), root gate ahead of every unit's leaf gates | route_23c |
-| always-clocked flops | at most 64 | 17 | route_23c |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_23c |
-| floorplan and chain check, final database | every item | fails on utilization (58.9%); chains 1,703, 1,703, 1,703 and 1,702 flops, 3 lockup latches | route_23c |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_23c |
-| core utilization | 53% | 58.9% of the core less the keep-out, open | route_23c |
-| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_23c |
-| placed cells | about 32,000 | 72,679 placed and 84,847 routed, open | route_23c |
-| hand-off views against sign-off | within 0.1 ns | model minus sign-off -0.032 to +0.056 ns in setup, at most +0.050 ns in hold (`make views-check`, 0 failed) | route_23c |
+| clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_24c |
+| slew, capacitance and fanout | Liberty limits | met | route_24c |
+| detailed-route violations | 0 | 0 | route_24c |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_24c |
+| antenna | no net over the ratio | 0 nets | route_24c |
+| clock-domain crossings | every crossing listed | every crossing listed | route_24c |
+| ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_24c |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass (0.639%); own maps 0.431% VDD, 0.316% VSS (`runs/route_24_ir_vdd.png`, `runs/route_24_ir_vss.png`) | route_24c |
+| standard-cell power, receive disabled | 15% of full load | 25.4% of 1.236 mW, open after three attempts | route_24c |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_24c |
+| flops behind clock gates | at least 90% | 99.75% (6,794 of 6,811), root gate ahead of every unit's leaf gates | route_24c |
+| always-clocked flops | at most 64 | 17 | route_24c |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_24c |
+| floorplan and chain check, final database | every item | fails on utilization (58.9%); chains 1,703, 1,703, 1,703 and 1,702 flops, 3 lockup latches | route_24c |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_24c |
+| core utilization | 53% | 58.9% of the core less the keep-out, open | route_24c |
+| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_24c |
+| placed cells | about 32,000 | 72,679 placed and 84,881 routed, open | route_24c |
+| hand-off views against sign-off | within 0.1 ns | model minus sign-off -0.032 to +0.056 ns in setup, at most +0.050 ns in hold (`make views-check`, 0 failed) | route_24c |
 
 Runs are listed in `runs/runs.rst`.
 
@@ -128,8 +128,8 @@ of run route_22d (records in `runs/route_22.rst`), the documents were
 corrected in seven places (the chip's hypothesis count, held frames,
 memories through a reset, the select during a reset, the detection
 threshold, other registers written while receiving, `spi_cs_n` in scan
-shift), and the correlator's lane choice was changed and laid out in run
-route_23c (`runs/route_23.rst`):
+shift), the correlator's lane choice was changed and laid out in run
+route_23c (`runs/route_23.rst`), and the ECO was changed in route_24c:
 
 - Receive enable set again while the last hop of a session was processed
   started the new session at once: new samples overwrote taps that the
@@ -176,6 +176,12 @@ route_23c (`runs/route_23.rst`):
   peak hop and its neighbours, while the score and the detection rule stay
   (model tests in `tests/model/test_arrivals.py`, 520ab25 to f46a28a). The
   change was reviewed, and the review's faults are mended or listed below.
+- Route_23c's setup miss in polyphase lane 1 and its slew on five pins were
+  nets that repair cannot buffer on their extracted wires. Each ECO round
+  now buffers the small driver of a routed net over 400 um on a failing
+  path, a pin left over its slew limit and a driver left over the fanout
+  limit, a fourth round runs, and the final stage takes the best round
+  (714e9e3, 32c2c9c; laid out in route_24c, `runs/route_24.rst`).
 
 Known weaknesses:
 
@@ -184,8 +190,10 @@ Known weaknesses:
   `test_weak_preamble_in_data_from_hop_sixteen`, expected failures). The
   loud packet's chips start with phase steps that spread its power over the
   band, and the weak preamble stands no higher than that spread; none of
-  the references, contrasts and detector rules measured on the model
-  separates the weak preamble's peak from the data hops (design review).
+  the references, contrasts and detector rules measured on the model,
+  per-bin references two chips away, a clipped second score and leaving
+  out the granted contexts' tones among them, separates the weak
+  preamble's peak from the data hops on fresh seeds (design review).
 - With preamble tones whose first chips lie one bin apart (4, 5, 5, ...), a
   packet at +0.16 to +0.31% is still granted on a lane near 0% with up to 7
   of 16 chips wrong (expected failure); over the review's +0.1 to +0.4%
@@ -207,19 +215,32 @@ Known weaknesses:
   property across a reset is checked by `det_reset_peak`, by hand (27 hops).
 - The check added to `bist_reset` for the control mutant "BIST done never
   reset" fails that mutant in the project's bench build, but sign-off's
-  mutant run of route_23c still counts it a survivor, which is not traced.
+  mutant run of route_24c still counts it a survivor, which is not traced.
   The check rests on a BIST length of 10,623 cycles measured on the present
   RTL. The correlator's `tone_late_valid` mutant changes only 32-chip
   scores, and F1's read flag never reset changes no pin.
-- The bench's twelve runs took 28.5 s of sign-off simulation in route_23c
+- The bench's twelve runs took 28.3 s of sign-off simulation in route_24c
   and 37.8 s in route_22d, against the budget of 40 s.
 - Global route's repair rounds on the final route make setup worse through
   nets they send round the channels: in route_23b the second round found
   -5.124 ns and 316 core pins over a slew or capacitance limit after the
   first round's buffers were routed, and global route ended at -7.981 ns.
-  The ECO rounds route such nets again, but their repair reads a rerouted
-  net better on its estimates than once routed, which leaves route_23c's
-  setup miss.
+  Timing is closed only by the ECO rounds, not before detailed routing, and
+  a round can lose slack too (route_24b's third round: -0.404 to -0.779 ns,
+  when the router sent 1 to 2 um nets of new buffers 490 to 650 um round
+  the correlator lanes), so the final stage takes the best round.
+- Polyphase lane 1's adder stays spread over 900 um of channel 1. Three
+  placements that gathered each lane's loop (place_24a to place_24c)
+  overflowed in global route, in channel 1 or, with the lanes in channel 2,
+  round its south edge after repair.
+- Setup still misses on correlator group 0 (lane 0's early tone sum to
+  lane 1's correction), where the capture clock arrives 0.5 ns early.
+- A 32-chip preamble at +0.25% on 12 lanes (model seed 7) is granted three
+  lanes off with one of 8 chips wrong (expected failure
+  `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`, found
+  by a run of seeds 6 to 9). A second generator of the long-packet case,
+  with draws of its own, gave one extra grant for a -0.5% packet, which the
+  model scenario's seeds 3 to 10 do not reproduce.
 - The timing margins are small, and the clock controller's enable from the
   ADC's hop event register (clocked 5.5 ns into its tree, captured at the
   top) was among the worst paths at global route in route_22d.
@@ -269,7 +290,7 @@ and the chain check, each also on a deliberately broken copy.
 | `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
-| `make eco`, `make eco2`, `make eco3` | timing ECO on the routed database (slew, setup and hold on extracted parasitics), and a second and third round, each on the routed and extracted database of the round before; `make final` takes the third |
+| `make eco`, `make eco2`, `make eco3`, `make eco4` | timing ECO on the routed database (slew, setup and hold on extracted parasitics, buffers on long wires of failing paths and on pins left over a slew or fanout limit), and three more rounds, each on the routed and extracted database of the round before; `make final` takes the round from the second on with the best setup slack on its own extraction |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
 | `make views` | hand-off views: GDS, LEF, netlist with and without supply pins, late and early Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
