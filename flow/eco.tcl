@@ -40,7 +40,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_dont_use $dont_use
 set block [ord::get_db_block]
-if {$step eq "repair"} {
+if {$step in {repair skew}} {
   foreach corner $corners {
     read_spef -corner $corner $out/before.$corner.spef
   }
@@ -73,7 +73,7 @@ proc summary_note {line} {
   lappend summary_lines $line
   puts $line
 }
-if {$step eq "repair"} {
+if {$step in {repair skew}} {
   lappend summary_lines [slack_line "extracted, before the ECO:"]
   report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
   report_checks -path_delay min -group_path_count 5 -digits 3 > $out/timing_hold_before.rpt
@@ -136,7 +136,7 @@ if {$step eq "repair"} {
 # TIMING ECO
 # Cells move or are added only where repair needs them: every other cell is locked in place, and
 # the nets of the cells that changed lose their wires and are routed again.
-if {$step eq "repair"} {
+if {$step in {repair skew}} {
   set state_before [dict create]
   foreach inst [$block getInsts] {
     dict set state_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -174,6 +174,10 @@ if {$step eq "repair"} {
     return $length
   }
 
+  set detour_nets [list]
+}
+
+if {$step eq "repair"} {
   # LONG WIRES ON FAILING PATHS
   # Repair cannot buffer a net on its extracted wire (RSZ-0075), so a net that the router took
   # round a congested channel keeps its small driver. In route_23c one xnor2_1 output of polyphase
@@ -467,7 +471,14 @@ if {$step eq "repair"} {
   }
   summary_note "drivers over the fanout limit after repair given a buffer: $fanout_buffers"
   lappend summary_lines [slack_line "after repair, changed nets estimated:"]
+}
 
+# CLOCK DELAY CELLS
+if {$step eq "skew"} {
+  source $::env(FLOW_DIR)/skew.tcl
+}
+
+if {$step in {repair skew}} {
   # Resized cells stay free, since a larger cell locked in place overlapped its neighbours (17
   # overlaps in the route_05 ECO). New cells take no padding: with it they went up to 227 um from
   # where repair put them, between locked neighbours.

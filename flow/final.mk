@@ -24,21 +24,11 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).early.lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
-# The final database is that of the ECO round from the second on with the best setup slack on its own
-# extraction, the later round on a tie.
-FINAL_ROUNDS = eco2 eco3 eco4
-$(BUILD)/final/inputs.md5: $(ECO2_DB) $(ECO3_DB) $(ECO4_DB) FORCE
-	@$(call stamp,$(ECO2_DB) $(ECO3_DB) $(ECO4_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
+$(BUILD)/final/inputs.md5: $(SKEW_DB) FORCE
+	@$(call stamp,$(SKEW_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
 
 $(FINAL_DB): $(BUILD)/final/inputs.md5
-	@rm -f $(@D)/rounds; for round in $(FINAL_ROUNDS); do \
-	  awk -v round=$$round '/^extracted, after the ECO:/ {print $$7, round; found = 1} END {if (!found) exit 1}' \
-	    $(BUILD)/$$round/summary.txt >> $(@D)/rounds || { echo "no extracted slack in $(BUILD)/$$round/summary.txt"; exit 1; }; \
-	done
-	@sort -g -s -k1,1 $(@D)/rounds | tail -1 | cut -d' ' -f2 > $(@D)/round
-	@test -s $(@D)/round || { echo "no ECO round chosen"; exit 1; }
-	@echo "final database from the $$(cat $(@D)/round) round"
-	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(BUILD)/$$(cat $(@D)/round)/$(TOP).odb \
+	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(SKEW_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 
 # The kit's seal-ring script takes the die's y extent as width and its x extent as height.

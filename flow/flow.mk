@@ -26,12 +26,13 @@ ECO_DB       = $(BUILD)/eco/$(TOP).odb
 ECO2_DB      = $(BUILD)/eco2/$(TOP).odb
 ECO3_DB      = $(BUILD)/eco3/$(TOP).odb
 ECO4_DB      = $(BUILD)/eco4/$(TOP).odb
+SKEW_DB      = $(BUILD)/skew/$(TOP).odb
 LATE_CORNERS ?= slow fast
 
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 eco4 cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 eco4 skew cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -45,6 +46,7 @@ eco: $(ECO_DB)
 eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
 eco4: $(ECO4_DB)
+skew: $(SKEW_DB)
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.md5: FORCE
@@ -131,12 +133,12 @@ for corner in $(LATE_CORNERS); do \
   $(FLOW_ENV) CORNERS=$$corner STAGE_DIR=$(@D) INPUT_DB=$(1) ECO_STEP=extract \
     $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/extract_$$corner.log 2>&1 || { tail -20 $(@D)/extract_$$corner.log; exit 1; }; \
 done
-$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(1) SDC=$(SDC) ECO_STEP=repair \
+$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(1) SDC=$(SDC) ECO_STEP=$(2) \
   $(OPENROAD) $(FLOW_DIR)/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
 endef
 
 $(ECO_DB): $(BUILD)/eco/inputs.md5
-	$(call eco_round,$(ROUTE_DB))
+	$(call eco_round,$(ROUTE_DB),repair)
 
 # A second round repairs on the extraction of the first one's routed database. The first round
 # sees the nets that it changes only as estimates from their placement, and in route_11 their
@@ -145,7 +147,7 @@ $(BUILD)/eco2/inputs.md5: $(ECO_DB) FORCE
 	@$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO2_DB): $(BUILD)/eco2/inputs.md5
-	$(call eco_round,$(ECO_DB))
+	$(call eco_round,$(ECO_DB),repair)
 
 # A third round, for nets that the second round buffered on estimates and that came out slow
 # again once routed: in route_23b the second round's estimate read +0.029 ns and its extraction
@@ -155,7 +157,7 @@ $(BUILD)/eco3/inputs.md5: $(ECO2_DB) FORCE
 	@$(call stamp,$(ECO2_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO3_DB): $(BUILD)/eco3/inputs.md5
-	$(call eco_round,$(ECO2_DB))
+	$(call eco_round,$(ECO2_DB),repair)
 
 # A fourth round, since a round can also lose: in route_24b the third round took setup from
 # -0.404 to -0.779 ns, when the router sent three short nets of its new buffers 500 to 650 um
@@ -164,7 +166,26 @@ $(BUILD)/eco4/inputs.md5: $(ECO3_DB) FORCE
 	@$(call stamp,$(ECO3_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO4_DB): $(BUILD)/eco4/inputs.md5
-	$(call eco_round,$(ECO3_DB))
+	$(call eco_round,$(ECO3_DB),repair)
+
+# The last ECO stage starts from the round, from the second on, with the best setup slack on its own
+# extraction, the later round on a tie, and gives a register still short of setup a delay cell on
+# its clock pin. Repair rounds can lose as well as gain (route_24b: the third round took setup from
+# -0.404 to -0.779 ns when the router sent three short nets of its new buffers 500 to 650 um round
+# the correlator lanes), while a delay cell changes one short clock net.
+SKEW_ROUNDS = eco2 eco3 eco4
+$(BUILD)/skew/inputs.md5: $(ECO2_DB) $(ECO3_DB) $(ECO4_DB) FORCE
+	@$(call stamp,$(ECO2_DB) $(ECO3_DB) $(ECO4_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+
+$(SKEW_DB): $(BUILD)/skew/inputs.md5
+	@rm -f $(@D)/rounds; for round in $(SKEW_ROUNDS); do \
+	  awk -v round=$$round '/^extracted, after the ECO:/ {print $$7, round; found = 1} END {if (!found) exit 1}' \
+	    $(BUILD)/$$round/summary.txt >> $(@D)/rounds || { echo "no extracted slack in $(BUILD)/$$round/summary.txt"; exit 1; }; \
+	done
+	@sort -g -s -k1,1 $(@D)/rounds | tail -1 | cut -d' ' -f2 > $(@D)/round
+	@test -s $(@D)/round || { echo "no ECO round chosen"; exit 1; }
+	@echo "delay cells on the database of the $$(cat $(@D)/round) round"
+	$(call eco_round,$(BUILD)/$$(cat $(@D)/round)/$(TOP).odb,skew)
 
 # CHECKS
 # The check must refuse a floorplan with a macro turned away from its channel and a cell in the keep-out.
@@ -189,13 +210,13 @@ flow-summary: $(PLACE_DB)
 	@cat $(BUILD)/place/summary.txt
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4 $(BUILD)/skew
 
 FORCE:
 
 # CELLS BY CAUSE
 # One row for each stage database that exists, in flow order; a missing stage is left out.
-CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 eco4 final
+CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 eco4 skew final
 cell-causes:
 	@rm -f $(BUILD)/cell_causes.rpt
 	@for stage in $(CAUSE_STAGES); do \
