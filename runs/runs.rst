@@ -589,6 +589,16 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,361,210
      - 84,881
+   * - route_25
+     - 84e49b9, `make signoff` on 8 threads with route_24c's stages to the routed database (same inputs)
+     - four ECO rounds, clock delay cells on 28 registers, GDS and full sign-off, own checks; SIGNOFF FAIL, 25 passed (failed: slack, its pending row naming no miss; open: mutants, routing); floorplan check fails on utilization, power fails
+     - -0.404 best round, +0.063 after the delay cells (own extraction), +0.181 sign-off func and bist
+     - 0
+     - +0.049 fast, met in every mode and corner
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,361,690
+     - 84,920
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route

@@ -467,8 +467,13 @@ buffer beside the driver otherwise. A driver that setup and hold repair
 leave over the fanout limit of 8 hands its loads beyond the eighth to a
 buffer. Four rounds run, each on the extraction of the one before, since
 a round can also lose slack when the router sends its new nets round the
-correlator lanes. The final database is the round from the second on with
-the best setup slack on its own extraction. When the router stops on a pin without an access point (DRT-1231)
+correlator lanes. A last stage starts from the round, from the second on,
+with the best setup slack on its own extraction. Each register still short
+of setup there, worst first, gets one or two delay cells on its clock pin
+(`sg13g2_buf_1` to `sg13g2_dlygate4sd3_1`), the smallest that brings it to
++0.05 ns while the paths out of it keep +0.05 ns and hold into it keeps
+0.04 ns at both corners. The margins are those by which our extraction read
+below sign-off in route_24c (0.13 ns at slow, 0.02 ns at fast). When the router stops on a pin without an access point (DRT-1231)
 on a net that the ECO did not touch, that net loses its wires too and the
 route is run again. The final database and the hand-off views come from
 the ECO's database.

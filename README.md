@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_24c](runs/route_24.png)
+![routed chip with pad ring, run route_25](runs/route_25.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,36 +19,30 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The figures below come from run route_24c
-(runs/route_24.rst): `make signoff` of commit 32c2c9c on seven threads,
-whose stages up to the third ECO round are those of route_24b (`make
-signoff` of 714e9e3 on eight threads), whose stages up to detailed routing
-are in turn route_23b's (`make signoff` of f46a28a from an empty build
-folder; the commits between change the ECO rounds, the final stage,
-documents and model tests, no input of the earlier stages). Main after
-32c2c9c changes documents, run records, `signoff/pending` and the run
-names in two comments of `flow/eco.tcl` and `flow/flow.mk`, which make a
-rebuild redo the ECO rounds with the same commands.
+The design is not signed off. The figures below come from run route_25
+(runs/route_25.rst): `make signoff` of commit 84e49b9 on eight threads,
+whose stages up to detailed routing are route_24c's (same inputs by their
+stamps; route_24c's in turn are route_23b's, a `make signoff` of f46a28a
+from an empty build folder). Main after 84e49b9 changes documents, run
+records and `signoff/pending`.
 Release 1.2 (`v1.2`, route_21c) is the last release.
 
 Sign-off's verdict on the final database was
 
-    SIGNOFF FAIL jrx_chip (not signed off): 24 passed; failed: electrical; open: mutants, routing, slack
+    SIGNOFF FAIL jrx_chip (not signed off): 25 passed; failed: slack; open: mutants, routing
 
-where electrical failed only because its pending row named no miss: slew,
-capacitance and fanout are met. With that row removed, as committed, a run
-of `--only electrical,slack` on the same database gave electrical 28 of 28
-and slack open, so the verdict with the committed rows is open on slack,
-mutants and routing. The full run was not repeated.
+where slack failed only because its pending row named no miss: setup is
+met. With that row removed, as committed, a run of `--only slack` on the
+same database passed 60 of 60 items (setup +0.181 ns func and bist at the
+slow corner, hold +0.049 ns at the fast corner), so the verdict with the
+committed rows is open on the two tool items below. The full run was not
+repeated.
 
-- Setup misses by 0.272 ns in func and bist at the slow corner, on 11
-  endpoints (1.273 ns in all) of correlator group 0, from lane 0's early
-  tone sum to lane 1's correction register, whose capture clock arrives
-  about 0.5 ns before the launch. The final database is the second ECO
-  round's (-0.404 ns on its own extraction; the third and fourth read
-  -0.779 and -0.463 ns). Polyphase lane 1's miss of route_23c is mended by
-  the ECO's buffer on its long xnor2_1 wire. Shift setup +0.984 ns, hold
-  +0.049 ns (fast), met in every mode and corner.
+- Setup is met in every mode: +0.181 ns func and bist (slow), shift
+  +0.984 ns, hold +0.049 ns (fast). The last ECO stage gave 28 registers
+  of correlator group 0 and polyphase lane 1, clocked up to 0.4 ns before
+  the registers that feed them, one or two delay cells on their clock
+  pins, which took own-extraction setup from -0.404 to +0.063 ns.
 
 The tool items stand in `signoff/pending`, each with the project's own
 check that stands in, and were tried again in this run:
@@ -69,8 +63,8 @@ check that stands in, and were tried again in this run:
 The project's own checks on the final netlist and database pass scan shift
 (4 of 4 chains), the four-state reset check, clock gating (99.75%, 17
 always-clocked flops), the ADC sample window (margin +12.239 ns) and the IR
-maps (0.431% VDD, 0.316% VSS). The floorplan and chain check fails on
-utilization alone (58.9% against its band of 48 to 58%; chains 1,703,
+maps (0.433% VDD, 0.317% VSS). The floorplan and chain check fails on
+utilization alone (59.0% against its band of 48 to 58%; chains 1,703,
 1,703, 1,703 and 1,702 flops). Targets of the specification missed and
 listed:
 
@@ -79,44 +73,44 @@ listed:
   three attempts (power plan): the clock branches that run whatever the
   workload (ADC root, trunk, master gate cluster, host domain) are too
   large a share of a 1.236 mW full load;
-- core utilization, 58.9% of the core less the keep-out against 53%, with
+- core utilization, 59.0% of the core less the keep-out against 53%, with
   the die at the outline goal (2,847 um); the lane choice added about
   6,400 logic cells, 1,000 registers and 1,750 hold cells;
-- the placed cell count, 72,679 placed and 84,881 routed, against about
+- the placed cell count, 72,679 placed and 84,920 routed, against about
   32,000 planned.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_24c |
-| bench runs pass on RTL | all, under 40 s | sign-off bench 18 of 18 items, 12 runs | route_24c |
+| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_25 |
+| bench runs pass on RTL | all, under 40 s | sign-off bench 18 of 18 items, 12 runs | route_25 |
 | no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 12 runs (`make bench-local` on f46a28a); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on 8212c0d) | f46a28a |
-| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open (tool item) | route_24c |
-| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_24c |
-| coverage, lines and branches | 90% | 99.60% and 98.38% | route_24c |
-| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 24 of 24 items | route_24c |
+| mutants caught, all modules | 85% of 30 | 80% (24 of 30), open (tool item) | route_25 |
+| mutants caught, control logic | 70% of 20 | 80% (16 of 20) | route_25 |
+| coverage, lines and branches | 90% | 99.60% and 98.38% | route_25 |
+| gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 24 of 24 items | route_25 |
 | memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on 21500c0) | 21500c0 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | -0.272 ns on 11 endpoints (correlator group 0), open | route_24c |
-| setup, shift; recovery and removal | 0 ns or better | met (shift setup +0.984 ns) | route_24c |
-| hold, func, bist and shift, every corner | 0 ns or better | +0.049 ns (fast corner) | route_24c |
+| setup, func and bist, slow corner, extracted | 0 ns or better | +0.181 ns | route_25 |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +0.984 ns) | route_25 |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.049 ns (fast corner) | route_25 |
 | setup before detailed routing | closed at global route | -0.063 ns after the tree, -7.981 ns at the end of global route, -11.787 ns routed before the ECO | route_23b |
-| clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_24c |
-| slew, capacitance and fanout | Liberty limits | met | route_24c |
-| detailed-route violations | 0 | 0 | route_24c |
-| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_24c |
-| antenna | no net over the ratio | 0 nets | route_24c |
-| clock-domain crossings | every crossing listed | every crossing listed | route_24c |
-| ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_24c |
-| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass (0.639%); own maps 0.431% VDD, 0.316% VSS (`runs/route_24_ir_vdd.png`, `runs/route_24_ir_vss.png`) | route_24c |
-| standard-cell power, receive disabled | 15% of full load | 25.4% of 1.236 mW, open after three attempts | route_24c |
-| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_24c |
-| flops behind clock gates | at least 90% | 99.75% (6,794 of 6,811), root gate ahead of every unit's leaf gates | route_24c |
-| always-clocked flops | at most 64 | 17 | route_24c |
-| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_24c |
-| floorplan and chain check, final database | every item | fails on utilization (58.9%); chains 1,703, 1,703, 1,703 and 1,702 flops, 3 lockup latches | route_24c |
-| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_24c |
-| core utilization | 53% | 58.9% of the core less the keep-out, open | route_24c |
-| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_24c |
-| placed cells | about 32,000 | 72,679 placed and 84,881 routed, open | route_24c |
+| clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_25 |
+| slew, capacitance and fanout | Liberty limits | met | route_25 |
+| detailed-route violations | 0 | 0 | route_25 |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_25 |
+| antenna | no net over the ratio | 0 nets | route_25 |
+| clock-domain crossings | every crossing listed | every crossing listed | route_25 |
+| ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_25 |
+| static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass (0.641% VDD, 0.421% VSS); own maps 0.433% VDD, 0.317% VSS (`runs/route_25_ir_vdd.png`, `runs/route_25_ir_vss.png`) | route_25 |
+| standard-cell power, receive disabled | 15% of full load | 25.4% of 1.236 mW, open after three attempts | route_25 |
+| standard-cell power, one hydrophone live | 50% of full load | 69.9%, open after three attempts | route_25 |
+| flops behind clock gates | at least 90% | 99.75% (6,794 of 6,811), root gate ahead of every unit's leaf gates | route_25 |
+| always-clocked flops | at most 64 | 17 | route_25 |
+| scan chains shift on the final netlist | 4 chains | 4 of 4 | route_25 |
+| floorplan and chain check, final database | every item | fails on utilization (59.0%); chains 1,703, 1,703, 1,703 and 1,702 flops, 3 lockup latches | route_25 |
+| no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_25 |
+| core utilization | 53% | 59.0% of the core less the keep-out, open | route_25 |
+| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_25 |
+| placed cells | about 32,000 | 72,679 placed and 84,920 routed, open | route_25 |
 | hand-off views against sign-off | within 0.1 ns | model minus sign-off -0.032 to +0.056 ns in setup, at most +0.050 ns in hold (`make views-check`, 0 failed) | route_24c |
 
 Runs are listed in `runs/runs.rst`.
@@ -129,7 +123,8 @@ corrected in seven places (the chip's hypothesis count, held frames,
 memories through a reset, the select during a reset, the detection
 threshold, other registers written while receiving, `spi_cs_n` in scan
 shift), the correlator's lane choice was changed and laid out in run
-route_23c (`runs/route_23.rst`), and the ECO was changed in route_24c:
+route_23c (`runs/route_23.rst`), and the ECO was changed in route_24c and
+route_25:
 
 - Receive enable set again while the last hop of a session was processed
   started the new session at once: new samples overwrote taps that the
@@ -182,6 +177,12 @@ route_23c (`runs/route_23.rst`), and the ECO was changed in route_24c:
   path, a pin left over its slew limit and a driver left over the fanout
   limit, a fourth round runs, and the final stage takes the best round
   (714e9e3, 32c2c9c; laid out in route_24c, `runs/route_24.rst`).
+- Route_24c still missed setup by 0.272 ns on 28 registers clocked up to
+  0.4 ns before the registers that feed them, which the repair rounds
+  mended on estimates and lost again once routed. A last ECO stage gives
+  each such register one or two delay cells on its clock pin, sized to the
+  shortfall within hold at both corners (84e49b9; route_25,
+  `runs/route_25.rst`).
 
 Known weaknesses:
 
@@ -290,7 +291,8 @@ and the chain check, each also on a deliberately broken copy.
 | `make bench-reset-probe` | the bench with its outputs forced around the first reset: it must ignore them before and catch a strobe held over the release |
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
-| `make eco`, `make eco2`, `make eco3`, `make eco4` | timing ECO on the routed database (slew, setup and hold on extracted parasitics, buffers on long wires of failing paths and on pins left over a slew or fanout limit), and three more rounds, each on the routed and extracted database of the round before; `make final` takes the round from the second on with the best setup slack on its own extraction |
+| `make eco`, `make eco2`, `make eco3`, `make eco4` | timing ECO on the routed database (slew, setup and hold on extracted parasitics, buffers on long wires of failing paths and on pins left over a slew or fanout limit), and three more rounds, each on the routed and extracted database of the round before |
+| `make skew` | from the round, from the second on, with the best setup slack on its own extraction, one or two delay cells on the clock pin of each register still short of setup, within hold at both corners; `make final` takes its database |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
 | `make views` | hand-off views: GDS, LEF, netlist with and without supply pins, late and early Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
