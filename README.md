@@ -234,8 +234,6 @@ Known weaknesses:
   placements that gathered each lane's loop (place_24a to place_24c)
   overflowed in global route, in channel 1 or, with the lanes in channel 2,
   round its south edge after repair.
-- Setup still misses on correlator group 0 (lane 0's early tone sum to
-  lane 1's correction), where the capture clock arrives 0.5 ns early.
 - A 32-chip preamble at +0.25% on 12 lanes (model seed 7) is granted three
   lanes off with one of 8 chips wrong (expected failure
   `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`, found
