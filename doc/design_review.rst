@@ -379,7 +379,22 @@ Correlator).
        model test, but on a set of seeds that no setting was chosen on
        it still failed 22 to 24 of 170 runs (weak packets missed, extra
        grants in long packets' data), so it was not adopted. It would
-       also need about 100 more flops a lane.
+       also need about 100 more flops a lane. Two further rules were
+       measured later, each on 180 runs of seeds that chose no setting.
+       A score of three clipped contrasts per half-chip (against the
+       bytes one bin outside the tone's two bins, the quieter of the two
+       sides two to four bins out, and the band mean) granted the weak
+       packet in 73 of 80 two-packet runs, but the loud packet's data
+       made a third grant in 5 of them and one 144-chip packet alone made
+       an extra grant, with a lone preamble peaking at only 41,000 to
+       44,000; each lane would read eight bytes a frame in place of two.
+       Leaving out the tone pairs of busy contexts (one bin either side,
+       at the chip times the context holds) and referring the rest to
+       the mean of their 16-bin block granted it in 87 of 100, with 3
+       extra grants in single packets' data from a chip's tone in the
+       frames after the chip, for about 800 flops and a mask builder.
+       Neither was adopted, since both make grants in a single packet's
+       data that the present rule does not make.
      - model tests `test_weak_preamble_inside_louder_data` and
        `test_weak_preamble_in_data_from_hop_sixteen`
      - open: fails 3 of 3 and 16 of 16 (expected failures)
@@ -454,19 +469,20 @@ packets, `DET_GUARD` 0 and the arithmetic.
        one bin apart): lanes near 0% keep the largest sums at +0.16 to
        +0.31%.
      - serious
-     - None found. The adjacent chips' tones lie one bin from each other
-       and their spread sets the lane sums of lanes near 0%.
-     - model test `test_lane_at_a_quarter_percent_with_adjacent_tones`
-     - open (expected failure, 2 of 2)
+     - The lane from the balance sums (review of the balance lane choice,
+       below).
+     - model tests `test_lane_at_a_quarter_percent_with_adjacent_tones`
+       and `test_lane_with_adjacent_tones_across_compressions`
+     - covered
    * - A 32-chip preamble at +0.25% on 12 lanes (seed 7 of the model
        scenario): lane 5 (-0.05%) where lane 8 is nearest, one chip
        wrong. Found by a run of seeds 6 to 9 over the cases of
        `test_lane_and_chips_with_longer_preambles` (1 of 80 runs).
      - serious
-     - None yet.
+     - The lane from the balance sums (below).
      - model test
        `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`
-     - open (expected failure)
+     - covered
    * - Preamble tones 127, 10, 20, 30, 127, 15, 25, 127 at 0%: the top lane
        is granted, 7 and 9 chips wrong, because the in-band bin of a tone
        pushed out of the band took its full table entry.
@@ -499,3 +515,80 @@ on the rule before the change), and two overlapping packets in 9 of 78 (37
 before); neither has a test of its own. The change adds about 780 flops and 7,000
 cells at synthesis (the second estimate path and product in every lane,
 the held lane sums and totals in the detector).
+
+Review of the balance lane choice
+---------------------------------
+
+With data tone pairs high in the band the lane sums of the lanes from 0%
+up stayed within a fraction of a percent of each other, since a sum of
+peak estimates is flat where a tone sits near a bin centre, and the lowest
+won the tie: a +0.44% packet took lane 3 of 6 with 8 of 16 chips wrong.
+The change keeps the score and the detection rule and chooses the lane
+from a signed balance sum per lane, the upper less the lower bin of each
+preamble tone less the balance expected at the lane's fraction, clipped
+(specification, Correlator and Detector and allocator). On the model it
+took the failing inputs to the nearest lane or its neighbour with every
+chip right, and on 720 runs of four sets of seeds that chose no setting
+(compressions across the span, 6, 8 and 12 lanes, 8- to 32-chip
+preambles, data pairs low and high in the band) it left none more than one
+lane off or with a wrong chip, against 50 on the lane sums. In its first
+form the lane was the first fall of the sums through zero, counting
+upward. A reviewer who had no part in it was given the requirements, the
+specification and the change before the RTL was written, and worked about
+450 packets through the model (16- and 32-chip preambles, 6 to 12 lanes,
+low amplitudes, overlapping packets, `BAND_BASE` 20 to 128, edge,
+repeated and adjacent tones, the arithmetic limits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 30 25 15
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - Preamble tones high in the band at +0.5% on 6 lanes, data pairs from
+       band bin 40 (three preambles): lane 2 where lane 5 is nearest, 3 to
+       7 chips wrong. The balance sums dip through zero two lanes low
+       (3,952, 2,872, -576, 4,096, 2,784, -372), where the positions wrap
+       to the next bin.
+     - serious
+     - Every fall is a candidate, with lane 0 when its sum is not above
+       zero and the top lane when its sum is above zero, and the lane is
+       the candidate nearest the lane of the peak hop's largest score. The
+       reviewer's 237 runs with this rule lost none that passed and mended
+       every serious case.
+     - model test `test_lane_with_high_preamble_tones`
+     - covered
+   * - `BAND_BASE` 128 at +0.5%: lane 2 where lane 5 is nearest, 10 of 16
+       chips wrong.
+     - serious
+     - As above.
+     - model test `test_lane_at_the_largest_band_base`
+     - covered
+   * - Preamble of tones 125 to 127 at -0.5%: lane 9 of 12 (5 of 6) where
+       lane 0 is nearest, 6 chips wrong. The upper lanes leave tone 127 out
+       and cross zero again.
+     - serious
+     - As above.
+     - model test `test_lane_with_top_tones_at_minus_half_percent`
+     - covered
+   * - Sums that rise through zero and never fall: the text gave no lane.
+     - minor
+     - The specification names the candidates in every case.
+     - specification, Detector and allocator; detector unit bench (no
+       fall, all above zero, none above zero)
+     - covered
+   * - Preambles of low tones or of one repeated tone, 12 lanes at -0.3%
+       and +0.17%: lane 4 or 5 where lane 2 or 7 is nearest, every chip
+       right. Two or three lanes share the same eighths there, and a
+       repeated tone is longer than the table assumes.
+     - minor
+     - None. The chips are decided right.
+     - none
+     - open
+
+The balance sum needs fewer flops than the lane sum it replaces (about 60
+a lane against 90), and the detector holds a 4-bit lane in place of two
+hops of lane sums and their totals (57 flops a lane).

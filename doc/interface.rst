@@ -391,7 +391,7 @@ and setting the flag in `CTX_BUSY`. Each 16-bit chunk holds whole fields.
      - 0
    * - 15-12
      - hypothesis
-     - the winning lane
+     - the granted lane
    * - 11-10
      - unused, kept
      - 0
@@ -421,9 +421,9 @@ Requests that meet
    * - all contexts busy at a grant
      - the arrival is dropped and counted in `MISSED_COUNT`
    * - several lanes detect in one hop
-     - the lane with the largest sum of its lane sums over the peak hop and
-       both its neighbours wins (specification, Detector and allocator), the
-       lowest on a tie; one grant a hop
+     - one grant a hop, on the lane where the peak hop's balance sums fall
+       through zero nearest its strongest score (specification, Detector and
+       allocator)
    * - detections in successive hops
      - suppressed for `DET_GUARD` hops after a grant
    * - two SPI writes to one register in one frame

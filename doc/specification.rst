@@ -103,10 +103,10 @@ which takes the logic from 42,587 to 44,347 cells. The referenced
 correlator score (peak estimates, band level, both raised bytes held per
 slot) brings the logic to 46,487 cells and 5,797 registers (64,011 placed
 and 73,544 routed cells in route_22d). The lane choice (a lane sum in every
-lane and the held sums of three hops in the detector) adds about 6,400 logic
-cells and 1,000 registers, so the plan is now about 73,000 placed and 85,000
-routed cells (72,679 and 84,847 in route_23c, with 52,848 logic cells and
-6,811 registers).
+lane and the held sums of three hops in the detector) added about 6,400
+logic cells and 1,000 registers (72,679 placed cells in route_23c). Its
+balance sums, about 60 flops a lane and a 4-bit lane held in the
+detector, took the placed count back to 68,950 (run route_26).
 `make cell-causes` gives the count of each cause at every stage.
 
 Units
@@ -381,31 +381,34 @@ a 20-bit value. Each frame word pair is read once and broadcast to every lane
 through pipeline registers, oldest frame first. The band sum and maximum of a
 frame are taken from the same broadcast.
 
-The score decides whether a preamble ended, and a second sum of each lane
-decides which lane it belongs to. The lane sum `V_d` is `U_d` with the lane
-estimate `l(f)` in place of `e(f)`:
+The score decides whether a preamble ended, and a second sum of each lane,
+the balance sum, decides which lane it belongs to. In each frame of a
+half-chip the balance is the upper bin's byte less the lower one's, less the
+balance of a tone one chip long at the lane's fraction:
 
-    l(f) = min(P[f][bi] + LDROP[psi], P[f][bi+1] + LDROP[8 - psi])
+    r(f) = clip(P[f][bi+1] - P[f][bi] - LBAL[psi], -32, 32)
 
-with `LDROP = 0, 1, 3, 6, 10, 15, 21, 28, 36`. With one bin outside 0..127,
-`l(f)` is the other bin's byte without a table entry, so that no lane gains
-by placing a tone outside the band. With both outside it is the smaller
-table entry. A frame that is not held reads 0 as before. The lane sum needs
-21 bits, and the RTL keeps `V_d / 8` in 18 bits.
+with `LBAL = -36, -27, -18, -9, 0, 9, 18, 27, 36`. The balance sum is
 
-`DROP` is the fall of a steady tone. A chip lasts 512 samples, a quarter of
-the prototype, and its response falls far less: about 0, 0.5, 1.7, 3.5,
-6.3, 10.5, 15.5, 22 and 31 at 0 to 8 eighths in the frames of its
-half-chips, and 0, 0, 3, 4, 9, 13, 22, 30 and 46 in the frame centred on it
-(model, tones 5 to 100 of the band). With `DROP` the far bin, raised by 45
-to 105, stands above the near one, so `e(f)` one to three eighths off the
-tone exceeds `e(f)` at the tone and a lane beside the right one wins.
-`LDROP` lies near the centred frame's fall up to five eighths and below it
-beyond. Flatter tables (the half-chip fall) and steeper ones were measured
-as well (design review), and `LDROP` was the one that kept every lane
-choice of the model tests. The score keeps `DROP`, since its margins
-against data chips and the resolution of preambles one chip apart were set
-with it.
+    W_d = sum over k = 0 .. 2L-1 of (8 - phi) * r(fi) + phi * r(fi + 1)
+
+in which a half-chip with either bin outside 0..127 adds nothing. A frame
+that is not held reads 0 in both bins, like the score's. `W_d` lies within
++-16,384 and the RTL keeps it in 16 bits, signed.
+
+A positive `W_d` means that the preamble's tones lie above lane d's
+positions, so the nearest lane is where the balance sums fall through zero.
+A lane whose positions wrap to the next bin, or which leaves an edge tone
+out, can make a second fall far from the packet, and the lane of the largest
+score, which is coarse but never far off, picks the right fall. The balance
+follows the slope of the bin response, which is steep between a tone's two
+bins. A sum of peak estimates, by contrast, is flat where a tone sits near a
+bin centre, so it barely tells lanes 0.2% apart. `LBAL` is the difference of
+the one-chip fall 0, 1, 3, 6, 10, 15, 21, 28, 36 at 0 to 8 eighths. The
+model measures about -34, -24, -19, -14, 11, 16, 25 and 30 at 0 to 3 and 5
+to 8 eighths in the frames of a preamble's half-chips, and a table fitted to
+those did no better. The clip keeps a neighbouring chip's tone, or a bin of
+another packet, from deciding the sum.
 
 Detector and allocator
 ----------------------
@@ -414,17 +417,22 @@ Let `S_d(N)` be lane d's score at hop N and `G(N) = max_d S_d(N)` the hop
 maximum. At hop N there is an arrival when `G(N-1) >> 4 >= DET_THRESHOLD`,
 `G(N-1) > G(N-2)` and `G(N-1) >= G(N)`, and detection is enabled: the
 frame-valid count is at least `2L + 2`, capped at 64, in both hops. The
-arrival takes first data frame `N` and the hypothesis `D(N)`, the lowest
-lane with the largest `V_d(N-2) + V_d(N-1) + V_d(N)`, the lane sums of the
-peak hop and both its neighbours. The three hops keep one hop's chance
-alignment from deciding the lane. It is suppressed if a grant was made in the last
-`DET_GUARD` hops. Only a grant starts the guard, and an arrival dropped for
-want of a context does not. Otherwise the lowest free context is granted.
-With every context busy the arrival is counted in `MISSED_COUNT` and dropped.
-There is at most one grant a hop.
+arrival takes first data frame `N` and the hypothesis `D(N)` from the peak
+hop's balance sums `W_d(N-1)` and scores `S_d(N-1)`. Each fall of the
+balance sums through zero, counting d upward (`W_d > 0` and `W_(d+1) <= 0`),
+gives a candidate lane, d when `W_d + W_(d+1) <= 0` and d + 1 otherwise.
+Lane 0 is a candidate when `W_0 <= 0`, and the top lane when its sum is
+above zero, so there is always one. `D(N)` is the candidate nearest the
+lowest lane with the largest score, the lower of two at equal distance. Only
+the peak hop counts, because its neighbours are half a chip out of step with
+the preamble, which biases their balance. The arrival is suppressed if a
+grant was made in the last `DET_GUARD` hops. Only a grant starts the guard,
+and an arrival dropped for want of a context does not. Otherwise the lowest
+free context is granted. With every context busy the arrival is counted in
+`MISSED_COUNT` and dropped. There is at most one grant a hop.
 
 Between hops the detector keeps `G(N-1)`, the flag `G(N-1) > G(N-2)` and
-the lane sums `V_d(N-1)` and `V_d(N-2)`. Receive enable clears them all, so
+the lane that `W_d(N-1)` and `S_d(N-1)` give. Receive enable clears them all, so
 the first hop after it cannot be a peak.
 
 The pipeline is four stages (score register with the maximum of each group

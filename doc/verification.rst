@@ -1032,7 +1032,8 @@ typical 2,100 per 8 preamble chips written before the first packet.
    * - `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`
      - a 32-chip preamble at +0.25% on 12 lanes, seed 7
      - as above
-     - expected failure (lane 5 where lane 8 is nearest, one chip wrong)
+     - passes (lane 5 where lane 8 is nearest, one chip wrong, on the
+       model of 75bc2f7)
    * - `test_lane_at_a_quarter_percent`
      - +-0.25% at 8 and 12 lanes, 16 data chips at band bins 100 to 125
      - one grant on a nearest lane or its neighbour, every chip right
@@ -1041,7 +1042,35 @@ typical 2,100 per 8 preamble chips written before the first packet.
    * - `test_lane_at_a_quarter_percent_with_adjacent_tones`
      - the same at +0.25% with preamble tones 4, 5, 5, 14, 8, 26, 28, 24
      - as above
-     - expected failure (a lane near 0%, up to 7 of 16 chips wrong)
+     - passes (a lane near 0%, up to 7 of 16 chips wrong, on the model of
+       75bc2f7)
+   * - `test_lane_with_adjacent_tones_across_compressions`
+     - the same tones at +0.16 to +0.31% from hop 20, counts 6 and 12
+     - as above
+     - passes (4 of 8 runs off on the model of 75bc2f7)
+   * - `test_lane_and_chips_at_plus_0_44_percent`
+     - +0.44%, preamble tones 3, 18, 11, 8, 8, 20, 20, 5 and a fixed hop
+       pattern, 16 data chips at band bins 100 to 125
+     - as above
+     - passes (2 of 4 runs off on the model of 75bc2f7)
+   * - `test_lane_and_chips_with_random_preambles`
+     - eight random preambles across the span, band bins 100 to 125
+     - as above
+     - passes (4 of 8 runs off on the model of 75bc2f7)
+   * - `test_lane_with_high_preamble_tones`
+     - preamble tones 91 to 125 at +0.46 to +0.5% on 6 lanes, data pairs
+       from band bin 40
+     - as above
+     - passes (3 of 3 runs off with the first fall through zero as the
+       lane)
+   * - `test_lane_at_the_largest_band_base`
+     - `BAND_BASE` 128 at +0.5% on 6 lanes
+     - as above
+     - passes (off with the first fall through zero)
+   * - `test_lane_with_top_tones_at_minus_half_percent`
+     - preamble tones 125 to 127 at -0.5%
+     - as above
+     - passes (2 of 2 runs off with the first fall through zero)
    * - `test_band_edge_tone_does_not_pull_the_lane`
      - preamble tones 127, 10, 20, 30, 127, 15, 25, 127 at 0%
      - one grant on the nearest lanes, every chip right
@@ -1057,8 +1086,9 @@ typical 2,100 per 8 preamble chips written before the first packet.
      - both granted
      - expected failure (never granted)
 
-The expected failures are open findings of the reviews of the correlator
-score and of the lane choice (design review). The first three tests took their
+The expected failures are open findings of the review of the correlator
+score (design review). The last three lane tests hold the review of the
+balance lane choice, whose first form took the first fall through zero. The first three tests took their
 threshold as a multiple of the largest score in a window of noise hops
 until ad1d5e1. That window still held frames that were not valid, so once
 bin positions were rounded it gave thresholds as low as 72, far below any

@@ -14,6 +14,12 @@ BIN_DROP = (0, 1, 4, 8, 16, 28, 45, 70, 105)
 # long, which is far shallower than that of a steady tone
 LANE_DROP = (0, 1, 3, 6, 10, 15, 21, 28, 36)
 
+# Upper less lower bin of a one-chip tone at q/8 bin above the lower bin
+LANE_BALANCE = tuple(LANE_DROP[q] - LANE_DROP[8 - q] for q in range(9))
+
+# Bound of one frame's balance residual, in eighths
+BALANCE_CLIP = 32
+
 
 def preamble_chips(preamble_len):
     return (8, 16, 32, 32)[preamble_len & 3]
@@ -55,28 +61,27 @@ def reference(power_by_age, preamble_len):
     return 64 * total
 
 
-def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count, estimate=None):
-    """Unreferenced sum of each lane for a preamble that ended with the newest frame.
+def preamble_half_chips(preamble_tones, preamble_len, d, count):
+    """Tone, frame fi and weight phi of each half-chip of lane d, the last half-chip first."""
+    chips = preamble_chips(preamble_len)
+    for k in range(2 * chips):
+        frame, phi = half_chip_frame(k, d, count)
+        yield preamble_tones[chips - 1 - (k >> 1)], frame, phi
 
-    estimate(power, frame, tone, d, count, band_base) gives a tone's level in a
-    frame, the peak estimate unless another is named.
-    """
-    estimate = estimate or peak_estimate
 
+def tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
+    """Unreferenced sum of each lane for a preamble that ended with the newest frame."""
     def power(age, bin_index):
         if age < 0 or age >= FRAMES or bin_index < 0 or bin_index >= BINS:
             return 0
         return power_by_age(age, bin_index)
 
-    chips = preamble_chips(preamble_len)
     result = []
     for d in range(count):
         total = 0
-        for k in range(2 * chips):
-            tone = preamble_tones[chips - 1 - (k >> 1)]
-            frame, phi = half_chip_frame(k, d, count)
-            early = estimate(power, frame, tone, d, count, band_base)
-            late = estimate(power, frame + 1, tone, d, count, band_base)
+        for tone, frame, phi in preamble_half_chips(preamble_tones, preamble_len, d, count):
+            early = peak_estimate(power, frame, tone, d, count, band_base)
+            late = peak_estimate(power, frame + 1, tone, d, count, band_base)
             total += 8 * ((8 - phi) * early + phi * late)
         result.append(total)
     return result
@@ -92,27 +97,32 @@ def scores(power_by_age, preamble_tones, preamble_len, band_base, count):
     return [min(SCORE_MAX, max(0, total - level)) for total in sums]
 
 
-def lane_estimate(power, frame, tone, d, count, band_base):
-    """Peak estimate with LANE_DROP, from the bins inside the band only.
-
-    With one bin outside the band the other bin's byte is taken as it is, so
-    that no lane gains by placing a tone outside. With both outside it is the
-    smaller drop, as a bin that reads 0.
-    """
-    position = doppler.bin_position(tone, d, count, band_base)
-    low_bin = position >> 3
-    psi = position & 7
-    low_inside = 0 <= low_bin < BINS
-    high_inside = 0 <= low_bin + 1 < BINS
-    if low_inside and high_inside:
-        return min(power(frame, low_bin) + LANE_DROP[psi], power(frame, low_bin + 1) + LANE_DROP[8 - psi])
-    if low_inside:
-        return power(frame, low_bin)
-    if high_inside:
-        return power(frame, low_bin + 1)
-    return min(LANE_DROP[psi], LANE_DROP[8 - psi])
-
-
 def lane_sums(power_by_age, preamble_tones, preamble_len, band_base, count):
-    """Sum of each lane with lane_estimate in place of the peak estimate, for the choice among lanes."""
-    return tone_sums(power_by_age, preamble_tones, preamble_len, band_base, count, lane_estimate)
+    """Balance sum W of each lane, positive where the preamble lies above the lane's tone positions.
+
+    In both frames of a half-chip the upper bin's byte less the lower one's,
+    less the balance expected at the lane's fraction, is clipped to
+    +-BALANCE_CLIP and weighted as in the score. A half-chip with a bin outside
+    the band is left out.
+    """
+    def power(age, bin_index):
+        if age < 0 or age >= FRAMES:
+            return 0
+        return power_by_age(age, bin_index)
+
+    def residual(frame, low_bin, psi):
+        balance = power(frame, low_bin + 1) - power(frame, low_bin) - LANE_BALANCE[psi]
+        return max(-BALANCE_CLIP, min(BALANCE_CLIP, balance))
+
+    result = []
+    for d in range(count):
+        total = 0
+        for tone, frame, phi in preamble_half_chips(preamble_tones, preamble_len, d, count):
+            position = doppler.bin_position(tone, d, count, band_base)
+            low_bin = position >> 3
+            psi = position & 7
+            if low_bin < 0 or low_bin + 1 >= BINS:
+                continue
+            total += (8 - phi) * residual(frame, low_bin, psi) + phi * residual(frame + 1, low_bin, psi)
+        result.append(total)
+    return result

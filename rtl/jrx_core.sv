@@ -575,7 +575,7 @@ module jrx_core #(
   logic                  corr_b_req;
   logic [8:0]            corr_b_addr;
   logic [ScoreWidth-1:0] scores;
-  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums;
+  logic [HYPOTHESIS_COUNT*16-1:0] lane_sums;
   logic                  grant;
   logic [2:0]            grant_ctx;
   logic [3:0]            grant_hyp;

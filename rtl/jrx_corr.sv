@@ -16,7 +16,7 @@ module jrx_corr #(
   input  logic [63:0]                   b0_rdata,
   input  logic [63:0]                   b1_rdata,
   output logic [HYPOTHESIS_COUNT*20-1:0] scores,
-  output logic [HYPOTHESIS_COUNT*18-1:0] lane_sums
+  output logic [HYPOTHESIS_COUNT*16-1:0] lane_sums
 );
 
   // FRAME READS
@@ -346,7 +346,7 @@ module jrx_corr #(
         .finish           (group_finish),
         .reference        (reference),
         .score            (scores[20*d +: 20]),
-        .lane_sum         (lane_sums[18*d +: 18])
+        .lane_sum         (lane_sums[16*d +: 16])
       );
     end
   end

@@ -25,7 +25,7 @@ module jrx_corr_lane #(
   input  logic        finish,
   input  logic [13:0] reference,
   output logic [19:0] score,
-  output logic [17:0] lane_sum
+  output logic signed [15:0] lane_sum
 );
 
   // HYPOTHESIS CONSTANTS
@@ -249,28 +249,24 @@ module jrx_corr_lane #(
     endcase
   endfunction
 
-  // The lane choice takes the fall seen in the frames of a tone one chip
-  // long. The steady tone's fall above would raise a bin next to a short
-  // tone above the tone's own level, which favours lanes beside the right one.
-  function automatic logic [5:0] lane_drop(input logic [3:0] eighths);
+  // Expected upper less lower byte of a tone one chip long
+  function automatic logic signed [6:0] lane_balance(input logic [2:0] eighths);
     case (eighths)
-      4'd0: return 6'd0;
-      4'd1: return 6'd1;
-      4'd2: return 6'd3;
-      4'd3: return 6'd6;
-      4'd4: return 6'd10;
-      4'd5: return 6'd15;
-      4'd6: return 6'd21;
-      4'd7: return 6'd28;
-      default: return 6'd36;
+      3'd0: return -7'sd36;
+      3'd1: return -7'sd27;
+      3'd2: return -7'sd18;
+      3'd3: return -7'sd9;
+      3'd4: return 7'sd0;
+      3'd5: return 7'sd9;
+      3'd6: return 7'sd18;
+      default: return 7'sd27;
     endcase
   endfunction
 
   logic [3:0] weight [2];
   logic [6:0] drop_low [2];
   logic [6:0] drop_high [2];
-  logic [5:0] lane_drop_low [2];
-  logic [5:0] lane_drop_high [2];
+  logic signed [6:0] expected_balance [2];
   logic [3:0] operand_inside;
   logic [3:0] operand_in_band;
 
@@ -279,15 +275,12 @@ module jrx_corr_lane #(
       weight <= '{default: '0};
       drop_low <= '{default: '0};
       drop_high <= '{default: '0};
-      lane_drop_low <= '{default: '0};
-      lane_drop_high <= '{default: '0};
+      expected_balance <= '{default: '0};
       operand_inside <= '0;
       operand_in_band <= '0;
     end else begin
-      lane_drop_low[0] <= lane_drop({1'b0, slot[0].fraction});
-      lane_drop_high[0] <= lane_drop(4'd8 - {1'b0, slot[0].fraction});
-      lane_drop_low[1] <= lane_drop({1'b0, slot[1].fraction});
-      lane_drop_high[1] <= lane_drop(4'd8 - {1'b0, slot[1].fraction});
+      expected_balance[0] <= lane_balance(slot[0].fraction);
+      expected_balance[1] <= lane_balance(slot[1].fraction);
       weight[0] <= slot[0].valid ? 4'd8 - slot[0].phase : 4'd0;
       weight[1] <= slot[1].valid ? slot[1].phase : 4'd0;
       drop_low[0] <= bin_drop({1'b0, slot[0].fraction});
@@ -308,52 +301,33 @@ module jrx_corr_lane #(
   // in one lane of route_22b, where the multiply had 3.5 ns to spare.
   logic [8:0] level_low [2];
   logic [8:0] level_high [2];
-  logic [8:0] lane_level_low [2];
-  logic [8:0] lane_level_high [2];
+  logic signed [9:0] balance [2];
   logic [3:0] estimate_weight [2];
 
   for (genvar s = 0; s < 2; s++) begin : g_estimate
     logic [7:0] low_byte;
     logic [7:0] high_byte;
 
-    logic       low_in;
-    logic       high_in;
-    logic [8:0] lane_low_next;
-    logic [8:0] lane_high_next;
-
     assign low_byte = operand_inside[2*s] ? capture[2*s] : 8'd0;
     assign high_byte = operand_inside[2*s+1] ? capture[2*s+1] : 8'd0;
 
-    // For the lane sum a bin outside the band is left out of the lower-of-two
-    // by a level above any real one, and the bin inside is taken without its
-    // drop, so that no lane gains by placing a tone outside the band
-    assign low_in = operand_in_band[2*s];
-    assign high_in = operand_in_band[2*s+1];
+    // A slot with a bin outside the band adds nothing to the balance sum
+    logic       both_in_band;
+    logic signed [9:0] balance_next;
 
-    always_comb begin
-      if (low_in) begin
-        lane_low_next = {1'b0, low_byte} + (high_in ? {3'b0, lane_drop_low[s]} : 9'd0);
-      end else begin
-        lane_low_next = high_in ? 9'h1FF : {3'b0, lane_drop_low[s]};
-      end
-      if (high_in) begin
-        lane_high_next = {1'b0, high_byte} + (low_in ? {3'b0, lane_drop_high[s]} : 9'd0);
-      end else begin
-        lane_high_next = low_in ? 9'h1FF : {3'b0, lane_drop_high[s]};
-      end
-    end
+    assign both_in_band = operand_in_band[2*s] & operand_in_band[2*s+1];
+    assign balance_next = both_in_band ? $signed({2'b0, high_byte}) - $signed({2'b0, low_byte}) - 10'(expected_balance[s])
+                                       : 10'sd0;
 
     always_ff @(posedge data_clk or negedge rst_n) begin
       if (!rst_n) begin
         level_low[s] <= '0;
         level_high[s] <= '0;
-        lane_level_low[s] <= '0;
-        lane_level_high[s] <= '0;
+        balance[s] <= '0;
       end else if (copy) begin
         level_low[s] <= {1'b0, low_byte} + {2'b0, drop_low[s]};
         level_high[s] <= {1'b0, high_byte} + {2'b0, drop_high[s]};
-        lane_level_low[s] <= lane_low_next;
-        lane_level_high[s] <= lane_high_next;
+        balance[s] <= balance_next;
       end
     end
   end
@@ -385,12 +359,24 @@ module jrx_corr_lane #(
   end
 
   logic [8:0]  estimate;
-  logic [8:0]  lane_estimate;
-  logic [11:0] lane_product;
+  logic signed [9:0] balance_now;
+  logic signed [6:0] residual;
+  logic signed [10:0] lane_product;
+
+  // Residual clipped to +-32
+  assign balance_now = balance[mac_index];
+
+  always_comb begin
+    if (balance_now > 10'sd32) begin
+      residual = 7'sd32;
+    end else if (balance_now < -10'sd32) begin
+      residual = -7'sd32;
+    end else begin
+      residual = 7'(balance_now);
+    end
+  end
 
   assign estimate = (level_high[mac_index] < level_low[mac_index]) ? level_high[mac_index] : level_low[mac_index];
-  assign lane_estimate = (lane_level_high[mac_index] < lane_level_low[mac_index]) ? lane_level_high[mac_index]
-                                                                                  : lane_level_low[mac_index];
 
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -398,20 +384,19 @@ module jrx_corr_lane #(
       lane_product <= '0;
     end else if (mac_valid) begin
       product <= 12'(estimate_weight[mac_index] * estimate);
-      lane_product <= 12'(estimate_weight[mac_index] * lane_estimate);
+      lane_product <= $signed({1'b0, estimate_weight[mac_index]}) * residual;
     end
   end
 
-  // LANE SUM
-  // V / 8 for the lane choice, without reference or clamp. At most 64
-  // half-chips of 8 x 291, so 18 bits hold it.
+  // BALANCE SUM
+  // At most 64 half-chips of 8 x 32 either way, so 16 bits hold it.
   always_ff @(posedge data_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_sum <= '0;
     end else if (clear) begin
       lane_sum <= '0;
     end else if (product_valid) begin
-      lane_sum <= lane_sum + 18'(lane_product);
+      lane_sum <= lane_sum + 16'(lane_product);
     end
   end
 

@@ -8,7 +8,7 @@ module jrx_det #(
   input  logic                          start,
   output logic                          done,
   input  logic [HYPOTHESIS_COUNT*20-1:0] scores,
-  input  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums,
+  input  logic [HYPOTHESIS_COUNT*16-1:0] lane_sums,
   input  logic [15:0]                   det_threshold,
   input  logic [7:0]                    det_guard,
   input  logic                          detect_enable,
@@ -42,20 +42,20 @@ module jrx_det #(
 
   // HOP HISTORY
   // hop_max is G(N-1) and rising G(N-1) > G(N-2). Stage two reads them and
-  // loads the values of hop N in the same edge, with the held lane sums.
-  // Receive enable clears them all, so the first hop after it cannot be a
-  // peak.
+  // loads the values of hop N in the same edge. held_lane is the lane that
+  // the balance sums and scores of hop N-1 give, which stage three hands to
+  // the arrival and replaces with hop N's. Receive enable clears them all, so
+  // the first hop after it cannot be a peak.
   logic [19:0] score [LANES];
-  logic [17:0] lane_value [LANES];
-  logic [17:0] newer [LANES];            // V(N-1) of each lane
-  logic [17:0] older [LANES];            // V(N-2)
+  logic signed [15:0] balance [LANES];
+  logic [3:0]  held_lane;
   logic [19:0] hop_max;
   logic        rising;
   logic        held_clk;
 
   for (genvar d = 0; d < LANES; d++) begin : g_score
     assign score[d] = scores[20*d +: 20];
-    assign lane_value[d] = lane_sums[18*d +: 18];
+    assign balance[d] = lane_sums[16*d +: 16];
   end
 
   // LANE MAXIMUM
@@ -91,10 +91,14 @@ module jrx_det #(
   endfunction
 
   // STAGE 1: SCORE REGISTER
-  // The threshold and rising tests need only the held values. The lane
-  // choice sums V(N-2) + V(N-1) + V(N) are registered here.
+  // The threshold and rising tests need only the held values. Each pair of
+  // neighbouring balance sums is marked where it falls through zero, with
+  // the side nearer zero.
   logic [20:0] score_wide [LANES];
-  logic [20:0] lane_total [LANES];
+  logic [LANES-2:0] fall;                 // W(d) > 0 and W(d+1) <= 0
+  logic [LANES-2:0] fall_lower;           // W(d) + W(d+1) <= 0
+  logic        bottom_low;                // W(0) <= 0
+  logic        top_high;                  // W(top) > 0
   contender_t  quarter_best [QUARTERS];
   logic        armed;                     // G(N-1) rising and above the threshold with detection enabled
   logic        stage1_clk;
@@ -108,35 +112,58 @@ module jrx_det #(
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter_best <= '{default: '0};
-      lane_total <= '{default: '0};
+      fall <= '0;
+      fall_lower <= '0;
+      bottom_low <= 1'b0;
+      top_high <= 1'b0;
       armed <= 1'b0;
     end else begin
       for (int q = 0; q < QUARTERS; q++) begin
         quarter_best[q] <= best_of_quarter(score_wide, q);
       end
-      for (int d = 0; d < LANES; d++) begin
-        lane_total[d] <= {3'b0, older[d]} + {3'b0, newer[d]} + {3'b0, lane_value[d]};
+      for (int d = 0; d < LANES - 1; d++) begin
+        fall[d] <= (balance[d] > 16'sd0) & (balance[d+1] <= 16'sd0);
+        fall_lower[d] <= ($signed({balance[d][15], balance[d]}) + $signed({balance[d+1][15], balance[d+1]})) <= 17'sd0;
       end
+      bottom_low <= balance[0] <= 16'sd0;
+      top_high <= balance[LANES-1] > 16'sd0;
       armed <= detect_enable & rising & (hop_max[19:4] >= det_threshold);
     end
   end
 
   // STAGE 2: HOP MAXIMUM AND PEAK
-  contender_t hop_best;
-  contender_t total_quarter_best [QUARTERS];
-  logic       peak;
+  contender_t   hop_best;
+  logic         peak;
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] candidate_next;
+  logic [3:0]   strongest;                // lowest lane with the hop maximum
+
+  always_comb begin
+    candidate_next = '0;
+    candidate_next[0] = bottom_low;
+    candidate_next[LANES-1] = top_high;
+    for (int d = 0; d < LANES - 1; d++) begin
+      if (fall[d]) begin
+        if (fall_lower[d]) begin
+          candidate_next[d] = 1'b1;
+        end else begin
+          candidate_next[d+1] = 1'b1;
+        end
+      end
+    end
+  end
 
   assign hop_best = best_of_all(quarter_best);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       peak <= 1'b0;
-      total_quarter_best <= '{default: '0};
+      candidate <= '0;
+      strongest <= '0;
     end else if (stage_valid[0]) begin
       peak <= armed & (hop_max >= hop_best.value[19:0]);
-      for (int q = 0; q < QUARTERS; q++) begin
-        total_quarter_best[q] <= best_of_quarter(lane_total, q);
-      end
+      candidate <= candidate_next;
+      strongest <= hop_best.lane;
     end
   end
 
@@ -146,25 +173,49 @@ module jrx_det #(
     if (!rst_n) begin
       hop_max <= '0;
       rising <= 1'b0;
-      newer <= '{default: '0};
-      older <= '{default: '0};
     end else if (rx_enable_rise) begin
       hop_max <= '0;
       rising <= 1'b0;
-      newer <= '{default: '0};
-      older <= '{default: '0};
     end else if (stage_valid[0]) begin
       hop_max <= hop_best.value[19:0];
       rising <= hop_best.value[19:0] > hop_max;
-      newer <= lane_value;
-      older <= newer;
     end
   end
 
   // STAGE 3: SUPPRESSION ACROSS HOPS
+  // The candidate nearest the strongest lane, the lower at equal distance,
+  // becomes the held lane for the next hop's arrival.
   logic [7:0] guard_count;
   logic       arrival;
   logic [3:0] arrival_lane;
+  logic [3:0] chosen_lane;
+  logic [3:0] best_distance;
+  logic [3:0] distance [LANES];
+
+  for (genvar d = 0; d < LANES; d++) begin : g_distance
+    assign distance[d] = (4'(d) >= strongest) ? 4'(d) - strongest : strongest - 4'(d);
+  end
+
+  always_comb begin
+    chosen_lane = '0;
+    best_distance = 4'd15;
+    for (int d = 0; d < LANES; d++) begin
+      if (candidate[d] && distance[d] < best_distance) begin
+        chosen_lane = 4'(d);
+        best_distance = distance[d];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_lane <= '0;
+    end else if (rx_enable_rise) begin
+      held_lane <= '0;
+    end else if (stage_valid[1]) begin
+      held_lane <= chosen_lane;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -172,7 +223,7 @@ module jrx_det #(
       arrival_lane <= '0;
     end else if (stage_valid[1]) begin
       arrival <= peak & (guard_count == 8'd0);
-      arrival_lane <= best_of_all(total_quarter_best).lane;
+      arrival_lane <= held_lane;
     end else begin
       arrival <= 1'b0;
     end

@@ -101,16 +101,17 @@ last accumulation every lane loads its score register with
 `min(2^20 - 1, max(0, U_d - R))`, computed as `8 (U_d / 8 - 8 (R / 64))`
 with a 21-bit subtractor.
 
-The lane sum `V_d / 8` runs beside the score on the same captures, weights
-and cycles. Its raised bytes take `LDROP` from a second pair of table
-registers, loaded at the same step as the `DROP` entries. With one bin
-outside the band, that bin is given the level 511 at the copy and the other
-keeps its byte without the table entry, so the lower-of-two takes the byte.
-A flag pair per slot, loaded at the step, holds whether each bin lies in the
-band apart from whether its frame is held. The frame phases in the lane's
-table are rounded to eighths within the lane's pair of frames, so a phase
-is 0 to 8 and takes four bits. The lane sum has its own product register and an 18-bit
-accumulator, cleared with the score, and needs no reference or clamp.
+The balance sum `W_d` runs beside the score on the same captures, weights
+and cycles. The expected balance `LBAL[psi]` of each slot is loaded at the
+step with the `DROP` entries, and the copy loads the slot's upper byte less
+its lower byte less that entry, 10 bits signed, or 0 when either bin lies
+outside the band. A flag pair per slot, loaded at the step, holds whether
+each bin lies in the band apart from whether its frame is held. The
+multiply cycle clips the balance to +-32 and multiplies it by the slot's
+weight into a signed product register, and a 16-bit signed accumulator,
+cleared with the score, adds it. The frame phases in the lane's table are
+rounded to eighths within the lane's pair of frames, so a phase is 0 to 8
+and takes four bits.
 
 Each lane has three leaf gates. The position gate clocks the position
 register one cycle after the group copies load. The step gate clocks the
@@ -181,12 +182,15 @@ Widths
    * - accumulator `U_d / 8`
      - 0 to 184,320
      - 18 (in the 20-bit score register)
-   * - lane estimate `l`
-     - 0 to 291
-     - 9
-   * - lane sum `V_d / 8`
-     - 0 to 149,000
-     - 18
+   * - balance at the copy
+     - -291 to 291
+     - 10, signed
+   * - weighted residual
+     - -256 to 256
+     - 11, signed
+   * - balance sum `W_d`
+     - -16,384 to 16,384
+     - 16, signed
    * - frame byte sum `B`
      - 0 to 32,640
      - 15
@@ -200,15 +204,18 @@ Widths
 Detector
 --------
 
-The detector keeps between hops the hop maximum `G(N-1)` (20 bits), the
-flag `rising` = `G(N-1) > G(N-2)` and the lane sums `V_d(N-1)` and
-`V_d(N-2)` (18 bits each). They sit behind one leaf gate, which opens in
-stage two and at receive enable. Stage two reads `G` and `rising` and loads
-the values of hop N in the same edge. The lane totals
-`V_d(N-2) + V_d(N-1) + V_d(N)` (20 bits) are registered in stage one, the
-largest of each group of four in stage two, and the arrival's lane in stage
-three. The correlator's outputs are used only in the `start` cycle and the
-one after.
+The detector keeps between hops the hop maximum `G(N-1)` (20 bits) and the
+flag `rising` = `G(N-1) > G(N-2)`, behind one leaf gate that opens in stage
+two and at receive enable, and the lane that hop N-1's balance sums and
+scores give (`held_lane`, 4 bits). Stage two reads `G` and `rising` and
+loads the values of hop N in the same edge. Stage one registers, for each
+pair of neighbouring lanes, whether the balance sums fall through zero
+there and whether `W_d + W_(d+1) <= 0` (a 17-bit add), and the signs of
+the bottom and top sums. Stage two forms the candidate lanes from them and
+registers them with the lane of the hop maximum. Stage three hands
+`held_lane` to the arrival and loads the candidate nearest the lane of the
+hop maximum in its place. The correlator's outputs are used only in the
+`start` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +226,14 @@ one after.
    * - 1, score register
      - 0 (the `start` cycle)
      - maximum of each group of four lanes, `G(N-1) >> 4 >= DET_THRESHOLD`
-       with `rising` and `detect_enable`, lane totals
+       with `rising` and `detect_enable`, falls of the balance sums
    * - 2, hop maximum and peak
      - 1
-     - maximum of the groups, `G(N-1) >= G(N)`, new `G` and `rising`, held
-       lane sums, largest lane total of each group
+     - maximum of the groups, `G(N-1) >= G(N)`, new `G` and `rising`,
+       candidate lanes and the lane of the hop maximum
    * - 3, suppression
      - 2
-     - guard, the arrival's lane from the group results
+     - guard, the arrival's lane from `held_lane`, the new `held_lane`
    * - 4, grant
      - 3
      - lowest free context, `grant` or `missed`, `done`, guard update
@@ -241,8 +248,8 @@ stage one.
 The guard counter is loaded with `DET_GUARD` at a grant and counts down once
 per hop, so detections are suppressed in the `DET_GUARD` hops after a grant.
 An arrival that finds every context busy gives `missed` and does not start
-the guard. Receive enable (`rx_enable_rise`) clears `G`, `rising`, the held lane sums
-and the guard.
+the guard. Receive enable (`rx_enable_rise`) clears `G`, `rising`, `held_lane` and
+the guard.
 
 `det_strobe` is a register that stays high for 16 cycles after a trigger.
 With `STROBE_HOP` clear the trigger is `grant`, with it set `hop_done`, so
@@ -265,21 +272,30 @@ The testbenches under `tests/unit/corr` and `tests/unit/det` run with
 Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
 `python3 tests/unit/det/run.py`, work files under `build/unit`).
 
-- Correlator: 48 cases per count of random frames, all-255 frames, all-zero
+- Correlator: 64 cases per count of random frames, all-255 frames, all-zero
   frames, sparse frames, a loud band edge over a quiet floor (scores clamped
-  at 0) and edge tones (0, 1, 126, 127), every `PREAMBLE_LEN` in turn, random
-  `BAND_BASE` (0, 1, 56, 127, 128, random, and random up to 255) and frame
-  numbers. It checks every score and every lane sum, 512 requests in
-  address order and 524 cycles from `start` to `done`.
-- Detector: 3,000 hops per count of score walks and lane-sum walks with
-  plateaus, ties across lanes and saturated values, random busy masks (all
-  busy included),
-  thresholds, guards (0 to 255), `STROBE_HOP` and receive enables, some
-  followed by a hop of zero scores at threshold 0. About 2% of the hops get
-  `rst_n` for 100 ns one to three cycles after `start`, with the unit clock
-  stopped as on the chip, and then a receive enable. It checks grant,
-  context, hypothesis, frame, `missed`, `done` after four cycles, the number
-  and width of strobe pulses, and that no assertion fires.
+  at 0), edge tones (0, 1, 126, 127), frames whose bytes lie within 40 of
+  each other (every `LBAL` entry inside the clip) and one tone with a step
+  between a lane's two bins (balance sums of exactly +-16,384), every
+  `PREAMBLE_LEN` in turn, random `BAND_BASE` (0, 1, 56, 127, 128, random,
+  and random up to 255) and frame numbers. It checks every score and every
+  balance sum, 512 requests in address order and 524 cycles from `start`
+  to `done`.
+- Detector: 3,000 hops per count of score walks with plateaus, ties across
+  lanes and saturated values, and signed balance sums that fall through
+  zero once, several times far from the strongest lane, or never (all
+  above zero, none above zero, rising only), with `W_d + W_(d+1)` at 0 and
+  +-1, two candidates at equal distance and the extremes of 16 bits;
+  random busy masks (all busy included), thresholds, guards (0 to 255),
+  `STROBE_HOP` and receive enables, some followed by a hop of zero scores
+  at threshold 0. About 2% of the hops get `rst_n` for 100 ns one to three
+  cycles after `start`, with the unit clock stopped as on the chip, and
+  then a receive enable. It checks grant, context, hypothesis, frame,
+  `missed`, `done` after four cycles, the number and width of strobe
+  pulses, that no assertion fires, and `held_lane` against the model
+  before and after every hop. The last check reads inside the unit,
+  because a receive enable's clear of `held_lane` changes no port: the
+  first hop after it cannot be a peak and replaces the lane.
 
 .. list-table::
    :header-rows: 1
@@ -289,20 +305,24 @@ Verilator and compare with the models (`python3 tests/unit/corr/run.py`,
      - result
    * - correlator
      - 6, 8, 12
-     - 144 cases passed, 524 cycles
+     - 192 cases passed, 524 cycles
    * - detector
      - 6, 8, 12
-     - 9,000 hops passed (823 grants, 168 missed, 168 resets in a hop)
+     - 9,000 hops passed (843 grants, 156 missed, 167 resets in a hop)
 
 Each bench was seen to fail on a scratch copy of the RTL with one fault: the
-correlator with one `DROP` entry changed (2 of 144 cases) and with the
-reference over one age too few (6 cases), with one `LDROP` entry changed
-(140 cases), with the table entry added to the bin inside the band when
-the other is outside (55 cases) and with the frame phases floored (120
-cases), the detector with `rising` kept over receive enable (19 hops), with
-the lane total without `V_d(N-2)` (29 hops at 6 lanes) and with the earlier `$past` form of its assertions, which fired
-after the first reset in a hop. The zero-score hops
-after a receive enable were added because the first version of the
+correlator's earlier bench of 144 cases with one `DROP` entry changed (2
+cases), with the reference over one age too few (6 cases) and with the
+frame phases floored (120 cases), the present one with one `LBAL` entry
+changed (104 to 188 of 192 cases for each entry), with the clip at 31 (189
+cases) and with a half-chip counted that has a bin outside the band (67
+cases), the detector with `rising` kept over receive enable (19 hops), with the tie
+`W_d + W_(d+1) < 0` (1,009 of 9,000 hops), with equal distance given to the
+upper candidate (2,740), without the lane 0 candidate (2,249), without
+the top-lane candidate (1,706), with `held_lane` kept over receive enable
+(79, by the `held_lane` check only) and with the earlier `$past` form of
+its assertions, which fired after the first reset in a hop. The zero-score
+hops after a receive enable were added because the first version of the
 detector bench passed the copy that keeps `rising`.
 
 Timing and size

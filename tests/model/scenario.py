@@ -32,6 +32,8 @@ class Scenario:
     start_hop: int = NOISE_HOPS + 1
     preamble_len: int = 0           # PREAMBLE_LEN: 8, 16 or 32 chips
     preamble_tones: tuple = ()      # fixed PREAMBLE_TONE values, random 3 to 28 when empty
+    hop_pattern: tuple = ()         # fixed leading HOP_PATTERN values, random 0 to 12 when empty
+    band_base: int = 56             # BAND_BASE
 
 
 @dataclass
@@ -61,7 +63,7 @@ def configuration(scenario, generator):
         live_mask=0xF,
         preamble_len=scenario.preamble_len,
         packet_len=scenario.data_chips,
-        band_base=56,
+        band_base=scenario.band_base,
         det_threshold=0xFFFF,
         det_guard=scenario.guard,
         coeffs=_COEFFICIENTS,
@@ -71,6 +73,7 @@ def configuration(scenario, generator):
     if scenario.preamble_tones:
         config.preamble_tones = list(scenario.preamble_tones) + [0] * (32 - len(scenario.preamble_tones))
     config.hop_pattern = [generator.randint(0, 12) for _ in range(32)]
+    config.hop_pattern[:len(scenario.hop_pattern)] = list(scenario.hop_pattern)
     config.tone_pairs = [(scenario.pair_base + 2 * j, scenario.pair_base + 1 + 2 * j) for j in range(16)]
     return config
 

@@ -6,6 +6,7 @@ from tests.model.scenario import Scenario, lane_error, run
 
 SEEDS = (1, 2, 3)
 COUNTS = (6, 12)
+ADJACENT_TONES = (4, 5, 5, 14, 8, 26, 28, 24)
 
 # DET_THRESHOLD for 8-chip preambles, from runs with 144 data chips (the
 # interface's typical setting)
@@ -128,8 +129,6 @@ class Arrivals(unittest.TestCase):
                         self.check_near_lane_and_chips(scenario, run(scenario))
 
     # A 32-chip preamble at +0.25% on 12 lanes, seed 7
-    # Known miss: granted on lane 5 (-0.05%), where lane 8 is nearest, and one of 8 chips is wrong.
-    @unittest.expectedFailure
     def test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent(self):
         scenario = Scenario(seed=7, count=12, compression=0.0025, pair_base=100, data_chips=8, guard=8,
                             threshold=WORKING_THRESHOLD * 32 // 8, start_hop=20, preamble_len=2)
@@ -146,12 +145,66 @@ class Arrivals(unittest.TestCase):
                         self.check_near_lane_and_chips(scenario, run(scenario))
 
     # The same with preamble tones 4, 5, 5, 14, 8, 26, 28, 24, whose first chips lie one bin apart
-    # Known miss: the lanes near 0% keep the largest lane sums, and up to 7 of 16 chips are wrong.
-    @unittest.expectedFailure
     def test_lane_at_a_quarter_percent_with_adjacent_tones(self):
         for count in (8, 12):
             scenario = Scenario(seed=2, count=count, compression=0.0025, pair_base=100, data_chips=16, guard=8,
                                 threshold=WORKING_THRESHOLD)
+            with self.subTest(count=count):
+                self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # Adjacent preamble tones from +0.16% to +0.31%, packet from hop 20
+    def test_lane_with_adjacent_tones_across_compressions(self):
+        for count in COUNTS:
+            for seed, compression in ((1, 0.0016), (2, 0.002), (3, 0.0025), (4, 0.0031)):
+                scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100, data_chips=16,
+                                    guard=8, threshold=WORKING_THRESHOLD, start_hop=20, preamble_tones=ADJACENT_TONES)
+                with self.subTest(count=count, seed=seed, compression=compression):
+                    self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # Data tones at band bins 100 to 125, fixed preamble and hop pattern, +0.44%
+    def test_lane_and_chips_at_plus_0_44_percent(self):
+        for count in COUNTS:
+            for seed in (1, 2):
+                scenario = Scenario(seed=seed, count=count, compression=0.0044, pair_base=100, data_chips=16,
+                                    guard=8, threshold=WORKING_THRESHOLD, start_hop=20,
+                                    preamble_tones=(3, 18, 11, 8, 8, 20, 20, 5),
+                                    hop_pattern=(4, 5, 0, 0, 3, 4, 12, 1, 10, 10, 2, 6, 6, 10, 2, 6))
+                with self.subTest(count=count, seed=seed):
+                    self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # Random preamble tones, data tones at band bins 100 to 125, compressions across the span
+    def test_lane_and_chips_with_random_preambles(self):
+        cases = ((6, 324, 0.00319), (6, 101, 0.00139), (6, 110, -0.00233), (12, 302, -0.00393),
+                 (12, 305, 0.00191), (12, 308, 0.00379), (12, 102, 0.00463), (12, 110, -0.00126))
+        for count, seed, compression in cases:
+            scenario = Scenario(seed=seed, count=count, compression=compression, pair_base=100, data_chips=16,
+                                guard=8, threshold=WORKING_THRESHOLD, start_hop=20)
+            with self.subTest(count=count, seed=seed, compression=compression):
+                self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # Preamble tones high in the band at +0.5%: the balance sums dip through zero two or three lanes low
+    def test_lane_with_high_preamble_tones(self):
+        cases = ((86, 0.005, (113, 102, 124, 108, 106, 112, 108, 110)),
+                 (101, 0.0046, (125, 113, 115, 111, 122, 124, 107, 118)),
+                 (223, 0.005, (93, 92, 102, 105, 91, 119, 110, 118)))
+        for seed, compression, tones in cases:
+            scenario = Scenario(seed=seed, count=6, compression=compression, pair_base=40, data_chips=16, guard=8,
+                                threshold=WORKING_THRESHOLD, start_hop=20, preamble_tones=tones)
+            with self.subTest(seed=seed):
+                self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # BAND_BASE at its largest value, +0.5%
+    def test_lane_at_the_largest_band_base(self):
+        scenario = Scenario(seed=67, count=6, compression=0.005, pair_base=60, data_chips=16, guard=8,
+                            threshold=WORKING_THRESHOLD, start_hop=20, band_base=128)
+        self.check_near_lane_and_chips(scenario, run(scenario))
+
+    # Preamble of the band's top tones at -0.5%: the upper lanes leave tone 127 out and cross zero again
+    def test_lane_with_top_tones_at_minus_half_percent(self):
+        for count in COUNTS:
+            scenario = Scenario(seed=21, count=count, compression=-0.005, pair_base=60, data_chips=16, guard=8,
+                                threshold=WORKING_THRESHOLD, start_hop=20,
+                                preamble_tones=(127, 127, 126, 125, 127, 126, 125, 127))
             with self.subTest(count=count):
                 self.check_near_lane_and_chips(scenario, run(scenario))
 

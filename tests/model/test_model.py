@@ -4,7 +4,7 @@ import unittest
 
 import numpy
 
-from model import corr, doppler, fft, ppf, prototype, pwr
+from model import corr, det, doppler, fft, ppf, prototype, pwr
 from model.jrx_model import Chip, Config
 
 SAMPLE_RATE = 81920.0
@@ -149,17 +149,14 @@ class Reception(unittest.TestCase):
         signal = packet(config, [1, 0] * 6, delta, 10 * HOP, 100 * HOP)
         noise = random.Random(3)
         best = (0, 0)
-        previous = [0] * 6
         for hop in range(90):
             chip.run_hop([[int(round(signal[hop * HOP + n] + noise.gauss(0.0, 300.0))) for n in range(HOP)]
                           for _ in range(4)])
             power = chip._power_by_age(hop)
             scores = corr.scores(power, config.preamble_tones, config.preamble_len, config.band_base, 6)
             sums = corr.lane_sums(power, config.preamble_tones, config.preamble_len, config.band_base, 6)
-            pairs = [a + b for a, b in zip(previous, sums)]
             if max(scores) > best[0]:
-                best = (max(scores), pairs.index(max(pairs)))
-            previous = sums
+                best = (max(scores), det.nearest_lane(sums, scores))
         return best[1]
 
     def test_outer_lanes_win_at_full_compression(self):

@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import corr  # noqa: E402
+from model import corr, doppler  # noqa: E402
 
 SOURCES = [
     "tests/unit/corr/tb_corr.sv",
@@ -19,12 +19,12 @@ SOURCES = [
     "rtl/jrx_clkgate.sv",
     "tb/models/sg13g2_slgcp_1.sv",
 ]
-CASES = 48
+CASES = 64
 CYCLES = 524
 
 
-def make_case(rng, index):
-    kind = index % 6
+def make_case(rng, index, count):
+    kind = index % 8
     if kind == 0:
         memory = [[rng.randrange(256) for _ in range(128)] for _ in range(64)]
     elif kind == 1:
@@ -34,17 +34,31 @@ def make_case(rng, index):
     elif kind == 4:
         memory = [[0] * 128 for _ in range(64)]
     elif kind == 5:
-        # a loud band edge over a quiet floor, so that the reference exceeds the lane sum
+        # a loud band edge over a quiet floor, so that the reference exceeds the tone sum
         memory = [[255 if b >= 120 else rng.randrange(8) for b in range(128)] for _ in range(64)]
+    elif kind == 6:
+        # bytes close together, so that most balances stay inside the clip
+        memory = []
+        for _ in range(64):
+            floor = rng.randrange(216)
+            memory.append([floor + rng.randrange(40) for _ in range(128)])
     else:
         memory = [[rng.randrange(256) for _ in range(128)] for _ in range(64)]
     band_base = rng.choice((0, 1, 56, 127, 128, rng.randrange(129), rng.randrange(129), rng.randrange(256)))
     tones = [rng.randrange(128) for _ in range(32)]
     if kind == 3:
         tones = [rng.choice((0, 1, 126, 127)) for _ in range(32)]
+    elif kind == 7:
+        # one tone throughout and a step between its two bins in one lane, which
+        # drives that lane's balance sum to its bound
+        tone = rng.randrange(2, 126)
+        tones = [tone] * 32
+        edge = doppler.bin_position(tone, rng.randrange(count), count, band_base) >> 3
+        low, high = rng.choice(((0, 255), (255, 0)))
+        memory = [[high if b > edge else low for b in range(128)] for _ in range(64)]
     return {
         "memory": memory,
-        "preamble_len": (index // 6) % 4,
+        "preamble_len": (index // 8) % 4,
         "band_base": band_base,
         "frame_number": rng.randrange(65536),
         "tones": tones,
@@ -117,7 +131,7 @@ def simulate(rtl, directory, count, case_count):
                 "requests": int(fields[5]),
                 "address_errors": int(fields[7]),
                 "scores": [int(x) for x in fields[9:split]],
-                "lane_sums": [8 * int(x) for x in fields[split + 1:]],
+                "lane_sums": [int(x) for x in fields[split + 1:]],
             })
     return results
 
@@ -130,14 +144,14 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder of the unit's RTL")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break-expected", action="store_true",
-                        help="add one to one expected score, to see the comparison fail")
+                        help="add one to one expected score and one expected balance sum, to see the comparison fail")
     arguments = parser.parse_args()
 
     passed = 0
     failed = 0
     for count in [int(c) for c in arguments.counts.split(",")]:
         rng = random.Random(arguments.seed * 100 + count)
-        cases = [make_case(rng, i) for i in range(arguments.cases)]
+        cases = [make_case(rng, i, count) for i in range(arguments.cases)]
         directory = os.path.join(arguments.work, f"count{count}")
         os.makedirs(directory, exist_ok=True)
         write_inputs(directory, cases)
@@ -148,7 +162,7 @@ def main():
                 expected[count // 2] += 1
             expected_lanes = expected_lane_sums(case, count)
             if arguments.break_expected and index == 1:
-                expected_lanes[0] += 8
+                expected_lanes[0] += 1
             problems = []
             if result["scores"] != expected:
                 problems.append(f"scores {result['scores']} expected {expected}")

@@ -22,7 +22,7 @@ module tb_corr;
   logic [63:0]                   b0_rdata;
   logic [63:0]                   b1_rdata;
   logic [HYPOTHESIS_COUNT*20-1:0] scores;
-  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums;
+  logic [HYPOTHESIS_COUNT*16-1:0] lane_sums;
 
   jrx_corr #(.HYPOTHESIS_COUNT(HYPOTHESIS_COUNT)) u_dut (
     .clk            (clk),
@@ -126,7 +126,7 @@ module tb_corr;
       end
       $fwrite(output_file, " lane_sums");
       for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
-        $fwrite(output_file, " %0d", lane_sums[18*d +: 18]);
+        $fwrite(output_file, " %0d", $signed(lane_sums[16*d +: 16]));
       end
       $fwrite(output_file, "\n");
       repeat (5) @(negedge clk);

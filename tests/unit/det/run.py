@@ -10,7 +10,7 @@ import sys
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model.det import Detector  # noqa: E402
+from model.det import Detector, nearest_lane  # noqa: E402
 
 SOURCES = [
     "tests/unit/det/tb_det.sv",
@@ -20,12 +20,92 @@ SOURCES = [
 ]
 HOPS = 3000
 DONE_CYCLES = 4
+BALANCE_MIN = -(1 << 15)
+BALANCE_MAX = (1 << 15) - 1
+BALANCE_BOUND = 1 << 14
+EXTREMES = (BALANCE_MIN, BALANCE_MAX, BALANCE_BOUND, -BALANCE_BOUND, -1, 0, 1)
+
+
+def candidate_lanes(sums):
+    """Lanes that the falls through zero and both ends offer, for steering the walks only."""
+    lanes = [0] if sums[0] <= 0 else []
+    for d in range(len(sums) - 1):
+        if sums[d] > 0 >= sums[d + 1]:
+            lanes.append(d if sums[d] + sums[d + 1] <= 0 else d + 1)
+    if sums[-1] > 0:
+        lanes.append(len(sums) - 1)
+    return lanes
+
+
+def magnitude(rng):
+    return rng.choice((rng.randrange(1, 64), rng.randrange(1, BALANCE_BOUND + 1), rng.randrange(1, BALANCE_MAX + 1)))
+
+
+def falling(rng, count, fall):
+    """Sums above zero up to lane fall and zero or below after it, sometimes an exact or near tie."""
+    sums = [magnitude(rng) for _ in range(fall + 1)] + [-magnitude(rng) for _ in range(count - fall - 1)]
+    if fall + 1 < count:
+        roll = rng.random()
+        if roll < 0.3:
+            sums[fall + 1] = -sums[fall] + rng.choice((-1, 0, 0, 1))
+        elif roll < 0.4:
+            sums[fall + 1] = 0
+    return sums
+
+
+def from_signs(rng, signs):
+    sums = []
+    for positive in signs:
+        value = magnitude(rng)
+        sums.append(value if positive else rng.choice((-value, -value, 0)))
+    for d in range(len(sums) - 1):
+        if sums[d] > 0 >= sums[d + 1] and rng.random() < 0.3:
+            sums[d + 1] = max(BALANCE_MIN, -sums[d] + rng.choice((-1, 0, 1)))
+    return sums
+
+
+def balance_walk(rng, count, levels, strongest):
+    """Balance sums of one hop: single, several or no falls, ties, extremes and plain walks."""
+    roll = rng.random()
+    if roll < 0.2:
+        return [max(BALANCE_MIN, min(BALANCE_MAX, level + rng.randrange(-3000, 3000))) for level in levels]
+    if roll < 0.35:
+        return falling(rng, count, rng.randrange(count - 1))
+    if roll < 0.5:
+        # several falls, one of them far from the strongest lane
+        for _ in range(100):
+            sums = from_signs(rng, [rng.random() < 0.5 for _ in range(count)])
+            lanes = candidate_lanes(sums)
+            if len(lanes) > 1 and max(abs(lane - strongest) for lane in lanes) >= 3:
+                return sums
+        return sums
+    if roll < 0.6:
+        shape = rng.randrange(4)
+        if shape == 0:
+            return [magnitude(rng) for _ in range(count)]
+        if shape == 1:
+            return [-magnitude(rng) for _ in range(count)]
+        if shape == 2:
+            return [0] * count
+        rise = rng.randrange(count - 1)
+        return [rng.choice((0, -magnitude(rng))) for _ in range(rise + 1)] + [magnitude(rng) for _ in range(count - rise - 1)]
+    if roll < 0.75:
+        # two candidates at the same distance from the strongest lane
+        for _ in range(200):
+            sums = from_signs(rng, [rng.random() < 0.5 for _ in range(count)])
+            distances = sorted(abs(lane - strongest) for lane in candidate_lanes(sums))
+            if len(distances) > 1 and distances[0] == distances[1]:
+                return sums
+        return sums
+    if roll < 0.85:
+        return [rng.choice(EXTREMES) for _ in range(count)]
+    return [rng.randrange(BALANCE_MIN, BALANCE_MAX + 1) for _ in range(count)]
 
 
 def make_hops(rng, count, hop_count):
-    """Score walks with peaks, ties and plateaus, and changing settings."""
+    """Score walks with peaks, ties and plateaus, balance sums of every shape, and changing settings."""
     levels = [rng.randrange(1 << 20) for _ in range(count)]
-    lane_levels = [rng.randrange(1 << 18) for _ in range(count)]
+    balance_levels = [0] * count
     threshold = rng.randrange(1 << 16)
     guard = 2
     strobe_hop = 0
@@ -59,22 +139,9 @@ def make_hops(rng, count, hop_count):
                 value = 0
             levels[d] = value
             scores.append(value)
-        # lane sums walk apart from the scores, with ties and plateaus of their own
-        lane_sums = []
-        for d in range(count):
-            roll = rng.random()
-            if roll < 0.2:
-                value = lane_levels[d]
-            elif roll < 0.3:
-                value = shared & 0x3FFFF
-            elif roll < 0.35:
-                value = rng.choice((0, (1 << 18) - 1))
-            else:
-                value = max(0, min((1 << 18) - 1, lane_levels[d] + rng.randrange(-3000, 3000)))
-            if silent:
-                value = 0
-            lane_levels[d] = value
-            lane_sums.append(value)
+        strongest = scores.index(max(scores))
+        lane_sums = [0] * count if silent else balance_walk(rng, count, balance_levels, strongest)
+        balance_levels = lane_sums
         busy = rng.choice((0, rng.randrange(256), rng.randrange(256), 0xFF, 0x7F, 0xFE))
         hops.append({
             "reset": reset,
@@ -93,6 +160,7 @@ def make_hops(rng, count, hop_count):
 
 
 def expected_results(hops, count):
+    """Grant and miss of each hop, with the held lane before its start and after it."""
     detector = Detector(count)
     results = []
     for hop in hops:
@@ -100,13 +168,14 @@ def expected_results(hops, count):
             detector.reset()
         detector.threshold = hop["threshold"]
         detector.guard = hop["guard"]
+        before = nearest_lane(detector.peak_sums, detector.previous)
         if hop["reset_after"]:
             # rst_n before the grant ends the hop, and receive enable follows
             detector.reset()
-            results.append((None, False))
+            results.append((None, False, before, nearest_lane(detector.peak_sums, detector.previous)))
             continue
         grant, missed = detector.hop(hop["scores"], bool(hop["enable"]), hop["frame"], hop["busy"], hop["lane_sums"])
-        results.append((grant, missed))
+        results.append((grant, missed, before, nearest_lane(detector.peak_sums, detector.previous)))
     return results
 
 
@@ -119,7 +188,8 @@ def simulate(rtl, directory, count, hops):
     with open(os.path.join(directory, "hops.txt"), "w") as handle:
         for hop in hops:
             fields = [hop["reset"], hop["enable"], hop["frame"], hop["busy"], hop["threshold"],
-                      hop["guard"], hop["strobe_hop"], hop["reset_after"]] + hop["scores"] + hop["lane_sums"]
+                      hop["guard"], hop["strobe_hop"], hop["reset_after"]] + hop["scores"]
+            fields += [value & 0xFFFF for value in hop["lane_sums"]]
             handle.write(" ".join(f"{v:x}" for v in fields) + "\n")
     build = os.path.join(directory, "obj")
     command = [
@@ -146,6 +216,7 @@ def simulate(rtl, directory, count, hops):
                 "grant": grant,
                 "strobes": int(f[12]),
                 "strobe_errors": int(f[14]),
+                "held": (int(f[16]), int(f[17])),
             })
     return results
 
@@ -168,9 +239,9 @@ def main():
         hops = make_hops(rng, count, arguments.hops)
         expected = expected_results(hops, count)
         if arguments.break_expected:
-            first = next(i for i, (g, _) in enumerate(expected) if g is not None)
+            first = next(i for i, result in enumerate(expected) if result[0] is not None)
             context, hypothesis, frame = expected[first][0]
-            expected[first] = ((context, (hypothesis + 1) % count, frame), expected[first][1])
+            expected[first] = ((context, (hypothesis + 1) % count, frame),) + expected[first][1:]
         directory = os.path.join(arguments.work, f"count{count}")
         os.makedirs(directory, exist_ok=True)
         results = simulate(arguments.rtl, directory, count, hops)
@@ -178,8 +249,11 @@ def main():
         strobes = 0
         grant_total = 0
         miss_total = 0
-        for index, ((grant, missed), result) in enumerate(zip(expected, results)):
+        for index, ((grant, missed, before, after), result) in enumerate(zip(expected, results)):
             problems = []
+            if result["held"] != (before, after):
+                problems.append(f"held lane {result['held'][0]} before and {result['held'][1]} after, "
+                                f"expected {before} and {after}")
             if result["grant"] != grant or result["grants"] != (0 if grant is None else 1):
                 problems.append(f"grant {result['grant']} ({result['grants']} pulses) expected {grant}")
             if result["missed"] != int(missed):
@@ -204,6 +278,16 @@ def main():
             print(f"FAIL count {count}: {len(results)} results for {len(hops)} hops")
         resets = sum(1 for hop in hops if hop["reset_after"])
         print(f"count {count}: {len(results)} hops, {grant_total} grants, {miss_total} missed, {resets} resets in a hop")
+        several = ties = equal = 0
+        for hop in hops:
+            sums = hop["lane_sums"]
+            lanes = candidate_lanes(sums)
+            distances = sorted(abs(lane - hop["scores"].index(max(hop["scores"]))) for lane in lanes)
+            several += len(lanes) > 1
+            ties += any(sums[d] > 0 >= sums[d + 1] and sums[d] + sums[d + 1] == 0 for d in range(count - 1))
+            equal += len(distances) > 1 and distances[0] == distances[1]
+        print(f"count {count}: balance sums with several candidates {several}, an exact tie {ties}, "
+              f"two nearest at equal distance {equal}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 

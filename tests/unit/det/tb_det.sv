@@ -19,7 +19,7 @@ module tb_det;
   logic                          start = 1'b0;
   logic                          done;
   logic [HYPOTHESIS_COUNT*20-1:0] scores = '0;
-  logic [HYPOTHESIS_COUNT*18-1:0] lane_sums = '0;
+  logic [HYPOTHESIS_COUNT*16-1:0] lane_sums = '0;
   logic [15:0]                   det_threshold = '0;
   logic [7:0]                    det_guard = '0;
   logic                          detect_enable = 1'b0;
@@ -91,6 +91,7 @@ module tb_det;
   logic [2:0]  seen_ctx;
   logic [3:0]  seen_hyp;
   logic [15:0] seen_frame;
+  logic [3:0]  held_before;
 
   initial begin
     if (!$value$plusargs("dir=%s", directory)) begin
@@ -129,7 +130,7 @@ module tb_det;
       end
       for (int d = 0; d < HYPOTHESIS_COUNT; d++) begin
         items = $fscanf(input_file, "%h", value);
-        lane_sums[18*d +: 18] = value[17:0];
+        lane_sums[16*d +: 16] = value[15:0];
       end
 
       if (reset_history) begin
@@ -139,6 +140,8 @@ module tb_det;
         @(negedge clk);
       end
 
+      // The lane for the next arrival is internal, and is read before and after the hop.
+      held_before = u_dut.held_lane;
       start = 1'b1;
       @(negedge clk);
       start = 1'b0;
@@ -171,8 +174,8 @@ module tb_det;
           end
           @(negedge clk);
         end
-        $fwrite(output_file, "hop cycles 0 grants %0d misses 0 grant - - - strobes %0d strobe_errors %0d\n",
-                grants, strobe_pulses, strobe_errors);
+        $fwrite(output_file, "hop cycles 0 grants %0d misses 0 grant - - - strobes %0d strobe_errors %0d held %0d %0d\n",
+                grants, strobe_pulses, strobe_errors, held_before, u_dut.held_lane);
         continue;
       end
 
@@ -208,11 +211,12 @@ module tb_det;
       repeat (24) @(negedge clk);
 
       if (grants == 1) begin
-        $fwrite(output_file, "hop cycles %0d grants %0d misses %0d grant %0d %0d %0d strobes %0d strobe_errors %0d\n",
-                cycles, grants, misses, seen_ctx, seen_hyp, seen_frame, strobe_pulses, strobe_errors);
+        $fwrite(output_file, "hop cycles %0d grants %0d misses %0d grant %0d %0d %0d strobes %0d strobe_errors %0d held %0d %0d\n",
+                cycles, grants, misses, seen_ctx, seen_hyp, seen_frame, strobe_pulses, strobe_errors, held_before,
+                u_dut.held_lane);
       end else begin
-        $fwrite(output_file, "hop cycles %0d grants %0d misses %0d grant - - - strobes %0d strobe_errors %0d\n",
-                cycles, grants, misses, strobe_pulses, strobe_errors);
+        $fwrite(output_file, "hop cycles %0d grants %0d misses %0d grant - - - strobes %0d strobe_errors %0d held %0d %0d\n",
+                cycles, grants, misses, strobe_pulses, strobe_errors, held_before, u_dut.held_lane);
       end
     end
     $fclose(output_file);

@@ -19,12 +19,13 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The figures below come from run route_25
-(runs/route_25.rst): `make signoff` of commit 84e49b9 on eight threads,
-whose stages up to detailed routing are route_24c's (same inputs by their
+The design is not signed off. The correlator's lane choice was changed
+after commit 84e49b9 (balance sums, below), and the RTL of main is not yet
+laid out. The last finished layout is run route_25
+(runs/route_25.rst), and the figures below come from it: `make signoff`
+of commit 84e49b9 on eight threads, whose stages up to detailed routing are route_24c's (same inputs by their
 stamps; route_24c's in turn are route_23b's, a `make signoff` of f46a28a
-from an empty build folder). Main after 84e49b9 changes documents, run
-records and `signoff/pending`.
+from an empty build folder).
 Release 1.2 (`v1.2`, route_21c) is the last release.
 
 Sign-off's verdict on the final database was
@@ -51,14 +52,15 @@ check that stands in, and were tried again in this run:
   as signal wires above Metal5. No signal wire runs above Metal5, which
   the project's floorplan check holds on the final database.
 - Mutants: 24 of 30 caught over all modules against 85% (control logic
-  16 of 20, which passes). The command's
-  bench may look only at the chip's pins. Three survivors are refused by
-  the project's bench with its SRAM enable and clock monitors (`make
-  bench-sram-bad`), one by the BIST fault runs (`make bench-bist-fault`),
-  the demodulator's `acc_live` never reset changes no output pin in the
-  runs (verification notes), and a capture bit of correlator lane 1 stuck
-  at 1 and lane 1's lane-sum accumulation inverted change only a lane that
-  no run's choice turns on, which have no better test yet.
+  16 of 20, which passes), in route_25 and again in `make mutants` on the
+  RTL of main. The command's bench may look only at the chip's pins. On
+  main, three survivors are refused by the project's bench with its SRAM
+  enable and clock monitors (`make bench-sram-bad`), one by the BIST fault
+  runs (`make bench-bist-fault`), the demodulator's `acc_live` never reset
+  changes no output pin in the runs (verification notes), and two cannot
+  change any output: bit 2 of the demodulator's `tau_up` stuck at 1 in its
+  compare with 32,767, and the detector's held lane loaded in every cycle
+  (`signoff/pending` gives the reasons).
 
 The project's own checks on the final netlist and database pass scan shift
 (4 of 4 chains), the four-state reset check, clock gating (99.75%, 17
@@ -183,6 +185,18 @@ route_25:
   each such register one or two delay cells on its clock pin, sized to the
   shortfall within hold at both corners (84e49b9; route_25,
   `runs/route_25.rst`).
+- With data tone pairs high in the band the lane sums of the lanes from 0%
+  up still stood within a fraction of a percent of each other, and the
+  lowest won: a +0.44% packet took the +0.1% lane of six with 8 of 16 chips
+  wrong, and a preamble whose first chips lie one bin apart the lane near
+  0%. Each lane now keeps a signed balance sum in place of the lane sum,
+  the upper less the lower bin of each preamble tone less the balance
+  expected at the lane's position, and an arrival takes the lane where the
+  peak hop's balance sums fall through zero nearest its strongest score
+  (model tests in `tests/model/test_arrivals.py`). The change was reviewed
+  before its RTL; the review's three serious faults are mended by the
+  choice among the falls and one minor fault is listed below. Not laid out
+  yet.
 
 Known weaknesses:
 
@@ -194,14 +208,18 @@ Known weaknesses:
   the references, contrasts and detector rules measured on the model,
   per-bin references two chips away, a clipped second score and leaving
   out the granted contexts' tones among them, separates the weak
-  preamble's peak from the data hops on fresh seeds (design review).
-- With preamble tones whose first chips lie one bin apart (4, 5, 5, ...), a
-  packet at +0.16 to +0.31% is still granted on a lane near 0% with up to 7
-  of 16 chips wrong (expected failure); over the review's +0.1 to +0.4%
-  runs 25 of 132 grants are more than one lane off. Preambles made only of
-  the band's edge tones also give wrong lanes or chips, and a two-tone edge
-  preamble gave one false grant at the threshold. The drop tables are
-  fitted to the default prototype.
+  preamble's peak from the data hops on fresh seeds (design review). The
+  two best rules granted the weak packet in 73 of 80 and 87 of 100 runs,
+  but both made grants in single packets' data, which the present rule
+  does not.
+- On 12 lanes, preambles of low tones or of one repeated tone at -0.3% and
+  +0.17% are granted two or three lanes from the nearest, with every chip
+  right, since two or three lanes share the same eighths there (design
+  review). Preambles of repeated adjacent tones, such as (60, 61) four
+  times, can give a first data frame several frames off or two grants,
+  with either lane rule, and a two-tone edge preamble gave one false grant
+  at the threshold. The drop and balance tables are fitted to the default
+  prototype.
 - The correlator lanes are spread wide in channel 2, and their paths carry
   long wires: the multiply select of the lanes was the worst path at global
   route in route_22d and again (with the lane sums beside it) before
@@ -234,10 +252,7 @@ Known weaknesses:
   placements that gathered each lane's loop (place_24a to place_24c)
   overflowed in global route, in channel 1 or, with the lanes in channel 2,
   round its south edge after repair.
-- A 32-chip preamble at +0.25% on 12 lanes (model seed 7) is granted three
-  lanes off with one of 8 chips wrong (expected failure
-  `test_lane_and_chips_with_a_longer_preamble_at_a_quarter_percent`, found
-  by a run of seeds 6 to 9). A second generator of the long-packet case,
+- A second generator of the long-packet case,
   with draws of its own, gave one extra grant for a -0.5% packet, which the
   model scenario's seeds 3 to 10 do not reproduce.
 - The timing margins are small, and the clock controller's enable from the
