@@ -73,6 +73,20 @@ proc summary_note {line} {
   lappend summary_lines $line
   puts $line
 }
+
+# The resizer stops with RSZ-0074 when it buffers a net whose incremental global route misses
+# one of its pins (route_26's third round). The repair is then run again without buffering, so
+# that the round keeps its other moves.
+proc repair_setup {margin} {
+  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message
+    }
+    summary_note "setup repair stopped by RSZ-0074 ($message), run again without buffering"
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  }
+}
+
 if {$step in {repair skew}} {
   lappend summary_lines [slack_line "extracted, before the ECO:"]
   report_checks -path_delay max -group_path_count 5 -digits 3 > $out/timing_setup_before.rpt
@@ -381,7 +395,7 @@ if {$step eq "repair"} {
 
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup $setup_margin
 
   # The bist settings put port B of the FIFO memory on clk, and with it the scan lockup latches of
   # its branch. The latch ahead of the sequencer's hop_total[11] then reaches that flop's scan input
@@ -396,7 +410,7 @@ if {$step eq "repair"} {
   set_case_analysis 1 [get_pins *host_core_selected_reg/Q]
   set_case_analysis 1 [get_pins *u_core.bist_en_reg/Q]
   set bist_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_setup $setup_margin
   set bist_skewed [list]
   foreach data_pin [all_registers -data_pins] {
     if {[get_property $data_pin slack_max] >= 0} {
