@@ -74,17 +74,26 @@ proc summary_note {line} {
   puts $line
 }
 
-# The resizer stops with RSZ-0074 when it buffers a net whose incremental global route misses
-# one of its pins (route_26's third round). The repair is then run again without buffering, so
-# that the round keeps its other moves.
+# The resizer stops with RSZ-0074 when it estimates a net whose incremental global route misses
+# one of its pins. In route_26's third round that held for several nets of correlator lane 2.
+# The repair is then run again without buffering, and if it stops once more the round repairs
+# no setup and keeps its other repairs; the summary says so, and the final stage takes the best
+# round by its extraction.
 proc repair_setup {margin} {
-  if {[catch {repair_timing -setup -setup_margin $margin -repair_tns 100} message]} {
-    if {![string match *RSZ-0074* $message]} {
-      error $message
-    }
-    summary_note "setup repair stopped by RSZ-0074 ($message), run again without buffering"
-    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering
+  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100} message]} {
+    return
   }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  summary_note "setup repair stopped by RSZ-0074, run again without buffering"
+  if {![catch {repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffering} message]} {
+    return
+  }
+  if {![string match *RSZ-0074* $message]} {
+    error $message
+  }
+  summary_note "setup repair without buffering stopped by RSZ-0074 too, so this round repairs no setup"
 }
 
 if {$step in {repair skew}} {
