@@ -97,7 +97,7 @@ ci:
 # The command's own checks, then the project's scripts on the final netlist and database. Each
 # script runs whatever the others gave, and the target fails if any of them failed.
 FINAL_NETLIST = $(BUILD)/final/$(TOP).v
-OWN_CHECKS = scan-sim xcheck check-gating check-floorplan-final check-adc-window power ir
+OWN_CHECKS = scan-sim xcheck check-gating check-floorplan-final check-adc-window check-kit-antenna check-kit-topmetal power ir
 
 check-floorplan-final: final
 	python3 $(FLOW_DIR)/check_floorplan.py --chains $(FINAL_DB)

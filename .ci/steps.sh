@@ -30,6 +30,7 @@ step chains make check-chains
 step chains-bad make check-chains-bad
 step floorplan make check-floorplan
 step floorplan-bad make check-floorplan-bad
+step kit-rules-bad make check-kit-rules-bad
 
 echo "failed steps:${failures:- none}"
 echo "ci: $passed passed, $failed failed"

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/shift_hold.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 # SETTINGS
 set top             $::env(TOP)
@@ -556,6 +557,13 @@ if {$step in {repair skew}} {
     legalize_changed_cells $state_before
   }
   summary_note "loads of new hold cells beyond $hold_cell_reach um given a buffer: $hold_cell_buffers"
+
+  # Repair can move an SRAM pin or a gate that an SRAM drives onto a new net without a diode.
+  set sram_diodes [add_macro_diodes sram_diode_$round]
+  if {$sram_diodes > 0} {
+    legalize_changed_cells $state_before
+  }
+  summary_note "diodes added at SRAM pins and the gates that SRAMs drive: $sram_diodes"
 
   set touched_nets [dict create]
   foreach name $detour_nets {

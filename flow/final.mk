@@ -173,3 +173,29 @@ check-adc-window-bad: $(VIEWS_DIR)/$(TOP).slow.lib
 	  echo "adc_window passed ADC_SAMPLE_AT 3"; exit 1; fi
 	@grep -q "^FAIL adc window" $(OUT)/adc_window_bad/run.log || { tail -5 $(OUT)/adc_window_bad/run.log; exit 1; }
 	@echo "adc_window refused ADC_SAMPLE_AT 3, as it must"
+
+# Kit rules that sign-off leaves out, on the final GDS: the antenna ratio counted only from the
+# metal that joins a driver or diode, and TopMetal spacing with the recommended rules. The bad run
+# gives both a GDS with one fault of each and must see both fail.
+.PHONY: check-kit-antenna check-kit-topmetal check-kit-rules-bad
+KIT_RULES_DIR = $(BUILD)/kit_rules
+
+check-kit-antenna: $(FINAL_GDS)
+	taskset -c $(CPUS) python3 $(FLOW_DIR)/kit_rules.py antenna --gds $(FINAL_GDS) --top $(TOP) \
+	  --out $(KIT_RULES_DIR)/antenna --threads $(THREADS)
+
+check-kit-topmetal: $(FINAL_GDS)
+	taskset -c $(CPUS) python3 $(FLOW_DIR)/kit_rules.py topmetal --gds $(FINAL_GDS) --top $(TOP) \
+	  --out $(KIT_RULES_DIR)/topmetal
+
+check-kit-rules-bad:
+	@mkdir -p $(OUT)/kit_rules_bad
+	python3 $(FLOW_DIR)/kit_rules.py bad --gds $(OUT)/kit_rules_bad/bad.gds --top $(TOP)
+	@for check in antenna topmetal; do \
+	  python3 $(FLOW_DIR)/kit_rules.py $$check --gds $(OUT)/kit_rules_bad/bad.gds --top $(TOP) \
+	    --out $(OUT)/kit_rules_bad/$$check > $(OUT)/kit_rules_bad/$$check.out 2>&1; status=$$?; \
+	  tail -1 $(OUT)/kit_rules_bad/$$check.out; \
+	  [ $$status -eq 1 ] && grep -q "^$$check markers [1-9]" $(OUT)/kit_rules_bad/$$check.out \
+	    || { echo "$$check did not find the fault in the bad GDS (status $$status)"; exit 1; }; \
+	done
+	@echo "both kit-rule checks refused the bad GDS, as they must"

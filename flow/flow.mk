@@ -109,7 +109,7 @@ $(CTS_DB): $(BUILD)/cts/inputs.md5
 
 # GLOBAL ROUTE, REPAIR, ANTENNAS AND FILL
 $(BUILD)/grt/inputs.md5: $(CTS_DB) FORCE
-	@$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/tree_report.tcl)
+	@$(call stamp,$(CTS_DB) $(SDC_FILES) $(FLOW_DIR)/grt.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl $(FLOW_DIR)/tree_report.tcl)
 
 $(GRT_DB): $(BUILD)/grt/inputs.md5
 	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(CTS_DB) SDC=$(SDC) \
@@ -125,7 +125,7 @@ $(ROUTE_DB): $(BUILD)/route/inputs.md5
 
 # ECO ON THE ROUTED DATABASE: TIMING ON EXTRACTED PARASITICS, ANTENNAS, FILL
 $(BUILD)/eco/inputs.md5: $(ROUTE_DB) FORCE
-	@$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 # Each corner is extracted in a session of its own before the repair session reads them.
 define eco_round
@@ -144,7 +144,7 @@ $(ECO_DB): $(BUILD)/eco/inputs.md5
 # sees the nets that it changes only as estimates from their placement, and in route_11 their
 # routed wires came out 2.4 ns slower (31 nets grew by more than 50 fF on detours).
 $(BUILD)/eco2/inputs.md5: $(ECO_DB) FORCE
-	@$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(ECO_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO2_DB): $(BUILD)/eco2/inputs.md5
 	$(call eco_round,$(ECO_DB),repair)
@@ -154,7 +154,7 @@ $(ECO2_DB): $(BUILD)/eco2/inputs.md5
 # -0.984 ns, on one xnor2_1 output of polyphase lane 1 that had been rerouted from a 2,280 um
 # detour in the first round.
 $(BUILD)/eco3/inputs.md5: $(ECO2_DB) FORCE
-	@$(call stamp,$(ECO2_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(ECO2_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO3_DB): $(BUILD)/eco3/inputs.md5
 	$(call eco_round,$(ECO2_DB),repair)
@@ -163,7 +163,7 @@ $(ECO3_DB): $(BUILD)/eco3/inputs.md5
 # -0.404 to -0.779 ns, when the router sent three short nets of its new buffers 500 to 650 um
 # round the correlator lanes. The final stage takes the best of the last three rounds.
 $(BUILD)/eco4/inputs.md5: $(ECO3_DB) FORCE
-	@$(call stamp,$(ECO3_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(ECO3_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(ECO4_DB): $(BUILD)/eco4/inputs.md5
 	$(call eco_round,$(ECO3_DB),repair)
@@ -175,7 +175,7 @@ $(ECO4_DB): $(BUILD)/eco4/inputs.md5
 # the correlator lanes), while a delay cell changes one short clock net.
 SKEW_ROUNDS = eco2 eco3 eco4
 $(BUILD)/skew/inputs.md5: $(ECO2_DB) $(ECO3_DB) $(ECO4_DB) FORCE
-	@$(call stamp,$(ECO2_DB) $(ECO3_DB) $(ECO4_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
+	@$(call stamp,$(ECO2_DB) $(ECO3_DB) $(ECO4_DB) $(SDC_FILES) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/skew.tcl $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/shift_hold.tcl)
 
 $(SKEW_DB): $(BUILD)/skew/inputs.md5
 	@rm -f $(@D)/rounds; for round in $(SKEW_ROUNDS); do \

@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/platform.tcl
 source $::env(FLOW_DIR)/shift_hold.tcl
 source $::env(FLOW_DIR)/tree_report.tcl
+source $::env(FLOW_DIR)/macro_diodes.tcl
 
 # SETTINGS
 set top            $::env(TOP)
@@ -172,6 +173,37 @@ for {set final_round 1} {$final_round <= $final_rounds} {incr final_round} {
 set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
 set hold_added [expr {[named_cell_count hold*] - $hold_before}]
 
+# DIODES AT THE SRAMS
+# Only the new diodes move in legalization, so the repaired placement stays as timed.
+set block [ord::get_db_block]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+global_route -start_incremental
+set sram_diodes [add_macro_diodes sram_diode]
+foreach inst [$block getInsts] {
+  if {[dict exists $names_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+utl::teeStringBegin
+global_route -end_incremental -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+if {![regexp -line {^Total\s.*\s(\d+)\s*$} $route_log -> overflow]} {
+  error "global route after the SRAM diodes printed no total overflow"
+}
+if {$overflow != 0} {
+  error "global route after the SRAM diodes ends with $overflow overflows"
+}
+estimate_parasitics -global_routing
+
 # ANTENNAS
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 check_placement -verbose
@@ -205,6 +237,7 @@ foreach corner $corners {
 }
 puts $summary [format "total setup slack  %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary "cells added by repair $cells_added (hold cells $hold_added)"
+puts $summary "diodes at SRAM pins and the gates that SRAMs drive $sram_diodes"
 close $summary
 
 # Cells added by repair, the tree and fill take their supply pins here.

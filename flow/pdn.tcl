@@ -4,8 +4,8 @@ source $::env(FLOW_DIR)/platform.tcl
 set top          $::env(TOP)
 set out          $::env(STAGE_DIR)
 set ring_width   10.0
-set ring_spacing 3.0
-set ring_offset  4.0
+set ring_spacing 5.0                ;# TM2.bR: lines over 5 um wide on a long run
+set ring_offset  2.0
 set strap_width  4.0
 set strap_pitch  75.6
 set rail_width   0.44

@@ -55,7 +55,7 @@ therefore 4,174 sites (2,003.52 um) wide and 530 rows (2,003.40 um) high,
 
 Around the core, from the core edge outwards:
 
-- 30 um for the core supply ring (two rings of 10 um at 3 um spacing, 4 um
+- 30 um for the core supply ring (two rings of 10 um at 5 um spacing, 2 um
   from the core),
 - 180 um of pad cells,
 - 70 um of bond pads, placed outside the pad cells,
@@ -289,6 +289,30 @@ the whole macro, so the Metal5 straps of each macro cross them and are joined
 to the TopMetal1 straps above. VDDARRAY! is joined to VDD. The rails join the
 TopMetal1 straps through via stacks. Signals stay on Metal2 to Metal5, and
 TopMetal1 and TopMetal2 carry only the supply.
+
+The two ring lines are 5 um apart, because the kit's recommended rule TM2.bR
+asks for 5 um beside a TopMetal2 line wider than 5 um over a run of more than
+50 um. The outer line stays 27 um from the core, clear of the pad cells.
+
+Antenna diodes
+--------------
+
+The SRAM abstracts carry the antenna values of the pin shapes only, and not
+the metal and gates inside the macro, so `check_antennas` judges a net that
+crosses an SRAM edge on part of its charge. The kit's antenna deck misses the
+same nets, since it lets any diffusion on a net protect every layer, also a
+driver that only a higher metal joins. Each SRAM input therefore gets an
+`sg13g2_antennanp` in front of its pin, past the halo, and each gate that an
+SRAM output drives gets one beside it. The global-route stage places them
+after its timing repair, with every other cell locked, and each ECO round
+adds one where repair has moved such a pin onto a new net.
+`repair_antennas` then handles the remaining nets as before.
+
+`make check-kit-antenna` runs a strict copy of the kit's antenna deck on the
+final GDS, in which a diode or driver counts only on the layers that already
+join it to the gate, and `make check-kit-topmetal` runs the kit's TopMetal
+tables with the recommended rules. Sign-off runs neither. Both fail on a
+small GDS with one fault of each (`make check-kit-rules-bad`).
 
 Scan
 ----

@@ -212,6 +212,14 @@ Known weaknesses:
   two best rules granted the weak packet in 73 of 80 and 87 of 100 runs,
   but both made grants in single packets' data, which the present rule
   does not.
+- A preamble that holds a tone over successive chips is granted a lane
+  about 0.2% below the packet, and a data chip can then be decided wrong:
+  preamble tones 8, 27, 27, 10, 10, 10, 8, 26 at +0.336%, with the data
+  pairs in band bins 100 to 125, take the +0.1% lane of six (or lane 7 of
+  12), and chip 14 of 16 reads m0 130 against m1 135 for a 0 bit. The
+  balance expected at each lane is that of a tone one chip long, and a held
+  tone falls off its bin more steeply, so the clipped residuals pull the
+  balance sums below zero early.
 - On 12 lanes, preambles of low tones or of one repeated tone at -0.3% and
   +0.17% are granted two or three lanes from the nearest, with every chip
   right, since two or three lanes share the same eighths there (design
@@ -292,7 +300,8 @@ signoff/jrx_chip.toml --only lock,design,bench,coverage,mutants`, the
 bench's reset probe, the twelve bench runs with the SRAM enable and clock
 activity monitors (`make bench-local`), the flow through placement and scan
 stitching, `signoff run --early` on the scan database, the floorplan check
-and the chain check, each also on a deliberately broken copy.
+and the chain check, each also on a deliberately broken copy, and the two
+kit-rule checks on a small GDS with one fault of each.
 
 ## Make targets
 
@@ -316,6 +325,7 @@ and the chain check, each also on a deliberately broken copy.
 | `make bench-sram-bad` | scratch copies of the RTL with one fault each, which the SRAM and clock monitors must refuse |
 | `make gate-host-reset` | `jrx_core` at gate level, each flop that takes the host reset through logic seeing its fall a cycle apart; every BIST must end (outside CI) |
 | `make check-adc-window` (and `-bad`) | the `adc_bclk` pad path and the ADC sample window at `ADC_SAMPLE_AT` 6 on the final database |
+| `make check-kit-antenna`, `check-kit-topmetal` (and `check-kit-rules-bad`) | the kit's antenna deck made strict (a diode or driver counts only on the layers that join it to the gate) and its TopMetal tables with the recommended rules, on the final GDS; neither is in sign-off |
 | `make bench-bist-fault` | a stuck bit at each memory port, which BIST must report on that memory alone |
 | `make cell-causes` | cells of each stage database by cause |
 | `make pad-order`, `make check-pads` (and `-bad`) | pad table from the final database, and its check against the RTL's pad list and the side rules |
