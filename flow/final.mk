@@ -24,11 +24,11 @@ views: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v $(
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP).$(corner).lib $(VIEWS_DIR)/$(TOP).$(corner).early.lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc)
 
-$(BUILD)/final/inputs.md5: $(SKEW_DB) FORCE
-	@$(call stamp,$(SKEW_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
+$(BUILD)/final/inputs.md5: $(TRIM_DB) FORCE
+	@$(call stamp,$(TRIM_DB) $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/platform.tcl)
 
 $(FINAL_DB): $(BUILD)/final/inputs.md5
-	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(SKEW_DB) \
+	$(FLOW_ENV) STAGE_DIR=$(@D) ROUTE_DB=$(TRIM_DB) \
 	  $(OPENROAD) $(FLOW_DIR)/finish.tcl > $(@D)/finish.log 2>&1 || { tail -20 $(@D)/finish.log; exit 1; }
 
 # The kit's seal-ring script takes the die's y extent as width and its x extent as height.

@@ -27,12 +27,13 @@ ECO2_DB      = $(BUILD)/eco2/$(TOP).odb
 ECO3_DB      = $(BUILD)/eco3/$(TOP).odb
 ECO4_DB      = $(BUILD)/eco4/$(TOP).odb
 SKEW_DB      = $(BUILD)/skew/$(TOP).odb
+TRIM_DB      = $(BUILD)/trim/$(TOP).odb
 LATE_CORNERS ?= slow fast
 
 # A stage is redone when the content of its inputs changes: each stamp is rewritten only then.
 stamp = mkdir -p $(dir $@); md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 eco4 skew cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
+.PHONY: synth floorplan pdn place scan cts grt route eco eco2 eco3 eco4 skew trim cell-causes endpoint-table check-floorplan-bad check-chains check-chains-bad flow-summary flow-clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -47,6 +48,7 @@ eco2: $(ECO2_DB)
 eco3: $(ECO3_DB)
 eco4: $(ECO4_DB)
 skew: $(SKEW_DB)
+trim: $(TRIM_DB)
 
 # SYNTHESIS
 $(BUILD)/synth/inputs.md5: FORCE
@@ -187,6 +189,15 @@ $(SKEW_DB): $(BUILD)/skew/inputs.md5
 	@echo "delay cells on the database of the $$(cat $(@D)/round) round"
 	$(call eco_round,$(BUILD)/$$(cat $(@D)/round)/$(TOP).odb,skew)
 
+# SRAM diodes that legalization left out of reach of every pin and gate they were placed for are
+# removed and their nets routed again, since they only lengthen SRAM output nets.
+$(BUILD)/trim/inputs.md5: $(SKEW_DB) FORCE
+	@$(call stamp,$(SKEW_DB) $(SDC_FILES) $(FLOW_DIR)/diode_trim.tcl $(FLOW_DIR)/macro_diodes.tcl $(FLOW_DIR)/platform.tcl)
+
+$(TRIM_DB): $(BUILD)/trim/inputs.md5
+	$(FLOW_ENV) CORNERS="$(LATE_CORNERS)" STAGE_DIR=$(@D) INPUT_DB=$(SKEW_DB) SDC=$(SDC) \
+	  $(OPENROAD) $(FLOW_DIR)/diode_trim.tcl > $(@D)/trim.log 2>&1 || { tail -20 $(@D)/trim.log; exit 1; }
+
 # CHECKS
 # The check must refuse a floorplan with a macro turned away from its channel and a cell in the keep-out.
 check-floorplan-bad: $(PLACE_DB)
@@ -210,13 +221,13 @@ flow-summary: $(PLACE_DB)
 	@cat $(BUILD)/place/summary.txt
 
 flow-clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4 $(BUILD)/skew
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/scan $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/eco2 $(BUILD)/eco3 $(BUILD)/eco4 $(BUILD)/skew $(BUILD)/trim
 
 FORCE:
 
 # CELLS BY CAUSE
 # One row for each stage database that exists, in flow order; a missing stage is left out.
-CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 eco4 skew final
+CAUSE_STAGES ?= place scan cts grt route eco eco2 eco3 eco4 skew trim final
 cell-causes:
 	@rm -f $(BUILD)/cell_causes.rpt
 	@for stage in $(CAUSE_STAGES); do \

@@ -314,7 +314,8 @@ kit-rule checks on a small GDS with one fault of each.
 | `make function`, `make mutants` | sign-off lock, design and bench checks, and the mutation check |
 | `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`, `grt`, `route` | flow stages, each with its database under `build/jrx_chip/` |
 | `make eco`, `make eco2`, `make eco3`, `make eco4` | timing ECO on the routed database (slew, setup and hold on extracted parasitics, buffers on long wires of failing paths and on pins left over a slew or fanout limit), and three more rounds, each on the routed and extracted database of the round before |
-| `make skew` | from the round, from the second on, with the best setup slack on its own extraction, one or two delay cells on the clock pin of each register still short of setup, within hold at both corners; `make final` takes its database |
+| `make skew` | from the round, from the second on, with the best setup slack on its own extraction, one or two delay cells on the clock pin of each register still short of setup, within hold at both corners |
+| `make trim` | on the skew database, removes SRAM diodes that legalization left out of reach of every pin and gate they serve, places new ones for pins and gates left without a diode, repairs any net that then breaks an antenna limit, routes the changed nets and extracts again; `make final` takes its database |
 | `make final` | final database, DEF, netlists and the GDS with seal ring and fill |
 | `make views` | hand-off views: GDS, LEF, netlist with and without supply pins, late and early Liberty and SPEF per corner, SDC per mode |
 | `make early` | sign-off's early checks on the scan database |
