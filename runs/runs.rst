@@ -599,6 +599,36 @@ Metal5. Area is standard-cell area without the macros.
      - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
      - 1,361,690
      - 84,920
+   * - route_26
+     - 0c774a5 (balance-sum lane choice), `make signoff` on 8 threads; ECO again at 8e9b7b3 and c50b412 after RSZ-0074 stops
+     - four ECO rounds (the third without setup repair); build lost with the machine before sign-off
+     - not recorded
+     -
+     -
+     -
+     -
+     -
+     - 68,950 placed
+   * - route_27
+     - bb02317 (SRAM diodes, ring lines 5 um apart), `make signoff` on 8 threads from an empty build folder
+     - four ECO rounds, delay cells on 2 registers, GDS and full sign-off; SIGNOFF FAIL, 25 passed (failed: electrical, 10 SRAM outputs over their capacitance limit; open: mutants, routing); strict antenna check 1 net at 200.58, TopMetal check 0; build lost with the machine
+     - -2.054 global route, -0.063 best round, +0.097 after the delay cells (own extraction), +0.241 sign-off
+     - -11.977 global route
+     - +0.041 fast
+     - 0
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass
+     - 1,285,700
+     - 68,950 placed
+   * - route_28
+     - e918fd4 (trim stage), `make signoff` on 8 threads from an empty build folder
+     - not finished; stages to the routed database equal route_27's
+     - -2.054 global route, -0.601 first round
+     - -11.977 global route
+     - -0.078 fast, first round
+     - 0
+     - 0 routing, 0 antenna nets
+     -
+     - 68,950 placed
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route

@@ -308,6 +308,18 @@ after its timing repair, with every other cell locked, and each ECO round
 adds one where repair has moved such a pin onto a new net.
 `repair_antennas` then handles the remaining nets as before.
 
+Legalization can carry such a diode far from the pin or gate it was placed
+for (up to 140 um in front of a crowded pin field), and the next round then
+places another beside it. The far diode serves nothing and lengthens the
+net, which can take an SRAM output over its capacitance limit. The last
+stage before the final database (`make trim`) therefore removes every SRAM
+diode out of reach of all the pins and gates it serves (160 um for an SRAM
+pin, 60 um for a gate), places new ones with every other cell locked for the
+pins and gates left without a diode, and removes any that legalization again
+carries out of reach; its summary counts the pins and gates still without a
+diode. It routes the changed nets, repairs any net that then breaks an
+antenna limit as the ECO rounds do, and extracts again.
+
 `make check-kit-antenna` runs a strict copy of the kit's antenna deck on the
 final GDS, in which a diode or driver counts only on the layers that already
 join it to the gate, and `make check-kit-topmetal` runs the kit's TopMetal

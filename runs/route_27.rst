@@ -1,0 +1,113 @@
+route_27 and route_28: SRAM antenna diodes, the core ring's TM2.bR, far diodes
+=============================================================================
+
+Route_26 was `make signoff` of the balance-sum RTL (0c774a5). Its third ECO
+round stopped twice in setup repair:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] ... net of correlator lane 2 without a complete incremental global route
+
+The resizer estimates a net from its incremental global route, and that
+route missed a pin on several nets of correlator lane 2. 8e9b7b3 runs such
+a repair again without buffering, and c50b412 lets the round go on without
+setup repair when that stops too, since the final stage takes the best
+round by its extraction. The third attempt of route_26 ran through every
+ECO round (eco3 with no setup repair, eco4 without buffering), but its
+build was lost with the machine before sign-off read it, so route_26 has no
+sign-off figures.
+
+The GDS of c50b412, built from a clean checkout elsewhere, broke two kit
+rules that sign-off does not check:
+
+.. code-block:: text
+
+   u_core.g_history[1].u_sram_h.u_macro/A_BIST_ADDR[5] (net net12079): 252 on Metal3, against 200
+   u_core.g_history[1].u_sram_h.u_macro/A_BIST_ADDR[7] (net net12055): 234 on Metal3, against 200
+   u_core.g_history[1].u_sram_h.u_macro/A_BIST_ADDR[6] (net net12067): 223 on Metal3, against 200
+   u_core.g_history[1].u_sram_h.u_macro/A_BIST_ADDR[4] (net net12091): 221 on Metal3, against 200
+   jrx_chip:drc:rule/TM2.bR: 2 at (1423.20, 336.04), (1423.20, 2510.30)
+
+Antenna. The ratios were measured with the metal and gates inside the
+macro, counting a diode or driver only from the metal that joins it to the
+gate. `check_antennas` sees the SRAM pins' abstract values only, and the
+kit's deck lets any diffusion on the net protect every layer, so both
+passed these nets. Fix (bb02317): the global-route stage places an
+`sg13g2_antennanp` past the halo in front of every SRAM input and beside
+every gate that an SRAM output drives, after timing repair with every other
+cell locked, and each ECO round adds one where repair moved such a pin onto
+a new net. On the placement of this run a trial placed 1,850 diodes;
+legalization moved them 0.8 um on average and at most 131 um (in front of
+H3's and B0's pin fields), and a second pass found 56 pins no longer within
+reach of a diode (160 um for an SRAM pin, 60 um for a gate).
+
+TM2.bR. Both markers are the middle of the gap between the two ring lines
+on the south and north sides, where the 10 um TopMetal2 lines stood 3 um
+apart over the full side. The kit's rule wants 5 um beside a line wider than
+5 um on a run over 50 um. Fix (bb02317): the ring lines are 5 um apart and
+2 um from the core, so the outer line stays 27 um from the core, clear of
+the pads.
+
+Both checks are now own checks of `make signoff` on the final GDS
+(`make check-kit-antenna`, `make check-kit-topmetal`), and CI runs them on a
+small GDS with one fault of each, which both refuse. Note that the kit's
+TM2.bR, a separation between TopMetal2 and its wide part, reports nothing
+for two equally wide lines of exactly the same outline, so the bad GDS puts
+a narrow line beside a wide one.
+
+Route_27 is `make signoff` of bb02317 on eight threads from an empty build
+folder, with the RTL of 0c774a5.
+
+Route_27
+--------
+
+.. code-block:: text
+
+   place    68,950 placed cells, 52.1%
+   cts      setup -0.401 ns, hold fast +0.040 ns; 2,764 tree cells, 1,912 hold cells
+   grt      before repair -2.008 ns; repair rounds -0.823, -0.795, -0.821; end -2.054 ns
+            (an or2_1 on a 0.435 pF net in correlator group 0, lane 1), TNS -11.977 ns,
+            hold fast -0.043 ns; 3,058 repair cells (822 hold); 1,870 SRAM diodes
+   route    0 violations, 0 antenna nets
+   eco      extracted -2.798 before, -0.601 after (fast min -0.078); 501 diodes
+   eco2     -0.287 (fast min +0.031); 77 diodes
+   eco3     -0.063
+   eco4     -0.063; 30 diodes
+   skew     from eco4, 2 delay cells (group 0, lane 2, product[11] and [7]):
+            slow max +0.097, fast min +0.031; route 0 violations, 0 antenna nets
+
+   SIGNOFF FAIL jrx_chip (not signed off): 25 passed; failed: electrical; open: mutants, routing
+   PASS  slack   60 of 60 items   setup_slack_ns 0.241  hold_slack_ns 0.041
+   FAIL  electrical  capacitance: 10 pins over at slow,
+         u_core.u_sram_b0.u_macro/A_DOUT[47] 129.5 fF (limit 64), A_DOUT[46] 113.8 fF
+
+DRC (TM2 included), LVS, IR and sign-off's antenna check passed. The
+capacitance misses were SRAM output nets with a diode far from every gate
+it was placed for: legalization had carried `sram_diode_881` to
+(1017.6, 1500.7), 140 um from the register `b0_rdata[47]` at (1016, 1640)
+that it was placed beside, and the next round had put a second diode
+beside the register. The far diode serves no pin and lengthens the net.
+
+The project's checks on route_27's GDS:
+
+.. code-block:: text
+
+   check-kit-topmetal   0 markers (TM2.bR among the rules run)
+   check-kit-antenna    8 markers, one net: Ant.b, Metal4, Metal5, TopMetal1 and TopMetal2
+                        cumulative ratio 200.58 against 200, no diode;
+                        SCE of u_core.u_fft.u_data_gate.u_cell (sg13g2_slgcp_1) at (2083.8, 1188),
+                        net net13246 (a branch of the scan enable)
+
+The four SRAM nets of the report no longer break the rule, and no SRAM net
+does. The one net over the limit is a scan-enable branch that
+`check_antennas` passes, since it judges each layer alone (198 of 200 on
+Metal4 by the kit's count).
+
+Route_27's build folder was lost with its machine after these figures were
+read; the layout picture and the reports were not kept.
+
+Route_28
+--------
+
+Route_28 is `make signoff` of e918fd4 on eight threads from an empty build
+folder. Its stages up to the first ECO round gave route_27's figures again.

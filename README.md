@@ -19,16 +19,36 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The correlator's lane choice was changed
-after commit 84e49b9 (balance sums, below), and the RTL of main is not yet
-laid out. The last finished layout is run route_25
-(runs/route_25.rst), and the figures below come from it: `make signoff`
-of commit 84e49b9 on eight threads, whose stages up to detailed routing are route_24c's (same inputs by their
-stamps; route_24c's in turn are route_23b's, a `make signoff` of f46a28a
-from an empty build folder).
+The design is not signed off. The RTL of main, with the balance-sum lane
+choice of the correlator (0c774a5), was laid out in run route_27, a
+`make signoff` of commit bb02317 on eight threads from an empty build
+folder (`runs/route_27.rst`). Its sign-off failed on one check, electrical:
+ten SRAM outputs over their capacitance limit, through SRAM antenna diodes
+that legalization had carried far from the gates they serve. The stage
+`make trim` (e918fd4) removes such diodes; its first form cleared every
+SRAM output's capacitance miss on route_27's own extraction, and sign-off
+has not yet read a trimmed layout. Route_27's build was lost with its
+machine after the figures in its record were read, so the other figures
+below come from the last layout recorded in full, run route_25
+(`runs/route_25.rst`): `make signoff` of commit 84e49b9, the RTL before the
+balance sums, whose stages up to detailed routing are route_24c's (same
+inputs by their stamps; route_24c's in turn are route_23b's, a
+`make signoff` of f46a28a from an empty build folder). A row that names
+route_27 comes from route_27. Run route_28, `make signoff` of e918fd4 from
+an empty build folder, is not finished.
 Release 1.2 (`v1.2`, route_21c) is the last release.
 
-Sign-off's verdict on the final database was
+Route_27's verdict was
+
+    SIGNOFF FAIL jrx_chip (not signed off): 25 passed; failed: electrical; open: mutants, routing
+
+with setup +0.241 ns and hold +0.041 ns (60 of 60 slack items), DRC, LVS,
+IR and sign-off's antenna check passed. On its GDS the kit's TopMetal
+tables with the recommended rules (`make check-kit-topmetal`) gave 0
+markers, TM2.bR among them, and the strict antenna deck
+(`make check-kit-antenna`) one net over the limit (known weaknesses).
+
+Route_25's verdict on its final database was
 
     SIGNOFF FAIL jrx_chip (not signed off): 25 passed; failed: slack; open: mutants, routing
 
@@ -99,7 +119,8 @@ listed:
 | slew, capacitance and fanout | Liberty limits | met | route_25 |
 | detailed-route violations | 0 | 0 | route_25 |
 | DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_25 |
-| antenna | no net over the ratio | 0 nets | route_25 |
+| antenna | no net over the ratio | sign-off 0 nets (route_25, route_27); strict deck on the GDS (`make check-kit-antenna`), 1 net at 200.58, open | route_27 |
+| kit's TopMetal rules with the recommended ones, TM2.bR among them | no marker | 0 markers (`make check-kit-topmetal`) | route_27 |
 | clock-domain crossings | every crossing listed | every crossing listed | route_25 |
 | ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_25 |
 | static IR drop at full load, from the core pads | 1.6% (2% at 1.25 times) | sign-off pass (0.641% VDD, 0.421% VSS); own maps 0.433% VDD, 0.317% VSS (`runs/route_25_ir_vdd.png`, `runs/route_25_ir_vss.png`) | route_25 |
@@ -195,10 +216,29 @@ route_25:
   peak hop's balance sums fall through zero nearest its strongest score
   (model tests in `tests/model/test_arrivals.py`). The change was reviewed
   before its RTL; the review's three serious faults are mended by the
-  choice among the falls and one minor fault is listed below. Not laid out
-  yet.
+  choice among the falls and one minor fault is listed below. Laid out in
+  route_27.
+- The SRAM abstracts carry no metal or gates from inside the macro, so
+  `check_antennas` passed SRAM nets that break the antenna rule in the GDS
+  (a history SRAM's BIST address pins at ratios of 221 to 252 against 200),
+  and the core ring's TopMetal2 lines, 3 um apart, broke the kit's
+  recommended TM2.bR. The global-route stage and each ECO round place a
+  diode in front of every SRAM input and beside every gate that an SRAM
+  drives, and the ring lines are 5 um apart (bb02317). The trim stage
+  removes such diodes that legalization carried out of reach of what they
+  serve (e918fd4). `make check-kit-antenna` (the kit's deck made strict)
+  and `make check-kit-topmetal` run on the final GDS in `make signoff`.
 
 Known weaknesses:
+
+- antenna: the strict antenna deck on route_27's GDS found one net over the
+  limit, a branch of the scan enable (net13246, the SCE pin of the FFT data
+  gate `u_core.u_fft.u_data_gate.u_cell` at (2083.8, 1188)), cumulative
+  ratio 200.58 on Metal4 to TopMetal2 against 200, with no diode.
+  `check_antennas` passes it (198 of 200 on Metal4, each layer alone), and
+  `repair_antennas` on a routed database inserted no diode even at a 50%
+  margin, so the flow does not yet repair a net that only the strict deck
+  counts over the limit. No SRAM net breaks the rule there.
 
 - A weak packet whose preamble ends inside a much louder packet's data is
   never granted (model tests `test_weak_preamble_inside_louder_data` and
@@ -271,7 +311,9 @@ Known weaknesses:
   lead their input registers, so their input hold is met by hold cells.
 - `flow/eco.tcl` inserts the later clock's delay cell in two places with
   the same code (functional and bist settings), and `flow/grt.tcl` checks
-  the overflow in two places.
+  the overflow in two places. `flow/diode_trim.tcl` repeats the ECO's
+  antenna repair and extraction code and the target search of
+  `flow/macro_diodes.tcl`.
 - The host read side's clock request is an OR of core registers into a
   synchronizer (listed crossing, scheme other).
 - The timing models' setup, hold and clock-to-output hold at the board
