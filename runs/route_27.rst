@@ -110,4 +110,35 @@ Route_28
 --------
 
 Route_28 is `make signoff` of e918fd4 on eight threads from an empty build
-folder. Its stages up to the first ECO round gave route_27's figures again.
+folder. Every stage up to the skew stage gave route_27's figures again to the
+picosecond (the ECO rounds' extraction: -0.601, -0.287, -0.063 and -0.063 ns;
+the skew stage from eco4 with 2 delay cells, +0.097 ns slow max, +0.031 ns
+fast min). The trim stage on the skew database:
+
+.. code-block:: text
+
+   diodes out of reach of every pin and gate they serve, removed: 305
+   new diodes for pins and gates left without one: 1, of which out of reach after legalization and removed: 0
+   SRAM pins and gates that SRAMs drive with no diode in reach: 1
+   antenna nets after the route: 3
+   antenna nets after their repair: 0          (7 diodes)
+   route drc: 0
+   extracted:  slow max 0.116  slow min 0.128  fast max 4.815  fast min 0.031
+
+Its electrical report at the slow corner lists no SRAM pin over a
+capacitance limit (the skew database listed the SRAM outputs of route_27's
+miss); the pins over a limit are the output pads' pins and fanout buffers
+that drive eight gates and a diode, as in route_27's skew database, whose
+sign-off electrical check failed on the SRAM pins alone.
+
+Cells by cause (`make cell-causes`):
+
+.. code-block:: text
+
+   stage  synthesiz registers clock_gat lockup_la tie_cells tree_buff branch_de repair_bu hold_cell antenna_d     other   total
+   place      50365      6273       119         0       426         0         0     11767         0         0         0   68950
+   skew       50365      6273       120         3       425      3226        68     16304      2782      2615        14   82195
+   trim       50365      6273       120         3       425      3226        68     16304      2782      2318        14   81898
+   final      50365      6273       120         3       425      3226        68     16304      2782      2318        14   81898
+
+The layout picture is `runs/route_28.png`.

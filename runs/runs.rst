@@ -621,14 +621,14 @@ Metal5. Area is standard-cell area without the macros.
      - 68,950 placed
    * - route_28
      - e918fd4 (trim stage), `make signoff` on 8 threads from an empty build folder
-     - not finished; stages to the routed database equal route_27's
-     - -2.054 global route, -0.601 first round
+     - four ECO rounds, delay cells on 2 registers, trim stage (305 far SRAM diodes removed, 3 antenna nets repaired), final GDS
+     - -2.054 global route, -0.063 best round, +0.097 after the delay cells, +0.116 after the trim stage (own extraction)
      - -11.977 global route
-     - -0.078 fast, first round
+     - +0.031 fast (own extraction)
      - 0
      - 0 routing, 0 antenna nets
      -
-     - 68,950 placed
+     - 68,950 placed, 81,898 routed
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed
      - global route
