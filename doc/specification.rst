@@ -106,7 +106,8 @@ and 73,544 routed cells in route_22d). The lane choice (a lane sum in every
 lane and the held sums of three hops in the detector) added about 6,400
 logic cells and 1,000 registers (72,679 placed cells in route_23c). Its
 balance sums, about 60 flops a lane and a 4-bit lane held in the
-detector, took the placed count back to 68,950 (run route_26).
+detector, took the placed count back to 68,950 (runs route_26 to route_28;
+81,898 routed cells in route_28, of them 2,318 antenna diodes).
 `make cell-causes` gives the count of each cause at every stage.
 
 Units

@@ -10,7 +10,7 @@ and hands each arrival to one of eight demodulator contexts. The contexts
 send soft tone-pair metrics for every chip through an output FIFO to an 8-bit
 valid/ready host port. Configuration, coefficients and status go over SPI.
 
-![routed chip with pad ring, run route_25](runs/route_25.png)
+![routed chip with pad ring, run route_28](runs/route_28.png)
 
 The specification is `doc/specification.rst`, the pins and registers are in
 `doc/interface.rst`, the power plan in `doc/power.rst`, the review of the plan
@@ -19,34 +19,37 @@ floorplan, scan and clock tree in `doc/units/floorplan.rst`.
 
 ## State
 
-The design is not signed off. The RTL of main, with the balance-sum lane
-choice of the correlator (0c774a5), was laid out in run route_27, a
-`make signoff` of commit bb02317 on eight threads from an empty build
-folder (`runs/route_27.rst`). Its sign-off failed on one check, electrical:
-ten SRAM outputs over their capacitance limit, through SRAM antenna diodes
-that legalization had carried far from the gates they serve. The stage
-`make trim` (e918fd4) removes such diodes; its first form cleared every
-SRAM output's capacitance miss on route_27's own extraction, and sign-off
-has not yet read a trimmed layout. Route_27's build was lost with its
-machine after the figures in its record were read, so the other figures
-below come from the last layout recorded in full, run route_25
-(`runs/route_25.rst`): `make signoff` of commit 84e49b9, the RTL before the
-balance sums, whose stages up to detailed routing are route_24c's (same
-inputs by their stamps; route_24c's in turn are route_23b's, a
-`make signoff` of f46a28a from an empty build folder). A row that names
-route_27 comes from route_27. Run route_28, `make signoff` of e918fd4 from
-an empty build folder, is not finished.
+The design is not signed off. The last layout is run route_28, a
+`make signoff` of commit e918fd4 on eight threads from an empty build
+folder (`runs/route_27.rst`), the RTL of main with the balance-sum lane
+choice of the correlator (0c774a5). Its stages up to the skew stage repeat
+route_27's (bb02317) to the picosecond; its trim stage removed 305 SRAM
+antenna diodes that legalization had carried out of reach of the pins and
+gates they serve, which in route_27 had taken ten SRAM outputs over their
+capacitance limit. In route_28 sign-off passed every check it had finished
+(DRC had not finished when this was written): 25 checks passed, among them
+slack (60 of 60 items: setup +0.246 ns func and bist at the slow corner,
+shift +1.013 ns, hold +0.042 ns at the fast corner), electrical (28 of 28),
+LVS, IR, power and its antenna check, and mutants and routing are open on
+their tool rows. The project's own checks run after sign-off had not
+reported. Figures in the table that route_28 did not give come from the
+last layout recorded in full, run route_25 (`runs/route_25.rst`):
+`make signoff` of commit 84e49b9, the RTL before the balance sums, whose
+stages up to detailed routing are route_24c's (same inputs by their stamps;
+route_24c's in turn are route_23b's, a `make signoff` of f46a28a from an
+empty build folder). Each row names its run.
 Release 1.2 (`v1.2`, route_21c) is the last release.
 
-Route_27's verdict was
+On route_28's GDS the strict antenna deck (`make check-kit-antenna`) found
+one net over the limit, the same as on route_27's (known weaknesses), and
+no SRAM net. On route_27's GDS the kit's TopMetal tables with the
+recommended rules (`make check-kit-topmetal`) gave 0 markers, TM2.bR among
+them; route_27's sign-off verdict was
 
     SIGNOFF FAIL jrx_chip (not signed off): 25 passed; failed: electrical; open: mutants, routing
 
-with setup +0.241 ns and hold +0.041 ns (60 of 60 slack items), DRC, LVS,
-IR and sign-off's antenna check passed. On its GDS the kit's TopMetal
-tables with the recommended rules (`make check-kit-topmetal`) gave 0
-markers, TM2.bR among them, and the strict antenna deck
-(`make check-kit-antenna`) one net over the limit (known weaknesses).
+with the ten SRAM outputs over their capacitance limit (B0's A_DOUT[47]
+129.5 fF against 64).
 
 Route_25's verdict on its final database was
 
@@ -59,21 +62,20 @@ slow corner, hold +0.049 ns at the fast corner), so the verdict with the
 committed rows is open on the two tool items below. The full run was not
 repeated.
 
-- Setup is met in every mode: +0.181 ns func and bist (slow), shift
-  +0.984 ns, hold +0.049 ns (fast). The last ECO stage gave 28 registers
-  of correlator group 0 and polyphase lane 1, clocked up to 0.4 ns before
-  the registers that feed them, one or two delay cells on their clock
-  pins, which took own-extraction setup from -0.404 to +0.063 ns.
+- In route_28 setup is met in every mode: +0.246 ns func and bist (slow),
+  shift +1.013 ns, hold +0.042 ns (fast). The skew stage gave two
+  registers of correlator group 0, lane 2, a delay cell on their clock pins,
+  which took own-extraction setup from -0.063 to +0.097 ns, and the trim
+  stage ended at +0.116 ns.
 
 The tool items stand in `signoff/pending`, each with the project's own
-check that stands in, and were tried again in this run:
+check that stands in, and were tried again in route_28:
 
 - Routing names the chip's 36 bond-pad pins, 70 um squares on TopMetal2,
   as signal wires above Metal5. No signal wire runs above Metal5, which
   the project's floorplan check holds on the final database.
 - Mutants: 24 of 30 caught over all modules against 85% (control logic
-  16 of 20, which passes), in route_25 and again in `make mutants` on the
-  RTL of main. The command's bench may look only at the chip's pins. On
+  16 of 20, which passes), in route_28 and route_25. The command's bench may look only at the chip's pins. On
   main, three survivors are refused by the project's bench with its SRAM
   enable and clock monitors (`make bench-sram-bad`), one by the BIST fault
   runs (`make bench-bist-fault`), the demodulator's `acc_live` never reset
@@ -82,13 +84,13 @@ check that stands in, and were tried again in this run:
   compare with 32,767, and the detector's held lane loaded in every cycle
   (`signoff/pending` gives the reasons).
 
-The project's own checks on the final netlist and database pass scan shift
+In route_25 the project's own checks on the final netlist and database passed scan shift
 (4 of 4 chains), the four-state reset check, clock gating (99.75%, 17
 always-clocked flops), the ADC sample window (margin +12.239 ns) and the IR
-maps (0.433% VDD, 0.317% VSS). The floorplan and chain check fails on
+maps (0.433% VDD, 0.317% VSS), and the floorplan and chain check failed on
 utilization alone (59.0% against its band of 48 to 58%; chains 1,703,
-1,703, 1,703 and 1,702 flops). Targets of the specification missed and
-listed:
+1,703, 1,703 and 1,702 flops). Route_28's own checks had not reported when
+this was written. Targets of the specification missed and listed:
 
 - standard-cell power with one hydrophone live, 69.9% of full load
   against 50%, and with receive disabled, 25.4% against 15%, after
@@ -98,7 +100,7 @@ listed:
 - core utilization, 59.0% of the core less the keep-out against 53%, with
   the die at the outline goal (2,847 um); the lane choice added about
   6,400 logic cells, 1,000 registers and 1,750 hold cells;
-- the placed cell count, 72,679 placed and 84,920 routed, against about
+- the placed cell count, 68,950 placed and 81,898 routed (route_28), against about
   32,000 planned.
 
 | target | limit | measured | run |
@@ -111,15 +113,15 @@ listed:
 | coverage, lines and branches | 90% | 99.60% and 98.38% | route_25 |
 | gate simulation, synthesized and final netlists | every run passes, memory BIST on the final netlist | 24 of 24 items | route_25 |
 | memory BIST finds a stuck bit | each memory's fault on that memory alone | 12 of 12 memory ports (both of Q), each cleared by the next BIST (`make bench-bist-fault` on 21500c0) | 21500c0 |
-| setup, func and bist, slow corner, extracted | 0 ns or better | +0.181 ns | route_25 |
-| setup, shift; recovery and removal | 0 ns or better | met (shift setup +0.984 ns) | route_25 |
-| hold, func, bist and shift, every corner | 0 ns or better | +0.049 ns (fast corner) | route_25 |
-| setup before detailed routing | closed at global route | -0.063 ns after the tree, -7.981 ns at the end of global route, -11.787 ns routed before the ECO | route_23b |
+| setup, func and bist, slow corner, extracted | 0 ns or better | +0.246 ns | route_28 |
+| setup, shift; recovery and removal | 0 ns or better | met (shift setup +1.013 ns) | route_28 |
+| hold, func, bist and shift, every corner | 0 ns or better | +0.042 ns (fast corner) | route_28 |
+| setup before detailed routing | closed at global route | -0.401 ns after the tree, -2.054 ns at the end of global route, -2.798 ns routed before the ECO (own extraction) | route_28 |
 | clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_25 |
-| slew, capacitance and fanout | Liberty limits | met | route_25 |
-| detailed-route violations | 0 | 0 | route_25 |
-| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_25 |
-| antenna | no net over the ratio | sign-off 0 nets (route_25, route_27); strict deck on the GDS (`make check-kit-antenna`), 1 net at 200.58, open | route_27 |
+| slew, capacitance and fanout | Liberty limits | met (sign-off electrical, 28 of 28 items) | route_28 |
+| detailed-route violations | 0 | 0 | route_28 |
+| DRC (kit deck with density and extra rules), LVS | clean | DRC not finished when written, LVS pass (route_28); DRC pass (route_27) | route_28 |
+| antenna | no net over the ratio | sign-off 0 nets; strict deck on the GDS (`make check-kit-antenna`), 1 net at 200.58, open | route_28 |
 | kit's TopMetal rules with the recommended ones, TM2.bR among them | no marker | 0 markers (`make check-kit-topmetal`) | route_27 |
 | clock-domain crossings | every crossing listed | every crossing listed | route_25 |
 | ADC sample window at `ADC_SAMPLE_AT` 6, `adc_bclk` pad path | window met, 8 ns | margin +12.239 ns at the window; `adc_bclk` pad path 3.287 ns under its bound (`make check-adc-window`) | route_25 |
@@ -133,7 +135,7 @@ listed:
 | no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_25 |
 | core utilization | 53% | 59.0% of the core less the keep-out, open | route_25 |
 | die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_25 |
-| placed cells | about 32,000 | 72,679 placed and 84,920 routed, open | route_25 |
+| placed cells | about 32,000 | 68,950 placed and 81,898 routed, open | route_28 |
 | hand-off views against sign-off | within 0.1 ns | model minus sign-off -0.032 to +0.056 ns in setup, at most +0.050 ns in hold (`make views-check`, 0 failed) | route_24c |
 
 Runs are listed in `runs/runs.rst`.
@@ -217,7 +219,7 @@ route_25:
   (model tests in `tests/model/test_arrivals.py`). The change was reviewed
   before its RTL; the review's three serious faults are mended by the
   choice among the falls and one minor fault is listed below. Laid out in
-  route_27.
+  route_27 and route_28.
 - The SRAM abstracts carry no metal or gates from inside the macro, so
   `check_antennas` passed SRAM nets that break the antenna rule in the GDS
   (a history SRAM's BIST address pins at ratios of 221 to 252 against 200),
@@ -231,8 +233,8 @@ route_25:
 
 Known weaknesses:
 
-- antenna: the strict antenna deck on route_27's GDS found one net over the
-  limit, a branch of the scan enable (net13246, the SCE pin of the FFT data
+- antenna: the strict antenna deck on route_28's GDS, as on route_27's,
+  found one net over the limit, a branch of the scan enable (net13246, the SCE pin of the FFT data
   gate `u_core.u_fft.u_data_gate.u_cell` at (2083.8, 1188)), cumulative
   ratio 200.58 on Metal4 to TopMetal2 against 200, with no diode.
   `check_antennas` passes it (198 of 200 on Metal4, each layer alone), and
