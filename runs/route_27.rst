@@ -142,3 +142,22 @@ Cells by cause (`make cell-causes`):
    final      50365      6273       120         3       425      3226        68     16304      2782      2318        14   81898
 
 The layout picture is `runs/route_28.png`.
+
+Sign-off (`signoff run signoff/jrx_chip.toml --record`, eight jobs):
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+         worst max/min: func and bist slow +0.246/+0.141, fast min +0.042; shift slow max +1.013
+   PASS  antenna, lvs (26 of 26), ir, power, gatesim (24 of 24), bench (18 of 18) and the rest
+   OPEN  routing      5 of 6 items (tool row)
+   OPEN  mutants      1 of 2 items, 24 of 30 caught (tool row)
+   drc                not finished when this record was written (route_27's took 4,554 s)
+
+The strict antenna deck on the final GDS (`python3 flow/kit_rules.py
+antenna`, seven threads, alongside sign-off) found 8 markers, Ant.b on
+Metal4, Metal5, TopMetal1 and TopMetal2: the same net as on route_27, the
+SCE pin of `u_core.u_fft.u_data_gate.u_cell` at (2083.8, 1188), m4 ratio
+198.0, summed over Metal1 to Metal4 200.58 against 200, no diode. No SRAM
+net is flagged. The check took two hours beside sign-off.

@@ -621,12 +621,12 @@ Metal5. Area is standard-cell area without the macros.
      - 68,950 placed
    * - route_28
      - e918fd4 (trim stage), `make signoff` on 8 threads from an empty build folder
-     - four ECO rounds, delay cells on 2 registers, trim stage (305 far SRAM diodes removed, 3 antenna nets repaired), final GDS
-     - -2.054 global route, -0.063 best round, +0.097 after the delay cells, +0.116 after the trim stage (own extraction)
+     - four ECO rounds, delay cells on 2 registers, trim stage (305 far SRAM diodes removed, 3 antenna nets repaired), GDS and sign-off: every finished check passed, electrical 28 of 28; drc not finished when recorded; open: mutants, routing; strict antenna check 1 net at 200.58
+     - -2.054 global route, -0.063 best round, +0.097 after the delay cells, +0.116 after the trim stage (own extraction), +0.246 sign-off func and bist
      - -11.977 global route
-     - +0.031 fast (own extraction)
+     - +0.042 fast, sign-off
      - 0
-     - 0 routing, 0 antenna nets
+     - 0 routing, 0 antenna nets, LVS pass, electrical met
      -
      - 68,950 placed, 81,898 routed
    * - cts_22
