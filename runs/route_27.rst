@@ -143,7 +143,8 @@ Cells by cause (`make cell-causes`):
 
 The layout picture is `runs/route_28.png`.
 
-Sign-off (`signoff run signoff/jrx_chip.toml --record`, eight jobs):
+Sign-off (`signoff run signoff/jrx_chip.toml --record`, eight jobs; its
+figures are `runs/signoff.csv`, cell area 1,284,070 um2):
 
 .. code-block:: text
 
@@ -153,7 +154,8 @@ Sign-off (`signoff run signoff/jrx_chip.toml --record`, eight jobs):
    PASS  antenna, lvs (26 of 26), ir, power, gatesim (24 of 24), bench (18 of 18) and the rest
    OPEN  routing      5 of 6 items (tool row)
    OPEN  mutants      1 of 2 items, 24 of 30 caught (tool row)
-   drc                not finished when this record was written (route_27's took 4,554 s)
+   PASS  drc          3 of 3 items passed, 8390 s
+   SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants, routing
 
 The strict antenna deck on the final GDS (`python3 flow/kit_rules.py
 antenna`, seven threads, alongside sign-off) found 8 markers, Ant.b on

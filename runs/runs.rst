@@ -621,13 +621,13 @@ Metal5. Area is standard-cell area without the macros.
      - 68,950 placed
    * - route_28
      - e918fd4 (trim stage), `make signoff` on 8 threads from an empty build folder
-     - four ECO rounds, delay cells on 2 registers, trim stage (305 far SRAM diodes removed, 3 antenna nets repaired), GDS and sign-off: every finished check passed, electrical 28 of 28; drc not finished when recorded; open: mutants, routing; strict antenna check 1 net at 200.58
+     - four ECO rounds, delay cells on 2 registers, trim stage (305 far SRAM diodes removed, 3 antenna nets repaired), GDS and full sign-off; SIGNOFF OPEN, 26 passed (open: mutants, routing); strict antenna check 1 net at 200.58
      - -2.054 global route, -0.063 best round, +0.097 after the delay cells, +0.116 after the trim stage (own extraction), +0.246 sign-off func and bist
      - -11.977 global route
      - +0.042 fast, sign-off
      - 0
-     - 0 routing, 0 antenna nets, LVS pass, electrical met
-     -
+     - 0 routing, 0 antenna nets, kit DRC pass, LVS pass, electrical met
+     - 1,284,070
      - 68,950 placed, 81,898 routed
    * - cts_22
      - 545a617 with 420a0f5 (clock unit's cells held during the tree), 8 threads, not landed

@@ -26,12 +26,14 @@ choice of the correlator (0c774a5). Its stages up to the skew stage repeat
 route_27's (bb02317) to the picosecond; its trim stage removed 305 SRAM
 antenna diodes that legalization had carried out of reach of the pins and
 gates they serve, which in route_27 had taken ten SRAM outputs over their
-capacitance limit. In route_28 sign-off passed every check it had finished
-(DRC had not finished when this was written): 25 checks passed, among them
-slack (60 of 60 items: setup +0.246 ns func and bist at the slow corner,
-shift +1.013 ns, hold +0.042 ns at the fast corner), electrical (28 of 28),
-LVS, IR, power and its antenna check, and mutants and routing are open on
-their tool rows. The project's own checks run after sign-off had not
+capacitance limit. Route_28's sign-off verdict is
+
+    SIGNOFF OPEN jrx_chip (not signed off): 26 passed; open: mutants, routing; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+with slack (60 of 60 items: setup +0.246 ns func and bist at the slow
+corner, shift +1.013 ns, hold +0.042 ns at the fast corner), electrical
+(28 of 28), DRC, LVS, IR, power and its antenna check passed, and mutants
+and routing open on their tool rows. The project's own checks run after sign-off had not
 reported. Figures in the table that route_28 did not give come from the
 last layout recorded in full, run route_25 (`runs/route_25.rst`):
 `make signoff` of commit 84e49b9, the RTL before the balance sums, whose
@@ -105,7 +107,7 @@ this was written. Targets of the specification missed and listed:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_25 |
+| hop processing, last sample to detection | 60,000 cycles | 19,695 cycles (full load) | route_28 |
 | bench runs pass on RTL | all, under 40 s | sign-off bench 18 of 18 items, 12 runs | route_25 |
 | no SRAM enabled in a cycle that does not access it, none while idle | shown in simulation | 0 violations on 12 macro ports in 12 runs (`make bench-local` on f46a28a); eight faulty copies refused by the SRAM and clock monitors (`make bench-sram-bad` on 8212c0d) | f46a28a |
 | mutants caught, all modules | 85% of 30 | 80% (24 of 30), open (tool item) | route_25 |
@@ -120,7 +122,7 @@ this was written. Targets of the specification missed and listed:
 | clock-pin slew, port skew | 150 ps typical; 1.2 ns host, 1.5 ns SPI | met (sign-off clocks, 18 of 18 items) | route_25 |
 | slew, capacitance and fanout | Liberty limits | met (sign-off electrical, 28 of 28 items) | route_28 |
 | detailed-route violations | 0 | 0 | route_28 |
-| DRC (kit deck with density and extra rules), LVS | clean | DRC not finished when written, LVS pass (route_28); DRC pass (route_27) | route_28 |
+| DRC (kit deck with density and extra rules), LVS | clean | pass, pass | route_28 |
 | antenna | no net over the ratio | sign-off 0 nets; strict deck on the GDS (`make check-kit-antenna`), 1 net at 200.58, open | route_28 |
 | kit's TopMetal rules with the recommended ones, TM2.bR among them | no marker | 0 markers (`make check-kit-topmetal`) | route_27 |
 | clock-domain crossings | every crossing listed | every crossing listed | route_25 |
@@ -134,7 +136,7 @@ this was written. Targets of the specification missed and listed:
 | floorplan and chain check, final database | every item | fails on utilization (59.0%); chains 1,703, 1,703, 1,703 and 1,702 flops, 3 lockup latches | route_25 |
 | no control output unknown after reset | none | none (four-state Icarus, final netlist) | route_25 |
 | core utilization | 53% | 59.0% of the core less the keep-out, open | route_25 |
-| die area | at most 8,112,000 um2 | 8,105,409 um2 (2,847 um square) | route_25 |
+| die area | at most 8,112,000 um2 | 8,105,410 um2 (2,847 um square) | route_28 |
 | placed cells | about 32,000 | 68,950 placed and 81,898 routed, open | route_28 |
 | hand-off views against sign-off | within 0.1 ns | model minus sign-off -0.032 to +0.056 ns in setup, at most +0.050 ns in hold (`make views-check`, 0 failed) | route_24c |
 
