@@ -33,8 +33,14 @@ capacitance limit. Route_28's sign-off verdict is
 with slack (60 of 60 items: setup +0.246 ns func and bist at the slow
 corner, shift +1.013 ns, hold +0.042 ns at the fast corner), electrical
 (28 of 28), DRC, LVS, IR, power and its antenna check passed, and mutants
-and routing open on their tool rows. The project's own checks run after sign-off had not
-reported. Figures in the table that route_28 did not give come from the
+and routing open on their tool rows. The project's own checks on route_28's final netlist, database and
+GDS passed scan shift (4 of 4 chains), clock gating (99.73%, 6,256 of
+6,273 flops), the floorplan and chain check (utilization 57.2%, within its
+band of 48 to 58%), the ADC sample window (margin +11.875 ns) and the kit's
+TopMetal rules (0 markers, TM2.bR among them); power fails on both ratios
+(70.4% with one hydrophone live, 26.6% with receive disabled), as listed;
+the four-state reset check ran, and the IR maps had not reported when this
+was written. Figures in the table that route_28 did not give come from the
 last layout recorded in full, run route_25 (`runs/route_25.rst`):
 `make signoff` of commit 84e49b9, the RTL before the balance sums, whose
 stages up to detailed routing are route_24c's (same inputs by their stamps;
